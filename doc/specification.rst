@@ -1,0 +1,574 @@
+Nkongsamba-MSD specification
+============================
+
+Nkongsamba-MSD is a four-beam Mode S collision decoder. It sits behind
+the digitizer of a space ADS-B payload and recovers pairs of
+overlapping 1090ES replies. It is one flat IHP SG13G2 chip, the padded
+top ``nkongsamba`` with the core ``msd_core`` below it. The core clock
+is 120 MHz (8.333 ns). The design has about 32,000 logic cells and 11
+SRAMs, and the trellis lanes are its largest part.
+
+What the chip shows at its pads and registers is in the interface
+page. This page says how the chip works inside, with every rule that
+the reference model (``model/msd_model.py``) repeats bit for bit.
+
+Signal facts
+------------
+
+A reply is 120 us long: an 8 us preamble and then 112 bits of
+pulse-position data at 1 Mbit/s. At 10 Msps per beam a chip is 5
+samples, a bit is 10 samples, the preamble is 80 samples and a reply is
+1,200 samples. We count samples from a reply's first preamble sample.
+The preamble has pulses on samples 0-4, 10-14, 35-39 and 45-49. Data bit
+k (0 to 111) covers samples 80 + 10k to 89 + 10k. Its first chip (the
+first five samples) carries the pulse when the bit is 1, and its second
+chip when the bit is 0.
+
+A pair is two replies in one beam where the later reply, B, starts
+inside the earlier one, A. B's offset d is B's start minus A's start, 1
+to 1,199 samples. Where both pulses are on, the sample is the magnitude
+of two carriers with an unknown phase between them, so that level is
+measured rather than computed.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Capture
+     - ``msd_capture``
+     - smp_clk, core_clk
+     - Registers the sample bus at the west pads, crosses it through an
+       8-entry Gray-pointer FIFO, counts sample times, packs four samples
+       of one beam into a word and writes the ring
+   * - Sample ring
+     - ``msd_ring``
+     - core_clk
+     - Eight ``msd_sram_sp512x32`` banks, write priority, one read
+       register per bank
+   * - Detector
+     - ``msd_detector``
+     - core_clk
+     - One preamble datapath shared by the four beams, with per-beam
+       state, that takes a sample in any cycle, finds A and then B
+       inside A
+   * - Estimator
+     - ``msd_estimator``
+     - core_clk
+     - Levels of A, B and both on, and B's offset in half samples
+   * - Dispatcher
+     - ``msd_dispatch``
+     - core_clk
+     - Eight-entry pair table, lane assignment, age drop
+   * - Trellis lane
+     - ``msd_lane`` (LANES copies)
+     - core_clk
+     - Step schedule, segment sums, branch metrics, 16-state
+       add-compare-select, decision memory, traceback, CRC-24 syndromes
+   * - Result
+     - ``msd_result``
+     - core_clk
+     - Holds each lane's first pass, picks the better pass, builds the
+       two records and writes the queue
+   * - Reply queue
+     - ``msd_reply_queue``
+     - core_clk
+     - One ``msd_sram_sp256x64``, 85 record slots of three words
+   * - Reply output
+     - ``msd_reply_out``
+     - core_clk
+     - rpl_clk, one byte per rpl_clk cycle, downlink_ready between
+       records
+   * - Time base
+     - ``msd_pps``
+     - core_clk
+     - PPS synchronizer, second count, tick count
+   * - Host port
+     - ``msd_spi``, ``msd_regs``
+     - core_clk
+     - SPI slave and register file with counters
+   * - Memory BIST
+     - ``msd_mbist``
+     - core_clk
+     - March C- on the 11 macros through their BIST ports
+   * - Test access
+     - ``msd_tap``, ``msd_bsr_cell``
+     - tck
+     - TAP, IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST, MBIST, boundary
+       register
+   * - Wrappers
+     - ``msd_sync``, ``msd_reset_sync``, ``msd_clock_gate``,
+       ``msd_sram_sp512x32``, ``msd_sram_dp512x32``,
+       ``msd_sram_sp256x64``
+     -
+     - Every synchronizer, clock gate and macro sits behind one of
+       these
+
+The number of lanes is ``LANES`` in ``msd_pkg`` (1 to 3). The macro
+count is 9 + LANES. The floorplan and the throughput goal are laid out
+for LANES = 2.
+
+The sample flow is from west to east. Samples enter at the west pads,
+cross into core_clk in the capture and go both to the detector and, four
+at a time, into the ring. The detector hands each pair to the estimator,
+which hands it with its levels to the dispatcher. A lane decodes the
+pair from the ring in two passes and gives both passes' bits to the
+result stage, which writes two records into the reply queue. The reply
+output sends them from the east pads.
+
+Sample times and the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture numbers sample times with a 16-bit count ``n`` that adds one
+after each beam 3 sample. All four beams share it. Beam b's sample at
+time n is byte n[1:0] of word n[11:2] of that beam, and that word lies
+in bank 2b + n[2] at address n[11:3]. Bits 7:0 of a word hold the
+earliest sample. A beam has 1,024 words, so the ring keeps 4,096 sample
+times (409.6 us) of each beam. Any five consecutive samples lie in one
+even and one odd word of the same beam, so a lane can read the two
+words it needs in one cycle from the beam's two banks.
+
+The capture writes a word in the cycle after its fourth sample is
+popped. ``ring_time`` is the sample time after the last word written for
+beam 3. Every sample of every beam before ``ring_time`` is in the ring
+(beams 0 to 2 complete their words before beam 3 in each group of four
+sample times).
+
+Each bank's registered read data (8 x 32 bits) goes to every lane,
+which selects its beam's two banks. This is the west-east bus across
+the macro field. The SRAM's clock-to-output at the slow corner is 6.4
+ns, so each bank's read register sits at its pins, and no logic lies
+between an SRAM output and its read register. The bus then gets a full
+cycle, up to a second register at the lane's edge. A read issued in
+cycle t is in the lane's edge register at the end of cycle t + 2.
+
+A capture write takes its bank for the cycle, and the ring then refuses
+that bank's read and says so with the read data. One word a beam is
+written every 48 core cycles on average, so the lane's three-word
+window and fetch-ahead hide the lost reads.
+
+Everything behind the FIFO accepts a sample in every cycle, because the
+sample clock and the core clock come from different oscillators. At the
+nominal rate a sample arrives every third core cycle. Samples of one
+beam are always at least four cycles apart.
+
+Detector
+~~~~~~~~
+
+The detector keeps, for each beam, the last 50 samples and a small
+state. For every sample of a beam at time n it looks at the candidate
+start p = n - 49 and forms ten chip sums C0 to C9, where Ci is the sum
+of the five samples at p + 5i to p + 5i + 4. The on chips are C0, C2, C7
+and C9, and the off chips are the other six.
+
+.. list-table:: Candidate figures
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - on_sum
+     - C0 + C2 + C7 + C9
+   * - off_sum
+     - C1 + C3 + C4 + C5 + C6 + C8
+   * - on_min
+     - the smallest on chip
+   * - off_max
+     - the largest off chip
+   * - score
+     - on_sum - off_sum (signed)
+
+A candidate is decided one sample later, once its successor's score is
+known, so a start is found at the peak of the score. At time n the
+candidate q = n - 50 is decided with its own figures (kept from the
+previous sample) and the score of p = q + 1. With thr5 = 5 x THR
+(THR from the THRESHOLD register, 0 taken as 1):
+
+- pass_A(q): on_min >= thr5 and 2 x off_max <= on_min;
+- pass_B(q): on_min >= thr5 and 16 x score(q) >= 13 x score_A, where
+  score_A is the score of the A that is open;
+- peak(q): score(q) >= score(q + 1).
+
+Each beam is in one of three states. Before the rule of a state is
+applied, a state whose reply has run out is taken as idle for this
+candidate: A open with q - tA >= 1,200 (which counts a single in
+SINGLES), or B open with q - tB >= 1,200.
+
+.. list-table:: Detector states
+   :header-rows: 1
+
+   * - State
+     - Rule for candidate q
+     - Action
+   * - Idle
+     - pass_A(q) and peak(q)
+     - Open A: tA = q, keep A's on_sum as on_sum_A and its score as
+       score_A, take A's time stamp
+   * - A open
+     - 1 <= q - tA <= 1,199, pass_B(q) and peak(q)
+     - Pair found: tB = q. Send the pair to the estimator and count it
+       in PAIRS. State becomes B open.
+   * - B open
+     - none
+     - Wait for B's end
+
+The pair goes to the estimator with beam, tA, d0 = tB - tA, on_sum_A,
+B's on chips C0, C2, C7 and C9 at q, score(q), score(q + 1) and A's
+time stamp.
+
+A's time stamp is the time base's (second, tick) in the cycle when A is
+opened, less 51 ticks, with a borrow from the second count below tick 0.
+The 51 ticks are the 50 samples between A's start and the sample that
+decides it and one tick for the pads, FIFO and pipeline.
+
+The detector leaves rst_n and the BIST datapath reset with zero history
+in every beam, so the first 50 sample times of a beam find nothing.
+With CONTROL.enable low, no reply is opened, and open replies run out
+as usual.
+
+With clean pulses the score of the true start exceeds its neighbours'
+(20 against 13 pulse-levels), and a pulse-position data stream alone
+scores at most 15 levels, because every bit has one chip on. B is
+therefore found when it is strong enough to lift its own preamble above
+13/16 of A's score. The bench's pairs have B at least 2.5 times A,
+except the full-scale pairs of the path metric case.
+
+Estimator
+~~~~~~~~~
+
+The estimator turns the detector's figures into the levels and the two
+pass offsets. Divisions are integer divisions rounding down.
+
+.. list-table:: Estimator
+   :header-rows: 1
+
+   * - Output
+     - Rule
+   * - LA
+     - min(255, (on_sum_A + 10) / 20)
+   * - LB
+     - min(255, (mn + 2) / 5), with mn the smallest of B's four on chips
+   * - LAB
+     - (mx + 2) / 5 (at most 255) if 2 x (mx - mn) >= 5 x LA, with mx the
+       largest of B's on chips; otherwise min(255, LB + LA / 2)
+   * - frac
+     - 1 if 4 x score(q + 1) >= 3 x score(q), else 0
+   * - h
+     - 2 x d0 + frac, B's offset in half samples
+   * - d_lo
+     - (h - 1) / 2, raised to 1 if smaller
+   * - d_hi
+     - d_lo + 1
+
+B's four on chips lie over A's data, each where A is on (level LAB) or
+off (level LB). When they show both kinds, the smallest gives LB and
+the largest LAB. When they show one kind, LAB is taken halfway above
+LB. With pulses aligned to samples the score falls after the peak and
+frac is 0, so the passes are d0 - 1 and d0. With a start half a sample
+late the two scores are close, frac is 1, and the passes are d0 and
+d0 + 1.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher keeps up to eight waiting pairs in arrival order. A pair
+that arrives to a full table is dropped and counted in DROPS. In each
+cycle the lowest-numbered free lane takes the oldest waiting pair whose
+beam no lane is working on. A lane works on a beam from the time it
+takes the pair until its second pass has issued its last step, since
+only then has it finished reading the ring.
+
+A pair is too old when ring_time - tA (modulo 2^16) is above 3,968
+sample times: its samples would be overwritten within the next 128
+sample times (1,536 cycles), and a pass reads samples from tA + 80 on.
+The dispatcher drops and counts a waiting pair as soon as it is too old.
+The lane checks the age again before it starts each pass, and drops and
+counts the pair if it is too old then. A pair dropped in its second
+pass gives no records, and the lane tells the result stage to forget
+its first pass.
+
+Trellis lanes
+~~~~~~~~~~~~~
+
+A lane decodes one pair in two passes, the first at d = d_lo and the
+second at d = d_hi. Each pass decodes both replies together. Below,
+sample positions r count from tA, so B starts at r = d.
+
+Scored samples. A sample r is scored when r >= 80 and either r < 1,200
+(inside A's data) or d + 80 <= r < d + 1,200 (inside B's data).
+
+Steps. The step starts E are the data chip starts of both replies, 80 +
+5j and d + 80 + 5j for j = 0 to 223, merged and sorted, equal ones once.
+The window of a start e runs to the next start in E (to d + 1,200 for
+the last), and only its scored samples count. When B's data starts
+after A has ended (d >= 1,120), A's last window therefore ends at 1,200
+and the gap up to B's first data chip is not scored, and the lane
+fetches from B's first data word on.
+
+Sub-segments. A window is split in two at a point strictly inside it
+where a known level changes: B's preamble edges d, d + 5, d + 10, d +
+15, d + 35, d + 40, d + 45, d + 50, and A's end at 1,200. A window
+holds at most one such point. Each part is scored with its own levels.
+
+Levels. In a sample r, A is on per the state when r lies in A's data
+chip j (chip 0 of bit j/2 is on when the state's current A bit is 1,
+chip 1 when it is 0), and off otherwise. B is on per the state in its
+data chips in the same way, on in its preamble pulses (r - d in 0-4,
+10-14, 35-39 or 45-49), and off elsewhere. The level L is 0 with both
+off, LA with A alone, LB with B alone and LAB with both.
+
+Branch metric. For a state s, BM(s) is the sum over the window's parts
+of |S - n x L|, where S is the part's sample sum, n its length and L its
+level under s. Only the current bits of s matter, so a step has four
+distinct branch metrics.
+
+States. The state s is four bits: s[3] is A's current bit, s[2] A's
+previous bit, s[1] B's current bit and s[0] B's previous bit.
+
+Step types. A start that is A's bit start (80 + 10k) shifts A in bit k,
+and one that is B's bit start (d + 80 + 10m) shifts B in bit m. Any
+other start shifts nothing. A start that is both (d a multiple of 10)
+becomes two steps: A's shift with a zero branch metric, and then B's
+shift with the window's branch metric. Every state thus keeps two
+predecessors, and a pass has at most 448 steps.
+
+Add-compare-select. Path metrics M are 15-bit numbers modulo 2^15,
+compared by the sign of their 15-bit difference. All 16 start at 0.
+
+- No shift: M'(s) = M(s) + BM(s), and the decision bits are 0.
+- A shift into s: the predecessors are p_x = {s[2], x, s[1], s[0]} for
+  x = 0, 1. The decision is 1 when M(p1) - M(p0) is negative as a 15-bit
+  signed number, else 0. M'(s) = M(p_decision) + BM(s).
+- B shift into s: the predecessors are p_x = {s[3], s[2], s[0], x}, with
+  the same rule.
+
+The largest spread between path metrics is two bits of each reply that
+never reconverge, 2 x 20 x 255 = 10,200, below 2^14 = 16,384, so the
+sign of a 15-bit difference always orders two metrics correctly.
+
+Running total. A 20-bit total T of state 0 starts at 0, and each step
+adds the 15-bit signed difference M'(0) - M(0). A step moves a metric
+by less than 2^14, so T is state 0's true metric. After the last step
+the best state b is found by taking the states 0 to 15 in turn and
+keeping a state whose metric is below the best so far. The pass's final
+metric is F = T + (M(b) - M(0)) as a 15-bit signed difference, a 20-bit
+number that can rank the two passes.
+
+Decision memory. Step i of a pass writes its 16 decision bits (bit s
+for state s) to address 256 x pass + i / 2 of the lane's
+``msd_sram_dp512x32``, in bits 15:0 for an even i and 31:16 for an odd
+i. The first pass uses region 0 (addresses 0 to 223), the second region
+1 (256 to 479). Port A writes and port B reads. Each region has a busy
+flag, set when its pass ends and cleared when its traceback has read
+it. A pass does not start on a busy region, and a traceback starts only
+when the previous one has finished.
+
+Traceback. From the best state b the traceback visits the steps from
+last to first, one a cycle. At an A shift into s of A's bit k it emits
+bit k = s[3] and moves to {s[2], dec(s), s[1], s[0]}. At a B shift into
+s of B's bit m it emits bit m = s[1] and moves to {s[3], s[2], s[0],
+dec(s)}. A step that shifts nothing keeps the state.
+
+Syndromes. Bits come out from last to first, so CRC-24 is accumulated
+as an exclusive OR of one 24-bit constant a bit position: the syndrome
+is the remainder of M(x) = sum of m_k x^(111 - k) modulo the generator
+G(x) = 0x1FFF409, and bit k contributes x^(111 - k) mod G when it is 1.
+m_0 is the first bit received. A message with valid Mode S parity has a
+zero syndrome.
+
+Pass outcome. Each pass gives A's 112 bits, B's 112 bits, both
+syndromes and F. The better pass is the one with more zero syndromes,
+and then the one with the lower F; on a tie the first pass.
+
+Lane timing. The front end issues at most one step a cycle. It issues
+a step only when every sample of the step's window has been written to
+the ring (position below ring_time) and is in its window registers;
+otherwise it issues a bubble. The add-compare-select advances only on
+issued steps, so a hold is a bubble and not a pipeline stall. A pass
+takes at most 448 steps and two turnaround cycles. A lane may start a
+pair's first pass as soon as the dispatcher gives it the pair, up to
+1,150 sample times before B's end, and the bubbles then pace it to the
+incoming samples.
+
+Result stage
+~~~~~~~~~~~~
+
+The result stage holds each lane's first-pass outcome until the second
+pass of the same pair arrives, then picks the better pass and builds
+the two records that the interface page describes. It writes them to
+the queue only when two record slots are free. Until then it holds the
+lane's traceback output, which holds the traceback and, through the
+busy flag, the lane's next pass on that region. Each record with a zero
+syndrome counts in CRC_OK.
+
+Reply queue and output
+~~~~~~~~~~~~~~~~~~~~~~
+
+Record slot r (0 to 84) takes words 3r, 3r + 1 and 3r + 2. Word 0 holds
+bytes 0 to 7 with byte 0 in bits 63:56, word 1 bytes 8 to 15, and word 2
+bytes 16 to 19 in bits 63:32 with bits 31:0 zero. The output reads a
+record's three words ahead of its first byte and sends bytes 0 to 19.
+
+Latency and throughput
+----------------------
+
+A pass takes at most 448 steps plus 2 turnaround cycles, 450 cycles. A
+short pass may wait for the other region's traceback, at most 452
+cycles. A lane therefore takes at most 904 cycles a pair, and two lanes
+resolve one pair every 452 cycles, against the 460 that 920/LANES
+allows. The bench prints ``FIGURE pair_cycles N`` from the workload: a
+burst of four pairs, one in each beam, ending together so that both
+lanes run back to back, where N is the number of core cycles between
+the last bytes of the second and the fourth pair, divided by two.
+
+The latency runs from the later reply's last sample at the west pads to
+the pair's last byte at the east pads, with a free lane and
+downlink_ready high.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Stage
+     - Core cycles
+   * - Pad, input register, FIFO and synchronizer to the core
+     - 12
+   * - Word completion (up to three more sample times) and ring write
+     - 38
+   * - Tail of the first pass after the last word
+     - 30
+   * - Second pass
+     - 450
+   * - Traceback of the second pass
+     - 452
+   * - Pass select and queue write
+     - 16
+   * - Queue read and 40 bytes at one byte per 3 cycles
+     - 126
+   * - Output register and pad
+     - 4
+   * - Total
+     - 1,128 (limit 1,600)
+
+The first pass starts as soon as the pair is found and mostly runs
+while B is still arriving. Without that early start it would add 430
+cycles and leave about 40 cycles of margin. The bench prints ``FIGURE
+latency_cycles N``, the worst uncontended pair of the run.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - core_clk
+     - pad ``clk``, north
+     - 8.333 ns
+     - func, bist
+   * - smp_clk
+     - pad ``smp_clk``, west, forwarded by the digitizer
+     - 25 ns
+     - func
+   * - rpl_clk
+     - core_clk divided by 3, on pad ``rpl_clk``, east
+     - 25 ns
+     - func
+   * - tck
+     - pad ``jtag_tck``, south
+     - 100 ns
+     - func, bist, jtag, shift
+   * - clk (scan)
+     - pad ``clk``
+     - 40 ns
+     - shift
+
+core_clk, smp_clk and tck are asynchronous to each other. Uncertainty
+is 250 ps for setup and 50 ps for hold on every clock. The smp_clk
+register bank sits beside the west pads on its own short tree, because
+the bus's 2 ns minimum input delay leaves no room for a long one.
+rpl_clk leaves through a register and the same pad type as rpl_data, so
+the two see the same pad delay.
+
+Crossings. The sample FIFO crosses smp_clk to core_clk with Gray
+pointers through ``msd_sync``. rst_n, the SPI pins, pps and
+downlink_ready enter core_clk through ``msd_sync`` or
+``msd_reset_sync``. The BIST start crosses from tck to core_clk as a
+toggle, and bist_done and bist_fail cross back through ``msd_sync``.
+
+Modes. The sign-off modes are func, shift, bist and jtag, each with its
+own SDC under ``constraints/``.
+
+- func: core_clk, smp_clk, rpl_clk and tck run, test_mode is 0.
+- shift: test_mode and scan_en are 1. The pad ``clk`` clocks every core
+  register at 25 MHz, the smp_clk registers take it through a test
+  clock mux, and the reset synchronizers are bypassed. There are four
+  chains. Chain i enters at smp_data[i] and leaves at rpl_data[i]
+  through a test-mode mux that the RTL holds. The TCK logic is not
+  scanned.
+- bist: test_mode is 0, core_clk and tck run. The engine holds the
+  datapath in reset as the interface page states, and leaves one idle
+  cycle before and after each change of a macro's BIST enable. Each
+  wrapper registers the broadcast BIST inputs and compares its own
+  registered read data, so no BIST path crosses the die in one cycle.
+- jtag: the boundary register drives and captures the pads under
+  EXTEST, with tck alone.
+
+Floorplan
+---------
+
+The die is square with 64 pads, 16 a side. The core is about 1,850 um
+square, and the die about 2,570 um. Standard cells and macros fill 52%
+of the core, and the outline is fixed at RTL freeze. We place by the
+data flow, from west to east.
+
+- The eight ring banks form a 2 x 4 field flush with the west core
+  edge. Banks 2b and 2b + 1 sit side by side 20 um apart. Rows face each
+  other in pairs (R0 above, MX below) across a horizontal logic channel
+  of about 120 um, with a 10 um halo on the pin edges and 20 um
+  elsewhere. Channel A serves beams 0 and 1, and channel B beams 2 and
+  3. Each channel holds 128 read registers, the wrappers' BIST registers
+  and compare logic, and the write path. The field is about 875 um wide
+  and 1,045 um tall.
+- The capture registers and the FIFO sit at the channels' west mouths
+  and in the strips above and below the field, next to the sample pads.
+  The read buses leave the channels eastward.
+- Lane 0 fills the north-east, with its decision memory along the north
+  core edge, pins facing south. Lane 1 fills the south-east, with its
+  memory along the south edge, pins facing north.
+- The reply queue sits at the east edge between the lanes, pins facing
+  the output logic by the east pads.
+- SPI, registers and time base sit in the north-west by their pads. The
+  TAP, the BIST engine and bist_done sit in the south-west. The boundary
+  cells sit by their pads.
+- Macros keep a 40 um halo on their other sides, and the channels
+  between macros get soft placement blockages.
+
+Power, clock tree and routing
+-----------------------------
+
+Signals use Metal1 to Metal5. The core ring and the grid use TopMetal1
+and TopMetal2. Metal1 rails follow the rows, and Metal5 straps cross the
+SRAMs' Metal4 supply pins. Each core supply pad enters the ring on
+TopMetal1 and TopMetal2 straps at least 10 um wide. TopMetal2 lines
+wider than 5 um keep 5 um apart wherever they run side by side for over
+50 um.
+
+The peak load is the larger of the collision workload and BIST on all
+11 macros. BIST draws about 55 mW in the macros alone against about 22
+mW in the workload, and we budget 100 mW in total. The IR target is 2%
+at 1.25 times peak. Static drop is linear in current, so the limit at
+the peak run's own power is 1.6%. The workload's activity is taken from
+the window in which both lanes are busy, which the bench reports.
+
+core_clk's trunk runs from the north pad to the core centre, with
+branches to the eight bank channels, the lanes and the rest. Trunk nets
+down to the level above the leaves use twice the minimum width and
+spacing. Insertion delay must be at most 3.5 ns and skew at most 0.6
+ns at the slow corner, pad included.
