@@ -189,8 +189,9 @@ previous sample) and the score of p = q + 1. With thr5 = 5 x THR
 (THR from the THRESHOLD register, 0 taken as 1):
 
 - pass_A(q): on_min >= thr5 and 2 x off_max <= on_min;
-- pass_B(q): on_min >= thr5 and 16 x score(q) >= 13 x score_A, where
-  score_A is the score of the A that is open;
+- pass_B(q): on_min >= thr5 and 8 x on_min >= 3 x on_sum_A, where
+  on_sum_A is the on_sum of the A that is open, so each of B's pulse
+  chips is at least 1.5 times A's mean pulse chip;
 - peak(q): score(q) >= score(q + 1).
 
 Each beam is in one of three states. Before the rule of a state is
@@ -206,8 +207,8 @@ SINGLES), or B open with q - tB >= 1,200.
      - Action
    * - Idle
      - pass_A(q) and peak(q)
-     - Open A: tA = q, keep A's on_sum as on_sum_A and its score as
-       score_A, take A's time stamp
+     - Open A: tA = q, keep A's on_sum as on_sum_A, take A's time
+       stamp
    * - A open
      - 1 <= q - tA <= 1,199, pass_B(q) and peak(q)
      - Pair found: tB = q. Send the pair to the estimator and count it
@@ -227,15 +228,19 @@ decides it and one tick for the pads, FIFO and pipeline.
 
 The detector leaves rst_n and the BIST datapath reset with zero history
 in every beam, so the first 50 sample times of a beam find nothing.
-With CONTROL.enable low, no reply is opened, and open replies run out
-as usual.
+With CONTROL.enable low, neither an A nor a B is opened, and open
+replies run out as usual.
 
 With clean pulses the score of the true start exceeds its neighbours'
-(20 against 13 pulse-levels), and a pulse-position data stream alone
-scores at most 15 levels, because every bit has one chip on. B is
-therefore found when it is strong enough to lift its own preamble above
-13/16 of A's score. The bench's pairs have B at least 2.5 times A,
-except the full-scale pairs of the path metric case.
+(20 against 13 pulse levels), so the peak rule finds the start to the
+sample. A's data alone never passes pass_B, because its chips are at
+A's level. A candidate a few chips before B's true start has some of
+its on chips over A's data alone, so it fails too. We therefore find B
+when it is about 1.8 times as strong as A or more, and miss weaker B
+replies, which are counted as singles. B's preamble must also lie
+after A's (d of about 50 or more), or A is not found at its start. The
+bench's pairs have B at least 2.5 times A. The full-scale pairs of the
+path metric case have A at 165 and B at 255.
 
 Estimator
 ~~~~~~~~~
@@ -310,9 +315,11 @@ and the gap up to B's first data chip is not scored, and the lane
 fetches from B's first data word on.
 
 Sub-segments. A window is split in two at a point strictly inside it
-where a known level changes: B's preamble edges d, d + 5, d + 10, d +
-15, d + 35, d + 40, d + 45, d + 50, and A's end at 1,200. A window
-holds at most one such point. Each part is scored with its own levels.
+where a known level changes and the samples on both sides are scored:
+B's preamble edges d, d + 5, d + 10, d + 15, d + 35, d + 40, d + 45,
+d + 50, and A's end at 1,200. A window holds at most one such point
+(the model checks this for every d from 1 to 1,200). Each part is
+scored with its own levels.
 
 Levels. In a sample r, A is on per the state when r lies in A's data
 chip j (chip 0 of bit j/2 is on when the state's current A bit is 1,

@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+"""Write the chip and lane test cases under tests/cases/ from the model."""
+
+import argparse
+import math
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import msd_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+LEAD_TIMES = 100
+TAIL_TIMES = 600
+RESET_LOW_CYCLES = 40
+FULL_SCALE = 220
+FULL_SCALE_A = 165
+FULL_SCALE_B = 255
+ATTEMPTS = 400
+
+
+@dataclass
+class PlannedReply:
+    """A pair (offset_half set) or a single reply (offset_half None)."""
+    beam: int
+    t_a: int
+    offset_half: int
+    amplitude_a: int
+    amplitude_b: int = 0
+    need_14_bit_failure: bool = False
+
+
+@dataclass
+class ChipCase:
+    name: str
+    seed: int
+    length: int
+    plan: list
+    rst_fall: int = 0
+    bist_start: int = 0
+
+
+def pair(beam, t_a, offset, amplitude_a, amplitude_b, **options):
+    return PlannedReply(beam, t_a, round(2 * offset), amplitude_a, amplitude_b, **options)
+
+
+def single(beam, t_a, amplitude):
+    return PlannedReply(beam, t_a, None, amplitude)
+
+
+def end_time(planned):
+    if planned.offset_half is None:
+        return planned.t_a + model.REPLY_SAMPLES
+    return planned.t_a + (planned.offset_half + 1) // 2 + model.REPLY_SAMPLES
+
+
+def draw_replies(planned, seed, index, attempt):
+    """Messages and carrier phases of one planned pair or single."""
+    rng = random.Random(seed * 1_000_000 + index * 1_000 + attempt)
+    bits_a = model.df17_message(rng)
+    replies = [model.Reply(2 * planned.t_a, bits_a, planned.amplitude_a, rng.uniform(0, 2 * math.pi))]
+    if planned.offset_half is not None:
+        bits_b = model.df17_message(rng)
+        phase = replies[0].phase + rng.uniform(-math.pi / 2, math.pi / 2)
+        replies.append(model.Reply(2 * planned.t_a + planned.offset_half, bits_b, planned.amplitude_b, phase))
+    return replies
+
+
+def noise_for(length, seed, beam):
+    return model.beam_noise(length, random.Random(seed * 16 + beam))
+
+
+# chip cases
+
+def chip_cases():
+    workload = ChipCase("workload", 11, 0, [
+        # burst ending together, short second pass first
+        pair(0, 1200 - 300, 300, 45, 150),
+        pair(1, 1201 - 437, 437, 60, 180),
+        pair(2, 1202 - 629, 629, 45, 110),
+        pair(3, 1203 - 1061, 1061, 70, 200),
+        # one pair of each offset class, ends spread apart
+        pair(0, 3800, 137, 50, 160),
+        pair(1, 3803, 455, 44, 125),
+        pair(2, 3806, 780, 65, 190),
+        pair(3, 3809, 913.5, 42, 105),
+    ])
+    traffic = ChipCase("traffic", 12, 0, [
+        pair(0, 100, 79, 44, 120),
+        pair(3, 250, 1120, 55, 160),
+        pair(1, 400, 80, 65, 200),
+        pair(2, 700, 1150, 42, 110),
+        pair(0, 1500, 455.5, 60, 170),
+        pair(1, 1800, 1119, 45, 230),
+        pair(3, 2700, 780, 48, 125),
+        pair(2, 3200, 137, 70, 180),
+        pair(0, 3300, 1199, 46, 120),
+        pair(1, 4250, 300, 50, 140),
+        pair(2, 4650, 615, 44, 115),
+        pair(3, 4800, 913.5, 55, 145),
+    ])
+    # two pairs end at once, so four records are on the bus at the reset
+    reset = ChipCase("reset", 13, 0, [
+        pair(0, 100, 237, 50, 150),
+        pair(1, 300, 560, 44, 115),
+        pair(2, 3000 - 1200 - 745, 745.5, 60, 160),
+        pair(3, 3000 - 1200 - 391, 391, 45, 130),
+        pair(0, 3250, 1013, 48, 125),
+        pair(1, 3300, 640, 55, 150),
+        pair(2, 3400, 215, 70, 190),
+        pair(3, 3500, 1061, 42, 110),
+    ])
+    # rst_n falls 350 bus cycles (1,050 core cycles) after the last sample
+    # of those two pairs, when their records are due on the reply bus
+    reset.rst_fall = model.BEAMS * (3000 - 1) + 3 + 350
+    # reply A is open at the BIST start and C would pair with it without the reset
+    bist_start = model.BEAMS * 3000
+    bist = ChipCase("bist_mid", 14, 0, [
+        pair(0, 100, 333, 50, 150),
+        pair(1, 250, 880, 44, 130),
+        pair(2, 400, 1070.5, 65, 175),
+        pair(3, 1100, 700, 45, 140),
+        single(0, 3000 - 300, 50),
+        single(0, (bist_start + 2400) // model.BEAMS, 150),
+        pair(1, 3700, 137.5, 46, 120),
+        pair(2, 3800, 450, 60, 165),
+        pair(3, 4000, 1120, 50, 130),
+        pair(0, 4900, 250, 70, 210),
+    ])
+    bist.bist_start = bist_start
+    # The detector finds B when each B pulse chip is 1.5 times A's mean
+    # pulse chip, so the chip's full-scale pairs take A at 165 and B at 255.
+    # Their amplitudes sum to 420, above the 409 at which 14-bit metrics fail.
+    fullscale = ChipCase("fullscale", 15, 0, [
+        pair(0, 100, 1120, FULL_SCALE_A, FULL_SCALE_B, need_14_bit_failure=True),
+        pair(1, 300, 1115, FULL_SCALE_A, FULL_SCALE_B),
+        pair(2, 500, 1123, FULL_SCALE_A, FULL_SCALE_B),
+    ])
+    cases = [workload, traffic, reset, bist, fullscale]
+    for case in cases:
+        case.length = max(end_time(planned) for planned in case.plan) + TAIL_TIMES
+    return cases
+
+
+def reset_windows(case):
+    windows = []
+    if case.rst_fall:
+        windows.append(model.rst_window(case.rst_fall, RESET_LOW_CYCLES))
+    if case.bist_start:
+        windows.append(model.bist_window(case.bist_start))
+    return windows
+
+
+def fourteen_bit_fails(chip_pair):
+    samples = chip_pair.samples
+    est = chip_pair.estimate
+    for result in chip_pair.passes:
+        narrow = model.decode_pass(samples, result.d, est.la, est.lb, est.lab, 14)
+        if narrow.summary() != result.summary():
+            return True
+    return False
+
+
+def check_pair(planned, replies, found):
+    """Empty when the chip finds and decodes the planned pair cleanly."""
+    matches = [item for item in found if item.beam == planned.beam and item.found.t_a == planned.t_a]
+    if len(found) != 1 or len(matches) != 1:
+        return "not found at its start"
+    chip_pair = matches[0]
+    est = chip_pair.estimate
+    if planned.offset_half // 2 != est.d_lo + (1 if planned.offset_half % 2 == 0 else 0):
+        return f"passes {est.d_lo}, {est.d_hi} do not bracket {planned.offset_half / 2}"
+    chosen = chip_pair.chosen_pass
+    if chosen.bits_a != replies[0].bits or chosen.bits_b != replies[1].bits:
+        return "decoded bits differ"
+    if planned.need_14_bit_failure and not fourteen_bit_fails(chip_pair):
+        return "14-bit metrics do not fail"
+    return ""
+
+
+def search_pair(case, index, noise):
+    """First draw of a planned pair that the chip finds and decodes cleanly.
+
+    A draw whose noise costs a bit, or whose pair the detector misses, is
+    drawn again, so every case pair is one that the chip must resolve.
+    """
+    planned = case.plan[index]
+    begin = max(0, planned.t_a - 2 * model.HISTORY)
+    end = min(case.length, end_time(planned) + 2 * model.HISTORY)
+    for attempt in range(ATTEMPTS):
+        replies = draw_replies(planned, case.seed, index, attempt)
+        samples = model.synthesize_beam(replies, noise)
+        beams = [[0] * (end - begin) for _ in range(model.BEAMS)]
+        beams[planned.beam] = samples[begin:end]
+        words = model.interleave(beams)
+        found, _ = model.run_chip(words)
+        for item in found:
+            item.found.t_a += begin
+        if not check_pair(planned, replies, found):
+            return attempt
+    raise RuntimeError(f"{case.name}: no clean draw for pair {index}")
+
+
+def build_chip_case(case):
+    noises = [noise_for(case.length, case.seed, beam) for beam in range(model.BEAMS)]
+    attempts = []
+    for index, planned in enumerate(case.plan):
+        attempts.append(0 if planned.offset_half is None else search_pair(case, index, noises[planned.beam]))
+
+    # singles are drawn again while they make a pair with another reply
+    # or are not found themselves
+    starts = {(planned.beam, planned.t_a) for planned in case.plan if planned.offset_half is not None}
+    windows = reset_windows(case)
+    expected_singles = sum(1 for planned in case.plan if planned.offset_half is None
+                           and not any(model.BEAMS * planned.t_a < window.release
+                                       and model.BEAMS * end_time(planned) >= window.start for window in windows))
+    for _ in range(ATTEMPTS):
+        drawn = [draw_replies(planned, case.seed, index, attempts[index]) for index, planned in enumerate(case.plan)]
+        beams = []
+        for beam in range(model.BEAMS):
+            replies = [reply for planned, group in zip(case.plan, drawn) if planned.beam == beam for reply in group]
+            beams.append(model.synthesize_beam(replies, noises[beam]))
+        words = model.interleave(beams)
+        found, singles = model.run_chip(words, windows)
+        spurious = {item.beam for item in found if (item.beam, item.found.t_a) not in starts}
+        if singles != expected_singles:
+            spurious |= {planned.beam for planned in case.plan if planned.offset_half is None}
+        if not spurious:
+            break
+        redrawn = [index for index, planned in enumerate(case.plan)
+                   if planned.offset_half is None and planned.beam in spurious]
+        if not redrawn:
+            raise RuntimeError(f"{case.name}: spurious pair in beams {sorted(spurious)}")
+        for index in redrawn:
+            attempts[index] += 1
+
+    planned_pairs = [(index, planned) for index, planned in enumerate(case.plan) if planned.offset_half is not None]
+    if len(found) != len(planned_pairs):
+        raise RuntimeError(f"{case.name}: {len(found)} pairs found for {len(planned_pairs)} planned")
+    for index, planned in planned_pairs:
+        problem = check_pair(planned, drawn[index], [item for item in found if item.beam == planned.beam
+                                                     and item.found.t_a == planned.t_a])
+        if problem:
+            raise RuntimeError(f"{case.name}: pair {index} {problem} in the whole case")
+    return words, found, singles, attempts
+
+
+def flag_check(case, found):
+    """Only the pairs planned at a reset may be flagged."""
+    flagged = [item.beam for item in found if item.flag]
+    expected = {"reset": [2, 3], "bist_mid": [3]}.get(case.name, [])
+    if sorted(flagged) != expected:
+        raise RuntimeError(f"{case.name}: beams {flagged} flagged, {expected} planned")
+
+
+# lane cases
+
+LANE_PLAN = [
+    # true offset, pass offset, A, B
+    (1, 1, 50, 150),
+    (2, 2, 45, 140),
+    (2, 1, 45, 140),
+    (79, 79, 44, 120),
+    (80, 80, 60, 170),
+    (80, 79, 60, 170),
+    (137, 137, 50, 160),
+    (137, 136, 50, 160),
+    (455, 455, 48, 125),
+    (455.5, 455, 55, 150),
+    (455.5, 456, 55, 150),
+    (780, 780, 65, 190),
+    (780, 779, 65, 190),
+    (1013.5, 1013, 42, 105),
+    (1013.5, 1014, 42, 105),
+    (1119, 1119, 45, 230),
+    (1120, 1120, 55, 160),
+    (1150, 1150, 70, 180),
+    (1199, 1199, 46, 120),
+    (1199.5, 1200, 44, 120),
+    (1120, 1120, FULL_SCALE, FULL_SCALE),
+    (1110, 1110, FULL_SCALE, FULL_SCALE),
+    (1130, 1129, FULL_SCALE, FULL_SCALE),
+    (40, 40, 60, 180),
+]
+LANE_SEED = 21
+
+
+@dataclass
+class LaneCase:
+    d: int
+    levels: tuple
+    samples: list
+    result: object
+
+
+def build_lane_case(index, true_offset, d, amplitude_a, amplitude_b):
+    planned = pair(0, LEAD_TIMES, true_offset, amplitude_a, amplitude_b)
+    length = LEAD_TIMES + 2 * model.REPLY_SAMPLES + TAIL_TIMES
+    for attempt in range(ATTEMPTS):
+        replies = draw_replies(planned, LANE_SEED, index, attempt)
+        samples = model.synthesize_beam(replies, noise_for(length, LANE_SEED, index))
+        window = samples[LEAD_TIMES:LEAD_TIMES + 2 * model.REPLY_SAMPLES]
+        pairs, _ = model.detect(samples, 0)
+        if len(pairs) == 1 and pairs[0].t_a == LEAD_TIMES:
+            est = model.estimate(pairs[0])
+            if d not in (est.d_lo, est.d_hi):
+                continue
+            levels = (est.la, est.lb, est.lab)
+        elif true_offset < model.HISTORY or amplitude_b == amplitude_a:
+            # The detector misses these pairs (B's preamble inside A's own,
+            # or B no stronger than A), so the job takes the synthesized levels
+            levels = (amplitude_a, amplitude_b,
+                      model.both_on_level(amplitude_a, amplitude_b, replies[1].phase - replies[0].phase))
+        else:
+            continue
+        result = model.decode_pass(window, d, *levels)
+        if true_offset == d and (result.bits_a != replies[0].bits or result.bits_b != replies[1].bits):
+            continue
+        return LaneCase(d, levels, window, result)
+    raise RuntimeError(f"lane case {index}: no clean draw")
+
+
+def lane_cases():
+    return [build_lane_case(index, *plan) for index, plan in enumerate(LANE_PLAN)]
+
+
+# file writers
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_chip_case(folder, case, words, found):
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "samples.hex", [f"{word:03x}" for word in words])
+    control = [len(words), len(found), 2 * len(found), case.rst_fall,
+               RESET_LOW_CYCLES if case.rst_fall else 0, case.bist_start, 0, 0]
+    write_lines(folder / "control.hex", [f"{value:08x}" for value in control])
+    pair_lines = []
+    record_lines = []
+    for index, item in enumerate(found):
+        fields = [item.beam, item.first_line, item.last_line, item.chosen_pass.d, item.flag, 2 * index]
+        pair_lines.append(" ".join(f"{value:08x}" for value in fields))
+        for record in item.records:
+            record_lines.append(" ".join(f"{value:02x}" for value in record))
+    write_lines(folder / "pairs.hex", pair_lines)
+    write_lines(folder / "records.hex", record_lines)
+
+
+def write_lane_cases(folder, cases):
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "index.hex", [f"{len(cases):02x}"])
+    for index, case in enumerate(cases):
+        stem = f"case{index:02d}"
+        result = case.result
+        write_lines(folder / f"{stem}_samples.hex", [f"{value:02x}" for value in case.samples])
+        write_lines(folder / f"{stem}_job.hex", [f"{case.d:03x} " + " ".join(f"{value:02x}" for value in case.levels)])
+        expect = [f"{len(result.steps):03x}", f"{result.final_metric:05x}", f"{result.best:x}",
+                  f"{result.syndrome_a:06x}", f"{result.syndrome_b:06x}",
+                  f"{model.bits_to_int(result.bits_a):028x}", f"{model.bits_to_int(result.bits_b):028x}"]
+        write_lines(folder / f"{stem}_expect.hex", [" ".join(expect)])
+        write_lines(folder / f"{stem}_steps.hex",
+                    [f"{step.kind:x} {step.start:03x} {word:04x}"
+                     for step, word in zip(result.steps, result.decisions)])
+
+
+def build_all():
+    chips = []
+    for case in chip_cases():
+        words, found, singles, attempts = build_chip_case(case)
+        flag_check(case, found)
+        chips.append((case, words, found, singles, attempts))
+    return chips, lane_cases()
+
+
+def write_all(out, chips, lanes):
+    for case, words, found, _, _ in chips:
+        write_chip_case(out / case.name, case, words, found)
+    write_lane_cases(out / "lane", lanes)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases",
+                        help="folder to write, tests/cases by default")
+    parser.add_argument("--ready", type=Path, help="file to write once the cases are written")
+    arguments = parser.parse_args()
+
+    chips, lanes = build_all()
+    write_all(arguments.out, chips, lanes)
+    for case, words, found, singles, attempts in chips:
+        clean = sum(1 for item in found if item.chosen_pass.zero_syndromes == 2)
+        print(f"{case.name}: {len(words)} lines, {len(found)} pairs, {clean} with both syndromes zero, "
+              f"{singles} singles, {sum(item.flag for item in found)} flagged, draws {attempts}")
+    steps = [len(case.result.steps) for case in lanes]
+    print(f"lane: {len(lanes)} passes of {min(steps)} to {max(steps)} steps")
+    if arguments.ready:
+        arguments.ready.write_text("tests/cases written\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,208 @@
+"""Tests of the reference model and of the generated cases."""
+
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import make_cases  # noqa: E402
+import msd_model as model  # noqa: E402
+
+PUBLISHED_FRAME = "8D4840D6202CC371C32CE0576098"
+CHECK_FOLDER = ROOT / "build" / "model" / "check"
+
+
+@pytest.fixture(scope="session")
+def built():
+    return make_cases.build_all()
+
+
+def all_passes(built):
+    """(name, samples, pass result, levels) for every pass of every case."""
+    chips, lanes = built
+    for case, _, found, _, _ in chips:
+        for index, item in enumerate(found):
+            est = item.estimate
+            for result in item.passes:
+                yield f"{case.name} pair {index} d {result.d}", item.samples, result, (est.la, est.lb, est.lab)
+    for index, case in enumerate(lanes):
+        yield f"lane case{index:02d}", case.samples, case.result, case.levels
+
+
+# CRC
+
+def test_published_frame_has_zero_syndrome():
+    assert model.syndrome(model.bits_from_hex(PUBLISHED_FRAME)) == 0
+
+
+def test_single_bit_errors_give_nonzero_syndromes():
+    bits = model.bits_from_hex(PUBLISHED_FRAME)
+    for k in range(model.DATA_BITS):
+        flipped = list(bits)
+        flipped[k] ^= 1
+        assert model.syndrome(flipped) != 0
+
+
+def test_generated_messages_are_df17_with_parity():
+    rng = random.Random(5)
+    for _ in range(50):
+        bits = model.df17_message(rng)
+        assert bits[:5] == [1, 0, 0, 0, 1]
+        assert model.syndrome(bits) == 0
+
+
+# estimator
+
+def test_estimator_offsets():
+    found = model.PairFound(beam=0, t_a=0, d0=300, on_sum_a=1000, score_a=1000,
+                            b_on=(750, 750, 1000, 1000), score=2000, score_next=1000, found_at=0)
+    aligned = model.estimate(found)
+    assert (aligned.la, aligned.lb, aligned.lab) == (50, 150, 200)
+    assert (aligned.frac, aligned.d_lo, aligned.d_hi) == (0, 299, 300)
+
+    found.score_next = 1500
+    late = model.estimate(found)
+    assert (late.frac, late.d_lo, late.d_hi) == (1, 300, 301)
+
+    found.d0 = 1
+    found.score_next = 0
+    assert (model.estimate(found).d_lo, model.estimate(found).d_hi) == (1, 2)
+
+    found.b_on = (750, 760, 755, 752)
+    assert model.estimate(found).lab == 150 + 25
+
+
+# step schedule
+
+@pytest.mark.parametrize("d", range(1, 1201))
+def test_step_schedule(d):
+    steps = model.pass_steps(d)
+    assert len(steps) <= model.MAX_STEPS
+    if d % 5:
+        assert len(steps) == model.MAX_STEPS
+    a_bits = [step.bit for step in steps if step.kind == model.STEP_A]
+    b_bits = [step.bit for step in steps if step.kind == model.STEP_B]
+    assert a_bits == list(range(model.DATA_BITS))
+    assert b_bits == list(range(model.DATA_BITS))
+    split = sum(1 for step in steps if step.kind == model.STEP_A and not step.parts)
+    assert split == (model.DATA_BITS - (d + 9) // 10 if d % 10 == 0 and d < 1120 else 0)
+
+
+# decoding
+
+CLASSES = {
+    "not a multiple of 5": 2 * 437,
+    "a multiple of 5": 2 * 615,
+    "a multiple of 10": 2 * 300,
+    "half a sample late": 2 * 851 + 1,
+}
+
+
+@pytest.mark.parametrize("offset_half", CLASSES.values(), ids=CLASSES.keys())
+def test_clean_pairs_decode(offset_half):
+    decoded = 0
+    for seed in range(4):
+        rng = random.Random(seed)
+        bits_a = model.df17_message(rng)
+        bits_b = model.df17_message(rng)
+        replies = [model.Reply(200, bits_a, 55, 0.0), model.Reply(200 + offset_half, bits_b, 165, 0.6)]
+        samples = model.synthesize_beam(replies, model.beam_noise(2700, rng))
+        found, _ = model.run_chip(model.interleave([samples] + [[0] * len(samples)] * 3))
+        if len(found) != 1 or found[0].found.t_a != 100:
+            continue
+        item = found[0]
+        if offset_half // 2 not in (item.estimate.d_lo, item.estimate.d_hi):
+            continue
+        chosen = item.chosen_pass
+        assert chosen.bits_a == bits_a
+        assert chosen.bits_b == bits_b
+        assert chosen.syndrome_a == 0 and chosen.syndrome_b == 0
+        decoded += 1
+    assert decoded >= 1
+
+
+def test_modulo_metrics_match_unbounded(built):
+    mismatches = []
+    for name, samples, result, levels in all_passes(built):
+        exact = model.decode_pass(samples, result.d, *levels, metric_bits=None)
+        if exact.summary() != result.summary():
+            mismatches.append(name)
+    assert not mismatches
+
+
+def test_fourteen_bit_metrics_fail_full_scale(built):
+    chips, _ = built
+    fullscale = next(found for case, _, found, _, _ in chips if case.name == "fullscale")
+    failures = []
+    for item in fullscale:
+        est = item.estimate
+        for result in item.passes:
+            narrow = model.decode_pass(item.samples, result.d, est.la, est.lb, est.lab, metric_bits=14)
+            exact = model.decode_pass(item.samples, result.d, est.la, est.lb, est.lab, metric_bits=None)
+            spread = max(exact.metrics) - min(exact.metrics)
+            if narrow.summary() != exact.summary():
+                failures.append((result.d, spread, narrow.zero_syndromes, exact.zero_syndromes))
+    assert failures
+    assert all(spread >= 1 << 13 for _, spread, _, _ in failures)
+    assert any(narrow < exact for _, _, narrow, exact in failures)
+
+
+# chip cases
+
+def test_bist_case_pairs_c_without_the_reset(built):
+    chips, _ = built
+    case, words, found, _, _ = next(entry for entry in chips if entry[0].name == "bist_mid")
+    c_start = (case.bist_start + 2400) // model.BEAMS
+    unreset, _ = model.run_chip(words)
+    assert any(item.found.t_a + item.found.d0 > c_start - model.HISTORY
+               and item.found.t_a < c_start for item in unreset)
+    assert not any(item.found.t_a < c_start < item.found.t_a + model.REPLY_SAMPLES
+                   and item.beam == 0 for item in found)
+
+
+def test_records_match_chosen_pass(built):
+    chips, _ = built
+    for _, _, found, _, _ in chips:
+        for item in found:
+            record_a, record_b = item.records
+            chosen = item.chosen_pass
+            assert model.bits_from_int(int.from_bytes(bytes(record_a[1:15]), "big")) == chosen.bits_a
+            assert model.bits_from_int(int.from_bytes(bytes(record_b[1:15]), "big")) == chosen.bits_b
+            tick_a = int.from_bytes(bytes(record_a[16:19]), "big")
+            tick_b = int.from_bytes(bytes(record_b[16:19]), "big")
+            assert tick_a == item.found.t_a
+            assert tick_b - tick_a == chosen.d
+            assert record_a[0] >> 7 == 0 and record_b[0] >> 7 == 1
+
+
+def different_files(expected, actual):
+    """Paths, below either folder, that are missing on one side or differ."""
+    def contents(folder):
+        return {path.relative_to(folder): path.read_bytes()
+                for path in Path(folder).rglob("*") if path.is_file() and path.name != "README.rst"}
+
+    left = contents(expected)
+    right = contents(actual)
+    return sorted(str(path) for path in left.keys() | right.keys() if left.get(path) != right.get(path))
+
+
+def test_cases_are_current(built):
+    chips, lanes = built
+    make_cases.write_all(CHECK_FOLDER, chips, lanes)
+    names = {path.name for path in (ROOT / "tests" / "cases").iterdir()}
+    assert {case.name for case, *_ in chips} | {"lane", "README.rst"} == names
+    assert not different_files(ROOT / "tests" / "cases", CHECK_FOLDER)
+
+
+def test_file_compare_sees_a_change(tmp_path):
+    first = tmp_path / "first"
+    second = tmp_path / "second"
+    for folder in (first, second):
+        (folder / "lane").mkdir(parents=True)
+        (folder / "lane" / "index.hex").write_text("18\n")
+    (second / "lane" / "index.hex").write_text("19\n")
+    assert different_files(first, second)
