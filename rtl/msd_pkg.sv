@@ -1,7 +1,7 @@
 package msd_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int MACROS = 9 + LANES;
 
   // reply framing, in samples from a reply's first preamble sample
