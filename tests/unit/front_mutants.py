@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Plants one bug at a time in a copy of the RTL and expects a bench to fail."""
+
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+BUILD = ROOT / "build" / "front" / "mutants"
+
+# name, file, original text, planted text, make target, case
+MUTANTS = [
+    ("ring_byte_order", "msd_capture.sv",
+     "ring_wr_data <= {popped_value, partial[popped_beam]};",
+     "ring_wr_data <= {partial[popped_beam], popped_value};",
+     "front-test", "traffic"),
+    ("no_write_priority", "msd_sram_sp512x32.sv",
+     "assign rd_accept = rd_en && !wr_en;",
+     "assign rd_accept = rd_en;",
+     "front-test", "traffic"),
+    ("peak_strict", "msd_detector.sv",
+     "assign peak = s2_score >= s2_score_next;",
+     "assign peak = s2_score > s2_score_next;",
+     "front-test", "front_ties"),
+    ("delta_weight", "msd_detector.sv",
+     "+ 11'({edge_sample[3], 1'b0}) + 11'({edge_sample[8], 1'b0});",
+     "+ 11'({edge_sample[3], 1'b0}) + 11'({edge_sample[7], 1'b0});",
+     "front-test", "workload"),
+    ("frame_ignored", "msd_capture.sv",
+     "assign push_beam = frame_in ? 2'd0 : next_beam;",
+     "assign push_beam = next_beam;",
+     "front-test", "fullscale +slip_after=1000"),
+    ("divider_constant", "msd_estimator.sv",
+     "product = 23'(dividend) * 23'd1639;",
+     "product = 23'(dividend) * 23'd1638;",
+     "front-estimator", ""),
+    ("lab_clamp", "msd_estimator.sv",
+     "(lab_halfway[8] ? 8'd255 : lab_halfway[7:0])",
+     "lab_halfway[7:0]",
+     "front-estimator", ""),
+    ("youngest_first", "msd_dispatch.sv",
+     "if (j < i && eligible[j] && order[order_index(j, i)]) begin",
+     "if (j < i && eligible[j] && !order[order_index(j, i)]) begin",
+     "front-dispatch", ""),
+    ("no_pending", "msd_dispatch.sv",
+     "assign lane_ready = lane_free & ~pending;",
+     "assign lane_ready = lane_free;",
+     "front-dispatch", ""),
+    ("age_limit_inclusive", "msd_dispatch.sv",
+     "(ring_time - slot_ta[i] > 16'(AGE_LIMIT))",
+     "(ring_time - slot_ta[i] >= 16'(AGE_LIMIT))",
+     "front-dispatch", ""),
+]
+
+
+def main():
+    chosen = [mutant for mutant in MUTANTS if len(sys.argv) == 1 or mutant[0] in sys.argv[1:]]
+    survivors = 0
+    for name, source, original, planted, target, case in chosen:
+        folder = BUILD / name
+        if folder.exists():
+            shutil.rmtree(folder)
+        (folder / "rtl").mkdir(parents=True)
+        for path in (ROOT / "rtl").glob("*.sv"):
+            shutil.copy(path, folder / "rtl" / path.name)
+        text = (folder / "rtl" / source).read_text()
+        if text.count(original) != 1:
+            print(f"front_mutants: {name}: the original text is not in {source} exactly once")
+            return 1
+        (folder / "rtl" / source).write_text(text.replace(original, planted))
+        command = ["make", "-s", "-f", "tests/unit/front.mk", target,
+                   f"FRONT_RTL_DIR={folder / 'rtl'}", f"FRONT_BUILD={folder}"]
+        if case:
+            case_name, *plusargs = case.split()
+            command.append(f"FRONT_CASE={case_name}")
+            command.append(f"FRONT_PLUSARGS={' '.join(plusargs)}")
+        run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        (folder / "make.log").write_text(run.stdout + run.stderr)
+        # A mutant counts as killed only when a bench ran and reported a failure.
+        killed = run.returncode != 0 and re.search(r"\d+ passed, [1-9]\d* failed", run.stdout)
+        survivors += 0 if killed else 1
+        print(f"front_mutants: {name} {'killed' if killed else 'SURVIVED'}")
+    print(f"front_mutants: {len(chosen) - survivors} passed, {survivors} failed")
+    return 1 if survivors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
