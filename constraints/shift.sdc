@@ -1,0 +1,62 @@
+# Scan shift mode: the clk pad clocks every core register at 25 MHz
+
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name tck -period 100.0 [get_ports jtag_tck]
+
+# shift: test clock mux on the scan clock, reset synchronizers bypassed
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The timer lets both clocks through the sample clock mux despite its held
+# select, so the unused leg (sample clock) is cut here.
+set_disable_timing -from A0 -to X [get_cells u_core/u_smp_clock_mux.u_mux]
+
+source constraints/common.tcl
+
+# Scan pins get 40% of the shift period on each side, which a tester meets easily.
+set scan_inputs [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}]
+set scan_outputs [get_ports {rpl_data[0] rpl_data[1] rpl_data[2] rpl_data[3]}]
+set_input_delay {*}[at_mean_arrival clk] -max 16.0 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 16.0 $scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0.0 $scan_outputs
+
+# JTAG, launched and budgeted on the falling edge of TCK
+set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
+set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
+set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
+set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
+set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+
+# pins that no scan pattern times
+set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready
+  smp_clk smp_data[4] smp_data[5] smp_data[6] smp_data[7] smp_frame}]
+set async_outputs [get_ports {rpl_data[4] rpl_data[5] rpl_data[6] rpl_data[7] rpl_valid rpl_clk
+  spi_miso bist_done}]
+
+# rst_n reaches every register directly in test mode. Half a shift period
+# bounds that tree, and the tester changes it only between shifts.
+set_max_delay 20.0 -ignore_clock_latency -from $async_inputs
+
+# The tester changes these pins only between shifts.
+set_false_path -hold -from $async_inputs
+
+# The tester does not strobe these pins during shift.
+set_max_delay 20.0 -ignore_clock_latency -to $async_outputs
+
+# No strobe, so no hold check.
+set_false_path -hold -to $async_outputs
+
+# clock crossings
+
+# bist_done and bist_fail reach the TAP through msd_sync, and the boundary cells sample core outputs.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+
+# The scan clock and TCK come from different sources.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# The BIST start toggle crosses from TCK into the core through msd_sync.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+
+# The start toggle has no hold relation to the scan clock.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -1,0 +1,234 @@
+Physical flow
+=============
+
+The chip is built flat, from the padded top ``nkongsamba`` down. Yosys
+synthesizes the RTL, and plain OpenROAD scripts take the netlist through
+the floorplan, the power grid and global placement with timing repair.
+Every stage is a make target.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result in ``build/flow/results``
+   * - ``make synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``, with the cell table in ``build/flow/reports/synth_cells.txt``
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl`` with ``flow/pads.tcl`` and ``flow/pdn.tcl``
+     - ``2_floorplan.odb``
+   * - ``make place``
+     - ``flow/place.tcl``
+     - ``3_place.odb`` and ``3_place.def``
+   * - ``make ci-place``
+     - the above from a clean build, then ``flow/ci_checks.tcl`` and ``scripts/check_floorplan.py``
+     - logs in ``build/flow/logs``
+
+Settings are grouped by stage in ``flow/config.mk``. The kit's views are read
+in place from ``$PDK_ROOT``, and the platform's wire models come from
+``$FLOW_HOME``. Runs use eight threads (``NUM_CORES``).
+
+Synthesis keeps each unit of the core as its own module, so that the cell
+table can be read per unit and the two lanes never share a register. The
+logic cell count excludes buffers and ties, and it is the figure that sets
+``LANES``. ABC maps for delay at the slow corner with an 8.333 ns target.
+Pads are kept out of mapping, because ABC otherwise uses input pads as
+buffers. Register names survive, so the scan and constraint scripts can
+find the TCK domain by name.
+
+``ci-place`` fails on an unconstrained endpoint, an unclocked register, a
+register with two clocks, a name in a constraint that matches nothing, a
+supply pin off its net, a broken grid, an illegal macro, or any miss of the
+floorplan check below.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Samples enter on the
+west side, fill the ring, cross the macro field to the lanes in the east,
+and leave as records on the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - How it is reached
+   * - Die
+     - 2,570.4 um square
+     - core plus 360 um a side
+   * - Core
+     - 1,850.4 x 1,844.6 um
+     - rows of 3.78 um inside the 360 um margin
+   * - Pad band
+     - 140 um seal ring and bond pad, 180 um pad, 40 um to the core
+     - the 40 um holds the core ring (4 + 10 + 5 + 10 um)
+   * - Ring field
+     - 853.3 x 1,045.4 um
+     - 2 x 416.64 + 20 wide, 4 x 191.34 + 2 x 120 + 40 tall
+   * - East part
+     - about 977 um wide
+     - core width less the field and its 20 um halo
+
+Each beam b owns banks 2b and 2b+1, which sit side by side 20 um apart with
+2b in the west column. The field is flush with the west core edge and
+centred on the core's middle. Beams 0 and 1 face channel A, beams 2 and 3
+channel B. In each pair the even beam sits above the channel in R0 and the
+odd beam below it in MX, so all pins of a pair open into its 120 um
+channel. The SRAM pins lie on one long edge, and this is why the rows come
+in facing pairs. The two pairs are 40 um apart back to back.
+
+The keep-outs are hard placement blockages. A bank has 10 um on its pin
+edge and 20 um on the others. The lane memories and the reply queue have
+40 um all round. The 20 um gap between the two columns and the 40 um gap
+between the pairs carry wires only. They get soft blockages, so the placer
+stays out but repair buffers may still go in.
+
+Lane 0's decision memory sits on the north core edge in R0 with its pins
+facing south, and lane 1's on the south edge in MX facing north. Both are
+centred over the east part. The reply queue sits flush with the east edge,
+just above the core's middle, in R0 with its pins facing down to the
+output logic by the east pads.
+
+Pads
+----
+
+The ring has 16 pads a side, placed evenly, so an I/O filler always
+separates two pads. ``flow/pads.tcl`` holds the order, and the BSDL and pad
+list follow it. West and east run from south to north, north and south from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads in order
+   * - West
+     - iovdd, iovss, smp_data[0:3], vss, smp_clk, smp_frame, vdd, smp_data[4:7], iovss, iovdd
+   * - East
+     - iovdd, iovss, rpl_data[0:3], vss, rpl_clk, rpl_valid, vdd, rpl_data[4:7], iovss, iovdd
+   * - North
+     - iovdd, iovss, spi_sclk, spi_cs_n, spi_mosi, spi_miso, vdd, vss, clk, rst_n, vdd, vss, pps, downlink_ready, iovss, iovdd
+   * - South
+     - iovdd, iovss, jtag_tck, jtag_tms, jtag_tdi, jtag_tdo, jtag_trst_n, vdd, vss, test_mode, scan_en, bist_done, vdd, vss, iovss, iovdd
+
+Each bus keeps its clock pad in its middle, between a core supply pair, so
+the clock sees the same pad and wire as the bits on either side. The clock
+pad sits in the middle of the north side, where the core clock trunk starts
+towards the core centre. The I/O supplies sit at the ends of each side.
+
+Power grid
+----------
+
+The core ring runs on TopMetal1 and TopMetal2 with 10 um lines 5 um apart,
+which is the kit's spacing for TopMetal2 lines over 5 um wide. Each core
+supply pad joins the ring with straps of the ring's width. The mesh has
+4 um straps on a 50 um pitch on both top metals, narrow enough that the
+normal 2 um spacing applies. Metal1 rails follow the rows. The mesh does
+not reach into an SRAM, so each macro gets Metal5 straps (2 um on a 20 um
+pitch) across its upright Metal4 supply pins, tied up to the TopMetal1
+straps. Signals use Metal2 to Metal5, with Metal1 for pin access.
+
+Scan
+----
+
+Every register except those of the TCK domain (the TAP and the boundary
+cells) is replaced by a scan flop before the grid is built, because the
+tool fails once a grid exists. Until the chains are stitched, each scan
+flop takes scan_en and feeds its own output back as scan data, so no scan
+pin floats and shift mode has no unconstrained endpoint.
+
+Clocks by mode
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - test_mode, scan_en
+   * - func
+     - core_clk (pad clk, 8.333 ns), smp_clk (25 ns), rpl_clk (core_clk by 3 at its pad), tck (100 ns)
+     - 0, 0
+   * - shift
+     - clk (pad clk, 40 ns) for every core register, tck
+     - 1, 1
+   * - bist
+     - core_clk, tck
+     - 0, 0
+   * - jtag
+     - tck
+     - 0, 0
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock, with
+5% early and late derates on cells and nets. Every input is driven by
+sg13g2_buf_4 and every output carries 10 pF. Port delays count from the
+mean clock arrival at the registers (``at_mean_arrival``).
+
+rpl_clk is a generated clock on the ``rpl_clk`` port, with edges 1, 3 and 7
+of core_clk, so it is high for one core cycle in three. Its data leaves on
+the core edge where rpl_clk falls and is taken on the next rising edge of
+rpl_clk, two core cycles later. The output delay of 11 ns counts against
+rpl_clk at its pad.
+
+The JTAG inputs are budgeted 40 ns after the falling edge of TCK and taken
+on the rising edge. TDO is launched on the falling edge and budgeted 50 ns
+from it.
+
+Timing exceptions
+-----------------
+
+Every exception stands in the SDC with its reason right above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - Multicycle 2 (setup, start) and 1 (hold, start) from core_clk to rpl_clk
+     - func
+     - Reply data changes only where rpl_clk falls, two core cycles before the capturing edge
+   * - Max delay 8.333 ns and no hold from rst_n, jtag_trst_n, the SPI inputs, pps and downlink_ready
+     - func, bist
+     - These enter through synchronizers, so only the wire to the first stage is bounded
+   * - Max delay 8.333 ns and no hold to spi_miso and bist_done
+     - func, bist
+     - No clock of ours times them outside the chip
+   * - Max delay 8.333 ns and no hold between core_clk and smp_clk, and between core_clk and tck
+     - func, bist
+     - Gray pointers and synchronized toggles cross between unrelated oscillators
+   * - Max delay 25 ns and no hold from smp_clk to tck, and from tck to rpl_clk
+     - func
+     - Boundary cells sample the bus pads at any time, and drive the reply pads only under EXTEST
+   * - Max delay 40 ns to the capture cells and 50 ns from the update cells, no hold
+     - jtag
+     - Under EXTEST the tester holds the pads still between Update-DR and Capture-DR
+   * - Max delay 20 ns and no hold on the pins that no scan pattern times, and between clk and tck
+     - shift
+     - Half the shift period, and the tester changes these pins only between shifts
+   * - Timing disabled through the unused leg of the sample clock mux
+     - func, bist, shift
+     - The timer lets both clocks through the mux despite its held select
+   * - Case analysis on test_mode and scan_en
+     - every mode
+     - They define the mode
+
+No clock groups are used. The clocks are asynchronous to each other, but a
+group would remove the bound that every crossing must keep.
+
+Checks of the placed design
+---------------------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the flow's settings and
+the pad list. It checks utilization against 52% within 5 points, every
+macro inside the core, on the grid and clear of the others and of the pads,
+each bank's place and orientation, the lane memories on their edges, the
+reply queue on the east edge between them, no cell inside a hard keep-out,
+the pads of each side in the listed order with the supplies the interface
+page gives, no abutting pads, signal routing within Metal1 to Metal5, and
+scan flops everywhere outside the TCK domain.

@@ -1,0 +1,55 @@
+# Flow settings for the padded chip nkongsamba, by stage
+
+export DESIGN_NAME := nkongsamba
+export FLOW_BUILD ?= build/flow
+export NUM_CORES ?= 8
+
+# kit views, all read in place from the PDK
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io_notracks.lef
+export SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+
+export SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# synthesis
+export CLOCK_PERIOD_PS := 8333
+export ABC_DRIVER := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+# Pads are kept out of mapping, because ABC otherwise takes input pads for buffers.
+# The clock gate and the clock mux cells are instantiated by their wrappers only.
+export DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export SYNTH_UNITS := msd_core msd_capture msd_ring msd_detector msd_estimator msd_dispatch \
+  msd_lane msd_result msd_reply_queue msd_reply_out msd_pps msd_spi msd_regs msd_mbist msd_tap
+
+# floorplan: square die, 16 pads a side, core ring in the 40 um between pads and core
+export DIE_SIZE := 2570.4
+export CORE_MARGIN := 360
+export PAD_OFFSET := 140
+export SITE := CoreSite
+
+# macro keep-outs in um
+export FIELD_PIN_HALO := 10
+export FIELD_HALO := 20
+export MACRO_HALO := 40
+export FIELD_CHANNEL := 120
+export FIELD_COLUMN_GAP := 20
+export FIELD_PAIR_GAP := 40
+
+# scan: flops of the TCK domain stay plain
+export SCAN_KEEP_PLAIN := u_tap/* *bsr*
+
+# placement and repair
+export PLACE_DENSITY := 0.60
+export MIN_ROUTING_LAYER := Metal2
+export MAX_ROUTING_LAYER := Metal5
+export SETUP_SLACK_MARGIN := 0.0
+export HOLD_SLACK_MARGIN := 0.03
+export TARGET_UTILIZATION := 52
