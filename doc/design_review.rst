@@ -97,8 +97,11 @@ run that covers it.
        460-cycle goal and gives 10 macros.
      - moderate
      - LANES = 2 underlies the floorplan, the macro count and the goal,
-       which are redone if the count moves LANES.
-     - first synthesis record (runs/)
+       which are redone if the count moves LANES. The first synthesis
+       gave 47,845 logic cells with two lanes and 32,268 with one, so
+       LANES is 1, with 10 macros and a goal of 920 cycles a pair. The
+       locked 460 assumes two lanes and is listed as open.
+     - first synthesis record (runs/), workload (pair_cycles)
    * - D1
      - B 1,120 samples after A, both at 220: A's last two bits are
        never shifted out, so a state with both replies' last two bits

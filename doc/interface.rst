@@ -270,7 +270,7 @@ rst_n and by a write of 1 to CONTROL.clear.
    * - 0x01
      - CONFIG
      - RO
-     - 0x0102
+     - 0x0101
      - Bits 15:8 revision, bits 3:0 LANES
    * - 0x02
      - CONTROL
@@ -326,8 +326,8 @@ rst_n and by a write of 1 to CONTROL.clear.
      - BIST_FAIL
      - RO
      - 0
-     - One bit a macro: bits 7:0 ring banks 0 to 7, bits 9:8 decision
-       memories of lanes 0 and 1 (bit 10 for lane 2), bit 15 the reply
+     - One bit a macro: bits 7:0 ring banks 0 to 7, bit 8 the decision
+       memory of lane 0 (bits 9 and 10 for lanes 1 and 2 where built), bit 15 the reply
        queue
 
 The registers belong to the core_clk domain and are cleared by rst_n.
@@ -378,7 +378,7 @@ Memory BIST
 -----------
 
 A BIST run starts from SPI (CONTROL.bist_start) or from JTAG (the MBIST
-instruction). It runs March C- on all 11 macros at once, with solid
+instruction). It runs March C- on all 10 macros at once, with solid
 backgrounds, and takes about 5,200 core_clk cycles. A start request
 during a run is ignored.
 

@@ -5,8 +5,8 @@ Nkongsamba-MSD is a four-beam Mode S collision decoder. It sits behind
 the digitizer of a space ADS-B payload and recovers pairs of
 overlapping 1090ES replies. It is one flat IHP SG13G2 chip, the padded
 top ``nkongsamba`` with the core ``msd_core`` below it. The core clock
-is 120 MHz (8.333 ns). The design has about 32,000 logic cells and 11
-SRAMs, and the trellis lanes are its largest part.
+is 120 MHz (8.333 ns). The design has about 32,000 logic cells and 10
+SRAMs, and the trellis lane is its largest part.
 
 What the chip shows at its pads and registers is in the interface
 page. This page says how the chip works inside, with every rule that
@@ -95,7 +95,7 @@ Units and data flow
    * - Memory BIST
      - ``msd_mbist``
      - core_clk
-     - March C- on the 11 macros through their BIST ports
+     - March C- on the 9 + LANES macros through their BIST ports
    * - Test access
      - ``msd_tap``, ``msd_bsr_cell``
      - tck
@@ -109,9 +109,12 @@ Units and data flow
      - Every synchronizer, clock gate and macro sits behind one of
        these
 
-The number of lanes is ``LANES`` in ``msd_pkg`` (1 to 3). The macro
-count is 9 + LANES. The floorplan and the throughput goal are laid out
-for LANES = 2.
+The number of lanes is ``LANES`` in ``msd_pkg`` (1 to 3), set by the
+first synthesis to the count nearest 32,000 logic cells. A lane came out
+at about 14,800 logic cells, so LANES is 1 (32,268 logic cells against
+47,845 with two lanes). The macro count is 9 + LANES, 10 here. The
+floorplan and the throughput figure below are laid out for one lane,
+and every unit is written for any LANES from 1 to 3.
 
 The sample flow is from west to east. Samples enter at the west pads,
 cross into core_clk in the capture and go both to the detector and, four
@@ -425,12 +428,13 @@ Latency and throughput
 
 A pass takes at most 448 steps plus 2 turnaround cycles, 450 cycles. A
 short pass may wait for the other region's traceback, at most 452
-cycles. A lane therefore takes at most 904 cycles a pair, and two lanes
-resolve one pair every 452 cycles, against the 460 that 920/LANES
-allows. The bench prints ``FIGURE pair_cycles N`` from the workload: a
-burst of four pairs, one in each beam, ending together so that both
-lanes run back to back, where N is the number of core cycles between
-the last bytes of the second and the fourth pair, divided by two.
+cycles. A lane therefore takes at most 904 cycles a pair plus a few
+cycles of hand-over, and LANES lanes resolve one pair every 920/LANES
+cycles, 920 with the one lane of this chip. The bench prints ``FIGURE
+pair_cycles N`` from the workload: a burst of four pairs, one in each
+beam, ending together so that the lane runs back to back, where N is
+the number of core cycles between the last bytes of pair LANES and of
+the fourth pair, divided by 4 - LANES.
 
 The latency runs from the later reply's last sample at the west pads to
 the pair's last byte at the east pads, with a free lane and
@@ -546,9 +550,9 @@ data flow, from west to east.
 - The capture registers and the FIFO sit at the channels' west mouths
   and in the strips above and below the field, next to the sample pads.
   The read buses leave the channels eastward.
-- Lane 0 fills the north-east, with its decision memory along the north
-  core edge, pins facing south. Lane 1 fills the south-east, with its
-  memory along the south edge, pins facing north.
+- The lane fills the east part, with its decision memory along the
+  north core edge, pins facing south. With more lanes, lane 1 takes the
+  south-east with its memory along the south edge, pins facing north.
 - The reply queue sits at the east edge between the lanes, pins facing
   the output logic by the east pads.
 - SPI, registers and time base sit in the north-west by their pads. The
@@ -568,14 +572,14 @@ wider than 5 um keep 5 um apart wherever they run side by side for over
 50 um.
 
 The peak load is the larger of the collision workload and BIST on all
-11 macros. BIST draws about 55 mW in the macros alone against about 22
+10 macros. BIST draws about 55 mW in the macros alone against about 22
 mW in the workload, and we budget 100 mW in total. The IR target is 2%
 at 1.25 times peak. Static drop is linear in current, so the limit at
 the peak run's own power is 1.6%. The workload's activity is taken from
 the window in which both lanes are busy, which the bench reports.
 
 core_clk's trunk runs from the north pad to the core centre, with
-branches to the eight bank channels, the lanes and the rest. Trunk nets
+branches to the eight bank channels, the lane and the rest. Trunk nets
 down to the level above the leaves use twice the minimum width and
 spacing. Insertion delay must be at most 3.5 ns and skew at most 0.6
 ns at the slow corner, pad included.
