@@ -35,21 +35,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "smp_clk", "period_ns": 25, "target_ns": 25},
-    {"port": "jtag_tck", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 25,
+      "target_ns": 25
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "nkongsamba_tb",
-    "files": ["tb/msd_tb_pkg.sv", "tb/nkongsamba_tb.sv"],
+    "files": [
+      "tb/msd_tb_pkg.sv",
+      "tb/nkongsamba_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=reset",
+      "+test=trst",
+      "+test=downlink +seed=3",
+      "+test=spi",
+      "+test=jtag",
+      "+test=mbist_jtag",
+      "+test=mbist_spi",
+      "+test=fullscale",
+      "+test=reset_minimum +seed=7"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/msd_model.py",
@@ -59,7 +97,15 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
