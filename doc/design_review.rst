@@ -33,7 +33,7 @@ run that covers it.
        against 460.
      - serious
      - Steps start only at data chip starts (448 at most). Known-level
-       edges split a window into scored sub-segments. A three-word
+       edges split a window into scored sub-segments. A 16-word
        window with fetch-ahead hides capture writes.
      - test_model step bound over d = 1 to 1,200, workload
        (pair_cycles)

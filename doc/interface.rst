@@ -204,7 +204,9 @@ records by beam and time stamp.
 The time stamp of A is the time of A's first preamble sample at the
 west pads, counted in 100 ns ticks from the last PPS rising edge. It is
 exact to within 3 ticks, because the sample bus and the core clock are
-asynchronous. The time stamp of B is A's time stamp plus the offset of
+asynchronous. A reply whose first 51 samples straddle a PPS edge is
+stamped by a borrow from the new second's count, so its stamp is off
+by the amount by which that second differed from 10,000,000 ticks. The time stamp of B is A's time stamp plus the offset of
 the chosen pass, exactly, with the tick count carried into the second
 count at 10,000,000. Every other field of a record is fixed by the
 sample values alone and is reproduced bit for bit by the reference
@@ -214,7 +216,8 @@ The time base
 -------------
 
 ``pps`` passes through a synchronizer. On its rising edge the tick count
-restarts at 0 and the second count adds one. Without PPS the tick count
+restarts at 0 and the second count adds one. A PPS already high when
+rst_n rises is not taken as an edge. Without PPS the tick count
 runs from 0 to 9,999,999 and then adds a second. A tick is 12 core_clk
 cycles. rst_n clears both counts.
 
@@ -238,9 +241,11 @@ frame is 24 bits, most significant bit first:
      - Write data from the master, or read data to the master
 
 A read frame returns the register's value as it was when the address
-bits were complete. A write takes effect when the 24th bit is sampled.
-A frame with more or fewer than 24 SCLK rising edges before
-``spi_cs_n`` rises is ignored, and a short write changes nothing.
+bits were complete (the 8th rising edge). A write takes effect when
+``spi_cs_n`` rises after exactly 24 SCLK rising edges. A frame with more
+or fewer than 24 rising edges is ignored, so a short or long write
+changes nothing. ``spi_miso`` is driven from the first falling edge of
+SCLK after the address bits.
 ``spi_miso`` is driven only while ``spi_cs_n`` is low, and is high
 impedance while the core is in reset.
 
@@ -250,8 +255,8 @@ stay high for 100 ns between frames.
 Registers
 ---------
 
-Registers are 16 bits. Reads of unlisted addresses return 0, and writes
-to them are ignored. Counters saturate at 65,535 and are cleared by
+Registers are 16 bits. Reads of unlisted addresses and of unused bits
+return 0, and writes to them are ignored. Counters saturate at 65,535 and are cleared by
 rst_n and by a write of 1 to CONTROL.clear.
 
 .. list-table:: Register map
@@ -278,7 +283,8 @@ rst_n and by a write of 1 to CONTROL.clear.
      - 0x0001
      - Bit 0 enable: detection runs while it is 1. Bit 1 bist_start:
        write 1 to start a memory BIST run, reads 0. Bit 2 clear: write
-       1 to clear the counters, reads 0.
+       1 to clear the counters, reads 0. Every write sets enable from
+       bit 0, so 0x0005 clears the counters and keeps detection on.
    * - 0x03
      - STATUS
      - RO
@@ -367,9 +373,10 @@ does not reset it. In Capture-IR the instruction register loads 0b0001.
      - 1 bit, captures 0
 
 The boundary register covers every signal pad except the five TAP pads
-and ``test_mode``. Clock inputs (``clk``, ``smp_clk``) have
-observe-only cells. Each output pad has one cell, and ``spi_miso`` has
-a second cell for its output enable. The cell order, from TDI to TDO,
+and ``test_mode``, 31 cells in all. Input pads have observe cells
+(BC_4), which capture the pad and pass it straight to the core. Each
+output pad has one BC_1 cell, and ``spi_miso`` has a second BC_1 cell
+for its output enable. The cell order, from TDI to TDO,
 is given in the BSDL file, which the build writes beside the pad list.
 Under EXTEST the core keeps running, and only the pads see the boundary
 register. The BSDL compliance pattern is ``test_mode`` low.

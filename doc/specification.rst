@@ -152,7 +152,7 @@ cycle t is in the lane's edge register at the end of cycle t + 2.
 
 A capture write takes its bank for the cycle, and the ring then refuses
 that bank's read and says so with the read data. One word a beam is
-written every 48 core cycles on average, so the lane's three-word
+written every 48 core cycles on average, so the lane's 16-word
 window and fetch-ahead hide the lost reads.
 
 Everything behind the FIFO accepts a sample in every cycle, because the
@@ -394,7 +394,13 @@ Pass outcome. Each pass gives A's 112 bits, B's 112 bits, both
 syndromes and F. The better pass is the one with more zero syndromes,
 and then the one with the lower F; on a tie the first pass.
 
-Lane timing. The front end issues at most one step a cycle. It issues
+Lane timing. A ring read takes four cycles from the lane's request to
+its window registers, and a step takes up to 1.25 words, so the lane
+keeps a window of 16 words and fetches ahead of the step it issues. The
+busy flag of a region is set at its pass's first step and cleared when
+the traceback has requested the region's last word. When both regions
+wait for a traceback, the older pass goes first. The front end issues
+at most one step a cycle. It issues
 a step only when every sample of the step's window has been written to
 the ring (position below ring_time) and is in its window registers;
 otherwise it issues a bubble. The add-compare-select advances only on
