@@ -116,13 +116,19 @@ module msd_capture (
 
   assign word_done = keep && time_count[1:0] == 2'd3;
 
+  // Each beam shifts its first three samples in from the top, so the
+  // earliest lands in bits 7:0 by the time the fourth arrives.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       for (int b = 0; b < 4; b++) begin
         partial[b] <= '0;
       end
-    end else if (keep && !word_done) begin
-      partial[popped_beam][8*time_count[1:0] +: 8] <= popped_value;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (keep && !word_done && popped_beam == 2'(b)) begin
+          partial[b] <= {popped_value, partial[b][23:8]};
+        end
+      end
     end
   end
 
