@@ -55,12 +55,3 @@ workload = "test=workload"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 
-# A mutant on a gate's clock pin delays that one gated clock by a
-# simulation delta against every free register, a race no layout has.
-[[mutants.keep]]
-module = "msd_clock_gate"
-reason = "wraps the kit's clock gate cell, whose clock pin is part of the clock tree"
-
-[[mutants.keep]]
-module = "msd_clock_mux"
-reason = "wraps the kit's test clock mux cell, whose inputs and output are clocks"
