@@ -24,9 +24,11 @@ host-test: $(HOST_BUILD)/obj_host/Vhost_tb $(HOST_BUILD)/obj_reply/Vreply_tb hos
 	grep -q "^REPLY TB PASS" $(HOST_BUILD)/reply_tb.log
 
 $(HOST_BUILD)/obj_host/Vhost_tb: $(HOST_RTL) $(HOST_ROOT)/tests/unit/host_tb.sv
+	mkdir -p $(HOST_BUILD)
 	$(HOST_VERILATOR) --top-module host_tb -Mdir $(HOST_BUILD)/obj_host $^
 
 $(HOST_BUILD)/obj_reply/Vreply_tb: $(REPLY_RTL) $(HOST_ROOT)/tests/unit/reply_tb.sv
+	mkdir -p $(HOST_BUILD)
 	$(HOST_VERILATOR) +define+FUNCTIONAL --top-module reply_tb -Mdir $(HOST_BUILD)/obj_reply \
 	  $(REPLY_RTL) $(HOST_SRAM_MODELS) $(HOST_ROOT)/tests/unit/reply_tb.sv
 

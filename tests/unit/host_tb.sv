@@ -230,7 +230,7 @@ module host_tb;
     @(posedge clk);
     #(1.0);
     expect_read(7'h00, 16'h4D53, "first frame after reset");
-    check(reset_values[1] == 16'h0102, "CONFIG reset value for LANES = 2");
+    check(reset_values[1] == {8'h01, 8'(LANES)}, "CONFIG reset value shows LANES");
     for (int a = 0; a < 12; a++) begin
       expect_read(7'(a), reset_values[a], "reset value");
     end
@@ -312,7 +312,7 @@ module host_tb;
     @(negedge clk);
     drop = '1;
     repeat (10) @(negedge clk);
-    drop = 3'b010;
+    drop = (LANES + 1)'(2);
     repeat (4) @(negedge clk);
     drop = '0;
     pulse_cycles(11, record_sent);
@@ -324,7 +324,7 @@ module host_tb;
     crc_ok = '0;
     expect_read(7'h05, 16'd7, "PAIRS");
     expect_read(7'h06, 16'd9, "SINGLES");
-    expect_read(7'h07, 16'd34, "DROPS counts every source in a cycle");
+    expect_read(7'h07, 16'(10 * (LANES + 1) + 4), "DROPS counts every source in a cycle");
     expect_read(7'h08, 16'd11, "RECORDS");
     expect_read(7'h09, 16'd13, "CRC_OK counts both bits");
 
@@ -332,7 +332,7 @@ module host_tb;
     pulse_cycles(65540, pair_found);
     @(negedge clk);
     drop = '1;
-    repeat (22000) @(negedge clk);
+    repeat (66000 / (LANES + 1)) @(negedge clk);
     drop = '0;
     expect_read(7'h05, 16'hFFFF, "PAIRS saturates");
     expect_read(7'h07, 16'hFFFF, "DROPS saturates");
