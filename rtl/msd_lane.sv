@@ -98,6 +98,8 @@ module msd_lane
   logic [7:0]  lb;
   logic [7:0]  lab;
   logic [31:0] stamp;
+  logic [15:0] last_first;
+  logic [15:0] last_second;
   logic        take_job;
 
   assign take_job = start && !has_job;
@@ -112,6 +114,8 @@ module msd_lane
       lb <= '0;
       lab <= '0;
       stamp <= '0;
+      last_first <= '0;
+      last_second <= '0;
     end else if (take_job) begin
       ta_beam <= job_beam;
       ta <= job_ta;
@@ -121,6 +125,8 @@ module msd_lane
       lb <= job_lb;
       lab <= job_lab;
       stamp <= job_stamp;
+      last_first <= job_ta + 16'(job_d_lo) + LAST_OFFSET;
+      last_second <= job_ta + 16'(job_d_lo) + LAST_OFFSET + 16'd1;
     end
   end
 
@@ -174,7 +180,9 @@ module msd_lane
   assign init_d = d_lo + 11'(init_pass);
   assign init_d_mod5 = !init_pass ? d_lo_mod5 : (d_lo_mod5 == 3'd4 ? 3'd0 : d_lo_mod5 + 3'd1);
   assign first_time = ta + FIRST_OFFSET;
-  assign last_time = ta + 16'(init_d) + LAST_OFFSET;
+  // Both passes' last sample times are summed when the job is taken, so
+  // the fetch's end check starts from a register.
+  assign last_time = init_pass ? last_second : last_first;
 
   msd_lane_schedule u_schedule (
     .clk                (clk),

@@ -1,6 +1,7 @@
 // 16-state add-compare-select of a pass. The two candidates of every state
 // are compared on the old metrics by the sign of their 15-bit difference,
-// and the branch metric is added to the survivor, all in one cycle. After
+// while both candidate sums are formed, and the survivor's sum is
+// selected, all in one cycle. After
 // the last step a four-level tree finds the best state, and the 20-bit
 // running total of state 0 gives the pass's final metric.
 module msd_lane_acs
@@ -50,31 +51,65 @@ module msd_lane_acs
     assign b_less[j] = less(metric[{PAIR, 1'b1}], metric[{PAIR, 1'b0}]);
   end
 
-  // select and add
+  // Every old state adds its metric to the two branch metrics it can feed
+  // while the compare runs, so the select comes after both and the loop
+  // holds one add or one compare, not both in series.
+  function automatic logic [10:0] metric_of(input logic [1:0] chips);
+    metric_of = branch_metric[11 * chips +: 11];
+  endfunction
+
+  logic [METRIC_BITS-1:0] sum_low [16];
+  logic [METRIC_BITS-1:0] sum_high [16];
+
+  for (genvar j = 0; j < 16; j++) begin : g_sum
+    localparam logic [3:0] OLD = 4'(j);
+    logic [10:0] metric_low;
+    logic [10:0] metric_high;
+
+    always_comb begin
+      if (step_kind == KIND_A) begin
+        metric_low = metric_of({1'b0, OLD[1]});
+        metric_high = metric_of({1'b1, OLD[1]});
+      end else if (step_kind == KIND_B) begin
+        metric_low = metric_of({OLD[3], 1'b0});
+        metric_high = metric_of({OLD[3], 1'b1});
+      end else begin
+        metric_low = metric_of({OLD[3], OLD[1]});
+        metric_high = metric_low;
+      end
+    end
+
+    assign sum_low[j] = metric[j] + METRIC_BITS'(metric_low);
+    assign sum_high[j] = metric[j] + METRIC_BITS'(metric_high);
+  end
+
+  // select
   for (genvar s = 0; s < 16; s++) begin : g_state
     localparam logic [3:0] STATE = 4'(s);
     logic                   pick;
     logic [METRIC_BITS-1:0] survivor;
     logic [10:0]            metric_in;
 
-    assign metric_in = branch_metric[11 * {STATE[3], STATE[1]} +: 11];
+    assign metric_in = metric_of({STATE[3], STATE[1]});
 
     always_comb begin
       if (step_kind == KIND_A) begin
         pick = a_less[{STATE[2], STATE[1], STATE[0]}];
-        survivor = metric[{STATE[2], pick, STATE[1], STATE[0]}];
+        survivor = STATE[3] ? sum_high[{STATE[2], pick, STATE[1], STATE[0]}]
+                            : sum_low[{STATE[2], pick, STATE[1], STATE[0]}];
       end else if (step_kind == KIND_B) begin
         pick = b_less[{STATE[3], STATE[2], STATE[0]}];
-        survivor = metric[{STATE[3], STATE[2], STATE[0], pick}];
+        survivor = STATE[1] ? sum_high[{STATE[3], STATE[2], STATE[0], pick}]
+                            : sum_low[{STATE[3], STATE[2], STATE[0], pick}];
       end else begin
         pick = 1'b0;
-        survivor = metric[s];
+        survivor = sum_low[s];
       end
     end
 
     // the first step of a pass starts from zero metrics
     assign decision[s] = pick && !step_first;
-    assign next_metric[s] = step_first ? METRIC_BITS'(metric_in) : survivor + METRIC_BITS'(metric_in);
+    assign next_metric[s] = step_first ? METRIC_BITS'(metric_in) : survivor;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
