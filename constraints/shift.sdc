@@ -13,26 +13,24 @@ set_disable_timing -from A0 -to X [get_cells u_core/u_smp_clock_mux.u_mux]
 
 source constraints/common.tcl
 
-# Scan pins get 40% of the shift period on each side, which a tester meets easily.
-set scan_inputs [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}]
+# Scan outputs get 40% of the shift period, which a tester meets easily.
 set scan_outputs [get_ports {rpl_data[0] rpl_data[1] rpl_data[2] rpl_data[3]}]
-set_input_delay {*}[at_mean_arrival clk] -max 16.0 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 16.0 $scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0.0 $scan_outputs
 
-# JTAG, launched and budgeted on the falling edge of TCK
-set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+# The specification gives the scan inputs no budget in shift mode, so they
+# are bounded to 40% of the shift period from the pad instead.
+set scan_inputs [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}]
+set_max_delay 16.0 -ignore_clock_latency -from $scan_inputs
 
-# pins that no scan pattern times
+# The scan inputs keep a hold check against the shift clock.
+set_min_delay 0.0 -from $scan_inputs
+
+# pins that no scan pattern times, the TAP's among them because it rests during shift
 set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready
-  smp_clk smp_data[4] smp_data[5] smp_data[6] smp_data[7] smp_frame}]
+  smp_clk smp_data[4] smp_data[5] smp_data[6] smp_data[7] smp_frame jtag_tms jtag_tdi}]
 set async_outputs [get_ports {rpl_data[4] rpl_data[5] rpl_data[6] rpl_data[7] rpl_valid rpl_clk
-  spi_miso bist_done}]
+  spi_miso bist_done jtag_tdo}]
 
 # rst_n reaches every register directly in test mode. Half a shift period
 # bounds that tree, and the tester changes it only between shifts.

@@ -14,43 +14,58 @@ Running the flow
 
    * - Target
      - Script
-     - Result in ``build/flow/results``
+     - Result in ``build/flow``
    * - ``make synth``
      - ``flow/synth.tcl``
-     - ``1_synth.v``, with the cell table in ``build/flow/reports/synth_cells.txt``
+     - ``results/1_synth.v``, with the cell table in ``reports/synth_cells.txt``
    * - ``make floorplan``
      - ``flow/floorplan.tcl`` with ``flow/pads.tcl`` and ``flow/pdn.tcl``
-     - ``2_floorplan.odb``
+     - ``results/2_floorplan.odb``
    * - ``make place``
      - ``flow/place.tcl``
-     - ``3_place.odb`` and ``3_place.def``
+     - ``results/3_place.odb`` and ``3_place.def`` (``3_global.odb`` after global placement), timing in ``reports/place_*.txt``
    * - ``make ci-place``
      - the above from a clean build, then ``flow/ci_checks.tcl`` and ``scripts/check_floorplan.py``
-     - logs in ``build/flow/logs``
+     - logs in ``logs``
+   * - ``make groute``
+     - ``flow/groute.tcl``
+     - congestion in ``logs/4_groute.log``, core_clk endpoints in ``reports/groute_core_end.txt``
+   * - ``make picture``
+     - ``flow/picture.tcl``
+     - ``reports/place.png``, or the file named by ``PICTURE``
 
 Settings are grouped by stage in ``flow/config.mk``. The kit's views are read
 in place from ``$PDK_ROOT``, and the platform's wire models come from
 ``$FLOW_HOME``. Runs use eight threads (``NUM_CORES``).
 
 Synthesis keeps each unit of the core as its own module, so that the cell
-table can be read per unit and the two lanes never share a register. The
-logic cell count excludes buffers and ties, and it is the figure that sets
-``LANES``. ABC maps for delay at the slow corner with an 8.333 ns target.
-Pads are kept out of mapping, because ABC otherwise uses input pads as
-buffers. Register names survive, so the scan and constraint scripts can
-find the TCK domain by name.
+table can be read per unit and equal registers of two lanes are never
+merged. The logic cell count excludes buffers and ties, and it is the
+figure that sets ``LANES``. ABC maps for delay at the slow corner with an
+8.333 ns target. Pads are kept out of mapping, because ABC otherwise uses
+input pads as buffers. Register names survive, so the scan and constraint
+scripts can find the TCK domain by name. Assertions are removed before
+mapping, since the netlist reader cannot parse what they leave behind.
 
 ``ci-place`` fails on an unconstrained endpoint, an unclocked register, a
 register with two clocks, a name in a constraint that matches nothing, a
-supply pin off its net, a broken grid, an illegal macro, or any miss of the
-floorplan check below.
+supply pin off its net, an unconnected shape or instance in either grid,
+an illegal macro, or any miss of the floorplan check below. check_setup
+also lists the first stages of the synchronizers, which only a
+set_max_delay from an unclocked port bounds. Each endpoint it lists is
+therefore timed again, and only one that no constraint reaches fails. The
+port of a generated clock is not an endpoint. The global route is not part
+of ``ci-place``. We run ``make groute`` by hand to read the
+congestion of a new floorplan.
 
 Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. Samples enter on the
-west side, fill the ring, cross the macro field to the lanes in the east,
-and leave as records on the east side.
+west side, fill the ring, cross the macro field to the lane in the east,
+and leave as records on the east side. The chip has one lane
+(``LANES`` = 1), so it holds ten macros: eight ring banks, the lane's
+decision memory and the reply queue.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +74,11 @@ and leave as records on the east side.
      - Size
      - How it is reached
    * - Die
-     - 2,570.4 um square
+     - 2,610 um square
      - core plus 360 um a side
    * - Core
-     - 1,850.4 x 1,844.6 um
-     - rows of 3.78 um inside the 360 um margin
+     - 1,889.76 x 1,886.22 um
+     - 3,937 sites of 0.48 um and 499 rows of 3.78 um inside the 360 um margin (the rows start at 362.88 um)
    * - Pad band
      - 140 um seal ring and bond pad, 180 um pad, 40 um to the core
      - the 40 um holds the core ring (4 + 10 + 5 + 10 um)
@@ -71,8 +86,48 @@ and leave as records on the east side.
      - 853.3 x 1,045.4 um
      - 2 x 416.64 + 20 wide, 4 x 191.34 + 2 x 120 + 40 tall
    * - East part
-     - about 977 um wide
+     - 1,016.5 um wide
      - core width less the field and its 20 um halo
+
+Core size
+~~~~~~~~~
+
+The core is sized so that standard cells and macros fill 52% of it in the
+finished chip, not in the netlist. We start from the synthesized area and
+add what scan, the clock tree and repair will bring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - Standard cells after synthesis
+     - 698,747
+     - Yosys area at the slow corner, buffers and ties included (commit 6c4d7f1)
+   * - Scan flops
+     - 125,255
+     - 8,629 flops, each 14.5 um2 larger as ``sg13g2_sdfrbpq_1``
+   * - Tree, hold buffers and repair
+     - 144,200
+     - 17.5% of the 824,002 um2 above (15 to 20% is usual on this kit)
+   * - Macros
+     - 881,590
+     - 8 x 79,720 (1P 512x32), 150,650 (2P 512x32), 93,180 (1P 256x64)
+   * - Total
+     - 1,849,790
+     -
+
+At 52% this needs 3.557 mm2, which is a square of 1,886 um. We take a core
+of 1,889.76 x 1,886.22 um (3.564 mm2), so the planned figure is 51.9%.
+The die is the core plus the 360 um pad band on each side, 2,610 um
+square. That leaves 1,970 um of pad row a side for 16 pads of 80 um.
+After placement the cells and macros fill about 49%, because the tree and
+the final repairs are still to come. The floorplan check allows 52% plus
+or minus 5 points.
+
+Ring field
+~~~~~~~~~~
 
 Each beam b owns banks 2b and 2b+1, which sit side by side 20 um apart with
 2b in the west column. The field is flush with the west core edge and
@@ -83,16 +138,30 @@ channel. The SRAM pins lie on one long edge, and this is why the rows come
 in facing pairs. The two pairs are 40 um apart back to back.
 
 The keep-outs are hard placement blockages. A bank has 10 um on its pin
-edge and 20 um on the others. The lane memories and the reply queue have
+edge and 20 um on the others. The decision memory and the reply queue have
 40 um all round. The 20 um gap between the two columns and the 40 um gap
 between the pairs carry wires only. They get soft blockages, so the placer
 stays out but repair buffers may still go in.
 
-Lane 0's decision memory sits on the north core edge in R0 with its pins
-facing south, and lane 1's on the south edge in MX facing north. Both are
-centred over the east part. The reply queue sits flush with the east edge,
-just above the core's middle, in R0 with its pins facing down to the
-output logic by the east pads.
+Lane and reply queue
+~~~~~~~~~~~~~~~~~~~~
+
+The lane takes the whole east part. Its front end sits at the east mouths
+of the two channels, where the 256-bit read bus of the ring arrives at
+mid height. The add-compare-select array follows in the middle of the east
+part, and it writes 16 decision bits a step that the traceback reads back
+one word a cycle. The decision memory therefore sits on the north core
+edge, centred over the east part, in R0 with its pins facing south onto
+the array and the traceback. This keeps the middle band free for the read
+bus, and the traceback's 16-way select, which takes the memory's 6.4 ns
+read data, sits right at the pins.
+
+The reply queue sits in the south-east corner, flush with the east and
+south core edges, in MX with its pins facing north. The result stage
+writes it from above and the reply output reads it next to the east pads,
+so both users face its pin edge. With both macros on core edges the lane
+logic keeps one undivided region between them. All reply pads lie north
+of the queue's keep-out, so the output logic has a direct way to them.
 
 Pads
 ----
@@ -141,6 +210,49 @@ cells) is replaced by a scan flop before the grid is built, because the
 tool fails once a grid exists. Until the chains are stitched, each scan
 flop takes scan_en and feeds its own output back as scan data, so no scan
 pin floats and shift mode has no unconstrained endpoint.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of
+0.60, with one site of padding on each side of a cell. The placer repairs
+the design itself twice on the way. After it we run electrical repair,
+setup repair at the slow corner, legalization, hold repair at the fast
+corner with a 0.03 ns margin, a second setup repair and a last
+legalization. Clocks are ideal at this stage.
+
+Only the nets between the pads and the bond pads are kept from repair. The
+pads' core-side nets are repaired like any other, because scan_en and the
+resets fan out to thousands of flops from their pads.
+
+Four measures are not what a reader of a stock flow would expect.
+
+- The rpl_clk register drives the boundary cell of the rpl_clk pad and ten
+  gates of logic. Once repair puts a buffer on the source path of a
+  generated clock, OpenSTA's required-time search fails inside the
+  placer, either with an assertion in ``RequiredCmp`` or with
+  ``RSZ-2008``. Before placement we give the ten data loads their own
+  buffer and keep the register's net and the pad's net as they are.
+- The boundary cells that observe the ``clk`` and ``smp_clk`` pads see the
+  whole unbuffered clock net as data until the tree is built (18 ns into
+  5,500 loads), and repair stalls on them. Placement leaves those two
+  paths out.
+- rpl_clk has no source latency while core_clk is ideal, so its edge at the
+  pad lacks its own register and pad delay of about 7 ns. Every reply pad
+  then reads that much short, and placement leaves the reply pads out too.
+- The second setup repair strings long chains of single rebuffer cells on
+  some compare outputs of the add-compare-select array and then fails on
+  them. Every rebuffer that feeds only another rebuffer is removed again
+  before the last legalization.
+
+The two placement-only false paths are set by the placement script, not in
+the SDC. Sign-off reads the SDC alone and times these paths in full.
+
+The reports in ``build/flow/reports`` hold the slack of every path group
+(``place_tns.txt``, with core_clk's own TNS and count of failing
+endpoints), the ten worst core_clk endpoints (``place_core_end.txt``) and
+their paths (``place_core_paths.txt``), and the worst hold paths at the
+fast corner (``place_hold.txt``).
 
 Clocks by mode
 --------------
@@ -208,9 +320,12 @@ Every exception stands in the SDC with its reason right above it.
    * - Max delay 40 ns to the capture cells and 50 ns from the update cells, no hold
      - jtag
      - Under EXTEST the tester holds the pads still between Update-DR and Capture-DR
-   * - Max delay 20 ns and no hold on the pins that no scan pattern times, and between clk and tck
+   * - Max delay 20 ns and no hold on the pins that no scan pattern times (the TAP pins among them), and between clk and tck
      - shift
      - Half the shift period, and the tester changes these pins only between shifts
+   * - Max delay 16 ns and min delay 0 from the scan inputs smp_data[3:0]
+     - shift
+     - The specification gives the scan inputs no budget in shift mode, so they are bounded from the pad and keep a hold check
    * - Timing disabled through the unused leg of the sample clock mux
      - func, bist, shift
      - The timer lets both clocks through the mux despite its held select
@@ -227,8 +342,9 @@ Checks of the placed design
 ``scripts/check_floorplan.py`` reads the placed DEF, the flow's settings and
 the pad list. It checks utilization against 52% within 5 points, every
 macro inside the core, on the grid and clear of the others and of the pads,
-each bank's place and orientation, the lane memories on their edges, the
-reply queue on the east edge between them, no cell inside a hard keep-out,
-the pads of each side in the listed order with the supplies the interface
-page gives, no abutting pads, signal routing within Metal1 to Metal5, and
-scan flops everywhere outside the TCK domain.
+each bank's place and orientation, the decision memory on the north edge
+east of the field with its pins facing south, the reply queue in the
+south-east corner with its pins facing north, no cell inside a hard
+keep-out, the pads of each side in the listed order with the supplies the
+interface page gives, no abutting pads, signal routing within Metal1 to
+Metal5, and scan flops everywhere outside the TCK domain.

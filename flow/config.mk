@@ -30,7 +30,7 @@ export SYNTH_UNITS := msd_core msd_capture msd_ring msd_detector msd_estimator m
   msd_lane msd_result msd_reply_queue msd_reply_out msd_pps msd_spi msd_regs msd_mbist msd_tap
 
 # floorplan: square die, 16 pads a side, core ring in the 40 um between pads and core
-export DIE_SIZE := 2570.4
+export DIE_SIZE := 2610.0
 export CORE_MARGIN := 360
 export PAD_OFFSET := 140
 export SITE := CoreSite

@@ -103,33 +103,28 @@ set pair_gap_south [expr {$field_south + 2 * $bank_height + $channel}]
 create_blockage -soft -region [list $core_west $pair_gap_south [expr {$field_east + $field_halo}] \
   [expr {$pair_gap_south + $pair_gap}]]
 
-# Decision memories: lane 0 on the north edge with pins facing south, lane 1
-# on the south edge facing north, each centred over the east part.
+# Decision memory on the north core edge, centred over the east part, pins
+# facing south into the lane. The lane logic fills the band below it.
 set halo $::env(MACRO_HALO)
+set east_part [expr {$field_east + $field_halo}]
 set lanes [macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
-set lane_orient {R0 MX}
-set index 0
-foreach inst $lanes {
-  set master [$inst getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
-  set height [ord::dbu_to_microns [$master getHeight]]
-  set east_part [expr {$field_east + $field_halo}]
-  set x [on_sites [expr {$east_part + ($core_east - $east_part - $width) / 2.0}]]
-  if {$index % 2 == 0} {
-    set y [expr {$core_north - $height}]
-  } else {
-    set y $core_south
-  }
-  place_at $inst $x $y [lindex $lane_orient [expr {$index % 2}]]
-  add_keepout $inst $halo $halo $halo $halo
-  incr index
+if {[llength $lanes] != 1} {
+  utl::error FLW 21 "the floorplan holds one lane, found [llength $lanes] decision memories"
 }
+set decisions [lindex $lanes 0]
+set master [$decisions getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set x [on_sites [expr {$east_part + ($core_east - $east_part - $width) / 2.0}]]
+place_at $decisions $x [expr {$core_north - $height}] R0
+add_keepout $decisions $halo $halo $halo $halo
 
-# Reply queue: flush with the east edge, pins down towards the output logic
+# Reply queue in the south-east corner, mirrored so that its pins face north
+# to the result stage and the output logic by the east pads.
 foreach inst [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set x [expr {floor(($core_east - $width) / $site_width) * $site_width}]
-  place_at $inst $x [on_rows [expr {$core_middle + $halo / 2.0}]] R0
+  place_at $inst $x $core_south MX
   add_keepout $inst $halo $halo $halo $halo
 }
 

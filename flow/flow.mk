@@ -9,7 +9,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 DESIGN_JSON ?= design.json
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place groute picture ci-place
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -28,6 +28,19 @@ $(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb flow/place.tcl
 	$(OPENROAD) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/place_tns.txt
 
+# congestion of the placed chip, outside CI
+groute: $(PLACED_ODB)
+	$(OPENROAD) flow/groute.tcl > $(FLOW_LOGS)/4_groute.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_groute.log; exit 1; }
+	grep -A8 "Final congestion report" $(FLOW_LOGS)/4_groute.log
+	cat $(FLOW_BUILD)/reports/groute_core_end.txt
+
+# layout picture of the placed chip, for the run records; a palette keeps it small
+PICTURE ?= $(FLOW_BUILD)/reports/place.png
+picture: $(PLACED_ODB)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+	convert $(PICTURE) -colors 64 PNG8:$(PICTURE)
+
 # CI: a clean build to placement, then the constraint, supply and floorplan checks
 ci-place:
 	rm -rf $(FLOW_BUILD)
@@ -35,7 +48,7 @@ ci-place:
 	@status=0; \
 	for mode in func shift bist jtag; do \
 	  CI_MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_$$mode.log 2>&1 || { echo "ci_checks $$mode crashed"; status=1; }; \
-	  if grep -E "Warning: There|^FAIL|WARNING STA-|ERROR" $(FLOW_LOGS)/ci_$$mode.log; then \
+	  if grep -E "Warning: There|^FAIL|WARNING STA-|WARNING PSM-|ERROR" $(FLOW_LOGS)/ci_$$mode.log; then \
 	    echo "ci-place: mode $$mode fails"; status=1; \
 	  fi; \
 	done; \

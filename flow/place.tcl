@@ -8,13 +8,48 @@ set_routing_rules
 set_flow_dont_use
 set reports $::env(FLOW_BUILD)/reports
 
-# The pads' own nets lie outside the core, so they get no buffers.
-foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *] {
-  set_dont_touch [get_nets -quiet -of_objects [get_pins -of_objects $inst]]
+# The nets from the pads to the bond pads lie outside the core, so they get
+# no buffers. The pads' core-side nets are repaired like any other.
+set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
+
+# Until the tree is built, the boundary cells that observe the clock pads see
+# the whole unbuffered clock net as data (18 ns into 5,500 loads), and repair
+# stalls on them. Placement leaves those paths out. Sign-off times them on
+# the built tree with the mode's own SDC.
+set_false_path -through [get_pins {u_pad_clk/p2c u_pad_smp_clk/p2c}] -to [get_clocks tck]
+
+# rpl_clk has no source latency while core_clk is ideal, so its edge at the
+# pad lacks its own register and pad delay (about 7 ns) and every reply pad
+# reads that much short. Placement leaves the reply pads to sign-off, which
+# times them on the built tree.
+set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+
+# rpl_clk leaves a core register that also drives data inside the core. Once
+# repair puts a buffer on the source path of a generated clock, OpenSTA's
+# required-time search fails inside the placer (an assertion in RequiredCmp,
+# or RSZ-2008). A buffer therefore takes the register's data loads now, and
+# the net left to the pad is kept as it is.
+set pad_net [get_nets -of_objects [get_pins u_pad_rpl_clk/c2p]]
+set boundary_mux [get_cells -of_objects [get_pins -of_objects $pad_net -filter "direction == output"]]
+set clock_net [get_nets -of_objects [get_pins -of_objects $boundary_mux -filter "lib_pin_name == A0"]]
+set clock_driver [get_pins -of_objects $clock_net -filter "direction == output"]
+if {$clock_driver ni [all_registers -output_pins]} {
+  utl::error FLW 30 "rpl_clk pad: [get_full_name $clock_net] is not driven by a register"
 }
+set data_loads {}
+foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {$cell ne $boundary_mux && $cell ne [get_cells -of_objects $clock_driver]} {
+    lappend data_loads $pin
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_2 -net $clock_net -load_pins $data_loads \
+  -buffer_name u_core/u_reply_out/rpl_clk_data_buffer -net_name u_core/u_reply_out/rpl_clk_data
+set_dont_touch [list $clock_net $pad_net]
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+write_db $::env(FLOW_BUILD)/results/3_global.odb
 
 # electrical repair, then setup at the slow corner and hold at the fast one
 repair_design
@@ -25,23 +60,61 @@ check_placement -verbose
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+# Legalization and the hold buffers cost the ACS paths about 0.4 ns, so
+# setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+
+# That second repair strings dozens of single rebuffer cells on some ACS
+# compare outputs and then gives up on them (about 0.4 ns lost), so every
+# rebuffer that feeds only another rebuffer is taken out again. The list
+# must not be empty, because remove_buffers with no argument removes every
+# buffer, the clock nets included.
+set chained {}
+foreach inst [get_cells -hierarchical -quiet *rebuffer*] {
+  set output [get_pins -of_objects $inst -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match *rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+    lappend chained $inst
+  }
+}
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# reports at the slow corner
+# supplies of the cells that repair added
+global_connect
+
+# reports at the slow corner, with core_clk on its own
 estimate_parasitics -placement
 report_tns -digits 3 > $reports/place_tns.txt
 report_wns -digits 3 >> $reports/place_tns.txt
 report_worst_slack -max -digits 3 >> $reports/place_tns.txt
 report_worst_slack -min -digits 3 >> $reports/place_tns.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
+
+set core_tns 0.0
+set core_failing 0
+foreach path [find_timing_paths -path_group core_clk -sort_by_slack -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0.0] {
+  set core_tns [expr {$core_tns + [get_property $path slack]}]
+  incr core_failing
+}
+set file [open $reports/place_tns.txt a]
+puts $file "core_clk tns [format %.3f $core_tns] failing endpoints $core_failing"
+close $file
+
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 3 > $reports/place_core_end.txt
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/place_core_paths.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/place_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $reports/place_hold.txt
 report_design_area
 report_cell_usage
-
-# congestion from a quick global route
-global_route -allow_congestion -congestion_iterations 2 -congestion_report_file $reports/place_congestion.rpt -verbose
 
 write_db $::env(FLOW_BUILD)/results/3_place.odb
 write_def $::env(FLOW_BUILD)/results/3_place.def

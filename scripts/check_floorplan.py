@@ -156,7 +156,7 @@ def main():
     lanes = sorted((name for name, entry in macros.items() if entry[0] == LANE),
                    key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
     queues = [name for name, entry in macros.items() if entry[0] == QUEUE]
-    check.expect(len(banks) == 8 and len(queues) == 1 and len(lanes) >= 1,
+    check.expect(len(banks) == 8 and len(queues) == 1 and len(lanes) == 1,
                  f"macros: {len(banks)} ring banks, {len(lanes)} decision memories, {len(queues)} reply queue")
     boxes = {name: box_of(entry, sizes) for name, entry in macros.items()}
     grid = 0.005
@@ -197,22 +197,16 @@ def main():
             check.expect(abs(gap - channel) <= SLACK, f"channel of beams {beam} and {beam + 1} is {gap:.1f} um")
     field_east = max(boxes[name][2] for name in banks) if banks else core[0]
 
-    # decision memories on the north and south edges, reply queue on the east edge between them
-    for index, name in enumerate(lanes):
-        orient = macros[name][1][2]
+    # decision memory on the north edge over the east part, reply queue in the south-east corner
+    for name in lanes:
         box = boxes[name]
-        if index % 2 == 0:
-            edge_ok = abs(box[3] - core[3]) <= SLACK and orient == "N"
-            side = "north"
-        else:
-            edge_ok = abs(box[1] - core[1]) <= SLACK and orient == "FS"
-            side = "south"
-        check.expect(edge_ok and box[0] > field_east, f"lane {index} memory on the {side} edge east of the field, pins facing the core")
+        check.expect(abs(box[3] - core[3]) <= SLACK and macros[name][1][2] == "N" and box[0] > field_east,
+                     f"{name} on the north edge east of the field, pins facing south")
     for name in queues:
         box = boxes[name]
-        between = all(boxes[lane][1] > box[3] or boxes[lane][3] < box[1] for lane in lanes)
-        check.expect(abs(box[2] - core[2]) <= SLACK and macros[name][1][2] == "N" and between,
-                     "reply queue on the east edge between the lanes, pins down")
+        check.expect(abs(box[2] - core[2]) <= SLACK and abs(box[1] - core[1]) <= SLACK
+                     and macros[name][1][2] == "FS",
+                     f"{name} in the south-east corner, pins facing north")
 
     # keep-outs: no cell inside a macro's halo; edges facing a near macro are soft
     field_halo = float(settings["FIELD_HALO"])

@@ -1,0 +1,110 @@
+Runs
+====
+
+Each run that decided something has a record beside this file. Timing is
+at the slow corner (slow_1p08V_125C) on core_clk, with 5% OCV, 0.25 ns of
+setup uncertainty and ideal clocks, and hold is the worst hold slack at the
+fast corner. Area is standard cells and macros as the placer reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area
+   * - first_synthesis
+     - d3eb95a, LANES = 2 and 1
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 47,845 and 32,268 logic cells
+   * - trial_place, stand-in lanes
+     - LANES = 2 with stand-in lanes, before 6c4d7f1
+     - global placement, stopped by ``RSZ-2008``
+     - none
+     - none
+     - none
+     - not routed
+     - not run
+     - none
+   * - trial_place, first run
+     - 6c4d7f1, LANES = 1, one-lane floorplan
+     - global placement, stopped by an assertion in ``RequiredCmp``
+     - none
+     - none
+     - none
+     - not routed
+     - not run
+     - 1,705,596 um2 at floorplan (48%)
+   * - trial_place, rpl_clk split
+     - as above, rpl_clk loads buffered apart
+     - setup repair, stopped by hand after 6 min
+     - -14.668 (boundary cell of ``clk``)
+     - none
+     - none
+     - not routed
+     - not run
+     - none
+   * - trial_place, one setup repair
+     - as above, placement-only exceptions, pad core nets repairable
+     - legal placement
+     - -0.543
+     - -13.225
+     - +0.023
+     - not routed
+     - not run
+     - 1,739,375 um2 (49%)
+   * - trial_place, second setup repair
+     - as above
+     - legal placement
+     - -0.659
+     - -4.519
+     - +0.023
+     - not routed
+     - not run
+     - 1,740,862 um2 (49%)
+   * - trial_place, final
+     - as above, rebuffer chains removed
+     - legal placement
+     - -0.276
+     - -2.118
+     - +0.023
+     - not routed
+     - not run
+     - 1,739,803 um2 (48.8%)
+   * - trial_place, global route
+     - final placement
+     - global route
+     - -1.024
+     - not read
+     - +0.034
+     - 0 after 24 extra iterations
+     - not run
+     - as above
+   * - trial_place, current RTL
+     - 97136e7, same flow
+     - legal placement
+     - -0.766
+     - -8.314
+     - +0.030
+     - not routed
+     - not run
+     - 1,741,599 um2 (48.9%)
+   * - trial_place, current RTL, global route
+     - 97136e7, same placement
+     - global route
+     - -1.411
+     - not read
+     - +0.006
+     - 0 after 21 extra iterations
+     - not run
+     - as above
