@@ -540,10 +540,12 @@ own SDC under ``constraints/``.
 Floorplan
 ---------
 
-The die is square with 64 pads, 16 a side. The core is about 1,850 um
-square, and the die about 2,570 um. Standard cells and macros fill 52%
-of the core, and the outline is fixed at RTL freeze. We place by the
-data flow, from west to east.
+The die is square with 64 pads, 16 a side. With one lane the core is
+1,890 um wide and 1,886 um tall and the die 2,610 um square, so that
+standard cells and macros fill 52% of the core once scan, the clock
+tree and repair have added their cells. The flow notes derive the sizes.
+The outline is fixed at RTL freeze. We place by the data flow, from west
+to east.
 
 - The eight ring banks form a 2 x 4 field flush with the west core
   edge. Banks 2b and 2b + 1 sit side by side 20 um apart. Rows face each
@@ -559,8 +561,10 @@ data flow, from west to east.
 - The lane fills the east part, with its decision memory along the
   north core edge, pins facing south. With more lanes, lane 1 takes the
   south-east with its memory along the south edge, pins facing north.
-- The reply queue sits at the east edge between the lanes, pins facing
-  the output logic by the east pads.
+- The reply queue sits in the south-east corner, mirrored so that its
+  pins face north, towards the result stage above it and the output
+  logic by the east pads. With two lanes it moves to the east edge
+  between them.
 - SPI, registers and time base sit in the north-west by their pads. The
   TAP, the BIST engine and bist_done sit in the south-west. The boundary
   cells sit by their pads.
