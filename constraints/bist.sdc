@@ -1,7 +1,11 @@
-# Memory BIST mode: the core clock and TCK run, the sample and reply buses rest
+# Memory BIST mode: the core clock, the sample bus and TCK run, the reply bus rests
 
 create_clock -name core_clk -period 8.333 [get_ports clk]
 create_clock -name tck -period 100.0 [get_ports jtag_tck]
+
+# The sample FIFO keeps running during BIST and drops what it takes, so its
+# write side is timed as in functional use.
+create_clock -name smp_clk -period 25.0 [get_ports smp_clk]
 
 # BIST runs with scan off
 set_case_analysis 0 [get_ports test_mode]
@@ -13,6 +17,11 @@ set_disable_timing -from A1 -to X [get_cells u_core/u_smp_clock_mux.u_mux]
 
 source constraints/common.tcl
 
+# sample bus, forwarded with the data
+set sample_inputs [get_ports {smp_data[*] smp_frame}]
+set_input_delay {*}[at_mean_arrival smp_clk] -max 11.0 $sample_inputs
+set_input_delay {*}[at_mean_arrival smp_clk] -min 2.0 $sample_inputs
+
 # JTAG, launched and budgeted on the falling edge of TCK
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
@@ -20,12 +29,11 @@ set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
 set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
 set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
 
-# asynchronous pins; the datapath is held in reset, so the buses carry nothing timed
-set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready
-  smp_clk smp_data[*] smp_frame}]
+# asynchronous pins; the reply output is held in reset, so its pads carry nothing timed
+set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready}]
 set async_outputs [get_ports {spi_miso bist_done rpl_data[*] rpl_valid rpl_clk}]
 
-# These inputs enter through synchronizers or a held datapath, so only the wire is bounded.
+# These inputs enter through synchronizers, so only the wire to the first stage is bounded.
 set_max_delay 8.333 -ignore_clock_latency -from $async_inputs
 
 # Synchronized inputs have no hold relation to any clock.
@@ -39,6 +47,18 @@ set_false_path -hold -to $async_outputs
 
 # clock crossings
 
+# The sample FIFO crosses smp_clk to core_clk with Gray pointers, one bit a cycle.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+
+# The Gray pointer crossing has no hold relation between the two oscillators.
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
+
+# The FIFO read pointer crosses back to smp_clk in Gray code.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+
+# The read pointer crossing has no hold relation either.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
+
 # bist_done and bist_fail reach the TAP through msd_sync, and the boundary cells sample core outputs.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 
@@ -50,3 +70,9 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks
 
 # The start toggle has no hold relation to core_clk.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+
+# The boundary cells sample the sample bus pads at any time, so one bus period bounds the wire.
+set_max_delay 25.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks tck]
+
+# SAMPLE captures the bus asynchronously.
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks tck]

@@ -193,9 +193,23 @@ towards the core centre. The I/O supplies sit at the ends of each side.
 Power grid
 ----------
 
+The core supply reaches the core through the pad ring. Every I/O cell
+carries the core vdd and vss rails along the ring (Metal3 to TopMetal1),
+the cells join them by abutment, and the six VDD and six VSS pads feed
+them from their bond pads. pdngen's ``-connect_to_pads`` then joins the
+core ring to those rails with short TopMetal2 straps at every I/O cell,
+58 of 13.3 um on each net and 132 others, most of them 3.3 um VSS straps.
+The TopMetal1 entry straps that the specification asks for are not drawn.
+
+The flow reads the kit's full pad view, ``sg13g2_io.lef``, because only
+that view has the rails. The ``notracks`` view keeps the supply pins of
+the supply pads at their bond-pad edge alone, so the core ring reaches no
+pad. The grid check takes the supply pads as the sources, and it then
+finds every shape of the grid unconnected (``PSM-0069``), although every
+via stack inside the core is complete.
+
 The core ring runs on TopMetal1 and TopMetal2 with 10 um lines 5 um apart,
-which is the kit's spacing for TopMetal2 lines over 5 um wide. Each core
-supply pad joins the ring with straps of the ring's width. The mesh has
+which is the kit's spacing for TopMetal2 lines over 5 um wide. The mesh has
 4 um straps on a 50 um pitch on both top metals, narrow enough that the
 normal 2 um spacing applies. Metal1 rails follow the rows. The mesh does
 not reach into an SRAM, so each macro gets Metal5 straps (2 um on a 20 um
@@ -223,7 +237,9 @@ legalization. Clocks are ideal at this stage.
 
 Only the nets between the pads and the bond pads are kept from repair. The
 pads' core-side nets are repaired like any other, because scan_en and the
-resets fan out to thousands of flops from their pads.
+resets fan out to thousands of flops from their pads. Repair leaves a net
+that case analysis holds alone, so scan_en is released for the electrical
+repair and held again for the timing repairs.
 
 Four measures are not what a reader of a stock flow would expect.
 
@@ -270,11 +286,19 @@ Clocks by mode
      - clk (pad clk, 40 ns) for every core register, tck
      - 1, 1
    * - bist
-     - core_clk, tck
+     - core_clk, smp_clk, tck
      - 0, 0
    * - jtag
-     - tck
+     - tck, core_clk, smp_clk
      - 0, 0
+
+The sample FIFO keeps running during memory BIST and drops what it takes,
+so smp_clk runs in bist mode, and the sample bus keeps its functional
+budget there. Under EXTEST the core keeps running and only the pads see
+the boundary register, so core_clk and smp_clk run in jtag mode too. The
+locked limits list neither, and the sign-off configuration adds their
+clock entries (and the bist entries of the sample bus) with the periods
+and uncertainties of func.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock, with
 5% early and late derates on cells and nets. Every input is driven by
@@ -308,18 +332,21 @@ Every exception stands in the SDC with its reason right above it.
    * - Max delay 8.333 ns and no hold from rst_n, jtag_trst_n, the SPI inputs, pps and downlink_ready
      - func, bist
      - These enter through synchronizers, so only the wire to the first stage is bounded
-   * - Max delay 8.333 ns and no hold to spi_miso and bist_done
+   * - Max delay 8.333 ns and no hold to spi_miso and bist_done, and in bist to the reply pads
      - func, bist
-     - No clock of ours times them outside the chip
+     - No clock of ours times them outside the chip, and the reply output is held in reset during BIST
    * - Max delay 8.333 ns and no hold between core_clk and smp_clk, and between core_clk and tck
-     - func, bist
+     - func, bist, jtag
      - Gray pointers and synchronized toggles cross between unrelated oscillators
-   * - Max delay 25 ns and no hold from smp_clk to tck, and from tck to rpl_clk
+   * - Max delay 25 ns and no hold from smp_clk to tck
+     - func, bist, jtag
+     - Boundary cells sample the bus pads at any time
+   * - Max delay 25 ns and no hold from tck to rpl_clk
      - func
-     - Boundary cells sample the bus pads at any time, and drive the reply pads only under EXTEST
-   * - Max delay 40 ns to the capture cells and 50 ns from the update cells, no hold
+     - Boundary cells drive the reply pads only under EXTEST
+   * - Max delay 40 ns from the input pads and 50 ns to the output pads, no hold
      - jtag
-     - Under EXTEST the tester holds the pads still between Update-DR and Capture-DR
+     - Under EXTEST the tester holds the pads still between Update-DR and Capture-DR. The clock pads are observed through the crossings instead.
    * - Max delay 20 ns and no hold on the pins that no scan pattern times (the TAP pins among them), and between clk and tck
      - shift
      - Half the shift period, and the tester changes these pins only between shifts
@@ -327,7 +354,7 @@ Every exception stands in the SDC with its reason right above it.
      - shift
      - The specification gives the scan inputs no budget in shift mode, so they are bounded from the pad and keep a hold check
    * - Timing disabled through the unused leg of the sample clock mux
-     - func, bist, shift
+     - every mode
      - The timer lets both clocks through the mux despite its held select
    * - Case analysis on test_mode and scan_en
      - every mode

@@ -8,7 +8,9 @@ export NUM_CORES ?= 8
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io_notracks.lef
+# The full pad view, because the notracks view leaves out the vdd and vss
+# rails that run through the pad ring, and the core ring then joins no pad.
+export IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 export SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 

@@ -16,3 +16,4 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
   -format end -digits 3 > $reports/groute_core_end.txt
 report_worst_slack -min -digits 3 > $reports/groute_hold.txt
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $reports/groute_hold.txt

@@ -52,7 +52,14 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 write_db $::env(FLOW_BUILD)/results/3_global.odb
 
 # electrical repair, then setup at the slow corner and hold at the fast one
+
+# Repair leaves a net held by case analysis alone, so scan_en would keep its
+# 8,653 scan enables on one unbuffered net. It is released for the
+# electrical repair only.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose

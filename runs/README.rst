@@ -108,3 +108,48 @@ fast corner. Area is standard cells and macros as the placer reports them.
      - 0 after 21 extra iterations
      - not run
      - as above
+   * - trial_place, full pad view and test mode clocks
+     - f03df77, flow as in that record
+     - legal placement, ``ci-place`` passes
+     - +0.200
+     - 0.000
+     - +0.030
+     - not routed
+     - not run
+     - 1,746,961 um2 (49.0%)
+   * - trial_place, same, global route
+     - same placement
+     - global route
+     - -3.212
+     - -97.605
+     - -0.050
+     - 0 after 21 extra iterations
+     - not run
+     - as above
+   * - trial_place, slew margin of 60% in repair (not kept)
+     - f03df77, same floorplan
+     - global route
+     - +0.200 placed, -2.314 routed
+     - 0.000 placed, -104.657 routed
+     - +0.030 placed, +0.027 routed
+     - not read
+     - not run
+     - 1,763,804 um2 (49%)
+   * - trial_place, scan_en buffered (final)
+     - f03df77, flow as in that record
+     - legal placement, ``ci-place`` passes
+     - +0.200
+     - 0.000
+     - +0.030
+     - not routed
+     - not run
+     - 1,758,072 um2 (49.3%)
+   * - trial_place, final, global route
+     - same placement
+     - global route
+     - -4.260
+     - -101.733
+     - -0.022
+     - 0 after 24 extra iterations
+     - not run
+     - as above

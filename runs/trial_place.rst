@@ -4,11 +4,13 @@ Trial placement with one lane
 The first placement of the one-lane chip ran ``make -f flow/flow.mk
 ci-place`` on the RTL of commit 6c4d7f1 with ``LANES`` = 1 and the
 floorplan redone for one lane (2,610 um die, 1,889.76 x 1,886.22 um core).
-It took five runs to reach a legal placement. The picture beside this
-record comes from ``make -f flow/flow.mk picture
-PICTURE=runs/trial_place.png``, and the power grid covers most of it. Figures are at the slow corner with ideal
-clocks, placement parasitics, scan flops, 5% OCV and 0.25 ns of setup
-uncertainty. Hold is the worst hold slack at the fast
+It took five runs to reach a legal placement, and ``ci-place`` still failed
+on the power grid and on two test modes. The last runs, on commit f03df77,
+cured both, and ``ci-place`` now passes. The picture beside this record
+shows that placement with the supply nets hidden, and it comes from ``make
+-f flow/flow.mk picture PICTURE=runs/trial_place.png``. Figures are at the
+slow corner with ideal clocks, placement parasitics, scan flops, 5% OCV and
+0.25 ns of setup uncertainty. Hold is the worst hold slack at the fast
 corner.
 
 Crash in timing-driven placement
@@ -174,8 +176,7 @@ result. We tried three orders of the repairs on its global placement.
      -
 
 Its global route also ended without overflow (21 extra iterations, 26% of
-Metal2 and 21% of Metal3), and the ACS endpoints then read -1.411 ns. The
-picture beside this record shows this placement.
+Metal2 and 21% of Metal3), and the ACS endpoints then read -1.411 ns.
 
 Legalizing the global placement alone takes the worst ACS path from about
 -0.6 to -1.584 ns, so the placer packs the ACS array denser than its
@@ -239,19 +240,164 @@ and the request and retry logic to ``g_bank[0].pointer[13]``. It has
 ``last_time`` depends only on the pair and the pass, it can be registered
 in the cycle before ``init``, which takes the two adders off this path.
 
+Power grid reported unconnected
+-------------------------------
+
+Every ``ci-place`` run so far ended in the grid check with every Metal1
+rail of both nets unconnected::
+
+  [WARNING PSM-0038] Unconnected shape on net VDD at (331.000um, 366.440um) - (950.210um, 366.880um), layer: Metal1.
+  [WARNING PSM-0039] Unconnected instance place16241/VDD at location (365.208um, 1046.782um).
+  [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The rails were not the fault. With pads in the design, the check feeds a
+net from its supply pads, and the flow read the kit's ``notracks`` pad
+view. In that view a VDD pad's ``vdd`` pin is a 70 x 3 um strip at its
+bond-pad edge only, and the vdd and vss rails that run through the pad
+ring are missing. The core ring lay 11 um inside the pads with nothing to
+join, and pdngen's ``-connect_to_pads`` drew no strap. The whole grid
+(ring, mesh, rails and SRAM straps) was therefore cut off from its
+sources. The report stops at 10,000 shapes and 10,000 instances, and all
+of them were Metal1 rails and cells, so the complete via stacks looked
+like the question.
+
+The flow now reads the full pad view (``sg13g2_io.lef``), which is also
+the view that sign-off reads. Its rails lie 140 to 178 um in from the
+outer edge of each I/O cell on Metal3 to TopMetal1, and ``-connect_to_pads`` joins the core
+ring to them at every I/O cell with short TopMetal2 straps, 58 of 13.3 um
+on each net and 132 others, most of them 3.3 um VSS straps. The grid
+script is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad view
+     - Straps from ring to pads
+     - check_power_grid
+   * - ``sg13g2_io_notracks.lef``
+     - none
+     - ``PSM-0069`` on VDD and VSS
+   * - ``sg13g2_io.lef``
+     - 62 VDD and 186 VSS
+     - ``All shapes on net VDD are connected``, and the same for VSS
+
+Clocks of the test modes
+------------------------
+
+The early sign-off failed on ``constrained`` in two modes::
+
+  fail clock/bist: 110 register clock pins have no clock: u_core/u_capture/data_in[0]_sg13g2_dfrbpq_1_Q/CLK, ...
+  fail clock/jtag: 8635 register clock pins have no clock: u_core/downlink_ready_sync_sg13g2_dfrbpq_1_Q/CLK, ...
+
+The sample FIFO keeps running during BIST, and the core keeps running
+under EXTEST, so bist mode now has smp_clk and jtag mode has core_clk and
+smp_clk, with the crossings bounded as in func. The sign-off configuration
+gives them clock entries with the func periods and uncertainties. The
+next early run then failed on ``sdc``, because the sample bus now had an
+input delay in bist mode and no budget::
+
+  fail input_delay/bist: smp_data[0], smp_data[1], smp_data[2] and 6 more: no [[timing.port]] gives input_ns
+
+The configuration now gives the sample bus its func budget in bist mode
+too, and the early sign-off ends in ``SIGNOFF PARTIAL`` with lock, sdc,
+constrained and exceptions passed. ``signoff validate`` and ``signoff
+lock`` pass.
+
+Placement on f03df77
+--------------------
+
+The lane now forms both candidate sums beside the compare and registers
+its last sample times at the job, and it synthesizes to 15,868 logic cells
+(33,266 for the chip). The add-compare-select array is no longer among the
+worst paths. The ten worst core_clk endpoints (+0.200 to +0.217 ns) all
+lie in the lane's step issue. They start at ``step_pos[3]``, pass the
+fetch window compare (``u_fetch.base``), the slot valid select, the age
+check and ``step_valid``, and end in ``u_schedule.b_pos`` and
+``region_stamp``. The worst slack of any group is +0.057 ns, from
+``spi_cs_n`` to ``spi_miso`` against its 8.333 ns bound.
+
+The same run showed that scan_en still drove its 8,653 scan enables on one
+net, because repair leaves a net held by case analysis alone. It is now
+released for the electrical repair, which then puts 1,535 buffers on it
+and five smaller nets, and core_clk timing is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - core_clk WNS (ns)
+     - core_clk TNS (ns)
+     - Hold (ns)
+     - Cells and macros (um2)
+     - ``ci-place``
+   * - 97136e7, notracks pad view
+     - -0.766
+     - -8.314
+     - +0.030
+     - 1,741,599
+     - fails (grid, bist, jtag)
+   * - f03df77, full pad view, test mode clocks
+     - +0.200
+     - 0.000
+     - +0.030
+     - 1,746,961
+     - passes, 5 min 0 s
+   * - f03df77, scan_en buffered (final)
+     - +0.200
+     - 0.000
+     - +0.030
+     - 1,758,072
+     - passes, 6 min 50 s
+
+Global route on f03df77
+-----------------------
+
+``make -f flow/flow.mk groute`` on the final placement took 2 min 21 s and
+ended with no overflow after 24 extra iterations::
+
+  Metal2          364566         98739           27.08%             0 /  0 /  0
+  Metal3          681044        150608           22.11%             0 /  0 /  0
+  Total          3093330        372064           12.03%             0 /  0 /  0
+
+Timing then falls apart on the ring's port A. core_clk reads -4.260 ns
+and -101.733 ns of TNS over 293 endpoints, and the worst endpoints are the
+enables and addresses of banks 6 and 5::
+
+  u_core/u_ring/g_bank[6].u_bank.u_macro/A_REN    4.141    8.400   -4.260 (VIOLATED)
+  u_core/u_ring/g_bank[6].u_bank.u_macro/A_WEN    4.779    8.790   -4.011 (VIOLATED)
+  u_core/u_ring/g_bank[6].u_bank.u_macro/A_ADDR[4]    7.386    9.376   -1.991 (VIOLATED)
+
+The worst path starts at the capture's ``ring_wr_bank`` register and runs
+through the write decode of the ring to ``rd_accept`` of bank 6. Its nets
+cross the macro field, and the global route makes them about three times
+longer than the placement estimate. A ``sg13g2_buf_1`` then drives 0.385
+pF (2.0 ns slew) and the last ``sg13g2_nor2b_1`` drives 0.259 pF, so the
+enable reaches the macro with a 4.4 ns edge. The SRAM's setup time grows
+with the slew at its pins, to 3.9 ns here against 0.4 ns for an address
+pin with a 1.3 ns edge, and that is most of the miss. Repair at placement sized these cells for the
+short estimate. Hold reads -0.022 ns at the fast corner, on test and
+write data into banks 4 and 6.
+
+We tried a slew margin of 60% in the electrical repair, which keeps long
+nets under 1 ns at placement. Placement kept +0.200 ns, but the global
+route still read -2.314 ns with -104.657 ns of TNS, and placement took
+7 min instead of about 4. The margin was not kept. The first global route of
+this netlist, before scan_en was buffered, read -3.212 ns (-97.605 ns of
+TNS, 294 endpoints) on the same kind of path into bank 6.
+
 What failed or went unchecked
 -----------------------------
 
-- ``ci-place`` still fails. ``check_power_grid`` reports every Metal1 rail
-  of both nets as unconnected (``PSM-0069``). The via stack from Metal1 to
-  TopMetal1 is complete in the database at every crossing we dumped, and
-  the result is the same with the platform's own grid recipe, with
-  single-cut vias and with ``-dont_require_terminals``. The stock flow has
-  this check switched off in its grid step. The cause is not found.
-- ``ci-place`` also fails in bist mode (110 smp_clk registers without a
-  clock) and jtag mode (8,635 core registers without a clock), as the
-  early sign-off does. The specification runs these modes without those
-  clocks, and the sign-off limits have no entry for them.
+- Sign-off's own grid check was not run, since it reads the final
+  database, which the flow does not build yet. The flow's check passes on
+  the placed database.
+- The pad entry is pdngen's. The TopMetal1 entry straps that the
+  specification asks for are not drawn, and the 3.3 um VSS straps are
+  narrower than its 10 um. No IR drop was computed with this entry.
+- At global route core_clk misses by 4.260 ns on the ring's write decode
+  and bank enables. Repair with global-route parasitics, or a register for
+  the decoded write at each channel, has not been tried. The placed target
+  of -0.42 ns is met (+0.200 ns).
 - Timing was read before the clock tree, with the reply pads and the
   clock-pad boundary cells left out. None of them is checked here.
 - Hold was repaired against ideal clocks only. The worst hold miss before

@@ -119,7 +119,7 @@ def main():
     settings = read_config(arguments.config)
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-            os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io_notracks.lef")]
+            os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in (BANK, LANE, QUEUE)]
     sizes = read_lef_sizes(lefs)
     design = read_def(arguments.def_file)

@@ -25,6 +25,40 @@ sdc = ["constraints/bist.sdc"]
 name = "jtag"
 sdc = ["constraints/jtag.sdc"]
 
+# The sample FIFO keeps running during memory BIST and drops its samples,
+# so the sample clock is real in bist mode too.
+[[timing.clock]]
+name = "smp_clk"
+modes = ["bist"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+# Under EXTEST the core keeps running and only the pads see the boundary
+# register, so the core clock is real in jtag mode.
+[[timing.clock]]
+name = "core_clk"
+modes = ["jtag"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+# The capture behind the west pads keeps running under EXTEST as well.
+[[timing.clock]]
+name = "smp_clk"
+modes = ["jtag"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+# The west sample bus keeps its functional budget while the FIFO runs in BIST.
+[[timing.port]]
+name = "smp_data*"
+modes = ["bist"]
+input_ns = [2.0, 11.0]
+
+[[timing.port]]
+name = "smp_frame"
+modes = ["bist"]
+input_ns = [2.0, 11.0]
+
 # pad cells' timing views beside the kit's standard cells
 [[corner]]
 name = "slow_1p08V_125C"
