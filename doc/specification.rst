@@ -488,11 +488,11 @@ Clocks, resets and modes
    * - core_clk
      - pad ``clk``, north
      - 8.333 ns
-     - func, bist
+     - func, bist, jtag
    * - smp_clk
      - pad ``smp_clk``, west, forwarded by the digitizer
      - 25 ns
-     - func
+     - func, bist, jtag
    * - rpl_clk
      - core_clk divided by 3, on pad ``rpl_clk``, east
      - 25 ns
@@ -535,15 +535,19 @@ own SDC under ``constraints/``.
   wrapper registers the broadcast BIST inputs and compares its own
   registered read data, so no BIST path crosses the die in one cycle.
 - jtag: the boundary register drives and captures the pads under
-  EXTEST, with tck alone.
+  EXTEST on tck, while the core and the capture keep running on their
+  own clocks.
+- The sample FIFO keeps running in bist mode, so smp_clk is timed there
+  too.
 
 Floorplan
 ---------
 
 The die is square with 64 pads, 16 a side. With one lane the core is
-1,890 um wide and 1,886 um tall and the die 2,610 um square, so that
-standard cells and macros fill 52% of the core once scan, the clock
-tree and repair have added their cells. The flow notes derive the sizes.
+1,889.76 um wide and 1,886.22 um tall and the die 2,610 um square, so
+that standard cells and macros fill 52% of the core once scan, the
+clock tree and repair have added their cells (49.3% at placement). The
+flow notes derive the sizes.
 The outline is fixed at RTL freeze. We place by the data flow, from west
 to east.
 
@@ -558,12 +562,14 @@ to east.
 - The capture registers and the FIFO sit at the channels' west mouths
   and in the strips above and below the field, next to the sample pads.
   The read buses leave the channels eastward.
-- The lane fills the east part, with its decision memory along the
-  north core edge, pins facing south. With more lanes, lane 1 takes the
+- The lane fills the east part, with its decision memory (685 x 220
+  um) along the north core edge, centred over the east part, pins
+  facing south. With more lanes, lane 1 takes the
   south-east with its memory along the south edge, pins facing north.
-- The reply queue sits in the south-east corner, mirrored so that its
-  pins face north, towards the result stage above it and the output
-  logic by the east pads. With two lanes it moves to the east edge
+- The reply queue (784 x 119 um) sits in the south-east corner,
+  mirrored so that its pins face north, towards the result stage above
+  it and the output logic by the east pads. With both macros on core
+  edges the lane keeps one undivided region. With two lanes it moves to the east edge
   between them.
 - SPI, registers and time base sit in the north-west by their pads. The
   TAP, the BIST engine and bist_done sit in the south-west. The boundary
