@@ -31,6 +31,7 @@ package msd_tb_pkg;
   localparam logic [15:0] STATUS_BIST_DONE = 16'h0001;
   localparam logic [15:0] STATUS_BIST_FAIL = 16'h0002;
   localparam logic [15:0] STATUS_BIST_RUNNING = 16'h0004;
+  localparam logic [15:0] STATUS_FIFO_OVERFLOW = 16'h0008;
 
   // TAP instructions
   localparam logic [3:0] IR_EXTEST = 4'b0000;

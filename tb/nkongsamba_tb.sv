@@ -365,6 +365,13 @@ module nkongsamba_tb;
     return (stop > n_lines) ? n_lines : stop;
   endfunction
 
+  task automatic forget_pairs();
+    for (int p = 0; p < n_pairs; p++) begin
+      pair_need[p] = NEED_NONE;
+      pair_state[p] = PAIR_WAITING;
+    end
+  endtask
+
   // pairs to expect from the lines that are played
   task automatic expect_pairs(input int first_line, input int stop_line);
     for (int p = 0; p < n_pairs; p++) begin
@@ -403,28 +410,52 @@ module nkongsamba_tb;
 
   // Sample bus. One process owns smp_data and smp_frame, and between
   // plays it sends zeros with smp_frame on beam 0. Data changes 6 ns
-  // after the rising edge, inside the bus's 2 ns to 11 ns window.
+  // after the rising edge, inside the bus's 2 ns to 11 ns window. In the
+  // test-mode phase the bus follows clk instead and changes 3 ns after
+  // its rising edge.
   int play_next = 0;
   int play_stop = 0;
   bit play_synth = 1'b0;
   bit play_at_once = 1'b0;
   bit bus_hold = 1'b0;
+  bit bus_on_clk = 1'b0;
+  int frame_line = -1;
   int driven_line = -1;
   int bus_slot = 0;
+  wire bus_clock = bus_on_clk ? clk : smp_clk;
+
+  // The capture's sample count, as the bench expects it: 0 at the first
+  // smp_frame taken at or after the third smp_clk edge of a release, and
+  // one more at every later smp_frame.
+  int smp_edges = 0;
+  bit count_started = 1'b0;
+  int sample_count = 0;
+  int line_count [MAX_LINES];
+
+  always @(rst_n) begin
+    smp_edges = 0;
+    count_started = 1'b0;
+  end
 
   initial begin : sample_bus
     logic [15:0] word;
     smp_data = 8'h00;
     smp_frame = 1'b0;
     forever begin
-      @(posedge smp_clk);
-      if (driven_line >= 0) line_time[driven_line] = $realtime;
-      #6.0;
+      @(posedge bus_clock);
+      if (bus_on_clk) begin
+        #3.0;
+      end else begin
+        if (driven_line >= 0) line_time[driven_line] = $realtime;
+        if (rst_n === 1'b1) smp_edges++;
+        #6.0;
+      end
       driven_line = -1;
       if (bus_hold) begin
         // pads belong to the boundary-scan test
       end else if (play_next < play_stop && (play_at_once || bus_slot == 0 || play_next % 4 != 0)) begin
         word = play_synth ? synth_word(play_next) : samples_mem[play_next];
+        if (frame_line >= 0 && play_next != frame_line) word[8] = 1'b0;
         smp_frame = word[8];
         smp_data = word[7:0];
         if (!play_synth) driven_line = play_next;
@@ -436,6 +467,13 @@ module nkongsamba_tb;
         smp_data = 8'h00;
         bus_slot = (bus_slot + 1) % 4;
       end
+      if (smp_frame && count_started) begin
+        sample_count++;
+      end else if (smp_frame && rst_n === 1'b1 && smp_edges >= 2) begin
+        count_started = 1'b1;
+        sample_count = 0;
+      end
+      if (driven_line >= 0) line_count[driven_line] = count_started ? sample_count : -1;
     end
   end
 
@@ -895,6 +933,25 @@ module nkongsamba_tb;
     tap_move(1'b0);
   endtask
 
+  // DR scan that leaves Shift-DR after every bit for 2 to 4 TCKs in
+  // Pause-DR, then ends with Update-DR and a stretch in Run-Test/Idle
+  task automatic tap_dr_paused(input int bits, input logic [255:0] din, output logic [255:0] dout);
+    dout = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < bits; i++) begin
+      tap_clock(1'b1, din[i], dout[i]);
+      if (i < bits - 1) begin
+        repeat (2 + i % 3) tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    repeat (8) tap_move(1'b0);
+  endtask
+
   // TDO is sampled just after and just before each TCK edge: it may
   // change only at the falling edge, floats outside Shift-IR and
   // Shift-DR, and is driven inside them.
@@ -1152,13 +1209,64 @@ module nkongsamba_tb;
     end
   endtask
 
+  // The sample clock stops once the last pair's samples are in the ring.
+  // A step waits only for samples below ring_time, so the pair's records
+  // must still leave within the 1,600-cycle latency limit. Its second
+  // pass is at the higher offset, and its last sample is in the ring once
+  // beam 3 has completed the word that holds it. Two more sample times
+  // flush the pad register and the FIFO.
+  task automatic stop_after_last_pair();
+    int p;
+    int a_count;
+    int d_high;
+    int last_time;
+    int stop;
+    realtime deadline;
+    p = -1;
+    for (int q = 0; q < n_pairs; q++) begin
+      if (pair_need[q] == NEED_REQUIRED && (p < 0 || pair_b_end_line[q] > pair_b_end_line[p])) p = q;
+    end
+    if (p < 0) begin
+      fail("no pair to stop the sample clock after");
+      return;
+    end
+    wait (play_next > pair_a_line[p]);
+    a_count = line_count[pair_a_line[p]];
+    if (a_count < 0) begin
+      fail($sformatf("pair %0d starts before the capture keeps samples", p));
+      return;
+    end
+    d_high = pair_offset[p] + (record_mem[pair_a_record[p] * RECORD_BYTES][4] ? 0 : 1);
+    last_time = a_count + d_high + 1199;
+    stop = pair_a_line[p] - pair_beam[p] + 4 * ((last_time | 3) - a_count) + 3 + 1 + 8;
+    if (stop > play_stop || stop <= play_next) begin
+      fail($sformatf("pair %0d leaves no room to stop the sample clock", p));
+      return;
+    end
+    play_stop = stop;
+    wait (play_next >= stop);
+    @(posedge smp_clk);
+    smp_run = 1'b0;
+    note($sformatf("smp_clk stopped after line %0d, pair %0d at sample time %0d with offsets up to %0d",
+                   stop - 1, p, a_count, d_high));
+    deadline = line_time[pair_b_end_line[p]] + 1600.0 * clk_period;
+    while (pair_state[p] != PAIR_DONE && $realtime < deadline) @(posedge clk);
+    if (pair_state[p] != PAIR_DONE) begin
+      fail($sformatf("pair %0d gave no records within 1,600 cycles with smp_clk stopped", p));
+    end
+    smp_run = 1'b1;
+    play_stop = play_lines;
+  endtask
+
   // a plain case: play it all and check every record
-  task automatic run_case(input bit figures);
+  task automatic run_case(input bit figures, input bit stop_bus);
     expect_pairs(0, play_lines);
     pulse_pps();
     start_play(0, play_lines, 1'b0);
+    if (stop_bus) stop_after_last_pair();
     drain(200000.0);
     check_pairs();
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after the case");
     if (figures) print_figures();
   endtask
 
@@ -1279,6 +1387,70 @@ module nkongsamba_tb;
 
     drain(200000.0);
     check_pairs();
+    run_overflow();
+    run_test_mode();
+  endtask
+
+  // clk parked low just after rpl_clk falls, so no rpl_clk pulse is stretched
+  task automatic park_core_clock(input real ns);
+    @(negedge rpl_clk);
+    clk_run = 1'b0;
+    wait (clk === 1'b0);
+    #(ns);
+    clk_run = 1'b1;
+  endtask
+
+  // STATUS bit 3 after a stretch with clk stopped and smp_clk running.
+  // The sample FIFO fills in eight smp_clk cycles, and the flag must stay
+  // until rst_n.
+  task automatic run_overflow();
+    spi_expect(REG_STATUS, 16'h0000, "STATUS before the FIFO overflow");
+    park_core_clock(4000.0);
+    wait_cycles(20);
+    spi_expect(REG_STATUS, STATUS_FIFO_OVERFLOW, "STATUS after clk stopped for 4 us");
+    #20000.0;
+    spi_expect(REG_STATUS, STATUS_FIFO_OVERFLOW, "STATUS 20 us after the FIFO overflow");
+    rst_n = 1'b0;
+    #200.0;
+    rst_n = 1'b1;
+    #2.0;
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after rst_n cleared the FIFO overflow");
+  endtask
+
+  // Test mode with scan_en low. The smp_clk registers then run on clk,
+  // so the bus is played at one sample per clk cycle with smp_clk
+  // stopped, which the FIFO must keep up with. A stretch with clk stopped
+  // and smp_clk running must then leave the FIFO alone. The documents
+  // promise no decoding in test mode, and rpl_data[3:0] carry the scan
+  // outputs, so the reply bus is not checked here.
+  task automatic run_test_mode();
+    monitor_reply = 1'b0;
+    smp_run = 1'b0;
+    wait (smp_clk === 1'b0);
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    bus_on_clk = 1'b1;
+    start_play(0, 4000, 1'b0);
+    wait (play_next >= play_stop);
+    wait_cycles(50);
+
+    // clk stopped, smp_clk running
+    clk_run = 1'b0;
+    wait (clk === 1'b0);
+    bus_on_clk = 1'b0;
+    smp_run = 1'b1;
+    #4000.0;
+    smp_run = 1'b0;
+    wait (smp_clk === 1'b0);
+    clk_run = 1'b1;
+    wait_cycles(20);
+    @(negedge clk);
+    test_mode = 1'b0;
+    smp_run = 1'b1;
+    wait_cycles(20);
+    monitor_reply = 1'b1;
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after test mode with clk stopped");
   endtask
 
   // jtag_trst_n alone in mid-traffic
@@ -1351,7 +1523,7 @@ module nkongsamba_tb;
 
     wait_cycles(800);
     spi_read(REG_STATUS, value);
-    if ((value & (STATUS_BIST_RUNNING | STATUS_BIST_DONE)) !== STATUS_BIST_RUNNING) begin
+    if (value !== STATUS_BIST_RUNNING) begin
       fail($sformatf("STATUS reads 0x%04x during BIST", value));
     end
     while ($realtime - started < 2000.0 * clk_period) @(posedge clk);
@@ -1504,7 +1676,7 @@ module nkongsamba_tb;
     spi_expect(REG_PAIRS, 16'h0000, "PAIRS after rst_n");
 
     // counters after traffic, then CONTROL.clear
-    run_case(1'b0);
+    run_case(1'b0, 1'b0);
     expected_pairs = 0;
     expected_crc = 0;
     for (int p = 0; p < n_pairs; p++) begin
@@ -1735,6 +1907,41 @@ module nkongsamba_tb;
       if (input_cell[i] >= 0 && dout[input_cell[i]] !== 1'b1) fail($sformatf("SAMPLE: input pad %0d not captured high", i));
     end
 
+    // Paused SAMPLE/PRELOAD scans. Input cells alternate with their
+    // neighbours, and the output cells hold the stopped core's pads. An
+    // unpaused scan of the same pads gives the reference, and the bits
+    // shifted in must come out behind the register.
+    for (int round = 0; round < 2; round++) begin
+      logic [255:0] reference;
+      for (int i = 0; i < BSR_INPUTS; i++) pattern[i] = (input_cell[i] + round) % 2;
+      drive_inputs(pattern);
+      din = '0;
+      for (int k = 0; k < 2 * BSR_LENGTH; k++) din[k] = (k + round) % 2;
+      tap_dr(2 * BSR_LENGTH, din, reference);
+      for (int i = 0; i < BSR_INPUTS; i++) begin
+        if (reference[input_cell[i]] !== pattern[i]) fail($sformatf("SAMPLE: input pad %0d not captured in round %0d", i, round));
+      end
+      if (reference[2*BSR_LENGTH-1:BSR_LENGTH] !== din[BSR_LENGTH-1:0]) fail("SAMPLE: shifted-in bits did not pass the register");
+      tap_dr_paused(2 * BSR_LENGTH, din, dout);
+      for (int k = 0; k < 2 * BSR_LENGTH; k++) begin
+        if (dout[k] !== reference[k]) begin
+          fail($sformatf("SAMPLE: paused scan gave %b at position %0d, unpaused %b", dout[k], k, reference[k]));
+        end
+      end
+    end
+
+    // PRELOAD through a paused scan, then EXTEST drives it at once
+    for (int k = 0; k < BSR_LENGTH; k++) din[k] = (k % 2 == 0) ^ (next_random() % 4 == 0);
+    tap_dr_paused(BSR_LENGTH, din, dout);
+    tap_load(IR_EXTEST);
+    read_outputs(pads);
+    for (int j = 0; j < BSR_OUTPUTS; j++) begin
+      pin_e expected;
+      expected = din[data_cell[j]] ? PIN_HIGH : PIN_LOW;
+      if (j == 11 && din[enable_cell] != enable_on) expected = PIN_FLOAT;
+      if (pads[j] != expected) fail($sformatf("PRELOAD: output pad %0d is %s at EXTEST", j, pads[j].name()));
+    end
+
     // back to functional pads
     drive_inputs(18'h1_2000);
     clk_park = 1'b0;
@@ -1879,6 +2086,32 @@ module nkongsamba_tb;
     join
     drain(200000.0);
     check_pairs();
+
+    // A frame at the second smp_clk edge after a release comes while the
+    // capture is still in reset. The same pair follows it with no other
+    // frame, so the chip must drop it all. Replayed with its frames, it
+    // must then decode.
+    forget_pairs();
+    @(posedge smp_clk);
+    #3.0;
+    rst_n = 1'b0;
+    #200.0;
+    @(posedge smp_clk);
+    #10.0;
+    rst_n = 1'b1;
+    @(posedge smp_clk);
+    #1.0;
+    frame_line = start_line;
+    start_play(start_line, stop_line, 1'b1);
+    wait_play_done();
+    frame_line = -1;
+    wait_cycles(3000);
+    spi_expect(REG_PAIRS, 16'h0000, "PAIRS after a pair whose only frame came at the second edge");
+    spi_expect(REG_SINGLES, 16'h0000, "SINGLES after a pair whose only frame came at the second edge");
+    expect_pairs(start_line, stop_line);
+    start_play(start_line, stop_line, 1'b0);
+    drain(200000.0);
+    check_pairs();
   endtask
 
   // the run
@@ -1911,8 +2144,8 @@ module nkongsamba_tb;
     power_on();
 
     case (test_name)
-      "workload": run_case(1'b1);
-      "ppm_fast", "ppm_slow", "fullscale": run_case(1'b0);
+      "workload": run_case(1'b1, 1'b0);
+      "ppm_fast", "ppm_slow", "fullscale": run_case(1'b0, 1'b1);
       "reset": run_reset();
       "trst": run_trst();
       "downlink": run_downlink();
