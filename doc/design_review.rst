@@ -152,3 +152,13 @@ run that covers it.
      - No flush. A word completes at most three sample times later,
        which adds 26 cycles to the latency budget (1,128 of 1,600).
      - workload (latency_cycles)
+   * - D7
+     - With test_mode high and scan_en low (scan capture), every clock
+       gate of the detector and dispatcher is held open by its test
+       enable, so their gated registers load in every cycle and the
+       chip decodes nothing. Found by the bench's test-mode phase.
+     - moderate
+     - Open. The gates' test enable should be scan_en, so that capture
+       sees the functional gating. Until then ATPG must treat those
+       registers as loading in every capture cycle.
+     - reset (test-mode clocking phase checks the clocking only)
