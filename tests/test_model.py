@@ -194,8 +194,12 @@ def test_cases_are_current(built):
     chips, lanes = built
     make_cases.write_all(CHECK_FOLDER, chips, lanes)
     names = {path.name for path in (ROOT / "tests" / "cases").iterdir()}
-    assert {case.name for case, *_ in chips} | {"lane", "README.rst"} == names
-    assert not different_files(ROOT / "tests" / "cases", CHECK_FOLDER)
+    generated = {case.name for case, *_ in chips} | {"lane"}
+
+    # front_ties is written by the front end's own case generator
+    assert generated | {"README.rst", "front_ties"} == names
+    changed = different_files(ROOT / "tests" / "cases", CHECK_FOLDER)
+    assert not [path for path in changed if path.split("/")[0] in generated]
 
 
 def test_file_compare_sees_a_change(tmp_path):

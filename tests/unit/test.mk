@@ -20,8 +20,8 @@ test-unit: test-mbist-wrapper test-mbist-wrapper-stuck test-mbist-wrapper-checke
 # every macro that is STUCK_WIDTH bits wide. It lives in the build folder only.
 $(TOP_BUILD)/stuck/sram_1p_core.v: $(TOP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	mkdir -p $(dir $@)
-	sed 's/dr_r<=memory\[ADDR_MUX\];/dr_r<=memory[ADDR_MUX] | (((P_DATA_WIDTH == `STUCK_WIDTH) && (ADDR_MUX == 37)) ? 32 : 0);/' $< > $@
-	grep -q STUCK_WIDTH $@
+	sed 's/dr_r<=memory\[ADDR_MUX\];/dr_r<=memory[ADDR_MUX] | (((P_DATA_WIDTH == `STUCK_WIDTH) \&\& (ADDR_MUX == 37)) ? 32 : 0);/' $< > $@
+	grep -q 'STUCK_WIDTH) && (ADDR_MUX == 37)' $@
 
 # the same fault in the two-port core, on both ports
 $(TOP_BUILD)/stuck/sram_2p_core.v: $(TOP_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
