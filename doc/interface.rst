@@ -122,7 +122,9 @@ ends in ``_n``.
 
 Each side also has two IOVDD and two IOVSS pads. Core VDD and VSS pads
 are two pairs north, two pairs south, one pair west and one pair east.
-The pad order is given in the specification, in the floorplan section.
+The pad order is set in the flow's pad script (flow/pads.tcl), and the
+pad list and BSDL file that ``scripts/write_bsdl.py`` writes give each
+pad's side, position and boundary cell.
 
 Sample bus
 ----------

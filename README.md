@@ -36,7 +36,7 @@ requirement is 920, and the item stands in signoff/pending.
 | Clock trunks, insertion delay, skew | 2 x minimum width, 3.5 ns, 0.6 ns | not built (no clock tree yet) | none |
 | Scan | four chains, smp_data[i] to rpl_data[i] | flops replaced by scan flops; chains not stitched | trial_place, f03df77 |
 | DRC and LVS | no violation, no waiver | not run | none |
-| Function, sign-off bench, design and lock | pass | lock, design and bench pass (12 runs); mutants 26 of 30 and control pass | ci-function, this commit |
+| Sign-off lock, design, bench and mutants | pass | pass: 12 bench runs; mutants 28 of 30 (bar 26) and 18 of 20 in control logic (bar 14) | ci-function, b06f89e |
 
 ## Layout of the repository
 
@@ -63,8 +63,10 @@ Verilator, Icarus Verilog, Python 3 with numpy and pytest, and the
 
     make ci
 
-This runs the model's tests, `signoff run signoff/nkongsamba.toml
---only lock,design,bench`, the flow through global placement with its
-floorplan check, and `signoff run --early` on the placed chip. `make
+This runs the model's tests, the unit benches and the four-state chip
+check, `signoff run signoff/nkongsamba.toml --only
+lock,design,bench,mutants`, the flow through global placement with its
+constraint, supply and floorplan checks, and `signoff run --early` on
+the placed chip. `make
 signoff` runs the whole sign-off, which needs the routed chip and is
 not part of CI.
