@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, working concrete cases through it by hand.
-A second reading of the plan added cases D1 to D5. Every case below held
-for the plan as first written, and the specification carries its fix.
-The last column names the bench run (``+test=NAME``), model test or flow
+The plan was reviewed before design work by working concrete cases
+through the requirements and the plan by hand. Cases R1 to R10 come from
+that review, D1 to D5 from a second reading of the plan, and D6 and D7
+from the design work. Every case below held for the plan as first
+written, and the specification carries its fix unless the row says it
+is open. The last column names the bench run (``+test=NAME``), model test or flow
 run that covers it.
 
 .. list-table::
