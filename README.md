@@ -24,17 +24,17 @@ requirement is 920, and the item stands in signoff/pending.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Every mode closed at its clock (func, bist 8.333 ns; shift 40 ns; jtag 100 ns) | slack >= 0 after routing | placed core_clk WNS +0.200 ns, TNS 0 (ideal clocks); global route -4.260 ns on the ring write path; shift, bist, jtag not yet read after placement | trial_place, f03df77 |
-| Hold at the fast corner | >= 0 | +0.030 ns placed, -0.022 ns at global route | trial_place, f03df77 |
-| Logic cells (buffers and ties aside) | about 32,000 | 33,266 with LANES = 1 (47,845 with two lanes at first synthesis) | trial_place and first_synthesis, f03df77 and d3eb95a |
+| Every mode closed at its clock (func, bist 8.333 ns; shift 40 ns; jtag 100 ns) | slack >= 0 after routing | placed core_clk WNS +0.200 ns, TNS 0 (ideal clocks); global route -4.260 ns on the ring write path; shift, bist, jtag not yet read after placement | trial_place, RTL f03df77 with the flow of f73ac2d |
+| Hold at the fast corner | >= 0 | +0.030 ns placed, -0.022 ns at global route | trial_place, RTL f03df77 with the flow of f73ac2d |
+| Logic cells (buffers and ties aside) | about 32,000 | 33,266 with LANES = 1 (47,845 with two lanes at first synthesis) | trial_place and first_synthesis, f73ac2d and d3eb95a |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization | 52% at RTL freeze | 52% planned, 49.3% placed | trial_place, f03df77 |
+| Core utilization | 52% at RTL freeze | 52% planned, 49.3% placed | trial_place, RTL f03df77 with the flow of f73ac2d |
 | Pair throughput (bench_pair_cycles) | 920/LANES = 920 (locked 460 assumes two lanes) | 908 cycles a pair | bench workload, fe53127 |
 | Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | bench workload, fe53127 |
 | Static IR drop at 1.25 times peak power | 2% (1.6% at peak) | not measured (no routed chip) | none |
 | Supply current density | 60% of the LEF DC limit | not measured | none |
 | Clock trunks, insertion delay, skew | 2 x minimum width, 3.5 ns, 0.6 ns | not built (no clock tree yet) | none |
-| Scan | four chains, smp_data[i] to rpl_data[i] | flops replaced by scan flops; chains not stitched | trial_place, f03df77 |
+| Scan | four chains, smp_data[i] to rpl_data[i] | flops replaced by scan flops; chains not stitched | trial_place, RTL f03df77 with the flow of f73ac2d |
 | DRC and LVS | no violation, no waiver | not run | none |
 | Sign-off lock, design, bench and mutants | pass | pass: 12 bench runs; mutants 28 of 30 (bar 26) and 18 of 20 in control logic (bar 14) | ci-function, b06f89e |
 
