@@ -159,7 +159,7 @@ run that covers it.
        enable, so their gated registers load in every cycle and the
        chip decodes nothing. Found by the bench's test-mode phase.
      - moderate
-     - Open. The gates' test enable should be scan_en, so that capture
-       sees the functional gating. Until then ATPG must treat those
-       registers as loading in every capture cycle.
+     - Fixed. The gates' test enable is scan_en, so the gates are open
+       only while the chains shift and capture sees the functional
+       gating.
      - reset (test-mode clocking phase checks the clocking only)

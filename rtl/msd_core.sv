@@ -37,7 +37,7 @@ module msd_core
 );
 
   // The flow inserts the four chains between scan_in and scan_out and
-  // connects scan_en there, so the RTL only holds the ports.
+  // connects their enables to scan_en, which also opens the clock gates.
   assign scan_out = 4'b0000;
 
   // clocks and resets
@@ -191,7 +191,7 @@ module msd_core
   msd_detector u_detector (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_beam     (sample_beam),
     .sample_value    (sample_value),
@@ -260,7 +260,7 @@ module msd_core
   msd_dispatch u_dispatch (
     .clk          (clk),
     .dp_rst_n     (dp_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .est_valid    (est_valid),
     .est_beam     (est_beam),
     .est_ta       (est_ta),

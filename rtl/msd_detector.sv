@@ -7,7 +7,7 @@
 module msd_detector (
   input  logic        clk,
   input  logic        dp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        sample_valid,
   input  logic [1:0]  sample_beam,
@@ -43,7 +43,8 @@ module msd_detector (
   logic [3:0][9:0][10:0]  chip_sum;
   logic [9:0][10:0]       chip_next;
 
-  // test_mode holds every gate open so that scan can shift through.
+  // scan_en holds every gate open while the chains shift. In capture the
+  // gates keep their functional enables.
   for (genvar b = 0; b < 4; b++) begin : g_beam
 
     logic             beam_clk;
@@ -53,7 +54,7 @@ module msd_detector (
     msd_clock_gate u_gate (
       .clk         (clk),
       .enable      (sample_valid && sample_beam == 2'(b)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (beam_clk)
     );
 
@@ -275,14 +276,14 @@ module msd_detector (
     msd_clock_gate u_state_gate (
       .clk         (clk),
       .enable      (state_change && s2_beam == 2'(b)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (state_clk)
     );
 
     msd_clock_gate u_figures_gate (
       .clk         (clk),
       .enable      (open_a && s2_beam == 2'(b)),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (figures_clk)
     );
 

@@ -7,7 +7,7 @@ module msd_dispatch
 (
   input  logic                 clk,
   input  logic                 dp_rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
 
   input  logic                 est_valid,
   input  logic [1:0]           est_beam,
@@ -137,7 +137,7 @@ module msd_dispatch
     msd_clock_gate u_gate (
       .clk         (clk),
       .enable      (insert[i]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gclk        (slot_clk)
     );
 

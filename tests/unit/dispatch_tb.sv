@@ -38,7 +38,7 @@ module dispatch_tb;
   msd_dispatch u_dispatch (
     .clk          (clk),
     .dp_rst_n     (dp_rst_n),
-    .test_mode    (1'b0),
+    .scan_en      (1'b0),
     .est_valid    (est_valid),
     .est_beam     (est_beam),
     .est_ta       (est_ta),

@@ -199,7 +199,7 @@ module front_tb;
   msd_detector u_detector (
     .clk             (clk),
     .dp_rst_n        (dp_rst_n),
-    .test_mode       (1'b0),
+    .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_beam     (sample_beam),
     .sample_value    (sample_value),
