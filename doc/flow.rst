@@ -193,20 +193,21 @@ towards the core centre. The I/O supplies sit at the ends of each side.
 Power grid
 ----------
 
-The core supply reaches the core through the pad ring. Every I/O cell
-carries the core vdd and vss rails along the ring (Metal3 to TopMetal1),
-the cells join them by abutment, and the six VDD and six VSS pads feed
-them from their bond pads. pdngen's ``-connect_to_pads`` then joins the
-core ring to those rails with short TopMetal2 straps at every I/O cell,
-58 of 13.3 um on each net and 132 others, most of them 3.3 um VSS straps.
-The TopMetal1 entry straps that the specification asks for are not drawn.
+The core supply enters at the six VDD and six VSS pads alone. Each of
+them gets a 20 um TopMetal1 strap and a 20 um TopMetal2 strap, stacked,
+from its core-side supply pin into its own line of the core ring, placed
+as near the pad's centre as the mesh straps allow with 5 um of
+clearance. The pads carry vss inside vdd while the ring has VSS inside
+VDD, so on each side one layer meets the other net on the way in. That
+layer stops 5 um short of it and the other layer crosses, with TopVia2
+arrays wherever the two overlap (VSS crosses on TopMetal1 on the north
+and south sides, on TopMetal2 on the west and east). The only pins of
+the grid are one TopMetal2 box over each supply pad's own pin, so the
+sign-off's drop analysis feeds the grid where the bond wires do, and not
+at every strap.
 
 The flow reads the kit's full pad view, ``sg13g2_io.lef``, because only
-that view has the rails. The ``notracks`` view keeps the supply pins of
-the supply pads at their bond-pad edge alone, so the core ring reaches no
-pad. The grid check takes the supply pads as the sources, and it then
-finds every shape of the grid unconnected (``PSM-0069``), although every
-via stack inside the core is complete.
+that view has the pad rails that the straps land on.
 
 The core ring runs on TopMetal1 and TopMetal2 with 10 um lines 5 um apart,
 which is the kit's spacing for TopMetal2 lines over 5 um wide. The mesh has
@@ -223,7 +224,33 @@ Every register except those of the TCK domain (the TAP and the boundary
 cells) is replaced by a scan flop before the grid is built, because the
 tool fails once a grid exists. Until the chains are stitched, each scan
 flop takes scan_en and feeds its own output back as scan data, so no scan
-pin floats and shift mode has no unconstrained endpoint.
+pin floats.
+
+The chains are stitched on the global placement (``flow/scan.tcl``), so
+that repair and legalization see the scan wires. There are four chains of
+equal length. Chain i starts at the core side of the smp_data[i] pad and
+ends at the test-mode mux ahead of the rpl_data[i] pad. Every scan enable
+is the core's scan_en net, which also opens the clock gates in shift.
+
+The flops of the smp_clk tree and of the core tree are each cut into four
+bands of equal count from south to north, so chain 0 lies in the south
+like its pads. Each chain runs its sample-tree quarter first and its core
+quarter second, west to east, snaking over vertical strips whose width
+follows the group's area and flop count. The scan wire is then about
+175 mm, against over 1,100 mm for the same flops in name order. Starting
+every chain on the sample tree matters: the kit's SCD timing arcs have no
+scan-enable condition, so a chain that started on a core flop made the
+path from smp_data[i] a sample-clock to core-clock path in functional
+timing, which cost 4.4 ns at placement.
+
+In shift both trees are clocked from the clk pad, but the sample tree is
+built apart from the core tree and their delays differ, so a lockup latch
+(``sg13g2_dllrq_1``, reset tied high, clocked by the launching flop's
+clock) sits where each chain moves from the sample tree to the core tree.
+Synchronizer first stages are kept off the end of each group, because a
+chain that ends on one breaks the crossing check. The chain order is
+written to ``reports/scan_chains.txt``, which ``scripts/check_scan.py``
+reads with the placed DEF in CI.
 
 Placement
 ---------

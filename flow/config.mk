@@ -11,6 +11,10 @@ export CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # The full pad view, because the notracks view leaves out the vdd and vss
 # rails that run through the pad ring, and the core ring then joins no pad.
 export IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+# bond pads as the flow's platform for this kit draws them
+export BONDPAD := bondpad_70x70
+export BONDPAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(BONDPAD).lef
+export BONDPAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(BONDPAD).gds
 export SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 
@@ -55,3 +59,16 @@ export MAX_ROUTING_LAYER := Metal5
 export SETUP_SLACK_MARGIN := 0.0
 export HOLD_SLACK_MARGIN := 0.03
 export TARGET_UTILIZATION := 52
+
+# clock tree: leaves within the kit's fanout limit of 8, and half a leaf
+# behind each clock gate
+export CTS_CLUSTER_SIZE := 8
+export GATE_FANOUT := 4
+export CTS_CLUSTER_DIAMETER := 100
+export CTS_BUF_DISTANCE := 200
+# leaves of free registers more than this early against gated ones get a buffer
+export BALANCE_STEP := 0.12
+export BALANCE_CELL := sg13g2_buf_2
+
+# fill cells: plain ones only
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,44 +1,85 @@
-# Flow from synthesis through global placement; included by the top Makefile
+# Flow from synthesis to the routed chip; included by the top Makefile
 include flow/config.mk
 
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 DESIGN_JSON ?= design.json
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place groute picture ci-place
+.PHONY: synth floorplan place cts groute route final flow picture ci-place force
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
+cts: $(FLOW_RESULTS)/4_cts.odb
+groute: $(FLOW_RESULTS)/5_1_groute.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final flow: $(FINAL_ODB)
 
-$(FLOW_RESULTS)/1_synth.v: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/config.mk
+# A stage runs again when the content of its scripts and settings changes,
+# not their dates, because every checkout gets new dates while build/ is
+# kept. Each stamp holds a hash of its inputs and is only rewritten when
+# that hash changes. A stage's results feed the next one by date as usual.
+define stage_stamp
+$(FLOW_STAMPS)/$(1).sha: force
+	@mkdir -p $$(@D)
+	@{ cat $(2); env | grep -E '^($(3))=' | sort; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# settings that each stage reads
+SYNTH_SETTINGS := DESIGN_NAME|SLOW_LIBS|DONT_USE|SYNTH_UNITS|CLOCK_PERIOD_PS|ABC_.*
+FLOORPLAN_SETTINGS := TECH_LEF|CELL_LEF|IO_LEF|SRAM_LEFS|BONDPAD.*|.*_LIBS|DIE_SIZE|CORE_MARGIN|PAD_OFFSET|SITE|.*HALO|FIELD_.*|SCAN_KEEP_PLAIN
+PLACE_SETTINGS := PLACE_DENSITY|.*_ROUTING_LAYER|.*_SLACK_MARGIN|DONT_USE
+CTS_SETTINGS := CTS_.*|GATE_FANOUT|BALANCE_.*|.*_SLACK_MARGIN|DONT_USE
+ROUTE_SETTINGS := .*_ROUTING_LAYER|.*_SLACK_MARGIN|DONT_USE|FILL_CELLS
+
+$(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/cell_table.py,$(SYNTH_SETTINGS)))
+$(eval $(call stage_stamp,floorplan,flow/lib.tcl flow/floorplan.tcl flow/pads.tcl flow/pdn.tcl constraints/func.sdc constraints/common.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_stamp,place,flow/lib.tcl flow/place.tcl flow/scan.tcl,$(PLACE_SETTINGS)))
+$(eval $(call stage_stamp,cts,flow/lib.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl,$(CTS_SETTINGS)))
+$(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME))
+
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	mkdir -p $(FLOW_LOGS) $(FLOW_RESULTS)
 	yosys -c flow/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	python3 flow/cell_table.py $(FLOW_BUILD)/reports/synth_stat.json | tee $(FLOW_BUILD)/reports/synth_cells.txt
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v flow/floorplan.tcl flow/pads.tcl flow/pdn.tcl flow/lib.tcl constraints/func.sdc constraints/common.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(FLOW_STAMPS)/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1; }
 
-$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb flow/place.tcl
+$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 	$(OPENROAD) flow/place.tcl > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/place_tns.txt
 
-# congestion of the placed chip, outside CI
-groute: $(PLACED_ODB)
-	$(OPENROAD) flow/groute.tcl > $(FLOW_LOGS)/4_groute.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_groute.log; exit 1; }
-	grep -A8 "Final congestion report" $(FLOW_LOGS)/4_groute.log
-	cat $(FLOW_BUILD)/reports/groute_core_end.txt
+$(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(FLOW_STAMPS)/cts.sha
+	$(OPENROAD) flow/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/cts_tns.txt
 
-# layout picture of the placed chip, for the run records; a palette keeps it small
+$(FLOW_RESULTS)/5_1_groute.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/groute.sha
+	$(OPENROAD) flow/groute.tcl > $(FLOW_LOGS)/5_1_groute.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_groute.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/groute_tns.txt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_groute.odb $(FLOW_STAMPS)/route.sha
+	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
+
+$(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(OPENROAD) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+
+# layout picture of the latest database, for the run records; a palette keeps it small
 PICTURE ?= $(FLOW_BUILD)/reports/place.png
-picture: $(PLACED_ODB)
-	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) $(OPENROAD) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+PICTURE_ODB ?= $(PLACED_ODB)
+picture: $(PICTURE_ODB)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(PICTURE) PICTURE_ODB=$(PICTURE_ODB) $(OPENROAD) flow/picture.tcl \
+	  > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	convert $(PICTURE) -colors 64 PNG8:$(PICTURE)
 
 # CI: a clean build to placement, then the constraint, supply and floorplan checks
@@ -53,4 +94,5 @@ ci-place:
 	  fi; \
 	done; \
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def || status=1; \
+	python3 scripts/check_scan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_BUILD)/reports/scan_chains.txt || status=1; \
 	exit $$status

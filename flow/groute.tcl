@@ -1,19 +1,88 @@
-# Quick global route of the placed chip, to read congestion
+# Global route with repair on the routed parasitics, and antenna repair
 source flow/lib.tcl
 
 read_views
-read_db $::env(FLOW_BUILD)/results/3_place.odb
+read_db $::env(FLOW_BUILD)/results/4_cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_rules
+set_flow_dont_use
 set reports $::env(FLOW_BUILD)/reports
+set block [ord::get_db_block]
 
-global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $reports/groute_congestion.rpt -verbose
+# The SRAMs' LEFs carry no antenna values, so a diode stands beside each
+# SRAM input and beside each gate that an SRAM output drives.
+set diode [get_lib_cells sg13g2_antennanp]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend pins $load
+        }
+      }
+    }
+    foreach pin $pins {
+      set name antenna_[incr diode_count]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+      lassign [[$pin getInst] getLocation] x y
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set box [$pin getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+      }
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+    }
+  }
+}
+utl::info FLW 50 "$diode_count antenna diodes at SRAM pins"
+global_connect
+detailed_placement
+check_placement
 
-# Only core_clk is read here. The clock-pad and reply-pad paths read wrong
-# until the tree is built, as in placement.
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt
+
+# repair on global-route parasitics
 estimate_parasitics -global_routing
-report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
-  -format end -digits 3 > $reports/groute_core_end.txt
-report_worst_slack -min -digits 3 > $reports/groute_hold.txt
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $reports/groute_hold.txt
+report_worst_slack -max -digits 3 > $reports/groute_pre_repair.txt
+report_worst_slack -min -digits 3 >> $reports/groute_pre_repair.txt
+report_tns -digits 3 >> $reports/groute_pre_repair.txt
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/groute_antennas.txt
+
+estimate_parasitics -global_routing
+report_tns -digits 3 > $reports/groute_tns.txt
+report_wns -digits 3 >> $reports/groute_tns.txt
+report_worst_slack -max -digits 3 >> $reports/groute_tns.txt
+report_worst_slack -min -digits 3 >> $reports/groute_tns.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 > $reports/groute_end.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $reports/groute_end.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/groute_paths.txt
+report_design_area
+
+write_db $::env(FLOW_BUILD)/results/5_1_groute.odb

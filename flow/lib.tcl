@@ -5,6 +5,7 @@ proc read_views {} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   read_lef $::env(IO_LEF)
+  read_lef $::env(BONDPAD_LEF)
   foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
   }

@@ -73,6 +73,15 @@ foreach row [dict keys $pad_rows] {
 }
 connect_by_abutment
 
-# top-level ports sit on their pads
-place_io_terminals u_pad_*/pad
+# A bond pad sits outside each pad cell, between it and the seal ring, and
+# the top-level port lies on the bond pad.
+place_bondpad -bond $::env(BONDPAD) u_pad_* -offset [list 5.0 [expr {-$::env(PAD_OFFSET) / 2.0}]]
+set bond_prefix {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(BONDPAD)} {
+    regexp {^(.*)u_pad_} [$inst getName] -> bond_prefix
+    break
+  }
+}
+place_io_terminals ${bond_prefix}u_pad_*/pad
 remove_io_rows

@@ -51,6 +51,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -pad_left 1 -pad_right 1
 write_db $::env(FLOW_BUILD)/results/3_global.odb
 
+# scan chains by location, on the global placement
+source flow/scan.tcl
+
 # electrical repair, then setup at the slow corner and hold at the fast one
 
 # Repair leaves a net held by case analysis alone, so scan_en would keep its

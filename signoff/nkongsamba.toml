@@ -72,6 +72,26 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The output pads drive the board's 10 pF. Their Liberty limits lie below
+# any board load, though their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_rpl_data_*/pad", "u_pad_rpl_valid/pad", "u_pad_rpl_clk/pad", "u_pad_spi_miso/pad",
+        "u_pad_jtag_tdo/pad", "u_pad_bist_done/pad"]
+reason = "the output pads' capacitance and slew limits lie below the board's 10 pF, which their tables cover"
+
+# Scan chains are stitched after global placement. test_mode is held too,
+# because with it high rpl_data[3:0] carry the chains, where the RTL ties
+# scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains and their lockup latches are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, open while the launching clock is low"
+
 # ring banks, decision memories, reply queue
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

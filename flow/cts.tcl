@@ -1,0 +1,290 @@
+# Clock trees, then setup and hold repair on the propagated clocks
+source flow/lib.tcl
+
+read_views
+read_db $::env(FLOW_BUILD)/results/3_place.odb
+read_sdc constraints/func.sdc
+set_routing_rules
+set_flow_dont_use
+set reports $::env(FLOW_BUILD)/reports
+set block [ord::get_db_block]
+
+# Clock nets may only feed clock pins. The boundary cells that observe the
+# clock pads read them as data, so a buffer takes those loads off the root.
+foreach pad {u_pad_clk u_pad_smp_clk u_pad_jtag_tck} {
+  set root_net [get_nets -of_objects [get_pins $pad/p2c]]
+  set data_loads {}
+  foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+    if {![get_property $pin is_register_clock] && [string match *bsr* [get_full_name $pin]]} {
+      lappend data_loads $pin
+    }
+  }
+  if {[llength $data_loads] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -net $root_net -load_pins $data_loads \
+      -buffer_name ${pad}_observe_buffer -net_name ${pad}_observe
+  }
+}
+
+# Every clock gate drives a few registers directly, so that gated
+# registers sit at the same depth of the tree as free ones. A gate with
+# more loads is cloned, and its loads are split by recursive bisection of
+# their places into groups of at most GATE_FANOUT. The gate cell is weak,
+# so a group is half a leaf, which keeps the clock slew at its registers
+# near that of a leaf buffer's.
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  # halves in whole leaves, so that no group is left half full
+  set leaves [expr {int(ceil([llength $sorted] / double($size)))}]
+  set half [expr {($leaves / 2) * $size}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+set leaf_size $::env(GATE_FANOUT)
+set leaf_nets {}
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_by_place $loads $leaf_size]
+  lappend leaf_nets [$gated_net getName]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [lindex $groups 0] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength [lindex $groups 0]]
+  $gate setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  foreach iterm [lrange $loads 0 end] {
+    if {[lsearch -exact [lindex $groups 0] $iterm] < 0} {
+      $iterm disconnect
+    }
+  }
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $group {
+      $iterm connect $clone_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $clone setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    lappend leaf_nets [$clone_net getName]
+    incr clones
+  }
+}
+utl::info FLW 41 "$clones clock gate clones, [llength $leaf_nets] gated leaves"
+
+# The tree builder puts clock gates and SRAMs on a tree of their own,
+# which it does not balance against the registers. Each of their clock
+# pins therefore hands its place on the clock net to a stand-in register
+# at the pin, and takes that register's leaf once the tree is built.
+set stand_ins {}
+set core_root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set stand_in_master [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match sg13g2_*lgcp* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne $core_root} continue
+    if {![string match *CLK [[$iterm getMTerm] getName]]} continue
+    set stand_in [odb::dbInst_create $block $stand_in_master clock_stand_in_[llength $stand_ins]]
+    set box [$iterm getBBox]
+    $stand_in setLocation [$box xMin] [$box yMin]
+    $stand_in setPlacementStatus PLACED
+    [$stand_in findITerm CLK] connect $core_root
+    $iterm disconnect
+    lappend stand_ins [list $stand_in $iterm]
+  }
+}
+utl::info FLW 42 "[llength $stand_ins] clock gate and SRAM clock pins stand in as registers"
+
+# The tree builder leaves the gated leaves and the SRAM clock nets as they are.
+set_cts_config -skip_nets $leaf_nets
+detailed_placement
+
+# Leaves of at most 8 sinks, because the kit's fanout limit covers clock
+# nets too, and buffers spaced CTS_BUF_DISTANCE apart on the long branches
+# to the ring field and the lanes.
+clock_tree_synthesis -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -repair_clock_nets -apply_ndr none
+
+# Gates and SRAMs take their stand-ins' leaves.
+foreach entry $stand_ins {
+  lassign $entry stand_in iterm
+  set leaf [[$stand_in findITerm CLK] getNet]
+  $iterm connect $leaf
+  odb::dbInst_destroy $stand_in
+}
+
+# Registers behind a gate see its delay on top of their leaf's. Free
+# registers that are early by more than BALANCE_STEP against the median
+# gated register get a buffer of their own.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gated_arrivals {}
+foreach entry $stand_ins {
+  set gate [[lindex $entry 1] getInst]
+  if {[[$gate getMaster] isBlock]} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated_arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+}
+set gated_arrivals [lsort -real $gated_arrivals]
+set target [lindex $gated_arrivals [expr {[llength $gated_arrivals] / 2}]]
+set balanced 0
+foreach inst [$block getInsts] {
+  if {![string match *clkbuf_leaf* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_net [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input_pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set registers {}
+  set others 0
+  set latest 0.0
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} {
+      incr others
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend registers $pin
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  if {[llength $registers] == 0 || $target - $latest < $::env(BALANCE_STEP)} continue
+  # A leaf of registers alone is delayed as a whole. On a leaf shared with
+  # gates or SRAMs only the registers are, so the gates keep their time.
+  if {$others == 0} {
+    insert_buffer -buffer_cell $::env(BALANCE_CELL) -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
+      -buffer_name [$inst getName]_balance -net_name [$inst getName]_balance
+  } else {
+    insert_buffer -buffer_cell $::env(BALANCE_CELL) -net [get_nets -of_objects [lindex $registers 0]] \
+      -load_pins $registers -buffer_name [$inst getName]_split -net_name [$inst getName]_split
+  }
+  incr balanced
+}
+utl::info FLW 45 "[format %.3f $target] ns median gated arrival, $balanced register leaves delayed towards it"
+detailed_placement
+
+# Trunk nets, from the pad down to the level above the leaves, get twice
+# the minimum width and spacing on every signal layer.
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  set layer [$tech findLayer $name]
+  set factor [expr {$name in {TopMetal1 TopMetal2} ? 1 : 2}]
+  lappend widths $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend spacings $name [expr {$factor * [ord::dbu_to_microns [$layer getSpacing]]}]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match *clkbuf* [$net getName]]} continue
+  set drives_sink 0
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]
+        || [string match sg13g2_dl* [$master getName]]} {
+      set drives_sink 1
+    } else {
+      set drives_tree 1
+    }
+  }
+  if {$drives_tree && !$drives_sink} {
+    $net setNonDefaultRule $trunk_rule
+    lappend trunk_nets [$net getName]
+  }
+}
+set file [open $reports/clock_trunk_nets.txt w]
+puts $file [join [lsort $trunk_nets] "\n"]
+close $file
+utl::info FLW 40 "[llength $trunk_nets] clock trunk nets take the double-width rule"
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# With both corners in one session, rpl_clk's latency at its pad mixes the
+# slow and the fast corner, so the reply pads read misses by several ns
+# here. Repair leaves them, and sign-off times them one corner at a time.
+set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $reports/cts_skew.txt
+report_clock_latency -digits 3 > $reports/cts_latency.txt
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns -digits 3 > $reports/cts_tns.txt
+report_wns -digits 3 >> $reports/cts_tns.txt
+report_worst_slack -max -digits 3 >> $reports/cts_tns.txt
+report_worst_slack -min -digits 3 >> $reports/cts_tns.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 > $reports/cts_end.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end -digits 3 >> $reports/cts_end.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/cts_paths.txt
+report_design_area
+
+write_db $::env(FLOW_BUILD)/results/4_cts.odb
