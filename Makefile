@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/nkongsamba.toml
 JOBS ?= 4
 
-.PHONY: all cases test-model unit ci ci-checks ci-function ci-early signoff clean
+.PHONY: all cases test-model unit ci ci-checks ci-function ci-early signoff final-floorplan-check final-scan-check clean
 
 all: ci
 
@@ -31,6 +31,11 @@ ci-function:
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/gds.mk
+include tests/scan/scan.mk
+include tests/netlist/netlist.mk
+include scripts/clocks.mk
+include scripts/supply.mk
 
 # constraints and taps on the placed chip
 ci-early: ci-place
@@ -43,9 +48,30 @@ ci-checks: test-model unit ci-function ci-early
 ci:
 	$(MAKE) --no-print-directory -O -j 4 ci-checks
 
-# the whole sign-off, outside CI
+# The whole sign-off, outside CI: the chip to GDS, the sign-off command,
+# then the project's own checks on the final netlist and layout. Every
+# check runs, and the target fails if any of them fails.
+SIGNOFF_OUT := build/signoff/nkongsamba
+PROJECT_CHECKS := scan-flush netlist-mbist netlist-xcheck netlist-bist-activity netlist-workload-activity \
+  clock-check supply-check tm2-check final-floorplan-check final-scan-check
+FINAL_ACTIVITY := build/netlist/6_final
+
 signoff:
-	$(SIGNOFF) run $(CONFIG) -j 8
+	$(MAKE) --no-print-directory flow gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    WORKLOAD_ACTIVITY=$(FINAL_ACTIVITY)/workload.vcd BIST_ACTIVITY=$(FINAL_ACTIVITY)/bist.vcd \
+	    || { echo "project check $$check fails"; status=1; }; \
+	done; \
+	exit $$status
+
+final-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def
+
+final-scan-check:
+	python3 scripts/check_scan.py --def $(FLOW_RESULTS)/6_final.def --chains $(FLOW_BUILD)/reports/scan_chains.txt
 
 clean:
 	rm -rf build/*

@@ -44,6 +44,9 @@ export SITE := CoreSite
 # macro keep-outs in um
 export FIELD_PIN_HALO := 10
 export FIELD_HALO := 20
+# A channel between the west core edge and the ring field holds the sample
+# registers by their pads and the pad wires that pass the field.
+export FIELD_WEST_CHANNEL := 80
 export MACRO_HALO := 40
 export FIELD_CHANNEL := 120
 export FIELD_COLUMN_GAP := 20
@@ -72,3 +75,9 @@ export BALANCE_CELL := sg13g2_buf_2
 
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS: cell layouts from the kit, the bond pad's from the flow's platform
+export CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export IO_GDS := $(KIT)/sg13g2_io/gds/sg13g2_io.gds
+export SRAM_GDS := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+export GDS_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
