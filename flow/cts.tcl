@@ -179,7 +179,7 @@ set gated_arrivals [lsort -real $gated_arrivals]
 set target [lindex $gated_arrivals [expr {[llength $gated_arrivals] / 2}]]
 set balanced 0
 foreach inst [$block getInsts] {
-  if {![string match *clkbuf_leaf* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set leaf_net [$iterm getNet]
@@ -192,24 +192,23 @@ foreach inst [$block getInsts] {
   set latest 0.0
   foreach iterm [$leaf_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock]} {
       incr others
       continue
     }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lappend registers $pin
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
   if {[llength $registers] == 0 || $target - $latest < $::env(BALANCE_STEP)} continue
-  # A leaf of registers alone is delayed as a whole. On a leaf shared with
-  # gates or SRAMs only the registers are, so the gates keep their time.
+  # A leaf of registers alone is delayed as a whole. Where registers share
+  # a net with gates, SRAMs or tree buffers, only the registers are.
   if {$others == 0} {
     insert_buffer -buffer_cell $::env(BALANCE_CELL) -net [get_nets -of_objects $input_pin] -load_pins $input_pin \
-      -buffer_name [$inst getName]_balance -net_name [$inst getName]_balance
+      -buffer_name [$inst getName]_balance -net_name [$inst getName]_balanced
   } else {
     insert_buffer -buffer_cell $::env(BALANCE_CELL) -net [get_nets -of_objects [lindex $registers 0]] \
-      -load_pins $registers -buffer_name [$inst getName]_split -net_name [$inst getName]_split
+      -load_pins $registers -buffer_name [$inst getName]_split -net_name [$inst getName]_split_leaf
   }
   incr balanced
 }

@@ -46,7 +46,7 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Ring field: a 2 x 4 field on the west core edge. Beam b owns banks 2b
+# Ring field: a 2 x 4 field by the west core edge. Beam b owns banks 2b
 # (west column) and 2b+1 (east column). Each pair of beams faces one logic
 # channel, the even beam above it in R0 and the odd beam below in MX, so
 # the pins of all four banks open into the channel.
@@ -62,7 +62,8 @@ set pair_gap $::env(FIELD_PAIR_GAP)
 set pin_halo $::env(FIELD_PIN_HALO)
 set field_halo $::env(FIELD_HALO)
 
-set column_x [list $core_west [on_sites [expr {$core_west + $bank_width + $::env(FIELD_COLUMN_GAP)}]]]
+set field_west [on_sites [expr {$core_west + $::env(FIELD_WEST_CHANNEL)}]]
+set column_x [list $field_west [on_sites [expr {$field_west + $bank_width + $::env(FIELD_COLUMN_GAP)}]]]
 set pair_pitch [expr {2 * $bank_height + $channel + $pair_gap}]
 set field_height [expr {2 * $pair_pitch - $pair_gap}]
 set field_south [on_rows [expr {$core_middle - $field_height / 2.0}]]
@@ -81,7 +82,7 @@ for {set beam 0} {$beam < 4} {incr beam} {
   foreach column {0 1} {
     set inst [lindex $banks [expr {2 * $beam + $column}]]
     place_at $inst [lindex $column_x $column] $y $orient
-    set west [expr {$column == 0 ? 0 : $::env(FIELD_COLUMN_GAP) / 2.0}]
+    set west [expr {$column == 0 ? $field_halo : $::env(FIELD_COLUMN_GAP) / 2.0}]
     set east [expr {$column == 1 ? $field_halo : $::env(FIELD_COLUMN_GAP) / 2.0}]
     if {$orient eq "R0"} {
       set south $pin_halo
@@ -100,7 +101,7 @@ set gap_x1 [expr {[lindex $column_x 0] + $bank_width}]
 set gap_x2 [lindex $column_x 1]
 create_blockage -soft -region [list $gap_x1 $field_south $gap_x2 [expr {$field_south + $field_height}]]
 set pair_gap_south [expr {$field_south + 2 * $bank_height + $channel}]
-create_blockage -soft -region [list $core_west $pair_gap_south [expr {$field_east + $field_halo}] \
+create_blockage -soft -region [list [expr {$field_west - $field_halo}] $pair_gap_south [expr {$field_east + $field_halo}] \
   [expr {$pair_gap_south + $pair_gap}]]
 
 # Decision memory on the north core edge, centred over the east part, pins

@@ -19,6 +19,13 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} continue
     set pins {}
     if {[$iterm isInputSignal]} {
       lappend pins $iterm
@@ -50,7 +57,7 @@ detailed_placement
 check_placement
 
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing

@@ -54,6 +54,12 @@ write_db $::env(FLOW_BUILD)/results/3_global.odb
 # scan chains by location, on the global placement
 source flow/scan.tcl
 
+# Synthesis leaves one tie cell a module, so that one net ties the byte
+# masks of every SRAM across the chip. Each load gets a tie cell of its
+# own, once the chains have taken the ties off the scan outputs.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
 # electrical repair, then setup at the slow corner and hold at the fast one
 
 # Repair leaves a net held by case analysis alone, so scan_en would keep its

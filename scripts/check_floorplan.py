@@ -184,7 +184,9 @@ def main():
             wanted = "N" if beam % 2 == 0 else "FS"
             check.expect(orient == wanted, f"bank {index} orientation {orient} (wanted {wanted})")
             if column == 0:
-                check.expect(abs(boxes[name][0] - core[0]) <= SLACK, f"bank {index} flush with the west core edge")
+                west_channel = float(settings["FIELD_WEST_CHANNEL"])
+                check.expect(abs(boxes[name][0] - core[0] - west_channel) <= SLACK,
+                             f"bank {index} {west_channel:.0f} um from the west core edge")
             else:
                 west = boxes[banks[index - 1]]
                 gap = boxes[name][0] - west[2]

@@ -3,10 +3,14 @@ include = "signoff/nkongsamba.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final layout by default; -D stage=4_cts reads an earlier database.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/results/$stage.odb"
+gds = "build/flow/results/$stage.gds"
 
 # modes, one SDC each
 [[mode]]
