@@ -5,6 +5,10 @@ read_views
 read_db $::env(FLOW_BUILD)/results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# As in the clock tree stage, the reply pads are left to sign-off, which
+# times rpl_clk one corner at a time.
+set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
 set_routing_rules
 set_flow_dont_use
 set reports $::env(FLOW_BUILD)/reports
@@ -64,6 +68,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 > $reports/groute_pre_repair.txt
 report_worst_slack -min -digits 3 >> $reports/groute_pre_repair.txt
 report_tns -digits 3 >> $reports/groute_pre_repair.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/groute_pre_repair.txt
 
 repair_design
 global_route -start_incremental
