@@ -27,7 +27,7 @@ unit:
 
 # function checks of the sign-off tool: lock, design, bench, mutants
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
 
 include tb/bench.mk
 include flow/flow.mk

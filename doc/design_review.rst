@@ -65,8 +65,9 @@ run that covers it.
        registers, and the field with a 120 um capture column leaves no
        room for the reply queue at the east edge.
      - serious
-     - 10 um halos on pin edges, 120 um channels, the field flush with
-       the west edge, capture at the channel mouths.
+     - 10 um halos on pin edges, 120 um channels, the field 80 um in
+       from the west edge (flush, it overflowed global route west of the
+       core), capture at the channel mouths and in that channel.
      - trial floorplan and placement (runs/), floorplan check in CI
    * - R7
      - IR drop and current density checked on the workload's map miss

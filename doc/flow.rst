@@ -122,16 +122,25 @@ At 52% this needs 3.557 mm2, which is a square of 1,886 um. We take a core
 of 1,889.76 x 1,886.22 um (3.564 mm2), so the planned figure is 51.9%.
 The die is the core plus the 360 um pad band on each side, 2,610 um
 square. That leaves 1,970 um of pad row a side for 16 pads of 80 um.
-After placement the cells and macros fill about 49%, because the tree and
-the final repairs are still to come. The floorplan check allows 52% plus
-or minus 5 points.
+The first full pass bore the estimate out. Cells and macros filled 48.3%
+at the floorplan, 49.6% after placement, 52.0% after the clock tree (its
+buffers, 748 clock gate clones and 773 balance buffers) and 52.4% after
+global route and its repair, against the planned 51.9%. The outline is
+therefore kept and fixed at RTL freeze. The floorplan check on the placed
+chip allows 52% plus or minus 5 points, because the tree and repair come
+later.
 
 Ring field
 ~~~~~~~~~~
 
 Each beam b owns banks 2b and 2b+1, which sit side by side 20 um apart with
-2b in the west column. The field is flush with the west core edge and
-centred on the core's middle. Beams 0 and 1 face channel A, beams 2 and 3
+2b in the west column. The field stands 80 um in from the west core edge
+and is centred on the core's middle. With the field flush with the edge,
+as first planned, the sample pads' wires and the detours round the field
+ran through the pad ring, where global route left 1,277 overflowed cells
+west of the core. The 80 um channel (60 um of rows and the field's 20 um
+halo) takes the sample registers beside their pads and those wires, and
+global route then ends with no overflow. Beams 0 and 1 face channel A, beams 2 and 3
 channel B. In each pair the even beam sits above the channel in R0 and the
 odd beam below it in MX, so all pins of a pair open into its 120 um
 channel. The SRAM pins lie on one long edge, and this is why the rows come

@@ -543,16 +543,22 @@ own SDC under ``constraints/``.
 Floorplan
 ---------
 
-The die is square with 64 pads, 16 a side. With one lane the core is
-1,889.76 um wide and 1,886.22 um tall and the die 2,610 um square, so
-that standard cells and macros fill 52% of the core once scan, the
-clock tree and repair have added their cells (49.3% at placement). The
-flow notes derive the sizes.
-The outline is fixed at RTL freeze. We place by the data flow, from west
-to east.
+The die is square with 64 pads, 16 a side. The outline is fixed at RTL
+freeze: the die is 2,610 um square and the core 1,889.76 um wide and
+1,886.22 um tall (3.564 mm2), with 360 um for the pad ring, its bond
+pads and the seal ring on every side. The core is sized from the
+synthesized area, the scan flops, 17.5% for the clock tree and repair,
+and the macros' 881,590 um2, so that standard cells and macros fill 52%
+of it in the routed chip. The first full pass measured 1,720,596 um2 at
+the floorplan (48.3%), 1,767,300 um2 after placement (49.6%),
+1,855,086 um2 after the clock tree (52.0%) and 1,867,205 um2 after
+global route and its repair (52.4%). The flow notes give the
+derivation. We place by the data flow, from west to east.
 
-- The eight ring banks form a 2 x 4 field flush with the west core
-  edge. Banks 2b and 2b + 1 sit side by side 20 um apart. Rows face each
+- The eight ring banks form a 2 x 4 field 80 um in from the west core
+  edge, which leaves a channel for the sample registers beside their
+  pads and for the pad wires that pass the field. Banks 2b and 2b + 1
+  sit side by side 20 um apart. Rows face each
   other in pairs (R0 above, MX below) across a horizontal logic channel
   of about 120 um, with a 10 um halo on the pin edges and 20 um
   elsewhere. Channel A serves beams 0 and 1, and channel B beams 2 and

@@ -14,8 +14,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
 
 # Antennas that the router's wiring leaves get diodes, and the changed nets
 # are routed again, at most three times.
@@ -25,8 +25,8 @@ while {[check_antennas -report_file $reports/route_antennas_$round.txt] > 0 && $
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $reports/route_drc_$round.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/route_drc_$round.rpt \
+    -droute_end_iter 64 -verbose 1
   incr round
 }
 check_antennas -report_file $reports/route_antennas.txt

@@ -63,6 +63,28 @@ name = "smp_frame"
 modes = ["bist"]
 input_ns = [2.0, 11.0]
 
+# In shift the chains leave at rpl_data[3:0], which the tester strobes 16 ns
+# after the shift clock, 40% of its period.
+[[timing.port]]
+name = "rpl_data[0]"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "rpl_data[1]"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "rpl_data[2]"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "rpl_data[3]"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
 # pad cells' timing views beside the kit's standard cells
 [[corner]]
 name = "slow_1p08V_125C"
@@ -106,10 +128,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# power from the window in which both lanes are busy
+# Memory BIST on every macro at once draws more than the collision workload
+# (106.6 against 79.7 mW at the typical corner, from gate-level activity on
+# the clock tree database), so power and drop are judged on its run, from
+# the start of BIST to bist_done. A project script repeats the drop on the
+# workload's activity.
 [power]
-mode = "func"
-workload = "test=workload"
-from_ns = "busy_from_ns"
-to_ns = "busy_to_ns"
+mode = "bist"
+workload = "test=mbist_jtag"
+from_ns = "bist_from_ns"
+to_ns = "bist_to_ns"
 

@@ -381,12 +381,21 @@ module nkongsamba_tb;
     end
   endtask
 
-  // Synthetic preambles, for the register tests. Each entry puts a
-  // preamble of the given level in one beam and leaves the rest zero.
+  // Synthetic preambles, for the register tests and the queue-full
+  // phase. Each entry puts a preamble of the given level in one beam and
+  // leaves the rest zero.
+  localparam int SYNTH_MAX = 128;
   int synth_count = 0;
-  int synth_beam [4];
-  int synth_start [4];
-  int synth_level [4];
+  int synth_beam [SYNTH_MAX];
+  int synth_start [SYNTH_MAX];
+  int synth_level [SYNTH_MAX];
+
+  task automatic add_preamble(input int beam, input int start, input int level);
+    synth_beam[synth_count] = beam;
+    synth_start[synth_count] = start;
+    synth_level[synth_count] = level;
+    synth_count++;
+  endtask
 
   function automatic logic [15:0] synth_word(int line);
     int beam;
@@ -458,7 +467,7 @@ module nkongsamba_tb;
         if (frame_line >= 0 && play_next != frame_line) word[8] = 1'b0;
         smp_frame = word[8];
         smp_data = word[7:0];
-        if (!play_synth) driven_line = play_next;
+        driven_line = play_next;
         play_next++;
         play_at_once = 1'b0;
         bus_slot = play_next % 4;
@@ -538,6 +547,15 @@ module nkongsamba_tb;
            + longint'($floor((t - epoch_time[k]) / (TICK_CYCLES * clk_period)));
   endfunction
 
+  // A is stamped in the cycle that opens it, 51 ticks after its first
+  // sample, less 51 ticks. A PPS edge inside those 51 ticks thus gives a
+  // borrow from the new second.
+  function automatic longint stamp_opened(realtime t);
+    longint opened;
+    opened = stamp_at(t + 51.0 * TICK_CYCLES * clk_period);
+    return (opened < 0) ? -1 : opened - 51;
+  endfunction
+
   function automatic longint record_stamp(logic [7:0] bytes [RECORD_BYTES], longint near);
     longint second;
     longint near_second;
@@ -608,7 +626,7 @@ module nkongsamba_tb;
       if (pair_need[p] != NEED_NONE && pair_state[p] == PAIR_WAITING && pair_beam[p] == beam
           && line_time[pair_a_line[p]] > 0) begin
         longint distance;
-        expected = stamp_at(line_time[pair_a_line[p]]);
+        expected = stamp_opened(line_time[pair_a_line[p]]);
         distance = record_stamp(bytes, expected) - expected;
         if (distance < 0) distance = -distance;
         if (distance <= STAMP_TOLERANCE && (found < 0 || distance < best_distance)) begin
@@ -648,6 +666,92 @@ module nkongsamba_tb;
     pair_state[p] = PAIR_DONE;
   endtask
 
+  // Synthetic pairs of the queue-full phase. Their replies carry no data,
+  // so the bench checks the fields that the levels and the offset fix:
+  // order, beam, stamps, pass and syndrome flags, and the levels. With
+  // pulses on whole samples frac is 0, so the passes are d - 1 and d.
+  localparam int FILL_MAX = 60;
+  localparam int FILL_A_LEVEL = 60;
+  localparam int FILL_B_LEVEL = 180;
+  bit fill_mode = 1'b0;
+  int fill_count = 0;
+  int fill_beam [FILL_MAX];
+  int fill_start [FILL_MAX];
+  int fill_offset [FILL_MAX];
+  int fill_state [FILL_MAX];
+  longint fill_stamp [FILL_MAX];
+  logic [7:0] fill_flags [FILL_MAX];
+  int fill_waiting = -1;
+
+  function automatic int fill_a_line(int p);
+    return 4 * fill_start[p] + fill_beam[p];
+  endfunction
+
+  task automatic take_fill_record(input logic [7:0] bytes [RECORD_BYTES]);
+    int found;
+    int p;
+    longint expected;
+    longint seen;
+    longint distance;
+    longint best_distance;
+    if (bytes[0][7] == 1'b0) begin
+      if (fill_waiting >= 0) begin
+        fail($sformatf("A record where synthetic pair %0d's B record was due: %s", fill_waiting, record_text(bytes)));
+        fill_state[fill_waiting] = PAIR_CUT;
+        fill_waiting = -1;
+      end
+      found = -1;
+      best_distance = 0;
+      seen = 0;
+      for (int q = 0; q < fill_count; q++) begin
+        if (fill_state[q] == PAIR_WAITING && fill_beam[q] == bytes[0][3:2] && line_time[fill_a_line(q)] > 0) begin
+          expected = stamp_opened(line_time[fill_a_line(q)]);
+          distance = record_stamp(bytes, expected) - expected;
+          if (distance < 0) distance = -distance;
+          if (distance <= STAMP_TOLERANCE && (found < 0 || distance < best_distance)) begin
+            found = q;
+            best_distance = distance;
+            seen = record_stamp(bytes, expected);
+          end
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("unexpected A record of beam %0d in the queue-full phase: %s", bytes[0][3:2], record_text(bytes)));
+        return;
+      end
+      if (bytes[19] != FILL_A_LEVEL) begin
+        fail($sformatf("synthetic pair %0d: A's level is %0d, expected %0d", found, bytes[19], FILL_A_LEVEL));
+      end
+      fill_stamp[found] = seen;
+      fill_flags[found] = bytes[0];
+      fill_state[found] = PAIR_A_SEEN;
+      fill_waiting = found;
+    end else if (fill_waiting < 0) begin
+      fail($sformatf("B record without its A record in the queue-full phase: %s", record_text(bytes)));
+    end else begin
+      p = fill_waiting;
+      fill_waiting = -1;
+      if (bytes[0][3:2] != fill_beam[p]) begin
+        fail($sformatf("B record of beam %0d after synthetic pair %0d's A record: %s", bytes[0][3:2], p, record_text(bytes)));
+        fill_state[p] = PAIR_CUT;
+        return;
+      end
+      if (bytes[0][6:4] != {fill_flags[p][5], fill_flags[p][6], fill_flags[p][4]}) begin
+        fail($sformatf("synthetic pair %0d: B's flags %03b do not mirror A's %03b",
+                       p, bytes[0][6:4], fill_flags[p][6:4]));
+      end
+      expected = fill_stamp[p] + fill_offset[p] - 1 + bytes[0][4];
+      seen = record_stamp(bytes, expected);
+      if (seen != expected) begin
+        fail($sformatf("synthetic pair %0d: B stamp is %0d ticks off A's stamp plus the pass offset", p, seen - expected));
+      end
+      if (bytes[19] != FILL_B_LEVEL) begin
+        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], FILL_B_LEVEL));
+      end
+      fill_state[p] = PAIR_DONE;
+    end
+  endtask
+
   task automatic take_record();
     logic [7:0] bytes [RECORD_BYTES];
     for (int i = 0; i < RECORD_BYTES; i++) bytes[i] = rx_bytes[i];
@@ -657,7 +761,9 @@ module nkongsamba_tb;
     if (bytes[0][1:0] != 2'b00) begin
       fail($sformatf("record byte 0 bits 1:0 not zero: %s", record_text(bytes)));
     end
-    if (bytes[0][7] == 1'b0) begin
+    if (fill_mode) begin
+      take_fill_record(bytes);
+    end else if (bytes[0][7] == 1'b0) begin
       if (waiting_b >= 0) begin
         fail($sformatf("A record where pair %0d's B record was due: %s", waiting_b, record_text(bytes)));
         pair_state[waiting_b] = PAIR_CUT;
@@ -685,6 +791,10 @@ module nkongsamba_tb;
     if (waiting_b >= 0) begin
       pair_state[waiting_b] = PAIR_CUT;
       waiting_b = -1;
+    end
+    if (fill_waiting >= 0) begin
+      fill_state[fill_waiting] = PAIR_CUT;
+      fill_waiting = -1;
     end
   endtask
 
@@ -950,6 +1060,45 @@ module nkongsamba_tb;
     end
     tap_move(1'b1);
     repeat (8) tap_move(1'b0);
+  endtask
+
+  // IR scan that stops in Pause-IR after its second bit and after its
+  // last, then leaves through Exit2-IR into Update-IR
+  task automatic tap_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 1 || i == 3, code[i], captured[i]);
+      if (i == 1) begin
+        repeat (3) tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  // Capture and update with no shift in between
+  task automatic tap_ir_empty();
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_dr_empty();
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
   endtask
 
   // TDO is sampled just after and just before each TCK edge: it may
@@ -1272,10 +1421,12 @@ module nkongsamba_tb;
 
   // downlink_ready toggled between records and inside them
   bit downlink_toggling = 1'b0;
+  bit downlink_toggler = 1'b0;
   int drops_inside = 0;
   int drops_between = 0;
 
   task automatic toggle_downlink();
+    downlink_toggler = 1'b1;
     while (downlink_toggling) begin
       if (random_range(0, 1) == 0) begin
         // inside a record
@@ -1292,6 +1443,7 @@ module nkongsamba_tb;
       #(random_range(100, 2000) * 1.0);
     end
     downlink_ready = 1'b1;
+    downlink_toggler = 1'b0;
   endtask
 
   task automatic run_downlink();
@@ -1309,6 +1461,123 @@ module nkongsamba_tb;
     note($sformatf("downlink_ready dropped %0d times inside a record and %0d times between records",
                    drops_inside, drops_between));
     if (drops_inside == 0 || drops_between == 0) fail("downlink_ready was not dropped both inside and between records");
+    run_fill();
+  endtask
+
+  // Queue full. downlink_ready stays low while synthetic pairs fill the
+  // 85 record slots, the result stage, the lane and the eight waiting
+  // slots, so that later arrivals find the table full. It rises only
+  // once the pair behind the held one is too old for its next pass.
+  // Every pair found must then give its two records or count in DROPS,
+  // and the pairs that fit in the queue must all give records. Two PPS
+  // edges fall inside the first 51 samples of an A, which gives A a
+  // borrowed stamp and B a carry into the next second.
+  localparam int FILL_PAIRS = 56;
+  localparam int FILL_SPACING = 330;
+  localparam int QUEUE_PAIRS = 42;
+  int fill_release_line = 0;
+  int fill_pps_line [2];
+
+  task automatic fill_events();
+    fork
+      begin
+        wait (play_next > fill_release_line);
+        downlink_ready = 1'b1;
+      end
+      for (int k = 0; k < 2; k++) begin
+        wait (play_next > fill_pps_line[k] + 1);
+        #(25.0 * TICK_CYCLES * clk_period - ($realtime - line_time[fill_pps_line[k]]));
+        pulse_pps();
+      end
+    join_none
+  endtask
+
+  task automatic run_fill();
+    int beam_free [4];
+    int found [FILL_MAX];
+    int rank [FILL_MAX];
+    int held;
+    int stall_end;
+    int last_time;
+    int resolved;
+    int crc_before;
+    int records_before;
+    int last_count;
+    realtime deadline;
+
+    wait (!downlink_toggler);
+    spi_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_CLEAR);
+    spi_expect(REG_PAIRS, 16'h0000, "PAIRS before the queue-full phase");
+    spi_expect(REG_DROPS, 16'h0000, "DROPS before the queue-full phase");
+    spi_expect(REG_RECORDS, 16'h0000, "RECORDS before the queue-full phase");
+
+    // Layout. The first two pairs have B's data after A's end, so their
+    // first pass starts before its first word is in the ring.
+    synth_count = 0;
+    fill_count = FILL_PAIRS;
+    beam_free = '{0, 0, 0, 0};
+    last_time = 0;
+    for (int p = 0; p < FILL_PAIRS; p++) begin
+      fill_beam[p] = p % 4;
+      fill_offset[p] = (p < 2) ? 1150 - 20 * p : 52 + (p * 7) % 9;
+      fill_start[p] = 60 + p * FILL_SPACING;
+      if (fill_start[p] < beam_free[fill_beam[p]]) fill_start[p] = beam_free[fill_beam[p]];
+      beam_free[fill_beam[p]] = fill_start[p] + fill_offset[p] + 1260;
+      if (beam_free[fill_beam[p]] > last_time) last_time = beam_free[fill_beam[p]];
+      fill_state[p] = PAIR_WAITING;
+      found[p] = fill_start[p] + fill_offset[p] + 50;
+      add_preamble(fill_beam[p], fill_start[p], FILL_A_LEVEL);
+      add_preamble(fill_beam[p], fill_start[p] + fill_offset[p], FILL_B_LEVEL);
+    end
+
+    // detection order
+    held = -1;
+    for (int p = 0; p < FILL_PAIRS; p++) begin
+      rank[p] = 0;
+      for (int q = 0; q < FILL_PAIRS; q++) begin
+        if (found[q] < found[p] || (found[q] == found[p] && q < p)) rank[p]++;
+      end
+      if (rank[p] == 5) fill_pps_line[0] = fill_a_line(p);
+      if (rank[p] == 30) fill_pps_line[1] = fill_a_line(p);
+      if (rank[p] == QUEUE_PAIRS + 1) held = p;
+    end
+    stall_end = found[held] + 4100;
+    fill_release_line = 4 * stall_end;
+    fill_events();
+    records_before = records_complete;
+    crc_before = records_crc_ok;
+    fill_mode = 1'b1;
+    downlink_ready = 1'b0;
+    play_synthetic(last_time);
+
+    // settle: no record for 4,000 cycles
+    deadline = $realtime + 60000.0 * clk_period;
+    last_count = -1;
+    while ((records_complete != last_count || rx_count > 0) && $realtime < deadline) begin
+      last_count = records_complete;
+      wait_cycles(4000);
+    end
+    fill_mode = 1'b0;
+
+    resolved = 0;
+    for (int p = 0; p < FILL_PAIRS; p++) begin
+      if (fill_state[p] == PAIR_DONE) resolved++;
+      else if (fill_state[p] != PAIR_WAITING) fail($sformatf("synthetic pair %0d has A's record without B's", p));
+      else if (rank[p] < QUEUE_PAIRS) fail($sformatf("synthetic pair %0d, found %0d of %0d, gave no records", p, rank[p], FILL_PAIRS));
+    end
+    if (records_complete - records_before != 2 * resolved) begin
+      fail($sformatf("%0d records in the queue-full phase for %0d resolved pairs", records_complete - records_before, resolved));
+    end
+    note($sformatf("queue-full phase: %0d pairs, %0d resolved, downlink_ready low until sample time %0d",
+                   FILL_PAIRS, resolved, stall_end));
+    if (resolved == FILL_PAIRS) fail("no synthetic pair was dropped, so the queue never held up the lane");
+    spi_expect(REG_PAIRS, 16'(FILL_PAIRS), "PAIRS after the queue-full phase");
+    spi_expect(REG_SINGLES, 16'h0000, "SINGLES after the queue-full phase");
+    spi_expect(REG_RECORDS, 16'(2 * resolved), "RECORDS after the queue-full phase");
+    spi_expect(REG_DROPS, 16'(FILL_PAIRS - resolved), "DROPS after the queue-full phase");
+    spi_expect(REG_CRC_OK, 16'(records_crc_ok - crc_before), "CRC_OK after the queue-full phase");
+    spi_expect(REG_SECONDS, 16'(epoch_second[epoch_second.size() - 1]), "SECONDS after the queue-full phase");
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after the queue-full phase");
   endtask
 
   // rst_n alone in mid-traffic and mid-record
@@ -1541,6 +1810,8 @@ module nkongsamba_tb;
       fail($sformatf("BIST took %0.0f cycles", cycles));
     end else begin
       note($sformatf("BIST took %0.0f cycles", cycles));
+      $display("FIGURE bist_from_ns %0d", $rtoi($ceil(started)));
+      $display("FIGURE bist_to_ns %0d", $rtoi(finished));
     end
     wait_cycles(10);
     bist_window = 1'b0;
@@ -1645,10 +1916,9 @@ module nkongsamba_tb;
 
     // With enable low a strong pair must not be found
     spi_write(REG_CONTROL, 16'h0000);
-    synth_count = 2;
-    synth_beam = '{2, 2, 0, 0};
-    synth_start = '{100, 400, 0, 0};
-    synth_level = '{100, 250, 0, 0};
+    synth_count = 0;
+    add_preamble(2, 100, 100);
+    add_preamble(2, 400, 250);
     play_synthetic(480);
     spi_expect(REG_PAIRS, 16'h0000, "PAIRS with CONTROL.enable low");
     spi_write(REG_CONTROL, CONTROL_ENABLE);
@@ -1660,10 +1930,9 @@ module nkongsamba_tb;
     synth_count = 0;
     play_synthetic(80);
     spi_expect(REG_PAIRS, 16'h0000, "PAIRS on zeros with THRESHOLD 0");
-    synth_count = 2;
-    synth_beam = '{0, 0, 0, 0};
-    synth_start = '{20, 320, 0, 0};
-    synth_level = '{1, 3, 0, 0};
+    synth_count = 0;
+    add_preamble(0, 20, 1);
+    add_preamble(0, 320, 3);
     play_synthetic(400);
     spi_expect(REG_PAIRS, 16'h0001, "PAIRS after a level-1 A and a level-3 B with THRESHOLD 0");
 
@@ -1741,6 +2010,8 @@ module nkongsamba_tb;
     logic [BSR_LENGTH-1:0] capture_base;
     logic [BSR_LENGTH-1:0] capture_walk;
     pin_e pads [BSR_OUTPUTS];
+    pin_e functional [BSR_OUTPUTS];
+    logic [3:0] ir_captured;
 
     // identification and bypass
     check_idcode("IDCODE after jtag_trst_n");
@@ -1763,6 +2034,17 @@ module nkongsamba_tb;
     repeat (5) tap_move(1'b1);
     tap_move(1'b0);
     check_idcode("IDCODE after five TMS-high cycles");
+
+    // IR scans with pauses, and an IR capture with no shift after it
+    tap_ir_paused(IR_BYPASS, ir_captured);
+    if (ir_captured !== IR_CAPTURE) fail($sformatf("paused Capture-IR gave %04b", ir_captured));
+    check_bypass("BYPASS through a paused IR scan");
+    tap_ir_paused(IR_IDCODE, ir_captured);
+    if (ir_captured !== IR_CAPTURE) fail($sformatf("paused Capture-IR gave %04b", ir_captured));
+    check_idcode("IDCODE through a paused IR scan");
+    tap_load(IR_BYPASS);
+    tap_ir_empty();
+    check_idcode("instruction after an IR scan of no bits");
 
     // MBIST register before any run
     tap_load(IR_MBIST);
@@ -1940,6 +2222,23 @@ module nkongsamba_tb;
       expected = din[data_cell[j]] ? PIN_HIGH : PIN_LOW;
       if (j == 11 && din[enable_cell] != enable_on) expected = PIN_FLOAT;
       if (pads[j] != expected) fail($sformatf("PRELOAD: output pad %0d is %s at EXTEST", j, pads[j].name()));
+    end
+
+    // A DR scan of no bits under SAMPLE/PRELOAD updates the cells with
+    // what they captured, which replaces an all-ones preload. EXTEST
+    // must then drive the pads as the stopped core does.
+    tap_load(IR_SAMPLE);
+    read_outputs(functional);
+    if (!functional.or() with (item != PIN_HIGH)) fail("capture with no shift: every output pad is high, so an all-ones preload would hide a fault");
+    tap_dr(BSR_LENGTH, {256{1'b1}}, dout);
+    tap_dr_empty();
+    tap_load(IR_EXTEST);
+    read_outputs(pads);
+    for (int j = 0; j < BSR_OUTPUTS; j++) begin
+      if (pads[j] != functional[j]) begin
+        fail($sformatf("capture with no shift: output pad %0d is %s at EXTEST, %s in functional use",
+                       j, pads[j].name(), functional[j].name()));
+      end
     end
 
     // back to functional pads
@@ -2140,7 +2439,7 @@ module nkongsamba_tb;
     if (test_name != "jtag") load_case(case_name);
     play_lines = n_lines;
     if (test_name == "trst" || test_name == "spi") play_lines = clean_stop(12000);
-    watchdog_deadline = n_lines * smp_period + ((test_name == "jtag") ? 3.0e6 : 1.0e6);
+    watchdog_deadline = n_lines * smp_period + ((test_name == "jtag" || test_name == "downlink") ? 3.0e6 : 1.0e6);
     power_on();
 
     case (test_name)
