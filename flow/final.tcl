@@ -10,5 +10,7 @@ check_placement
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_antennanp}] $results/6_final.v
-write_verilog -include_pwr_gnd -remove_cells [get_lib_cells {sg13g2_fill_*}] $results/6_final_pg.v
+# Fill cells have no function, so the netlists leave them out.
+set fill_cells $::env(FILL_CELLS)
+write_verilog -remove_cells $fill_cells $results/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $results/6_final_pg.v

@@ -32,12 +32,13 @@ $(FLOW_STAMPS)/$(1).sha: force
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
-# settings that each stage reads
-SYNTH_SETTINGS := DESIGN_NAME|SLOW_LIBS|DONT_USE|SYNTH_UNITS|CLOCK_PERIOD_PS|ABC_.*
-FLOORPLAN_SETTINGS := TECH_LEF|CELL_LEF|IO_LEF|SRAM_LEFS|BONDPAD.*|.*_LIBS|DIE_SIZE|CORE_MARGIN|PAD_OFFSET|SITE|.*HALO|FIELD_.*|SCAN_KEEP_PLAIN
-PLACE_SETTINGS := PLACE_DENSITY|.*_ROUTING_LAYER|.*_SLACK_MARGIN|DONT_USE
-CTS_SETTINGS := CTS_.*|GATE_FANOUT|BALANCE_.*|.*_SLACK_MARGIN|DONT_USE
-ROUTE_SETTINGS := .*_ROUTING_LAYER|.*_SLACK_MARGIN|DONT_USE|FILL_CELLS
+# settings that each stage reads, by exact name, because other make files
+# export variables of their own
+SYNTH_SETTINGS := DESIGN_NAME|SLOW_LIBS|DONT_USE|SYNTH_UNITS|CLOCK_PERIOD_PS|ABC_DRIVER|ABC_LOAD_FF
+FLOORPLAN_SETTINGS := TECH_LEF|CELL_LEF|IO_LEF|SRAM_LEFS|BONDPAD|BONDPAD_LEF|SLOW_LIBS|FAST_LIBS|DIE_SIZE|CORE_MARGIN|PAD_OFFSET|SITE|FIELD_PIN_HALO|FIELD_HALO|MACRO_HALO|FIELD_WEST_CHANNEL|FIELD_CHANNEL|FIELD_COLUMN_GAP|FIELD_PAIR_GAP|SCAN_KEEP_PLAIN
+PLACE_SETTINGS := PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE
+CTS_SETTINGS := CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUF_DISTANCE|GATE_FANOUT|BALANCE_STEP|BALANCE_CELL|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE
+ROUTE_SETTINGS := MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE|FILL_CELLS
 
 $(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/cell_table.py,$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,floorplan,flow/lib.tcl flow/floorplan.tcl flow/pads.tcl flow/pdn.tcl constraints/func.sdc constraints/common.tcl,$(FLOORPLAN_SETTINGS)))
@@ -45,7 +46,7 @@ $(eval $(call stage_stamp,place,flow/lib.tcl flow/place.tcl flow/scan.tcl,$(PLAC
 $(eval $(call stage_stamp,cts,flow/lib.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl,$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME))
+$(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
