@@ -246,10 +246,12 @@ A read frame returns the register's value as it was when the address
 bits were complete (the 8th rising edge). A write takes effect when
 ``spi_cs_n`` rises after exactly 24 SCLK rising edges. A frame with more
 or fewer than 24 rising edges is ignored, so a short or long write
-changes nothing. ``spi_miso`` is driven from the first falling edge of
-SCLK after the address bits.
-``spi_miso`` is driven only while ``spi_cs_n`` is low, and is high
-impedance while the core is in reset.
+changes nothing. The read data appears on ``spi_miso`` from the first
+falling edge of SCLK after the address bits. The pad drives from the
+third core cycle after ``spi_cs_n`` falls until ``spi_cs_n`` rises, and
+shows 0 before the data, so the master must not sample it during the
+address bits. ``spi_miso`` is high impedance while ``spi_cs_n`` is high
+and while the core is in reset.
 
 SCLK and CS need at least 50 ns high and 50 ns low. ``spi_cs_n`` must
 stay high for 100 ns between frames.

@@ -138,7 +138,8 @@ def main():
     pads = {name: entry for name, entry in components.items() if entry[0].startswith("sg13g2_IOPad")}
     cells = {name: entry for name, entry in components.items()
              if name not in macros and not entry[0].startswith("sg13g2_IOPad")
-             and not entry[0].startswith(("sg13g2_Filler", "sg13g2_Corner")) and entry[1]}
+             and not entry[0].startswith(("sg13g2_Filler", "sg13g2_Corner", "sg13g2_fill_", "sg13g2_decap_"))
+             and entry[1]}
 
     # utilization
     cell_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in cells.values() if entry[0] in sizes)

@@ -85,8 +85,13 @@ def wiring(statement, special, signal_width, top_vias):
                     raise Unparsed(f"{net}: signal via {via} reaches {LAYER}, which this check does not follow")
                 if index < len(tokens) and tokens[index] == "(":
                     raise Unparsed(f"{net}: a path goes on after the via {via}")
+            # A router's patch (RECT) or a virtual jump (VIRTUAL) stays on the
+            # path's layer. Below TopMetal2 it is skipped; on it, it is not read.
             if index < len(tokens) and tokens[index] in ("RECT", "VIRTUAL") and not special:
-                raise Unparsed(f"{net}: {tokens[index]} in a routed path")
+                if layer == LAYER:
+                    raise Unparsed(f"{net}: {tokens[index]} in a routed path on {LAYER}")
+                index += 1
+                continue
             if layer != LAYER or len(path) < 2:
                 continue
             if special:
