@@ -2,9 +2,11 @@ Runs
 ====
 
 Each run that decided something has a record beside this file. Timing is
-at the slow corner (slow_1p08V_125C) on core_clk, with 5% OCV, 0.25 ns of
-setup uncertainty and ideal clocks, and hold is the worst hold slack at the
-fast corner. Area is standard cells and macros as the placer reports them.
+at the slow corner (slow_1p08V_125C) on core_clk, with 5% OCV and 0.25 ns of
+setup uncertainty, on ideal clocks up to placement and on the built tree
+after it, and hold is the worst hold slack at the fast corner. Area is
+standard cells and macros as the placer reports them. Stage figures are the
+flow's own estimates; sign-off figures are from extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,48 @@ fast corner. Area is standard cells and macros as the placer reports them.
      - 0 after 24 extra iterations
      - not run
      - as above
+   * - first_pass, field flush west
+     - 4cdc5fa flow with the field flush with the west core edge
+     - global route, stopped after 40 min
+     - not read
+     - not read
+     - not read
+     - 2,148 after five iterations, west of the core
+     - not run
+     - 1,855,086 um2 after the tree (52.0%)
+   * - first_pass, placement
+     - 4cdc5fa
+     - legal placement, scan stitched
+     - -0.152
+     - -0.329
+     - +0.029
+     - not routed
+     - not run
+     - 1,767,300 um2 (49.6%)
+   * - first_pass, clock tree
+     - 4cdc5fa
+     - clock tree and repair
+     - -0.252
+     - -1.539
+     - +0.032
+     - not routed
+     - not run
+     - 1,855,086 um2 (52.0%)
+   * - first_pass, global route
+     - 4cdc5fa
+     - global route and repair
+     - -0.971
+     - -124.262
+     - +0.036
+     - 0
+     - not run
+     - 1,867,205 um2 (52.4%)
+   * - first_pass, detailed route
+     - 4cdc5fa
+     - routed, GDS
+     - see the sign-off row
+     - see the sign-off row
+     - see the sign-off row
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 1,867,248 um2 (52.4%)

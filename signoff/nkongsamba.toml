@@ -118,6 +118,91 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains, open while the launching clock is low"
 
+# clock-domain crossings and asynchronous inputs
+
+# The sample FIFO's Gray pointers and the single-bit flags between the
+# domains each enter a two-stage msd_sync. The MSB of the read pointer's
+# binary and Gray counts is one register after synthesis.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_fifo.overflow_seen_sg13g2_dfrbpq_1_Q", "u_core.u_capture.u_fifo.rd_binary[3]_sg13g2_dfrbpq_1_Q",
+        "u_core.u_capture.u_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q", "u_core.u_capture.u_fifo.u_wr_gray_sync.d[*]_sg13g2_dfrbpq_1_Q",
+        "u_core.u_mbist.bist_fail_sg13g2_dfrbpq_1_Q", "u_tap.bist_start_toggle_sg13g2_dfrbpq_1_Q"]
+reason = "Gray-coded FIFO pointers and level flags, each into a two-stage msd_sync of the receiving clock"
+
+# bist_done reaches the TAP through its status synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.bist_done_sg13g2_dfrbpq_1_Q"]
+to = ["u_tap.u_bist_status_sync.stage1[*]_sg13g2_dfrbpq_1_Q"]
+reason = "bist_done is a level that holds until the next run, synchronized to TCK in two stages"
+
+# SPI, PPS and downlink_ready enter the core through synchronizers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_mosi", "spi_sclk", "spi_cs_n"]
+to = ["u_core.u_spi.u_pin_sync.stage1[*]_sg13g2_dfrbpq_1_Q", "u_core.u_spi.spi_cs_n_sg13g2_inv_1_A_Y_sg13g2_dfrbpq_1_D"]
+reason = "the SPI pins are sampled by a two-stage msd_sync on core_clk; cs_n's first stage stores the inverted pin because it resets high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+to = ["u_core.u_pps.pps_sg13g2_inv_1_A_Y_sg13g2_dfrbpq_1_D"]
+reason = "PPS enters a two-stage msd_sync on core_clk; the first stage stores the inverted pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["downlink_ready"]
+to = ["u_core.u_downlink_ready_sync.stage1_sg13g2_dfrbpq_1_Q"]
+reason = "downlink_ready enters a two-stage msd_sync on core_clk"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset_sync.stage1_sg13g2_dfrbpq_1_Q", "u_core.u_core_reset_sync.stage2_sg13g2_dfrbpq_1_Q",
+      "u_core.u_smp_reset_sync.stage1_sg13g2_dfrbpq_1_Q", "u_core.u_smp_reset_sync.stage2_sg13g2_dfrbpq_1_Q"]
+reason = "rst_n is asserted asynchronously and released through a two-stage msd_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "the TAP's own reset, as IEEE 1149.1 defines TRST: it clears the TAP and the boundary register's control at once, and the board releases it with TCK stopped"
+
+# FIFO words are read only after the synchronized write pointer shows them.
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_fifo.entries[*]_sg13g2_dfrbpq_1_Q"]
+to = ["u_core.u_capture.popped[*]_sg13g2_dfrbpq_1_Q"]
+reason = "FIFO words, held from their write until the synchronized Gray write pointer lets the core side read them"
+
+# boundary register
+[[crossing]]
+scheme = "other"
+from = ["g_bsr[*].u_cell.g_drive.update_q_sg13g2_dfrbpq_1_Q", "u_tap.instruction[*]_sg13g2_dfrbpq_1_Q",
+        "u_tap.tdo_sg13g2_dfrbpq_1_Q_D_sg13g2_a21o_1_X_A2_sg13g2_a221oi_1_Y_B1_sg13g2_nor4_1_Y_A_sg13g2_dfrbpq_1_Q"]
+to = ["rpl_data", "rpl_valid"]
+reason = "the boundary register's update cells and the EXTEST select drive the reply pads only under EXTEST, and change only in Update-DR and Update-IR while the board holds the chip under test"
+
+[[crossing]]
+scheme = "other"
+from = ["clk", "rst_n", "smp_clk", "smp_data", "smp_frame", "spi_mosi", "spi_sclk", "spi_cs_n", "pps", "downlink_ready",
+        "u_core.u_mbist.bist_done_sg13g2_dfrbpq_1_Q",
+        "u_core.u_reply_out.rpl_clk_sg13g2_dfrbpq_1_Q", "u_core.u_reply_out.rpl_data_sg*g*_dfrbpq_*_Q_*",
+        "u_core.u_reply_out.rpl_data_sg13g2_dfrbpq_1_Q", "u_core.u_reply_out.rpl_valid_sg13g2_dfrbpq_1_Q",
+        "u_core.u_spi.miso_enable_sg13g2_dfrbpq_1_Q", "u_core.u_spi.spi_miso_sg13g2_dfrbpq_1_Q"]
+to = ["bsr_chain[*]_sg13g2_dfrbpq_1_Q"]
+reason = "Capture-DR samples every signal pad on TCK at any time, as SAMPLE and EXTEST define; a board test holds the pins steady when it reads them"
+
+# The jtag mode leaves the sample bus without input delays, and the
+# capture keeps running on smp_clk, which the digitizer forwards with it.
+[[crossing]]
+scheme = "other"
+modes = ["jtag"]
+from = ["smp_data", "smp_frame"]
+to = ["u_core.u_capture.data_in[*]_sg13g2_dfrbpq_1_Q", "u_core.u_capture.frame_in_sg13g2_dfrbpq_1_Q"]
+reason = "the sample bus is launched with smp_clk by the digitizer and timed against it in func and bist; jtag mode does not time it"
+
 # ring banks, decision memories, reply queue
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
