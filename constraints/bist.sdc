@@ -19,15 +19,15 @@ source constraints/common.tcl
 
 # sample bus, forwarded with the data
 set sample_inputs [get_ports {smp_data[*] smp_frame}]
-set_input_delay {*}[at_mean_arrival smp_clk] -max 11.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival smp_clk] -min 2.0 $sample_inputs
+set_input_delay -clock smp_clk -max 11.0 $sample_inputs
+set_input_delay -clock smp_clk -min 2.0 $sample_inputs
 
 # JTAG, launched and budgeted on the falling edge of TCK
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock tck -clock_fall -max 40.0 $jtag_inputs
+set_input_delay -clock tck -clock_fall -min 0.0 $jtag_inputs
+set_output_delay -clock tck -clock_fall -max 50.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous pins; the reply output is held in reset, so its pads carry nothing timed
 set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready}]

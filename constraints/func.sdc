@@ -20,13 +20,13 @@ source constraints/common.tcl
 
 # sample bus, forwarded with the data
 set sample_inputs [get_ports {smp_data[*] smp_frame}]
-set_input_delay {*}[at_mean_arrival smp_clk] -max 11.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival smp_clk] -min 2.0 $sample_inputs
+set_input_delay -clock smp_clk -max 11.0 $sample_inputs
+set_input_delay -clock smp_clk -min 2.0 $sample_inputs
 
 # reply bus, against rpl_clk at its pad
 set reply_outputs [get_ports {rpl_data[*] rpl_valid}]
-set_output_delay {*}[at_mean_arrival rpl_clk] -max 11.0 $reply_outputs
-set_output_delay {*}[at_mean_arrival rpl_clk] -min 0.0 $reply_outputs
+set_output_delay -clock rpl_clk -max 11.0 $reply_outputs
+set_output_delay -clock rpl_clk -min 0.0 $reply_outputs
 
 # Reply data changes on the core edge where rpl_clk falls and is taken on the
 # next rising edge of rpl_clk, two core cycles later.
@@ -37,10 +37,10 @@ set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks r
 
 # JTAG, launched and budgeted on the falling edge of TCK
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock tck -clock_fall -max 40.0 $jtag_inputs
+set_input_delay -clock tck -clock_fall -min 0.0 $jtag_inputs
+set_output_delay -clock tck -clock_fall -max 50.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # asynchronous pins
 set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready}]

@@ -19,10 +19,10 @@ source constraints/common.tcl
 
 # TAP pins, launched and budgeted on the falling edge of TCK
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -max 50.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival tck] -clock_fall -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock tck -clock_fall -max 40.0 $jtag_inputs
+set_input_delay -clock tck -clock_fall -min 0.0 $jtag_inputs
+set_output_delay -clock tck -clock_fall -max 50.0 [get_ports jtag_tdo]
+set_output_delay -clock tck -clock_fall -min 0.0 [get_ports jtag_tdo]
 
 # pads under EXTEST; the two clock pads are observed through the crossings below
 set extest_inputs [get_ports {rst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready jtag_trst_n

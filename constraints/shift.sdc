@@ -15,8 +15,8 @@ source constraints/common.tcl
 
 # Scan outputs get 40% of the shift period, which a tester meets easily.
 set scan_outputs [get_ports {rpl_data[0] rpl_data[1] rpl_data[2] rpl_data[3]}]
-set_output_delay {*}[at_mean_arrival clk] -max 16.0 $scan_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 $scan_outputs
+set_output_delay -clock clk -max 16.0 $scan_outputs
+set_output_delay -clock clk -min 0.0 $scan_outputs
 
 # The specification gives the scan inputs no budget in shift mode, so they
 # are bounded to 40% of the shift period from the pad instead.
@@ -44,6 +44,14 @@ set_max_delay 20.0 -ignore_clock_latency -to $async_outputs
 
 # No strobe, so no hold check.
 set_false_path -hold -to $async_outputs
+
+# TCK rests during shift, so the TAP's EXTEST select and the boundary
+# update cells are static on the paths to the scan outputs, and one TCK
+# period bounds those paths.
+set_max_delay 100.0 -ignore_clock_latency -from [get_clocks tck] -to $scan_outputs
+
+# Nothing launched on TCK is strobed in shift.
+set_false_path -hold -from [get_clocks tck] -to $scan_outputs
 
 # clock crossings
 

@@ -339,7 +339,9 @@ and uncertainties of func.
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock, with
 5% early and late derates on cells and nets. Every input is driven by
 sg13g2_buf_4 and every output carries 10 pF. Port delays count from the
-mean clock arrival at the registers (``at_mean_arrival``).
+clock's edge at its pad, as the board sees it. The first sign-off run
+counted them from the mean arrival at the registers, which moved every
+budget by the tree's latency (1.7 ns for TCK, 1.6 ns for smp_clk).
 
 rpl_clk is a generated clock on the ``rpl_clk`` port, with edges 1, 3 and 7
 of core_clk, so it is high for one core cycle in three. Its data leaves on

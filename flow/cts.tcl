@@ -216,7 +216,8 @@ utl::info FLW 45 "[format %.3f $target] ns median gated arrival, $balanced regis
 detailed_placement
 
 # Trunk nets, from the pad down to the level above the leaves, get twice
-# the minimum width and spacing on every signal layer.
+# the minimum width and spacing on every signal layer. A net that feeds
+# only buffers and clock gates is trunk, because each gate drives a leaf.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -237,8 +238,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]
-        || [string match sg13g2_dl* [$master getName]]} {
+    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
       set drives_sink 1
     } else {
       set drives_tree 1
@@ -270,6 +270,14 @@ report_clock_latency -digits 3 > $reports/cts_latency.txt
 
 detailed_placement
 estimate_parasitics -placement
+
+# The clock gate clones add hundreds of loads to scan_en, which case
+# analysis holds, and repair leaves such a net alone. It is released for
+# the electrical repair only, as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -70,7 +70,9 @@ report_worst_slack -min -digits 3 >> $reports/groute_pre_repair.txt
 report_tns -digits 3 >> $reports/groute_pre_repair.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/groute_pre_repair.txt
 
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
@@ -78,6 +80,7 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt

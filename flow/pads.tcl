@@ -84,4 +84,23 @@ foreach inst [$block getInsts] {
   }
 }
 place_io_terminals ${bond_prefix}u_pad_*/pad
+
+# Signals stay on Metal5 and below, so each signal port's pin moves from
+# the bond pad's TopMetal2 to its Metal5, which the bond pad also has.
+set port_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus FIRM
+  }
+}
 remove_io_rows

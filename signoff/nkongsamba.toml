@@ -3,14 +3,16 @@ include = "signoff/nkongsamba.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final layout by default; -D stage=4_cts reads an earlier database.
+# The final layout of build/flow by default; -D stage=4_cts reads an
+# earlier database, and -D flow=... another build.
 [vars]
+flow = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/$stage.odb"
-gds = "build/flow/results/$stage.gds"
+synth = "$flow/results/1_synth.v"
+odb = "$flow/results/$stage.odb"
+gds = "$flow/results/$stage.gds"
 
 # modes, one SDC each
 [[mode]]
