@@ -32,8 +32,11 @@ set_output_delay -clock rpl_clk -min 0.0 $reply_outputs
 # next rising edge of rpl_clk, two core cycles later.
 set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks rpl_clk]
 
-# The hold check goes back to the rpl_clk rise one core cycle before the launch.
-set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks rpl_clk]
+# Reply data never changes on the core edge where rpl_clk rises, so the
+# hold check goes back to the rpl_clk rise one core cycle before the
+# launch. The bench fails if rpl_data or rpl_valid change in the two core
+# cycles before rpl_clk rises or while it is high.
+set_multicycle_path 2 -hold -start -from [get_clocks core_clk] -to [get_clocks rpl_clk]
 
 # JTAG, launched and budgeted on the falling edge of TCK
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
