@@ -148,14 +148,16 @@ patterns = [
 ]
 # The kit's metal macro: squares of 4 um at 2 um distance on Metal3 to
 # Metal5, then 1 um squares in what is left. Its 3.5 um squares at 1.5 um
-# left Metal1 under its 35%, so Metal1 and Metal2 take 4 um squares at 1 um.
+# left Metal1 under its 35%, so Metal1 takes 4 um squares at 1 um. Metal2
+# loses most of the core to the routing, so its squares sit 0.6 um apart and
+# 1 x 3 um bars along its tracks go into the channels between the wires.
 # What is left is filled at 0.5 um (MFil.b asks 0.42), and Metal1 first takes
 # 1 x 2 um bars there, which fit between the supply rails of the filler cells.
-for number, name, size, distance in [(8, "Metal1", 4.0, 1.0), (10, "Metal2", 4.0, 1.0),
+for number, name, size, distance in [(8, "Metal1", 4.0, 1.0), (10, "Metal2", 4.0, 0.6),
                                      (30, "Metal3", 4.0, 2.0), (50, "Metal4", 4.0, 2.0),
                                      (67, "Metal5", 4.0, 2.0)]:
     kept = {"pad", "sram"} if number != 67 else {"pad"}
-    small = [(1.0, 2.0), (1.0, 1.0)] if number == 8 else [(1.0, 1.0)]
+    small = {8: [(1.0, 2.0), (1.0, 1.0)], 10: [(1.0, 3.0), (1.0, 1.0)]}.get(number, [(1.0, 1.0)])
     patterns.append(dict(name=name, layer=(number, 22), shape=(0.0, 0.0, size, size),
                          pitch=(size + distance, size + distance), small=small,
                          rules=metal_rules(number), cells=kept))
@@ -165,8 +167,11 @@ for number, name in [(126, "TopMetal1"), (134, "TopMetal2")]:
                          pitch=(8.05, 13.05), small=[], rules=top_metal_rules(number),
                          cells={"pad"}))
 scratch = layout.create_cell("FILL_SCRATCH")
+trial = layout.create_cell("FILL_TRIAL")
 tile_target = um(300.0)
 small_space = um(0.5)
+# Spaces between fill shapes of the kit's tables 5.6, 5.9, 5.18, 5.23 and 5.26
+fill_space = {"Activ": 0.42, "GatPoly": 0.8, "TopMetal1": 3.0, "TopMetal2": 3.0}
 
 
 def fill_cell(name, target, box):
@@ -181,6 +186,8 @@ for pattern in patterns:
     shape = db.Box(*[um(value) for value in pattern["shape"]])
     step_x, step_y = [um(value) for value in pattern["pitch"]]
     margin = db.Vector(step_x - shape.width(), step_y - shape.height())
+    space = um(fill_space.get(pattern["name"], 0.42))
+    keep_off = max(space, min(margin.x, margin.y, small_space))
     # fill_region puts the shape's lower left corner on the grid, so a shape
     # that sits beside another one shifts the grid's origin instead.
     offset_x, offset_y = pattern.get("offset", (0.0, 0.0))
@@ -190,12 +197,11 @@ for pattern in patterns:
     for width, height in pattern["small"]:
         box = db.Box(0, 0, um(width), um(height))
         small_cells.append((fill_cell(f"FILL_{pattern['name']}_{width}x{height}", target, box), box))
+    dropped = 0
 
     # We fill one tile at a time, because the kit's filler macros did not
     # finish their Activ step on a die of this size. Tiles are whole
-    # multiples of the pitch, so that no large shape crosses a tile edge and
-    # neighbouring tiles continue one grid. The small shapes are placed
-    # freely in each left-over piece, half a space inside the tile.
+    # multiples of the pitch, so that neighbouring tiles continue one grid.
     tile_x = step_x * max(1, round(tile_target / step_x))
     tile_y = step_y * max(1, round(tile_target / step_y))
     for left in range(0, die.right, tile_x):
@@ -206,26 +212,48 @@ for pattern in patterns:
             free = inside_seal & db.Region(tile)
             free -= outlines_near(tile, pattern["cells"])
             free -= keepout(free, pattern["rules"])
+
+            # The small shapes of a tile would otherwise come within 0.25 um
+            # of the squares that the next tile puts on its edge, so every
+            # tile keeps off the fill of the tiles done before it.
+            reach = tile.enlarged(keep_off + 1, keep_off + 1)
+            earlier = db.Region(scratch.begin_shapes_rec_touching(target, reach))
+            free -= earlier.sized(keep_off)
             if free.is_empty():
                 continue
+
             # fill_region returns the rest of a piece that it filled in part
             # and, separately, the pieces it could not fill at all.
             left_over = db.Region()
             untouched = db.Region()
-            scratch.fill_region(free, cell, shape, db.Vector(step_x, 0), db.Vector(0, step_y),
-                                origin, left_over, margin, untouched)
+            trial.fill_region(free, cell, shape, db.Vector(step_x, 0), db.Vector(0, step_y),
+                              origin, left_over, margin, untouched)
             left_over += untouched
-            left_over &= db.Region(tile.enlarged(-small_space // 2, -small_space // 2))
             for small_cell, box in small_cells:
                 if left_over.is_empty():
                     break
                 remaining = db.Region()
                 untouched = db.Region()
-                scratch.fill_region(left_over, small_cell, box,
-                                    db.Vector(box.width() + small_space, 0),
-                                    db.Vector(0, box.height() + small_space),
-                                    None, remaining, db.Vector(small_space, small_space), untouched)
+                trial.fill_region(left_over, small_cell, box,
+                                  db.Vector(box.width() + small_space, 0),
+                                  db.Vector(0, box.height() + small_space),
+                                  None, remaining, db.Vector(small_space, small_space), untouched)
                 left_over = remaining + untouched
+
+            # Small shapes take their grid from each left-over piece, and
+            # pieces that meet at a corner or a step can bring two grids
+            # closer than the fill space. One shape of every such pair is
+            # dropped.
+            added = db.Region()
+            added.insert(trial.begin_shapes_rec(target))
+            added.merged_semantics = False
+            trial.clear()
+            close = added.space_check(space)
+            if not close.is_empty():
+                count = added.count()
+                added = added.not_interacting(close.first_edges())
+                dropped += count - added.count()
+            scratch.shapes(target).insert(added)
 
     # Flat into the top cell
     scratch.flatten(True)
@@ -233,7 +261,7 @@ for pattern in patterns:
     top.shapes(target).insert(scratch.shapes(target))
     scratch.shapes(target).clear()
     print(f"[INFO] {pattern['name']:9s} {fill.count():9d} shapes, {fill.area() * dbu * dbu / 1e6:7.3f} mm2, "
-          f"{time.time() - start:5.1f} s")
+          f"{dropped:5d} dropped, {time.time() - start:5.1f} s")
 
 for name in [cell.name for cell in layout.each_cell() if cell.name.startswith("FILL_")]:
     layout.delete_cell(layout.cell(name).cell_index())
