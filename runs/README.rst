@@ -200,3 +200,30 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 router violations, 0 antenna violations
      - 1,867,248 um2 (52.4%)
+   * - first_pass, sign-off
+     - 4cdc5fa layout, c7f2a51 configuration (``make signoff``)
+     - GDS, sign-off
+     - -0.319 (func, bist, jtag); shift -3.468
+     - -2.117 (func)
+     - -0.122 (func); rpl_data -1.226; shift -1.373
+     - 0
+     - 480 (density fill)
+     - 1,867,248 um2 (52.4%)
+   * - second_pass, global route
+     - dd7f7e7
+     - global route and repair
+     - -0.814
+     - -95.411
+     - +0.131
+     - 0
+     - not run
+     - 1,932,793 um2 (54.2%)
+   * - second_pass, sign-off
+     - dd7f7e7 layout, layout and timing checks only
+     - GDS, sign-off without the function checks
+     - met in every mode
+     - 0
+     - shift -1.327 (scan inputs); others met
+     - 0
+     - see second_pass.rst
+     - 1,932,891 um2 (54.2%)
