@@ -280,6 +280,16 @@ Lane (``msd_lane``)
      -
      - The BIST bus, for its decision memory
 
+Inside the lane, the step schedule hands its steps to the issue logic
+through a two-entry queue whose head is the step register. The walker
+moves on whenever the second entry is empty, a test on a register, and
+never waits for the issue decision. The fetch's window check and the
+walker's next state therefore fall in different cycles. While the lane
+issues a step every cycle the queue holds one step. During a hold the
+walker fills the second entry, which moves to the head when the hold
+ends, and the steps issue in the same cycles as with a single step
+register. A new pass empties the queue.
+
 Result (``msd_result``)
 -----------------------
 

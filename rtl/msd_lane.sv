@@ -364,8 +364,10 @@ module msd_lane
     .done_metric   (done_metric)
   );
 
-  // Region records. The pair's fields are taken at the pass's first step,
-  // while the job is still held, and the pass's result when it is done.
+  // Region records. The pair's fields are taken a cycle after the pass's
+  // first step, while the job is still held, and the pass's result when it
+  // is done. The cycle keeps the late issue decision off the record enables,
+  // and nothing reads a record before its pass is done.
   logic [1:0]  region_beam [2];
   logic [10:0] region_d [2];
   logic [7:0]  region_la [2];
@@ -381,6 +383,7 @@ module msd_lane
   logic        trace_running;
   logic        trace_read_done;
   logic        commit;
+  logic        record;
   logic [10:0] pass_d;
 
   assign commit = issue && step_first;
@@ -388,8 +391,12 @@ module msd_lane
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       pass_d <= '0;
-    end else if (init) begin
-      pass_d <= init_d;
+      record <= 1'b0;
+    end else begin
+      record <= commit;
+      if (init) begin
+        pass_d <= init_d;
+      end
     end
   end
 
@@ -406,7 +413,7 @@ module msd_lane
         region_metric[r] <= '0;
       end
     end else begin
-      if (commit) begin
+      if (record) begin
         region_beam[pass_index] <= ta_beam;
         region_d[pass_index] <= pass_d;
         region_la[pass_index] <= la;

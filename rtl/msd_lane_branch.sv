@@ -53,7 +53,9 @@ module msd_lane_branch (
     end
   end
 
-  // issued step
+  // The window takes the step every cycle and only its valid bit follows
+  // issue, because issue is decided late in the cycle. The sum stage loads
+  // on window_valid alone.
   logic                    window_valid;
   logic [63:0]             window_bytes;
   logic [1:0]              window_offset;
@@ -73,14 +75,12 @@ module msd_lane_branch (
       window_control <= '0;
     end else begin
       window_valid <= issue;
-      if (issue) begin
-        window_bytes <= {word_second, word_first};
-        window_offset <= offset;
-        window_length <= length;
-        window_split <= split;
-        window_modes <= {a_mode_first, b_mode_first, a_mode_second, b_mode_second};
-        window_control <= {kind, zero, first, last, region};
-      end
+      window_bytes <= {word_second, word_first};
+      window_offset <= offset;
+      window_length <= length;
+      window_split <= split;
+      window_modes <= {a_mode_first, b_mode_first, a_mode_second, b_mode_second};
+      window_control <= {kind, zero, first, last, region};
     end
   end
 

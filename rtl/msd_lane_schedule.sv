@@ -3,7 +3,9 @@
 // shared bit start into a zero-metric A shift and a B shift. The next stage
 // turns each start into its window: length, split point and the chip level
 // of each reply in both parts. Chip modes are {on when the bit is 1, on when
-// it is 0}, so a preamble pulse is 2'b11 and an off chip 2'b00.
+// it is 0}, so a preamble pulse is 2'b11 and an off chip 2'b00. The step
+// register is the head of a two-entry queue, so the walker moves on the
+// queue's registered room and not on the lane's late issue decision.
 module msd_lane_schedule
   import msd_pkg::*;
 (
@@ -79,6 +81,7 @@ module msd_lane_schedule
 
   logic        window_valid;
   logic        window_move;
+  logic        tail_valid;
 
   assign a_live = a_index != 8'(DATA_CHIPS);
   assign take_a = a_live && a_pos <= b_pos;
@@ -104,7 +107,7 @@ module msd_lane_schedule
   assign walk_end = (a_next_live && a_next_pos < b_next_pos) ? a_next_pos : b_next_pos;
   assign walk_last = take_b && b_index == LAST_CHIP;
 
-  assign window_move = advance || !window_valid;
+  assign window_move = !tail_valid || !window_valid;
   assign walk_step = walking && window_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,7 +243,63 @@ module msd_lane_schedule
     end
   end
 
-  // step register
+  // queue tail
+  logic [15:0] window_pos;
+  logic [15:0] tail_pos;
+  logic [2:0]  tail_length;
+  logic [2:0]  tail_split;
+  logic [1:0]  tail_a_mode_first;
+  logic [1:0]  tail_b_mode_first;
+  logic [1:0]  tail_a_mode_second;
+  logic [1:0]  tail_b_mode_second;
+  logic [1:0]  tail_kind;
+  logic        tail_zero;
+  logic        tail_first;
+  logic        tail_last;
+
+  assign window_pos = ta + 16'(window_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_valid <= 1'b0;
+    end else if (init) begin
+      tail_valid <= 1'b0;
+    end else begin
+      tail_valid <= !advance && (tail_valid || window_valid);
+    end
+  end
+
+  // An empty tail takes the window every cycle, so its enable does not
+  // wait on the issue decision. Its fields count only once it is valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_pos <= '0;
+      tail_length <= '0;
+      tail_split <= '0;
+      tail_a_mode_first <= '0;
+      tail_b_mode_first <= '0;
+      tail_a_mode_second <= '0;
+      tail_b_mode_second <= '0;
+      tail_kind <= '0;
+      tail_zero <= 1'b0;
+      tail_first <= 1'b0;
+      tail_last <= 1'b0;
+    end else if (!tail_valid) begin
+      tail_pos <= window_pos;
+      tail_length <= length;
+      tail_split <= split;
+      tail_a_mode_first <= a_mode;
+      tail_b_mode_first <= b_mode_first;
+      tail_a_mode_second <= a_mode_second;
+      tail_b_mode_second <= b_mode_second;
+      tail_kind <= window_kind;
+      tail_zero <= window_zero;
+      tail_first <= window_first;
+      tail_last <= window_last;
+    end
+  end
+
+  // step register, the queue head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -257,9 +316,22 @@ module msd_lane_schedule
       step_last <= 1'b0;
     end else if (init) begin
       step_valid <= 1'b0;
+    end else if (advance && tail_valid) begin
+      step_valid <= 1'b1;
+      step_pos <= tail_pos;
+      step_length <= tail_length;
+      step_split <= tail_split;
+      step_a_mode_first <= tail_a_mode_first;
+      step_b_mode_first <= tail_b_mode_first;
+      step_a_mode_second <= tail_a_mode_second;
+      step_b_mode_second <= tail_b_mode_second;
+      step_kind <= tail_kind;
+      step_zero <= tail_zero;
+      step_first <= tail_first;
+      step_last <= tail_last;
     end else if (advance) begin
       step_valid <= window_valid;
-      step_pos <= ta + 16'(window_start);
+      step_pos <= window_pos;
       step_length <= length;
       step_split <= split;
       step_a_mode_first <= a_mode;

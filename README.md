@@ -32,6 +32,18 @@ outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22 um,
 derived in doc/flow.rst (Core size) so that cells and macros fill 52% of
 the routed core; the first pass measured 52.4% and the second 54.2%.
 
+One RTL change follows the freeze, for the first pass's global-route
+timing report, whose worst paths (-0.971 ns) ran from the fetch's window
+compare through the issue decision into the schedule's next state: the
+lane's step schedule now hands its steps to the issue logic through a
+two-entry queue. It changes no result and no cycle. The lane's unit
+bench and all 12 bench runs pass with the same figures (908 cycles a
+pair, 1,086 of latency), coverage is 98.7% of lines and of branches, the
+mutants are caught as before, and a trial run of 4cdc5fa's flow through
+global route with it read WNS -0.407 ns (TNS -0.835 ns) against -0.971 ns
+(TNS -124.3 ns). Neither pass above was laid out with it; the worst path
+of that trial run is in the detector (s1_chip to s2_clean).
+
 The first synthesis counted 47,845 logic cells with two lanes and 32,268
 with one, so LANES is 1 and the chip has 10 SRAMs. The locked throughput
 goal of 460 cycles a pair assumes two lanes; for one lane the
