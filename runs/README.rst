@@ -225,5 +225,5 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - shift -1.327 (scan inputs); others met
      - 0
-     - see second_pass.rst
+     - 0 (DRC and LVS pass)
      - 1,932,891 um2 (54.2%)

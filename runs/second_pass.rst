@@ -66,6 +66,9 @@ after three rounds. Against the first pass:
    * - sdc, exceptions, routing, crossings
      - failed
      - pass
+   * - DRC (main, extra and density rules), LVS
+     - 480 fill markers; LVS passed
+     - both pass
    * - Clock pins over 150 ps at typical (sign-off)
      - 117, worst 281.8 ps
      - 16, worst 259.1 ps (scan_lockup_0_0/GATE_N)
@@ -87,6 +90,14 @@ and the larger hold margin took 65,000 um2 more than the first pass. At
 the frozen outline the chip is therefore over the 52% target, which the
 next pass must win back (a hold margin set per path class rather than
 one margin for all, and fewer clones where the slew allows).
+
+The GDS of this pass was streamed while the density fill was being
+reworked for the routed chip, from the working copy of ``flow/fill.py``
+at that moment; the committed script (069dac0) was afterwards shown to
+leave no fill marker on the first pass's routed DEF over the whole chip.
+The sign-off command's last line was::
+
+  SIGNOFF FAIL nkongsamba (not signed off): 18 passed; failed: slack, clocks, electrical; not run: bench, coverage, mutants, gatesim, rtl, frozen, power
 
 Still failing in this run: hold in shift on the scan inputs (the flow
 repairs func alone), slew on 87 pins of the ring write path and SRAM

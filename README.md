@@ -21,8 +21,8 @@ scripts (runs/first_pass.rst). A second pass rebuilt the layout with the
 fixes that run called for and ran the layout, logic and timing checks
 again (runs/second_pass.rst). The chip is **not signed off**: the first
 pass ended SIGNOFF FAIL with 19 checks passed, and the second pass
-leaves hold in shift mode, slew on the ring write path, the output pads'
-load, clock pin slew, the density fill, the rtl check and the
+passes DRC and LVS and leaves hold in shift mode, slew on the ring write
+path, the output pads' load, clock pin slew, the rtl check and the
 utilization open. Each stands in signoff/pending with its figure.
 
 RTL freeze is declared on the RTL that both passes used (commit
@@ -73,7 +73,7 @@ run with the layout, logic and timing checks only. Both use d835ec2's RTL.
 | Clock pin slew at typical | 150 ps | 259.1 ps worst, 16 pins over | second_pass sign-off, dd7f7e7 |
 | Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,163 flops, one lockup each; flush passes on the final netlist | first_pass scan-flush, 4cdc5fa |
 | MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | first_pass netlist-mbist and netlist-xcheck, 4cdc5fa |
-| DRC and LVS | no violation, no waiver | LVS passes; DRC 480 markers, all in the density fill | first_pass sign-off, 4cdc5fa |
+| DRC and LVS | no violation, no waiver | both pass, the kit's extra rules and density included (first pass: 480 fill markers, LVS passed) | second_pass sign-off, dd7f7e7 |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 98.7% and 98.7%; 28 of 30 and 18 of 20 | first_pass sign-off, c7f2a51 |
 
 ## Layout of the repository
