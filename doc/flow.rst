@@ -46,6 +46,12 @@ figure that sets ``LANES``. ABC maps for delay at the slow corner with an
 input pads as buffers. Register names survive, so the scan and constraint
 scripts can find the TCK domain by name. Assertions are removed before
 mapping, since the netlist reader cannot parse what they leave behind.
+Equal registers are not merged either, inside a unit or across it. When
+synthesis merged them (the eight ring banks' BIST registers into one set,
+the capture's sample outputs into the ring write registers), the sign-off
+proof against the RTL found no partner for 254 RTL registers and could not
+show 2,800 others equal. Keeping them costs 220 flops (33,475 logic cells
+against 33,255) and about 1% of the placed area.
 
 ``ci-place`` fails on an unconstrained endpoint, an unclocked register, a
 register with two clocks, a name in a constraint that matches nothing, a

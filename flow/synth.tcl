@@ -25,7 +25,16 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 "$unit\$*"
 }
 
+# Equal registers stay apart, so that every register of the RTL keeps its own
+# flop, because the sign-off proof against the RTL found no partner for merged
+# ones (the ring banks' BIST registers, for example). keep holds them through
+# synth, and the constant or unread registers that synth would drop go after.
+yosys proc
+setattr -set keep 1 t:*dff*
 synth -top $top -flatten
+setattr -unset keep t:*DFF*
+opt_dff
+opt_clean
 
 # registers, then logic mapped for delay at the slow corner
 set dont_use {}

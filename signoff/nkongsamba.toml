@@ -66,26 +66,48 @@ modes = ["bist"]
 input_ns = [2.0, 11.0]
 
 # In shift the chains leave at rpl_data[3:0], which the tester strobes 16 ns
-# after the shift clock, 40% of its period.
+# after the shift clock's rising edge, so they are due 24 ns before the next.
 [[timing.port]]
 name = "rpl_data[0]"
 modes = ["shift"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 24.0]
 
 [[timing.port]]
 name = "rpl_data[1]"
 modes = ["shift"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 24.0]
 
 [[timing.port]]
 name = "rpl_data[2]"
 modes = ["shift"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 24.0]
 
 [[timing.port]]
 name = "rpl_data[3]"
 modes = ["shift"]
-output_ns = [0.0, 16.0]
+output_ns = [0.0, 24.0]
+
+# In shift the tester drives the scan inputs 10 ns after the shift clock's
+# rising edge, with 1 ns of skew.
+[[timing.port]]
+name = "smp_data[0]"
+modes = ["shift"]
+input_ns = [9.0, 11.0]
+
+[[timing.port]]
+name = "smp_data[1]"
+modes = ["shift"]
+input_ns = [9.0, 11.0]
+
+[[timing.port]]
+name = "smp_data[2]"
+modes = ["shift"]
+input_ns = [9.0, 11.0]
+
+[[timing.port]]
+name = "smp_data[3]"
+modes = ["shift"]
+input_ns = [9.0, 11.0]
 
 # pad cells' timing views beside the kit's standard cells
 [[corner]]
@@ -123,11 +145,10 @@ reason = "lockup latches on the scan chains, open while the launching clock is l
 # clock-domain crossings and asynchronous inputs
 
 # The sample FIFO's Gray pointers and the single-bit flags between the
-# domains each enter a two-stage msd_sync. The MSB of the read pointer's
-# binary and Gray counts is one register after synthesis.
+# domains each enter a two-stage msd_sync.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_capture.u_fifo.overflow_seen_sg13g2_dfrbpq_1_Q", "u_core.u_capture.u_fifo.rd_binary[3]_sg13g2_dfrbpq_1_Q",
+from = ["u_core.u_capture.u_fifo.overflow_seen_sg13g2_dfrbpq_1_Q",
         "u_core.u_capture.u_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q", "u_core.u_capture.u_fifo.u_wr_gray_sync.d[*]_sg13g2_dfrbpq_1_Q",
         "u_core.u_mbist.bist_fail_sg13g2_dfrbpq_1_Q", "u_tap.bist_start_toggle_sg13g2_dfrbpq_1_Q"]
 reason = "Gray-coded FIFO pointers and level flags, each into a two-stage msd_sync of the receiving clock"
