@@ -136,11 +136,22 @@ times (409.6 us) of each beam. Any five consecutive samples lie in one
 even and one odd word of the same beam, so a lane can read the two
 words it needs in one cycle from the beam's two banks.
 
-The capture writes a word in the cycle after its fourth sample is
-popped. ``ring_time`` is the sample time after the last word written for
-beam 3. Every sample of every beam before ``ring_time`` is in the ring
-(beams 0 to 2 complete their words before beam 3 in each group of four
-sample times).
+The capture sends a word to the ring in the cycle after its fourth
+sample is popped. The ring holds it for one cycle in a write register
+and writes its bank in the next cycle. There are four write registers,
+one for each column of a bank channel, and each serves only the two
+banks that face each other across that channel (banks 4c + k and
+4c + k + 2 for column k of channel c). Their data and address pins line
+up, so the register sits between them and its nets stay in the channel.
+
+``ring_time`` is the sample time after the last word sent for beam 3.
+Every sample of every beam before ``ring_time`` can be read from the
+ring (beams 0 to 2 complete their words before beam 3 in each group of
+four sample times). ``ring_time`` moves on at the clock edge that loads
+beam 3's word into its write register. A read of that word in the cycle
+that follows meets the write and is refused, so no read returns the old
+word. The lane registers ``ring_time`` and then its request, so its
+youngest read reaches a bank two cycles after the write.
 
 Each bank's registered read data (8 x 32 bits) goes to every lane,
 which selects its beam's two banks. This is the west-east bus across
@@ -150,10 +161,12 @@ between an SRAM output and its read register. The bus then gets a full
 cycle, up to a second register at the lane's edge. A read issued in
 cycle t is in the lane's edge register at the end of cycle t + 2.
 
-A capture write takes its bank for the cycle, and the ring then refuses
-that bank's read and says so with the read data. One word a beam is
-written every 48 core cycles on average, so the lane's 16-word
-window and fetch-ahead hide the lost reads.
+A write takes its bank for the cycle, and the ring then refuses that
+bank's read and says so with the read data. One word a beam is written
+every 48 core cycles on average, so the lane's 16-word window and
+fetch-ahead hide the lost reads. The write registers are datapath
+state, so the BIST hold drops a write still in them, and the banks stay
+idle in the cycle before their BIST enable rises.
 
 Everything behind the FIFO accepts a sample in every cycle, because the
 sample clock and the core clock come from different oscillators. At the
@@ -563,8 +576,8 @@ derivation. We place by the data flow, from west to east.
   of about 120 um, with a 10 um halo on the pin edges and 20 um
   elsewhere. Channel A serves beams 0 and 1, and channel B beams 2 and
   3. Each channel holds 128 read registers, the wrappers' BIST registers
-  and compare logic, and the write path. The field is about 875 um wide
-  and 1,045 um tall.
+  and compare logic, and the write registers of its two columns. The
+  field is about 875 um wide and 1,045 um tall.
 - The capture registers and the FIFO sit at the channels' west mouths
   and in the strips above and below the field, next to the sample pads.
   The read buses leave the channels eastward.

@@ -72,10 +72,17 @@ Ring (``msd_ring``)
      - Dir
      - Width
      - Meaning
+   * - dp_rst_n
+     - in
+     - 1
+     - Datapath reset for the write registers. The banks' read and BIST
+       registers take rst_n.
    * - ring_wr_*
      - in
      -
-     - From the capture. A write takes its bank for the cycle.
+     - From the capture. The write register of the bank's column holds
+       the write for one cycle, and the bank is written in the next
+       cycle.
    * - rd_beam
      - in
      - 2 x LANES
@@ -107,11 +114,11 @@ Ring (``msd_ring``)
      -
      - The BIST bus, below
 
-A read request that meets a capture write on its bank is refused:
-``bank_rvalid`` stays low for it, and the lane asks again. Only the
-lane whose ``rd_beam`` is b may read banks 2b and 2b + 1; the dispatcher
-keeps two lanes off one beam, so the ring needs no arbiter between
-lanes. The lane registers the words it selects at its own edge, one
+A read request that meets a write on its bank, one cycle after the
+write left the capture, is refused: ``bank_rvalid`` stays low for it,
+and the lane asks again. Only the lane whose ``rd_beam`` is b may read
+banks 2b and 2b + 1; the dispatcher keeps two lanes off one beam, so
+the ring needs no arbiter between lanes. The lane registers the words it selects at its own edge, one
 cycle after the bank's read register.
 
 Detector (``msd_detector``)

@@ -140,6 +140,7 @@ module msd_core
   msd_ring u_ring (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .dp_rst_n     (dp_rst_n),
     .ring_wr_en   (ring_wr_en),
     .ring_wr_bank (ring_wr_bank),
     .ring_wr_addr (ring_wr_addr),

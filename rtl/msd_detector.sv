@@ -1,9 +1,11 @@
 // The detector looks for preambles in the four beams with one shared
 // datapath. Every beam keeps its last 50 samples and the ten chip sums of
 // that window, clocked only by its own samples, so when sample n arrives
-// the stored sums are those of the candidate q = n - 50. Three stages then
-// score q, move the sums on to q + 1 and decide q against the beam's state,
-// which is read and written in one cycle, so samples may come in any cycle.
+// the stored sums are those of the candidate q = n - 50. The first stage
+// moves the sums on to q + 1 and takes q's extreme chips in each half, the
+// second scores q and finishes its level tests, and the third decides q
+// against the beam's state, which is read and written in one cycle, so
+// samples may come in any cycle.
 module msd_detector (
   input  logic        clk,
   input  logic        dp_rst_n,
@@ -100,11 +102,45 @@ module msd_detector (
   assign fall_now = 11'(edge_sample[0]) + 11'({edge_sample[2], 1'b0})
                   + 11'({edge_sample[7], 1'b0}) + 11'({edge_sample[9], 1'b0});
 
+  // Smallest on chip and largest off chip of each half of the candidate.
+  // They are taken here so that stage 2 is left with one compare.
+  function automatic logic [10:0] largest_of_three(input logic [10:0] first,
+                                                   input logic [10:0] second,
+                                                   input logic [10:0] third);
+    logic first_over_second;
+    logic first_over_third;
+    logic second_over_third;
+    first_over_second = first > second;
+    first_over_third = first > third;
+    second_over_third = second > third;
+    if (first_over_second && first_over_third) begin
+      return first;
+    end
+    if (!first_over_second && second_over_third) begin
+      return second;
+    end
+    return third;
+  endfunction
+
+  logic [10:0] on_min_low_now;
+  logic [10:0] on_min_high_now;
+  logic [10:0] off_max_low_now;
+  logic [10:0] off_max_high_now;
+
+  assign on_min_low_now = (chip_now[0] < chip_now[2]) ? chip_now[0] : chip_now[2];
+  assign on_min_high_now = (chip_now[7] < chip_now[9]) ? chip_now[7] : chip_now[9];
+  assign off_max_low_now = largest_of_three(chip_now[1], chip_now[3], chip_now[4]);
+  assign off_max_high_now = largest_of_three(chip_now[5], chip_now[6], chip_now[8]);
+
   logic        s1_valid;
   logic [1:0]  s1_beam;
   logic [15:0] s1_q;
   logic [10:0] s1_chip [10];
   logic [11:0] s1_delta;
+  logic [10:0] s1_on_min_low;
+  logic [10:0] s1_on_min_high;
+  logic [10:0] s1_off_max_low;
+  logic [10:0] s1_off_max_high;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -112,6 +148,10 @@ module msd_detector (
       s1_beam <= '0;
       s1_q <= '0;
       s1_delta <= '0;
+      s1_on_min_low <= '0;
+      s1_on_min_high <= '0;
+      s1_off_max_low <= '0;
+      s1_off_max_high <= '0;
       for (int i = 0; i < 10; i++) begin
         s1_chip[i] <= '0;
       end
@@ -120,6 +160,10 @@ module msd_detector (
       s1_beam <= sample_beam;
       s1_q <= sample_time - 16'd50;
       s1_delta <= 12'(rise_now) - 12'(fall_now);
+      s1_on_min_low <= on_min_low_now;
+      s1_on_min_high <= on_min_high_now;
+      s1_off_max_low <= off_max_low_now;
+      s1_off_max_high <= off_max_high_now;
       for (int i = 0; i < 10; i++) begin
         s1_chip[i] <= chip_now[i];
       end
@@ -144,12 +188,9 @@ module msd_detector (
   logic [12:0]        off_sum_now;
   logic signed [13:0] score_now;
   logic signed [13:0] score_next_now;
-  logic [10:0]        on_min_low;
-  logic [10:0]        on_min_high;
   logic [10:0]        on_min_now;
-  logic [10:0]        off_max_low;
-  logic [10:0]        off_max_high;
-  logic [10:0]        off_max_now;
+  logic               strong_now;
+  logic               clean_now;
 
   always_comb begin
     on_sum_now = 13'(s1_chip[0]) + 13'(s1_chip[2]) + 13'(s1_chip[7]) + 13'(s1_chip[9]);
@@ -157,17 +198,16 @@ module msd_detector (
                 + 13'(s1_chip[5]) + 13'(s1_chip[6]) + 13'(s1_chip[8]);
     score_now = signed'(14'(on_sum_now)) - signed'(14'(off_sum_now));
     score_next_now = signed'(14'(on_sum_now)) - signed'(14'(off_sum_now)) + 14'(signed'(s1_delta));
-
-    on_min_low = (s1_chip[0] < s1_chip[2]) ? s1_chip[0] : s1_chip[2];
-    on_min_high = (s1_chip[7] < s1_chip[9]) ? s1_chip[7] : s1_chip[9];
-    on_min_now = (on_min_low < on_min_high) ? on_min_low : on_min_high;
-
-    off_max_low = (s1_chip[1] > s1_chip[3]) ? s1_chip[1] : s1_chip[3];
-    off_max_low = (off_max_low > s1_chip[4]) ? off_max_low : s1_chip[4];
-    off_max_high = (s1_chip[5] > s1_chip[6]) ? s1_chip[5] : s1_chip[6];
-    off_max_high = (off_max_high > s1_chip[8]) ? off_max_high : s1_chip[8];
-    off_max_now = (off_max_low > off_max_high) ? off_max_low : off_max_high;
   end
+
+  // 2 x off_max <= on_min holds exactly when it holds for every pairing of
+  // an off half with an on half, so the four compares run side by side.
+  assign on_min_now = (s1_on_min_low < s1_on_min_high) ? s1_on_min_low : s1_on_min_high;
+  assign strong_now = s1_on_min_low >= threshold_five && s1_on_min_high >= threshold_five;
+  assign clean_now = {s1_off_max_low, 1'b0} <= 12'(s1_on_min_low)
+                  && {s1_off_max_low, 1'b0} <= 12'(s1_on_min_high)
+                  && {s1_off_max_high, 1'b0} <= 12'(s1_on_min_low)
+                  && {s1_off_max_high, 1'b0} <= 12'(s1_on_min_high);
 
   logic               s2_valid;
   logic [1:0]         s2_beam;
@@ -198,8 +238,8 @@ module msd_detector (
       s2_q <= s1_q;
       s2_score <= score_now;
       s2_score_next <= score_next_now;
-      s2_strong <= on_min_now >= threshold_five;
-      s2_clean <= {off_max_now, 1'b0} <= 12'(on_min_now);
+      s2_strong <= strong_now;
+      s2_clean <= clean_now;
       s2_on_min <= on_min_now;
       s2_on_sum <= on_sum_now;
       s2_on_chips <= {s1_chip[9], s1_chip[7], s1_chip[2], s1_chip[0]};

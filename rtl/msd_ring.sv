@@ -1,9 +1,14 @@
-// Sample ring: eight banks, two a beam, read by the lane on that beam
+// The sample ring holds eight banks, two a beam, each read by the lane on
+// that beam. Capture writes reach the banks through one write register per
+// column of a bank channel, which serves the two banks that face each other
+// across the channel and drives nothing else. A write therefore takes its
+// bank one cycle after it leaves the capture.
 module msd_ring
   import msd_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 dp_rst_n,
 
   input  logic                 ring_wr_en,
   input  logic [2:0]           ring_wr_bank,
@@ -30,16 +35,58 @@ module msd_ring
   output logic [7:0]           bist_fail
 );
 
+  // write registers
+  // Banks 4c + k and 4c + k + 2 face each other across channel c in
+  // column k, with their data and address pins at the same x, and their
+  // register sits between them. The registers take dp_rst_n. A write
+  // still held when the BIST hold arrives is then dropped, and the banks
+  // stay idle in the cycle before their BIST enable rises.
+  logic [3:0][1:0]  pair_wr_en;
+  logic [3:0][8:0]  pair_wr_addr;
+  logic [3:0][31:0] pair_wr_data;
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_write
+
+    logic [1:0]  hit;
+    logic [1:0]  own_wr_en;
+    logic [8:0]  own_wr_addr;
+    logic [31:0] own_wr_data;
+
+    assign hit[0] = ring_wr_en && ring_wr_bank == 3'(4 * (pair / 2) + pair % 2);
+    assign hit[1] = ring_wr_en && ring_wr_bank == 3'(4 * (pair / 2) + pair % 2 + 2);
+
+    // A pair loads address and data only for a write to one of its banks.
+    // Its bank pins then stay still in between, and synthesis cannot merge
+    // the four registers into one.
+    always_ff @(posedge clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        own_wr_en <= '0;
+        own_wr_addr <= '0;
+        own_wr_data <= '0;
+      end else begin
+        own_wr_en <= hit;
+        if (hit != 2'b00) begin
+          own_wr_addr <= ring_wr_addr;
+          own_wr_data <= ring_wr_data;
+        end
+      end
+    end
+
+    assign pair_wr_en[pair] = own_wr_en;
+    assign pair_wr_addr[pair] = own_wr_addr;
+    assign pair_wr_data[pair] = own_wr_data;
+
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_bank
+    localparam int PAIR = 2 * (k / 4) + k % 2;
+    localparam int SIDE = (k / 2) % 2;
 
     // read request of the lane on this bank's beam
     // The dispatcher keeps two lanes off one beam, so at most one term
     // of the OR is ever active.
-    logic       bank_wr_en;
     logic       bank_rd_en;
     logic [8:0] bank_rd_addr;
-
-    assign bank_wr_en = ring_wr_en && ring_wr_bank == 3'(k);
 
     always_comb begin
       bank_rd_en = 1'b0;
@@ -60,9 +107,9 @@ module msd_ring
     msd_sram_sp512x32 u_bank (
       .clk          (clk),
       .rst_n        (rst_n),
-      .wr_en        (bank_wr_en),
-      .wr_addr      (ring_wr_addr),
-      .wr_data      (ring_wr_data),
+      .wr_en        (pair_wr_en[PAIR][SIDE]),
+      .wr_addr      (pair_wr_addr[PAIR]),
+      .wr_data      (pair_wr_data[PAIR]),
       .rd_en        (bank_rd_en),
       .rd_addr      (bank_rd_addr),
       .rd_data      (bank_rdata[32*k +: 32]),

@@ -122,7 +122,12 @@ module front_tb;
     wait (bus_cycle >= 0);
     if (control[5] != 0) begin
       wait (bus_cycle == control[5]);
-      @(posedge clk);
+      // The hold reaches the datapath at the edge that loads a word into
+      // the ring's write register, which must then drop it.
+      do begin
+        @(posedge clk);
+      end while (!u_capture.word_done);
+      #1;
       bist_hold = 1'b1;
       repeat (BIST_CYCLES) @(posedge clk);
       bist_hold = 1'b0;
@@ -272,6 +277,7 @@ module front_tb;
   msd_ring u_ring (
     .clk          (clk),
     .rst_n        (rst_n),
+    .dp_rst_n     (dp_rst_n),
     .ring_wr_en   (ring_wr_en),
     .ring_wr_bank (ring_wr_bank),
     .ring_wr_addr (ring_wr_addr),
@@ -405,8 +411,6 @@ module front_tb;
         fail($sformatf("ring word %0h of beam %0d word %0d, expected %0h", ring_wr_data, beam,
                        word, expected));
       end
-      shadow[ring_wr_bank][ring_wr_addr] <= ring_wr_data;
-      written[ring_wr_bank][ring_wr_addr] <= 1'b1;
       words_written[beam] = word + 1;
       write_count++;
       if (beam == 3) begin
@@ -415,8 +419,46 @@ module front_tb;
     end
   end
 
+  // The ring's write register hands each write to its bank one cycle after
+  // the capture, and the datapath reset drops a write still held there.
+  logic        bank_write_en = 1'b0;
+  logic [2:0]  bank_write_bank = '0;
+  logic [8:0]  bank_write_addr = '0;
+  logic [31:0] bank_write_data = '0;
+
+  always @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bank_write_en <= 1'b0;
+    end else begin
+      bank_write_en <= ring_wr_en;
+      bank_write_bank <= ring_wr_bank;
+      bank_write_addr <= ring_wr_addr;
+      bank_write_data <= ring_wr_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bank_write_en) begin
+      shadow[bank_write_bank][bank_write_addr] <= bank_write_data;
+      written[bank_write_bank][bank_write_addr] <= 1'b1;
+    end
+  end
+
+  // No bank may be written while the datapath is held, so the banks are
+  // idle in the cycle before a BIST enable rises.
+  for (genvar k = 0; k < 8; k++) begin : g_held
+    always @(posedge clk) begin
+      if (rst_n && !dp_rst_n && u_ring.g_bank[k].u_bank.u_macro.A_WEN) begin
+        fail($sformatf("bank %0d written while the datapath is held", k));
+      end
+    end
+  end
+
   // lane reads: random requests on two beams, refused on a write to the bank
-  // An accepted read is expected back exactly two cycles later.
+  // An accepted read is expected back exactly two cycles later. Reads of the
+  // word that the capture is writing, in the same cycle or the next, are
+  // counted. They return the old word and are then refused, and no lane
+  // asks for a word that young.
   logic [31:0] expect_data [8][2];
   logic [8:0]  expect_addr [8][2];
   logic        expect_valid [8][2];
@@ -424,6 +466,8 @@ module front_tb;
   int          reads_accepted = 0;
   int          reads_refused = 0;
   int          reads_returned = 0;
+  int          reads_same_cycle = 0;
+  int          reads_next_cycle = 0;
   logic        reads_on = 1'b0;
 
   initial begin
@@ -466,8 +510,14 @@ module front_tb;
           request = side == 0 ? rd_even_req[l] : rd_odd_req[l];
           address = side == 0 ? rd_even_addr[9*l +: 9] : rd_odd_addr[9*l +: 9];
           bank = 2 * int'(rd_beam[2*l +: 2]) + side;
+          if (request && ring_wr_en && int'(ring_wr_bank) == bank && ring_wr_addr == address) begin
+            reads_same_cycle++;
+          end
+          if (request && bank_write_en && int'(bank_write_bank) == bank && bank_write_addr == address) begin
+            reads_next_cycle++;
+          end
           if (request) begin
-            if (ring_wr_en && int'(ring_wr_bank) == bank) begin
+            if (bank_write_en && int'(bank_write_bank) == bank) begin
               reads_refused++;
             end else begin
               expect_valid[bank][0] = 1'b1;
@@ -611,9 +661,13 @@ module front_tb;
     if (reads_refused == 0 || reads_accepted == 0) begin
       fail($sformatf("ring reads %0d accepted, %0d refused", reads_accepted, reads_refused));
     end
-    $display("SUMMARY samples %0d words %0d reads %0d returned %0d refused %0d pairs %0d singles %0d",
+    if (reads_same_cycle == 0 || reads_next_cycle == 0) begin
+      fail($sformatf("reads of the word being written: %0d with the capture write, %0d a cycle later",
+                     reads_same_cycle, reads_next_cycle));
+    end
+    $display("SUMMARY samples %0d words %0d reads %0d returned %0d refused %0d young %0d %0d pairs %0d singles %0d",
              last_line, write_count, reads_accepted, reads_returned, reads_refused,
-             pairs_seen, singles_seen);
+             reads_same_cycle, reads_next_cycle, pairs_seen, singles_seen);
     $display("front_tb: %0d checks, %0d errors", checks, errors);
     $finish;
   end
