@@ -13,18 +13,17 @@ set_disable_timing -from A0 -to X [get_cells u_core/u_smp_clock_mux.u_mux]
 
 source constraints/common.tcl
 
-# Scan outputs get 40% of the shift period, which a tester meets easily.
+# The tester strobes the scan outputs 16 ns after the clk pad's rising
+# edge that shifted them, so they are due 24 ns before the next edge.
 set scan_outputs [get_ports {rpl_data[0] rpl_data[1] rpl_data[2] rpl_data[3]}]
-set_output_delay -clock clk -max 16.0 $scan_outputs
+set_output_delay -clock clk -max 24.0 $scan_outputs
 set_output_delay -clock clk -min 0.0 $scan_outputs
 
-# The specification gives the scan inputs no budget in shift mode, so they
-# are bounded to 40% of the shift period from the pad instead.
+# The tester drives the scan inputs 10 ns after the clk pad's rising edge,
+# with 1 ns of skew (the shift waveform in the interface document).
 set scan_inputs [get_ports {smp_data[0] smp_data[1] smp_data[2] smp_data[3]}]
-set_max_delay 16.0 -ignore_clock_latency -from $scan_inputs
-
-# The scan inputs keep a hold check against the shift clock.
-set_min_delay 0.0 -from $scan_inputs
+set_input_delay -clock clk -max 11.0 $scan_inputs
+set_input_delay -clock clk -min 9.0 $scan_inputs
 
 # pins that no scan pattern times, the TAP's among them because it rests during shift
 set async_inputs [get_ports {rst_n jtag_trst_n spi_sclk spi_cs_n spi_mosi pps downlink_ready

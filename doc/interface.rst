@@ -385,6 +385,37 @@ is given in the BSDL file, which the build writes beside the pad list.
 Under EXTEST the core keeps running, and only the pads see the boundary
 register. The BSDL compliance pattern is ``test_mode`` low.
 
+Scan test
+---------
+
+Scan test runs with ``test_mode`` high for the whole test. In shift
+mode (``scan_en`` high) the clk pad clocks every core register, the
+sample clock included, at 25 MHz, and the registers form four chains
+from ``smp_data[i]`` to ``rpl_data[i]``, i = 0 to 3. Capture cycles
+take ``scan_en`` low. The TAP and the boundary register are not on the
+chains.
+
+The tester's shift waveform counts from the rising edge of the clk pad.
+
+.. list-table:: Scan shift waveform, 40 ns period
+   :header-rows: 1
+
+   * - Event
+     - Time after the clk rising edge
+   * - clk falls
+     - 20 ns
+   * - ``smp_data[3:0]`` change (scan inputs)
+     - 10 ns, within 9 to 11 ns
+   * - ``rpl_data[3:0]`` strobed (scan outputs)
+     - 16 ns
+   * - ``scan_en``, ``test_mode`` and the other inputs change
+     - only between shifts
+
+So a scan input applied 10 ns after an edge is taken at the next rising
+edge, 30 ns later, and never races the edge it follows. A scan output
+changes after the rising edge that shifts it and is valid from 16 ns
+after that edge until the next edge.
+
 Memory BIST
 -----------
 

@@ -60,14 +60,30 @@ export PLACE_DENSITY := 0.60
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export SETUP_SLACK_MARGIN := 0.0
-export HOLD_SLACK_MARGIN := 0.15
+# Register paths read hold at sign-off close to the flow's estimate, while
+# SRAM inputs read about 0.14 ns worse (second pass), so the SRAMs' clock
+# pins carry a larger margin than the rest.
+export HOLD_SLACK_MARGIN := 0.08
+export SRAM_HOLD_MARGIN := 0.22
+# Extracted loads of long nets were a median 1.26 times the global-route
+# estimate on the second pass, so estimated wire capacitance is scaled, and
+# repair keeps margins on slew and load and buffers any longer wire.
+export WIRE_CAP_SCALE := 1.25
+export REPAIR_SLEW_MARGIN := 20
+export REPAIR_CAP_MARGIN := 20
+export REPAIR_MAX_WIRE := 1000
 export TARGET_UTILIZATION := 52
 
-# clock tree: leaves within the kit's fanout limit of 8 and 50 um across,
-# and three registers behind each clock gate, which keep the clock slew at
-# the registers under 150 ps at the typical corner
+# clock tree: leaves within the kit's fanout limit of 8 and 50 um across.
+# A clock gate drives at most 20 fF of registers and wire by a Manhattan
+# estimate, where its slow corner slew is about 0.16 ns, and the leaves'
+# drivers are sized to the same slew, which keeps the typical corner under
+# 150 ps (gated groups of 26 fF read 0.23 ns at the slow corner on a trial
+# placement).
 export CTS_CLUSTER_SIZE := 8
-export GATE_FANOUT := 3
+export GATE_FANOUT := 8
+export GATE_MAX_CAP := 0.020
+export CLOCK_SLEW_TARGET := 0.16
 export CTS_CLUSTER_DIAMETER := 50
 export CTS_BUF_DISTANCE := 200
 # leaves of free registers more than this early against gated ones get a buffer

@@ -25,14 +25,28 @@ foreach pad {u_pad_clk u_pad_smp_clk u_pad_jtag_tck} {
   }
 }
 
-# Every clock gate drives a few registers directly, so that gated
-# registers sit at the same depth of the tree as free ones. A gate with
-# more loads is cloned, and its loads are split by recursive bisection of
-# their places into groups of at most GATE_FANOUT. The gate cell is weak,
-# so a group is half a leaf, which keeps the clock slew at its registers
-# near that of a leaf buffer's.
-proc split_by_place {iterms size} {
-  if {[llength $iterms] <= $size} {
+# Every clock gate drives its registers directly, so that gated registers
+# sit at the same depth of the tree as free ones. The gate cell is weak, so
+# a gate whose loads and wire exceed GATE_MAX_CAP, or that has more than
+# GATE_FANOUT loads, is cloned, and its loads are split by recursive
+# bisection of their places until each group is within both.
+set clock_pin_cap 0.00275
+set clock_wire_cap [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
+proc group_cap {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[llength $iterms] * $::clock_pin_cap + [ord::dbu_to_microns $span] * $::clock_wire_cap}]
+}
+
+proc split_by_place {iterms size max_cap} {
+  if {[llength $iterms] <= $size && ([llength $iterms] == 1 || [group_cap $iterms] <= $max_cap)} {
     return [list $iterms]
   }
   set xs {}
@@ -53,11 +67,15 @@ proc split_by_place {iterms size} {
   foreach pair [lsort -integer -index 0 $keyed] {
     lappend sorted [lindex $pair 1]
   }
-  # halves in whole leaves, so that no group is left half full
-  set leaves [expr {int(ceil([llength $sorted] / double($size)))}]
-  set half [expr {($leaves / 2) * $size}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_place [lrange $sorted $half end] $size]]
+  # halves in whole groups where the count is the limit
+  if {[llength $sorted] > $size} {
+    set groups [expr {int(ceil([llength $sorted] / double($size)))}]
+    set half [expr {($groups / 2) * $size}]
+  } else {
+    set half [expr {[llength $sorted] / 2}]
+  }
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size $max_cap] \
+    [split_by_place [lrange $sorted $half end] $size $max_cap]]
 }
 
 set leaf_size $::env(GATE_FANOUT)
@@ -72,7 +90,7 @@ foreach gate [$block getInsts] {
       lappend loads $iterm
     }
   }
-  set groups [split_by_place $loads $leaf_size]
+  set groups [split_by_place $loads $leaf_size $::env(GATE_MAX_CAP)]
   lappend leaf_nets [$gated_net getName]
   set x_sum 0
   set y_sum 0
@@ -215,49 +233,40 @@ foreach inst [$block getInsts] {
 utl::info FLW 45 "[format %.3f $target] ns median gated arrival, $balanced register leaves delayed towards it"
 detailed_placement
 
-# Trunk nets, from the pad down to the level above the leaves, get twice
-# the minimum width and spacing on every signal layer. A net that feeds
-# only buffers and clock gates is trunk, because each gate drives a leaf.
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  set layer [$tech findLayer $name]
-  set factor [expr {$name in {TopMetal1 TopMetal2} ? 1 : 2}]
-  lappend widths $name [expr {$factor * [ord::dbu_to_microns [$layer getWidth]]}]
-  lappend spacings $name [expr {$factor * [ord::dbu_to_microns [$layer getSpacing]]}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match *clkbuf* [$net getName]]} continue
-  set drives_sink 0
-  set drives_tree 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match sg13g2_*df* [$master getName]] || [string match sg13g2_dl* [$master getName]]} {
-      set drives_sink 1
-    } else {
-      set drives_tree 1
+# The leaves' drivers are sized up until every clock pin's slew at the
+# slow corner is within CLOCK_SLEW_TARGET, which keeps the typical corner
+# under the specification's 150 ps.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set resized [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_TARGET)} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set sizes $buffer_sizes
+    if {[string match sg13g2_inv_* [get_property $cell ref_name]]} {
+      set sizes $inverter_sizes
     }
+    set size [lsearch -exact $sizes [get_property $cell ref_name]]
+    if {$size < 0 || $size == [llength $sizes] - 1 || [dict exists $resized [get_full_name $cell]]} continue
+    replace_cell $cell [lindex $sizes [expr {$size + 1}]]
+    dict set resized [get_full_name $cell] 1
   }
-  if {$drives_tree && !$drives_sink} {
-    $net setNonDefaultRule $trunk_rule
-    lappend trunk_nets [$net getName]
-  }
+  utl::info FLW 62 "clock slew round $round: [dict size $resized] leaf drivers sized up"
+  if {[dict size $resized] == 0} break
 }
-set file [open $reports/clock_trunk_nets.txt w]
-puts $file [join [lsort $trunk_nets] "\n"]
-close $file
-utl::info FLW 40 "[llength $trunk_nets] clock trunk nets take the double-width rule"
+detailed_placement
+
+apply_trunk_rule $reports/clock_trunk_nets.txt
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+set_sram_hold_margin
 
 # With both corners in one session, rpl_clk's latency at its pad mixes the
 # slow and the fast corner, so the reply pads read misses by several ns
@@ -275,10 +284,11 @@ estimate_parasitics -placement
 # analysis holds, and repair leaves such a net alone. It is released for
 # the electrical repair only, as in placement.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -11,13 +11,14 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 DESIGN_JSON ?= design.json
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place cts groute route final flow picture ci-place force
+.PHONY: synth floorplan place cts groute shift route final flow picture ci-place force
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 cts: $(FLOW_RESULTS)/4_cts.odb
 groute: $(FLOW_RESULTS)/5_1_groute.odb
+shift: $(FLOW_RESULTS)/5_2_shift.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final flow: $(FINAL_ODB)
 
@@ -36,15 +37,17 @@ endef
 # export variables of their own
 SYNTH_SETTINGS := DESIGN_NAME|SLOW_LIBS|DONT_USE|SYNTH_UNITS|CLOCK_PERIOD_PS|ABC_DRIVER|ABC_LOAD_FF
 FLOORPLAN_SETTINGS := MAX_ROUTING_LAYER|TECH_LEF|CELL_LEF|IO_LEF|SRAM_LEFS|BONDPAD|BONDPAD_LEF|SLOW_LIBS|FAST_LIBS|DIE_SIZE|CORE_MARGIN|PAD_OFFSET|SITE|FIELD_PIN_HALO|FIELD_HALO|MACRO_HALO|FIELD_WEST_CHANNEL|FIELD_CHANNEL|FIELD_COLUMN_GAP|FIELD_PAIR_GAP|SCAN_KEEP_PLAIN
-PLACE_SETTINGS := PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE
-CTS_SETTINGS := CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUF_DISTANCE|GATE_FANOUT|BALANCE_STEP|BALANCE_CELL|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE
-ROUTE_SETTINGS := MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|DONT_USE|FILL_CELLS
+REPAIR_SETTINGS := SETUP_SLACK_MARGIN|HOLD_SLACK_MARGIN|SRAM_HOLD_MARGIN|WIRE_CAP_SCALE|REPAIR_SLEW_MARGIN|REPAIR_CAP_MARGIN|REPAIR_MAX_WIRE|DONT_USE
+PLACE_SETTINGS := PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|$(REPAIR_SETTINGS)
+CTS_SETTINGS := CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUF_DISTANCE|GATE_FANOUT|GATE_MAX_CAP|CLOCK_SLEW_TARGET|BALANCE_STEP|BALANCE_CELL|$(REPAIR_SETTINGS)
+ROUTE_SETTINGS := MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FILL_CELLS|$(REPAIR_SETTINGS)
 
 $(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/cell_table.py,$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,floorplan,flow/lib.tcl flow/floorplan.tcl flow/pads.tcl flow/pdn.tcl constraints/func.sdc constraints/common.tcl,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_stamp,place,flow/lib.tcl flow/place.tcl flow/scan.tcl,$(PLACE_SETTINGS)))
 $(eval $(call stage_stamp,cts,flow/lib.tcl flow/cts.tcl constraints/func.sdc constraints/common.tcl,$(CTS_SETTINGS)))
 $(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,shift,flow/lib.tcl flow/shift_hold.tcl flow/func_report.tcl constraints/shift.sdc constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
@@ -69,7 +72,14 @@ $(FLOW_RESULTS)/5_1_groute.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/groute.
 	$(OPENROAD) flow/groute.tcl > $(FLOW_LOGS)/5_1_groute.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_1_groute.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/groute_tns.txt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_groute.odb $(FLOW_STAMPS)/route.sha
+# hold in scan shift, with the shift SDC, then func timing read again
+$(FLOW_RESULTS)/5_2_shift.odb: $(FLOW_RESULTS)/5_1_groute.odb $(FLOW_STAMPS)/shift.sha
+	$(OPENROAD) flow/shift_hold.tcl > $(FLOW_LOGS)/5_2_shift.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_shift.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/shift_hold.txt | head -2
+	$(OPENROAD) flow/func_report.tcl > $(FLOW_LOGS)/5_2_func_report.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_2_func_report.log; exit 1; }
+	head -4 $(FLOW_BUILD)/reports/shift_func_tns.txt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_shift.odb $(FLOW_STAMPS)/route.sha
 	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 
 $(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha

@@ -5,6 +5,8 @@ read_views
 read_db $::env(FLOW_BUILD)/results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_sram_hold_margin
 
 # As in the clock tree stage, the reply pads are left to sign-off, which
 # times rpl_clk one corner at a time.
@@ -71,7 +73,7 @@ report_tns -digits 3 >> $reports/groute_pre_repair.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/groute_pre_repair.txt
 
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -79,12 +81,19 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+
+# Setup repair can take out buffers that the electrical repair put on long
+# wires, so the electrical repair runs again ahead of hold.
+unset_case_analysis [get_ports scan_en]
+repair_design_margined
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 
+apply_trunk_rule $reports/clock_trunk_nets_groute.txt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

@@ -66,13 +66,14 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 # 8,653 scan enables on one unbuffered net. It is released for the
 # electrical repair only.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
+set_sram_hold_margin
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -82,22 +83,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 
-# That second repair strings dozens of single rebuffer cells on some ACS
-# compare outputs and then gives up on them (about 0.4 ns lost), so every
-# rebuffer that feeds only another rebuffer is taken out again. The list
-# must not be empty, because remove_buffers with no argument removes every
-# buffer, the clock nets included.
-set chained {}
-foreach inst [get_cells -hierarchical -quiet *rebuffer*] {
-  set output [get_pins -of_objects $inst -filter "direction == output"]
-  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  if {[llength $loads] == 1 && [string match *rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
-    lappend chained $inst
-  }
-}
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-}
+remove_rebuffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose

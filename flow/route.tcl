@@ -2,7 +2,7 @@
 source flow/lib.tcl
 
 read_views
-read_db $::env(FLOW_BUILD)/results/5_1_groute.odb
+read_db $::env(FLOW_BUILD)/results/5_2_shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_routing_rules

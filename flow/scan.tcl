@@ -319,8 +319,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
       [$latch findITerm Q] connect $latched
-      set xm [expr {([lindex $previous 2] + $x) / 2}]
-      set ym [expr {([lindex $previous 3] + $y) / 2}]
+      # beside the launching flop, so that the tree puts it on that flop's leaf
+      set xm [lindex $previous 2]
+      set ym [lindex $previous 3]
       $latch setLocation $xm $ym
       $latch setPlacementStatus PLACED
       $tie setLocation $xm [expr {$ym + 2 * [$lockup_master getHeight]}]
