@@ -30,8 +30,10 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
 
 include tb/bench.mk
+include scripts/bsdl.mk
 include flow/flow.mk
 include flow/gds.mk
+include flow/views.mk
 include tests/scan/scan.mk
 include tests/netlist/netlist.mk
 include scripts/clocks.mk
@@ -43,7 +45,7 @@ ci-early: ci-place
 
 # What CI runs on every landing. The three strands share the machine:
 # the flow takes 8 threads, sign-off 4 and the unit benches the rest.
-ci-checks: test-model unit ci-function ci-early
+ci-checks: test-model unit pads-check ci-function ci-early
 
 ci:
 	$(MAKE) --no-print-directory -O -j 4 ci-checks
@@ -53,13 +55,15 @@ ci:
 # check runs, and the target fails if any of them fails.
 SIGNOFF_OUT := build/signoff/nkongsamba
 PROJECT_CHECKS := scan-flush netlist-mbist netlist-xcheck netlist-bist-activity netlist-workload-activity \
-  clock-check supply-check tm2-check final-floorplan-check final-scan-check
+  clock-check supply-check tm2-check final-floorplan-check final-scan-check bsdl-check
 FINAL_ACTIVITY := build/netlist/6_final
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory flow gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	    SUPPLY_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the BSDL file and the pad list of nkongsamba.
 
-The ring order comes from flow/pads.tcl, the pad cells and ports from the RTL."""
+The ring order comes from flow/pads.tcl, the pad cells, ports and boundary
+numbers from the RTL, and the instruction codes and IDCODE from the TAP."""
 
 import argparse
 import csv
@@ -10,8 +11,6 @@ import sys
 from pathlib import Path
 
 ENTITY = "nkongsamba"
-IDCODE = 0x14D53001
-INSTRUCTIONS = {"EXTEST": "0000", "IDCODE": "0001", "SAMPLE": "0010", "PRELOAD": "0010", "MBIST": "1000"}
 TAP_PADS = {"jtag_tck", "jtag_tms", "jtag_tdi", "jtag_tdo", "jtag_trst_n"}
 CLOCK_PADS = {"clk", "smp_clk"}
 SIDES = ("north", "east", "south", "west")
@@ -22,6 +21,10 @@ SUPPLY_CELLS = {
     "sg13g2_IOPadIOVss": "IOVSS",
 }
 DIRECTIONS = {"sg13g2_IOPadIn": "in", "sg13g2_IOPadOut16mA": "out", "sg13g2_IOPadTriOut16mA": "out"}
+
+# BSDL names of the TAP's instructions; SAMPLE/PRELOAD is one code
+INSTRUCTION_NAMES = {"EXTEST": ["EXTEST"], "IDCODE": ["IDCODE"], "SAMPLE": ["SAMPLE", "PRELOAD"], "MBIST": ["MBIST"]}
+SOURCES = "flow/pads.tcl, rtl/nkongsamba.sv, rtl/msd_tap.sv and rtl/msd_pkg.sv"
 
 
 def read_ring(path):
@@ -43,6 +46,23 @@ def read_rtl_pads(path):
         port = re.search(r"\.pad \((?:pin_)?([\w\[\]]+)\)", pins)
         pads[instance] = (cell, port.group(1) if port else instance[len("u_pad_"):])
     return pads
+
+
+def read_tap(tap_path, package_path):
+    """Instruction codes, the Capture-IR value and the IDCODE of the RTL."""
+    codes = {name: bits for _, name, bits in
+             re.findall(r"localparam logic \[(\d+):0\] IR_(\w+) = \d+'b([01]+);", tap_path.read_text())}
+    idcode = re.search(r"localparam logic \[31:0\] IDCODE = 32'h([0-9A-Fa-f_]+);", package_path.read_text())
+    if not idcode:
+        raise SystemExit(f"write_bsdl: no IDCODE in {package_path}")
+    capture = codes.pop("CAPTURE", None)
+    if capture is None or set(codes) != set(INSTRUCTION_NAMES):
+        raise SystemExit(f"write_bsdl: {tap_path} gives IR codes {sorted(codes)}, expected {sorted(INSTRUCTION_NAMES)} and CAPTURE")
+    lengths = {len(bits) for bits in codes.values()} | {len(capture)}
+    if len(lengths) != 1:
+        raise SystemExit(f"write_bsdl: IR codes of different lengths in {tap_path}")
+    return {"length": lengths.pop(), "codes": codes, "capture": capture,
+            "idcode": int(idcode.group(1).replace("_", ""), 16)}
 
 
 def boundary_kind(cell, port):
@@ -120,6 +140,19 @@ def boundary_cells(pads):
     return chain
 
 
+def cell_numbers(chain):
+    """Boundary cell numbers by RTL name; cell 0 is next to TDO."""
+    return {name: len(chain) - 1 - index for index, (name, _, _) in enumerate(chain)}
+
+
+def pad_cells(chain):
+    """Boundary cell numbers by pad, data cell first."""
+    numbers = {}
+    for index, (_, port, _) in enumerate(chain):
+        numbers.setdefault(port, []).append(len(chain) - 1 - index)
+    return numbers
+
+
 def rtl_name(pad):
     return re.sub(r"\[(\d+)\]", r"_\1", pad).upper()
 
@@ -147,7 +180,16 @@ def check_rtl(rtl_path, numbers):
     return errors
 
 
-def write_bsdl(path, pads, chain):
+def read_design(ring_path, rtl_path):
+    """Pads, boundary chain and any disagreement between the ring and the RTL."""
+    pads, errors = read_pads(ring_path, rtl_path)
+    errors += check_ring(pads)
+    chain = boundary_cells(pads)
+    errors += check_rtl(rtl_path, cell_numbers(chain))
+    return pads, chain, errors
+
+
+def write_bsdl(path, pads, chain, tap):
     signals = [pad for pad in pads if pad["cell"] in DIRECTIONS]
     ports = {}
     for pad in signals:
@@ -178,11 +220,16 @@ def write_bsdl(path, pads, chain):
     for name, members in supplies.items():
         pin_lines.append(f"{name} : ({', '.join(pin_id(pad) for pad in members)})")
 
-    bypass = [f"{code:04b}" for code in range(16) if f"{code:04b}" not in INSTRUCTIONS.values()]
-    opcodes = [f"{name} ({code})" for name, code in INSTRUCTIONS.items()] + [f"BYPASS ({', '.join(bypass)})"]
-    idcode = f"{IDCODE:032b}"
+    # every code that no instruction decodes selects BYPASS
+    width = tap["length"]
+    used = set(tap["codes"].values())
+    opcodes = [f"{bsdl_name} ({tap['codes'][name]})"
+               for name in INSTRUCTION_NAMES for bsdl_name in INSTRUCTION_NAMES[name]]
+    bypass = [f"{code:0{width}b}" for code in range(2 ** width) if f"{code:0{width}b}" not in used]
+    opcodes.append(f"BYPASS ({', '.join(bypass)})")
+    idcode = f"{tap['idcode']:032b}"
 
-    numbers = {name: len(chain) - 1 - index for index, (name, _, _) in enumerate(chain)}
+    numbers = cell_numbers(chain)
     cells = []
     for name, port, kind in reversed(chain):
         number = numbers[name]
@@ -203,7 +250,7 @@ def write_bsdl(path, pads, chain):
         return (" &\n" + indent).join(f'"{item}, "' if index < len(items) - 1 else f'"{item}"'
                                         for index, item in enumerate(items))
 
-    text = f"""-- Generated by scripts/write_bsdl.py from flow/pads.tcl and rtl/nkongsamba.sv, do not edit.
+    text = f"""-- Generated by scripts/write_bsdl.py from {SOURCES}, do not edit.
 entity {ENTITY} is
 
   generic (PHYSICAL_PIN_MAP : string := "PAD_RING");
@@ -217,7 +264,7 @@ entity {ENTITY} is
   attribute COMPONENT_CONFORMANCE of {ENTITY} : entity is "STD_1149_1_2001";
   attribute PIN_MAP of {ENTITY} : entity is PHYSICAL_PIN_MAP;
 
-  -- pins are named by side and position in the pad ring
+  -- pins are named by side and position in the pad ring, not by package pin
   constant PAD_RING : PIN_MAP_STRING :=
     {joined(pin_lines, "    ")};
 
@@ -229,10 +276,10 @@ entity {ENTITY} is
 
   attribute COMPLIANCE_PATTERNS of {ENTITY} : entity is "(test_mode) (0)";
 
-  attribute INSTRUCTION_LENGTH of {ENTITY} : entity is 4;
+  attribute INSTRUCTION_LENGTH of {ENTITY} : entity is {width};
   attribute INSTRUCTION_OPCODE of {ENTITY} : entity is
     {joined(opcodes, "    ")};
-  attribute INSTRUCTION_CAPTURE of {ENTITY} : entity is "0001";
+  attribute INSTRUCTION_CAPTURE of {ENTITY} : entity is "{tap['capture']}";
 
   attribute IDCODE_REGISTER of {ENTITY} : entity is
     "{idcode[0:4]}" &
@@ -241,14 +288,15 @@ entity {ENTITY} is
     "{idcode[31]}";
 
   attribute REGISTER_ACCESS of {ENTITY} : entity is
-    "BOUNDARY (EXTEST, SAMPLE, PRELOAD), " &
-    "DEVICE_ID (IDCODE), " &
-    "MBIST_STATUS[2] (MBIST), " &
-    "BYPASS (BYPASS)";
+    "MBIST_STATUS[2] (MBIST)";
 
   attribute BOUNDARY_LENGTH of {ENTITY} : entity is {len(chain)};
   attribute BOUNDARY_REGISTER of {ENTITY} : entity is
     {joined(cells, "    ")};
+
+  attribute DESIGN_WARNING of {ENTITY} : entity is
+    "The core keeps running under EXTEST. The clk and smp_clk cells only observe their pads. " &
+    "With test_mode high, rpl_data(0) to rpl_data(3) carry the scan chains.";
 
 end {ENTITY};
 """
@@ -256,9 +304,7 @@ end {ENTITY};
 
 
 def write_pad_list(path, pads, chain):
-    numbers = {}
-    for index, (_, port, _) in enumerate(chain):
-        numbers.setdefault(port, []).append(str(len(chain) - 1 - index))
+    numbers = pad_cells(chain)
     with path.open("w", newline="") as handle:
         handle.write("# Generated by scripts/write_bsdl.py from flow/pads.tcl and rtl/nkongsamba.sv, do not edit.\n")
         writer = csv.writer(handle, lineterminator="\n")
@@ -266,31 +312,29 @@ def write_pad_list(path, pads, chain):
         for pad in clockwise(pads):
             direction = DIRECTIONS.get(pad["cell"], "supply")
             writer.writerow([pin_id(pad), pad["side"], pad["position"], pad["instance"], pad["pad"], pad["cell"],
-                             direction, " ".join(numbers.get(pad["pad"], []))])
+                             direction, " ".join(str(number) for number in numbers.get(pad["pad"], []))])
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--ring", default="flow/pads.tcl", type=Path)
     parser.add_argument("--rtl", default="rtl/nkongsamba.sv", type=Path)
+    parser.add_argument("--tap", default="rtl/msd_tap.sv", type=Path)
+    parser.add_argument("--package", default="rtl/msd_pkg.sv", type=Path)
     parser.add_argument("--out", default="build/views", type=Path)
     args = parser.parse_args()
 
-    pads, errors = read_pads(args.ring, args.rtl)
-    errors += check_ring(pads)
-
-    chain = boundary_cells(pads)
-    numbers = {name: len(chain) - 1 - index for index, (name, _, _) in enumerate(chain)}
-    errors += check_rtl(args.rtl, numbers)
+    pads, chain, errors = read_design(args.ring, args.rtl)
+    tap = read_tap(args.tap, args.package)
     if errors:
         for error in errors:
             print(f"write_bsdl: {error}", file=sys.stderr)
         return 1
 
     args.out.mkdir(parents=True, exist_ok=True)
-    write_bsdl(args.out / f"{ENTITY}.bsd", pads, chain)
+    write_bsdl(args.out / f"{ENTITY}.bsd", pads, chain, tap)
     write_pad_list(args.out / "pads.csv", pads, chain)
-    print(f"write_bsdl: {len(pads)} pads, {len(chain)} boundary cells")
+    print(f"write_bsdl: {len(pads)} pads, {len(chain)} boundary cells, IDCODE {tap['idcode']:08X}, written to {args.out}")
     return 0
 
 
