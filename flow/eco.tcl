@@ -1,0 +1,137 @@
+# ECO on the routed chip: fanout over the kit's limit and the last setup
+# misses, repaired on extracted parasitics and routed incrementally
+source flow/lib.tcl
+
+read_views
+read_db $::env(FLOW_BUILD)/results/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_sram_hold_margin
+set_routing_rules
+set_flow_dont_use
+set reports $::env(FLOW_BUILD)/reports
+set results $::env(FLOW_BUILD)/results
+set block [ord::get_db_block]
+
+# as in the global route stage, the reply pads are left to sign-off
+set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+
+# Parasitics from the kit's extraction rules, with the cut resistances of
+# the technology LEF. The slow and fast corners scale the capacitance by
+# 1.12 and 0.88, as the sign-off does.
+foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 single_model
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $results/5_3_eco_extracted.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in [open $results/5_3_eco_extracted.spef]
+  set out [open $results/5_3_eco_$corner.spef w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT } $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef -corner $corner $results/5_3_eco_$corner.spef
+}
+
+report_worst_slack -max -digits 3 > $reports/eco_before.txt
+report_worst_slack -min -digits 3 >> $reports/eco_before.txt
+report_check_types -max_fanout -violators >> $reports/eco_before.txt
+
+# Snapshot of every net's pins and every cell's place and master, to find
+# the nets that the edits touch.
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_state $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock nets over the kit's fanout limit of 8 get a buffer for each group
+# of at most eight loads, split by place, so that every load keeps the
+# same depth.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} continue
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set sorted [lsort -integer -index 0 $keyed]
+  for {set group 0} {$group < $groups} {incr group} {
+    set pins {}
+    foreach pair [lrange $sorted [expr {$group * 8}] [expr {$group * 8 + 7}]] {
+      set iterm [lindex $pair 1]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+      -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
+    incr split
+  }
+}
+utl::info FLW 70 "$split clock fanout buffers"
+
+# Data nets over the limit, antenna diodes counted, and the last setup misses
+repair_design_margined
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins changed or moved are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 71 "$rerouted nets to route again"
+apply_trunk_rule $reports/clock_trunk_nets_eco.txt
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set round 0
+while {[check_antennas -report_file $reports/eco_antennas_$round.txt] > 0 && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $reports/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+check_antennas -report_file $reports/eco_antennas.txt
+
+write_db $results/5_3_eco.odb
