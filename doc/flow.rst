@@ -136,6 +136,14 @@ therefore kept and fixed at RTL freeze. The floorplan check on the placed
 chip allows 52% plus or minus 5 points, because the tree and repair come
 later.
 
+The third pass, the release layout, fills 56% of the same core at global
+route (1,991,284 um2 against 1,853,280 um2 at 52%). The 138,000 um2 over
+the plan come from four changes after freeze: the write registers of the
+ring and the equal registers that synthesis now keeps (392 flops and
+their repair), the gate clones that the clock slew needs (1,319 against
+748), 1,124 balance buffers against 773, and the repair margins for the
+extracted wire load. The outline stays as frozen.
+
 Ring field
 ~~~~~~~~~~
 
@@ -274,8 +282,9 @@ Global placement is timing and routability driven at a target density of
 0.60, with one site of padding on each side of a cell. The placer repairs
 the design itself twice on the way. After it we run electrical repair,
 setup repair at the slow corner, legalization, hold repair at the fast
-corner with a 0.03 ns margin, a second setup repair and a last
-legalization. Clocks are ideal at this stage.
+corner, a second setup repair and a last legalization. Clocks are ideal
+at this stage. Repair margins are set once for every stage (see Repair
+margins below).
 
 Only the nets between the pads and the bond pads are kept from repair. The
 pads' core-side nets are repaired like any other, because scan_en and the
@@ -419,3 +428,86 @@ south-east corner with its pins facing north, no cell inside a hard
 keep-out, the pads of each side in the listed order with the supplies the
 interface page gives, no abutting pads, signal routing within Metal1 to
 Metal5, and scan flops everywhere outside the TCK domain.
+
+Repair margins
+--------------
+
+Each stage repairs against the same settings, all in ``flow/config.mk``.
+
+- Wire load. On the second pass the extracted load of the 250 longest
+  signal nets was a median 1.26 times the global-route estimate, and up
+  to twice it on the ring's read data. The flow therefore scales the
+  platform's wire capacitance by 1.25 (``WIRE_CAP_SCALE``) and gives the
+  vias the cut resistances that the extraction uses (20 ohm on Via1 to
+  Via4).
+- Electrical repair keeps 20% of slew and load in hand and buffers any
+  wire over 1,000 um. It runs again after setup repair at global route,
+  because setup repair removes buffers that it had placed.
+- Hold. Register paths read hold at sign-off close to the flow, so they
+  get a 0.08 ns margin. SRAM inputs read about 0.14 ns worse at sign-off
+  than in the flow on the second pass, so the SRAMs' clock pins carry
+  hold uncertainty that makes their margin 0.22 ns.
+- Chains of single rebuffer cells that setup repair leaves on some
+  compare outputs are removed after the placement and clock tree
+  repairs.
+
+Clock tree
+----------
+
+The clock gates are weak (``sg13g2_slgcp_1`` is the kit's only gate with a
+test enable), so each gate drives its registers directly and is cloned
+wherever its load passes 20 fF by a Manhattan estimate of the wire, or 8
+registers. The loads are split by recursive bisection of their places. At
+26 fF the gated groups read 0.23 ns of slew at the slow corner in a trial,
+against a target of 0.16 ns. Gates and SRAM clock pins hand their place on
+the clock net to a stand-in register while the tree is built, so that the
+tree builder balances them with the other registers, and they take the
+stand-in's leaf afterwards.
+
+Free registers whose leaf is more than 0.12 ns early against the median
+gated register get a buffer of their own. After that every leaf driver
+whose registers see more than 0.16 ns of slew at the slow corner is sized
+up, which keeps the typical corner under the specification's 150 ps. A
+lockup latch is placed beside the flop that launches into it, so that it
+shares that flop's leaf.
+
+Every clock net that reaches no register or SRAM clock pin is trunk and
+gets twice the minimum width and spacing. The rule is applied after the
+tree is built and again after the repairs at global route, since repair
+can split a clock net.
+
+Global route and scan shift
+---------------------------
+
+Global route repairs func mode, as the stages before it do. A stage of its
+own (``flow/shift_hold.tcl``) then reads the shift SDC, routes globally
+and repairs hold in shift mode, where both clock trees run from the clk
+pad and the scan inputs arrive 9 to 11 ns after the edge (the tester's
+waveform in the interface document). A report stage reads the func SDC
+again and writes the functional slack on the same route
+(``reports/shift_func_tns.txt``), so that a shift repair that costs setup
+shows up before detailed routing.
+
+Supply current density
+----------------------
+
+``scripts/check_supply.tcl`` loads the grid with the cells' and macros'
+currents at 1.25 times the peak of each activity set, and divides the
+current in every strap segment and via array by the technology LEF's
+``DCCURRENTDENSITY`` for its layer (1 mA/um on Metal1, 2 mA/um on Metal2 to
+Metal5, 0.4 mA a cut on Via1 to Via4, and the LEF's own values on the top
+metals and their vias). The specification bounds that ratio at 60% for a
+125 C junction and a 15-year orbit life.
+
+The LEF does not state the temperature and life for which its limits
+hold, and the kit's process documents are not on this machine. Black's
+equation shows what the 60% bound covers. With a current exponent of 2
+and 0.9 eV of activation energy for aluminium-copper lines, the allowed
+density scales as the square root of the life and as
+exp(Ea / 2k (1/T - 1/T0)) with temperature. A limit given for 10 years
+at 110 C becomes 0.82 times for 15 years and 0.60 times for 125 C, so
+0.49 of the LEF value. For 10 years at 125 C the factor is 0.82, and for
+a 125 C, 15-year reference it is 1. The bound of 60% is thus met with
+margin if the LEF's reference is 125 C, and the measured ratios (see the
+run records) are compared with the 0.49 of the most demanding reference
+above as well.

@@ -227,3 +227,21 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC and LVS pass)
      - 1,932,891 um2 (54.2%)
+   * - third_pass, global route
+     - 47f5837
+     - global route, func repair, shift hold repair
+     - -0.183
+     - -1.333
+     - +0.076 (shift +0.083)
+     - 0
+     - not run
+     - 1,991,284 um2 (56%)
+   * - third_pass, sign-off (release_1_0)
+     - 47f5837, clean clone, ``make signoff``
+     - GDS, sign-off, project checks
+     - -0.007 (spi_cs_n to spi_miso); jtag +0.047
+     - -0.007
+     - +0.070
+     - 0
+     - 0 (DRC and LVS pass)
+     - cells 1,111,200 um2 (signoff cell_area_um2)
