@@ -11,10 +11,11 @@ specified in *Nkongsamba-MSD interface*. These notes add what a board
 and a tester need around it, and each measured figure names the run it
 came from.
 
-The chip is not signed off. Layout figures are from the second full
-pass (second_pass, the layout of dd7f7e7's flow on d835ec2's RTL)
-unless a row names another run, and the last section lists what is
-still open.
+The chip is not signed off. Layout figures are from the release run of
+version 1.0 (release_1_0, 47f5837), which built the third full pass
+(third_pass) from a clean clone of commit 47f5837 and ran the sign-off
+and the project's checks on it, unless a row names another run. The
+last section lists what is still open.
 
 Pinout and supply pads
 ----------------------
@@ -171,10 +172,11 @@ These are the interface's rules (*Nkongsamba-MSD interface*, Resets).
 The bench's reset_minimum run holds rst_n low for exactly 200 ns with
 jtag_trst_n low for exactly 100 ns inside it, starts an SPI read in the
 first clk cycle after the release and uses the TAP at its first TCK
-edge, and it passes (first_pass bench, c7f2a51, and again on 862fc13's
-RTL). The four-state check on the first pass's final netlist starts
-every register at X, holds the two minimum lengths and finds no unknown
-control output in 33,602 checks (first_pass netlist-xcheck, 4cdc5fa).
+edge, and it passes on the RTL and on the synthesized and final
+netlists (release_1_0 sign-off, bench and gatesim, 47f5837). The
+four-state check on the third pass's final netlist starts every
+register at X, holds the two minimum lengths and finds no unknown
+control output in 33,602 checks (release_1_0 netlist-xcheck, 47f5837).
 
 A reset in mid-record cuts the record, and the framer must discard a
 record whose rpl_valid drops before its 20th byte.
@@ -197,14 +199,14 @@ starts in either of two ways:
   register with the first bit 1, and passing through Update-DR.
 
 March C- then runs on all ten macros at once. A run took 5,127 clk
-cycles (42.7 us) from the start to bist_done in the bench's mbist_jtag
-run on 862fc13's RTL. bist_done rises at the end, and STATUS and
-BIST_FAIL over SPI, or a capture of the MBIST register, give the result.
-BIST is destructive and holds the datapath in reset from one cycle
-before the run to one cycle after it, so pairs in progress and records
-not yet sent are lost (*Nkongsamba-MSD interface*, Memory BIST). Both
-start paths passed on the first pass's final netlist (first_pass
-netlist-mbist, 4cdc5fa).
+cycles (42.7 us) from the start to bist_done in the mbist_jtag run on
+the third pass's final netlist, and 5,122 in the mbist_spi run.
+bist_done rises at the end, and STATUS and BIST_FAIL over SPI, or a
+capture of the MBIST register, give the result. BIST is destructive and
+holds the datapath in reset from one cycle before the run to one cycle
+after it, so pairs in progress and records not yet sent are lost
+(*Nkongsamba-MSD interface*, Memory BIST). Both start paths passed on
+that netlist (release_1_0 netlist-mbist, 47f5837).
 
 Scan test
 ~~~~~~~~~
@@ -218,11 +220,12 @@ test clock mux, and the reset synchronizers are bypassed, so rst_n acts
 at once. rst_n stays high while the chains shift and capture.
 
 There are four chains. Chain i enters at smp_data[i] and leaves at
-rpl_data[i], for i from 0 to 3. In the first pass each chain held 2,163
-flip-flops and one lockup latch where it moves from the sample clock
-tree to the core tree (first_pass placement, 4cdc5fa), so a load takes
-2,163 shift cycles, 86.5 us at 25 MHz. The chain order of a build is in
-the flow's chain report (``reports/scan_chains.txt``).
+rpl_data[i], for i from 0 to 3. In the third pass chains 0 to 2 hold
+2,281 flip-flops and chain 3 holds 2,282, each with one lockup latch
+where it moves from the sample clock tree to the core tree (release_1_0
+final-scan-check, 47f5837), so a load takes 2,282 shift cycles, 91.3 us
+at 25 MHz. The chain order of a build is in the flow's chain report
+(``reports/scan_chains.txt``).
 
 A pattern is loaded with scan_en high, captured with scan_en low for one
 clk cycle, and unloaded with scan_en high while the next one is loaded.
@@ -275,21 +278,24 @@ against clk. The strobe at 16 ns needs the bit that an edge shifts out
 to be valid at the pad within 16 ns of that edge. The bit then stays
 until the next edge's bit arrives, so the strobe has no hold concern.
 
-The second pass timed the scan outputs with 16 ns of output delay,
-which left the chip 24 ns. The slowest output reached its pad 10.63 ns
-after the clk edge at the slow corner (rpl_data[3]), which fits the
-16 ns strobe with 5.1 ns to spare after the uncertainty (second_pass
-sign-off, dd7f7e7). The same run timed the scan inputs with a 0 ns
-minimum input delay and missed hold by 1.327 ns at 16 endpoints. The
-tester's 9 ns is far more than that miss, but no run has timed the
-scan pins with this waveform yet. scan_en is held constant in every
+The release run timed the scan pins with this waveform. The shift
+constraints and the sign-off's port budgets give the scan outputs an
+output delay of 24 ns at most, which is the strobe at 16 ns, and 0 ns
+at least. The slowest output reached its pad 9.46 ns after the clk edge
+at the slow corner (rpl_data[3]), which fits the 16 ns strobe with
+6.29 ns to spare after the 0.25 ns uncertainty. The scan inputs met
+hold by 7.82 ns (smp_data[3]) and setup by 28.68 ns (smp_data[1]), both
+at the slow corner, and every shift-mode hold path is met
+(release_1_0 sign-off, 47f5837). scan_en is held constant in every
 mode's constraints, so its tree to the scan flops is not timed.
 
-The scan flush on the first pass's final netlist shifted 2,227 bits
-through each chain with none wrong (first_pass scan-flush, 4cdc5fa). It
-is a zero-delay simulation that sets the inputs and reads the outputs
-at clk's falling edge, not at the tester's points. No test patterns
-have been generated yet.
+The scan flush on the third pass's final netlist shifted 2,345 bits
+through chains 0 to 2 and 2,346 through chain 3, each chain's length
+and 64 more, with none wrong (release_1_0 scan-flush, 47f5837). It
+runs without cell timing apart from a 0.1 ns delay on the output of the
+kit's flip-flop and latch models, and it sets the inputs and reads the
+outputs at clk's falling edge, not at the tester's points. No test
+patterns have been generated yet.
 
 JTAG and boundary scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -339,31 +345,33 @@ registered code.
 
    * - Target
      - What it compares
-     - Result (RTL of 862fc13)
+     - Result
    * - ``make bsdl-check``
      - The BSDL against a TAP probe of the RTL (an Icarus run in
        ``tests/bsdl`` that finds each code's register and length, the
        IDCODE and the boundary order at the pads), against the spi_miso
        enable cell that the bench's jtag run finds, and against the
        codes, IDCODE and length that the jtag run passes with
-     - 37 passed, 0 failed
+     - 37 passed, 0 failed on the RTL of 47f5837 (release_1_0
+       bsdl-check)
    * - ``make bsdl-check-bad``
      - A copy of the BSDL with the cells of smp_data(0) and smp_data(1)
        swapped, which the check must fail
-     - fails as required, 2 of 31 cells differ (cells 29 and 30)
+     - fails as required, 2 of 31 cells differ (cells 29 and 30), on
+       the RTL of 862fc13
    * - ``make bsdl-parse``
      - The BSDL through UrJTAG's parser (Debian package urjtag)
-     - passes. UrJTAG reads syntax only, and it warns that it takes the
-       first of BYPASS's codes.
+     - passes on the RTL of 862fc13. UrJTAG reads syntax only, and it
+       warns that it takes the first of BYPASS's codes.
    * - ``make unit`` (TAP unit bench)
      - The boundary numbers of the CSV pad list that ``make bsdl`` writes
        beside the BSDL against the RTL's TAP
      - part of ``make unit``, which CI runs
 
 The TAP, the boundary register and the pad order have not changed since
-RTL freeze (d835ec2), so the results hold for both layouts. The BSDL
-has not been checked against a netlist or the layout, and no other BSDL
-checker was run.
+RTL freeze (d835ec2), so the results hold for every layout so far. The
+BSDL has not been checked against a netlist or the layout, and no other
+BSDL checker was run.
 
 Board timing budgets
 --------------------
@@ -376,38 +384,41 @@ it. Slacks are at the slow corner unless the row says otherwise.
 
    * - Pins
      - Budget at the pads
-     - Measured (second_pass sign-off, dd7f7e7)
+     - Measured (release_1_0 sign-off, 47f5837)
    * - smp_data[7:0], smp_frame
      - valid from 11 ns after smp_clk rises until 2 ns after the next
        rise
-     - setup slack 13.31 ns (smp_data[7]). Hold met, like every
-       functional hold path (worst 0.007 ns at the fast corner)
+     - setup slack 12.68 ns (smp_data[7]). Hold met, like every
+       functional hold path (worst 0.070 ns at the fast corner)
    * - rpl_data[7:0], rpl_valid
      - change on the clk edge where rpl_clk falls, and are taken by the
        framer at the next rpl_clk rise. Output delay 11 ns at most into
        10 pF against rpl_clk at its pin, and no change until one clk
        period after an rpl_clk rise
-     - setup slack 4.44 ns (rpl_data[0]), hold slack 6.51 ns
-       (rpl_data[4])
+     - setup slack 4.05 ns (rpl_data[5]), hold slack 6.92 ns
+       (rpl_data[1])
    * - jtag_tms, jtag_tdi
      - valid 40 ns after TCK falls, taken on the rising edge
-     - setup slack 8.51 ns (jtag_tdi)
+     - setup slack 8.50 ns (jtag_tdi)
    * - jtag_tdo
      - valid within 50 ns of TCK falling, launched on that edge
      - met
    * - spi_sclk, spi_cs_n, spi_mosi
      - asynchronous, sampled by clk. SCLK up to 10 MHz, SCLK and CS at
        least 50 ns high and 50 ns low, CS high for 100 ns between frames
-     - not timed, by design. The bench's spi run at 10 MHz passes
-       (first_pass bench, c7f2a51)
+     - not timed, by design. The bench's spi run at 10 MHz passes on
+       the RTL and on both netlists (bench and gatesim)
    * - spi_miso
-     - changes 2 to 3 clk periods after SCLK falls, plus up to 2.4 ns of
+     - changes 2 to 3 clk periods after SCLK falls, plus up to 2.7 ns of
        clock tree and at most 8.333 ns from its register to the pad,
        about 36 ns in all. A mode 0 master samples it 50 ns after the
        fall at 10 MHz.
-     - the 8.333 ns bound on paths to the pad is met (worst slack
-       0.62 ns). The whole SCLK to spi_miso delay is derived here and
-       not timed
+     - the 8.333 ns bound on paths to the pad is missed by 0.007 ns at
+       the slow corner, on the path from spi_cs_n through the SPI's
+       output enable to the pad (met by 3.10 ns at the typical corner).
+       The clock tree takes at most 2.678 ns (core_clk insertion,
+       release_1_0 clock-check). The whole SCLK to spi_miso delay is
+       derived here and not timed
    * - rst_n, pps, downlink_ready
      - asynchronous, through synchronizers. pps at least 100 ns high
      - not timed, by design
@@ -421,32 +432,36 @@ Power
 The peak load is memory BIST on all ten macros at once, which draws
 more than the collision workload.
 
-.. list-table:: Core power at the typical corner (1.2 V, 25 C)
+.. list-table:: Power at the typical corner (1.2 V, 25 C)
    :header-rows: 1
 
    * - Load
      - Power
      - Run
    * - Memory BIST on all macros, over the run
-     - 110.8 mW
-     - first_pass supply-check, 4cdc5fa
+     - 136.0 mW, 6.8 mW of it in the pads
+     - release_1_0 supply-check, 47f5837
    * - The same load, as sign-off's power check measured it
-     - 108.9 mW
-     - first_pass sign-off, 4cdc5fa
+     - 133.4 mW, 6.1 mW of it in the pads
+     - release_1_0 sign-off, 47f5837
    * - Collision workload, in the window where the lane runs back to
        back
-     - 79.7 mW (BIST 106.6 mW in the same run)
-     - gate-level activity on the clock tree database, c7f2a51
+     - 107.9 mW, 11.3 mW of it in the pads
+     - release_1_0 supply-check, 47f5837
 
-At 1.2 V the BIST figure is about 92 mA of core current, and 115 mA at
-the 1.25 times peak that the drop and current density limits use. The
-six VDD pads share it, about 19 mA a pad on average. The kit's views of
-the supply pads carry no current rating, so that current is not held to
-one. At 1.25 times peak the static drop was 0.54% of the supply on both
-activity sets against 2%, and the worst current density 35.3% of the DC
-limit (Metal1, workload) against 60% (first_pass supply-check,
-4cdc5fa). Sign-off's own drop at BIST's 108.9 mW was 0.40% against 1.6%
-(first_pass sign-off, 4cdc5fa).
+Both supply-check figures come from gate-level activity on the final
+netlist with extracted parasitics, and BIST draws 26.1% more than the
+workload. At 1.2 V the BIST figure without the pads is about 108 mA of
+core current, and 135 mA at the 1.25 times peak that the drop and
+current density limits use. The six VDD pads share it, about 22 mA a
+pad on average and 25.8 mA at the most (u_pad_vdd_s0). The kit's views
+of the supply pads carry no current rating, so that current is not held
+to one. With BIST at 1.25 times its power and the workload scaled to
+the same peak (1.576 times), the worst static drop was 0.81% of the
+supply (VSS, workload) against 2%, and the worst current density 32.6%
+of the DC limit (Metal1 on VSS, workload) against 60% (release_1_0
+supply-check, 47f5837). Sign-off's own drop at BIST's 133.4 mW was
+0.50% (6.0 mV, on VSS) against 1.6% (release_1_0 sign-off, 47f5837).
 
 Power at the slow and fast corners has not been measured, and neither
 has the I/O supply. As a rough guide for the board, rpl_clk alone takes
@@ -462,66 +477,62 @@ Known limits and open items
    * - Item
      - Figure
      - Source
-   * - Not signed off. The second pass ended SIGNOFF FAIL on slack,
-       clocks and electrical, and did not rerun the function and power
-       checks
-     - 18 checks passed
-     - second_pass sign-off, dd7f7e7
-   * - Hold of the scan inputs in shift, timed with 0 ns minimum input
-       delay instead of the tester's 9 ns
-     - -1.327 ns, 16 endpoints
-     - second_pass sign-off, dd7f7e7
-   * - Scan outputs timed against 24 ns, not the 16 ns strobe
-     - 10.63 ns worst arrival
-     - second_pass sign-off, dd7f7e7
-   * - Output pads see 10.25 pF, beyond the 10 pF end of their delay
-       tables. The board load must stay at 10 pF or below.
-     - 22 pins
-     - second_pass sign-off, dd7f7e7
-   * - Slew over the Liberty limit on the ring write path and at SRAM
-       data inputs
-     - 87 pins, worst 3.72 ns
-     - second_pass sign-off, dd7f7e7
-   * - Clock pin slew over 150 ps at the typical corner, and one trunk
-       net without the double-width rule
-     - 16 pins (19 in the clock check), worst 259.1 ps
-     - second_pass sign-off and clock-check, dd7f7e7
-   * - Cells and macros fill more of the frozen core than planned
-     - 54.2% against 52%
-     - second_pass floorplan check, dd7f7e7
-   * - Netlist registers not matched to the RTL by the rtl check (the
-       bench passes on both netlists and equivalence passes)
-     - 2,796 of 8,855 registers
-     - first_pass sign-off, 4cdc5fa
-   * - No sign-off record row yet
-     -
-     - first_pass sign-off, 4cdc5fa
-   * - The lane's step queue, added after RTL freeze, is in neither
-       layout
-     - trial global route WNS -0.407 ns
-     - trial run of 4cdc5fa's flow
+   * - Not signed off. The release run ended SIGNOFF FAIL on rtl,
+       slack, clocks, electrical and record. rtl, clocks and record
+       failed only on pending rows that had nothing left under them,
+       and those rows have since been removed. The lock check did not
+       apply in the clean clone, which has no copy of the locked files
+     - 24 checks passed
+     - release_1_0 sign-off, 47f5837
+   * - Setup at the slow corner in func and bist on the path from the
+       spi_cs_n pad through the spi_miso pad's enable, against the
+       8.333 ns bound on the asynchronous pins. The jtag mode meets
+       setup
+     - -0.007 ns (jtag +0.047 ns)
+     - release_1_0 sign-off, 47f5837
+   * - The root buffer of the sample clock tree
+       (clkbuf_0_u_core/smp_clk_muxed) drives its leaf buffers
+       directly, against the kit's fanout limit of 8
+     - fanout 32
+     - release_1_0 sign-off, 47f5837
+   * - The two tri-state output pads (jtag_tdo, spi_miso) see
+       10.25 pF, the board's 10 pF and the pad's own pin capacitance,
+       beyond the 10 pF end of their delay tables. The board load must
+       stay at 10 pF or below.
+     - 2 pins, 10.25 pF
+     - release_1_0 sign-off, 47f5837
+   * - The clock check fails on two core_clk trunk nets without the
+       double-width rule (clknet_leaf_1258_bsr_in[15]_regs,
+       clknet_leaf_280_bsr_in[15]_regs). Its insertion, skew and tree
+       pin slew items pass
+     - 48 passed, 3 failed (the two nets and the trunk step's exit
+       status)
+     - release_1_0 clock-check, 47f5837
+   * - The rtl check is not a full proof. The detector's register bits
+       s1_delta[5] to s1_delta[11] rest on random runs of 20,000 cycles
+     - 7 of 29,867 compare points
+     - release_1_0 sign-off, 47f5837
    * - Sustained capacity: one pair every 908 clk cycles, about 132,000
        pairs a second. Pairs beyond that wait in the 8-entry pair table,
        and a pair that finds the table full is dropped and counted in
        DROPS
      - 908 cycles against 920
-     - first_pass bench, c7f2a51
+     - release_1_0 sign-off (bench), 47f5837
    * - smp_clk tested at 200 ppm either way, while the interface allows
        1,000 ppm
      - 200 ppm
-     - first_pass bench (ppm_fast, ppm_slow), c7f2a51
+     - release_1_0 sign-off (bench ppm_fast, ppm_slow), 47f5837
    * - Capture cycles in scan test (test_mode high, scan_en low) are
        timed in no mode. Paths from the sample clock tree to the core
        tree then share clk, and no hold check covers the difference
        between the trees
-     - mean arrivals 2.40 ns (core) and 1.57 ns (sample) at the slow
+     - mean arrivals 2.36 ns (core) and 1.54 ns (sample) at the slow
        corner
-     - second_pass sign-off, dd7f7e7
+     - release_1_0 sign-off, 47f5837
    * - SCLK to spi_miso delay derived, not timed
      - about 36 ns
      - this page
-   * - No test patterns, and the scan pins not yet timed with the tester
-       waveform
+   * - No test patterns
      -
      -
    * - IDCODE manufacturer field 0, and a BSDL pin map by pad name
