@@ -12,7 +12,7 @@ A pulse is high for one cycle.
 Package
 -------
 
-``msd_pkg`` holds ``LANES`` (2) and the shared constants: reply length
+``msd_pkg`` holds ``LANES`` (1) and the shared constants: reply length
 1,200, data start 80, 224 chips, 112 bits, the CRC generator
 0x1FFF409, the age limit 3,968 and the queue's 85 slots.
 
