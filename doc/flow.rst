@@ -292,7 +292,7 @@ resets fan out to thousands of flops from their pads. Repair leaves a net
 that case analysis holds alone, so scan_en is released for the electrical
 repair and held again for the timing repairs.
 
-Four measures are not what a reader of a stock flow would expect.
+Five measures are not what a reader of a stock flow would expect.
 
 - The rpl_clk register drives the boundary cell of the rpl_clk pad and ten
   gates of logic. Once repair puts a buffer on the source path of a
@@ -307,6 +307,15 @@ Four measures are not what a reader of a stock flow would expect.
 - rpl_clk has no source latency while core_clk is ideal, so its edge at the
   pad lacks its own register and pad delay of about 7 ns. Every reply pad
   then reads that much short, and placement leaves the reply pads out too.
+- spi_miso's output enable follows spi_cs_n through two gates (the
+  enable's AND in the SPI unit and the boundary cell's mux), and the
+  func SDC bounds that pad-to-pad path at one core period, of which the
+  tri-state pad into the board's load takes 4.7 ns at the slow corner. On
+  the third pass the placer had pulled both gates to the SPI registers
+  1.3 mm from the pads, and the buffered wire there and back took 2.5 ns
+  (a miss of 7 ps). The placement script now finds the path's gates by
+  timing query, fixes them between the spi_cs_n and spi_miso pads for
+  global placement and then lets legalization move them.
 - The second setup repair strings long chains of single rebuffer cells on
   some compare outputs of the add-compare-select array and then fails on
   them. Every rebuffer that feeds only another rebuffer is removed again
@@ -447,6 +456,13 @@ Each stage repairs against the same settings, all in ``flow/config.mk``.
   get a 0.08 ns margin. SRAM inputs read about 0.14 ns worse at sign-off
   than in the flow on the second pass, so the SRAMs' clock pins carry
   hold uncertainty that makes their margin 0.22 ns.
+- Output pads. The paths to spi_miso and bist_done end in the pad's
+  4.7 ns into the board's load, and the third pass missed the 8.333 ns
+  bound by 7 ps. With the spi_cs_n gates moved to the pads, the TCK
+  instruction register's path through the boundary mode select to
+  spi_miso's enable read +6 ps at global route. Repair therefore aims
+  0.3 ns inside the bound on these paths (``PAD_PATH_MARGIN``). Sign-off
+  reads the SDC's 8.333 ns.
 - Chains of single rebuffer cells that setup repair leaves on some
   compare outputs are removed after the placement and clock tree
   repairs.
@@ -464,6 +480,12 @@ the clock net to a stand-in register while the tree is built, so that the
 tree builder balances them with the other registers, and they take the
 stand-in's leaf afterwards.
 
+The tree builder gave the sample tree a single level for its 114 sinks,
+so its root drove 32 leaf buffers against the kit's fanout limit of 8.
+After the tree is built, every clock net with more than eight loads that
+is not a gate's leaf gets a buffer for each group of at most eight loads,
+split by place as the gates are, so that all its loads stay at one depth.
+
 Free registers whose leaf is more than 0.12 ns early against the median
 gated register get a buffer of their own. After that every leaf driver
 whose registers see more than 0.16 ns of slew at the slow corner is sized
@@ -471,8 +493,11 @@ up, which keeps the typical corner under the specification's 150 ps. A
 lockup latch is placed beside the flop that launches into it, so that it
 shares that flop's leaf.
 
-Every clock net that reaches no register or SRAM clock pin is trunk and
-gets twice the minimum width and spacing. The rule is applied after the
+Every clock net that reaches no clocked register or SRAM pin is trunk and
+gets twice the minimum width and spacing. The SRAMs' BIST clock pins are
+not clocked in func mode, so a net that drives one of them and a tree
+buffer is trunk too (two such nets went without the rule on the third
+pass). The rule is applied after the
 tree is built and again after the repairs at global route, since repair
 can split a clock net.
 

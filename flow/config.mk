@@ -60,6 +60,9 @@ export PLACE_DENSITY := 0.60
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 export SETUP_SLACK_MARGIN := 0.0
+# Paths that end in an output pad's 4.7 ns keep this much in hand at every
+# repair (flow/lib.tcl, set_pad_path_margin).
+export PAD_PATH_MARGIN := 0.3
 # Register paths read hold at sign-off close to the flow's estimate, while
 # SRAM inputs read about 0.14 ns worse (second pass), so the SRAMs' clock
 # pins carry a larger margin than the rest.

@@ -178,6 +178,41 @@ foreach entry $stand_ins {
   odb::dbInst_destroy $stand_in
 }
 
+# The builder gave the sample tree one level for its 114 sinks, so that the
+# root drove 32 leaf buffers. A tree net over the kit's fanout limit of 8
+# gets a buffer for each group of at most eight loads, split by place, so
+# that every load keeps one depth. Gate leaves were split above.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  foreach group [split_by_place $loads 8 1e9] {
+    set pins {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $group {
+      lappend pins [sta::find_pin [$iterm getName]]
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x_sum / $count}]] [ord::dbu_to_microns [expr {$y_sum / $count}]]] \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+    incr split
+  }
+}
+utl::info FLW 46 "$split buffers split tree nets over a fanout of 8"
+
 # Registers behind a gate see its delay on top of their leaf's. Free
 # registers that are early by more than BALANCE_STEP against the median
 # gated register get a buffer of their own.
@@ -272,6 +307,7 @@ set_sram_hold_margin
 # slow and the fast corner, so the reply pads read misses by several ns
 # here. Repair leaves them, and sign-off times them one corner at a time.
 set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+set_pad_path_margin
 
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $reports/cts_skew.txt

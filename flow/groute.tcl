@@ -11,6 +11,7 @@ set_sram_hold_margin
 # As in the clock tree stage, the reply pads are left to sign-off, which
 # times rpl_clk one corner at a time.
 set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+set_pad_path_margin
 set_routing_rules
 set_flow_dont_use
 set reports $::env(FLOW_BUILD)/reports

@@ -83,6 +83,18 @@ proc add_keepout {inst west south east north} {
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2 $inst
 }
 
+# spi_miso and bist_done end in an output pad driving the board's load,
+# 4.7 ns of their 8.333 ns bound at the slow corner, which repair can't
+# shorten. Repair aims PAD_PATH_MARGIN inside the bound, so that extraction
+# can't turn a met estimate into a miss. The pass-through from spi_cs_n
+# takes the input bound too, so it gets the margin by its own pair.
+proc set_pad_path_margin {} {
+  set bound [expr {[get_property [get_clocks core_clk] period] - $::env(PAD_PATH_MARGIN)}]
+  set outputs [get_ports {spi_miso bist_done}]
+  set_max_delay $bound -ignore_clock_latency -to $outputs
+  set_max_delay $bound -ignore_clock_latency -from [get_ports spi_cs_n] -to $outputs
+}
+
 # Electrical repair with margins for the difference between estimated and
 # extracted wires, and a longest unbuffered wire
 proc repair_design_margined {} {
@@ -129,8 +141,9 @@ proc set_sram_hold_margin {} {
 
 # Trunk nets, from the pad down to the level above the leaves, get twice
 # the minimum width and spacing on every signal layer. A clock net that
-# reaches no register or SRAM clock pin is trunk, because a gate or buffer
-# below it drives the leaf.
+# reaches no clocked register or SRAM pin is trunk, because a gate or buffer
+# below it drives the leaf. An SRAM's BIST clock pin, which func mode
+# leaves unclocked, does not make a net a leaf.
 proc apply_trunk_rule {report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -149,7 +162,16 @@ proc apply_trunk_rule {report} {
   }
   set sinks {}
   foreach pin [all_registers -clock_pins] {
-    dict set sinks [get_full_name $pin] 1
+    dict set sinks [sta::sta_to_db_pin $pin] 1
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && $pin ne "" && [get_property $pin is_register_clock]} {
+        dict set sinks $iterm 1
+      }
+    }
   }
   set trunk_nets {}
   foreach net [$block getNets] {
@@ -162,8 +184,7 @@ proc apply_trunk_rule {report} {
     set feeds_tree 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      if {[dict exists $sinks $name] || ([[[$iterm getInst] getMaster] isBlock] && [string match *CLK $name])} {
+      if {[dict exists $sinks $iterm]} {
         set leaf 1
         break
       }

@@ -23,6 +23,7 @@ set_false_path -through [get_pins {u_pad_clk/p2c u_pad_smp_clk/p2c}] -to [get_cl
 # reads that much short. Placement leaves the reply pads to sign-off, which
 # times them on the built tree.
 set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+set_pad_path_margin
 
 # rpl_clk leaves a core register that also drives data inside the core. Once
 # repair puts a buffer on the source path of a generated clock, OpenSTA's
@@ -47,9 +48,47 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net $clock_net -load_pins $data_loads \
   -buffer_name u_core/u_reply_out/rpl_clk_data_buffer -net_name u_core/u_reply_out/rpl_clk_data
 set_dont_touch [list $clock_net $pad_net]
 
+# spi_miso's enable follows spi_cs_n through two gates, a pad-to-pad path
+# bounded at one core period, of which the output pad takes 4.7 ns. The
+# placer pulled the gates to the SPI registers 1.3 mm away (2.5 ns of wire
+# on the third pass), so they are fixed between the two pads for global
+# placement and only legalised afterwards.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set pad_pins [list [[$block findInst u_pad_spi_cs_n] findITerm p2c] [[$block findInst u_pad_spi_miso] findITerm c2p_en]]
+set x_sum 0
+set y_sum 0
+foreach iterm $pad_pins {
+  set box [$iterm getBBox]
+  incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set inset [ord::microns_to_dbu 10]
+set x [expr {min(max($x_sum / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+set y [expr {min(max($y_sum / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+set pass_through {}
+foreach path [find_timing_paths -from [get_ports spi_cs_n] -to [get_ports spi_miso] -group_path_count 10 -endpoint_path_count 10] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[string match u_pad_* [$inst getName]] || $inst in $pass_through} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend pass_through $inst
+  }
+}
+if {[llength $pass_through] == 0} {
+  utl::error FLW 31 "no cells found between spi_cs_n and spi_miso"
+}
+utl::info FLW 32 "[llength $pass_through] cells of the spi_cs_n to spi_miso path fixed at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 write_db $::env(FLOW_BUILD)/results/3_global.odb
+foreach inst $pass_through {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains by location, on the global placement
 source flow/scan.tcl
