@@ -31,6 +31,9 @@ class PlannedReply:
     amplitude_a: int
     amplitude_b: int = 0
     need_14_bit_failure: bool = False
+    flip_a: tuple = ()
+    flip_b: tuple = ()
+    b_bits_sent: int = model.DATA_BITS
 
 
 @dataclass
@@ -60,13 +63,17 @@ def end_time(planned):
 def draw_replies(planned, seed, index, attempt):
     """Messages and carrier phases of one planned pair or single."""
     rng = random.Random(seed * 1_000_000 + index * 1_000 + attempt)
-    bits_a = model.df17_message(rng)
+    bits_a = flipped(model.df17_message(rng), planned.flip_a)
     replies = [model.Reply(2 * planned.t_a, bits_a, planned.amplitude_a, rng.uniform(0, 2 * math.pi))]
     if planned.offset_half is not None:
-        bits_b = model.df17_message(rng)
+        bits_b = flipped(model.df17_message(rng), planned.flip_b)[:planned.b_bits_sent]
         phase = replies[0].phase + rng.uniform(-math.pi / 2, math.pi / 2)
         replies.append(model.Reply(2 * planned.t_a + planned.offset_half, bits_b, planned.amplitude_b, phase))
     return replies
+
+
+def flipped(bits, positions):
+    return [bit ^ (k in positions) for k, bit in enumerate(bits)]
 
 
 def noise_for(length, seed, beam):
@@ -101,6 +108,14 @@ def chip_cases():
         pair(1, 4250, 300, 50, 140),
         pair(2, 4650, 615, 44, 115),
         pair(3, 4800, 913.5, 55, 145),
+        # B stops after 56 bits, so its last 56 bits are decided by the
+        # quiet floor alone and move with any change to a low sample bit
+        pair(0, 5800, 1013, 48, 150, b_bits_sent=56),
+        pair(2, 6550, 1013, 45, 140, b_bits_sent=56),
+        # Two bits flipped after the parity fail CRC but keep the weight
+        # even, so a syndrome that only counted ones would still read zero.
+        pair(1, 5850, 455, 50, 140, flip_b=(30, 71)),
+        pair(3, 7000, 300, 55, 150, flip_a=(12, 95)),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
@@ -174,8 +189,10 @@ def check_pair(planned, replies, found):
     if planned.offset_half // 2 != est.d_lo + (1 if planned.offset_half % 2 == 0 else 0):
         return f"passes {est.d_lo}, {est.d_hi} do not bracket {planned.offset_half / 2}"
     chosen = chip_pair.chosen_pass
-    if chosen.bits_a != replies[0].bits or chosen.bits_b != replies[1].bits:
+    if chosen.bits_a != replies[0].bits or chosen.bits_b[:len(replies[1].bits)] != replies[1].bits:
         return "decoded bits differ"
+    if planned.flip_a and chosen.syndrome_a == 0 or planned.flip_b and chosen.syndrome_b == 0:
+        return "a reply with flipped bits passes CRC"
     if planned.need_14_bit_failure and not fourteen_bit_fails(chip_pair):
         return "14-bit metrics do not fail"
     return ""

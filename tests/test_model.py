@@ -179,6 +179,13 @@ def test_records_match_chosen_pass(built):
             assert record_a[0] >> 7 == 0 and record_b[0] >> 7 == 1
 
 
+def test_traffic_fails_crc_in_both_replies(built):
+    chips, _ = built
+    _, _, found, _, _ = next(entry for entry in chips if entry[0].name == "traffic")
+    assert any(item.chosen_pass.syndrome_a for item in found)
+    assert any(item.chosen_pass.syndrome_b for item in found)
+
+
 def different_files(expected, actual):
     """Paths, below either folder, that are missing on one side or differ."""
     def contents(folder):
@@ -196,9 +203,9 @@ def test_cases_are_current(built):
     names = {path.name for path in (ROOT / "tests" / "cases").iterdir()}
     generated = {case.name for case, *_ in chips} | {"lane"}
 
-    # front_ties is written by the front end's own case generator, and
-    # power holds the supply checks' hand-written inputs
-    assert generated | {"README.rst", "front_ties", "power"} == names
+    # front_ties and front_clean are written by the front end's own case
+    # generator, and power holds the supply checks' hand-written inputs
+    assert generated | {"README.rst", "front_ties", "front_clean", "power"} == names
     changed = different_files(ROOT / "tests" / "cases", CHECK_FOLDER)
     assert not [path for path in changed if path.split("/")[0] in generated]
 
