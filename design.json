@@ -76,17 +76,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=ppm_fast",
-      "+test=ppm_slow",
+      "+test=ppm",
       "+test=reset",
-      "+test=trst",
       "+test=downlink +seed=3",
+      "+test=downlink_hold",
       "+test=spi",
       "+test=jtag",
       "+test=mbist_jtag",
       "+test=mbist_spi",
       "+test=fullscale",
-      "+test=reset_minimum +seed=7"
+      "+test=reset_minimum +seed=7",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

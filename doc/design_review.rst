@@ -51,7 +51,7 @@ run that covers it.
      - serious
      - Everything behind the FIFO takes a sample in any cycle, with
        per-beam state.
-     - ppm_fast, ppm_slow
+     - ppm
    * - R5
      - BIST entered in mid-traffic leaves the queue pointers showing
        records over March data, so garbage goes out with rpl_valid high
@@ -122,7 +122,7 @@ run that covers it.
      - The lane checks the pair's age before each pass and drops and
        counts it when its samples would be overwritten. The age rule
        replaces the plan's 16,000-cycle count, which ignored B's offset.
-     - downlink (long hold), not yet a directed run
+     - downlink_hold
    * - D3
      - BIST starts 300 samples into reply A, but the detector and
        estimator are not reset, so a single reply C right after release

@@ -20,6 +20,9 @@ FULL_SCALE = 220
 FULL_SCALE_A = 165
 FULL_SCALE_B = 255
 ATTEMPTS = 400
+HOLD_PAIRS = 50
+HOLD_SPACING = 340
+HOLD_OFFSETS = [61, 80, 95.5, 100, 117, 130, 137.5, 90]
 
 
 @dataclass
@@ -139,7 +142,15 @@ def chip_cases():
         pair(1, 300, 1115, FULL_SCALE_A, FULL_SCALE_B),
         pair(2, 500, 1123, FULL_SCALE_A, FULL_SCALE_B),
     ])
-    cases = [workload, traffic, reset, bist, fullscale]
+    # A pair every 340 sample times over the four beams, so that
+    # downlink_ready held low fills the reply queue and leaves a pair
+    # waiting in the lane.
+    hold = ChipCase("hold", 16, 0, [
+        pair(k % 4, 100 + HOLD_SPACING * k, HOLD_OFFSETS[k % len(HOLD_OFFSETS)],
+             42 + (7 * k) % 29, min(230, round((42 + (7 * k) % 29) * (2.4 + 0.1 * (k % 6)))))
+        for k in range(HOLD_PAIRS)
+    ])
+    cases = [workload, traffic, reset, bist, fullscale, hold]
     for case in cases:
         case.length = max(end_time(planned) for planned in case.plan) + TAIL_TIMES
     return cases

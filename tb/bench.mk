@@ -19,7 +19,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 # one entry per run, as the sign-off bench list has them
-BENCH_RUNS := workload ppm_fast ppm_slow reset trst downlink spi jtag mbist_jtag mbist_spi fullscale reset_minimum
+BENCH_RUNS := workload ppm reset downlink downlink_hold spi jtag mbist_jtag mbist_spi fullscale reset_minimum reset_sweep
 BENCH_ARGS_downlink := +seed=3
 BENCH_ARGS_reset_minimum := +seed=7
 

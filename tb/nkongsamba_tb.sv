@@ -429,6 +429,7 @@ module nkongsamba_tb;
   bit bus_hold = 1'b0;
   bit bus_on_clk = 1'b0;
   int frame_line = -1;
+  int only_beam = -1;
   int driven_line = -1;
   int bus_slot = 0;
   wire bus_clock = bus_on_clk ? clk : smp_clk;
@@ -441,7 +442,9 @@ module nkongsamba_tb;
   int sample_count = 0;
   int line_count [MAX_LINES];
 
-  always @(rst_n) begin
+  // Both edges are listed, because Verilator ran the body of a plain
+  // @(rst_n) list only once.
+  always @(posedge rst_n or negedge rst_n) begin
     smp_edges = 0;
     count_started = 1'b0;
   end
@@ -465,6 +468,7 @@ module nkongsamba_tb;
       end else if (play_next < play_stop && (play_at_once || bus_slot == 0 || play_next % 4 != 0)) begin
         word = play_synth ? synth_word(play_next) : samples_mem[play_next];
         if (frame_line >= 0 && play_next != frame_line) word[8] = 1'b0;
+        if (only_beam >= 0 && play_next % 4 != only_beam) word[7:0] = 8'h00;
         smp_frame = word[8];
         smp_data = word[7:0];
         driven_line = play_next;
@@ -1419,6 +1423,26 @@ module nkongsamba_tb;
     if (figures) print_figures();
   endtask
 
+  // The traffic case with smp_clk 200 ppm fast, then again after a
+  // reset with smp_clk 200 ppm slow. The sample clock is stopped across
+  // the change, so its edges restart from the new period.
+  task automatic run_ppm();
+    run_case(1'b0, 1'b1);
+
+    smp_run = 1'b0;
+    #(2.0 * smp_period);
+    rst_n = 1'b0;
+    forget_pairs();
+    smp_period = 3.0 * clk_period * (1.0 + 200.0e-6);
+    note($sformatf("smp_clk %0.5f ns", smp_period));
+    #200.0;
+    smp_run = 1'b1;
+    #100.0;
+    rst_n = 1'b1;
+    wait_cycles(20);
+    run_case(1'b0, 1'b1);
+  endtask
+
   // downlink_ready toggled between records and inside them
   bit downlink_toggling = 1'b0;
   bit downlink_toggler = 1'b0;
@@ -1578,6 +1602,85 @@ module nkongsamba_tb;
     spi_expect(REG_CRC_OK, 16'(records_crc_ok - crc_before), "CRC_OK after the queue-full phase");
     spi_expect(REG_SECONDS, 16'(epoch_second[epoch_second.size() - 1]), "SECONDS after the queue-full phase");
     spi_expect(REG_STATUS, 16'h0000, "STATUS after the queue-full phase");
+  endtask
+
+  // Downlink hold. With a pair every 340 sample times the lane is always
+  // busy with a pair whose B is still arriving, and the next pairs wait
+  // in the table. downlink_ready falls as soon as the second pair's
+  // records are out, with the queue empty, and stays low for 2 ms. The
+  // queue and its head register then take 43 pairs (85 slots and one
+  // record), the result stage holds the next pair, the lane finishes both
+  // passes of the one after, and then takes a pair whose first pass must
+  // wait for decision region 0. That pair is too old once the region
+  // frees, so the lane must drop and count it rather than decode
+  // overwritten samples. The dispatcher drops the pairs behind it.
+  localparam real HOLD_NS = 2.0e6;
+  localparam int HOLD_SENT = 2;
+  localparam int HOLD_TAKEN = 45;
+  localparam int OVERWRITE_AGE = 4176;
+
+  task automatic run_downlink_hold();
+    int held;
+    int resolved;
+    int age;
+
+    held = HOLD_SENT + HOLD_TAKEN;
+    if (n_pairs <= held + 1) begin
+      fail($sformatf("case %s has %0d pairs, too few to fill the queue", case_name, n_pairs));
+      return;
+    end
+    expect_pairs(0, play_lines);
+    for (int p = held; p < n_pairs; p++) pair_need[p] = NEED_OPTIONAL;
+    pulse_pps();
+    start_play(0, play_lines, 1'b0);
+
+    // the queue empty, the next pair in the lane
+    wait (pair_state[HOLD_SENT - 1] == PAIR_DONE);
+    wait_cycles(4);
+    for (int p = 0; p < n_pairs; p++) begin
+      if ((p < HOLD_SENT) != (pair_state[p] == PAIR_DONE)) fail($sformatf("pair %0d is in state %0d when downlink_ready falls", p, pair_state[p]));
+    end
+    if (rx_count != 0) fail("a record is on the bus when downlink_ready falls");
+    if (play_next <= pair_b_end_line[HOLD_SENT] - 4 * (1199 - 50) + 1) begin
+      fail($sformatf("pair %0d not yet found when downlink_ready falls", HOLD_SENT));
+    end
+    downlink_ready = 1'b0;
+    note($sformatf("downlink_ready low for %0.0f ns with pair %0d in the lane", HOLD_NS, HOLD_SENT));
+    #(HOLD_NS);
+    downlink_ready = 1'b1;
+
+    // The held pair's first data sample is overwritten once the ring is
+    // 4,176 sample times past its start.
+    age = $rtoi(($realtime - line_time[pair_a_line[held]]) / (4.0 * smp_period));
+    note($sformatf("pair %0d held in the lane, %0d sample times old at the release", held, age));
+    if (age <= OVERWRITE_AGE) begin
+      fail($sformatf("pair %0d is only %0d sample times old at the release, so its samples are still in the ring", held, age));
+    end
+    drain(1.0e6);
+    check_pairs();
+
+    // the records stop at the held pair
+    resolved = 0;
+    for (int p = 0; p < n_pairs; p++) begin
+      if (pair_state[p] == PAIR_DONE) resolved++;
+    end
+    for (int p = held; p < n_pairs; p++) begin
+      if (pair_state[p] != PAIR_WAITING) begin
+        fail($sformatf("pair %0d gave records after a hold that left its samples overwritten", p));
+      end
+    end
+    note($sformatf("downlink hold: %0d pairs, %0d resolved, %0d to drop", n_pairs, resolved, n_pairs - held));
+    spi_expect(REG_PAIRS, 16'(n_pairs), "PAIRS after the hold");
+    spi_expect(REG_SINGLES, 16'h0000, "SINGLES after the hold");
+    spi_expect(REG_RECORDS, 16'(2 * resolved), "RECORDS after the hold");
+    spi_expect(REG_CRC_OK, 16'(records_crc_ok), "CRC_OK after the hold");
+    spi_expect(REG_DROPS, 16'(n_pairs - held), "DROPS after the hold");
+    begin
+      logic [15:0] drops;
+      spi_read(REG_DROPS, drops);
+      if (drops == 0) fail("no pair was dropped, so the held pair was not caught by its age");
+    end
+    spi_expect(REG_STATUS, 16'h0000, "STATUS after the hold");
   endtask
 
   // rst_n alone in mid-traffic and mid-record
@@ -2413,6 +2516,198 @@ module nkongsamba_tb;
     check_pairs();
   endtask
 
+  // Reset sweep. rst_n falls for exactly 200 ns in each core cycle of two
+  // transfers between clocks: a sample from the smp_clk pad register to
+  // its pop on the core side, and the BIST start toggle from its TCK edge
+  // to the engine's start. Every point is followed by SPI reads from the
+  // first core cycle after the release and by a case pair that must
+  // decode, and the BIST points by a BIST run.
+  localparam int FIFO_POSITIONS = 8;
+  localparam int BIST_POSITIONS = 6;
+  localparam logic [15:0] SWEEP_THRESHOLD = 16'h0033;
+
+  realtime clk_rise_time = 0;
+  int sweep_start_line = 0;
+  int sweep_stop_line = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // The shortest case pair, replayed in its own beam with the other
+  // beams at zero.
+  int sweep_pair = -1;
+
+  task automatic choose_sweep_pair();
+    for (int p = 0; p < n_pairs; p++) begin
+      if (pair_flag[p] == 0 && (sweep_pair < 0
+          || pair_b_end_line[p] - pair_a_line[p] < pair_b_end_line[sweep_pair] - pair_a_line[sweep_pair])) begin
+        sweep_pair = p;
+      end
+    end
+    if (sweep_pair < 0) begin
+      fail({"case ", case_name, " has no pair to replay"});
+      finish_run();
+    end
+    sweep_start_line = pair_a_line[sweep_pair] - pair_a_line[sweep_pair] % 4;
+    sweep_stop_line = (pair_b_end_line[sweep_pair] + 4) / 4 * 4;
+    note($sformatf("sweep pair %0d, lines %0d to %0d", sweep_pair, sweep_start_line, sweep_stop_line));
+  endtask
+
+  task automatic replay_sweep_pair();
+    forget_pairs();
+    pair_need[sweep_pair] = NEED_REQUIRED;
+    only_beam = pair_beam[sweep_pair];
+    start_play(sweep_start_line, sweep_stop_line, 1'b1);
+    drain(200000.0);
+    only_beam = -1;
+    check_pairs();
+  endtask
+
+  // Exactly 200 ns of rst_n from the given time. Inside it spi_cs_n falls
+  // and SCLK pulses once, and spi_miso must float throughout.
+  task automatic sweep_reset(input realtime fall_time, input string point);
+    int started;
+    pin_e state;
+    #(fall_time - $realtime);
+    rst_n = 1'b0;
+    started = records_started;
+    #20.0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      #40.0;
+      probe_miso(state);
+      if (state != PIN_FLOAT) fail($sformatf("%s: spi_miso driven during rst_n", point));
+      spi_sclk = ~spi_sclk;
+    end
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_cs_rise_time = $realtime;
+    #(200.0 - ($realtime - fall_time));
+    rst_n = 1'b1;
+    if (records_started != started) fail($sformatf("%s: a record started during rst_n", point));
+  endtask
+
+  // halfway through the first core cycle after the release
+  task automatic sweep_reads(input string point);
+    #((clk_rise_time + clk_period - $realtime) / 2.0);
+    spi_expect(REG_THRESHOLD, THRESHOLD_RESET, {point, ": first read after rst_n"});
+    spi_expect(REG_PAIRS, 16'h0000, {point, ": PAIRS after rst_n"});
+    spi_expect(REG_STATUS, 16'h0000, {point, ": STATUS after rst_n"});
+  endtask
+
+  // The sample captured at smp_clk edge E1 is written to the FIFO at the
+  // next edge E2, its Gray pointer reaches the core's two synchronizer
+  // stages at the first and second clk edges after E2, and it is popped at
+  // the third. With smp_clk edges 3 ns after clk edges, E1 lies in core
+  // cycle 0 and E2 in cycle 3, the stages take the pointer at the edges
+  // that start cycles 4 and 5, and the pop is at the edge that starts
+  // cycle 6. Position j puts the fall 6 ns into core cycle j.
+  task automatic sweep_fifo();
+    realtime capture;
+    string point;
+
+    // smp_clk restarted so that its rising edges come 3 ns after clk's
+    smp_run = 1'b0;
+    #(2.0 * smp_period);
+    @(posedge clk);
+    #(3.0 + clk_period / 2.0);
+    smp_run = 1'b1;
+    repeat (8) @(posedge smp_clk);
+
+    for (int j = -1; j < FIFO_POSITIONS; j++) begin
+      point = $sformatf("FIFO position %0d", j);
+      spi_write(REG_THRESHOLD, SWEEP_THRESHOLD);
+
+      // an edge that takes smp_frame, then the frame edge after it
+      do @(posedge smp_clk); while (smp_frame !== 1'b1);
+      if ($realtime - clk_rise_time < 2.9 || $realtime - clk_rise_time > 3.1) begin
+        fail($sformatf("%s: smp_clk edge %0.3f ns after clk", point, $realtime - clk_rise_time));
+      end
+      capture = $realtime + 4.0 * smp_period;
+      note($sformatf("%s: frame taken at %0.3f ns, rst_n falls at %0.3f ns", point, capture, capture + 3.0 + j * clk_period));
+      sweep_reset(capture + 3.0 + j * clk_period, point);
+      sweep_reads(point);
+      replay_sweep_pair();
+    end
+  endtask
+
+  // The TAP flips the start toggle on the falling TCK edge after
+  // Update-DR. The first clk edge after it loads the synchronizer, the
+  // second gives the engine the new level and the third moves it out of
+  // IDLE. Position j puts the fall 0.5 ns after the toggle plus j cycles,
+  // so position -1 lets the toggle flip during the reset.
+  task automatic sweep_bist();
+    logic [255:0] dout;
+    logic ignored;
+    realtime toggle_time;
+    realtime phase;
+    realtime started;
+    real cycles;
+    string point;
+
+    tap_load(IR_MBIST);
+    for (int j = -1; j < BIST_POSITIONS; j++) begin
+      point = $sformatf("BIST position %0d", j);
+      spi_write(REG_THRESHOLD, SWEEP_THRESHOLD);
+
+      // TCK's phase against clk drifts 4 ps a TCK period. Wait while the
+      // toggle would come within 0.5 ns of a clk edge.
+      forever begin
+        @(posedge jtag_tck);
+        phase = $realtime + 6.5 * tck_period - clk_rise_time;
+        phase = phase - $floor(phase / clk_period) * clk_period;
+        if (phase > 0.5 && phase < clk_period - 0.5) break;
+      end
+
+      // MBIST scan with bit 0 set, then Run-Test/Idle at the toggle's edge
+      tap_move(1'b1);
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_clock(1'b0, 1'b1, ignored);
+      tap_clock(1'b1, 1'b0, ignored);
+      tap_move(1'b1);
+      toggle_time = $realtime + tck_period / 2.0;
+      note($sformatf("%s: toggle at %0.3f ns, rst_n falls at %0.3f ns", point, toggle_time, toggle_time + 0.5 + j * clk_period));
+      fork
+        sweep_reset(toggle_time + 0.5 + j * clk_period, point);
+        tap_move(1'b0);
+      join
+
+      // The start is lost or cut: nothing runs after the release
+      sweep_reads(point);
+      if (bist_done !== 1'b0) fail({point, ": bist_done high after rst_n"});
+      wait_cycles(100);
+      spi_expect(REG_STATUS, 16'h0000, {point, ": STATUS 100 cycles after rst_n"});
+      tap_dr(2, '0, dout);
+      if (dout[1:0] !== 2'b00) fail($sformatf("%s: MBIST register captured %02b after rst_n", point, dout[1:0]));
+
+      // a following start works
+      bist_window = 1'b1;
+      tap_dr(2, 256'b01, dout);
+      started = $realtime;
+      fork
+        wait (bist_done === 1'b1);
+        wait_cycles(9000);
+      join_any
+      cycles = ($realtime - started) / clk_period;
+      if (bist_done !== 1'b1) fail({point, ": BIST started after rst_n did not finish in 9,000 cycles"});
+      else if (cycles < 4000.0 || cycles > 6600.0) fail($sformatf("%s: BIST after rst_n took %0.0f cycles", point, cycles));
+      wait_cycles(10);
+      bist_window = 1'b0;
+      hold_end_time = $realtime;
+      spi_expect(REG_STATUS, STATUS_BIST_DONE, {point, ": STATUS after a BIST run"});
+      spi_expect(REG_BIST_FAIL, 16'h0000, {point, ": BIST_FAIL after a BIST run"});
+      replay_sweep_pair();
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    choose_sweep_pair();
+    pulse_pps();
+    replay_sweep_pair();
+    sweep_fifo();
+    sweep_bist();
+  endtask
+
   // the run
   initial begin : main
     string default_case;
@@ -2422,37 +2717,47 @@ module nkongsamba_tb;
     random_state = random_state ^ (seed * 32'h9E3779B9);
     if (random_state == 0) random_state = 1;
     smp_period = 3.0 * clk_period;
-    if (test_name == "ppm_fast") smp_period = 3.0 * clk_period * (1.0 - 200.0e-6);
-    if (test_name == "ppm_slow") smp_period = 3.0 * clk_period * (1.0 + 200.0e-6);
+    if (test_name == "ppm") smp_period = 3.0 * clk_period * (1.0 - 200.0e-6);
 
     case (test_name)
-      "workload", "downlink", "trst", "spi", "reset_minimum": default_case = "workload";
+      "workload", "downlink", "jtag", "spi", "reset_minimum", "reset_sweep": default_case = "workload";
       "reset": default_case = "reset";
       "mbist_jtag", "mbist_spi": default_case = "bist_mid";
       "fullscale": default_case = "fullscale";
+      "downlink_hold": default_case = "hold";
       default: default_case = "traffic";
     endcase
     if (!$value$plusargs("case=%s", case_name)) case_name = default_case;
     note($sformatf("run %s, case %s, seed %0d, clk %0.4f ns, smp_clk %0.5f ns",
                    test_name, case_name, seed, clk_period, smp_period));
 
-    if (test_name != "jtag") load_case(case_name);
+    load_case(case_name);
     play_lines = n_lines;
-    if (test_name == "trst" || test_name == "spi") play_lines = clean_stop(12000);
-    watchdog_deadline = n_lines * smp_period + ((test_name == "jtag" || test_name == "downlink") ? 3.0e6 : 1.0e6);
+    if (test_name == "jtag" || test_name == "spi") play_lines = clean_stop(12000);
+    case (test_name)
+      "jtag", "downlink", "downlink_hold": watchdog_deadline = n_lines * smp_period + 3.0e6;
+      "ppm": watchdog_deadline = 2 * n_lines * smp_period + 1.0e6;
+      "reset_sweep": watchdog_deadline = 6.0e6;
+      default: watchdog_deadline = n_lines * smp_period + 1.0e6;
+    endcase
     power_on();
 
     case (test_name)
       "workload": run_case(1'b1, 1'b0);
-      "ppm_fast", "ppm_slow", "fullscale": run_case(1'b0, 1'b1);
+      "ppm": run_ppm();
+      "fullscale": run_case(1'b0, 1'b1);
       "reset": run_reset();
-      "trst": run_trst();
+      "downlink_hold": run_downlink_hold();
       "downlink": run_downlink();
       "spi": run_spi();
-      "jtag": run_jtag();
+      "jtag": begin
+        run_jtag();
+        if (failures == 0) run_trst();
+      end
       "mbist_jtag": run_mbist(1'b1);
       "mbist_spi": run_mbist(1'b0);
       "reset_minimum": run_reset_minimum();
+      "reset_sweep": run_reset_sweep();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
