@@ -153,8 +153,10 @@ patterns = [
 # 1 x 3 um bars along its tracks go into the channels between the wires.
 # What is left is filled at 0.5 um (MFil.b asks 0.42), and Metal1 first takes
 # 1 x 2 um bars there, which fit between the supply rails of the filler cells.
+# Metal3 takes its squares at 1 um as well, because at 2 um the fourth pass
+# read 24.96% in the 800 um window from (1200, 1200), against MFil.h's 25%.
 for number, name, size, distance in [(8, "Metal1", 4.0, 1.0), (10, "Metal2", 4.0, 0.6),
-                                     (30, "Metal3", 4.0, 2.0), (50, "Metal4", 4.0, 2.0),
+                                     (30, "Metal3", 4.0, 1.0), (50, "Metal4", 4.0, 2.0),
                                      (67, "Metal5", 4.0, 2.0)]:
     kept = {"pad", "sram"} if number != 67 else {"pad"}
     small = {8: [(1.0, 2.0), (1.0, 1.0)], 10: [(1.0, 3.0), (1.0, 1.0)]}.get(number, [(1.0, 1.0)])

@@ -92,6 +92,21 @@ if {$step eq "analyze"} {
   if {[file extension $activity] eq ".vcd"} {
     read_vcd -scope [env_or_fail SUPPLY_SCOPE] $activity
     set source "VCD [file tail $activity]"
+
+    # A duty over 1 means that the reader misplaced the file's time stamps.
+    set misread 0
+    foreach pin [get_pins -of_objects [all_registers]] {
+      set duty [lindex [get_property $pin activity] 1]
+      if {[string is double -strict $duty] && $duty > 1.0 + 1e-6} {
+        if {$misread < 3} {
+          puts "FAIL supply $set_name: [get_full_name $pin] reads a duty of $duty from [file tail $activity]"
+        }
+        incr misread
+      }
+    }
+    if {$misread > 0} {
+      fail "supply $set_name: $misread register pins read a duty over 1 from [file tail $activity]"
+    }
   } else {
     source $activity
     set source "vectorless ([file tail $activity])"

@@ -3,7 +3,8 @@
 
 The output starts at FROM with every signal's value then, and ends with a
 time stamp at TO, so that a reader which takes the file's span as the
-window of the activity sees exactly FROM to TO.
+window of the activity sees exactly FROM to TO. Real variables are left
+out (see below).
 """
 import sys
 
@@ -28,7 +29,17 @@ def main():
 
     with open(source) as raw, open(target, "w") as out:
         # header
+        # OpenSTA's read_vcd takes the code of a real value line for a time
+        # stamp when the code begins with '#' ("r8.333 #5!"), so that the rest
+        # of the $dumpvars block is stamped at 5 ps and a net that stays high
+        # reads a duty of 8. Real variables are the testbench's own, so they
+        # are dropped.
+        reals = set()
         for line in raw:
+            fields = line.split()
+            if len(fields) >= 4 and fields[0] == "$var" and fields[1] == "real":
+                reals.add(fields[3])
+                continue
             out.write(line)
             if line.startswith("$enddefinitions"):
                 break
@@ -72,6 +83,8 @@ def main():
                 value, code = text.split(" ", 1)
             else:
                 value, code = text[0], text[1:]
+            if code in reals:
+                continue
             if opened:
                 out.write(line)
                 changes += 1
@@ -86,7 +99,8 @@ def main():
             open_window()
         out.write(f"#{stop}\n")
 
-    print(f"vcd_window: {target} from {start} to {stop}, {len(values)} signals, {changes} changes")
+    print(f"vcd_window: {target} from {start} to {stop}, {len(values)} signals, {changes} changes,"
+          f" {len(reals)} real variables left out")
 
 
 if __name__ == "__main__":
