@@ -15,7 +15,10 @@ The chip is not signed off. Layout figures are from the release run of
 version 1.0 (release_1_0, 47f5837), which built the third full pass
 (third_pass) from a clean clone of commit 47f5837 and ran the sign-off
 and the project's checks on it, unless a row names another run. The
-last section lists what is still open.
+last section lists what is still open. A fourth pass after the release
+(fourth_pass, 3386356) meets setup and fanout and changes no pin or
+timing budget given here. Its figures, with the spi_cs_n to spi_miso
+path at +0.228 ns, are in the README's table and in its run record.
 
 Pinout and supply pads
 ----------------------

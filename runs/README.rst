@@ -245,3 +245,39 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC and LVS pass)
      - cells 1,111,200 um2 (signoff cell_area_um2)
+   * - fourth_pass trial, global route
+     - a7751f7's flow without the pad-path margin, development build
+     - global route, shift hold repair; stopped in detailed routing
+     - -0.208 (spi_miso +0.006, from the TCK instruction register)
+     - -1.799
+     - +0.074
+     - 0
+     - not run
+     - 1,992,489 um2 (56%)
+   * - fourth_pass, global route
+     - 3386356, clean clone (same figures in a development build)
+     - global route, func repair, shift hold repair
+     - -0.274 (spi_miso +0.424)
+     - -2.980
+     - -0.065 at an SRAM pin, estimate (shift +0.080)
+     - 0
+     - not run
+     - 1,993,255 um2 (56%)
+   * - fourth_pass, sign-off
+     - 3386356, clean clone, ``make signoff``
+     - GDS, sign-off, project checks
+     - +0.228 (func, bist); jtag +0.319
+     - 0
+     - +0.095
+     - 0
+     - 1 (MFil.h, Metal3 24.963% in one window); LVS pass
+     - cells 1,112,824 um2 (signoff cell_area_um2)
+   * - fourth_pass refill
+     - the same routed database, a011663's fill
+     - GDS again, sign-off DRC, LVS and antenna
+     - not timed again
+     - not timed again
+     - not timed again
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - unchanged

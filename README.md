@@ -10,33 +10,57 @@ records on an 8-bit reply bus. The chip is a flat IHP SG13G2 design with
 lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
-This is version 1.0. Its figures come from commit 47f5837, built and
-run through sign-off from a clean checkout (runs/release_1_0.rst).
+This is version 1.0, with a fourth layout pass after it. Its figures
+come from commit 3386356, built and run through sign-off from a clean
+checkout (runs/fourth_pass.rst), unless a row of the table names
+another run.
 
-![Routed chip, third pass: ring field west, lane memory north, reply queue south-east](runs/third_pass.png)
+![Routed chip, fourth pass: ring field west, lane memory north, reply queue south-east](runs/fourth_pass.png)
 
 ## Status
 
-The chip is **not signed off**. The release run of commit 47f5837 (the
-third pass, runs/third_pass.rst) ended SIGNOFF FAIL with 24 checks
-passed. Three misses remain, each in signoff/pending with its figure and
-cause:
+The chip is **not signed off**. The clean-checkout run of commit 3386356
+(the fourth pass, runs/fourth_pass.rst) ended SIGNOFF FAIL with 26
+checks passed, drc failed and electrical open:
 
-- setup at the slow corner, -0.007 ns, on the pass-through from the
-  spi_cs_n pad to the spi_miso pad against the 8.333 ns bound on the
-  asynchronous pins (func and bist; jtag mode has +0.047 ns);
-- fanout of the sample clock tree's root buffer, 32 against the kit's 8;
-- the two tri-state output pads at 10.25 pF, the board's 10 pF plus the
-  pad's own 0.249 pF, beyond the 10 pF end of every tri-state pad table
-  in the kit.
+- drc: one 800 um window of Metal3, from (1200, 1200), at 24.963%
+  against the kit's minimum of 25% (MFil.h). The fill now places Metal3
+  squares 1 um apart instead of 2 um (commit a011663). The same routed
+  database, streamed and filled again, passes `signoff run --only drc`
+  (Metal3 49.5% over the die), and `--only lvs,antenna` on it passes
+  too. No full run has been made from a011663.
+- electrical, open: the two tri-state output pads at 10.25 pF, the
+  board's 10 pF plus the pad's own 0.249 pF, beyond the 10 pF end of
+  every tri-state pad table in the kit (signoff/pending).
 
-Everything else passes: setup in every other path, hold in every mode
-and corner, clock slew, DRC and LVS with the kit's extra rules, antenna,
-IR drop, power, the proof of the layout against the RTL and against the
-synthesized netlist, the bench on RTL and netlist, coverage and mutants.
-Of the project's own checks on the final netlist and layout, all pass
-but the clock check, whose insertion, skew and slew pass while 2 of
-1,702 trunk nets lack the double-width rule (also in signoff/pending).
+The fourth pass closed the sign-off rows that the third pass left: setup
+is met in every mode (+0.228 ns worst, func and bist at the slow corner,
+where the third pass missed by 7 ps), no pin is over the kit's fanout
+limit (the sample tree's root had driven 32 buffers), and the flow gives
+every trunk net the double-width rule. Hold, clock slew, LVS, antenna,
+IR drop, power, the proofs of the layout against the RTL and against the
+synthesized netlist, the bench on RTL and netlist, coverage and mutants
+pass.
+
+Two of the project's own checks failed in that run:
+
+- clock-check: insertion and skew pass, but ring bank 4's SRAM clock pin
+  sees 0.171 ns of slew at the typical corner against 150 ps (the flow
+  sizes leaf drivers for register clock pins only), and the router left
+  one default-width stub of 5.66 um on a trunk net, against the check's
+  5 um allowance for pin tapers. Both are in signoff/pending.
+- supply-check: the BIST set read 461 mW and failed every drop and
+  density target. OpenSTA's read_vcd took the code of a testbench real
+  variable's value line ("r8.333 #5!") for a time stamp, so nets that
+  stay high read a duty of 8.15. The activity files now leave real
+  variables out and the check fails on any duty over 1 (commit
+  a011663). On the same run's activity, filtered, the check passes:
+  BIST 135.9 mW, drop 0.75% at most, current density 38.5% of the LEF
+  limit at most.
+
+The scan flush, MBIST and the four-state check on the final netlist,
+TopMetal2 spacing, the floorplan and scan checks on the final DEF and
+the BSDL check (37 of 37) pass.
 
 RTL freeze was declared on d835ec2 with the outline below. Three RTL
 changes follow it, each for a report that its commit names: the lane's
@@ -48,7 +72,7 @@ pair and 1,086 cycles of latency, as before.
 
 The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
-52% of the core. The release layout fills 55.9% of it: the ring's write
+52% of the core. The fourth pass fills 56.0% of it: the ring's write
 registers, the equal registers that synthesis now keeps, the gate clones
 that the clock slew needs and the repair margins added 138,000 um2 over
 the plan (doc/flow.rst, Core size). The outline stays as frozen.
@@ -58,34 +82,37 @@ with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "release_1_0" is the clean-checkout run of 47f5837
-(`make signoff SIGNOFF_FLAGS=--record`), whose layout is the third pass.
+at every corner. "fourth_pass" is the clean-checkout run of 3386356
+(`make signoff SIGNOFF_FLAGS=--record`); "fourth_pass refill" is the
+sign-off DRC, LVS and antenna of the same routed database with the fill
+of a011663; "ci 741fe7a" is `make ci` on a clean clone of 741fe7a, whose
+bench has the current run list.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | -0.007 ns on spi_cs_n to spi_miso (func, bist); every other path met; jtag +0.047 ns, shift +6.294 ns | release_1_0 sign-off, 47f5837 |
-| Hold at every corner, every mode | slack >= 0 | met, +0.070 ns worst (fast corner) | release_1_0 sign-off, 47f5837 |
-| Logic cells (buffers and ties aside) | about 32,000 | 33,973 (9,235 registers) | release_1_0 sign-off, 47f5837 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.228 ns (func, bist), +0.319 ns (jtag), +5.821 ns (shift) | fourth_pass sign-off, 3386356 |
+| Hold at every corner, every mode | slack >= 0 | met, +0.095 ns worst (fast corner) | fourth_pass sign-off, 3386356 |
+| Logic cells (buffers and ties aside) | about 32,000 | 33,973 (9,235 registers) | fourth_pass sign-off, 3386356 |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | 55.9% (cells 1,111,197 um2, macros 881,590 um2); the check allows 5 points | release_1_0 final-floorplan-check, 47f5837 |
-| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release_1_0 sign-off, 47f5837 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release_1_0 bench, 47f5837 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release_1_0 bench, 47f5837 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.50% (6.0 mV) at BIST's 133.4 mW; supply check 0.81% worst (VSS, workload scaled to 1.25 times the BIST peak), 0.74% (VSS, BIST) | release_1_0 sign-off and supply-check, 47f5837 |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 32.6% (Metal1, workload), 26.7% (Metal1, BIST); vias 6.8% at most; the derating for 125 C and 15 years is derived in doc/flow.rst (Supply current density) | release_1_0 supply-check, 47f5837 |
+| Core utilization, fixed at freeze | 52% | 56.0% (cells 1,112,824 um2, macros 881,590 um2); the check allows 5 points | fourth_pass final-floorplan-check, 3386356 |
+| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | fourth_pass sign-off, 3386356 |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | fourth_pass bench, 3386356; same in ci 741fe7a |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | fourth_pass bench, 3386356; same in ci 741fe7a |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.9 mV) at BIST's 133.3 mW; supply check 0.75% worst (VSS, workload scaled to 1.25 times the BIST peak), on the filtered activity of the same run | fourth_pass sign-off and supply-check (rerun, a011663's scripts) |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 38.5% (Metal1, workload), 30.2% (Metal1, BIST); the derating for 125 C and 15 years is derived in doc/flow.rst (Supply current density) | fourth_pass supply-check (rerun, a011663's scripts) |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
-| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release_1_0 tm2-check, 47f5837 |
-| Clock insertion delay, pad included | 3.5 ns | core_clk 2.678 ns, smp_clk 1.687 ns (slow corner) | release_1_0 clock-check, 47f5837 |
-| Clock skew | 0.6 ns | core_clk 0.341 ns, smp_clk 0.111 ns over the sinks' late arrivals | release_1_0 clock-check, 47f5837 |
-| Clock trunks | 2 x minimum width and spacing | all but 2 of 1,702 trunk nets on the rule (the flow skipped nets with brackets in their names) | release_1_0 clock-check, 47f5837 |
-| Clock pin slew at typical | 150 ps | 106.7 ps worst, none over | release_1_0 sign-off, 47f5837 |
-| Slew, capacitance, fanout | Liberty limits | slew met; 2 tri-state pads at 10.25 pF (pending); smp_clk root fanout 32 (pending) | release_1_0 sign-off, 47f5837 |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,281 to 2,282 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays) | release_1_0 scan-flush, 47f5837 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | release_1_0 netlist-mbist and netlist-xcheck, 47f5837 |
-| Layout against RTL and against synthesis | proved equal | both pass; 7 of 29,867 points of the RTL proof rest on random runs | release_1_0 sign-off, 47f5837 |
-| DRC and LVS | no violation, no waiver | both pass, the kit's extra rules and density included | release_1_0 sign-off, 47f5837 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 98.7% and 98.7%; 28 of 30 and 18 of 20 | release_1_0 sign-off, 47f5837 |
-| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release_1_0 bsdl-check, 47f5837 |
+| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | fourth_pass tm2-check, 3386356 |
+| Clock insertion delay, pad included | 3.5 ns | core_clk 2.699 ns, smp_clk 1.717 ns (slow corner) | fourth_pass clock-check, 3386356 |
+| Clock skew | 0.6 ns | core_clk 0.383 ns, smp_clk 0.088 ns over the sinks' late arrivals | fourth_pass clock-check, 3386356 |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,714); one default-width stub of 5.66 um between two pins, against the check's 5 um taper allowance (pending) | fourth_pass clock-check, 3386356 |
+| Clock pin slew at typical | 150 ps | sign-off 127.1 ps worst at 9,239 register clock pins; the project's check, at every tree pin, 171 ps at ring bank 4's SRAM clock pin (pending), all other pins met | fourth_pass sign-off and clock-check, 3386356 |
+| Slew, capacitance, fanout | Liberty limits | slew and fanout met; 2 tri-state pads at 10.25 pF (pending) | fourth_pass sign-off, 3386356 |
+| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,281 to 2,282 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays) | fourth_pass scan-flush, 3386356 |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | fourth_pass netlist-mbist and netlist-xcheck, 3386356 |
+| Layout against RTL and against synthesis | proved equal | both pass; 7 of 9,340 register next states rest on 64 random runs of 20,000 cycles, with no difference | fourth_pass sign-off, 3386356 |
+| DRC and LVS | no violation, no waiver | fourth_pass: LVS pass, DRC 1 (MFil.h, Metal3 24.963% in one window); refilled GDS: DRC, LVS and antenna pass | fourth_pass sign-off, 3386356; fourth_pass refill, a011663 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.0% and 98.8%; 29 of 30 and 19 of 20 | ci 741fe7a |
+| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | fourth_pass bsdl-check, 3386356 |
 
 ## Layout of the repository
 
