@@ -58,6 +58,16 @@ Two of the project's own checks failed in that run:
   BIST 135.9 mW, drop 0.75% at most, current density 38.5% of the LEF
   limit at most.
 
+Known weaknesses of the tests, each explained in tb/README.rst: one
+mutant of each draw survives (the reply queue wrapper's inverted BIST
+compare, which only the unit bench's stuck-bit macro run catches, and a
+lane branch load enable that no input can show, by our reasoning, not
+by proof); the reset sweep cannot see a sample FIFO whose reset is
+lost; a JTAG BIST start whose toggle reaches the core in the first clk
+cycles after rst_n rises is not tried and, by our reading of the RTL,
+is dropped without a trace, which the interface document does not
+cover; scan capture cycles are not timed in any mode.
+
 The scan flush, MBIST and the four-state check on the final netlist,
 TopMetal2 spacing, the floorplan and scan checks on the final DEF and
 the BSDL check (37 of 37) pass.
