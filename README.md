@@ -37,7 +37,7 @@ The fourth pass closed the sign-off rows that the third pass left: setup
 is met in every mode (+0.228 ns worst, func and bist at the slow corner,
 where the third pass missed by 7 ps), no pin is over the kit's fanout
 limit (the sample tree's root had driven 32 buffers), and the flow gives
-every trunk net the double-width rule. Hold, clock slew, LVS, antenna,
+every trunk net the double-width rule. Hold, sign-off's clock checks, LVS, antenna,
 IR drop, power, the proofs of the layout against the RTL and against the
 synthesized netlist, the bench on RTL and netlist, coverage and mutants
 pass.
@@ -84,8 +84,8 @@ The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
 52% of the core. The fourth pass fills 56.0% of it: the ring's write
 registers, the equal registers that synthesis now keeps, the gate clones
-that the clock slew needs and the repair margins added 138,000 um2 over
-the plan (doc/flow.rst, Core size). The outline stays as frozen.
+that the clock slew needs and the repair margins added about 140,000 um2
+over the plan (doc/flow.rst, Core size). The outline stays as frozen.
 
 The first synthesis counted 47,845 logic cells with two lanes and 32,268
 with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
