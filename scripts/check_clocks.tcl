@@ -81,12 +81,62 @@ read_lef $::env(IO_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+read_liberty $cell_lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$io_suffix.lib
 foreach macro $::env(SRAM_MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
 }
 read_db $::env(CLOCK_ODB)
+
+# A Liberty library states a slew as the time between two thresholds of the
+# swing, divided by its slew derate, and the timer gives each pin's slew in
+# the measure of the pin's own library: the standard cells' 20 to 80% with
+# derate 1 (0.6 of a full ramp), the pads' 10 to 90% and the SRAMs' 30 to
+# 70% with derate 0.5 (both 0.8 of a full ramp). The specification's clock
+# pin limit is read in the standard cells' measure, as the sign-off reads it
+# at the register clock pins, so a macro pin's slew is converted to it
+# before that limit is applied. Liberty's own limits are compared in the
+# pin's own measure. A library without its thresholds stops the check.
+proc slew_measure {file} {
+  set handle [open $file]
+  set text [read $handle 200000]
+  close $handle
+  set values {}
+  foreach name {slew_lower_threshold_pct_rise slew_upper_threshold_pct_rise
+      slew_lower_threshold_pct_fall slew_upper_threshold_pct_fall slew_derate_from_library} {
+    if {![regexp "\\m$name\\s*:\\s*(\[0-9.\]+)" $text -> value]} {
+      fail "no $name in $file"
+      finish
+    }
+    dict set values $name $value
+  }
+  dict with values {
+    if {$slew_lower_threshold_pct_rise != $slew_lower_threshold_pct_fall
+        || $slew_upper_threshold_pct_rise != $slew_upper_threshold_pct_fall} {
+      fail "rise and fall slew thresholds differ in $file"
+      finish
+    }
+    return [expr {($slew_upper_threshold_pct_rise - $slew_lower_threshold_pct_rise) / 100.0 / $slew_derate_from_library}]
+  }
+}
+set measures {}
+foreach library [get_libs *] {
+  dict set measures [get_name $library] [slew_measure [get_property $library filename]]
+}
+set cell_measure [slew_measure $cell_lib]
+say "slew measures (fraction of a full ramp): $measures"
+
+# a pin's slew in the standard cells' measure
+proc cell_measure_slew {pin slew} {
+  set cell [get_cells -of_objects $pin]
+  set library [get_name [get_property [get_lib_cells -of_objects $cell] library]]
+  if {![dict exists $::measures $library]} {
+    fail "no slew measure for library $library of [get_full_name $pin]"
+    return $slew
+  }
+  return [expr {$slew * $::cell_measure / [dict get $::measures $library]}]
+}
 
 # The SDC's port budgets follow the built tree.
 set ::clock_tree_built 1
@@ -436,14 +486,19 @@ foreach clock [all_clocks] {
     }
     set limit [dict get $limits $net_name $pin_name]
     set source liberty
+    set slew [get_property $pin slew_max]
 
     # The typical-corner clock pin limit covers every Liberty clock input:
-    # the registers', the macros' (BIST clocks too) and each clock gate's.
-    if {$typical && [get_property $pin is_clock] && $max_clock_pin_slew < $limit} {
-      set limit $max_clock_pin_slew
-      set source "clock pin"
+    # the registers', the macros' (BIST clocks too) and each clock gate's,
+    # in the standard cells' measure. Liberty's limit, in the pin's own
+    # measure, is judged as well.
+    if {$typical && [get_property $pin is_clock]} {
+      set cell_slew [cell_measure_slew $pin $slew]
+      lappend rows [list [expr {$cell_slew / $max_clock_pin_slew}] $cell_slew $max_clock_pin_slew "clock pin, 20-80%" $kind $pin_name]
+      if {abs($cell_slew - $slew) > 1e-6 * $slew} {
+        say "$name macro pin $pin_name slew [format %.4f $slew] ns in its library's measure, [format %.4f $cell_slew] ns at 20-80%"
+      }
     }
-    set slew [get_property $pin slew_max]
     incr checked
     lappend rows [list [expr {$slew / $limit}] $slew $limit $source $kind $pin_name]
   }
