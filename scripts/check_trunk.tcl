@@ -159,13 +159,59 @@ proc pin_distance {shape net} {
 }
 
 # The router narrows a wire to default width where it enters a cell pin (a
-# taper, with no rule on its path). A stub of at most 5 um that comes within
-# 2 um of a pin of its own net is counted and printed, and every other
-# narrow segment fails.
-set taper_reach [ord::microns_to_dbu 2.0]
+# taper, with no rule on its path). A narrow segment with no rule is a taper
+# if it is at most 5 um long and comes within 2 um of a pin of its own net,
+# or if no point of it lies farther than 2 um from a pin of its own net: the
+# second kind joins two pins whose access zones meet (the fourth pass had
+# one of 5.66 um between a leaf buffer's output and a clock gate's CLK pin
+# 2.2 um away in the next row, every point of it within 1.56 um of one of
+# the two pins). Tapers are counted and printed, and every other narrow
+# segment fails. TRUNK_TAPER_REACH_UM may tighten the 2 um, never loosen it.
+set reach_um 2.0
+if {[info exists ::env(TRUNK_TAPER_REACH_UM)] && $::env(TRUNK_TAPER_REACH_UM) ne ""} {
+  if {$::env(TRUNK_TAPER_REACH_UM) > $reach_um} {
+    fail "TRUNK_TAPER_REACH_UM = $::env(TRUNK_TAPER_REACH_UM) would loosen the check's $reach_um um"
+    exit 1
+  }
+  set reach_um $::env(TRUNK_TAPER_REACH_UM)
+}
+set taper_reach [ord::microns_to_dbu $reach_um]
 set taper_length [ord::microns_to_dbu 5.0]
 set tapers 0
+set joining_tapers 0
 set longest_taper 0
+
+# Farthest point of a segment's centre line from the nearest pin of its
+# net, sampled every 10 nm along it
+proc farthest_from_pins {shape net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set across_x [expr {[$shape getDX] < [$shape getDY]}]
+  set length [expr {max([$shape getDX], [$shape getDY])}]
+  set farthest 0
+  for {set step 0} {$step <= $length} {incr step 10} {
+    if {$across_x} {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {[$shape yMin] + $step}]
+    } else {
+      set x [expr {[$shape xMin] + $step}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    }
+    set nearest ""
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set distance [expr {max(max(0, $x0 - $x, $x - $x1), max(0, $y0 - $y, $y - $y1))}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  return $farthest
+}
 
 # each trunk net: its rule, then every wire segment
 set counts {}
@@ -201,6 +247,12 @@ dict for {net_name entry} $trunk {
       if {$width < $least && [$path cget -rule] eq "NULL" && $length <= $taper_length && [pin_distance $shape $net] <= $taper_reach} {
         incr tapers
         set longest_taper [expr {max($longest_taper, $length)}]
+      } elseif {$width < $least && [$path cget -rule] eq "NULL" && [farthest_from_pins $shape $net] <= $taper_reach} {
+        incr tapers
+        incr joining_tapers
+        set box "([ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]])"
+        puts "taper joining pins on $net_name: [$layer getName] at $box, [ord::dbu_to_microns $length] um, every point within [ord::dbu_to_microns [farthest_from_pins $shape $net]] um of a pin"
+        set longest_taper [expr {max($longest_taper, $length)}]
       } elseif {$width < $least} {
         incr narrow
         if {$narrow <= 3} {
@@ -230,7 +282,7 @@ dict for {net_name entry} $trunk {
 dict for {clock count} $counts {
   puts "$clock trunk nets: $count"
 }
-puts "pin tapers: $tapers narrow stubs within 2 um of a pin, longest [ord::dbu_to_microns $longest_taper] um"
+puts "pin tapers: $tapers narrow stubs within $reach_um um of a pin ($joining_tapers of them joining pins), longest [ord::dbu_to_microns $longest_taper] um"
 if {$failures > 0} {
   puts "check_trunk: $failures failed on $odb_file"
   exit 1

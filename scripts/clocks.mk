@@ -52,5 +52,5 @@ clock-trunk:
 	status=$$?; \
 	if [ $$status -eq 0 ] && ! grep -q "^PASS clock trunks" $(CLOCK_BUILD)/trunk.log; then status=2; fi; \
 	if [ $$status -ne 0 ]; then echo "FAIL clock-trunk ended with exit $$status" >> $(CLOCK_BUILD)/trunk.log; fi; \
-	grep -E "^(PASS|FAIL)|trunk nets|more narrow" $(CLOCK_BUILD)/trunk.log; \
+	grep -E "^(PASS|FAIL)|trunk nets|more narrow|pin tapers|taper joining" $(CLOCK_BUILD)/trunk.log; \
 	[ $$status -eq 0 ]
