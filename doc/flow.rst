@@ -501,6 +501,28 @@ pass). The rule is applied after the
 tree is built and again after the repairs at global route, since repair
 can split a clock net.
 
+The project's clock check (``scripts/check_clocks.tcl``, one session a
+mode and corner) reads the slew at every pin of each tree. The timer
+gives a pin's slew in the measure of the pin's own library: the standard
+cells state 20 to 80% of the swing, the pads 10 to 90%, and the SRAMs 30
+to 70% with a slew derate of 0.5, so an SRAM clock pin reads 4/3 of the
+same edge at a register beside it. The specification's 150 ps at the
+typical corner is read in the standard cells' measure, as the sign-off
+reads it at the register clock pins, and each library's thresholds are
+taken from its own Liberty file; Liberty's own limits are judged in the
+pin's measure. The fourth pass's ring bank 4 A_CLK read 0.171 ns in the
+SRAM's measure, which is 0.128 ns at 20 to 80% (the antenna cell on the
+same net, 24 um away, reads 0.128 ns).
+
+The trunk check (``scripts/check_trunk.tcl``) walks every register and
+SRAM clock pin back to its pad and fails on any trunk net without the
+rule, and on any default-width wire of a trunk net except the router's
+tapers at pins: a segment of at most 5 um that comes within 2 um of a pin
+of its net, or one whose every point lies within 2 um of a pin of its
+net. The second kind joins two pins whose access zones meet; the fourth
+pass had one, 5.66 um long, between a leaf buffer's output and a clock
+gate's clock pin 2.2 um away in the next row.
+
 Global route and scan shift
 ---------------------------
 
