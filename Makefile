@@ -17,12 +17,13 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # unit benches of the front end, lane, host port and reply path, BIST and TAP,
-# and the four-state chip check
+# the reset edges, and the four-state chip check
 unit:
 	$(MAKE) --no-print-directory -f tests/unit/front.mk front-all
 	$(MAKE) --no-print-directory -f tests/unit/lane.mk lane-test
 	$(MAKE) --no-print-directory -f tests/unit/host.mk host-test
 	$(MAKE) --no-print-directory -f tests/unit/test.mk test-unit
+	$(MAKE) --no-print-directory -f tests/unit/reset.mk reset-test
 	$(MAKE) --no-print-directory -f tests/xcheck/xcheck.mk xcheck
 
 # function checks of the sign-off tool: lock, design, bench, mutants

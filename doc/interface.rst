@@ -438,6 +438,15 @@ At the end of a run ``bist_done`` and STATUS.bist_done rise,
 STATUS.bist_fail shows whether any macro failed, and BIST_FAIL shows
 which.
 
+A JTAG start is ignored if the TCK falling edge of its Update-DR comes
+while rst_n is low, and it is always taken if that edge comes 100 ns or
+more after rst_n rises. A start in between may be dropped, and STATUS
+then reads 0, so a tester that starts BIST over JTAG after a reset
+waits 100 ns first. The start crosses from TCK to core_clk through a
+synchronizer, which makes the window depend on the clk phase (in RTL
+simulation, a start ran exactly when its edge came after the third clk
+rising edge after the rise of rst_n).
+
 Resets
 ------
 

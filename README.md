@@ -62,11 +62,13 @@ Known weaknesses of the tests, each explained in tb/README.rst: one
 mutant of each draw survives (the reply queue wrapper's inverted BIST
 compare, which only the unit bench's stuck-bit macro run catches, and a
 lane branch load enable that no input can show, by our reasoning, not
-by proof); the reset sweep cannot see a sample FIFO whose reset is
-lost; a JTAG BIST start whose toggle reaches the core in the first clk
-cycles after rst_n rises is not tried and, by our reading of the RTL,
-is dropped without a trace, which the interface document does not
-cover; scan capture cycles are not timed in any mode.
+by proof); the chip bench's reset sweep cannot see a sample FIFO whose
+reset is lost, which only the sample FIFO unit bench catches; a JTAG
+BIST start whose Update-DR comes within about three clk cycles of
+rst_n rising is dropped with STATUS left at 0, which the BIST start
+unit bench measures (earliest start taken 17.75 ns after the rise,
+latest dropped 24.0 ns) and the interface document now bounds (100 ns);
+scan capture cycles are not timed in any mode.
 
 The scan flush, MBIST and the four-state check on the final netlist,
 TopMetal2 spacing, the floorplan and scan checks on the final DEF and
