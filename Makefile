@@ -39,6 +39,7 @@ include tests/scan/scan.mk
 include tests/netlist/netlist.mk
 include scripts/clocks.mk
 include scripts/supply.mk
+include scripts/capture.mk
 
 # constraints and taps on the placed chip
 ci-early: ci-place
@@ -56,7 +57,7 @@ ci:
 # check runs, and the target fails if any of them fails.
 SIGNOFF_OUT := build/signoff/nkongsamba
 PROJECT_CHECKS := scan-flush netlist-mbist netlist-xcheck netlist-bist-activity netlist-workload-activity \
-  clock-check supply-check tm2-check final-floorplan-check final-scan-check bsdl-check
+  clock-check capture-check supply-check tm2-check final-floorplan-check final-scan-check bsdl-check
 FINAL_ACTIVITY := build/netlist/6_final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -526,12 +526,13 @@ Known limits and open items
      - 200 ppm
      - release_1_0 sign-off (bench ppm_fast, ppm_slow), 47f5837
    * - Capture cycles in scan test (test_mode high, scan_en low) are
-       timed in no mode. Paths from the sample clock tree to the core
-       tree then share clk, and no hold check covers the difference
-       between the trees
-     - mean arrivals 2.36 ns (core) and 1.54 ns (sample) at the slow
-       corner
-     - release_1_0 sign-off, 47f5837
+       timed in no sign-off mode. The project's capture check times
+       them at the tester's 40 ns clk on the final layout, where the
+       sample tree's registers share clk with the core's. Setup and
+       hold are met at the slow and fast corners
+     - hold +0.065 ns (fast), setup +5.776 ns (slow)
+     - capture-check on the fourth pass layout (rebuilt unchanged by
+       closure_run)
    * - SCLK to spi_miso delay derived, not timed
      - about 36 ns
      - this page

@@ -392,8 +392,8 @@ Scan test runs with ``test_mode`` high for the whole test. In shift
 mode (``scan_en`` high) the clk pad clocks every core register, the
 sample clock included, at 25 MHz, and the registers form four chains
 from ``smp_data[i]`` to ``rpl_data[i]``, i = 0 to 3. Capture cycles
-take ``scan_en`` low. The TAP and the boundary register are not on the
-chains.
+take ``scan_en`` low and keep the shift waveform and its 40 ns period.
+The TAP and the boundary register are not on the chains.
 
 The tester's shift waveform counts from the rising edge of the clk pad.
 

@@ -68,7 +68,8 @@ BIST start whose Update-DR comes within about three clk cycles of
 rst_n rising is dropped with STATUS left at 0, which the BIST start
 unit bench measures (earliest start taken 17.75 ns after the rise,
 latest dropped 24.0 ns) and the interface document now bounds (100 ns);
-scan capture cycles are not timed in any mode.
+scan capture is timed by the project's capture check (at the tester's
+40 ns period), not by a sign-off mode.
 
 The scan flush, MBIST and the four-state check on the final netlist,
 TopMetal2 spacing, the floorplan and scan checks on the final DEF and
@@ -167,7 +168,8 @@ changed), runs `signoff run signoff/nkongsamba.toml`, and then the
 project's own checks on the final netlist and layout: the scan flush
 (`scan-flush`), MBIST and the four-state check (`netlist-mbist`,
 `netlist-xcheck`), clock insertion, skew, slew and trunk width
-(`clock-check`), IR drop and current density on both activity sets
+(`clock-check`), scan capture timing at the tester's 40 ns clk with
+scan_en low (`capture-check`), IR drop and current density on both activity sets
 (`supply-check`), TopMetal2 spacing (`tm2-check`), and the floorplan and
 scan checks on the final DEF, and the BSDL against a TAP probe of the
 RTL and the bench's jtag run (`bsdl-check`). It takes about three hours
