@@ -535,6 +535,76 @@ again and writes the functional slack on the same route
 (``reports/shift_func_tns.txt``), so that a shift repair that costs setup
 shows up before detailed routing.
 
+ECO on the routed chip
+----------------------
+
+The ECO stage repairs the routed chip on extracted parasitics and routes
+the changes incrementally into ``results/5_3_eco.odb``, which the final
+stage reads. It is there for the misses that only extraction shows: the
+closure run found ring bank 7's read register rd_data[6] driving 321.7 fF
+at the slow corner against the flop's 300 fF, 556 um of unbuffered wire
+that the flow's estimate had kept inside its 20% margin. We
+extract ``5_route.odb`` with the kit's OpenRCX rules in a session of its
+own (``flow/eco_extract.tcl``), which writes the slow and fast SPEF with
+the capacitance scaled by 1.12 and 0.88. ``flow/eco.tcl`` then reads the
+untouched database with those files. It splits clock nets with more than
+eight loads, repairs slew, load and fanout, then setup and hold, with the
+pad path and SRAM hold margins of the other stages, and legalizes. Every
+net whose pins changed or moved is routed again, and so is every trunk
+net. Antennas are repaired as in the route stage.
+
+Extraction must never run in the session that routes. It rewrites every
+wire of the database, which drops the router's 96,580 patches and ends
+some wires at SRAM and pad pins with a bend just before an extended end
+point. The router reads that last step as a diagonal wire. With the
+unchanged routed chip extracted in the routing session, it stopped in its
+first iteration with 38 DRT-1010 errors (non-orthogonal wire) on 34 nets,
+33 of them at SRAM pins and one at the bist_done pad. The trunk nets are
+routed again because the router reads their wires back from the database
+with 10,277 violations at their pins, nearly all spacing, and a second
+iteration left them unchanged. Routed from their guides, the same nets
+came out clean.
+
+On the closure run's routed chip the stage took 14 minutes at eight
+threads, after 22 s of extraction (25 minutes at four threads, with the
+same result). It added 6 clock split buffers, 14 repair buffers and
+102 hold buffers, resized 4 cells, and routed 2,433 nets again (1,710 of
+them trunk nets that the edits left alone). Detailed routing ended with 0
+violations. The antenna check then found 3 nets, which took 5 diodes, and
+the second routing round ended with 0 violations and 0 antenna
+violations. The table compares the flow's timing before the ECO and after
+it, each on its own extraction. Setup includes the 0.3 ns margin on the
+output pads, and hold includes the SRAM clock pins' extra uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``5_route.odb``
+     - ``5_3_eco.odb``
+   * - Setup, worst (spi_miso)
+     - -0.109 ns
+     - +0.058 ns
+   * - Setup, core_clk registers
+     - +0.275 ns
+     - +0.283 ns
+   * - Hold, worst (reply queue inputs)
+     - -0.040 ns
+     - +0.021 ns
+   * - Pins over the fanout limit of 8
+     - 11
+     - 0
+   * - Trunk check
+     - pass
+     - pass
+
+The sign-off command was run on the final database built from this ECO
+(run record eco_trial). Setup is +0.324 ns at the slow corner, hold
++0.090 ns in every mode, shift included, and rd_data[6] is no longer
+over. The only misses were the two tri-state pads' capacitance and the
+record of the endpoints that exceptions cover (19,712 against the 19,708
+recorded), which the next run with ``--record`` renews.
+
 Supply current density
 ----------------------
 

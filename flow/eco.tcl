@@ -16,27 +16,14 @@ set block [ord::get_db_block]
 
 # as in the global route stage, the reply pads are left to sign-off
 set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+set_pad_path_margin
 
-# Parasitics from the kit's extraction rules, with the cut resistances of
-# the technology LEF. The slow and fast corners scale the capacitance by
-# 1.12 and 0.88, as the sign-off does.
-foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 single_model
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $results/5_3_eco_extracted.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set in [open $results/5_3_eco_extracted.spef]
-  set out [open $results/5_3_eco_$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT } $line]} {
-      set line "*C_UNIT $scale PF"
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
+# Parasitics come from flow/eco_extract.tcl, run before this script on the
+# same database. Extraction rewrites every wire. It drops the router's
+# patches and ends some wires at SRAM and pad pins with a bend just before
+# an extended end point, which detailed_route rejects as a diagonal
+# (DRT-1010). It therefore never runs in the session that routes.
+foreach corner {slow fast} {
   read_spef -corner $corner $results/5_3_eco_$corner.spef
 }
 
@@ -98,30 +85,43 @@ foreach net [$block getNets] {
 utl::info FLW 70 "$split clock fanout buffers"
 
 # Data nets over the limit, antenna diodes counted, and the last setup misses
+unset_case_analysis [get_ports scan_en]
 repair_design_margined
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect
 
-# Wires of every net whose pins changed or moved are routed again.
+# Wires of every net whose pins changed or moved are routed again, and so
+# are those of every trunk net. Read back from the database, the trunk
+# wires gave the router 10,277 violations at their pins (nearly all of
+# them spacing) on the unchanged routed chip, and a second iteration left
+# them as they were. Routed afresh from their guides, the same nets came
+# out clean.
+apply_trunk_rule $reports/clock_trunk_nets_eco.txt
 set rerouted 0
+set trunk 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} continue
+  set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]}]
+  if {!$touched && [$net getNonDefaultRule] eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr rerouted
+  if {!$touched} {
+    incr trunk
+  }
 }
-utl::info FLW 71 "$rerouted nets to route again"
-apply_trunk_rule $reports/clock_trunk_nets_eco.txt
+utl::info FLW 71 "$rerouted nets to route again, $trunk of them trunk nets that the edits left alone"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/eco_antennas_$round.txt] > 0 && $round < 3} {

@@ -50,7 +50,7 @@ $(eval $(call stage_stamp,cts,flow/lib.tcl flow/cts.tcl constraints/func.sdc con
 $(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,shift,flow/lib.tcl flow/shift_hold.tcl flow/func_report.tcl constraints/shift.sdc constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
@@ -84,14 +84,13 @@ $(FLOW_RESULTS)/5_2_shift.odb: $(FLOW_RESULTS)/5_1_groute.odb $(FLOW_STAMPS)/shi
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_shift.odb $(FLOW_STAMPS)/route.sha
 	$(OPENROAD) flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 
-# ECO on the routed chip, on extracted parasitics. It is not yet part of the
-# chain to the final database: its detailed route stops with DRT-1010
-# (run record third_pass).
+# ECO on the routed chip, on parasitics extracted in a session of their own
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
+	$(OPENROAD) flow/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/eco_before.txt | head -2
 
-$(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FINAL_ODB): $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 
 # layout picture of the latest database, for the run records; a palette keeps it small
