@@ -281,3 +281,23 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC, LVS and antenna pass)
      - unchanged
+   * - closure_run, sign-off
+     - 7fb17c4, clean clone, ``make signoff`` (the fourth pass's layout,
+       rebuilt identically)
+     - GDS, sign-off, project checks
+     - +0.228 (func, bist); jtag +0.319
+     - 0
+     - +0.095
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,112,824 um2 (signoff cell_area_um2)
+   * - eco_trial
+     - the current flow with the ECO stage, on closure_run's routed
+       database, development build
+     - ECO, GDS, sign-off, project checks
+     - +0.324 (func, bist, jtag)
+     - 0
+     - +0.090
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,114,807 um2 (signoff cell_area_um2)

@@ -124,7 +124,14 @@ figures now in runs/signoff.csv. The misses:
   fail rule/M3Fil.h: 1 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
     window_bbox_um    : (1200.000,1200.000) - (2000.000,2000.000)
     ratio_percent     : 24.963
-  capacitance/func/slow_1p08V_125C: 2 pins over; worst u_pad_jtag_tdo/pad 1.025e+04 fF (at most 1e+04) [open]
+  capacitance/func/slow_1p08V_125C: 3 pins over; worst u_pad_jtag_tdo/pad 1.025e+04 fF (at most 1e+04), u_pad_spi_miso/pad 1.025e+04 fF (at most 1e+04) [open]
+
+This record first quoted the slow-corner item as "2 pins over", from an
+older log. The run's own log reads 3, and the third pin is ring bank 7's
+read register rd_data[6] at 321.7 fF against its 300 fF (see the closure
+run's record). The pending row for the pads covered every capacitance
+item, so it hid that pin, and the electrical row was open, not open for
+the pads alone.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +150,9 @@ figures now in runs/signoff.csv. The misses:
      - none
    * - electrical, capacitance
      - 2 pins, the tri-state pads at 10.25 pF
-     - the same 2 pins (open, a fact of the kit)
+     - the same 2 pins (open, a fact of the kit), and at the slow corner
+       ring bank 7's rd_data[6] at 321.7 fF of 300, hidden by the pads'
+       pending row
    * - clocks (sign-off), slew at typical
      - 106.7 ps
      - 127.1 ps at 9,239 register clock pins
