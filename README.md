@@ -167,11 +167,12 @@ project's own checks on the final netlist and layout: the scan flush
 (`scan-flush`), MBIST and the four-state check (`netlist-mbist`,
 `netlist-xcheck`), clock insertion, skew, slew and trunk width
 (`clock-check`), scan capture timing at the tester's 40 ns clk with
-scan_en low (`capture-check`), IR drop and current density on both activity sets
-(`supply-check`), TopMetal2 spacing (`tm2-check`), and the floorplan and
-scan checks on the final DEF, and the BSDL against a TAP probe of the
-RTL and the bench's jtag run (`bsdl-check`). It takes about three hours
-and is not part of CI; it fails if any of them fails.
+scan_en low (`capture-check`), IR drop and current density on both
+activity sets (`supply-check`), TopMetal2 spacing (`tm2-check`), and
+the floorplan and scan checks on the final DEF, and the BSDL against a
+TAP probe of the RTL and the bench's jtag run (`bsdl-check`). It takes
+about three and a half hours and is not part of CI; it fails if any of
+them fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
     make views
