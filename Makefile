@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/nkongsamba.toml
 JOBS ?= 4
 
-.PHONY: all cases test-model unit ci ci-checks ci-function ci-early signoff final-floorplan-check final-scan-check clean
+.PHONY: all cases test-model unit formal-level ci ci-checks ci-function ci-early signoff final-floorplan-check final-scan-check clean
 
 all: ci
 
@@ -17,7 +17,7 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # unit benches of the front end, lane, host port and reply path, BIST and TAP,
-# the reset edges, and the four-state chip check
+# the reset edges, the four-state chip check and the lane's level proof
 unit:
 	$(MAKE) --no-print-directory -f tests/unit/front.mk front-all
 	$(MAKE) --no-print-directory -f tests/unit/lane.mk lane-test
@@ -25,6 +25,12 @@ unit:
 	$(MAKE) --no-print-directory -f tests/unit/test.mk test-unit
 	$(MAKE) --no-print-directory -f tests/unit/reset.mk reset-test
 	$(MAKE) --no-print-directory -f tests/xcheck/xcheck.mk xcheck
+	$(MAKE) --no-print-directory formal-level
+
+# unbounded proof that the branch unit's level A mutant changes no lane
+# output, and the same miter's counterexample on a level A that takes LB
+formal-level:
+	$(MAKE) --no-print-directory -f tests/unit/formal.mk formal-level
 
 # function checks of the sign-off tool: lock, design, bench, mutants
 ci-function:

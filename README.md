@@ -144,16 +144,16 @@ development build, then `signoff run` and the project's checks.
 The build needs the installed IHP SG13G2 kit ($PDK_ROOT), Yosys with
 read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts ($FLOW_HOME, for
 the kit's wire models and bond pad), KLayout, Verilator, Icarus Verilog,
-Python 3 with numpy and pytest, and the `signoff` command, which is the
-project's sign-off. `make bsdl-parse` also reads the BSDL file with
+Python 3 with numpy and pytest, SymbiYosys with the Yices solver, and the
+`signoff` command, which is the project's sign-off. `make bsdl-parse` also reads the BSDL file with
 UrJTAG (Debian package urjtag); no other target needs it.
 
 ## Test command
 
     make ci
 
-This runs the model's tests, the unit benches and the four-state chip
-check, a check that the pad list page is current (`pads-check`),
+This runs the model's tests, the unit benches, the four-state chip
+check, the lane's level proof (`formal-level`, below), a check that the pad list page is current (`pads-check`),
 `signoff run signoff/nkongsamba.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with its
 constraint, supply, floorplan and scan checks, and `signoff run --early`
@@ -174,6 +174,13 @@ TAP probe of the RTL and the bench's jtag run (`bsdl-check`). It takes
 about three and a half hours and is not part of CI; it fails if any of
 them fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
+
+    make formal-level
+
+proves that the branch unit's level_a mutant, a survivor of the sign-off
+mutant check, changes no output of the lane, and shows that the same
+miter finds a level_a that takes LB (tb/README.rst, Results). `make unit`
+runs it, and it takes 5 to 7 minutes on one thread.
 
     make views
 
