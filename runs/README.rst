@@ -301,3 +301,13 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC, LVS and antenna pass)
      - cells 1,114,807 um2 (signoff cell_area_um2)
+   * - release_run
+     - 772f141, clean clone, ``make signoff SIGNOFF_FLAGS=--record``
+       (eco_trial's database, rebuilt identically)
+     - GDS, sign-off, project checks
+     - +0.324 (func, bist, jtag)
+     - 0
+     - +0.090
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,114,807 um2 (signoff cell_area_um2)

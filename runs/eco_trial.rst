@@ -7,8 +7,9 @@ that run's build folder, so only the ECO, final and GDS stages ran),
 followed by the sign-off command on 8 jobs and the project's checks. It
 is not a clean-checkout run. The flow's stages are repeatable at a fixed
 thread count, and the closure run rebuilt the fourth pass exactly, so a
-clean run of this flow is expected to give this layout, but none was
-made. The ECO stage took 14 minutes at 8 threads, the sign-off command
+clean run of this flow was expected to give this layout. The release
+run (runs/release_run.rst) is that run, and it gave this database
+exactly. The ECO stage took 14 minutes at 8 threads, the sign-off command
 76 minutes.
 
 .. image:: eco_trial.png

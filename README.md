@@ -10,11 +10,11 @@ records on an 8-bit reply bus. The chip is a flat IHP SG13G2 design with
 lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
-This is version 1.0 with four layout passes after it. The last clean
-checkout run is the closure run of commit 7fb17c4 (runs/closure_run.rst),
-which rebuilt the fourth pass's layout exactly. The flow now ends with an
-ECO stage, and its layout was run through sign-off from a development
-build only (runs/eco_trial.rst). Each figure in the table names its run.
+This is version 1.0 with four layout passes and an ECO stage after it.
+The last clean-checkout run is the release run of commit 772f141
+(runs/release_run.rst), the first with the ECO stage in the chain. It
+rebuilt the ECO trial's database exactly. Each figure in the table names
+its run.
 
 ![Routed chip after the ECO stage: ring field west, lane memory north, reply queue south-east](runs/eco_trial.png)
 
@@ -22,57 +22,50 @@ build only (runs/eco_trial.rst). Each figure in the table names its run.
 
 The chip is **not signed off**.
 
-- closure run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone
-  of 7fb17c4): SIGNOFF OPEN, 27 passed, electrical open, and every
-  project check passed. The open electrical row hid a real miss. The
-  pending row for the two tri-state pads covered every capacitance item,
-  and at the slow corner each mode also reads ring bank 7's read register
-  rd_data[6] at 321.7 fF against the flop's 300 fF (556 um of unbuffered
-  wire to the lane). The fourth pass had the same pin, and its record
-  first said two pins. With the pending row narrowed to the corners where
-  the pads are the only pins over, `signoff run --only electrical` on
-  that database fails.
-- ECO trial (the current flow, whose ECO stage buffers that net among
-  others, on the closure run's routed database): 28 passed, electrical
-  failed on the two pads alone at the slow corner (the pending row of
-  that moment left the slow corner out; it covers every corner again),
-  and record failed because the ECO's layout has 19,712 endpoints under
-  exceptions against the 19,708 in runs/signoff.csv. Setup +0.324 ns,
-  hold +0.090 ns, DRC, LVS and antenna pass, and every project check
-  passes. No clean-checkout run of this flow has been made, and
-  runs/signoff.csv still holds the closure run's figures.
-- electrical, open: the two tri-state output pads at 10.25 pF, the
-  board's 10 pF plus the pad's own 0.249 pF, beyond the 10 pF end of
-  every tri-state pad table in the kit (signoff/pending).
+- release run (`make signoff SIGNOFF_FLAGS=--record` from a clean clone
+  of 772f141): SIGNOFF OPEN, 27 passed, electrical open, and every
+  project check passed. The only items that are not a pass are the 12
+  capacitance items (four modes, three corners), and each reads the two
+  tri-state output pads alone. runs/signoff.csv holds this run's
+  figures.
+- electrical, open: jtag_tdo and spi_miso at 10.25 pF, the board's 10 pF
+  plus the pad's own 0.249 pF, beyond the 10 pF end of every tri-state
+  pad table in the kit (signoff/pending). The bond pad abuts the pad and
+  the net has no routed wire, so nothing in the layout can be shortened.
+- The closure run before it (7fb17c4) had a third pin hidden under that
+  row: ring bank 7's rd_data[6] at 321.7 fF of 300 at the slow corner.
+  The ECO stage buffers it.
 
-The project's clock check now reads the specification's 150 ps clock
-pin limit in the standard cells' 20 to 80% measure. The timer gives an
-SRAM pin's slew in the SRAM library's 30 to 70% with a derate of 0.5,
-so ring bank 4's A_CLK read 0.171 ns for an edge of 0.128 ns. The trunk
-check takes a default-width wire whose every point lies within 2 um of
-a pin of its net for a pin taper, and the fourth pass's 5.66 um stub
-between a leaf buffer and a clock gate 2.2 um away is one (doc/flow.rst,
-Clock tree). The scan capture check times capture cycles at the
-tester's 40 ns clk with scan_en low.
+The commits after 772f141 change tests and documents only, not the RTL,
+the constraints or the flow.
 
-Known weaknesses of the tests, each explained in tb/README.rst: one
-mutant of each draw survives (the reply queue wrapper's inverted BIST
-compare, which only the unit bench's stuck-bit macro run catches, and a
-lane branch load enable that no input can show, by our reasoning, not
-by proof); the chip bench's reset sweep cannot see a sample FIFO whose
-reset is lost, which only the sample FIFO unit bench catches; a JTAG
-BIST start whose Update-DR comes within about three clk cycles of
-rst_n rising is dropped with STATUS left at 0, which the BIST start
-unit bench measures (earliest start taken 17.75 ns after the rise,
-latest dropped 24.0 ns) and the interface document now bounds (100 ns);
-scan capture is timed by the project's capture check (at the tester's
-40 ns period), not by a sign-off mode.
+The project's clock check reads the specification's 150 ps clock pin
+limit in the standard cells' 20 to 80% measure. The timer gives an SRAM
+pin's slew in the SRAM library's 30 to 70% with a derate of 0.5, so
+ring bank 4's A_CLK read 0.171 ns for an edge of 0.128 ns. The trunk
+check takes a default-width wire whose every point lies within 2 um of a
+pin of its net for a pin taper (doc/flow.rst, Clock tree). The scan
+capture check times capture cycles at the tester's 40 ns clk with
+scan_en low.
 
-The scan flush, MBIST and the four-state check on the final netlist,
-the clock, capture and supply checks, TopMetal2 spacing, the floorplan
-and scan checks on the final DEF and the BSDL check (37 of 37) pass in
-both runs (the capture check was run by itself on the closure run's
-database, since it was added while that run was under way).
+Known weaknesses of the tests, each explained in tb/README.rst:
+
+- The sign-off mutant check leaves one survivor in each draw. The reply
+  queue wrapper's inverted BIST compare shows only with a faulty macro,
+  which only the unit bench's stuck-bit macro run gives. The branch
+  unit's level_a load enable stays a survivor in the sign-off count,
+  since the sign-off's proof does not finish on the whole chip, but
+  `make formal-level` proves at the lane level that it changes no
+  output.
+- The chip bench's reset sweep cannot see a sample FIFO whose reset is
+  lost. Only the sample FIFO unit bench catches it.
+- A JTAG BIST start whose Update-DR comes within about three clk cycles
+  of rst_n rising is dropped with STATUS left at 0. The BIST start unit
+  bench measures it (earliest start taken 17.75 ns after the rise,
+  latest dropped 24.0 ns), and the interface document bounds it
+  (100 ns).
+- Scan capture is timed by the project's capture check (at the tester's
+  40 ns period), not by a sign-off mode.
 
 RTL freeze was declared on d835ec2 with the outline below. Three RTL
 changes follow it, each for a report that its commit names: the lane's
@@ -84,7 +77,7 @@ pair and 1,086 cycles of latency, as before.
 
 The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
-52% of the core. The closure run fills 56.0% of it (so does the ECO trial): the ring's write
+52% of the core. The release run fills 56.0% of it: the ring's write
 registers, the equal registers that synthesis now keeps, the gate clones
 that the clock slew needs and the repair margins added about 140,000 um2
 over the plan (doc/flow.rst, Core size). The outline stays as frozen.
@@ -94,36 +87,35 @@ with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "closure_run" is the clean-checkout run of 7fb17c4
-(`make signoff SIGNOFF_FLAGS=--record`); "eco_trial" is the current
-flow's ECO, final and GDS stages on that run's routed database, in a
-development build, then `signoff run` and the project's checks.
+at every corner. "release_run" is the clean-checkout run of 772f141
+(`make signoff SIGNOFF_FLAGS=--record`), with the sign-off command and
+the project's checks on its final database.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: closure_run +0.228 ns (func, bist), +0.319 ns (jtag), +5.821 ns (shift); eco_trial +0.324 ns (func, bist, jtag), +5.792 ns (shift) | closure_run, 7fb17c4; eco_trial |
-| Hold at every corner, every mode | slack >= 0 | met: closure_run +0.095 ns, eco_trial +0.090 ns (fast corner) | closure_run, 7fb17c4; eco_trial |
-| Logic cells (buffers and ties aside) | about 32,000 | 33,973 (9,235 registers) | closure_run, 7fb17c4 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.324 ns (func, bist, jtag), +5.792 ns (shift) | release_run, 772f141 |
+| Hold at every corner, every mode | slack >= 0 | met: +0.090 ns (fast corner) | release_run, 772f141 |
+| Logic cells (buffers and ties aside) | about 32,000 | 33,973 (9,235 registers) | release_run, 772f141 |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | 56.0% in both (cells 1,112,824 and 1,114,807 um2, macros 881,590 um2); the check allows 5 points | closure_run, 7fb17c4; eco_trial |
-| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | closure_run, 7fb17c4 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | closure_run bench, 7fb17c4 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | closure_run bench, 7fb17c4 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.9 mV) at BIST's 133.3 mW; supply check 0.753% worst (VSS, workload scaled to 1.25 times the BIST peak); eco_trial the same to 0.01 | closure_run sign-off and supply-check, 7fb17c4; eco_trial |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 38.5% (Metal1, workload), 30.2% (Metal1, BIST); eco_trial 38.6%; the derating is derived in doc/flow.rst (Supply current density) | closure_run supply-check, 7fb17c4; eco_trial |
+| Core utilization, fixed at freeze | 52% | 56.0% (cells 1,114,807 um2, macros 881,590 um2); the check allows 5 points | release_run, 772f141 |
+| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release_run, 772f141 |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release_run bench, 772f141 |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release_run bench, 772f141 |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.87 mV, VSS) at BIST's 133.4 mW; supply check 0.753% worst (VSS, workload scaled to 1.25 times the BIST peak) | release_run sign-off and supply-check, 772f141 |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 38.6% (Metal1, workload), 30.3% (Metal1, BIST); the derating is derived in doc/flow.rst (Supply current density) | release_run supply-check, 772f141 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
-| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | closure_run tm2-check, 7fb17c4; eco_trial |
-| Clock insertion delay, pad included | 3.5 ns | core_clk 2.699 ns, smp_clk 1.717 ns (eco_trial 2.730 and 1.718) | closure_run clock-check, 7fb17c4; eco_trial |
-| Clock skew | 0.6 ns | core_clk 0.383 ns, smp_clk 0.088 ns (eco_trial 0.390 and 0.083) over the sinks' late arrivals | closure_run clock-check, 7fb17c4; eco_trial |
-| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,714); 7,866 pin tapers, one of them 5.66 um between two pins and within 1.56 um of them | closure_run clock-check, 7fb17c4 |
-| Clock pin slew at typical | 150 ps | sign-off 127.1 ps worst at 9,239 register clock pins; the project's check, at every tree pin, 130 ps at 20 to 80% (ring bank 4's A_CLK 128 ps) | closure_run sign-off and clock-check, 7fb17c4 |
-| Slew, capacitance, fanout | Liberty limits | slew and fanout met; closure_run: 2 tri-state pads at 10.25 pF (pending) and ring bank 7's rd_data[6] at 321.7 fF of 300 (slow corner, a miss); eco_trial: the 2 pads only | closure_run sign-off, 7fb17c4; eco_trial |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,281 to 2,282 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +5.776 ns, hold +0.065 ns | closure_run scan-flush and capture-check, 7fb17c4 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | closure_run netlist-mbist and netlist-xcheck, 7fb17c4; eco_trial |
-| Layout against RTL and against synthesis | proved equal | both pass; 7 of 9,340 register next states rest on 64 random runs of 20,000 cycles, with no difference | closure_run sign-off, 7fb17c4; eco_trial |
-| DRC and LVS | no violation, no waiver | pass in both | closure_run sign-off, 7fb17c4; eco_trial |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.0% and 98.8%; 29 of 30 and 19 of 20 | closure_run sign-off, 7fb17c4 |
-| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | closure_run bsdl-check, 7fb17c4; eco_trial |
+| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release_run tm2-check, 772f141 |
+| Clock insertion delay, pad included | 3.5 ns | core_clk 2.730 ns, smp_clk 1.718 ns | release_run clock-check, 772f141 |
+| Clock skew | 0.6 ns | core_clk 0.390 ns, smp_clk 0.083 ns over the sinks' late arrivals | release_run clock-check, 772f141 |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,717); 8,069 pin tapers, two of them joining pins (5.66 and 5.24 um, every point within 1.56 and 1.35 um of a pin) | release_run clock-check, 772f141 |
+| Clock pin slew at typical | 150 ps | sign-off 127.1 ps worst at 9,239 register clock pins; the project's check, at every tree pin, 130 ps at 20 to 80% | release_run sign-off and clock-check, 772f141 |
+| Slew, capacitance, fanout | Liberty limits | slew and fanout met; capacitance met but for the 2 tri-state pads at 10.25 pF (pending, a fact of the kit) | release_run sign-off, 772f141 |
+| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,281 to 2,282 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +5.746 ns, hold +0.061 ns | release_run scan-flush and capture-check, 772f141 |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | release_run netlist-mbist and netlist-xcheck, 772f141 |
+| Layout against RTL and against synthesis | proved equal | both pass; 7 of 9,340 register next states rest on 64 random runs of 20,000 cycles, with no difference | release_run sign-off, 772f141 |
+| DRC and LVS | no violation, no waiver | pass | release_run sign-off, 772f141 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.0% and 98.8%; 29 of 30 and 19 of 20 | release_run sign-off, 772f141 |
+| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release_run bsdl-check, 772f141 |
 
 ## Layout of the repository
 
