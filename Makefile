@@ -74,7 +74,6 @@ signoff:
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	    SUPPLY_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	    WORKLOAD_ACTIVITY=$(FINAL_ACTIVITY)/workload.vcd BIST_ACTIVITY=$(FINAL_ACTIVITY)/bist.vcd \
 	    || { echo "project check $$check fails"; status=1; }; \
 	done; \

@@ -69,8 +69,10 @@ if {$step eq "analyze"} {
     }
   }
 
-  # typical corner, as the sign-off power check
-  foreach lib [env_or_fail TYP_LIBS] {
+  # one corner a session, so that no corner's delays reach another's power
+  set corner [env_or_fail SUPPLY_CORNER]
+  set libs [env_or_fail SUPPLY_LIBS]
+  foreach lib $libs {
     read_liberty $lib
   }
   read_db $odb
@@ -177,11 +179,11 @@ if {$step eq "analyze"} {
   }
 
   set volts 0
-  foreach lib [env_or_fail TYP_LIBS] {
+  foreach lib $libs {
     if {[string match *stdcell* $lib] && [regexp {nom_voltage\s*:\s*([\d.]+)} [read_dict $lib] -> volts]} break
   }
   if {$volts <= 0} {
-    fail "supply $set_name: the typical standard cell Liberty gives no nom_voltage"
+    fail "supply $set_name: the $corner standard cell Liberty gives no nom_voltage"
   }
   set_pdnsim_net_voltage -net VDD -voltage $volts
   set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -191,7 +193,7 @@ if {$step eq "analyze"} {
   set bucket [expr {25 * $dbu}]
   set via_reach [expr {5 * $dbu}]
   set summary [dict create set $set_name odb $odb source $source parasitics $parasitics \
-    total_w $total pad_w $pads volts $volts]
+    total_w $total pad_w $pads volts $volts corner $corner]
 
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -525,37 +527,40 @@ if {$step ne "judge"} {
   fail "supply: SUPPLY_STEP is $step, not analyze or judge"
 }
 
-# Judge: both sets at 1.25 times the larger total. Static drop and currents
-# are linear in the load, so one solve a set serves any scale.
+# Judge: every run at 1.25 times the largest supply current of any set at
+# any corner. Static drop and currents are linear in the load, so one solve
+# a run serves any scale.
 set sets [env_or_fail SUPPLY_SETS]
 set results {}
 foreach set_name $sets {
   dict set results $set_name [read_dict [file join $build $set_name summary.tcl]]
 }
-set peak_w 0.0
+set peak_a 0.0
 set peak_set ""
 dict for {set_name result} $results {
   set watts [dict get $result total_w]
-  puts [format "INFO power %s: %.2f mW total, %.2f mW in the pads, typical corner, %s, parasitics %s, on %s" \
-    $set_name [expr {1e3 * $watts}] [expr {1e3 * [dict get $result pad_w]}] [dict get $result source] \
-    [dict get $result parasitics] [dict get $result odb]]
-  if {$watts > $peak_w} {
-    set peak_w $watts
+  set amps [expr {$watts / [dict get $result volts]}]
+  puts [format "INFO power %s: %.2f mW total, %.2f mW in the pads, %.2f mA at %.2f V, %s corner, %s, parasitics %s, on %s" \
+    $set_name [expr {1e3 * $watts}] [expr {1e3 * [dict get $result pad_w]}] [expr {1e3 * $amps}] \
+    [dict get $result volts] [dict get $result corner] [dict get $result source] [dict get $result parasitics] \
+    [dict get $result odb]]
+  if {$amps > $peak_a} {
+    set peak_a $amps
     set peak_set $set_name
   }
 }
 dict for {set_name result} $results {
   if {$set_name ne $peak_set} {
-    puts [format "INFO peak: %s draws %.1f%% more than %s" $peak_set \
-      [expr {100.0 * ($peak_w / [dict get $result total_w] - 1)}] $set_name]
+    puts [format "INFO peak: %s draws %.1f%% more current than %s" $peak_set \
+      [expr {100.0 * ($peak_a * [dict get $result volts] / [dict get $result total_w] - 1)}] $set_name]
   }
 }
 
-# Each set is scaled by its total, pads included, so that the chip draws
-# 1.25 times the peak. The grid itself carries the total less the pads.
+# Each run is scaled by its own current, pads included, so that the chip
+# draws 1.25 times the peak. The grid itself carries the total less the pads.
 set failed 0
 dict for {set_name result} $results {
-  set scale [expr {$margin * $peak_w / [dict get $result total_w]}]
+  set scale [expr {$margin * $peak_a * [dict get $result volts] / [dict get $result total_w]}]
   set volts [dict get $result volts]
   set tag [format "%s x%.3f, %s" $set_name $scale [dict get $result source]]
   foreach net_name {VDD VSS} {
@@ -608,5 +613,5 @@ if {$failed} {
   puts "FAIL supply: $failed targets missed"
   exit 1
 }
-puts "PASS supply: every target met on [llength $sets] activity sets"
+puts "PASS supply: every target met on [llength $sets] runs"
 exit 0
