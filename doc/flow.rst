@@ -603,7 +603,52 @@ The sign-off command was run on the final database built from this ECO
 +0.090 ns in every mode, shift included, and rd_data[6] is no longer
 over. The only misses were the two tri-state pads' capacitance and the
 record of the endpoints that exceptions cover (19,712 against the 19,708
-recorded), which the next run with ``--record`` renews.
+recorded). The release run, a clean checkout of the flow with this
+stage, rebuilt the same database and renewed the record.
+
+Peak load and its corner
+------------------------
+
+The specification takes the drop and current density limits at 1.25
+times the peak load, the larger of the collision workload and memory
+BIST. Sign-off's power and drop checks take their power at the typical
+corner, on the BIST run. The supply check (``scripts/check_supply.tcl``)
+runs both activity sets at all three corners instead, each in an
+OpenROAD session of its own with that corner's Liberty files, sign-off's
+extracted SPEF for the corner, and the gate-level VCD of the run. On the
+release run's database (supply check of 5062e62) it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Workload
+     - BIST
+   * - slow (1.08 V, 125 C)
+     - 87.3 mW, 80.8 mA
+     - 102.9 mW, 95.3 mA
+   * - typical (1.20 V, 25 C)
+     - 108.0 mW, 90.0 mA
+     - 136.0 mW, 113.3 mA
+   * - fast (1.32 V, -40 C)
+     - 132.0 mW, 100.0 mA
+     - 168.8 mW, 127.9 mA
+
+The currents are total power over the corner's supply, pads included.
+BIST at the fast corner draws the most, 12.8% more than at the typical
+corner. The energy of a transition grows about as the square of the
+supply, so the fast corner's 168.8 mW is 1.24 times the typical
+corner's, where (1.32 / 1.20)^2 is 1.21. Leakage is 0.08 mW at the slow
+corner's 125 C and does not change the order.
+
+So the check scales every run to 1.25 times that current, 159.8 mA, and
+gives the drop in percent of each run's own supply voltage. Drop and
+density are linear in the load, so one solve a run serves. The slow
+corner's runs, which carry the fast corner's current on a 1.08 V supply,
+give the worst drop, 0.945% on VSS (BIST, scaled by 1.677), against the
+2% limit. The worst current density is 43.8% of the LEF limit (Metal1
+on VDD, workload at the fast corner, scaled by 1.598), against 60%.
+With the typical corner alone these were 0.753% and 38.6%.
 
 Supply current density
 ----------------------
@@ -627,4 +672,4 @@ at 110 C becomes 0.82 times for 15 years and 0.60 times for 125 C, so
 a 125 C, 15-year reference it is 1. The bound of 60% is thus met with
 margin if the LEF's reference is 125 C, and the measured ratios (see the
 run records) are compared with the 0.49 of the most demanding reference
-above as well.
+above as well. The worst ratio at the peak current, 43.8%, is under both.

@@ -433,43 +433,44 @@ Power
 -----
 
 The peak load is memory BIST on all ten macros at once, which draws
-more than the collision workload.
+more than the collision workload at every corner, and the most at the
+fast corner.
 
-.. list-table:: Power at the typical corner (1.2 V, 25 C)
+.. list-table:: Power and supply current of the final netlist (release run's database, supply check of 5062e62)
    :header-rows: 1
 
-   * - Load
-     - Power
-     - Run
-   * - Memory BIST on all macros, over the run
-     - 136.0 mW, 6.8 mW of it in the pads
-     - release_1_0 supply-check, 47f5837
-   * - The same load, as sign-off's power check measured it
-     - 133.4 mW, 6.1 mW of it in the pads
-     - release_1_0 sign-off, 47f5837
-   * - Collision workload, in the window where the lane runs back to
-       back
-     - 107.9 mW, 11.3 mW of it in the pads
-     - release_1_0 supply-check, 47f5837
+   * - Corner
+     - Memory BIST on all macros
+     - Collision workload, lane back to back
+   * - slow (1.08 V, 125 C)
+     - 102.9 mW, 95.3 mA
+     - 87.3 mW, 80.8 mA
+   * - typical (1.20 V, 25 C)
+     - 136.0 mW, 113.3 mA
+     - 108.0 mW, 90.0 mA
+   * - fast (1.32 V, -40 C)
+     - 168.8 mW, 127.9 mA
+     - 132.0 mW, 100.0 mA
 
-Both supply-check figures come from gate-level activity on the final
-netlist with extracted parasitics, and BIST draws 26.1% more than the
-workload. At 1.2 V the BIST figure without the pads is about 108 mA of
-core current, and 135 mA at the 1.25 times peak that the drop and
-current density limits use. The six VDD pads share it, about 22 mA a
-pad on average and 25.8 mA at the most (u_pad_vdd_s0). The kit's views
-of the supply pads carry no current rating, so that current is not held
-to one. With BIST at 1.25 times its power and the workload scaled to
-the same peak (1.576 times), the worst static drop was 0.81% of the
-supply (VSS, workload) against 2%, and the worst current density 32.6%
-of the DC limit (Metal1 on VSS, workload) against 60% (release_1_0
-supply-check, 47f5837). Sign-off's own drop at BIST's 133.4 mW was
-0.50% (6.0 mV, on VSS) against 1.6% (release_1_0 sign-off, 47f5837).
+The figures come from gate-level activity on the final netlist with
+sign-off's extracted parasitics, one corner a session, and include the
+pads (6.8 mW of the BIST figure at typical). Sign-off's own power check
+reads 133.4 mW for the BIST run at the typical corner (release run).
+At the fast corner the BIST core current without the pads is about 122
+mA, and 152 mA at the 1.25 times peak that the drop and current density
+limits use. The six VDD pads share it, about 25 mA a pad on average and
+29.4 mA at the most (u_pad_vdd_s0). The most on a VSS pad is 33.3 mA
+(u_pad_vss_w0). The kit's views of the supply pads carry no current
+rating, so that current is not held to one. With every run scaled to
+1.25 times the fast corner's BIST current, the worst static drop was
+0.945% of the supply (VSS, BIST at the slow corner) against 2%, and the
+worst current density 43.8% of the DC limit (Metal1 on VDD, workload
+at the fast corner) against 60%. Sign-off's own drop at BIST's 133.4 mW
+was 0.49% (5.9 mV, on VSS) against 1.6%.
 
-Power at the slow and fast corners has not been measured, and neither
-has the I/O supply. As a rough guide for the board, rpl_clk alone takes
-C V^2 f = 10 pF x (3.3 V)^2 x 40 MHz = 4.4 mW from IOVDD, and each
-reply data pin up to half of that.
+The I/O supply has not been measured. As a rough guide for the board,
+rpl_clk alone takes C V^2 f = 10 pF x (3.3 V)^2 x 40 MHz = 4.4 mW from
+IOVDD, and each reply data pin up to half of that.
 
 Known limits and open items
 ---------------------------
@@ -530,9 +531,8 @@ Known limits and open items
        them at the tester's 40 ns clk on the final layout, where the
        sample tree's registers share clk with the core's. Setup and
        hold are met at the slow and fast corners
-     - hold +0.065 ns (fast), setup +5.776 ns (slow)
-     - capture-check on the fourth pass layout (rebuilt unchanged by
-       closure_run)
+     - hold +0.061 ns (fast), setup +5.746 ns (slow)
+     - release run capture-check, 772f141
    * - SCLK to spi_miso delay derived, not timed
      - about 36 ns
      - this page
@@ -542,7 +542,7 @@ Known limits and open items
    * - IDCODE manufacturer field 0, and a BSDL pin map by pad name
      -
      - RTL, ``make bsdl``
-   * - Supply power-up order, supply pad current rating, power at the
-       slow and fast corners, and I/O supply power not given
+   * - Supply power-up order, supply pad current rating and I/O supply
+       power not given
      -
      -

@@ -89,9 +89,9 @@ Every project check passed:
        pins (5.66 and 5.24 um, every point within 1.56 and 1.35 um of a pin)
    * - capture-check
      - 4 of 4: setup +5.746 ns (slow), hold +0.061 ns (fast)
-   * - supply-check
+   * - supply-check (typical corner, as in 772f141)
      - BIST 135.99 mW, workload 108.03 mW; drop 0.753% at most (VSS,
-       workload scaled by 1.573), current density 38.6% of the derated
+       workload scaled by 1.573), current density 38.6% of the LEF
        limit at most (Metal1, workload)
    * - tm2-check
      - no pair of wide TopMetal2 lines closer than 5 um (92 shapes)
@@ -104,3 +104,37 @@ The second taper that joins pins (5.24 um, on a TCK leaf net of the
 boundary cells) is new against the closure run, because the ECO stage
 routes every trunk net again. The ECO trial had it too, and the same
 rule counts it.
+
+Supply check at every corner
+----------------------------
+
+Sign-off takes its power at the typical corner, and so did the supply
+check of 772f141. After the run, the supply check of 5062e62 was run by
+itself on this run's database, with sign-off's SPEF of each corner and
+the run's two gate-level VCDs (``make -j3 supply-check NUM_CORES=4``,
+about 5 minutes). Its power lines:
+
+::
+
+  INFO power workload_slow: 87.29 mW total, 9.34 mW in the pads, 80.83 mA at 1.08 V, slow corner
+  INFO power workload_typ: 108.03 mW total, 11.32 mW in the pads, 90.03 mA at 1.20 V, typ corner
+  INFO power workload_fast: 132.01 mW total, 13.52 mW in the pads, 100.01 mA at 1.32 V, fast corner
+  INFO power bist_slow: 102.94 mW total, 5.52 mW in the pads, 95.32 mA at 1.08 V, slow corner
+  INFO power bist_typ: 135.99 mW total, 6.75 mW in the pads, 113.32 mA at 1.20 V, typ corner
+  INFO power bist_fast: 168.79 mW total, 8.05 mW in the pads, 127.87 mA at 1.32 V, fast corner
+  INFO peak: bist_fast draws 12.8% more current than bist_typ
+
+The typical runs repeat the figures of the run's own supply check.
+Every run is now scaled to 1.25 times the fast corner's BIST current,
+and every target is met on the six runs:
+
+::
+
+  PASS ir_drop bist_slow x1.677, VCD bist.vcd VSS: 0.945% of 1.08 V at clkbuf_8_140_0_bsr_in\[15\]_regs (1005.3600, 1625.0100) (at most 2.0%)
+  PASS current_density workload_fast x1.598, VCD workload.vcd VDD Metal1: 43.8% of the LEF limit, 0.193 mA in 0.44 um at (1187.41, 1553.58) (at most 60%)
+  PASS supply: every target met on 6 runs
+
+A run named for a corner that has no Liberty list fails (``make
+supply-bist_nominal``: "FAIL supply: no corner in bist_nominal"), and
+so does a judgement that names a run without results ("FAIL supply:
+.../bist_hot/summary.tcl is missing").

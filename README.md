@@ -36,8 +36,12 @@ The chip is **not signed off**.
   row: ring bank 7's rd_data[6] at 321.7 fF of 300 at the slow corner.
   The ECO stage buffers it.
 
-The commits after 772f141 change tests and documents only, not the RTL,
-the constraints or the flow.
+The commits after 772f141 change tests, one project check and documents,
+not the RTL, the constraints or the flow. The supply check now runs
+both activity sets at all three corners, because BIST at the fast
+corner draws 12.8% more current than at the typical corner where
+sign-off takes its power (doc/flow.rst, Peak load and its corner). It
+was run by itself on the release run's database and passes.
 
 The project's clock check reads the specification's 150 ps clock pin
 limit in the standard cells' 20 to 80% measure. The timer gives an SRAM
@@ -101,8 +105,8 @@ the project's checks on its final database.
 | Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release_run, 772f141 |
 | Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release_run bench, 772f141 |
 | Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release_run bench, 772f141 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.87 mV, VSS) at BIST's 133.4 mW; supply check 0.753% worst (VSS, workload scaled to 1.25 times the BIST peak) | release_run sign-off and supply-check, 772f141 |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 38.6% (Metal1, workload), 30.3% (Metal1, BIST); the derating is derived in doc/flow.rst (Supply current density) | release_run supply-check, 772f141 |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.87 mV, VSS) at BIST's 133.4 mW, typical corner; supply check 0.945% worst (VSS, BIST at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 127.9 mA) | release_run sign-off, 772f141; supply-check of 5062e62 on release_run's database |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 43.8% (Metal1, workload at the fast corner), 35.7% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | supply-check of 5062e62 on release_run's database |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
 | TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release_run tm2-check, 772f141 |
 | Clock insertion delay, pad included | 3.5 ns | core_clk 2.730 ns, smp_clk 1.718 ns | release_run clock-check, 772f141 |
@@ -160,10 +164,10 @@ project's own checks on the final netlist and layout: the scan flush
 `netlist-xcheck`), clock insertion, skew, slew and trunk width
 (`clock-check`), scan capture timing at the tester's 40 ns clk with
 scan_en low (`capture-check`), IR drop and current density on both
-activity sets (`supply-check`), TopMetal2 spacing (`tm2-check`), and
+activity sets at every corner (`supply-check`), TopMetal2 spacing (`tm2-check`), and
 the floorplan and scan checks on the final DEF, and the BSDL against a
 TAP probe of the RTL and the bench's jtag run (`bsdl-check`). It takes
-about three and a half hours and is not part of CI; it fails if any of
+about three and a half to four hours and is not part of CI; it fails if any of
 them fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
