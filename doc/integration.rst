@@ -139,7 +139,27 @@ The constraints time every input clock with a 50% duty cycle and with 250 ps
 of setup and 50 ps of hold uncertainty, which must cover the board
 clock's jitter. Input edges are timed as if the kit's sg13g2_buf_4 drove
 the pin, so a slow board edge adds delay that the budgets below do not
-hold. Every output is timed into 10 pF.
+hold. The reply bus, rpl_clk and bist_done are timed into 10 pF, and
+jtag_tdo and spi_miso into 9.7 pF, the most that their tri-state pads'
+delay tables cover once the pad's own 0.249 pF is added
+(*Nkongsamba-MSD interface*, Board load of the outputs).
+
+.. list-table:: Board load of the outputs
+   :header-rows: 1
+
+   * - Output
+     - Board load
+     - Why
+   * - rpl_data[7:0], rpl_valid, rpl_clk
+     - 10 pF
+     - the reply bus load of the specification
+   * - bist_done
+     - 10 pF
+     - the same output pad as the reply bus
+   * - jtag_tdo, spi_miso
+     - 9.7 pF at most
+     - the tri-state pad's delay tables end at 10 pF on its pin, of
+       which its own pin takes up to 0.249 pF
 
 Reset sequence
 --------------

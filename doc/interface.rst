@@ -126,6 +126,36 @@ The pad order is set in the flow's pad script (flow/pads.tcl), and the
 pad list and BSDL file that ``scripts/write_bsdl.py`` writes give each
 pad's side, position and boundary cell.
 
+Board load of the outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output is timed into the board load below, in every mode and at
+every corner. The east reply bus, its clock and the BIST flag drive the
+10 pF that the specification gives for the reply bus. TDO and MISO
+leave through the kit's tri-state pad (``sg13g2_IOPadTriOut16mA``),
+whose delay tables end at 10 pF on the pad pin. Its own pin adds up to
+0.249 pF at the slow corner, so the board may load these two with at
+most 9.7 pF. A heavier load is outside the pad's timing data.
+
+.. list-table:: Board load of the outputs
+   :header-rows: 1
+
+   * - Output
+     - Pad cell
+     - Board load
+   * - ``rpl_data[7:0]``, ``rpl_valid``, ``rpl_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - 10 pF
+   * - ``bist_done``
+     - ``sg13g2_IOPadOut16mA``
+     - 10 pF
+   * - ``jtag_tdo``
+     - ``sg13g2_IOPadTriOut16mA``
+     - 9.7 pF at most
+   * - ``spi_miso``
+     - ``sg13g2_IOPadTriOut16mA``
+     - 9.7 pF at most
+
 Sample bus
 ----------
 

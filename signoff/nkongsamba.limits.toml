@@ -106,11 +106,23 @@ name = "jtag_tdo"
 modes = ["func", "bist", "jtag"]
 output_ns = [0.0, 50.0]
 
-# every other input and output, in every mode: the board's driver and load
+# reply bus, its clock and the BIST flag drive the board's 10 pF in every mode
+[[timing.port]]
+name = "rpl_*"
+load_ff = 10000
+
+[[timing.port]]
+name = "bist_done"
+load_ff = 10000
+
+# every other input and output, in every mode: the board's driver and load.
+# TDO and MISO leave through tri-state pads, whose delay tables end at 10 pF
+# on the pad pin and whose own pin is up to 0.25 pF, so the board may load
+# them with at most 9.7 pF.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 10000
+load_ff = 9700
 
 # sustained collision workload: one pair per 920 / LANES core cycles; the
 # first synthesis set LANES = 1
