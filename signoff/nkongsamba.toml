@@ -233,8 +233,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The reply queue's model is the kit's core with a stuck bit that the chip
+# bench switches on for one BIST run, so that the queue wrapper's compare
+# is seen to fail.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # Memory BIST on every macro at once draws more than the collision workload
 # (106.6 against 79.7 mW at the typical corner, from gate-level activity on

@@ -7,7 +7,9 @@ BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RTL := rtl/msd_pkg.sv $(filter-out rtl/msd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/msd_tb_pkg.sv tb/nkongsamba_tb.sv
 
-# kit models by path: pads, cells, SRAM macros and their behavioral cores
+# Kit models by path: pads, cells, SRAM macros and their behavioral cores.
+# The reply queue macro takes the bench's own model, which needs the bench
+# package ahead of it.
 BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -16,7 +18,7 @@ BENCH_MODELS := \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
 
 # one entry per run, as the sign-off bench list has them
 BENCH_RUNS := workload ppm reset downlink downlink_hold spi jtag mbist_jtag mbist_spi fullscale reset_minimum reset_sweep
@@ -27,13 +29,13 @@ BENCH_ARGS_reset_minimum := +seed=7
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv tb/bench.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps +define+FUNCTIONAL \
 	  --top-module nkongsamba_tb --build-jobs 4 \
 	  -Mdir $(BENCH_DIR)/obj -o nkongsamba_tb \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  tb/msd_tb_pkg.sv $(BENCH_MODELS) $(BENCH_RTL) tb/nkongsamba_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # a run passes when its last bench line is BENCH PASS and no BENCH FAIL precedes it

@@ -33,6 +33,9 @@ package msd_tb_pkg;
   localparam logic [15:0] STATUS_BIST_RUNNING = 16'h0004;
   localparam logic [15:0] STATUS_FIFO_OVERFLOW = 16'h0008;
 
+  // BIST_FAIL bit of the reply queue
+  localparam logic [15:0] BIST_FAIL_QUEUE = 16'h8000;
+
   // TAP instructions
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -105,5 +108,11 @@ package msd_tb_pkg;
     PIN_HIGH,
     PIN_FLOAT
   } pin_e;
+
+  // Stuck bit of the reply queue macro's model, on while the bench sets
+  // queue_stuck. The read of the word at STUCK_ADDRESS returns STUCK_BIT as 1.
+  localparam int STUCK_ADDRESS = 37;
+  localparam int STUCK_BIT = 5;
+  bit queue_stuck = 1'b0;
 
 endpackage

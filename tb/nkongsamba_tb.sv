@@ -1935,6 +1935,48 @@ module nkongsamba_tb;
     if (bist_done !== 1'b1) fail("bist_done fell after the run");
     drain(200000.0);
     check_pairs();
+
+    // a stuck bit in the reply queue, then a clean run that clears it
+    idle_bist(through_jtag, 1'b1, "stuck queue bit");
+    idle_bist(through_jtag, 1'b0, "clean run after the stuck bit");
+  endtask
+
+  // BIST on an idle chip, with or without the reply queue macro's stuck
+  // bit. A fault must show in STATUS, in BIST_FAIL (the queue's bit alone)
+  // and in the MBIST register.
+  task automatic idle_bist(input bit through_jtag, input bit stuck, input string what);
+    logic [255:0] dout;
+    logic [15:0] value;
+    realtime started;
+    real cycles;
+    queue_stuck = stuck;
+    bist_window = 1'b1;
+    start_bist(through_jtag);
+    started = $realtime;
+    wait_cycles(800);
+    if (bist_done !== 1'b0) fail({what, ": bist_done high during the run"});
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_BIST_RUNNING | STATUS_BIST_DONE)) !== STATUS_BIST_RUNNING) begin
+      fail($sformatf("%s: STATUS reads 0x%04x during BIST", what, value));
+    end
+
+    fork
+      wait (bist_done === 1'b1);
+      wait_cycles(9000);
+    join_any
+    cycles = ($realtime - started) / clk_period;
+    if (bist_done !== 1'b1) fail({what, ": bist_done did not rise within 9,000 cycles"});
+    else if (cycles < 4000.0 || cycles > 6600.0) fail($sformatf("%s: BIST took %0.0f cycles", what, cycles));
+    wait_cycles(10);
+    bist_window = 1'b0;
+    hold_end_time = $realtime;
+    queue_stuck = 1'b0;
+
+    spi_expect(REG_STATUS, stuck ? (STATUS_BIST_DONE | STATUS_BIST_FAIL) : STATUS_BIST_DONE, {what, ": STATUS after BIST"});
+    spi_expect(REG_BIST_FAIL, stuck ? BIST_FAIL_QUEUE : 16'h0000, {what, ": BIST_FAIL after BIST"});
+    tap_dr(2, '0, dout);
+    if (dout[1:0] !== {stuck, 1'b1}) fail($sformatf("%s: MBIST register captured %02b after the run", what, dout[1:0]));
+    note($sformatf("%s: BIST took %0.0f cycles", what, cycles));
   endtask
 
   // register map through SPI
@@ -2709,6 +2751,8 @@ module nkongsamba_tb;
   endtask
 
   // the run
+  logic setup_done = 1'b0;
+
   initial begin : main
     string default_case;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2741,26 +2785,116 @@ module nkongsamba_tb;
       default: watchdog_deadline = n_lines * smp_period + 1.0e6;
     endcase
     power_on();
+    setup_done = 1'b1;
+  end
 
-    case (test_name)
-      "workload": run_case(1'b1, 1'b0);
-      "ppm": run_ppm();
-      "fullscale": run_case(1'b0, 1'b1);
-      "reset": run_reset();
-      "downlink_hold": run_downlink_hold();
-      "downlink": run_downlink();
-      "spi": run_spi();
-      "jtag": begin
-        run_jtag();
-        if (failures == 0) run_trst();
-      end
-      "mbist_jtag": run_mbist(1'b1);
-      "mbist_spi": run_mbist(1'b0);
-      "reset_minimum": run_reset_minimum();
-      "reset_sweep": run_reset_sweep();
-      default: fail({"unknown run ", test_name});
-    endcase
-    finish_run();
+  // One process a run. Verilator turns each process, with every task that
+  // it calls, into a single C++ function, and one process for all twelve
+  // runs made a function that took half an hour to compile.
+  initial begin : workload_run
+    wait (setup_done);
+    if (test_name == "workload") begin
+      run_case(1'b1, 1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin : ppm_run
+    wait (setup_done);
+    if (test_name == "ppm") begin
+      run_ppm();
+      finish_run();
+    end
+  end
+
+  initial begin : fullscale_run
+    wait (setup_done);
+    if (test_name == "fullscale") begin
+      run_case(1'b0, 1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin : reset_run
+    wait (setup_done);
+    if (test_name == "reset") begin
+      run_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : downlink_hold_run
+    wait (setup_done);
+    if (test_name == "downlink_hold") begin
+      run_downlink_hold();
+      finish_run();
+    end
+  end
+
+  initial begin : downlink_run
+    wait (setup_done);
+    if (test_name == "downlink") begin
+      run_downlink();
+      finish_run();
+    end
+  end
+
+  initial begin : spi_run
+    wait (setup_done);
+    if (test_name == "spi") begin
+      run_spi();
+      finish_run();
+    end
+  end
+
+  initial begin : jtag_run
+    wait (setup_done);
+    if (test_name == "jtag") begin
+      run_jtag();
+      if (failures == 0) run_trst();
+      finish_run();
+    end
+  end
+
+  initial begin : mbist_jtag_run
+    wait (setup_done);
+    if (test_name == "mbist_jtag") begin
+      run_mbist(1'b1);
+      finish_run();
+    end
+  end
+
+  initial begin : mbist_spi_run
+    wait (setup_done);
+    if (test_name == "mbist_spi") begin
+      run_mbist(1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin : reset_minimum_run
+    wait (setup_done);
+    if (test_name == "reset_minimum") begin
+      run_reset_minimum();
+      finish_run();
+    end
+  end
+
+  initial begin : reset_sweep_run
+    wait (setup_done);
+    if (test_name == "reset_sweep") begin
+      run_reset_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin : unknown_run
+    wait (setup_done);
+    if (!(test_name inside {"workload", "ppm", "fullscale", "reset", "downlink_hold", "downlink", "spi",
+                            "jtag", "mbist_jtag", "mbist_spi", "reset_minimum", "reset_sweep"})) begin
+      fail({"unknown run ", test_name});
+      finish_run();
+    end
   end
 
 endmodule

@@ -54,15 +54,18 @@ scan_en low.
 
 Known weaknesses of the tests, each explained in tb/README.rst:
 
-- The sign-off mutant check leaves one survivor in each draw. The reply
-  queue wrapper's inverted BIST compare shows only with a faulty macro,
-  which only the unit bench's stuck-bit macro run gives. The branch
-  unit's level_a load enable stays a survivor in the sign-off count,
-  since the sign-off's proof does not finish on the whole chip, but
-  `make formal-level` proves at the lane level that it changes no
-  output.
-- The chip bench's reset sweep cannot see a sample FIFO whose reset is
-  lost. Only the sample FIFO unit bench catches it.
+- The sign-off mutant check left one survivor in each draw. The reply
+  queue wrapper's inverted BIST compare now fails the two mbist runs,
+  which end with a BIST on a reply queue macro model with a stuck bit,
+  but the mutant check has not been run since. The branch unit's
+  level_a load enable is an equivalent mutant, which `make formal-level`
+  proves at the lane level, and it stays a survivor in the sign-off
+  count, since the sign-off's proof does not finish on the whole chip.
+- The chip pins show a lost reset of the sample FIFO only through
+  STATUS.fifo_overflow, when the stale pointer lies 8 entries from the
+  reset one. The reset sweep hits such points by chance, not by design,
+  and a read pointer that is still clocked in reset drains itself, so
+  the chip bench cannot see it.
 - A JTAG BIST start whose Update-DR comes within about three clk cycles
   of rst_n rising is dropped with STATUS left at 0. The BIST start unit
   bench measures it (earliest start taken 17.75 ns after the rise,
@@ -175,7 +178,7 @@ them fails.
 
 proves that the branch unit's level_a mutant, a survivor of the sign-off
 mutant check, changes no output of the lane, and shows that the same
-miter finds a level_a that takes LB (tb/README.rst, Results). `make unit`
+miter finds a level_a that takes LB (tb/README.rst, Lane level proof). `make unit`
 runs it, and it takes 5 to 7 minutes on one thread.
 
     make views
