@@ -493,6 +493,33 @@ up, which keeps the typical corner under the specification's 150 ps. A
 lockup latch is placed beside the flop that launches into it, so that it
 shares that flop's leaf.
 
+Two trees need more than the builder's balance, because the clock check
+holds every tree in every mode to the specification's 3.5 ns of insertion
+and 0.6 ns of skew at the slow corner. On the release run of 772f141
+both missed the skew limit, and neither was judged then:
+
+- TCK read 0.693 ns over its 110 sinks (1.645 to 2.338 ns). The TAP's
+  falling-edge registers and the boundary update stage count from the
+  falling edge, and the kit's input pad is about 0.6 ns slower to fall
+  than to rise at the slow corner (0.78 against 0.17 ns on jtag_tck).
+  After the tree is built, every TCK leaf whose sinks are all more than
+  0.25 ns (``TCK_BALANCE_STEP``) earlier than the latest sink gets a
+  delay cell (``sg13g2_dlygate4sd1_1``, about 0.25 ns) in front of its
+  driver, and a leaf with later sinks too gets a buffer on its early
+  loads alone. Four rounds took the placement estimate from 2.131 to
+  2.960 ns down to 2.720 to 2.959 ns. TCK runs at 10 MHz, so the delay
+  cells' spread between corners costs nothing.
+- clk in shift mode read 0.695 ns over 9,140 sinks (2.035 to 2.730 ns).
+  The sample registers take clk through the test input of their clock
+  mux, which hangs on the root of clk's tree, ahead of the core's
+  leaves. Delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns) on that
+  input alone bring the sample registers to within 0.12 ns
+  (``SHIFT_BALANCE_STEP``) of the middle of the core's latencies. The
+  functional, BIST and JTAG modes never time that input. A chain of
+  three of the smaller delay cells stopped the global router's antenna
+  repair with a heap underflow (GRT-0183) on a net between two of them,
+  so the larger cell is used.
+
 Every clock net that reaches no clocked register or SRAM pin is trunk and
 gets twice the minimum width and spacing. The SRAMs' BIST clock pins are
 not clocked in func mode, so a net that drives one of them and a tree

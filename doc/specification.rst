@@ -617,4 +617,9 @@ core_clk's trunk runs from the north pad to the core centre, with
 branches to the eight bank channels, the lane and the rest. Trunk nets
 down to the level above the leaves use twice the minimum width and
 spacing. Insertion delay must be at most 3.5 ns and skew at most 0.6
-ns at the slow corner, pad included.
+ns at the slow corner, pad included. The same two limits hold for every
+clock tree in every mode: core_clk, smp_clk and tck, and clk in shift
+mode, which reaches the sample registers through their clock mux. A
+register on the falling edge counts from the falling edge at the pad.
+rpl_clk is a clock that the chip forwards, so it is measured at its
+port instead.

@@ -92,6 +92,15 @@ export CTS_BUF_DISTANCE := 200
 # leaves of free registers more than this early against gated ones get a buffer
 export BALANCE_STEP := 0.12
 export BALANCE_CELL := sg13g2_buf_2
+# TCK's rising-edge leaves are delayed to within this of its falling-edge
+# registers, and the sample registers' test clock to within this of the
+# middle of the core's latencies, both at placement, which leaves room for
+# the routed trees under the specification's 0.6 ns of skew
+export TCK_BALANCE_STEP := 0.25
+# delay cells, about 0.25 and 0.6 ns at the slow corner
+export CLOCK_DELAY_CELL := sg13g2_dlygate4sd1_1
+export SHIFT_DELAY_CELL := sg13g2_dlygate4sd3_1
+export SHIFT_BALANCE_STEP := 0.12
 
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -268,6 +268,131 @@ foreach inst [$block getInsts] {
 utl::info FLW 45 "[format %.3f $target] ns median gated arrival, $balanced register leaves delayed towards it"
 detailed_placement
 
+# Late latency of a clock at a sink, from the clock's own edge, so that a
+# register behind an inverter reads against the falling edge
+proc sink_latency {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} continue
+    if {$name ne [get_name $clock]} continue
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {([$path arrival] - [$clock time $edge]) * 1e9}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Path iterators read the last search, so the timer is brought up to date
+# before latencies are read
+proc update_latencies {} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+}
+
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    foreach pin_clock [get_property $pin clocks] {
+      if {[get_name $pin_clock] eq [get_name $clock]} {
+        lappend sinks $pin
+        break
+      }
+    }
+  }
+  return $sinks
+}
+
+# TCK's falling-edge registers (the TAP's and the boundary update stage)
+# take the clock pad's falling delay, about 0.6 ns more than its rising one
+# at the slow corner. A leaf whose sinks are all earlier than the latest
+# sink by more than TCK_BALANCE_STEP gets a delay cell in front of its
+# driver, and a leaf that also feeds later sinks gets a buffer on its early
+# loads alone, until no sink is that early. TCK runs at 10 MHz, so the
+# delay cells' spread between corners costs nothing.
+set tck [get_clocks tck]
+for {set round 0} {$round < 8} {incr round} {
+  update_latencies
+  set latencies [dict create]
+  foreach pin [clock_sinks $tck] {
+    set time [sink_latency $pin $tck]
+    if {$time ne ""} {
+      dict set latencies [get_full_name $pin] $time
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $latencies]]
+  set early_by_driver [dict create]
+  dict for {name time} $latencies {
+    if {$latest - $time <= $::env(TCK_BALANCE_STEP)} continue
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict lappend early_by_driver [get_full_name $driver] $pin
+  }
+  set delayed 0
+  dict for {driver_name early} $early_by_driver {
+    set driver [get_pins $driver_name]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[llength $loads] == [llength $early] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net [get_nets -of_objects $input] -load_pins $input \
+        -buffer_name tck_balance_${round}_$delayed -net_name tck_balance_net_${round}_$delayed
+    } else {
+      insert_buffer -buffer_cell $::env(BALANCE_CELL) -net [get_nets -of_objects $driver] -load_pins $early \
+        -buffer_name tck_balance_${round}_$delayed -net_name tck_balance_net_${round}_$delayed
+    }
+    incr delayed
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $latencies]]
+  utl::info FLW 47 "tck round $round: sinks [format %.3f $earliest] to [format %.3f $latest] ns, $delayed leaves delayed"
+  if {$delayed == 0} break
+}
+
+# In scan shift the sample registers take clk through the test input of
+# their clock mux, which hangs on the root of clk's tree, well ahead of the
+# core's leaves. Buffers on that input bring the sample registers to the
+# middle of the core's latencies, a delay cell at a time. Functional and
+# BIST timing never use that input. A chain of the smaller delay cells
+# there stopped the global router's antenna repair with a heap underflow
+# (GRT-0183) on one of the nets between them, so the larger cell is used.
+set mux_test [get_pins u_core/u_smp_clock_mux.u_mux/A1]
+set mux_func [get_pins u_core/u_smp_clock_mux.u_mux/A0]
+set core_clock [get_clocks core_clk]
+set sample_clock [get_clocks smp_clk]
+update_latencies
+set core_times {}
+foreach pin [clock_sinks $core_clock] {
+  set time [sink_latency $pin $core_clock]
+  if {$time ne ""} {
+    lappend core_times $time
+  }
+}
+set core_middle [expr {([tcl::mathfunc::min {*}$core_times] + [tcl::mathfunc::max {*}$core_times]) / 2.0}]
+set sample_pins [clock_sinks $sample_clock]
+for {set count 0} {$count < 10} {incr count} {
+  update_latencies
+  set sample_times {}
+  foreach pin $sample_pins {
+    set time [sink_latency $pin $sample_clock]
+    if {$time ne ""} {
+      lappend sample_times $time
+    }
+  }
+  set sample_tree [expr {([tcl::mathfunc::min {*}$sample_times] + [tcl::mathfunc::max {*}$sample_times]) / 2.0 \
+    - [get_property $mux_func arrival_max_rise]}]
+  set shifted [expr {[get_property $mux_test arrival_max_rise] + $sample_tree}]
+  utl::info FLW 48 "shift: sample registers at about [format %.3f $shifted] ns, core middle [format %.3f $core_middle] ns"
+  if {$shifted >= $core_middle - $::env(SHIFT_BALANCE_STEP)} break
+  insert_buffer -buffer_cell $::env(SHIFT_DELAY_CELL) -net [get_nets -of_objects $mux_test] -load_pins $mux_test \
+    -buffer_name shift_balance_$count -net_name shift_balance_net_$count
+}
+detailed_placement
+
 # The leaves' drivers are sized up until every clock pin's slew at the
 # slow corner is within CLOCK_SLEW_TARGET, which keeps the typical corner
 # under the specification's 150 ps.

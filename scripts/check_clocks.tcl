@@ -347,8 +347,7 @@ proc timer_skew {clock} {
   return "none"
 }
 
-# insertion and skew limits, at the slow corner
-set judged_clocks {core_clk smp_clk}
+# insertion and skew limits, for every tree at the slow corner
 set slow [string match slow* $corner]
 set typical [string match typ* $corner]
 
@@ -441,7 +440,7 @@ foreach clock [all_clocks] {
       say "$name registers alone: [llength $register_late] sinks, insertion [format %.3f [tcl::mathfunc::min {*}$register_late]] to [format %.3f [tcl::mathfunc::max {*}$register_late]] ns, skew [format %.3f $register_skew] ns"
     }
 
-    if {$slow && $name in $judged_clocks} {
+    if {$slow} {
       judge [expr {$insertion <= $max_insertion}] "$name insertion [format %.3f $insertion] ns, limit $max_insertion"
       judge [expr {$skew <= $max_skew}] "$name skew [format %.3f $skew] ns, limit $max_skew"
     }
