@@ -17,15 +17,29 @@ test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # unit benches of the front end, lane, host port and reply path, BIST and TAP,
-# the reset edges, the four-state chip check and the lane's level proof
-unit:
+# the reset edges, the four-state chip check and the lane's level proof;
+# each has its own build folder, so they may run side by side
+UNIT_PARTS := unit-front unit-lane unit-host unit-test unit-reset unit-xcheck formal-level
+.PHONY: $(UNIT_PARTS)
+unit: $(UNIT_PARTS)
+
+unit-front:
 	$(MAKE) --no-print-directory -f tests/unit/front.mk front-all
+
+unit-lane:
 	$(MAKE) --no-print-directory -f tests/unit/lane.mk lane-test
+
+unit-host:
 	$(MAKE) --no-print-directory -f tests/unit/host.mk host-test
+
+unit-test:
 	$(MAKE) --no-print-directory -f tests/unit/test.mk test-unit
+
+unit-reset:
 	$(MAKE) --no-print-directory -f tests/unit/reset.mk reset-test
+
+unit-xcheck:
 	$(MAKE) --no-print-directory -f tests/xcheck/xcheck.mk xcheck
-	$(MAKE) --no-print-directory formal-level
 
 # unbounded proof that the branch unit's level A mutant changes no lane
 # output, and the same miter's counterexample on a level A that takes LB
@@ -51,12 +65,21 @@ include scripts/capture.mk
 ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/ci-early
 
-# What CI runs on every landing. The three strands share the machine:
-# the flow takes 8 threads, sign-off 4 and the unit benches the rest.
-ci-checks: test-model unit pads-check ci-function ci-early
+# What CI runs on every landing, each part timed. Placement takes 8
+# threads, the sign-off's function checks CI_JOBS, and the unit benches
+# and the rest share what is left.
+CI_PARTS := test-model pads-check ci-function ci-early $(UNIT_PARTS)
+CI_JOBS ?= 6
+ci-checks: $(addprefix ci-timed-,$(CI_PARTS))
+
+ci-timed-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* JOBS=$(CI_JOBS); status=$$?; \
+	echo "ci: $* took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
 
 ci:
-	$(MAKE) --no-print-directory -O -j 4 ci-checks
+	$(MAKE) --no-print-directory -O -j 5 ci-checks
 
 # The whole sign-off, outside CI: the chip to GDS, the sign-off command,
 # then the project's own checks on the final netlist and layout. Every
