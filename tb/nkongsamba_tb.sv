@@ -438,6 +438,7 @@ module nkongsamba_tb;
   // smp_frame taken at or after the third smp_clk edge of a release, and
   // one more at every later smp_frame.
   int smp_edges = 0;
+  int frame_edge = 0;
   bit count_started = 1'b0;
   int sample_count = 0;
   int line_count [MAX_LINES];
@@ -484,6 +485,7 @@ module nkongsamba_tb;
         sample_count++;
       end else if (smp_frame && rst_n === 1'b1 && smp_edges >= 2) begin
         count_started = 1'b1;
+        frame_edge = smp_edges + 1;
         sample_count = 0;
       end
       if (driven_line >= 0) line_count[driven_line] = count_started ? sample_count : -1;
@@ -2670,6 +2672,65 @@ module nkongsamba_tb;
       sweep_reads(point);
       replay_sweep_pair();
     end
+    sweep_fifo_full();
+  endtask
+
+  // The FIFO's pointers are 4 bits wide and reset to 0, and the write side
+  // sees the FIFO full when its pointer is 8 ahead of the synchronized read
+  // pointer. rst_n falls 16 times, each time with the FIFO drained after
+  // exactly 16m + 5 writes since the last release. A read pointer that kept
+  // its 5 fails the first reset, because the core pops 4 reset entries
+  // before the third smp_clk edge samples the pointer, and the second write
+  // after the release then sees 9 and a full FIFO. A kept write pointer
+  // also carries the writes from before every earlier release, so it moves
+  // by 5 at each reset and reaches 8 within the 16, where the first write
+  // after the release finds the FIFO full.
+  //
+  // The capture writes at every smp_clk edge after the one that took the
+  // first frame, and the last write is popped at the third clk edge after
+  // it, 3 ns before the next smp_clk edge. rst_n falls 1.5 ns after that
+  // clk edge. The idle bus restarts its frames so that the third smp_clk
+  // edge after the release takes one, because a later first write would
+  // find the read pointer already moving.
+  localparam int FULL_RESETS = 16;
+  localparam int FULL_REMAINDER = 5;
+
+  task automatic sweep_fifo_full();
+    realtime write_time;
+    realtime fall_time;
+    int writes;
+    string point;
+
+    for (int k = 0; k < FULL_RESETS; k++) begin
+      point = $sformatf("FIFO full point, reset %0d", k);
+      spi_write(REG_THRESHOLD, SWEEP_THRESHOLD);
+      do begin
+        @(posedge smp_clk);
+        write_time = $realtime;
+        #0.5;
+        writes = smp_edges - frame_edge;
+      end while (!count_started || writes < 16 || writes % 16 != FULL_REMAINDER);
+      if (write_time - clk_rise_time < 2.9 || write_time - clk_rise_time > 3.1) begin
+        fail($sformatf("%s: smp_clk edge %0.3f ns after clk", point, write_time - clk_rise_time));
+      end
+      fall_time = write_time - 3.0 + 3.0 * clk_period + 1.5;
+      note($sformatf("%s: %0d writes since the release, rst_n falls at %0.3f ns", point, writes, fall_time));
+
+      // frame driven after the second edge of the release
+      fork
+        begin
+          #(write_time + 10.0 * smp_period - 10.0 - $realtime);
+          bus_slot = 0;
+        end
+      join_none
+      sweep_reset(fall_time, point);
+      sweep_reads(point);
+      if (frame_edge != 3) fail($sformatf("%s: first frame taken at smp_clk edge %0d of the release", point, frame_edge));
+    end
+
+    point = "FIFO full point";
+    replay_sweep_pair();
+    spi_expect(REG_STATUS, 16'h0000, {point, ": STATUS after the replayed pair"});
   endtask
 
   // The TAP flips the start toggle on the falling TCK edge after

@@ -62,10 +62,13 @@ Known weaknesses of the tests, each explained in tb/README.rst:
   proves at the lane level, and it stays a survivor in the sign-off
   count, since the sign-off's proof does not finish on the whole chip.
 - The chip pins show a lost reset of the sample FIFO only through
-  STATUS.fifo_overflow, when the stale pointer lies 8 entries from the
-  reset one. The reset sweep hits such points by chance, not by design,
-  and a read pointer that is still clocked in reset drains itself, so
-  the chip bench cannot see it.
+  STATUS.fifo_overflow, when the first write after the release finds
+  the FIFO full. The reset sweep now ends with 16 resets, each with the
+  FIFO drained after exactly 16m + 5 writes, and STATUS must read 0
+  after each. On build-folder copies of the RTL this fails both a write
+  pointer and a read pointer that hold their value in reset. A read
+  pointer that is still clocked in reset drains itself, so the chip
+  bench cannot see it.
 - A JTAG BIST start whose Update-DR comes within about three clk cycles
   of rst_n rising is dropped with STATUS left at 0. The BIST start unit
   bench measures it (earliest start taken 17.75 ns after the rise,
