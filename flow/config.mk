@@ -101,6 +101,8 @@ export TCK_BALANCE_STEP := 0.25
 export CLOCK_DELAY_CELL := sg13g2_dlygate4sd1_1
 export SHIFT_DELAY_CELL := sg13g2_dlygate4sd3_1
 export SHIFT_BALANCE_STEP := 0.12
+# delay cell for the hold endpoints that repair leaves short at the ECO
+export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -90,6 +90,31 @@ repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold repair can leave an endpoint short: with TCK's balance cells in the
+# tree, boundary cell 26 stayed at -0.015 ns at the fast corner through
+# every stage. Each TCK endpoint still below zero gets a delay cell in
+# front of its data pin, since a 100 ns period leaves room for it. A short
+# endpoint of any other clock is only reported.
+set short {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max 0.0] {
+  lappend short [list [get_full_name [get_property $path_end endpoint]] \
+    [get_name [get_property $path_end endpoint_clock]] [get_property $path_end slack]]
+}
+set delayed 0
+foreach entry $short {
+  lassign $entry name clock slack
+  if {$clock ne "tck" || [llength [get_pins -quiet $name]] != 1} {
+    utl::warn FLW 73 "$name ($clock): hold [format %.3f $slack] ns left"
+    continue
+  }
+  set pin [get_pins $name]
+  insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name eco_hold_delay_$delayed -net_name eco_hold_delay_net_$delayed
+  incr delayed
+}
+utl::info FLW 72 "$delayed hold endpoints take a delay cell"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -42,6 +42,7 @@ REPAIR_SETTINGS := SETUP_SLACK_MARGIN|PAD_PATH_MARGIN|HOLD_SLACK_MARGIN|SRAM_HOL
 PLACE_SETTINGS := PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|$(REPAIR_SETTINGS)
 CTS_SETTINGS := CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUF_DISTANCE|GATE_FANOUT|GATE_MAX_CAP|CLOCK_SLEW_TARGET|BALANCE_STEP|BALANCE_CELL|TCK_BALANCE_STEP|CLOCK_DELAY_CELL|SHIFT_BALANCE_STEP|SHIFT_DELAY_CELL|$(REPAIR_SETTINGS)
 ROUTE_SETTINGS := MIN_ROUTING_LAYER|MAX_ROUTING_LAYER|FILL_CELLS|$(REPAIR_SETTINGS)
+ECO_SETTINGS := HOLD_DELAY_CELL|$(ROUTE_SETTINGS)
 
 $(eval $(call stage_stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/cell_table.py,$(SYNTH_SETTINGS)))
 $(eval $(call stage_stamp,floorplan,flow/lib.tcl flow/floorplan.tcl flow/pads.tcl flow/pdn.tcl constraints/func.sdc constraints/common.tcl,$(FLOORPLAN_SETTINGS)))
@@ -50,7 +51,7 @@ $(eval $(call stage_stamp,cts,flow/lib.tcl flow/cts.tcl constraints/func.sdc con
 $(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,shift,flow/lib.tcl flow/shift_hold.tcl flow/func_report.tcl constraints/shift.sdc constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
-$(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ECO_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
