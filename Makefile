@@ -91,13 +91,23 @@ FINAL_ACTIVITY := build/netlist/6_final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Checks of the final netlist and layout run beside the sign-off command,
+# one at a time; those that read its SPEF run after it.
+SPEF_CHECKS := clock-check capture-check supply-check
+LAYOUT_CHECKS := $(filter-out $(SPEF_CHECKS),$(PROJECT_CHECKS))
+CHECK_ACTIVITY := WORKLOAD_ACTIVITY=$(FINAL_ACTIVITY)/workload.vcd BIST_ACTIVITY=$(FINAL_ACTIVITY)/bist.vcd
+
 signoff:
 	$(MAKE) --no-print-directory flow gds
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
+	( checks=0; for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(CHECK_ACTIVITY) || { echo "project check $$check fails"; checks=1; }; \
+	  done; exit $$checks ) > build/signoff/layout_checks.log 2>&1 & layout=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(PROJECT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	    WORKLOAD_ACTIVITY=$(FINAL_ACTIVITY)/workload.vcd BIST_ACTIVITY=$(FINAL_ACTIVITY)/bist.vcd \
+	wait $$layout || status=1; \
+	cat build/signoff/layout_checks.log; \
+	for check in $(SPEF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(CHECK_ACTIVITY) \
 	    || { echo "project check $$check fails"; status=1; }; \
 	done; \
 	exit $$status

@@ -580,6 +580,17 @@ pad path and SRAM hold margins of the other stages, and legalizes. Every
 net whose pins changed or moved is routed again, and so is every trunk
 net. Antennas are repaired as in the route stage.
 
+Hold repair does not always finish. With TCK's balance cells in the tree
+(Clock tree, above), boundary cell 26 stayed at -0.015 ns at the fast
+corner through the clock tree, global route and ECO repairs, while every
+other endpoint met its margin. The launching cell 27 sits on a leaf with
+one delay cell and cell 26 on a leaf with two. After repair, every TCK
+endpoint still below zero gets a delay cell (``HOLD_DELAY_CELL``,
+``sg13g2_dlygate4sd1_1``) in front of its data pin. TCK's 100 ns period
+leaves room for it, and on the trial's routed database one cell took
+cell 26 to +0.070 ns. A short endpoint of another clock is only reported
+(FLW-0073).
+
 Extraction must never run in the session that routes. It rewrites every
 wire of the database, which drops the router's 96,580 patches and ends
 some wires at SRAM and pad pins with a bend just before an extended end

@@ -103,6 +103,10 @@ export SHIFT_DELAY_CELL := sg13g2_dlygate4sd3_1
 export SHIFT_BALANCE_STEP := 0.12
 # delay cell for the hold endpoints that repair leaves short at the ECO
 export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
+# register clock pin slew at the slow corner on extracted wires, above which
+# the ECO puts a repeater halfway along the pin's wire; 0.19 ns at the slow
+# corner reads about 150 ps at the typical one
+export ECO_CLOCK_SLEW := 0.19
 
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -84,6 +84,62 @@ foreach net [$block getNets] {
 }
 utl::info FLW 70 "$split clock fanout buffers"
 
+# A register clock pin far from its tree buffer can read a slew on the
+# extracted wires that the placement estimate never showed: ring bank 4's
+# wr_addr[1] hung on a level-8 tree net, whose buffer is already the
+# largest, far from it, at 0.267 ns at the slow corner (218.65 ps at the
+# typical one in sign-off). Each register clock pin over ECO_CLOCK_SLEW at
+# the slow corner moves to the nearest leaf of its own clock that drives
+# fewer than eight loads. A repeater halfway along the wire read 0.697 ns
+# of delay and still 0.222 ns of slew on the placement estimate.
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set leaves [dict create]
+set far {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    dict set leaves [$net getName] [list $net [$driver getInst] $clock]
+  }
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+    lappend far [list $iterm $clock [get_property $pin slew_max]]
+  }
+}
+set moved 0
+foreach entry $far {
+  lassign $entry iterm clock slew
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  dict for {name leaf} $leaves {
+    lassign $leaf net driver leaf_clock
+    if {$leaf_clock ne $clock || $net eq [$iterm getNet] || [load_count $net] >= 8} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 75 "[[$iterm getInst] getName]: no leaf of $clock to take its clock pin"
+    continue
+  }
+  set from [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  utl::info FLW 74 "[[$iterm getInst] getName]: clock pin at [format %.3f $slew] ns moves from $from to [[lindex $best 1] getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
+  incr moved
+}
+
 # Data nets over the limit, antenna diodes counted, and the last setup misses
 unset_case_analysis [get_ports scan_en]
 repair_design_margined
