@@ -6,7 +6,9 @@ NETLIST_RUN := $(NETLIST_BUILD)/$(NETLIST_NAME)
 NETLIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETLIST_PERIOD_NS ?= 8.333
 
-# kit models by path: pads, cells, SRAM macros and their behavioral cores
+# Kit models by path: pads, cells, SRAM macros and their behavioral cores.
+# The reply queue macro takes the bench's own model, as in make bench, and
+# the bench package goes ahead of it.
 NETLIST_MODELS := \
   $(NETLIST_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -15,9 +17,9 @@ NETLIST_MODELS := \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+  tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
 
-NETLIST_TB := tb/msd_tb_pkg.sv tb/nkongsamba_tb.sv
+NETLIST_TB := tb/nkongsamba_tb.sv
 NETLIST_PHYSICAL := tests/netlist/netlist_physical_cells.v
 NETLIST_EXTRA := tests/netlist/netlist_delayed_reset.sv tests/netlist/netlist_activity.sv
 NETLIST_BIN := $(NETLIST_RUN)/obj/netlist_tb
@@ -40,12 +42,13 @@ $(NETLIST_RUN)/netlist.v: $(NETLIST) tests/netlist/pad_inputs.py
 	mkdir -p $(NETLIST_RUN)
 	python3 tests/netlist/pad_inputs.py nkongsamba $(NETLIST) $@
 
-$(NETLIST_BIN): $(NETLIST_RUN)/netlist.v $(NETLIST_TB) $(NETLIST_EXTRA) tests/netlist/netlist.mk
+$(NETLIST_BIN): $(NETLIST_RUN)/netlist.v tb/msd_tb_pkg.sv tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv $(NETLIST_TB) \
+  $(NETLIST_EXTRA) tests/netlist/netlist.mk
 	verilator --binary --timing --trace --trace-depth 3 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps +define+FUNCTIONAL --top-module nkongsamba_tb \
 	  --output-split 5000 --output-split-cfuncs 5000 --build-jobs 3 \
 	  -Mdir $(NETLIST_RUN)/obj -o netlist_tb \
-	  $(NETLIST_MODELS) $(NETLIST_PHYSICAL) $(NETLIST_RUN)/netlist.v $(NETLIST_TB) $(NETLIST_EXTRA) \
+	  tb/msd_tb_pkg.sv $(NETLIST_MODELS) $(NETLIST_PHYSICAL) $(NETLIST_RUN)/netlist.v $(NETLIST_TB) $(NETLIST_EXTRA) \
 	  > $(NETLIST_RUN)/build.log 2>&1 \
 	  || { tail -40 $(NETLIST_RUN)/build.log; exit 1; }
 
@@ -78,8 +81,9 @@ netlist-mbist: $(NETLIST_BIN)
 	echo "netlist-mbist $(NETLIST_NAME): $$((2 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# BIST on all macros at once, from the first BIST enable rising to the last
-# falling. The plain mbist_spi run must pass and show the same window.
+# BIST on all macros at once, from the first BIST enable rising until all
+# have fallen again, which is the mid-traffic BIST. The plain mbist_spi run
+# must pass and show the same window.
 netlist-bist-activity: $(NETLIST_RUN)/mbist_spi.log
 	@$(call netlist_judge,mbist_spi)
 	@macros=$$(grep -c -E '^ *RM_IHPSG13_' $(NETLIST)); \

@@ -34,7 +34,8 @@ module netlist_bist_watch (
 
   always @(negedge enable) begin
     if (enabled > 0) enabled--;
-    if (enabled == 0) last_fall = $realtime;
+    // the first window only; the later BIST runs of the bench are idle
+    if (enabled == 0 && last_fall < 0.0) last_fall = $realtime;
   end
 
 endmodule
