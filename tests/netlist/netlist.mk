@@ -6,18 +6,21 @@ NETLIST_RUN := $(NETLIST_BUILD)/$(NETLIST_NAME)
 NETLIST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETLIST_PERIOD_NS ?= 8.333
 
-# Kit models by path: pads, cells, SRAM macros and their behavioral cores.
-# The reply queue macro takes the bench's own model, as in make bench, and
-# the bench package goes ahead of it.
-NETLIST_MODELS := \
+# kit models by path: pads, cells, SRAM macros and their behavioral cores
+NETLIST_KIT_MODELS := \
   $(NETLIST_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(NETLIST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-  $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-  tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+  $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+# The chip bench's reply queue macro is the bench's own model, as in make
+# bench, with the bench package ahead of it. The four-state check in
+# Icarus keeps the kit's model, since Icarus does not read the bench's.
+NETLIST_MODELS := $(NETLIST_KIT_MODELS) tb/RM_IHPSG13_1P_256x64_c2_bm_bist.sv
+NETLIST_XCHECK_MODELS := $(NETLIST_KIT_MODELS) $(NETLIST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 
 NETLIST_TB := tb/nkongsamba_tb.sv
 NETLIST_PHYSICAL := tests/netlist/netlist_physical_cells.v
@@ -123,7 +126,7 @@ NETLIST_XCHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(
 define netlist_xcheck
 	mkdir -p $(1)
 	iverilog -g2012 -DFUNCTIONAL -o $(1)/xcheck.vvp -s netlist_xcheck_tb \
-	  $(2) $(NETLIST_MODELS) $(NETLIST_PHYSICAL) tests/netlist/netlist_xcheck_tb.sv > $(1)/xcheck_build.log 2>&1 \
+	  $(2) $(NETLIST_XCHECK_MODELS) $(NETLIST_PHYSICAL) tests/netlist/netlist_xcheck_tb.sv > $(1)/xcheck_build.log 2>&1 \
 	  || { tail -20 $(1)/xcheck_build.log; exit 1; }
 	timeout 600 vvp -n $(1)/xcheck.vvp > $(1)/xcheck.log 2>&1; \
 	  code=$$?; \
