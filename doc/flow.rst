@@ -591,6 +591,20 @@ leaves room for it, and on the trial's routed database one cell took
 cell 26 to +0.070 ns. A short endpoint of another clock is only reported
 (FLW-0073).
 
+A register clock pin can also read a slew on the extracted wires that
+the placement estimate never showed. On the trial's final database,
+sign-off found ring bank 4's wr_addr[1] at 218.65 ps at the typical
+corner against the specification's 150 ps, the only one of 9,239 pins
+over. It hung on a level-8 tree net whose buffer was already the
+largest, at 0.267 ns at the slow corner, while the next worst pin read
+0.184 ns. A repeater halfway along its wire still read 0.222 ns on the
+placement estimate, with 0.697 ns of delay. The ECO stage therefore
+moves every register clock pin over 0.19 ns at the slow corner
+(``ECO_CLOCK_SLEW``, about 150 ps at the typical one) to the nearest
+leaf of its own clock that drives fewer than eight loads. This pin went
+to a leaf 173.7 um away, where the estimate reads 0.145 ns. Setup and
+hold are repaired after the move.
+
 Extraction must never run in the session that routes. It rewrites every
 wire of the database, which drops the router's 96,580 patches and ends
 some wires at SRAM and pad pins with a bend just before an extended end

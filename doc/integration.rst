@@ -11,14 +11,14 @@ specified in *Nkongsamba-MSD interface*. These notes add what a board
 and a tester need around it, and each measured figure names the run it
 came from.
 
-The chip is not signed off. Layout figures are from the release run of
-version 1.0 (release_1_0, 47f5837), which built the third full pass
-(third_pass) from a clean clone of commit 47f5837 and ran the sign-off
-and the project's checks on it, unless a row names another run. The
-last section lists what is still open. A fourth pass after the release
-(fourth_pass, 3386356) meets setup and fanout and changes no pin or
-timing budget given here. Its figures, with the spi_cs_n to spi_miso
-path at +0.228 ns, are in the README's table and in its run record.
+Layout figures are from release 1.1 (c019916), a clean-checkout run of
+the flow, the sign-off command and the project's checks, unless a row
+names another run. Its sign-off verdict is SIGNOFF PASS, and three of
+its project checks passed when run again after a fix of the netlist
+bench (README, Status). Figures of
+release 1.0 (47f5837) are kept where the pads, the TAP, the scan chains
+and the board budgets have not changed since, and they name that run.
+The last section lists what is still open.
 
 Pinout and supply pads
 ----------------------
@@ -228,8 +228,9 @@ bist_done rises at the end, and STATUS and BIST_FAIL over SPI, or a
 capture of the MBIST register, give the result. BIST is destructive and
 holds the datapath in reset from one cycle before the run to one cycle
 after it, so pairs in progress and records not yet sent are lost
-(*Nkongsamba-MSD interface*, Memory BIST). Both start paths passed on
-that netlist (release_1_0 netlist-mbist, 47f5837).
+(*Nkongsamba-MSD interface*, Memory BIST). Both start paths pass on
+the final netlist of release 1.1 (netlist-mbist, run again from 56cf2ff
+on the release database).
 
 Scan test
 ~~~~~~~~~
@@ -407,25 +408,26 @@ it. Slacks are at the slow corner unless the row says otherwise.
 
    * - Pins
      - Budget at the pads
-     - Measured (release_1_0 sign-off, 47f5837)
+     - Measured (release 1.1 sign-off, c019916)
    * - smp_data[7:0], smp_frame
      - valid from 11 ns after smp_clk rises until 2 ns after the next
        rise
-     - setup slack 12.68 ns (smp_data[7]). Hold met, like every
-       functional hold path (worst 0.070 ns at the fast corner)
+     - setup slack 13.34 ns. Hold met, like every functional hold
+       path
    * - rpl_data[7:0], rpl_valid
      - change on the clk edge where rpl_clk falls, and are taken by the
        framer at the next rpl_clk rise. Output delay 11 ns at most into
        10 pF against rpl_clk at its pin, and no change until one clk
        period after an rpl_clk rise
-     - setup slack 4.05 ns (rpl_data[5]), hold slack 6.92 ns
-       (rpl_data[1])
+     - setup slack 3.94 ns (rpl_data[5]), hold slack 6.95 ns
    * - jtag_tms, jtag_tdi
      - valid 40 ns after TCK falls, taken on the rising edge
-     - setup slack 8.50 ns (jtag_tdi)
+     - met. The TAP registers' worst setup slack is 5.12 ns and worst
+       hold slack 0.079 ns (fast corner), over the four modes
    * - jtag_tdo
      - valid within 50 ns of TCK falling, launched on that edge
-     - met
+     - setup slack 14.37 ns (slow corner), hold slack 1.93 ns (fast
+       corner) into 9.7 pF
    * - spi_sclk, spi_cs_n, spi_mosi
      - asynchronous, sampled by clk. SCLK up to 10 MHz, SCLK and CS at
        least 50 ns high and 50 ns low, CS high for 100 ns between frames
@@ -436,11 +438,11 @@ it. Slacks are at the slow corner unless the row says otherwise.
        clock tree and at most 8.333 ns from its register to the pad,
        about 36 ns in all. A mode 0 master samples it 50 ns after the
        fall at 10 MHz.
-     - the 8.333 ns bound on paths to the pad is missed by 0.007 ns at
-       the slow corner, on the path from spi_cs_n through the SPI's
-       output enable to the pad (met by 3.10 ns at the typical corner).
-       The clock tree takes at most 2.678 ns (core_clk insertion,
-       release_1_0 clock-check). The whole SCLK to spi_miso delay is
+     - the 8.333 ns bound on paths to the pad is met by 0.77 ns at the
+       slow corner (bist mode) into 9.7 pF, and by 1.96 ns on the path
+       from spi_cs_n through the SPI's output enable to the pad. The
+       clock tree takes at most 2.728 ns (core_clk insertion,
+       release 1.1 clock-check). The whole SCLK to spi_miso delay is
        derived here and not timed
    * - rst_n, pps, downlink_ready
      - asynchronous, through synchronizers. pps at least 100 ns high
@@ -456,37 +458,35 @@ The peak load is memory BIST on all ten macros at once, which draws
 more than the collision workload at every corner, and the most at the
 fast corner.
 
-.. list-table:: Power and supply current of the final netlist (release run's database, supply check of 5062e62)
+.. list-table:: Power and supply current of the final netlist (release 1.1 database, supply check run again from 56cf2ff)
    :header-rows: 1
 
    * - Corner
      - Memory BIST on all macros
      - Collision workload, lane back to back
    * - slow (1.08 V, 125 C)
-     - 102.9 mW, 95.3 mA
-     - 87.3 mW, 80.8 mA
+     - 103.1 mW, 95.5 mA
+     - 87.4 mW, 81.0 mA
    * - typical (1.20 V, 25 C)
-     - 136.0 mW, 113.3 mA
-     - 108.0 mW, 90.0 mA
+     - 136.2 mW, 113.5 mA
+     - 108.2 mW, 90.2 mA
    * - fast (1.32 V, -40 C)
-     - 168.8 mW, 127.9 mA
-     - 132.0 mW, 100.0 mA
+     - 169.0 mW, 128.1 mA
+     - 132.3 mW, 100.2 mA
 
 The figures come from gate-level activity on the final netlist with
 sign-off's extracted parasitics, one corner a session, and include the
-pads (6.8 mW of the BIST figure at typical). Sign-off's own power check
-reads 133.4 mW for the BIST run at the typical corner (release run).
-At the fast corner the BIST core current without the pads is about 122
-mA, and 152 mA at the 1.25 times peak that the drop and current density
-limits use. The six VDD pads share it, about 25 mA a pad on average and
-29.4 mA at the most (u_pad_vdd_s0). The most on a VSS pad is 33.3 mA
-(u_pad_vss_w0). The kit's views of the supply pads carry no current
-rating, so that current is not held to one. With every run scaled to
-1.25 times the fast corner's BIST current, the worst static drop was
-0.945% of the supply (VSS, BIST at the slow corner) against 2%, and the
-worst current density 43.8% of the DC limit (Metal1 on VDD, workload
-at the fast corner) against 60%. Sign-off's own drop at BIST's 133.4 mW
-was 0.49% (5.9 mV, on VSS) against 1.6%.
+pads (6.6 mW of the BIST figure at typical). Sign-off's own power check
+reads 133.6 mW for the BIST run at the typical corner (release 1.1).
+With every run scaled to 1.25 times the fast corner's BIST current, the
+worst static drop is 1.506% of the supply (VSS, workload at the slow
+corner) against 2%, and the worst current density 55.9% of the DC limit
+(Metal1 on VSS, workload at the slow corner) against 60%. Both are
+higher than on the release 1.0 database (0.945% and 43.8%); the hot
+spots were not analysed further. Sign-off's own drop at BIST's 133.6 mW
+is 0.50% (6.0 mV, on VSS) against 1.6%. The kit's views of the supply
+pads carry no current rating, so the current a pad carries is not held
+to one.
 
 The I/O supply has not been measured. As a rough guide for the board,
 rpl_clk alone takes C V^2 f = 10 pF x (3.3 V)^2 x 40 MHz = 4.4 mW from
@@ -501,58 +501,38 @@ Known limits and open items
    * - Item
      - Figure
      - Source
-   * - Not signed off. The release run ended SIGNOFF FAIL on rtl,
-       slack, clocks, electrical and record. rtl, clocks and record
-       failed only on pending rows that had nothing left under them,
-       and those rows have since been removed. The lock check did not
-       apply in the clean clone, which has no copy of the locked files
-     - 24 checks passed
-     - release_1_0 sign-off, 47f5837
-   * - Setup at the slow corner in func and bist on the path from the
-       spi_cs_n pad through the spi_miso pad's enable, against the
-       8.333 ns bound on the asynchronous pins. The jtag mode meets
-       setup
-     - -0.007 ns (jtag +0.047 ns)
-     - release_1_0 sign-off, 47f5837
-   * - The root buffer of the sample clock tree
-       (clkbuf_0_u_core/smp_clk_muxed) drives its leaf buffers
-       directly, against the kit's fanout limit of 8
-     - fanout 32
-     - release_1_0 sign-off, 47f5837
-   * - The two tri-state output pads (jtag_tdo, spi_miso) see
-       10.25 pF, the board's 10 pF and the pad's own pin capacitance,
-       beyond the 10 pF end of their delay tables. The board load must
-       stay at 10 pF or below.
-     - 2 pins, 10.25 pF
-     - release_1_0 sign-off, 47f5837
-   * - The clock check fails on two core_clk trunk nets without the
-       double-width rule (clknet_leaf_1258_bsr_in[15]_regs,
-       clknet_leaf_280_bsr_in[15]_regs). Its insertion, skew and tree
-       pin slew items pass
-     - 48 passed, 3 failed (the two nets and the trunk step's exit
-       status)
-     - release_1_0 clock-check, 47f5837
+   * - The clean-checkout run ended SIGNOFF PASS, and so did the release
+       bars (--release) on the same build. The netlist MBIST, activity
+       and supply checks passed only when run again on that database
+       after a fix to the netlist bench (README, Status)
+     - 28 and 29 checks passed
+     - release 1.1 sign-off, c019916
+   * - jtag_tdo and spi_miso may be loaded with at most 9.7 pF on the
+       board, since the tri-state pad's delay tables end at 10 pF on the
+       pad pin and the pad's own pin takes up to 0.249 pF
+     - 9.7 pF
+     - locked limits, kit I/O Liberty
    * - The rtl check is not a full proof. The detector's register bits
        s1_delta[5] to s1_delta[11] rest on random runs of 20,000 cycles
      - 7 of 29,867 compare points
-     - release_1_0 sign-off, 47f5837
+     - release 1.1 sign-off, c019916
    * - Sustained capacity: one pair every 908 clk cycles, about 132,000
        pairs a second. Pairs beyond that wait in the 8-entry pair table,
        and a pair that finds the table full is dropped and counted in
        DROPS
      - 908 cycles against 920
-     - release_1_0 sign-off (bench), 47f5837
+     - release 1.1 sign-off (bench), c019916
    * - smp_clk tested at 200 ppm either way, while the interface allows
        1,000 ppm
      - 200 ppm
-     - release_1_0 sign-off (bench ppm_fast, ppm_slow), 47f5837
+     - release 1.1 sign-off (bench ppm run), c019916
    * - Capture cycles in scan test (test_mode high, scan_en low) are
        timed in no sign-off mode. The project's capture check times
        them at the tester's 40 ns clk on the final layout, where the
        sample tree's registers share clk with the core's. Setup and
        hold are met at the slow and fast corners
-     - hold +0.061 ns (fast), setup +5.746 ns (slow)
-     - release run capture-check, 772f141
+     - hold +0.079 ns (fast), setup +5.524 ns (slow)
+     - release 1.1 capture-check, c019916
    * - SCLK to spi_miso delay derived, not timed
      - about 36 ns
      - this page

@@ -311,3 +311,27 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC, LVS and antenna pass)
      - cells 1,114,807 um2 (signoff cell_area_um2)
+   * - trial_1_1
+     - the flow of 349816e (board load by class, TCK and shift clock
+       balance, hold delay at the ECO), development build from the
+       floorplan
+     - ECO, sign-off slack, electrical, clocks and sdc, clock-check
+     - -0.384 at global route (lane fetch pointers), +0.183 before the
+       ECO on the flow's extraction, +0.102 in sign-off
+     - -2.361 at global route
+     - +0.097 (sign-off)
+     - 0
+     - not run
+     - not measured. Sign-off clocks failed on one pin (ring bank 4's
+       wr_addr[1] at 218.65 ps at typical); clock-check tck skew 0.410
+       ns, shift clk 0.454 ns
+   * - release_1_1
+     - c019916, clean clone, ``make signoff SIGNOFF_FLAGS=--record``,
+       then ``signoff run --release`` on the same build
+     - GDS, sign-off, project checks
+     - +0.101 (func, bist, jtag), +5.570 (shift)
+     - 0
+     - +0.097
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,114,678 um2 (signoff cell_area_um2)

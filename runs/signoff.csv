@@ -5,17 +5,17 @@ nkongsamba,bench_busy_from_ns,129008
 nkongsamba,bench_busy_to_ns,270260
 nkongsamba,bench_latency_cycles,1086
 nkongsamba,bench_pair_cycles,908
-nkongsamba,cell_area_um2,1.11481e+06
+nkongsamba,cell_area_um2,1.11468e+06
 nkongsamba,core_area_um2,3.5645e+06
 nkongsamba,die_area_um2,6.8121e+06
-nkongsamba,excepted_endpoints,19712
+nkongsamba,excepted_endpoints,19716
 nkongsamba,exceptions,68
-nkongsamba,hold_slack_ns,0.089616
+nkongsamba,hold_slack_ns,0.096513
 nkongsamba,max_delays_ns,243.333
 nkongsamba,multicycles,4
 nkongsamba,period_ns,8.333
-nkongsamba,power_mw,133.384
-nkongsamba,setup_slack_ns,0.323595
+nkongsamba,power_mw,133.575
+nkongsamba,setup_slack_ns,0.101052
 nkongsamba,synth_cells,36345
-nkongsamba,timed_endpoints,119201
-nkongsamba,wire_length_um,3.14053e+06
+nkongsamba,timed_endpoints,119147
+nkongsamba,wire_length_um,3.14161e+06
