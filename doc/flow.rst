@@ -362,7 +362,13 @@ and uncertainties of func.
 
 Uncertainty is 0.25 ns for setup and 0.05 ns for hold on every clock, with
 5% early and late derates on cells and nets. Every input is driven by
-sg13g2_buf_4 and every output carries 10 pF. Port delays count from the
+sg13g2_buf_4. The reply bus, rpl_clk and bist_done are loaded with the
+10 pF of the specification and every other output with 9.7 pF, since
+TDO and MISO leave through the kit's tri-state pads, whose delay tables
+end at 10 pF on the pad pin. In shift mode the tester drives the scan
+inputs 9 to 11 ns after the clk pad's edge (input delays of 9 and 11 ns)
+and strobes the scan outputs 16 ns after it (an output delay of 24 ns).
+Port delays count from the
 clock's edge at its pad, as the board sees it. The first sign-off run
 counted them from the mean arrival at the registers, which moved every
 budget by the tree's latency (1.7 ns for TCK, 1.6 ns for smp_clk).
@@ -388,9 +394,9 @@ Every exception stands in the SDC with its reason right above it.
    * - Exception
      - Modes
      - Reason
-   * - Multicycle 2 (setup, start) and 1 (hold, start) from core_clk to rpl_clk
+   * - Multicycle 2 (setup, start) and 2 (hold, start) from core_clk to rpl_clk
      - func
-     - Reply data changes only where rpl_clk falls, two core cycles before the capturing edge
+     - Reply data changes only where rpl_clk falls, two core cycles before the capturing edge, and never on the core edge where rpl_clk rises, so hold is checked against the rpl_clk rise one core cycle before the launch (the bench fails on any change in the two core cycles before rpl_clk rises or while it is high)
    * - Max delay 8.333 ns and no hold from rst_n, jtag_trst_n, the SPI inputs, pps and downlink_ready
      - func, bist
      - These enter through synchronizers, so only the wire to the first stage is bounded
@@ -412,9 +418,9 @@ Every exception stands in the SDC with its reason right above it.
    * - Max delay 20 ns and no hold on the pins that no scan pattern times (the TAP pins among them), and between clk and tck
      - shift
      - Half the shift period, and the tester changes these pins only between shifts
-   * - Max delay 16 ns and min delay 0 from the scan inputs smp_data[3:0]
+   * - Max delay 100 ns and no hold from tck to the scan outputs rpl_data[3:0]
      - shift
-     - The specification gives the scan inputs no budget in shift mode, so they are bounded from the pad and keep a hold check
+     - TCK rests during shift, so the EXTEST select and the boundary update cells are static on these paths, and one TCK period bounds them
    * - Timing disabled through the unused leg of the sample clock mux
      - every mode
      - The timer lets both clocks through the mux despite its held select
@@ -697,10 +703,12 @@ So the check scales every run to 1.25 times that current, 159.8 mA, and
 gives the drop in percent of each run's own supply voltage. Drop and
 density are linear in the load, so one solve a run serves. The slow
 corner's runs, which carry the fast corner's current on a 1.08 V supply,
-give the worst drop, 0.945% on VSS (BIST, scaled by 1.677), against the
-2% limit. The worst current density is 43.8% of the LEF limit (Metal1
-on VDD, workload at the fast corner, scaled by 1.598), against 60%.
-With the typical corner alone these were 0.753% and 38.6%.
+give the worst drop. On that database it was 0.945% on VSS (BIST,
+scaled by 1.677) and the worst current density 43.8% of the LEF limit
+(Metal1 on VDD, workload at the fast corner, scaled by 1.598). On the
+release 1.1 database (supply check of 56cf2ff) BIST at the fast corner
+drew 169.0 mW and 128.1 mA, and the worst drop is 1.506% (VSS, workload
+at the slow corner, scaled by 1.977) against the 2% limit.
 
 Supply current density
 ----------------------
@@ -713,15 +721,20 @@ Metal5, 0.4 mA a cut on Via1 to Via4, and the LEF's own values on the top
 metals and their vias). The specification bounds that ratio at 60% for a
 125 C junction and a 15-year orbit life.
 
-The LEF does not state the temperature and life for which its limits
-hold, and the kit's process documents are not on this machine. Black's
-equation shows what the 60% bound covers. With a current exponent of 2
-and 0.9 eV of activation energy for aluminium-copper lines, the allowed
-density scales as the square root of the life and as
-exp(Ea / 2k (1/T - 1/T0)) with temperature. A limit given for 10 years
-at 110 C becomes 0.82 times for 15 years and 0.60 times for 125 C, so
-0.49 of the LEF value. For 10 years at 125 C the factor is 0.82, and for
-a 125 C, 15-year reference it is 1. The bound of 60% is thus met with
-margin if the LEF's reference is 125 C, and the measured ratios (see the
-run records) are compared with the 0.49 of the most demanding reference
-above as well. The worst ratio at the peak current, 43.8%, is under both.
+The LEF's values are those of the kit's process specification (SG13G2
+Process Specification, Maximum Current Densities), which gives them for
+less than 0.01% failure in 11 years of operation at 105 C (its
+measurement conditions, Maximum Current Density of Metal Lines, Contacts
+and Vias). Black's equation shows what that means for the orbit. With a
+current exponent of 2 and 0.9 eV of activation energy for aluminium
+lines, the allowed density scales as the square root of the life and as
+exp(Ea / 2k (1/T - 1/T0)) with temperature. The 11-year, 105 C value
+becomes 0.86 times for 15 years and 0.50 times for 125 C, so 0.43 of the
+LEF value for a 125 C junction and a 15-year life. The specification's
+bound of 60% of the LEF value is therefore looser than that reading of
+the kit's own reference.
+
+On the release 1.1 database (supply check of 56cf2ff) the worst current
+density is 55.9% of the LEF value (Metal1 on VSS, workload at the slow
+corner), against 60%. It meets the specification's bound and not the
+0.43 reading above. The hot spots were not analysed.

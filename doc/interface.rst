@@ -169,7 +169,9 @@ all four beams.
 After rst_n rises the capture drops samples until its smp_clk domain
 has left reset and it has seen ``smp_frame`` high. The first sample kept
 is that beam 0 sample. If ``smp_frame`` arrives out of order, the beam
-count restarts at 0 on it. The sample rate may differ from one sample
+count restarts at 0 on it. Records of replies whose samples span an
+out-of-order smp_frame are not specified, and later samples are kept as
+usual. The sample rate may differ from one sample
 per three core_clk cycles by any amount up to 1,000 ppm.
 
 Reply bus
@@ -191,7 +193,8 @@ Reply records
 -------------
 
 Every resolved pair gives two records on the bus, A's and then B's,
-one right after the other. Pairs resolved by different lanes may leave
+and no other record comes between them. B's record, like any record,
+waits while downlink_ready is low. Pairs resolved by different lanes may leave
 in a different order from their detection order, so a receiver matches
 records by beam and time stamp.
 
@@ -290,8 +293,9 @@ Registers
 ---------
 
 Registers are 16 bits. Reads of unlisted addresses and of unused bits
-return 0, and writes to them are ignored. Counters saturate at 65,535 and are cleared by
-rst_n and by a write of 1 to CONTROL.clear.
+return 0, and writes to them are ignored. The counters PAIRS to CRC_OK
+saturate at 65,535 and are cleared by rst_n and by a write of 1 to
+CONTROL.clear.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -361,7 +365,8 @@ rst_n and by a write of 1 to CONTROL.clear.
      - SECONDS
      - RO
      - 0
-     - Second count, low 16 bits
+     - The time base's 16-bit second count, which wraps at 65,536 and
+       which CONTROL.clear leaves alone
    * - 0x0B
      - BIST_FAIL
      - RO
@@ -451,13 +456,16 @@ Memory BIST
 
 A BIST run starts from SPI (CONTROL.bist_start) or from JTAG (the MBIST
 instruction). It runs March C- on all 10 macros at once, with solid
-backgrounds, and takes about 5,200 core_clk cycles. A start request
-during a run is ignored.
+backgrounds. From its start (the rise of spi_cs_n that ends the CONTROL
+write, or the TCK falling edge of Update-DR) to the rise of bist_done,
+a run takes at most 5,200 core_clk cycles, so a run that has not ended
+by then has hung. A start request during a run is ignored.
 
 From one cycle before the macros' BIST enables first rise until one
 cycle after they last fall, the capture, detector, estimator,
 dispatcher, lanes, result stage, queue pointers and reply output are
-held in reset. The sample FIFO keeps running and its samples are
+held in reset. rpl_clk stays low during the run and restarts after
+it, as after rst_n. The sample FIFO keeps running and its samples are
 dropped. The datapath leaves this reset as it leaves rst_n, so traffic
 restarts cleanly. Pairs in progress and records not yet sent are lost.
 BIST is destructive: the ring, the decision memories and the reply
@@ -514,8 +522,9 @@ After rst_n rises:
 - the reply output and registers are out of reset within 5 core_clk
   cycles;
 - an SPI frame is accepted if its first SCLK rising edge comes 50 ns or
-  more after rst_n rises, so a frame whose ``spi_cs_n`` falls in the
-  first core_clk cycle after reset and runs at 10 MHz is accepted;
+  more after rst_n rises, even when its ``spi_cs_n`` fell while rst_n
+  was low, so a frame whose ``spi_cs_n`` falls in the first core_clk
+  cycle after reset and runs at 10 MHz is accepted;
 - samples are kept from the first ``smp_frame`` that the capture sees
   after its smp_clk domain has left reset (two smp_clk rising edges).
 

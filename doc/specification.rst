@@ -448,18 +448,29 @@ Latency and throughput
 ----------------------
 
 A pass takes at most 448 steps plus 2 turnaround cycles, 450 cycles. A
-short pass may wait for the other region's traceback, at most 452
-cycles. A lane therefore takes at most 904 cycles a pair plus a few
-cycles of hand-over, and LANES lanes resolve one pair every 920/LANES
-cycles, 920 with the one lane of this chip. The bench prints ``FIGURE
-pair_cycles N`` from the workload: a burst of four pairs, one in each
-beam, ending together so that the lane runs back to back, where N is
-the number of core cycles between the last bytes of pair LANES and of
-the fourth pair, divided by 4 - LANES.
+short pass (its offset a multiple of 5) may wait for the other region's
+traceback, at most 452 cycles. A lane therefore takes at most 904
+cycles a pair plus a few cycles of hand-over, and LANES lanes resolve
+one pair every 920/LANES cycles, 920 with the one lane of this chip. A
+pair with a short pass leaves early, but the next pair's passes still
+wait for the regions' tracebacks, so the next pair can leave up to
+about 1,120 cycles after it while each pair still takes at most 904
+cycles of the lane.
 
-The latency runs from the later reply's last sample at the west pads to
-the pair's last byte at the east pads, with a free lane and
-downlink_ready high.
+The bench prints ``FIGURE pair_cycles N`` from the workload's burst of
+four pairs, one in each beam, ending together so that the lane runs
+back to back. With the pairs' last bytes at t1 to t4 in order, N is
+(t4 - t2) / 2 in core cycles. The second and third pairs of the burst
+have two full passes of 448 steps (neither pass offset a multiple of
+5), so N is one pair's time in the lane. The figure is defined for this
+chip's one lane. With LANES above 1 the lanes take the first LANES
+pairs at once, and one lane's cycles a pair would be t4 - t1, held to
+920. The bench does not measure that case.
+
+The latency runs from the smp_clk rising edge that captures sample
+tB + 1,199 of B's beam at the pads (tB + 1,200 for a start half a
+sample late) to the core_clk edge at which byte 19 of B's record is
+driven, with a free lane and downlink_ready high.
 
 .. list-table:: Latency budget
    :header-rows: 1
