@@ -181,6 +181,12 @@ reason = "downlink_ready enters a two-stage msd_sync on core_clk"
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tap.bist_start_toggle_sg13g2_dfrbpq_1_Q"]
+reason = "rst_n clears the TAP's BIST start toggle at once, with the core's copy of it, and the toggle's D equals its Q except in an MBIST Update-DR, which the board does not give while it releases rst_n; the core takes no edge until its settle count has run"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_core_reset_sync.stage1_sg13g2_dfrbpq_1_Q", "u_core.u_core_reset_sync.stage2_sg13g2_dfrbpq_1_Q",
