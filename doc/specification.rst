@@ -234,8 +234,14 @@ SINGLES), or B open with q - tB >= 1,200.
      - Wait for B's end
 
 The pair goes to the estimator with beam, tA, d0 = tB - tA, on_sum_A,
-B's on chips C0, C2, C7 and C9 at q, score(q), score(q + 1) and A's
-time stamp.
+the sums and counts of B's level samples (below), score(q), score(q + 1)
+and A's time stamp. The level samples and their partners lie in B's
+first 50 samples, q + 1 to q + 50. The detector reads them from the
+beam's history three cycles after the deciding sample q + 50, which is
+safe because the beam's next sample comes at least four cycles after
+it. Three more stages sort and add them, so the pair leaves the
+detector six cycles after its deciding sample. Pairs of different beams
+may leave in consecutive cycles.
 
 A's time stamp is the time base's (second, tick) in the cycle when A is
 opened, less 51 ticks, with a borrow from the second count below tick 0.
@@ -262,7 +268,42 @@ Estimator
 ~~~~~~~~~
 
 The estimator turns the detector's figures into the levels and the two
-pass offsets. Divisions are integer divisions rounding down.
+pass offsets. B's level is read from the samples of B's preamble
+pulses, but A's data lies under them. The carriers of A and B add with
+an unknown phase, so where both are on the level can lie anywhere from
+LB - LA to LB + LA, often below B alone. We therefore sort the samples
+of B's pulses by whether A is on under each one, and average the two
+kinds apart. Samples rather than chip sums are sorted, because one of
+B's chips straddles two of A's chips when d0 is not a multiple of 5.
+
+Below, x(o) is the beam's sample at tB + o, and r = d0 + o is its
+position counted from tA.
+
+Level samples. These are the samples at o = 5i + k, for i in 0, 2, 7 and
+9 (B's on chips) and k from 1 to 4, whose r modulo 5 is 1, 2 or 3.
+The first sample of a chip (k = 0) is left out because B may start half
+a sample late, and r modulo 5 of 0 or 4 because an edge of A's chips
+may fall inside such a sample. Each of B's on chips gives two or three
+level samples, twelve at most.
+
+A's state under a level sample at r is found as follows:
+
+- r < 80, in A's preamble: A is on exactly when r lies in one of A's
+  pulses (0-4, 10-14, 35-39 or 45-49).
+- r >= 1,200: A is off.
+- Otherwise r is in A's data, where every bit has one on chip and one
+  off chip. The partner of r is the sample 5 away in the same A bit, at
+  r + 5 when (r - 80) mod 10 < 5 and at r - 5 otherwise, so at offset
+  o' = o + 5 or o - 5. It lies in one of B's off chips 1, 3, 6 or 8,
+  where it reads A alone (LA or 0). A is on at r exactly when the
+  partner reads below half of A's level, that is when 40 times x(o') is
+  less than on_sum_A. A level sample whose partner falls outside o' = 1
+  to 50 is not used, which can only happen in chips 0 and 9.
+
+n_ab and s_ab are the count and the sum of the level samples with A on,
+and n_b and s_b those with A off. Chips 2 and 7 always give at least
+four used samples between them, so n_b + n_ab is 4 to 12. Divisions are
+integer divisions rounding down.
 
 .. list-table:: Estimator
    :header-rows: 1
@@ -272,10 +313,9 @@ pass offsets. Divisions are integer divisions rounding down.
    * - LA
      - min(255, (on_sum_A + 10) / 20)
    * - LB
-     - min(255, (mn + 2) / 5), with mn the smallest of B's four on chips
+     - (s_b + n_b / 2) / n_b, or LAB if n_b = 0
    * - LAB
-     - (mx + 2) / 5 (at most 255) if 2 x (mx - mn) >= 5 x LA, with mx the
-       largest of B's on chips; otherwise min(255, LB + LA / 2)
+     - (s_ab + n_ab / 2) / n_ab, or LB if n_ab = 0
    * - frac
      - 1 if 4 x score(q + 1) >= 3 x score(q), else 0
    * - h
@@ -285,13 +325,24 @@ pass offsets. Divisions are integer divisions rounding down.
    * - d_hi
      - d_lo + 1
 
-B's four on chips lie over A's data, each where A is on (level LAB) or
-off (level LB). When they show both kinds, the smallest gives LB and
-the largest LAB. When they show one kind, LAB is taken halfway above
-LB. With pulses aligned to samples the score falls after the peak and
-frac is 0, so the passes are d0 - 1 and d0. With a start half a sample
-late the two scores are close, frac is 1, and the passes are d0 and
-d0 + 1.
+LB and LAB are rounded means of samples, so they never exceed 255. When
+no level sample shows one of the two kinds, that level is taken equal
+to the other.
+
+For example, take A at amplitude 58 and B at 166, with d0 = 151, no
+noise, and carriers 177 degrees apart, so that both on reads 108. A's
+on_sum is 1,160, and a partner below 29 means A on. With d0 mod 5 = 1
+the level samples are k = 1 and 2 of each on chip, at o = 1, 2, 11, 12,
+36, 37, 46 and 47 (r = 152 to 198). If A's bits 7, 8, 10 and 11 are 0,
+0, 1 and 0, the first six read 166 with partners at 58 (A off), and
+the last two read 108 with partners at 0 (A on). So s_b = 996, n_b = 6,
+s_ab = 216 and n_ab = 2, which give LB = 166 and LAB = 108.
+
+With pulses aligned to samples the score falls after the peak and frac
+is 0, so the passes are d0 - 1 and d0. With a start half a sample late
+the two scores are close, frac is 1, and the passes are d0 and d0 + 1.
+The estimator takes a pair in any cycle and gives its result three
+cycles later.
 
 Dispatcher
 ~~~~~~~~~~
@@ -485,7 +536,11 @@ downlink_ready high.
 
 The first pass starts as soon as the pair is found and mostly runs
 while B is still arriving. Without that early start it would add 430
-cycles and leave about 40 cycles of margin. The bench prints ``FIGURE
+cycles and leave about 40 cycles of margin. A pair reaches the
+dispatcher nine core cycles after B's sample q + 50 enters the detector
+(six in the detector and three in the estimator). That is more than
+1,100 sample times before B's last sample, so these cycles are not part
+of the latency. The bench prints ``FIGURE
 latency_cycles N``, the worst uncontended pair of the run.
 
 Clocks, resets and modes
