@@ -21,6 +21,8 @@ THRESHOLD_RESET = 40
 HISTORY = 50
 ON_CHIPS = (0, 2, 7, 9)
 OFF_CHIPS = (1, 3, 4, 5, 6, 8)
+LEVEL_PHASES = (1, 2, 3)
+HALF_LEVEL_SCALE = 40
 
 # trellis
 CRC_GENERATOR = 0x1FFF409
@@ -178,7 +180,10 @@ class PairFound:
     d0: int
     on_sum_a: int
     score_a: int
-    b_on: tuple
+    level_b_sum: int
+    level_b_count: int
+    level_ab_sum: int
+    level_ab_count: int
     score: int
     score_next: int
     found_at: int
@@ -205,6 +210,41 @@ def candidate_figures(padded):
     }
 
 
+def a_on_in_preamble(r):
+    return any(pulse <= r < pulse + CHIP_SAMPLES for pulse in PREAMBLE_PULSES)
+
+
+def level_samples(d0, on_sum_a, window):
+    """Level samples of B's on chips, split by whether A is on under them.
+
+    window[o] is the beam's sample at tB + o for o from 1 to HISTORY. A
+    sample at r = d0 + o in A's data is judged by its partner five samples
+    away in the same A bit, which lies in one of B's off chips and so
+    reads A alone. Returns (b_sum, b_count, ab_sum, ab_count).
+    """
+    sums = [0, 0]
+    counts = [0, 0]
+    for chip in ON_CHIPS:
+        for phase in range(1, CHIP_SAMPLES):
+            o = CHIP_SAMPLES * chip + phase
+            r = d0 + o
+            if r % CHIP_SAMPLES not in LEVEL_PHASES:
+                continue
+            if r < DATA_START:
+                a_on = a_on_in_preamble(r)
+            elif r >= REPLY_SAMPLES:
+                a_on = False
+            else:
+                first_chip = (r - DATA_START) % BIT_SAMPLES < CHIP_SAMPLES
+                partner = o + CHIP_SAMPLES if first_chip else o - CHIP_SAMPLES
+                if not 1 <= partner <= HISTORY:
+                    continue
+                a_on = HALF_LEVEL_SCALE * window[partner] < on_sum_a
+            sums[a_on] += window[o]
+            counts[a_on] += 1
+    return sums[0], counts[0], sums[1], counts[1]
+
+
 def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
     """Run one beam's detector from a cleared state.
 
@@ -213,8 +253,8 @@ def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
     pairs found and the number of singles counted.
     """
     thr5 = 5 * max(1, threshold)
-    figures = candidate_figures([0] * HISTORY + list(values))
-    chips = figures["chips"]
+    padded = [0] * HISTORY + list(values)
+    figures = candidate_figures(padded)
     on_sum = figures["on_sum"]
     on_min = figures["on_min"]
     off_max = figures["off_max"]
@@ -251,13 +291,17 @@ def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
             if 1 <= q - t_a <= REPLY_SAMPLES - 1 and pass_b and peak:
                 state = "b_open"
                 t_b = q
+                b_sum, b_count, ab_sum, ab_count = level_samples(q - t_a, on_sum_a, padded[index:index + HISTORY + 1])
                 pairs.append(PairFound(
                     beam=beam,
                     t_a=t_a,
                     d0=q - t_a,
                     on_sum_a=on_sum_a,
                     score_a=score_a,
-                    b_on=tuple(int(chips[i][index]) for i in ON_CHIPS),
+                    level_b_sum=b_sum,
+                    level_b_count=b_count,
+                    level_ab_sum=ab_sum,
+                    level_ab_count=ab_count,
                     score=own_score,
                     score_next=int(score[index + 1]),
                     found_at=q + HISTORY,
@@ -278,15 +322,19 @@ class Estimate:
     d_hi: int
 
 
+def rounded_mean(total, count):
+    return (total + count // 2) // count
+
+
 def estimate(pair):
     la = min(255, (pair.on_sum_a + 10) // 20)
-    low = min(pair.b_on)
-    high = max(pair.b_on)
-    lb = min(255, (low + 2) // 5)
-    if 2 * (high - low) >= 5 * la:
-        lab = min(255, (high + 2) // 5)
-    else:
-        lab = min(255, lb + la // 2)
+    lb = rounded_mean(pair.level_b_sum, pair.level_b_count) if pair.level_b_count else None
+    lab = rounded_mean(pair.level_ab_sum, pair.level_ab_count) if pair.level_ab_count else None
+    # a level that no sample shows is taken equal to the other
+    if lb is None:
+        lb = lab
+    if lab is None:
+        lab = lb
     frac = 1 if 4 * pair.score_next >= 3 * pair.score else 0
     h = 2 * pair.d0 + frac
     d_lo = max(1, (h - 1) // 2)

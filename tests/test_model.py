@@ -59,7 +59,8 @@ def test_generated_messages_are_df17_with_parity():
 
 def test_estimator_offsets():
     found = model.PairFound(beam=0, t_a=0, d0=300, on_sum_a=1000, score_a=1000,
-                            b_on=(750, 750, 1000, 1000), score=2000, score_next=1000, found_at=0)
+                            level_b_sum=900, level_b_count=6, level_ab_sum=1200, level_ab_count=6,
+                            score=2000, score_next=1000, found_at=0)
     aligned = model.estimate(found)
     assert (aligned.la, aligned.lb, aligned.lab) == (50, 150, 200)
     assert (aligned.frac, aligned.d_lo, aligned.d_hi) == (0, 299, 300)
@@ -72,8 +73,79 @@ def test_estimator_offsets():
     found.score_next = 0
     assert (model.estimate(found).d_lo, model.estimate(found).d_hi) == (1, 2)
 
-    found.b_on = (750, 760, 755, 752)
-    assert model.estimate(found).lab == 150 + 25
+
+def test_estimator_levels_are_rounded_means():
+    found = model.PairFound(beam=0, t_a=0, d0=300, on_sum_a=1000, score_a=1000,
+                            level_b_sum=301, level_b_count=2, level_ab_sum=302, level_ab_count=3,
+                            score=2000, score_next=1000, found_at=0)
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 101)
+
+    # a level that no sample shows is taken equal to the other
+    found.level_ab_sum, found.level_ab_count = 0, 0
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 151)
+    found.level_b_sum, found.level_b_count = 0, 0
+    found.level_ab_sum, found.level_ab_count = 1020, 4
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (255, 255)
+
+
+def test_level_samples_of_the_specification_example():
+    """A at 58, B at 166 with d0 = 151 and both on at 108, no noise."""
+    rng = random.Random(3)
+    data = [1, 0, 0, 0, 1] + [rng.getrandbits(1) for _ in range(83)]
+    for bit, value in {7: 0, 8: 0, 10: 1, 11: 0}.items():
+        data[bit] = value
+    replies = [model.Reply(2 * 637, model.with_parity(data), 58, 0.0),
+               model.Reply(2 * (637 + 151), model.df17_message(rng), 166, 3.0892)]
+    samples = model.synthesize_beam(replies, ([0] * 3000, [0] * 3000))
+    pairs, _ = model.detect(samples, 0)
+    assert len(pairs) == 1
+    found = pairs[0]
+    assert (found.t_a, found.d0, found.on_sum_a) == (637, 151, 1160)
+    assert (found.level_b_sum, found.level_b_count, found.level_ab_sum, found.level_ab_count) == (996, 6, 216, 2)
+    est = model.estimate(found)
+    assert (est.la, est.lb, est.lab) == (58, 166, 108)
+
+
+@pytest.mark.parametrize("d0", range(1, 1200))
+def test_level_sample_counts(d0):
+    """Two or three level samples a chip, and at least four in chips 2 and 7."""
+    window = [0] + [100] * model.HISTORY
+    b_sum, b_count, ab_sum, ab_count = model.level_samples(d0, 1000, window)
+    phase = d0 % 5
+    per_chip = 3 if phase in (0, 4) else 2
+    assert b_count + ab_count <= 4 * per_chip
+    assert b_count + ab_count >= 2 * per_chip
+    assert b_sum == 100 * b_count and ab_sum == 100 * ab_count
+
+
+def test_half_level_bound_is_exact():
+    """The detector compares a partner x with ceil(on_sum_A / 40), which it
+    forms as ((on_sum_A + 39) / 8) * 205 / 1024, for every on_sum_A up to
+    8,152 (twenty samples reach 5,100 at most)."""
+    for on_sum in range(8153):
+        bound = ((on_sum + 39) >> 3) * 205 >> 10
+        assert bound == -(-on_sum // 40)
+        assert all((x < bound) == (model.HALF_LEVEL_SCALE * x < on_sum) for x in (bound - 1, bound) if 0 <= x < 256)
+
+
+def restoring_division(dividend, count):
+    """The estimator's eight quotient steps, each on five bits of the remainder."""
+    remainder = dividend
+    quotient = 0
+    for step in range(7, -1, -1):
+        field = remainder >> step & 0x1F
+        assert remainder >> step == field
+        if field >= count:
+            remainder -= count << step
+            quotient |= 1 << step
+    return quotient
+
+
+def test_level_division_is_exact():
+    """Every sum and count that the detector can give, with the rounding half count added."""
+    for count in range(1, 13):
+        for total in range(255 * count + 1):
+            assert restoring_division(total + count // 2, count) == model.rounded_mean(total, count)
 
 
 # step schedule
