@@ -155,10 +155,14 @@ Detector (``msd_detector``)
      - out
      - 13
      - A's on_sum
-   * - pair_b_on
+   * - pair_level_b_sum, pair_level_b_count
      - out
-     - 4 x 11
-     - B's on chips C0, C2, C7, C9, C0 in the low bits
+     - 12, 4
+     - s_b and n_b, B's level samples with A off
+   * - pair_level_ab_sum, pair_level_ab_count
+     - out
+     - 12, 4
+     - s_ab and n_ab, B's level samples with A on
    * - pair_score, pair_score_next
      - out
      - 14, 14
@@ -172,11 +176,15 @@ Detector (``msd_detector``)
      - 1
      - Pulse for SINGLES
 
+Every ``pair_*`` output is valid in the cycle of pair_valid, six cycles
+after the deciding sample was offered on ``sample_*``. A level sum is
+never more than 255 times its count.
+
 Estimator (``msd_estimator``)
 -----------------------------
 
-Takes ``pair_*`` in any cycle, with no back pressure, and gives after a
-fixed latency ``est_valid``, ``est_beam`` (2), ``est_ta`` (16),
+Takes ``pair_*`` in any cycle, with no back pressure, and gives three
+cycles later ``est_valid``, ``est_beam`` (2), ``est_ta`` (16),
 ``est_d_lo`` (11), ``est_la``, ``est_lb``, ``est_lab`` (8 each) and
 ``est_stamp`` (32).
 

@@ -1,11 +1,12 @@
 // The detector looks for preambles in the four beams with one shared
 // datapath. Every beam keeps its last 50 samples and the ten chip sums of
 // that window, clocked only by its own samples, so when sample n arrives
-// the stored sums are those of the candidate q = n - 50. The first stage
-// moves the sums on to q + 1 and takes q's extreme chips in each half, the
-// second scores q and finishes its level tests, and the third decides q
-// against the beam's state, which is read and written in one cycle, so
-// samples may come in any cycle.
+// the stored sums are those of the candidate q = n - 50. Stages 1 to 3
+// score q and decide it against the beam's state, which is read and
+// written in one cycle, so samples may come in any cycle. When a pair is
+// found, stages 4 to 6 read B's first 50 samples from the beam's history,
+// sort the samples of B's pulses by whether A is on under them and add
+// them up for the estimator.
 module msd_detector (
   input  logic        clk,
   input  logic        dp_rst_n,
@@ -25,7 +26,10 @@ module msd_detector (
   output logic [15:0] pair_ta,
   output logic [10:0] pair_d0,
   output logic [12:0] pair_on_sum_a,
-  output logic [43:0] pair_b_on,
+  output logic [11:0] pair_level_b_sum,
+  output logic [3:0]  pair_level_b_count,
+  output logic [11:0] pair_level_ab_sum,
+  output logic [3:0]  pair_level_ab_count,
   output logic [13:0] pair_score,
   output logic [13:0] pair_score_next,
   output logic [31:0] pair_stamp,
@@ -218,7 +222,6 @@ module msd_detector (
   logic               s2_clean;
   logic [10:0]        s2_on_min;
   logic [12:0]        s2_on_sum;
-  logic [43:0]        s2_on_chips;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -231,7 +234,6 @@ module msd_detector (
       s2_clean <= 1'b0;
       s2_on_min <= '0;
       s2_on_sum <= '0;
-      s2_on_chips <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_beam <= s1_beam;
@@ -242,7 +244,6 @@ module msd_detector (
       s2_clean <= clean_now;
       s2_on_min <= on_min_now;
       s2_on_sum <= on_sum_now;
-      s2_on_chips <= {s1_chip[9], s1_chip[7], s1_chip[2], s1_chip[0]};
     end
   end
 
@@ -357,7 +358,282 @@ module msd_detector (
 
   end
 
-  // pair and single reports
+  // A's half level: a sample x reads below half of A's level when
+  // 40 x < on_sum_A, that is when x < ceil(on_sum_A / 40). The bound is
+  // ((on_sum_A + 39) / 8) * 205 / 1024, exact for every on_sum_A up to
+  // 8,152, well above the 5,100 of twenty full-scale samples.
+  function automatic logic [7:0] half_level_bound(input logic [12:0] on_sum);
+    logic [10:0] eighths;
+    logic [17:0] product;
+    eighths = 11'((14'(on_sum) + 14'd39) >> 3);
+    product = 18'(eighths) * 18'd205;
+    return 8'(product >> 10);
+  endfunction
+
+  // The level samples read zero unless a pair was found, which keeps
+  // stages 5 and 6 quiet between pairs. The partners take their own copy
+  // of the beam select, so that each copy drives half the window.
+  logic        s3_valid;
+  logic [1:0]  s3_beam;
+  logic [3:0]  s3_level_select;
+  logic [3:0]  s3_partner_select;
+  logic [15:0] s3_ta;
+  logic [10:0] s3_d0;
+  logic [7:0]  s3_half_level;
+  logic [13:0] s3_score;
+  logic [13:0] s3_score_next;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      s3_valid <= 1'b0;
+      s3_beam <= '0;
+      s3_level_select <= '0;
+      s3_partner_select <= '0;
+      s3_ta <= '0;
+      s3_d0 <= '0;
+      s3_half_level <= '0;
+      s3_score <= '0;
+      s3_score_next <= '0;
+      single_found <= 1'b0;
+    end else begin
+      s3_valid <= found_b;
+      single_found <= s2_valid && run_out && state == A_OPEN;
+      s3_beam <= s2_beam;
+      s3_level_select <= found_b ? 4'b0001 << s2_beam : 4'b0000;
+      s3_partner_select <= 4'b0001 << s2_beam;
+      s3_ta <= start;
+      s3_d0 <= age[10:0];
+      s3_half_level <= half_level_bound(beam_on_sum[s2_beam]);
+      s3_score <= s2_score;
+      s3_score_next <= s2_score_next;
+    end
+  end
+
+  // stage 4: read B's window and sort its level samples
+  // The pair's beam took its deciding sample three cycles ago, and the
+  // beam's next sample is at least four cycles after that one, so its
+  // history still holds q + 1 to q + 50 here. Sample q + o sits at
+  // history[50 - o].
+  logic [49:0][7:0] level_window;
+  logic [49:0][7:0] partner_window;
+
+  always_comb begin
+    level_window = '0;
+    partner_window = '0;
+    for (int b = 0; b < 4; b++) begin
+      level_window = level_window | (history[b] & {400{s3_level_select[b]}});
+      partner_window = partner_window | (history[b] & {400{s3_partner_select[b]}});
+    end
+  end
+
+  logic [5:0] nibble_sum;
+  logic [2:0] d0_mod_five;
+  logic [3:0] d0_mod_ten;
+
+  // 16 is 1 modulo 5, so the nibbles of d0 add up to d0 modulo 5
+  assign nibble_sum = 6'(s3_d0[3:0]) + 6'(s3_d0[7:4]) + 6'(s3_d0[10:8]);
+  assign d0_mod_five = 3'(nibble_sum % 6'd5);
+  assign d0_mod_ten = (d0_mod_five[0] == s3_d0[0]) ? 4'(d0_mod_five) : 4'(d0_mod_five) + 4'd5;
+
+  // A sample at r = d0 + o is a level sample when r modulo 5 is 1, 2 or
+  // 3, which leaves two or three of each chip's four inner samples. The
+  // three slots of a chip take them in order, by d0 modulo 5.
+  logic [2:0][2:0] slot_phase;
+
+  always_comb begin
+    case (d0_mod_five)
+      3'd0: slot_phase = {3'd3, 3'd2, 3'd1};
+      3'd1: slot_phase = {3'd0, 3'd2, 3'd1};
+      3'd2: slot_phase = {3'd0, 3'd4, 3'd1};
+      3'd3: slot_phase = {3'd0, 3'd4, 3'd3};
+      default: slot_phase = {3'd4, 3'd3, 3'd2};
+    endcase
+  end
+
+  logic [3:0][2:0][7:0] slot_sample;
+  logic [3:0][2:0]      slot_ab;
+  logic [3:0][2:0]      slot_b;
+
+  for (genvar c = 0; c < 4; c++) begin : g_level_chip
+
+    localparam int CHIP = (c == 0) ? 0 : (c == 1) ? 2 : (c == 2) ? 7 : 9;
+
+    logic [4:1][7:0] sample;
+    logic [4:1]      a_on;
+    logic [4:1]      usable;
+
+    for (genvar k = 1; k < 5; k++) begin : g_sample
+
+      localparam int OFFSET = 5 * CHIP + k;
+
+      logic first_chip;
+      logic before_data;
+      logic after_end;
+      logic in_pulse;
+
+      assign sample[k] = level_window[50-OFFSET];
+
+      // r = d0 + OFFSET counts from A's start
+      assign first_chip = (int'(d0_mod_ten) + OFFSET % 10) % 10 < 5;
+      assign before_data = int'(s3_d0) < 80 - OFFSET;
+      assign after_end = int'(s3_d0) >= 1200 - OFFSET;
+      assign in_pulse = int'(s3_d0) < 5 - OFFSET
+                     || (int'(s3_d0) >= 10 - OFFSET && int'(s3_d0) < 15 - OFFSET)
+                     || (int'(s3_d0) >= 35 - OFFSET && int'(s3_d0) < 40 - OFFSET)
+                     || (int'(s3_d0) >= 45 - OFFSET && int'(s3_d0) < 50 - OFFSET);
+
+      // Inside A's data the partner, five samples on in the first chip of
+      // A's bit or five back in the second, tells whether A is on. It
+      // always lies in one of B's off chips, and lies outside the window
+      // only for the outer half of chips 0 and 9.
+      if (OFFSET + 5 <= 50 && OFFSET - 5 >= 1) begin : g_both
+        assign usable[k] = 1'b1;
+        assign a_on[k] = before_data ? in_pulse
+                       : after_end ? 1'b0
+                       : first_chip ? partner_window[45-OFFSET] < s3_half_level
+                       : partner_window[55-OFFSET] < s3_half_level;
+      end else if (OFFSET + 5 <= 50) begin : g_later
+        assign usable[k] = before_data || after_end || first_chip;
+        assign a_on[k] = before_data ? in_pulse
+                       : !after_end && partner_window[45-OFFSET] < s3_half_level;
+      end else begin : g_earlier
+        assign usable[k] = before_data || after_end || !first_chip;
+        assign a_on[k] = before_data ? in_pulse
+                       : !after_end && partner_window[55-OFFSET] < s3_half_level;
+      end
+
+    end
+
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      always_comb begin
+        slot_sample[c][slot] = '0;
+        slot_ab[c][slot] = 1'b0;
+        slot_b[c][slot] = 1'b0;
+        for (int k = 1; k < 5; k++) begin
+          if (int'(slot_phase[slot]) == k) begin
+            slot_sample[c][slot] = sample[k];
+            slot_ab[c][slot] = usable[k] && a_on[k];
+            slot_b[c][slot] = usable[k] && !a_on[k];
+          end
+        end
+      end
+    end
+
+  end
+
+  logic                 s4_valid;
+  logic [1:0]           s4_beam;
+  logic [15:0]          s4_ta;
+  logic [10:0]          s4_d0;
+  logic [13:0]          s4_score;
+  logic [13:0]          s4_score_next;
+  logic [3:0][2:0][7:0] s4_slot_sample;
+  logic [3:0][2:0]      s4_slot_ab;
+  logic [3:0][2:0]      s4_slot_b;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      s4_valid <= 1'b0;
+      s4_beam <= '0;
+      s4_ta <= '0;
+      s4_d0 <= '0;
+      s4_score <= '0;
+      s4_score_next <= '0;
+      s4_slot_sample <= '0;
+      s4_slot_ab <= '0;
+      s4_slot_b <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_beam <= s3_beam;
+      s4_ta <= s3_ta;
+      s4_d0 <= s3_d0;
+      s4_score <= s3_score;
+      s4_score_next <= s3_score_next;
+      s4_slot_sample <= slot_sample;
+      s4_slot_ab <= slot_ab;
+      s4_slot_b <= slot_b;
+    end
+  end
+
+  // stage 5: level sums of each of B's on chips
+  logic [3:0][9:0] chip_ab_sum;
+  logic [3:0][9:0] chip_b_sum;
+  logic [3:0][1:0] chip_ab_count;
+  logic [3:0][1:0] chip_b_count;
+
+  for (genvar c = 0; c < 4; c++) begin : g_chip_sum
+
+    logic [2:0][7:0] ab_term;
+    logic [2:0][7:0] b_term;
+
+    for (genvar slot = 0; slot < 3; slot++) begin : g_term
+      assign ab_term[slot] = s4_slot_sample[c][slot] & {8{s4_slot_ab[c][slot]}};
+      assign b_term[slot] = s4_slot_sample[c][slot] & {8{s4_slot_b[c][slot]}};
+    end
+
+    assign chip_ab_sum[c] = 10'(ab_term[0]) + 10'(ab_term[1]) + 10'(ab_term[2]);
+    assign chip_b_sum[c] = 10'(b_term[0]) + 10'(b_term[1]) + 10'(b_term[2]);
+    assign chip_ab_count[c] = 2'(s4_slot_ab[c][0]) + 2'(s4_slot_ab[c][1]) + 2'(s4_slot_ab[c][2]);
+    assign chip_b_count[c] = 2'(s4_slot_b[c][0]) + 2'(s4_slot_b[c][1]) + 2'(s4_slot_b[c][2]);
+
+  end
+
+  logic            s5_valid;
+  logic [1:0]      s5_beam;
+  logic [15:0]     s5_ta;
+  logic [10:0]     s5_d0;
+  logic [13:0]     s5_score;
+  logic [13:0]     s5_score_next;
+  logic [3:0][9:0] s5_chip_ab_sum;
+  logic [3:0][9:0] s5_chip_b_sum;
+  logic [3:0][1:0] s5_chip_ab_count;
+  logic [3:0][1:0] s5_chip_b_count;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      s5_valid <= 1'b0;
+      s5_beam <= '0;
+      s5_ta <= '0;
+      s5_d0 <= '0;
+      s5_score <= '0;
+      s5_score_next <= '0;
+      s5_chip_ab_sum <= '0;
+      s5_chip_b_sum <= '0;
+      s5_chip_ab_count <= '0;
+      s5_chip_b_count <= '0;
+    end else begin
+      s5_valid <= s4_valid;
+      s5_beam <= s4_beam;
+      s5_ta <= s4_ta;
+      s5_d0 <= s4_d0;
+      s5_score <= s4_score;
+      s5_score_next <= s4_score_next;
+      s5_chip_ab_sum <= chip_ab_sum;
+      s5_chip_b_sum <= chip_b_sum;
+      s5_chip_ab_count <= chip_ab_count;
+      s5_chip_b_count <= chip_b_count;
+    end
+  end
+
+  // stage 6: level sums and counts of the pair
+  logic [11:0] level_ab_sum;
+  logic [11:0] level_b_sum;
+  logic [3:0]  level_ab_count;
+  logic [3:0]  level_b_count;
+
+  assign level_ab_sum = 12'(s5_chip_ab_sum[0]) + 12'(s5_chip_ab_sum[1])
+                      + 12'(s5_chip_ab_sum[2]) + 12'(s5_chip_ab_sum[3]);
+  assign level_b_sum = 12'(s5_chip_b_sum[0]) + 12'(s5_chip_b_sum[1])
+                     + 12'(s5_chip_b_sum[2]) + 12'(s5_chip_b_sum[3]);
+  assign level_ab_count = 4'(s5_chip_ab_count[0]) + 4'(s5_chip_ab_count[1])
+                        + 4'(s5_chip_ab_count[2]) + 4'(s5_chip_ab_count[3]);
+  assign level_b_count = 4'(s5_chip_b_count[0]) + 4'(s5_chip_b_count[1])
+                       + 4'(s5_chip_b_count[2]) + 4'(s5_chip_b_count[3]);
+
+  // pair report
+  // A's figures stay in the beam's registers until the beam opens its next
+  // A, at least 1,200 samples after B, so they are read here again rather
+  // than carried down the stages.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       pair_valid <= 1'b0;
@@ -365,22 +641,26 @@ module msd_detector (
       pair_ta <= '0;
       pair_d0 <= '0;
       pair_on_sum_a <= '0;
-      pair_b_on <= '0;
+      pair_level_b_sum <= '0;
+      pair_level_b_count <= '0;
+      pair_level_ab_sum <= '0;
+      pair_level_ab_count <= '0;
       pair_score <= '0;
       pair_score_next <= '0;
       pair_stamp <= '0;
-      single_found <= 1'b0;
     end else begin
-      pair_valid <= found_b;
-      single_found <= s2_valid && run_out && state == A_OPEN;
-      pair_beam <= s2_beam;
-      pair_ta <= start;
-      pair_d0 <= age[10:0];
-      pair_on_sum_a <= beam_on_sum[s2_beam];
-      pair_b_on <= s2_on_chips;
-      pair_score <= s2_score;
-      pair_score_next <= s2_score_next;
-      pair_stamp <= beam_stamp[s2_beam];
+      pair_valid <= s5_valid;
+      pair_beam <= s5_beam;
+      pair_ta <= s5_ta;
+      pair_d0 <= s5_d0;
+      pair_on_sum_a <= beam_on_sum[s5_beam];
+      pair_level_b_sum <= level_b_sum;
+      pair_level_b_count <= level_b_count;
+      pair_level_ab_sum <= level_ab_sum;
+      pair_level_ab_count <= level_ab_count;
+      pair_score <= s5_score;
+      pair_score_next <= s5_score_next;
+      pair_stamp <= beam_stamp[s5_beam];
     end
   end
 

@@ -1,4 +1,8 @@
-// Level and offset estimator, three stages, a pair in any cycle
+// The estimator turns a pair's figures into the three levels and the
+// lower pass offset in three stages, a pair in any cycle. LB and LAB are
+// the rounded means of the detector's level samples with A off and with
+// A on, each by a restoring division of eight quotient bits split over
+// two stages. A level that no sample shows is taken equal to the other.
 module msd_estimator (
   input  logic        clk,
   input  logic        dp_rst_n,
@@ -8,7 +12,10 @@ module msd_estimator (
   input  logic [15:0] pair_ta,
   input  logic [10:0] pair_d0,
   input  logic [12:0] pair_on_sum_a,
-  input  logic [43:0] pair_b_on,
+  input  logic [11:0] pair_level_b_sum,
+  input  logic [3:0]  pair_level_b_count,
+  input  logic [11:0] pair_level_ab_sum,
+  input  logic [3:0]  pair_level_ab_count,
   input  logic [13:0] pair_score,
   input  logic [13:0] pair_score_next,
   input  logic [31:0] pair_stamp,
@@ -32,30 +39,47 @@ module msd_estimator (
     if (product[22:13] > 10'd255) begin
       return 8'd255;
     end
-    return product[20:13];
+    return 8'(product >> 13);
   endfunction
 
-  // stage 1: smallest and largest on chip, pass choice
-  logic [10:0] chip [4];
-  logic [10:0] low_pair_min;
-  logic [10:0] high_pair_min;
-  logic [10:0] low_pair_max;
-  logic [10:0] high_pair_max;
-  logic [10:0] chip_min;
-  logic [10:0] chip_max;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      chip[i] = pair_b_on[11*i +: 11];
+  // Restoring division of a level sum by its count, quotient bits 7 to 4
+  // and then 3 to 0. A sum is at most 255 times its count, so every step
+  // starts with the remainder below count x 2^(step + 1), at most 24 x
+  // 2^step, and compares and subtracts five bits only. The model's tests
+  // repeat these steps for every sum and count from 1 to 12.
+  function automatic logic [11:0] divide_high(input logic [11:0] dividend,
+                                              input logic [3:0]  count);
+    logic [11:0] remainder;
+    logic [5:0]  difference;
+    logic [3:0]  quotient;
+    remainder = dividend;
+    for (int step = 7; step >= 4; step--) begin
+      difference = {1'b0, remainder[step +: 5]} - {2'b00, count};
+      quotient[step-4] = !difference[5];
+      if (!difference[5]) begin
+        remainder[step +: 5] = difference[4:0];
+      end
     end
-    low_pair_min = (chip[0] < chip[1]) ? chip[0] : chip[1];
-    high_pair_min = (chip[2] < chip[3]) ? chip[2] : chip[3];
-    low_pair_max = (chip[0] > chip[1]) ? chip[0] : chip[1];
-    high_pair_max = (chip[2] > chip[3]) ? chip[2] : chip[3];
-    chip_min = (low_pair_min < high_pair_min) ? low_pair_min : high_pair_min;
-    chip_max = (low_pair_max > high_pair_max) ? low_pair_max : high_pair_max;
-  end
+    return {remainder[7:0], quotient};
+  endfunction
 
+  function automatic logic [3:0] divide_low(input logic [7:0] dividend,
+                                            input logic [3:0] count);
+    logic [7:0] remainder;
+    logic [5:0] difference;
+    logic [3:0] quotient;
+    remainder = dividend;
+    for (int step = 3; step >= 0; step--) begin
+      difference = {1'b0, remainder[step +: 5]} - {2'b00, count};
+      quotient[step] = !difference[5];
+      if (!difference[5]) begin
+        remainder[step +: 5] = difference[4:0];
+      end
+    end
+    return quotient;
+  endfunction
+
+  // stage 1: rounding, pass choice
   logic signed [15:0] score_wide;
   logic signed [15:0] score_next_wide;
   logic               late_half;
@@ -71,9 +95,11 @@ module msd_estimator (
   logic [15:0] s1_ta;
   logic [31:0] s1_stamp;
   logic [10:0] s1_d_lo;
-  logic [10:0] s1_chip_min;
-  logic [10:0] s1_chip_max;
   logic [11:0] s1_la_dividend;
+  logic [11:0] s1_b_dividend;
+  logic [11:0] s1_ab_dividend;
+  logic [3:0]  s1_b_count;
+  logic [3:0]  s1_ab_count;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -82,31 +108,45 @@ module msd_estimator (
       s1_ta <= '0;
       s1_stamp <= '0;
       s1_d_lo <= '0;
-      s1_chip_min <= '0;
-      s1_chip_max <= '0;
       s1_la_dividend <= '0;
+      s1_b_dividend <= '0;
+      s1_ab_dividend <= '0;
+      s1_b_count <= '0;
+      s1_ab_count <= '0;
     end else begin
       s1_valid <= pair_valid;
       s1_beam <= pair_beam;
       s1_ta <= pair_ta;
       s1_stamp <= pair_stamp;
       s1_d_lo <= d_lo_now;
-      s1_chip_min <= chip_min;
-      s1_chip_max <= chip_max;
       s1_la_dividend <= 12'((14'(pair_on_sum_a) + 14'd10) >> 2);
+      s1_b_dividend <= pair_level_b_sum + 12'(pair_level_b_count[3:1]);
+      s1_ab_dividend <= pair_level_ab_sum + 12'(pair_level_ab_count[3:1]);
+      s1_b_count <= pair_level_b_count;
+      s1_ab_count <= pair_level_ab_count;
     end
   end
 
-  // stage 2: the three divisions
+  // stage 2: LA, and quotient bits 7 to 4 of LB and LAB
+  logic [11:0] b_divided;
+  logic [11:0] ab_divided;
+
+  assign b_divided = divide_high(s1_b_dividend, s1_b_count);
+  assign ab_divided = divide_high(s1_ab_dividend, s1_ab_count);
+
+  // After bit 4 the remainder is below 16 x 12, so eight bits are kept.
   logic        s2_valid;
   logic [1:0]  s2_beam;
   logic [15:0] s2_ta;
   logic [31:0] s2_stamp;
   logic [10:0] s2_d_lo;
   logic [7:0]  s2_la;
-  logic [7:0]  s2_lb;
-  logic [7:0]  s2_lab_high;
-  logic [10:0] s2_spread;
+  logic [7:0]  s2_b_remainder;
+  logic [7:0]  s2_ab_remainder;
+  logic [3:0]  s2_b_quotient;
+  logic [3:0]  s2_ab_quotient;
+  logic [3:0]  s2_b_count;
+  logic [3:0]  s2_ab_count;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -116,9 +156,12 @@ module msd_estimator (
       s2_stamp <= '0;
       s2_d_lo <= '0;
       s2_la <= '0;
-      s2_lb <= '0;
-      s2_lab_high <= '0;
-      s2_spread <= '0;
+      s2_b_remainder <= '0;
+      s2_ab_remainder <= '0;
+      s2_b_quotient <= '0;
+      s2_ab_quotient <= '0;
+      s2_b_count <= '0;
+      s2_ab_count <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_beam <= s1_beam;
@@ -126,22 +169,21 @@ module msd_estimator (
       s2_stamp <= s1_stamp;
       s2_d_lo <= s1_d_lo;
       s2_la <= divide_by_five(s1_la_dividend);
-      s2_lb <= divide_by_five(12'(s1_chip_min) + 12'd2);
-      s2_lab_high <= divide_by_five(12'(s1_chip_max) + 12'd2);
-      s2_spread <= s1_chip_max - s1_chip_min;
+      s2_b_remainder <= b_divided[11:4];
+      s2_ab_remainder <= ab_divided[11:4];
+      s2_b_quotient <= b_divided[3:0];
+      s2_ab_quotient <= ab_divided[3:0];
+      s2_b_count <= s1_b_count;
+      s2_ab_count <= s1_ab_count;
     end
   end
 
-  // stage 3: both-on level
-  // When B's on chips all fall on one level of A, we cannot see LAB, so we
-  // put it half of A above LB.
-  logic       wide;
-  logic [8:0] lab_halfway;
-  logic [7:0] lab_now;
+  // stage 3: quotient bits 3 to 0, and the level that no sample shows
+  logic [7:0] lb_mean;
+  logic [7:0] lab_mean;
 
-  assign wide = {s2_spread, 1'b0} >= 12'(s2_la) + 12'({s2_la, 2'b00});
-  assign lab_halfway = 9'(s2_lb) + 9'(s2_la[7:1]);
-  assign lab_now = wide ? s2_lab_high : (lab_halfway[8] ? 8'd255 : lab_halfway[7:0]);
+  assign lb_mean = {s2_b_quotient, divide_low(s2_b_remainder, s2_b_count)};
+  assign lab_mean = {s2_ab_quotient, divide_low(s2_ab_remainder, s2_ab_count)};
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -160,8 +202,8 @@ module msd_estimator (
       est_stamp <= s2_stamp;
       est_d_lo <= s2_d_lo;
       est_la <= s2_la;
-      est_lb <= s2_lb;
-      est_lab <= lab_now;
+      est_lb <= (s2_b_count == 4'd0) ? lab_mean : lb_mean;
+      est_lab <= (s2_ab_count == 4'd0) ? lb_mean : lab_mean;
     end
   end
 
