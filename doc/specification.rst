@@ -313,9 +313,9 @@ integer divisions rounding down.
    * - LA
      - min(255, (on_sum_A + 10) / 20)
    * - LB
-     - (s_b + n_b / 2) / n_b, or LAB if n_b = 0
+     - (s_b + n_b / 2) / n_b, or max(0, LAB - LA / 2) if n_b = 0
    * - LAB
-     - (s_ab + n_ab / 2) / n_ab, or LB if n_ab = 0
+     - (s_ab + n_ab / 2) / n_ab, or min(255, LB + LA / 2) if n_ab = 0
    * - frac
      - 1 if 4 x score(q + 1) >= 3 x score(q), else 0
    * - h
@@ -326,8 +326,11 @@ integer divisions rounding down.
      - d_lo + 1
 
 LB and LAB are rounded means of samples, so they never exceed 255. When
-no level sample shows one of the two kinds, that level is taken equal
-to the other.
+no level sample shows one of the two kinds, which happens in about a
+quarter of the pairs, mostly where only chips 2 and 7 give samples, the
+level not seen is put half of LA from the one seen, LAB above LB. In
+the model this recovered more pairs than taking the two levels equal,
+above all when A is on under every level sample.
 
 For example, take A at amplitude 58 and B at 166, with d0 = 151, no
 noise, and carriers 177 degrees apart, so that both on reads 108. A's

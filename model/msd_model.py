@@ -330,11 +330,11 @@ def estimate(pair):
     la = min(255, (pair.on_sum_a + 10) // 20)
     lb = rounded_mean(pair.level_b_sum, pair.level_b_count) if pair.level_b_count else None
     lab = rounded_mean(pair.level_ab_sum, pair.level_ab_count) if pair.level_ab_count else None
-    # a level that no sample shows is taken equal to the other
+    # a level that no sample shows is put half of LA from the other
     if lb is None:
-        lb = lab
+        lb = max(0, lab - la // 2)
     if lab is None:
-        lab = lb
+        lab = min(255, lb + la // 2)
     frac = 1 if 4 * pair.score_next >= 3 * pair.score else 0
     h = 2 * pair.d0 + frac
     d_lo = max(1, (h - 1) // 2)

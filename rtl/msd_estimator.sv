@@ -2,7 +2,8 @@
 // lower pass offset in three stages, a pair in any cycle. LB and LAB are
 // the rounded means of the detector's level samples with A off and with
 // A on, each by a restoring division of eight quotient bits split over
-// two stages. A level that no sample shows is taken equal to the other.
+// two stages. A level that no sample shows is put half of LA from the
+// other, LAB above LB.
 module msd_estimator (
   input  logic        clk,
   input  logic        dp_rst_n,
@@ -181,9 +182,13 @@ module msd_estimator (
   // stage 3: quotient bits 3 to 0, and the level that no sample shows
   logic [7:0] lb_mean;
   logic [7:0] lab_mean;
+  logic [8:0] lab_above;
+  logic [8:0] lb_below;
 
   assign lb_mean = {s2_b_quotient, divide_low(s2_b_remainder, s2_b_count)};
   assign lab_mean = {s2_ab_quotient, divide_low(s2_ab_remainder, s2_ab_count)};
+  assign lab_above = 9'(lb_mean) + 9'(s2_la[7:1]);
+  assign lb_below = 9'(lab_mean) - 9'(s2_la[7:1]);
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -202,8 +207,16 @@ module msd_estimator (
       est_stamp <= s2_stamp;
       est_d_lo <= s2_d_lo;
       est_la <= s2_la;
-      est_lb <= (s2_b_count == 4'd0) ? lab_mean : lb_mean;
-      est_lab <= (s2_ab_count == 4'd0) ? lb_mean : lab_mean;
+      if (s2_b_count == 4'd0) begin
+        est_lb <= lb_below[8] ? 8'd0 : lb_below[7:0];
+      end else begin
+        est_lb <= lb_mean;
+      end
+      if (s2_ab_count == 4'd0) begin
+        est_lab <= lab_above[8] ? 8'd255 : lab_above[7:0];
+      end else begin
+        est_lab <= lab_mean;
+      end
     end
   end
 

@@ -80,12 +80,17 @@ def test_estimator_levels_are_rounded_means():
                             score=2000, score_next=1000, found_at=0)
     assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 101)
 
-    # a level that no sample shows is taken equal to the other
+    # a level that no sample shows is put half of LA (50) from the other
     found.level_ab_sum, found.level_ab_count = 0, 0
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 151)
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 176)
     found.level_b_sum, found.level_b_count = 0, 0
     found.level_ab_sum, found.level_ab_count = 1020, 4
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (255, 255)
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (230, 255)
+    found.level_ab_sum, found.level_ab_count = 40, 4
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (0, 10)
+    found.level_b_sum, found.level_b_count = 1000, 4
+    found.level_ab_sum, found.level_ab_count = 0, 0
+    assert (model.estimate(found).lb, model.estimate(found).lab) == (250, 255)
 
 
 def test_level_samples_of_the_specification_example():
