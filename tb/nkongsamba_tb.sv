@@ -681,6 +681,15 @@ module nkongsamba_tb;
   localparam int FILL_B_LEVEL = 180;
   bit fill_mode = 1'b0;
   int fill_count = 0;
+
+  // B's level samples lie at r = d + 1 to d + 49. The synthetic A has no
+  // data, so a partner inside A's data (r from 80 to 1,199) reads 0 and
+  // the estimator takes A for on under that sample. When no level sample
+  // shows A off, LB is LAB less half of A's level.
+  function automatic int fill_b_level(input int offset);
+    if (offset + 1 >= 80 && offset + 49 < 1200) return FILL_B_LEVEL - FILL_A_LEVEL / 2;
+    return FILL_B_LEVEL;
+  endfunction
   int fill_beam [FILL_MAX];
   int fill_start [FILL_MAX];
   int fill_offset [FILL_MAX];
@@ -751,8 +760,8 @@ module nkongsamba_tb;
       if (seen != expected) begin
         fail($sformatf("synthetic pair %0d: B stamp is %0d ticks off A's stamp plus the pass offset", p, seen - expected));
       end
-      if (bytes[19] != FILL_B_LEVEL) begin
-        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], FILL_B_LEVEL));
+      if (bytes[19] != fill_b_level(fill_offset[p])) begin
+        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], fill_b_level(fill_offset[p])));
       end
       fill_state[p] = PAIR_DONE;
     end
