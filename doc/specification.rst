@@ -308,7 +308,9 @@ sample times: its samples would be overwritten within the next 128
 sample times (1,536 cycles), and a pass reads samples from tA + 80 on.
 The dispatcher drops and counts a waiting pair as soon as it is too old.
 The lane checks the age again before it starts each pass, and drops and
-counts the pair if it is too old then. A pair dropped in its second
+counts the pair if it is too old then. A pair that the lane holds stays
+too old once it has been, since after 65,536 sample times its age modulo
+2^16 would read small again. A pair dropped in its second
 pass gives no records, and the lane tells the result stage to forget
 its first pass.
 

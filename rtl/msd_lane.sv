@@ -139,11 +139,15 @@ module msd_lane
 
   assign age = ring_time_q - ta;
 
+  // Once too old, the pair stays so until the lane takes another. A pair
+  // held past 65,536 sample times would otherwise read young again.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       too_old <= 1'b0;
-    end else begin
-      too_old <= age > 16'(AGE_LIMIT);
+    end else if (take_job) begin
+      too_old <= 1'b0;
+    end else if (age > 16'(AGE_LIMIT)) begin
+      too_old <= 1'b1;
     end
   end
 
