@@ -361,6 +361,8 @@ Test access (``msd_tap``, ``msd_bsr_cell``)
 register's ``bsr_shift``, ``bsr_capture``, ``bsr_update`` and
 ``bsr_mode`` (EXTEST) and its serial input, and takes the chain's
 serial output. Its MBIST data register gives a start toggle in the tck
-domain, which ``msd_core`` crosses into core_clk, and captures
+domain, which ``msd_core`` crosses into core_clk. rst_n clears the
+toggle together with the core's copy of it, and jtag_trst_n leaves it
+alone, so a TAP reset never reads as a start. The TAP captures
 bist_done and bist_fail through ``msd_sync``. Each ``msd_bsr_cell`` is a
 shift-capture flip-flop and an update flip-flop with the pad mux.

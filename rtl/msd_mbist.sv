@@ -50,9 +50,10 @@ module msd_mbist
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   // JTAG start toggle
-  // The toggle comes from the TAP, which rst_n leaves alone, so its
-  // synchronizer may rise just after a core reset. Edges are taken only once
-  // the synchronizer and the last-value register both hold the real level.
+  // The toggle lives on TCK and leaves rst_n at once, while the core leaves
+  // it through the reset synchronizer, so a JTAG update can move it just as
+  // the core comes out of reset. Edges are taken only once the synchronizer
+  // and the last-value register both hold the real level.
   logic       toggle_last;
   logic [1:0] toggle_settle;
   logic       jtag_start;

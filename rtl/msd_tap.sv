@@ -7,6 +7,7 @@ module msd_tap
 (
   input  logic tck,
   input  logic trst_n,
+  input  logic rst_n,
   input  logic tms,
   input  logic tdi,
   output logic tdo,
@@ -183,8 +184,10 @@ module msd_tap
     end
   end
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // rst_n, not TRST, clears the start toggle, since the core's copy of it
+  // is cleared by rst_n alone. A toggle cleared by TRST would read as a start.
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       bist_start_toggle <= 1'b0;
     end else if (update_dr && select_mbist && mbist_shift[0]) begin
       bist_start_toggle <= !bist_start_toggle;

@@ -236,6 +236,7 @@ module nkongsamba (
   msd_tap u_tap (
     .tck               (pad_jtag_tck),
     .trst_n            (pad_jtag_trst_n),
+    .rst_n             (pad_rst_n),
     .tms               (pad_jtag_tms),
     .tdi               (pad_jtag_tdi),
     .tdo               (pad_jtag_tdo),
