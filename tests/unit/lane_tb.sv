@@ -36,7 +36,7 @@ module lane_tb;
   logic [7:0]   bank_rvalid;
   logic [71:0]  bank_raddr;
   logic         out_valid;
-  logic         out_ready = 1'b1;
+  logic         out_ready;
   logic         out_pass;
   logic [111:0] out_bits_a;
   logic [111:0] out_bits_b;
@@ -165,9 +165,10 @@ module lane_tb;
   int late_reads = 0;
   int refusals = 0;
 
-  function automatic void fail(string message);
+  // A summary is printed even after the first 40 mismatches.
+  function automatic void fail(string message, bit summary = 1'b0);
     errors++;
-    if (errors <= 40) begin
+    if (errors <= 40 || summary) begin
       $display("lane_tb: MISMATCH %s", message);
     end
   endfunction
@@ -244,10 +245,15 @@ module lane_tb;
   int          time_requests = 0;
   int          time_applied = 0;
   logic [15:0] time_target;
+  int          sweep_words = 0;
+  int          swept_words = 0;
 
   always @(posedge clk) begin
     write_bank <= -1;
-    if (time_requests != time_applied) begin
+    if (sweep_words != swept_words) begin
+      swept_words <= swept_words + 1;
+      ring_time <= ring_time + 16'd4;
+    end else if (time_requests != time_applied) begin
       time_applied <= time_requests;
       ring_time <= time_target;
     end else if (word_timer == WORD_CYCLES - 1) begin
@@ -467,21 +473,27 @@ module lane_tb;
     end
   end
 
-  // result stage: mostly ready, sometimes held for a long stretch
+  // result stage: mostly ready, sometimes held for a long stretch, and
+  // held outright while a wrapped hold (below) keeps a region busy
   int hold_left = 0;
   logic always_ready = 1'b0;
+  logic ready_draw = 1'b1;
+  logic hold_outcomes = 1'b0;
+  logic hold_second_outcomes = 1'b0;
+
+  assign out_ready = ready_draw && !hold_outcomes && !(hold_second_outcomes && out_pass);
 
   always @(posedge clk) begin
     if (always_ready) begin
-      out_ready <= 1'b1;
+      ready_draw <= 1'b1;
     end else if (hold_left > 0) begin
       hold_left <= hold_left - 1;
-      out_ready <= 1'b0;
+      ready_draw <= 1'b0;
     end else if ($urandom_range(199) == 0) begin
       hold_left <= HOLD_CYCLES;
-      out_ready <= 1'b0;
+      ready_draw <= 1'b0;
     end else begin
-      out_ready <= $urandom_range(3) != 0;
+      ready_draw <= $urandom_range(3) != 0;
     end
   end
 
@@ -583,6 +595,105 @@ module lane_tb;
     end
   endtask
 
+  // every pass traced back and every outcome taken
+  task automatic wait_lane_idle();
+    while (out_order.size() != 0 || issue_order.size() != 0 || !free || out_valid || dut.trace_running
+           || dut.busy != 2'b00 || dut.region_ready != 2'b00 || dut.forget_pending) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Wrapped hold. The result stage holds the lane's outcomes, so a pass of
+  // the last pair taken waits for its decision region while the ring time
+  // goes once round its 16 bits. The pair's age then reads young again,
+  // but the lane must still drop it at the pass that waited, and forget
+  // its first pass when the second waited. Holding every outcome keeps
+  // region 1 busy under the next pair's second pass. Holding only second
+  // passes, as a full queue does, keeps both regions busy under the
+  // following pair's first pass.
+  task automatic run_wrapped_hold(logic second);
+    logic [15:0] ta;
+    logic [1:0]  beam_index;
+    pass_t       first;
+    int          drops_before;
+    int          forgets_before;
+    drops_before = drops;
+    forgets_before = forgets;
+    wait_lane_idle();
+    hold_outcomes = second;
+    hold_second_outcomes = !second;
+    run_job(8, 0, 1'b0, 0);
+    if (!second) begin
+      run_job(11, 0, 1'b0, 0);
+    end
+
+    // the held pair: with a waiting second pass only its first outcome leaves
+    ta = 16'($urandom);
+    beam_index = 2'($urandom);
+    while (!free) begin
+      @(posedge clk);
+    end
+    place_samples(13, beam_index, ta);
+    first.case_index = second ? 13 : -1;
+    first.pass_index = 1'b0;
+    first.ta = ta;
+    first.beam = beam_index;
+    first.d = case_job[13][0][10:0];
+    first.la = case_job[13][1][7:0];
+    first.lb = case_job[13][2][7:0];
+    first.stamp = 32'(ta);
+    if (second) begin
+      issue_order.push_back(first);
+      write_order.push_back(first);
+      done_order.push_back(first);
+      out_order.push_back(first);
+    end
+    aged_ta = ta;
+    current_ta = ta;
+    time_target = (ta + 16'(SAMPLES) + 16'd12) & 16'hFFFC;
+    time_requests++;
+    repeat (3) @(posedge clk);
+    fast_job = 1'b0;
+    job_beam <= beam_index;
+    job_ta <= ta;
+    job_d_lo <= first.d;
+    job_la <= first.la;
+    job_lb <= first.lb;
+    job_lab <= case_job[13][3][7:0];
+    job_stamp <= first.stamp;
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+
+    // waiting for its region, then one full turn of the ring time
+    while (!(dut.active && dut.pass_index == second && dut.step_valid && dut.step_first && !dut.region_free)) begin
+      @(posedge clk);
+      if (cycle > cycle_limit - 100000) begin
+        fail($sformatf("wrapped hold at pass %0d: the pass never waited for its region", second));
+        break;
+      end
+    end
+    sweep_words += 65536 / 4;
+    while (swept_words != sweep_words) begin
+      @(posedge clk);
+    end
+    if (!(dut.active && dut.pass_index == second && !dut.region_free)) begin
+      fail($sformatf("wrapped hold at pass %0d: the pass stopped waiting before the outcomes were released", second));
+    end
+    if (16'(ring_time - ta) > 16'(AGE_LIMIT)) begin
+      fail($sformatf("wrapped hold: the age reads %0d after the turn, not young", 16'(ring_time - ta)));
+    end
+    hold_outcomes = 1'b0;
+    hold_second_outcomes = 1'b0;
+
+    wait_lane_idle();
+    if (drops != drops_before + 1 || forgets != forgets_before + int'(second)) begin
+      fail($sformatf("wrapped hold at pass %0d: %0d drops and %0d forgets, expected 1 and %0d",
+                     second, drops - drops_before, forgets - forgets_before, int'(second)), 1'b1);
+    end
+  endtask
+
   initial begin
     load_cases();
     for (int bank = 0; bank < 8; bank++) begin
@@ -616,6 +727,10 @@ module lane_tb;
     run_job(5, 0, 1'b0, 16);
     run_job(6, 0, 1'b0, 0);
 
+    // the same after the age has wrapped
+    run_wrapped_hold(1'b0);
+    run_wrapped_hold(1'b1);
+
     while (out_order.size() != 0 || issue_order.size() != 0 || !free) begin
       @(posedge clk);
       if (cycle > 4000000) begin
@@ -625,8 +740,8 @@ module lane_tb;
     end
     repeat (20) @(posedge clk);
 
-    if (drops != 2 || forgets != 1) begin
-      fail($sformatf("%0d drops and %0d forgets, expected 2 and 1", drops, forgets));
+    if (drops != 4 || forgets != 2) begin
+      fail($sformatf("%0d drops and %0d forgets, expected 4 and 2", drops, forgets), 1'b1);
     end
     if (late_reads != 0) begin
       fail($sformatf("%0d reads of words not yet written", late_reads));
