@@ -1609,22 +1609,26 @@ module nkongsamba_tb;
   // Downlink hold. With a pair every 340 sample times the lane is always
   // busy with a pair whose B is still arriving, and the next pairs wait
   // in the table. downlink_ready falls as soon as the second pair's
-  // records are out, with the queue empty, and stays low for 2 ms. The
-  // queue and its head register then take 43 pairs (85 slots and one
-  // record), the result stage holds the next pair, the lane finishes both
-  // passes of the one after, and then takes a pair whose first pass must
-  // wait for decision region 0. That pair is too old once the region
-  // frees, so the lane must drop and count it rather than decode
-  // overwritten samples. The dispatcher drops the pairs behind it.
-  localparam real HOLD_NS = 2.0e6;
+  // records are out, with the queue empty. The queue and its head
+  // register then take 43 pairs (85 slots and one record), the result
+  // stage holds the next pair, the lane finishes both passes of the one
+  // after, and then takes a pair whose first pass must wait for decision
+  // region 0. The dispatcher drops the pairs behind it.
+  //
+  // downlink_ready rises only once the held pair is 65,536 + 600 sample
+  // times old. Its age modulo 2^16 then reads 600 again, well inside the
+  // limit, so the lane must remember that the pair went too old while it
+  // waited, and drop and count it rather than decode overwritten samples.
   localparam int HOLD_SENT = 2;
   localparam int HOLD_TAKEN = 45;
-  localparam int OVERWRITE_AGE = 4176;
+  localparam int AGE_WRAP = 65536;
+  localparam int RELEASE_PAST_WRAP = 600;
 
   task automatic run_downlink_hold();
     int held;
     int resolved;
     int age;
+    realtime fall_time;
 
     held = HOLD_SENT + HOLD_TAKEN;
     if (n_pairs <= held + 1) begin
@@ -1647,18 +1651,26 @@ module nkongsamba_tb;
       fail($sformatf("pair %0d not yet found when downlink_ready falls", HOLD_SENT));
     end
     downlink_ready = 1'b0;
-    note($sformatf("downlink_ready low for %0.0f ns with pair %0d in the lane", HOLD_NS, HOLD_SENT));
-    #(HOLD_NS);
-    downlink_ready = 1'b1;
+    fall_time = $realtime;
+    note($sformatf("downlink_ready low with pair %0d in the lane", HOLD_SENT));
 
-    // The held pair's first data sample is overwritten once the ring is
-    // 4,176 sample times past its start.
-    age = $rtoi(($realtime - line_time[pair_a_line[held]]) / (4.0 * smp_period));
-    note($sformatf("pair %0d held in the lane, %0d sample times old at the release", held, age));
-    if (age <= OVERWRITE_AGE) begin
-      fail($sformatf("pair %0d is only %0d sample times old at the release, so its samples are still in the ring", held, age));
+    // released by the held pair's age, in the capture's sample count
+    wait (play_next > pair_a_line[held]);
+    if (line_count[pair_a_line[held]] < 0) fail($sformatf("pair %0d starts before the capture keeps samples", held));
+    wait (sample_count - line_count[pair_a_line[held]] >= AGE_WRAP + RELEASE_PAST_WRAP);
+    downlink_ready = 1'b1;
+    age = sample_count - line_count[pair_a_line[held]];
+    note($sformatf("downlink_ready high after %0.0f ns, pair %0d held in the lane, %0d sample times old (%0d modulo 2^16)",
+                   $realtime - fall_time, held, age, age % AGE_WRAP));
+    if (age < AGE_WRAP + RELEASE_PAST_WRAP || age > AGE_WRAP + RELEASE_PAST_WRAP + 100) begin
+      fail($sformatf("pair %0d is %0d sample times old at the release, not just past a wrap of its 16-bit age", held, age));
     end
     drain(1.0e6);
+
+    // A lane that took the held pair as young would wait for the ring to
+    // pass its last sample again before it could send anything.
+    wait (sample_count - line_count[pair_a_line[held]] >= AGE_WRAP + (pair_b_end_line[held] - pair_a_line[held]) / 4 + 100);
+    wait_cycles(3000);
     check_pairs();
 
     // the records stop at the held pair
@@ -1683,6 +1695,17 @@ module nkongsamba_tb;
       if (drops == 0) fail("no pair was dropped, so the held pair was not caught by its age");
     end
     spi_expect(REG_STATUS, 16'h0000, "STATUS after the hold");
+
+    // the lane takes pairs again: the first pair, replayed in its own beam
+    forget_pairs();
+    pair_need[0] = NEED_REQUIRED;
+    only_beam = pair_beam[0];
+    start_play(pair_a_line[0] - pair_a_line[0] % 4, (pair_b_end_line[0] + 4) / 4 * 4, 1'b1);
+    drain(200000.0);
+    only_beam = -1;
+    check_pairs();
+    spi_expect(REG_RECORDS, 16'(2 * resolved + 2), "RECORDS after a pair replayed after the hold");
+    spi_expect(REG_DROPS, 16'(n_pairs - held), "DROPS after a pair replayed after the hold");
   endtask
 
   // rst_n alone in mid-traffic and mid-record
@@ -2840,7 +2863,8 @@ module nkongsamba_tb;
     play_lines = n_lines;
     if (test_name == "jtag" || test_name == "spi") play_lines = clean_stop(12000);
     case (test_name)
-      "jtag", "downlink", "downlink_hold": watchdog_deadline = n_lines * smp_period + 3.0e6;
+      "jtag", "downlink": watchdog_deadline = n_lines * smp_period + 3.0e6;
+      "downlink_hold": watchdog_deadline = n_lines * smp_period + 9.0e6;
       "ppm": watchdog_deadline = 2 * n_lines * smp_period + 1.0e6;
       "reset_sweep": watchdog_deadline = 6.0e6;
       default: watchdog_deadline = n_lines * smp_period + 1.0e6;
