@@ -1850,9 +1850,40 @@ module nkongsamba_tb;
     spi_expect(REG_STATUS, 16'h0000, "STATUS after test mode with clk stopped");
   endtask
 
-  // jtag_trst_n alone in mid-traffic
+  // jtag_trst_n alone in mid-traffic, after a BIST run started through
+  // JTAG. The TAP's start toggle then stands at 1, and a TAP reset that
+  // cleared it would reach the core as a second start, which holds the
+  // datapath in reset and loses the traffic.
+  bit bist_done_watch = 1'b0;
+
+  always @(negedge bist_done) begin
+    if (bist_done_watch) fail("bist_done fell with no BIST start and no rst_n");
+  end
+
   task automatic run_trst();
     logic ignored;
+    logic [255:0] dout;
+    realtime started;
+    real cycles;
+
+    // one JTAG start on the idle chip
+    tap_load(IR_MBIST);
+    bist_window = 1'b1;
+    tap_dr(2, 256'b01, dout);
+    started = $realtime;
+    fork
+      wait (bist_done === 1'b1);
+      wait_cycles(9000);
+    join_any
+    cycles = ($realtime - started) / clk_period;
+    if (bist_done !== 1'b1) fail("JTAG BIST before jtag_trst_n: bist_done did not rise within 9,000 cycles");
+    else if (cycles < 4000.0 || cycles > 6600.0) fail($sformatf("JTAG BIST before jtag_trst_n took %0.0f cycles", cycles));
+    wait_cycles(10);
+    bist_window = 1'b0;
+    hold_end_time = $realtime;
+    spi_expect(REG_STATUS, STATUS_BIST_DONE, "STATUS after a JTAG BIST run");
+    bist_done_watch = 1'b1;
+
     expect_pairs(0, play_lines);
     pulse_pps();
     tap_load(IR_BYPASS);
@@ -1867,7 +1898,8 @@ module nkongsamba_tb;
     @(posedge jtag_tck);
     #(0.9 * tck_period);
     jtag_trst_n = 1'b0;
-    note($sformatf("jtag_trst_n low with %0d records seen", records_started));
+    note($sformatf("jtag_trst_n low with %0d records seen, %0.0f cycles after a JTAG BIST start",
+                   records_started, ($realtime - started) / clk_period));
     #100.0;
     jtag_trst_n = 1'b1;
     tap_after_trst($realtime);
@@ -1876,6 +1908,14 @@ module nkongsamba_tb;
     check_bypass("BYPASS loaded after jtag_trst_n");
     drain(200000.0);
     check_pairs();
+
+    // the BIST result outlives the TAP reset, and no run followed it
+    spi_expect(REG_STATUS, STATUS_BIST_DONE, "STATUS after jtag_trst_n");
+    tap_load(IR_MBIST);
+    tap_dr(2, '0, dout);
+    if (dout[1:0] !== 2'b01) fail($sformatf("MBIST register captured %02b after jtag_trst_n", dout[1:0]));
+    if (bist_done !== 1'b1) fail("bist_done low after jtag_trst_n");
+    bist_done_watch = 1'b0;
   endtask
 
   // Memory BIST in mid-traffic. A second start through the other port
@@ -2760,7 +2800,7 @@ module nkongsamba_tb;
   // Update-DR. The first clk edge after it loads the synchronizer, the
   // second gives the engine the new level and the third moves it out of
   // IDLE. Position j puts the fall 0.5 ns after the toggle plus j cycles,
-  // so position -1 lets the toggle flip during the reset.
+  // so at position -1 the Update-DR edge comes while rst_n holds the toggle.
   task automatic sweep_bist();
     logic [255:0] dout;
     logic ignored;
