@@ -254,6 +254,98 @@ module bist_start_tb;
     $display("last start ran to bist_done in %0d cycles, STATUS 0x%04x", cycles, status);
   endtask
 
+  // TAP reset alone after a JTAG start. jtag_trst_n falls for 100 ns at
+  // each delay after the Update-DR edge (while the start crosses into clk,
+  // and during the run) or after bist_done rises. TCK runs only for scans,
+  // so from 200 ns on the reset comes with TCK stopped. Each start must
+  // run exactly once and no TAP reset may start a run. The toggle flips at
+  // every start, so the resets meet it at 1 and at 0.
+  localparam realtime TRST_LOW = 100.0;
+  localparam realtime RUN_LIMIT = 80000.0;
+  localparam realtime QUIET = 2000.0;
+  localparam int TRST_POINTS = 18;
+  localparam realtime TRST_DELAY [TRST_POINTS] = '{0.5, 2.0, 4.0, 6.0, 8.0, 12.0, 16.0, 20.0, 24.0, 30.0, 50.0,
+                                                   100.0, 1000.0, 20000.0, 5.0, 100.0, 1000.0, 5000.0};
+  localparam int TRST_AFTER_DONE = 14;
+
+  int done_rises = 0;
+  int done_falls = 0;
+
+  always @(posedge bist_done) done_rises++;
+  always @(negedge bist_done) done_falls++;
+
+  task automatic trst_pulse(input realtime at);
+    #(at - $realtime);
+    jtag_trst_n = 1'b0;
+    #(TRST_LOW);
+    jtag_trst_n = 1'b1;
+  endtask
+
+  task automatic trst_point(input int point);
+    realtime waited_from;
+    realtime update_time;
+    realtime trst_time;
+    realtime phase;
+    logic [15:0] status;
+    int rises;
+    int falls;
+    int cycles;
+    string what;
+
+    // no run left from the point before, and the TAP in Run-Test/Idle
+    waited_from = $realtime;
+    while (bist_done !== 1'b1 && $realtime - waited_from < RUN_LIMIT) begin
+      @(posedge clk);
+    end
+    tck_cycle(1'b0, 1'b0);
+    load_mbist_instruction();
+    rises = done_rises;
+    falls = done_falls;
+
+    // Update-DR edge at a phase against clk that moves from point to point
+    @(posedge clk);
+    phase = EDGE_MARGIN + wrap(point * 0.6180339887, 1.0) * (PERIOD - 2 * EDGE_MARGIN);
+    update_time = $realtime + 80 * PERIOD + phase;
+    if (point < TRST_AFTER_DONE) begin
+      what = $sformatf("jtag_trst_n %0.1f ns after the Update-DR edge", TRST_DELAY[point]);
+      trst_time = update_time + TRST_DELAY[point];
+      fork
+        begin
+          #(update_time - UPDATE_AFTER_CALL - $realtime);
+          mbist_start_scan();
+        end
+        trst_pulse(trst_time);
+      join
+    end else begin
+      what = $sformatf("jtag_trst_n %0.1f ns after bist_done", TRST_DELAY[point]);
+      #(update_time - UPDATE_AFTER_CALL - $realtime);
+      mbist_start_scan();
+    end
+
+    while (!(done_falls != falls && bist_done === 1'b1) && $realtime - update_time < RUN_LIMIT) begin
+      @(posedge clk);
+    end
+    cycles = $rtoi(($realtime - update_time) / PERIOD);
+    if (done_falls == falls) begin
+      fail($sformatf("%s: bist_done stayed high, so the start did not run", what));
+    end else if (bist_done !== 1'b1 || cycles < 4000 || cycles > 6600) begin
+      fail($sformatf("%s: bist_done %0d cycles after the start, expected 4,000 to 6,600", what, cycles));
+    end
+    if (point >= TRST_AFTER_DONE) begin
+      trst_time = $realtime + TRST_DELAY[point];
+      trst_pulse(trst_time);
+    end else if (trst_time + TRST_LOW > $realtime) begin
+      #(trst_time + TRST_LOW - $realtime);
+    end
+
+    #(QUIET);
+    spi_read(ADDR_STATUS, status);
+    if (status != 16'h0001 || bist_done !== 1'b1 || done_rises != rises + 1 || done_falls != falls + 1) begin
+      fail($sformatf("%s: STATUS 0x%04x, bist_done %b, fell %0d and rose %0d times, expected STATUS 0x0001 and one run",
+                     what, status, bist_done, done_falls - falls, done_rises - rises));
+    end
+  endtask
+
   initial begin
     logic [15:0] id;
     realtime earliest_taken;
@@ -357,6 +449,12 @@ module bist_start_tb;
     end
 
     run_to_end();
+
+    for (int point = 0; point < TRST_POINTS; point++) begin
+      trst_point(point);
+    end
+    $display("%0d TAP resets after JTAG starts, %0d during a start or run and %0d after bist_done",
+             TRST_POINTS, TRST_AFTER_DONE, TRST_POINTS - TRST_AFTER_DONE);
 
     if (errors == 0) begin
       $display("BENCH PASS");

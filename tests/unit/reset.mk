@@ -12,9 +12,9 @@ RESET_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-st
 RESET_CHIP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESET_CAPTURE_RTL := msd_sync.sv msd_reset_sync.sv msd_capture_fifo.sv msd_capture.sv
 
-.PHONY: reset-test reset-bist-start reset-bist-start-checker reset-sample-fifo reset-sample-fifo-checker
+.PHONY: reset-test reset-bist-start reset-bist-trst-checker reset-sample-fifo reset-sample-fifo-checker
 
-reset-test: reset-bist-start reset-bist-start-checker reset-sample-fifo reset-sample-fifo-checker
+reset-test: reset-bist-start reset-bist-trst-checker reset-sample-fifo reset-sample-fifo-checker
 
 # JTAG BIST start swept across the rise of rst_n, on the padded chip
 $(RESET_BUILD)/bist_start/Vbist_start_tb: tests/unit/bist_start_tb.sv design.json $(RESET_CHIP_RTL)
@@ -26,25 +26,26 @@ reset-bist-start: $(RESET_BUILD)/bist_start/Vbist_start_tb
 	timeout 120 $< | tee $(RESET_BUILD)/bist_start.log
 	grep -qx "BENCH PASS" $(RESET_BUILD)/bist_start.log && ! grep -q "^ERROR\|BENCH FAIL" $(RESET_BUILD)/bist_start.log
 
-# Copy of the RTL whose BIST engine takes toggle edges without its settle
-# count. It lives in the build folder only.
-$(RESET_BUILD)/no_settle/rtl/msd_mbist.sv: rtl/msd_mbist.sv design.json $(RESET_CHIP_RTL)
-	rm -rf $(RESET_BUILD)/no_settle/rtl
-	mkdir -p $(RESET_BUILD)/no_settle
-	cp -r rtl $(RESET_BUILD)/no_settle/rtl
-	sed -i 's/assign jtag_start = (toggle_settle == 2.d3) && (jtag_toggle != toggle_last);/assign jtag_start = jtag_toggle != toggle_last;/' $@
-	grep -q "assign jtag_start = jtag_toggle != toggle_last;" $@
+# Copy of the RTL whose TAP clears the BIST start toggle with jtag_trst_n
+# instead of rst_n. It lives in the build folder only.
+$(RESET_BUILD)/trst_toggle/rtl/msd_tap.sv: rtl/msd_tap.sv design.json $(RESET_CHIP_RTL)
+	rm -rf $(RESET_BUILD)/trst_toggle/rtl
+	mkdir -p $(RESET_BUILD)/trst_toggle
+	cp -r rtl $(RESET_BUILD)/trst_toggle/rtl
+	sed -i 's/always_ff @(negedge tck or negedge rst_n) begin/always_ff @(negedge tck or negedge trst_n) begin/; s/if (!rst_n) begin/if (!trst_n) begin/' $@
+	test $$(grep -c "negedge rst_n\|!rst_n" $@) -eq 0
+	grep -q "bist_start_toggle <= !bist_start_toggle;" $@
 
-$(RESET_BUILD)/no_settle/Vbist_start_tb: tests/unit/bist_start_tb.sv $(RESET_BUILD)/no_settle/rtl/msd_mbist.sv
+$(RESET_BUILD)/trst_toggle/Vbist_start_tb: tests/unit/bist_start_tb.sv $(RESET_BUILD)/trst_toggle/rtl/msd_tap.sv
 	$(RESET_VERILATOR) --top-module bist_start_tb -Mdir $(dir $@) -o $(notdir $@) \
-	  $(patsubst rtl/%,$(RESET_BUILD)/no_settle/rtl/%,$(RESET_CHIP_RTL)) $(RESET_KIT_MODELS) \
+	  $(patsubst rtl/%,$(RESET_BUILD)/trst_toggle/rtl/%,$(RESET_CHIP_RTL)) $(RESET_KIT_MODELS) \
 	  tests/unit/bist_start_tb.sv > $(dir $@)build.log 2>&1
 
-# that engine must take a start made while rst_n is low
-reset-bist-start-checker: $(RESET_BUILD)/no_settle/Vbist_start_tb
-	timeout 120 $< > $(RESET_BUILD)/bist_start_checker.log
-	grep -q "while rst_n was low, was taken" $(RESET_BUILD)/bist_start_checker.log
-	grep -q "BENCH FAIL" $(RESET_BUILD)/bist_start_checker.log
+# that TAP must start a second run when jtag_trst_n follows a finished one
+reset-bist-trst-checker: $(RESET_BUILD)/trst_toggle/Vbist_start_tb
+	timeout 120 $< > $(RESET_BUILD)/bist_trst_checker.log
+	grep -q "after bist_done: STATUS 0x0004" $(RESET_BUILD)/bist_trst_checker.log
+	grep -q "BENCH FAIL" $(RESET_BUILD)/bist_trst_checker.log
 
 # sample FIFO reset on the capture
 $(RESET_BUILD)/sample_fifo/Vsample_fifo_tb: tests/unit/sample_fifo_tb.sv $(addprefix rtl/,$(RESET_CAPTURE_RTL))
