@@ -14,7 +14,7 @@ cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 test-model:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_levels.py
 
 # unit benches of the front end, lane, host port and reply path, BIST and TAP,
 # the reset edges, the four-state chip check and the lane's level proof;

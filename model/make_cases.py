@@ -37,6 +37,14 @@ class PlannedReply:
     flip_a: tuple = ()
     flip_b: tuple = ()
     b_bits_sent: int = model.DATA_BITS
+    # A's and B's messages in hex, and B's carrier phase against A's in
+    # radians; a pair with both fixed is played as given, never redrawn
+    messages: tuple = ()
+    phase: float = None
+
+    @property
+    def pinned(self):
+        return bool(self.messages) and self.phase is not None
 
 
 @dataclass
@@ -57,6 +65,17 @@ def single(beam, t_a, amplitude):
     return PlannedReply(beam, t_a, None, amplitude)
 
 
+# Two pairs that the estimator must resolve as given, each alone in a
+# quiet beam. In the first, B's carrier is 177 degrees from A's, so a
+# sample with both on reads about 108, well below B alone. In the second,
+# A's bits 11, 12, 15 and 16 put A on under all four of B's preamble
+# pulses, so no pulse shows B alone.
+OPPOSED_PAIR = pair(1, 637, 151, 58, 166, phase=3.09,
+                    messages=("8B36B26E65D672CF73B4065A34A9", "8F35ABAF6FB783890A737AF08A76"))
+COVERED_PAIR = pair(1, 759, 195, 61, 174, phase=-0.18,
+                    messages=("8D85E9D16FF1721D99E6FA1359F2", "8E599B178ABBE321386ABF561A9A"))
+
+
 def end_time(planned):
     if planned.offset_half is None:
         return planned.t_a + model.REPLY_SAMPLES
@@ -66,13 +85,20 @@ def end_time(planned):
 def draw_replies(planned, seed, index, attempt):
     """Messages and carrier phases of one planned pair or single."""
     rng = random.Random(seed * 1_000_000 + index * 1_000 + attempt)
-    bits_a = flipped(model.df17_message(rng), planned.flip_a)
+    bits_a = flipped(message(planned, 0, rng), planned.flip_a)
     replies = [model.Reply(2 * planned.t_a, bits_a, planned.amplitude_a, rng.uniform(0, 2 * math.pi))]
     if planned.offset_half is not None:
-        bits_b = flipped(model.df17_message(rng), planned.flip_b)[:planned.b_bits_sent]
-        phase = replies[0].phase + rng.uniform(-math.pi / 2, math.pi / 2)
+        bits_b = flipped(message(planned, 1, rng), planned.flip_b)[:planned.b_bits_sent]
+        turn = rng.uniform(-math.pi / 2, math.pi / 2)
+        phase = replies[0].phase + (turn if planned.phase is None else planned.phase)
         replies.append(model.Reply(2 * planned.t_a + planned.offset_half, bits_b, planned.amplitude_b, phase))
     return replies
+
+
+def message(planned, which, rng):
+    # drawn even when fixed, so that the other draws stay where they were
+    drawn = model.df17_message(rng)
+    return model.bits_from_hex(planned.messages[which]) if planned.messages else drawn
 
 
 def flipped(bits, positions):
@@ -218,7 +244,8 @@ def search_pair(case, index, noise):
     planned = case.plan[index]
     begin = max(0, planned.t_a - 2 * model.HISTORY)
     end = min(case.length, end_time(planned) + 2 * model.HISTORY)
-    for attempt in range(ATTEMPTS):
+    problem = ""
+    for attempt in range(1 if planned.pinned else ATTEMPTS):
         replies = draw_replies(planned, case.seed, index, attempt)
         samples = model.synthesize_beam(replies, noise)
         beams = [[0] * (end - begin) for _ in range(model.BEAMS)]
@@ -227,8 +254,11 @@ def search_pair(case, index, noise):
         found, _ = model.run_chip(words)
         for item in found:
             item.found.t_a += begin
-        if not check_pair(planned, replies, found):
+        problem = check_pair(planned, replies, found)
+        if not problem:
             return attempt
+    if planned.pinned:
+        raise RuntimeError(f"{case.name}: pinned pair {index} {problem}")
     raise RuntimeError(f"{case.name}: no clean draw for pair {index}")
 
 
