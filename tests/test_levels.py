@@ -31,11 +31,14 @@ SETS = {
     "covered": (3, 0, 18, True),
 }
 
-# The true levels recover every pair in these sets. We allow the
-# estimator 2 pairs in 100 fewer, because its levels are read from a few
-# noisy preamble samples. The estimator of release 1.1 loses 30 to 80 in
-# 100 here.
-ALLOWED_LOSS = 0.02
+# The true levels recover every pair found in these sets. The estimator
+# may lose up to 8 in 100 more, because its levels are means of a few
+# noisy preamble samples and a pair may show it only one kind of A chip
+# under B's pulses. On the two sets with any offset the specification's
+# estimator loses 4 and 6 in 100, all of them pairs whose level samples
+# show one kind alone. The estimator of release 1.1 loses 28, 89 and 33
+# in 100.
+ALLOWED_LOSS = 0.08
 
 
 @dataclass
