@@ -5,7 +5,7 @@ import argparse
 import math
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -89,7 +89,7 @@ def draw_replies(planned, seed, index, attempt):
     replies = [model.Reply(2 * planned.t_a, bits_a, planned.amplitude_a, rng.uniform(0, 2 * math.pi))]
     if planned.offset_half is not None:
         bits_b = flipped(message(planned, 1, rng), planned.flip_b)[:planned.b_bits_sent]
-        turn = rng.uniform(-math.pi / 2, math.pi / 2)
+        turn = rng.uniform(-math.pi, math.pi)
         phase = replies[0].phase + (turn if planned.phase is None else planned.phase)
         replies.append(model.Reply(2 * planned.t_a + planned.offset_half, bits_b, planned.amplitude_b, phase))
     return replies
@@ -145,6 +145,12 @@ def chip_cases():
         # even, so a syndrome that only counted ones would still read zero.
         pair(1, 5850, 455, 50, 140, flip_b=(30, 71)),
         pair(3, 7000, 300, 55, 150, flip_a=(12, 95)),
+        # B's carrier nearly opposite A's, or A on under all of B's
+        # preamble pulses, where both-on samples do not read above B alone
+        replace(OPPOSED_PAIR, t_a=7700),
+        pair(0, 8200, 233, 50, 150, phase=2.95),
+        pair(2, 8900, 412, 46, 130, phase=-2.75),
+        pair(1, 9200, 87, 60, 170, phase=3.05),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
