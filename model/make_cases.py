@@ -150,7 +150,7 @@ def chip_cases():
         replace(OPPOSED_PAIR, t_a=7700),
         pair(0, 8200, 233, 50, 150, phase=2.95),
         pair(2, 8900, 412, 46, 130, phase=-2.75),
-        pair(1, 9200, 87, 60, 170, phase=3.05),
+        pair(3, 8560, 87, 60, 170, phase=3.05),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
