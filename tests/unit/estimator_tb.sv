@@ -15,7 +15,10 @@ module estimator_tb;
   logic [15:0] pair_ta = '0;
   logic [10:0] pair_d0 = '0;
   logic [12:0] pair_on_sum_a = '0;
-  logic [43:0] pair_b_on = '0;
+  logic [11:0] pair_level_b_sum = '0;
+  logic [3:0]  pair_level_b_count = '0;
+  logic [11:0] pair_level_ab_sum = '0;
+  logic [3:0]  pair_level_ab_count = '0;
   logic [13:0] pair_score = '0;
   logic [13:0] pair_score_next = '0;
   logic [31:0] pair_stamp = '0;
@@ -30,25 +33,28 @@ module estimator_tb;
   logic [31:0] est_stamp;
 
   msd_estimator u_estimator (
-    .clk             (clk),
-    .dp_rst_n        (dp_rst_n),
-    .pair_valid      (pair_valid),
-    .pair_beam       (pair_beam),
-    .pair_ta         (pair_ta),
-    .pair_d0         (pair_d0),
-    .pair_on_sum_a   (pair_on_sum_a),
-    .pair_b_on       (pair_b_on),
-    .pair_score      (pair_score),
-    .pair_score_next (pair_score_next),
-    .pair_stamp      (pair_stamp),
-    .est_valid       (est_valid),
-    .est_beam        (est_beam),
-    .est_ta          (est_ta),
-    .est_d_lo        (est_d_lo),
-    .est_la          (est_la),
-    .est_lb          (est_lb),
-    .est_lab         (est_lab),
-    .est_stamp       (est_stamp)
+    .clk                 (clk),
+    .dp_rst_n            (dp_rst_n),
+    .pair_valid          (pair_valid),
+    .pair_beam           (pair_beam),
+    .pair_ta             (pair_ta),
+    .pair_d0             (pair_d0),
+    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_b_sum    (pair_level_b_sum),
+    .pair_level_b_count  (pair_level_b_count),
+    .pair_level_ab_sum   (pair_level_ab_sum),
+    .pair_level_ab_count (pair_level_ab_count),
+    .pair_score          (pair_score),
+    .pair_score_next     (pair_score_next),
+    .pair_stamp          (pair_stamp),
+    .est_valid           (est_valid),
+    .est_beam            (est_beam),
+    .est_ta              (est_ta),
+    .est_d_lo            (est_d_lo),
+    .est_la              (est_la),
+    .est_lb              (est_lb),
+    .est_lab             (est_lab),
+    .est_stamp           (est_stamp)
   );
 
   // reference, written from the estimator table
@@ -66,11 +72,16 @@ module estimator_tb;
     logic [31:0] stamp;
   } estimate_t;
 
+  function automatic int rounded_mean(input int sum, input int count);
+    return (sum + count / 2) / count;
+  endfunction
+
   function automatic estimate_t reference();
     estimate_t result;
-    int chip [4];
-    int low;
-    int high;
+    int b_sum;
+    int b_count;
+    int ab_sum;
+    int ab_count;
     int la;
     int lb;
     int lab;
@@ -79,21 +90,22 @@ module estimator_tb;
     int frac;
     int h;
     int d_lo;
-    for (int i = 0; i < 4; i++) begin
-      chip[i] = int'(pair_b_on[11*i +: 11]);
-    end
-    low = chip[0];
-    high = chip[0];
-    for (int i = 1; i < 4; i++) begin
-      low = chip[i] < low ? chip[i] : low;
-      high = chip[i] > high ? chip[i] : high;
-    end
+    b_sum = int'(pair_level_b_sum);
+    b_count = int'(pair_level_b_count);
+    ab_sum = int'(pair_level_ab_sum);
+    ab_count = int'(pair_level_ab_count);
     la = at_most_255((int'(pair_on_sum_a) + 10) / 20);
-    lb = at_most_255((low + 2) / 5);
-    if (2 * (high - low) >= 5 * la) begin
-      lab = at_most_255((high + 2) / 5);
-    end else begin
-      lab = at_most_255(lb + la / 2);
+    if (b_count != 0) begin
+      lb = rounded_mean(b_sum, b_count);
+    end
+    if (ab_count != 0) begin
+      lab = rounded_mean(ab_sum, ab_count);
+    end
+    if (b_count == 0) begin
+      lb = lab;
+    end
+    if (ab_count == 0) begin
+      lab = lb;
     end
     score = int'(signed'(pair_score));
     score_next = int'(signed'(pair_score_next));
@@ -161,6 +173,25 @@ module estimator_tb;
     pair_stamp = $urandom;
   endtask
 
+  // Sums are of 8-bit samples, and the detector gives 4 to 12 level
+  // samples in all.
+  task automatic levels(input int b_sum, input int b_count, input int ab_sum, input int ab_count);
+    pair_level_b_sum = 12'(b_sum);
+    pair_level_b_count = 4'(b_count);
+    pair_level_ab_sum = 12'(ab_sum);
+    pair_level_ab_count = 4'(ab_count);
+  endtask
+
+  task automatic random_levels();
+    int total;
+    int b_count;
+    int ab_count;
+    total = $urandom_range(4, 12);
+    b_count = $urandom_range(total);
+    ab_count = total - b_count;
+    levels($urandom_range(255 * b_count), b_count, $urandom_range(255 * ab_count), ab_count);
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     dp_rst_n = 1'b1;
@@ -169,20 +200,29 @@ module estimator_tb;
     for (int value = 0; value < 8192; value++) begin
       drive();
       pair_on_sum_a = 13'(value);
-      pair_b_on = {4{11'(value % 2048)}};
+      levels(value % 3061, 12, 0, 0);
       pair_d0 = 11'(value % 2048);
     end
 
-    // every chip value as the smallest and as the largest, for LB and LAB
-    for (int value = 0; value < 2048; value++) begin
-      drive();
-      pair_on_sum_a = '0;
-      pair_b_on = {4{11'(value)}};
-      drive();
-      pair_on_sum_a = 13'($urandom);
-      pair_b_on = {11'(value), 11'(2047), 11'(value), 11'(2047)};
-      drive();
-      pair_b_on = {11'(0), 11'(value), 11'(value), 11'(0)};
+    // Every count with every sum it can take, in each divider with the
+    // other kind empty, so that the other level follows it, and then
+    // beside a random count of the other kind.
+    for (int count = 1; count <= 12; count++) begin
+      for (int sum = 0; sum <= 255 * count; sum++) begin
+        int other;
+        drive();
+        pair_on_sum_a = 13'($urandom);
+        levels(sum, count, 0, 0);
+        drive();
+        levels(0, 0, sum, count);
+        drive();
+        other = $urandom_range(12 - count);
+        if ($urandom_range(1) == 1) begin
+          levels(sum, count, $urandom_range(255 * other), other);
+        end else begin
+          levels($urandom_range(255 * other), other, sum, count);
+        end
+      end
     end
 
     // every offset with both halves, and the score ratio at its edge
@@ -204,7 +244,7 @@ module estimator_tb;
       pair_valid = $urandom_range(3) != 0;
       pair_d0 = 11'($urandom);
       pair_on_sum_a = 13'($urandom);
-      pair_b_on = {11'($urandom), 11'($urandom), 11'($urandom), 11'($urandom)};
+      random_levels();
       pair_score = 14'($urandom);
       pair_score_next = 14'($urandom);
     end

@@ -28,10 +28,13 @@ def main():
     bench_errors = int(summary[-1].split()[3])
 
     rtl = []
+    rtl_found = []
     for line in lines:
         if line.startswith("EST "):
             beam, t_a, d_lo, la, lb, lab, tick, pad_tick = (int(field) for field in line.split()[1:])
             rtl.append((beam, t_a, d_lo, la, lb, lab, tick, pad_tick))
+        if line.startswith("PAIR "):
+            rtl_found.append(tuple(int(field) for field in line.split()[1:]))
 
     control = read_words(case_dir / "control.hex")
     words = read_words(case_dir / "samples.hex")[:control[0]]
@@ -44,12 +47,17 @@ def main():
 
     # Pairs that a reset may cut are matched when both sides have them.
     model = []
+    model_found = {}
     optional = set()
     for pair in pairs:
         est = pair.estimate
-        model.append((pair.found.beam, pair.found.t_a, est.d_lo, est.la, est.lb, est.lab))
+        found = pair.found
+        model.append((found.beam, found.t_a, est.d_lo, est.la, est.lb, est.lab))
+        model_found[(found.beam, found.t_a)] = (
+            found.beam, found.t_a, found.d0, found.on_sum_a, found.level_b_sum, found.level_b_count,
+            found.level_ab_sum, found.level_ab_count, found.score, found.score_next)
         if pair.flag:
-            optional.add((pair.found.beam, pair.found.t_a))
+            optional.add((found.beam, found.t_a))
 
     def near_window(beam, t_a, d_lo):
         first = 4 * t_a + beam
@@ -62,6 +70,7 @@ def main():
     mismatches = 0
     stamp_errors = 0
     matched = 0
+    passed_found = 0
     for entry in rtl:
         expected = by_key.pop((entry[0], entry[1]), None)
         if expected is None and near_window(entry[0], entry[1], entry[2]):
@@ -79,6 +88,20 @@ def main():
             print(f"front_check: beam {entry[0]} tA {entry[1]}: stamp tick {entry[6]},"
                   f" A's first sample at the pads in tick {entry[7]}")
             stamp_errors += 1
+
+    # the detector's figures of every pair that both sides found, level
+    # sums and counts included
+    for entry in rtl_found:
+        expected = model_found.get((entry[0], entry[1]))
+        if expected is None:
+            continue
+        if entry != expected:
+            print(f"front_check: beam {entry[0]} tA {entry[1]}: RTL d0, on_sum_A, level sums and counts,"
+                  f" scores {entry[2:]}, model {expected[2:]}")
+            mismatches += 1
+        else:
+            passed_found += 1
+
     for key in by_key:
         if key in optional:
             print(f"front_check: model pair beam {key[0]} tA {key[1]} beside a reset, not in the RTL")
@@ -90,7 +113,7 @@ def main():
     # estimates.
     summary_line = [line for line in lines if line.startswith("SUMMARY")]
     rtl_singles = int(summary_line[-1].split()[-1]) if summary_line else -1
-    passed = matched
+    passed = matched + passed_found
     if not windows:
         print(f"front_check: {rtl_singles} singles in the RTL, {model_singles} in the model")
         if rtl_singles != model_singles:

@@ -195,33 +195,39 @@ module front_tb;
   logic [15:0] pair_ta;
   logic [10:0] pair_d0;
   logic [12:0] pair_on_sum_a;
-  logic [43:0] pair_b_on;
+  logic [11:0] pair_level_b_sum;
+  logic [3:0]  pair_level_b_count;
+  logic [11:0] pair_level_ab_sum;
+  logic [3:0]  pair_level_ab_count;
   logic [13:0] pair_score;
   logic [13:0] pair_score_next;
   logic [31:0] pair_stamp;
   logic        single_found;
 
   msd_detector u_detector (
-    .clk             (clk),
-    .dp_rst_n        (dp_rst_n),
-    .scan_en         (1'b0),
-    .sample_valid    (sample_valid),
-    .sample_beam     (sample_beam),
-    .sample_value    (sample_value),
-    .sample_time     (sample_time),
-    .enable          (1'b1),
-    .threshold       (8'd40),
-    .stamp           (stamp),
-    .pair_valid      (pair_valid),
-    .pair_beam       (pair_beam),
-    .pair_ta         (pair_ta),
-    .pair_d0         (pair_d0),
-    .pair_on_sum_a   (pair_on_sum_a),
-    .pair_b_on       (pair_b_on),
-    .pair_score      (pair_score),
-    .pair_score_next (pair_score_next),
-    .pair_stamp      (pair_stamp),
-    .single_found    (single_found)
+    .clk                 (clk),
+    .dp_rst_n            (dp_rst_n),
+    .scan_en             (1'b0),
+    .sample_valid        (sample_valid),
+    .sample_beam         (sample_beam),
+    .sample_value        (sample_value),
+    .sample_time         (sample_time),
+    .enable              (1'b1),
+    .threshold           (8'd40),
+    .stamp               (stamp),
+    .pair_valid          (pair_valid),
+    .pair_beam           (pair_beam),
+    .pair_ta             (pair_ta),
+    .pair_d0             (pair_d0),
+    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_b_sum    (pair_level_b_sum),
+    .pair_level_b_count  (pair_level_b_count),
+    .pair_level_ab_sum   (pair_level_ab_sum),
+    .pair_level_ab_count (pair_level_ab_count),
+    .pair_score          (pair_score),
+    .pair_score_next     (pair_score_next),
+    .pair_stamp          (pair_stamp),
+    .single_found        (single_found)
   );
 
   logic        est_valid;
@@ -234,25 +240,28 @@ module front_tb;
   logic [31:0] est_stamp;
 
   msd_estimator u_estimator (
-    .clk             (clk),
-    .dp_rst_n        (dp_rst_n),
-    .pair_valid      (pair_valid),
-    .pair_beam       (pair_beam),
-    .pair_ta         (pair_ta),
-    .pair_d0         (pair_d0),
-    .pair_on_sum_a   (pair_on_sum_a),
-    .pair_b_on       (pair_b_on),
-    .pair_score      (pair_score),
-    .pair_score_next (pair_score_next),
-    .pair_stamp      (pair_stamp),
-    .est_valid       (est_valid),
-    .est_beam        (est_beam),
-    .est_ta          (est_ta),
-    .est_d_lo        (est_d_lo),
-    .est_la          (est_la),
-    .est_lb          (est_lb),
-    .est_lab         (est_lab),
-    .est_stamp       (est_stamp)
+    .clk                 (clk),
+    .dp_rst_n            (dp_rst_n),
+    .pair_valid          (pair_valid),
+    .pair_beam           (pair_beam),
+    .pair_ta             (pair_ta),
+    .pair_d0             (pair_d0),
+    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_b_sum    (pair_level_b_sum),
+    .pair_level_b_count  (pair_level_b_count),
+    .pair_level_ab_sum   (pair_level_ab_sum),
+    .pair_level_ab_count (pair_level_ab_count),
+    .pair_score          (pair_score),
+    .pair_score_next     (pair_score_next),
+    .pair_stamp          (pair_stamp),
+    .est_valid           (est_valid),
+    .est_beam            (est_beam),
+    .est_ta              (est_ta),
+    .est_d_lo            (est_d_lo),
+    .est_la              (est_la),
+    .est_lb              (est_lb),
+    .est_lab             (est_lab),
+    .est_stamp           (est_stamp)
   );
 
   // ring with two reading lanes
@@ -574,9 +583,9 @@ module front_tb;
 
   always @(posedge clk) begin
     if (pair_valid) begin
-      $display("PAIR %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", pair_beam, pair_ta, pair_d0,
-               pair_on_sum_a, pair_b_on[10:0], pair_b_on[21:11], pair_b_on[32:22],
-               pair_b_on[43:33], signed'(pair_score), signed'(pair_score_next));
+      $display("PAIR %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", pair_beam, int'(pair_ta) + line_base / 4,
+               pair_d0, pair_on_sum_a, pair_level_b_sum, pair_level_b_count, pair_level_ab_sum,
+               pair_level_ab_count, signed'(pair_score), signed'(pair_score_next));
       pairs_seen++;
     end
     if (single_found) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the front end's own cases under tests/cases/: front_ties and front_clean."""
+"""Writes the front end's own cases under tests/cases/: front_ties, front_clean and front_levels."""
 
 import random
 import sys
@@ -35,6 +35,20 @@ CLEAN_STAGGER = 37
 PAIR_AFTER = 400
 PAIR_OFFSET = 300
 CLEAN_TAIL = 2000
+
+
+# Level sample pairs for the detector's sort, six a beam. The offsets
+# take every d0 modulo 10 in A's data, B's level samples in A's preamble
+# (35 and 45) and past A's end (1,152 to 1,195). Each partner sample
+# reads one count below or exactly at A's half level, the edge of the
+# rule that says A is on.
+LEVEL_OFFSETS = (35, 81, 92, 103, 114, 1152,
+                 45, 125, 136, 147, 158, 1163,
+                 169, 170, 301, 412, 523, 1174,
+                 634, 745, 856, 967, 1078, 1195)
+LEVEL_LEAD = 300
+LEVEL_GAP = 1260
+LEVEL_TAIL = 300
 
 
 def write_case(name, words):
@@ -117,9 +131,59 @@ def front_clean():
         raise RuntimeError(f"front_clean: the model finds {found} and {singles} singles, not {pairs_planned}")
 
 
+def level_pair(samples, t_a, d0, index):
+    """One synthetic pair with its partner samples at A's half level."""
+    a_level = 40 + (7 * index) % 41
+    b_level = 4 * a_level if d0 < model.HISTORY else min(255, 3 * a_level + index % 5)
+    t_b = t_a + d0
+    for pulse in model.PREAMBLE_PULSES:
+        for k in range(model.CHIP_SAMPLES):
+            samples[t_a + pulse + k] = a_level + (index + k) % 3
+    on_sum_a = sum(samples[t_a + pulse + k] for pulse in model.PREAMBLE_PULSES for k in range(model.CHIP_SAMPLES))
+    half_level = -(-on_sum_a // model.HALF_LEVEL_SCALE)
+    for pulse in model.PREAMBLE_PULSES:
+        for k in range(model.CHIP_SAMPLES):
+            samples[t_b + pulse + k] = b_level - (pulse + k) % 4
+    # every other partner in A's data sits just below the half level
+    for number, chip in enumerate(model.ON_CHIPS):
+        for k in range(1, model.CHIP_SAMPLES):
+            offset = model.CHIP_SAMPLES * chip + k
+            r = d0 + offset
+            if not model.DATA_START <= r < model.REPLY_SAMPLES:
+                continue
+            first_chip = (r - model.DATA_START) % model.BIT_SAMPLES < model.CHIP_SAMPLES
+            partner = offset + model.CHIP_SAMPLES if first_chip else offset - model.CHIP_SAMPLES
+            if 1 <= partner <= model.HISTORY:
+                samples[t_b + partner] = half_level - (number + k + index) % 2
+
+
+def front_levels():
+    beams = [[] for _ in range(model.BEAMS)]
+    planned = []
+    for beam in range(model.BEAMS):
+        offsets = LEVEL_OFFSETS[6 * beam:6 * beam + 6]
+        length = LEVEL_LEAD + sum(d0 + LEVEL_GAP for d0 in offsets) + LEVEL_TAIL
+        beams[beam] = [0] * length
+    longest = max(len(samples) for samples in beams)
+    for beam in range(model.BEAMS):
+        beams[beam] += [0] * (longest - len(beams[beam]))
+        t_a = LEVEL_LEAD + 37 * beam
+        for slot, d0 in enumerate(LEVEL_OFFSETS[6 * beam:6 * beam + 6]):
+            level_pair(beams[beam], t_a, d0, 6 * beam + slot)
+            planned.append((beam, t_a, d0))
+            t_a += d0 + LEVEL_GAP
+    pairs, singles = write_case("front_levels", model.interleave(beams))
+    found = sorted((pair.beam, pair.found.t_a, pair.found.d0) for pair in pairs)
+    if found != sorted(planned) or singles:
+        raise RuntimeError(f"front_levels: the model finds {found} and {singles} singles, not {sorted(planned)}")
+    counts = [(pair.found.level_b_count, pair.found.level_ab_count) for pair in pairs]
+    print(f"make_front_cases: level samples with A off and on {counts}")
+
+
 def main():
     front_ties()
     front_clean()
+    front_levels()
 
 
 if __name__ == "__main__":
