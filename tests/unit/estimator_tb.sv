@@ -102,10 +102,10 @@ module estimator_tb;
       lab = rounded_mean(ab_sum, ab_count);
     end
     if (b_count == 0) begin
-      lb = lab;
+      lb = lab - la / 2 < 0 ? 0 : lab - la / 2;
     end
     if (ab_count == 0) begin
-      lab = lb;
+      lab = at_most_255(lb + la / 2);
     end
     score = int'(signed'(pair_score));
     score_next = int'(signed'(pair_score_next));
@@ -205,7 +205,7 @@ module estimator_tb;
     end
 
     // Every count with every sum it can take, in each divider with the
-    // other kind empty, so that the other level follows it, and then
+    // other kind empty, so that the other level is put from it, and then
     // beside a random count of the other kind.
     for (int count = 1; count <= 12; count++) begin
       for (int sum = 0; sum <= 255 * count; sum++) begin
