@@ -145,12 +145,13 @@ def chip_cases():
         # even, so a syndrome that only counted ones would still read zero.
         pair(1, 5850, 455, 50, 140, flip_b=(30, 71)),
         pair(3, 7000, 300, 55, 150, flip_a=(12, 95)),
-        # B's carrier nearly opposite A's, or A on under all of B's
-        # preamble pulses, where both-on samples do not read above B alone
+        # B's carrier nearly opposite A's, then A on under all of B's
+        # preamble pulses, so that no pulse shows B alone
         replace(OPPOSED_PAIR, t_a=7700),
         pair(0, 8200, 233, 50, 150, phase=2.95),
         pair(2, 8900, 412, 46, 130, phase=-2.75),
         pair(3, 8560, 87, 60, 170, phase=3.05),
+        replace(COVERED_PAIR, t_a=9500),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [

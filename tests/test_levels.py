@@ -32,12 +32,11 @@ SETS = {
 }
 
 # The true levels recover every pair found in these sets. The estimator
-# may lose up to 8 in 100 more, because its levels are means of a few
-# noisy preamble samples and a pair may show it only one kind of A chip
-# under B's pulses. On the two sets with any offset the specification's
-# estimator loses 4 and 6 in 100, all of them pairs whose level samples
-# show one kind alone. The estimator of release 1.1 loses 28, 89 and 33
-# in 100.
+# may lose up to 8 in 100 more, because a pair may show it only one kind
+# of A chip under B's level samples, and it must then put the other level
+# from LA. The specification's estimator loses 2, 7 and 0 in 100 on the
+# three sets, every one such a pair. The estimator of release 1.1 loses
+# 28, 89 and 33 in 100.
 ALLOWED_LOSS = 0.08
 
 
