@@ -693,6 +693,14 @@ module nkongsamba_tb;
     return 4 * fill_start[p] + fill_beam[p];
   endfunction
 
+  // The synthetic A sends no data, so every partner sample in A's data
+  // reads zero and marks A as on. Where all of B's level samples lie in
+  // A's data (offsets of 80 and more), no sample shows B alone, and LB is
+  // put half of LA below the both-on level.
+  function automatic int fill_b_level(int p);
+    return fill_offset[p] >= 80 ? FILL_B_LEVEL - FILL_A_LEVEL / 2 : FILL_B_LEVEL;
+  endfunction
+
   task automatic take_fill_record(input logic [7:0] bytes [RECORD_BYTES]);
     int found;
     int p;
@@ -751,8 +759,8 @@ module nkongsamba_tb;
       if (seen != expected) begin
         fail($sformatf("synthetic pair %0d: B stamp is %0d ticks off A's stamp plus the pass offset", p, seen - expected));
       end
-      if (bytes[19] != FILL_B_LEVEL) begin
-        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], FILL_B_LEVEL));
+      if (bytes[19] != fill_b_level(p)) begin
+        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], fill_b_level(p)));
       end
       fill_state[p] = PAIR_DONE;
     end
