@@ -682,14 +682,6 @@ module nkongsamba_tb;
   bit fill_mode = 1'b0;
   int fill_count = 0;
 
-  // B's level samples lie at r = d + 1 to d + 49. The synthetic A has no
-  // data, so a partner inside A's data (r from 80 to 1,199) reads 0 and
-  // the estimator takes A for on under that sample. When no level sample
-  // shows A off, LB is LAB less half of A's level.
-  function automatic int fill_b_level(input int offset);
-    if (offset + 1 >= 80 && offset + 49 < 1200) return FILL_B_LEVEL - FILL_A_LEVEL / 2;
-    return FILL_B_LEVEL;
-  endfunction
   int fill_beam [FILL_MAX];
   int fill_start [FILL_MAX];
   int fill_offset [FILL_MAX];
@@ -700,6 +692,14 @@ module nkongsamba_tb;
 
   function automatic int fill_a_line(int p);
     return 4 * fill_start[p] + fill_beam[p];
+  endfunction
+
+  // The synthetic A sends no data, so every partner sample in A's data
+  // reads zero and marks A as on. Where all of B's level samples lie in
+  // A's data (offsets of 80 and more), no sample shows B alone, and LB is
+  // put half of LA below the both-on level.
+  function automatic int fill_b_level(int p);
+    return fill_offset[p] >= 80 ? FILL_B_LEVEL - FILL_A_LEVEL / 2 : FILL_B_LEVEL;
   endfunction
 
   task automatic take_fill_record(input logic [7:0] bytes [RECORD_BYTES]);
@@ -760,8 +760,8 @@ module nkongsamba_tb;
       if (seen != expected) begin
         fail($sformatf("synthetic pair %0d: B stamp is %0d ticks off A's stamp plus the pass offset", p, seen - expected));
       end
-      if (bytes[19] != fill_b_level(fill_offset[p])) begin
-        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], fill_b_level(fill_offset[p])));
+      if (bytes[19] != fill_b_level(p)) begin
+        fail($sformatf("synthetic pair %0d: B's level is %0d, expected %0d", p, bytes[19], fill_b_level(p)));
       end
       fill_state[p] = PAIR_DONE;
     end
