@@ -107,6 +107,10 @@ export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 # the ECO puts a repeater halfway along the pin's wire; 0.19 ns at the slow
 # corner reads about 150 ps at the typical one
 export ECO_CLOCK_SLEW := 0.19
+# a gate on the spi_miso or bist_done path slower than this at the slow
+# corner, after the ECO's setup repair, gets a buffer beside it
+export PAD_GATE_DELAY := 0.8
+export PAD_GATE_BUFFER := sg13g2_buf_8
 
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -145,6 +145,44 @@ unset_case_analysis [get_ports scan_en]
 repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+
+# A gate on an output pad path can be left driving a long wire that the
+# estimates never showed. On the release 1.2 route, the boundary cell's
+# o21ai_1 in front of spi_miso drove 0.113 pF in 1.54 ns, and repair could
+# not rebuffer it (RSZ-0075), which left spi_miso 0.43 ns short. A gate on
+# such a path that takes more than PAD_GATE_DELAY gets a buffer beside it
+# for its whole load, and repair runs again.
+set slow_gates {}
+foreach port {spi_miso bist_done} {
+  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -corner slow] 0]
+  if {$path eq "" || [get_property $path slack] >= 0.0} continue
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set cell [lindex [get_cells -quiet -of_objects $pin] 0]
+    if {$previous ne "" && $cell ne "" && [get_property $pin direction] eq "output"
+        && ![string match sg13g2_IOPad* [get_property $cell ref_name]]
+        && ![string match sg13g2_buf_* [get_property $cell ref_name]]
+        && $arrival - $previous > $::env(PAD_GATE_DELAY)} {
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      lappend slow_gates [list $port [get_full_name $cell] [get_full_name $pin] [expr {$arrival - $previous}] $x $y]
+    }
+    set previous $arrival
+  }
+}
+set buffered 0
+foreach gate $slow_gates {
+  lassign $gate port cell_name pin_name delay x y
+  insert_buffer -buffer_cell $::env(PAD_GATE_BUFFER) -net [get_nets -of_objects [get_pins $pin_name]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_pad_buffer_$buffered -net_name eco_pad_net_$buffered
+  utl::info FLW 74 "$port: $cell_name took [format %.3f $delay] ns, buffered"
+  incr buffered
+}
+if {$buffered > 0} {
+  repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair can leave an endpoint short: with TCK's balance cells in the
