@@ -89,9 +89,10 @@ utl::info FLW 70 "$split clock fanout buffers"
 # wr_addr[1] hung on a level-8 tree net, whose buffer is already the
 # largest, far from it, at 0.267 ns at the slow corner (218.65 ps at the
 # typical one in sign-off). Each register clock pin over ECO_CLOCK_SLEW at
-# the slow corner moves to the nearest leaf of its own clock that drives
-# fewer than eight loads. A repeater halfway along the wire read 0.697 ns
-# of delay and still 0.222 ns of slew on the placement estimate.
+# the slow corner moves to the nearest net with fewer than eight loads
+# that carries the same clock from the same source. A repeater halfway
+# along the wire read 0.697 ns of delay and still 0.222 ns of slew on the
+# placement estimate.
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -101,6 +102,37 @@ proc load_count {net} {
   }
   return $loads
 }
+
+# The source of a clock net is the first cell upstream that is not a
+# buffer, with the clone suffix taken off, so that the clones of one clock
+# gate count as one source. A pin never leaves its clock gate: on the
+# release 1.2 route, four detector history registers of a beam's gated
+# clock moved to a leaf of the free-running tree, and the sign-off's
+# equivalence check found their next states changed.
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set upstream "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set upstream [$input getNet]
+      }
+    }
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set net $upstream
+  }
+  return "cell [regsub {_clone_[0-9]+$} [$inst getName] {}]"
+}
+
 set leaves [dict create]
 set far {}
 foreach pin [all_registers -clock_pins] {
@@ -108,8 +140,8 @@ foreach pin [all_registers -clock_pins] {
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   set clock [get_name [lindex [get_property $pin clocks] 0]]
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    dict set leaves [$net getName] [list $net [$driver getInst] $clock]
+  if {$driver ne "NULL" && ![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [list $net [$driver getInst] $clock [clock_source $net]]
   }
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
     lappend far [list $iterm $clock [get_property $pin slew_max]]
@@ -119,10 +151,11 @@ set moved 0
 foreach entry $far {
   lassign $entry iterm clock slew
   lassign [[$iterm getInst] getLocation] x y
+  set source [clock_source [$iterm getNet]]
   set best ""
   dict for {name leaf} $leaves {
-    lassign $leaf net driver leaf_clock
-    if {$leaf_clock ne $clock || $net eq [$iterm getNet] || [load_count $net] >= 8} continue
+    lassign $leaf net driver leaf_clock leaf_source
+    if {$leaf_clock ne $clock || $leaf_source ne $source || $net eq [$iterm getNet] || [load_count $net] >= 8} continue
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -130,7 +163,7 @@ foreach entry $far {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 75 "[[$iterm getInst] getName]: no leaf of $clock to take its clock pin"
+    utl::warn FLW 75 "[[$iterm getInst] getName]: no net of $clock from $source to take its clock pin"
     continue
   }
   set from [[$iterm getNet] getName]
@@ -177,7 +210,7 @@ foreach gate $slow_gates {
   insert_buffer -buffer_cell $::env(PAD_GATE_BUFFER) -net [get_nets -of_objects [get_pins $pin_name]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_pad_buffer_$buffered -net_name eco_pad_net_$buffered
-  utl::info FLW 74 "$port: $cell_name took [format %.3f $delay] ns, buffered"
+  utl::info FLW 76 "$port: $cell_name took [format %.3f $delay] ns, buffered"
   incr buffered
 }
 if {$buffered > 0} {
