@@ -144,6 +144,14 @@ their repair), the gate clones that the clock slew needs (1,319 against
 748), 1,124 balance buffers against 773, and the repair margins for the
 extracted wire load. The outline stays as frozen.
 
+Release 1.2 fills 57.6% of the core on its final database (cells
+1,172,471 um2 and macros 881,590 um2), which is outside the check's
+5-point band. The estimator's window read and sort, which mends the
+carrier phase fault, added 2,731 logic cells at synthesis and about
+52,000 um2 at placement (52.4% against 50.9% for the same RTL without
+it). The die area is the locked 6,812,100 um2, so the outline stays as
+frozen and the final floorplan check fails on utilization alone.
+
 Ring field
 ~~~~~~~~~~
 
@@ -607,9 +615,25 @@ largest, at 0.267 ns at the slow corner, while the next worst pin read
 placement estimate, with 0.697 ns of delay. The ECO stage therefore
 moves every register clock pin over 0.19 ns at the slow corner
 (``ECO_CLOCK_SLEW``, about 150 ps at the typical one) to the nearest
-leaf of its own clock that drives fewer than eight loads. This pin went
-to a leaf 173.7 um away, where the estimate reads 0.145 ns. Setup and
-hold are repaired after the move.
+net with fewer than eight loads that carries the same clock from the
+same source, the first cell upstream that is not a buffer, with the
+clones of one clock gate counted as one. This pin went to a leaf 173.7
+um away, where the estimate reads 0.145 ns. Setup and hold are repaired
+after the move. A pin must never leave its clock gate. On the release
+1.2 route, four history registers of beam 2's gated clock at 0.194 ns
+first moved to a leaf of the free-running tree, and the sign-off's
+equivalence check found their next states changed. They now move to
+other clones of beam 2's gate.
+
+Setup repair can also leave an output pad path short. On the release 1.2
+route, the boundary cell's o21ai_1 in front of spi_miso drove 0.113 pF of
+wire toward the north pad in 1.54 ns, and repair could not rebuffer it
+(RSZ-0075), so spi_miso stayed 0.43 ns short of its 8.333 ns bound
+before repair and 0.062 ns short after it. The spi_miso register sat
+1.6 mm south of its pad. After setup repair, any gate on the spi_miso or
+bist_done path that still takes more than 0.8 ns at the slow corner
+(``PAD_GATE_DELAY``) gets a ``sg13g2_buf_8`` beside it for its whole
+load, and setup repair runs again.
 
 Extraction must never run in the session that routes. It rewrites every
 wire of the database, which drops the router's 96,580 patches and ends

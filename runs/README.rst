@@ -335,3 +335,35 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC, LVS and antenna pass)
      - cells 1,114,678 um2 (signoff cell_area_um2)
+   * - release_1_2 route (rel12)
+     - 63f5814, clean clone, ``make signoff SIGNOFF_FLAGS=--record``,
+       stopped in the ECO stage
+     - detailed route, ECO's extraction
+     - -0.424 at global route before repair, -0.260 after (lane fetch
+       pointers); -0.427 on spi_miso on the ECO's extraction
+     - -8.600 at global route
+     - +0.076 (global route)
+     - 0
+     - 0 (detailed route)
+     - 1,868,353 um2 at placement (52.4%)
+   * - release_1_2 first ECO (rel12b)
+     - d58d629 on rel12's route
+     - GDS, part of sign-off
+     - spi_miso +1.162 on the flow's extraction
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 57.6%; sign-off equiv failed on four history registers that the
+       clock pin move took off their clock gate, rtl failed with them
+   * - release_1_2
+     - 5f68a31 on rel12's route, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - GDS, sign-off, project checks
+     - -0.074 (bist, TCK to rpl_data[7]), +0.083 (func, jtag), +6.008
+       (shift)
+     - -0.074 (bist)
+     - +0.095
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,172,471 um2 (signoff cell_area_um2), 57.6%

@@ -5,17 +5,17 @@ nkongsamba,bench_busy_from_ns,129008
 nkongsamba,bench_busy_to_ns,270260
 nkongsamba,bench_latency_cycles,1086
 nkongsamba,bench_pair_cycles,908
-nkongsamba,cell_area_um2,1.11468e+06
+nkongsamba,cell_area_um2,1.17247e+06
 nkongsamba,core_area_um2,3.5645e+06
 nkongsamba,die_area_um2,6.8121e+06
-nkongsamba,excepted_endpoints,19716
+nkongsamba,excepted_endpoints,20426
 nkongsamba,exceptions,68
-nkongsamba,hold_slack_ns,0.096513
+nkongsamba,hold_slack_ns,0.095428
 nkongsamba,max_delays_ns,243.333
 nkongsamba,multicycles,4
 nkongsamba,period_ns,8.333
-nkongsamba,power_mw,133.575
-nkongsamba,setup_slack_ns,0.101052
-nkongsamba,synth_cells,36345
-nkongsamba,timed_endpoints,119147
-nkongsamba,wire_length_um,3.14161e+06
+nkongsamba,power_mw,136.373
+nkongsamba,setup_slack_ns,-0.073548
+nkongsamba,synth_cells,39214
+nkongsamba,timed_endpoints,123965
+nkongsamba,wire_length_um,3.525e+06

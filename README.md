@@ -6,64 +6,74 @@ overlapping 1090ES replies in four beams of 8-bit magnitude samples at
 10 Msps, and resolves both replies of each pair with a 16-state trellis
 decoder. Each resolved pair leaves the chip as two time-stamped 20-byte
 records on an 8-bit reply bus. The chip is a flat IHP SG13G2 design with
-64 pads, a 120 MHz core clock, about 34,000 logic cells, one trellis
+64 pads, a 120 MHz core clock, about 36,600 logic cells, one trellis
 lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
-This is version 1.1. Its figures come from the clean-checkout run of
-commit c019916 (runs/release_1_1.rst): `make signoff
-SIGNOFF_FLAGS=--record` and then `signoff run signoff/nkongsamba.toml
---release` on the same build. Each figure in the table names its run.
+This is version 1.2. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 5f68a31
+(runs/release_1_2.rst). The flow up to detailed routing was made by the
+same command on a clean clone of 63f5814, whose flow inputs up to that
+stage are those of 5f68a31; the ECO stage, the final database, the GDS
+and every check were made from 5f68a31. Each figure in the table names
+its run.
 
-![Final chip of release 1.1: ring field west, lane memory north, reply queue south-east](runs/release_1_1.png)
+![Final chip of release 1.2: ring field west, lane memory north, reply queue south-east](runs/release_1_2.png)
 
 ## Status
 
-The release 1.1 database passes the sign-off command, with the release
-bars too, and every project check (runs/release_1_1.rst). Three of the
-project checks passed only when run again on that database after a fix
-of the netlist bench, so the clean-checkout run itself ended with exit
-2. A clean run of 56cf2ff, whose flow inputs are those of c019916, has
-not been made.
+Release 1.2 is not signed off. The sign-off command passes every check
+but one on the release database, and every project check passes but
+one:
 
-- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of c019916
-  ended with `SIGNOFF PASS nkongsamba: 28 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults, record`, and `signoff run
-  signoff/nkongsamba.toml --release` on the same build with `SIGNOFF
-  PASS nkongsamba: 29 passed; not applicable: lock, frozen, rebuilt,
-  levels, faults` (record passes against the renewed runs/signoff.csv).
-  The lock check does not apply in a clone outside the project's
-  folder; `signoff lock` in the project passes with these limits.
-- In that run three project checks failed for a fault of the netlist
-  bench, not of the chip: `netlist-mbist` and `netlist-bist-activity`
-  built the chip bench with the kit's reply queue model, so its
-  stuck-bit BIST found no fault (STATUS 0x0001 where 0x0003 is
-  expected), and `supply-check` then missed the BIST activity file.
-  The netlist bench now takes the bench's own model (26a5357, 56cf2ff),
-  and these checks and `netlist-workload-activity` and `netlist-xcheck`
-  were run again from 56cf2ff on the release database, with sign-off's
-  SPEF: all pass. Every other project check passed in the run itself.
+- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 5f68a31
+  ended with `SIGNOFF FAIL nkongsamba (not signed off): 27 passed;
+  failed: slack; not applicable: lock, frozen, rebuilt, levels, faults,
+  record`. The one miss is in bist mode at the slow corner: TCK's EXTEST
+  select (u_tap/instruction[2]) reaches rpl_data[7] 0.074 ns after the
+  8.333 ns bound, through the boundary cells' select buffers. Every
+  other mode meets setup (func and jtag +0.083 ns, shift +6.008 ns), and
+  hold is met everywhere (+0.095 ns).
+- `final-floorplan-check` fails on utilization alone: 57.6% of the core
+  against 52% with a band of 5 points. The estimator's sample sort added
+  2,731 logic cells, and the die stays at the locked area (doc/flow.rst,
+  Core size).
+- Both stand in signoff/pending. `signoff run --release` was not run on
+  this build. No ECO script or patch lives outside the flow: the ECO
+  stage's steps run in every build. On this one it split 10 clock nets,
+  moved 5 clock pins and buffered one pad path gate, and its TCK hold
+  delay cell found no endpoint to mend.
 
-Since release 1.0 (the release run of 772f141):
+Since release 1.1 (the clean-checkout run of c019916):
 
-- The locked limits load the reply bus, rpl_clk and bist_done with the
-  specification's 10 pF and every other output with at most 9.7 pF,
-  because TDO and MISO leave through the kit's tri-state pad, whose
-  delay tables end at 10 pF on the pad pin. The SDC loads the outputs
-  by the same classes, and the pending row for the two pads is gone
-  (doc/interface.rst, Board load of the outputs).
-- The clock check judges insertion and skew of every tree in every
-  mode. On the release run of 772f141 it fails tck (0.693 ns) and clk
-  in shift mode (0.695 ns). The clock tree stage now balances both
-  (doc/flow.rst, Clock tree), and the ECO stage gives hold delay to a
-  TCK endpoint that repair leaves short and moves a register clock pin
-  with too much slew to a nearer leaf (doc/flow.rst, ECO on the routed
-  chip).
-- The chip bench's MBIST runs end with a BIST on a reply queue macro
-  with a stuck bit, and reset_sweep ends with resets that make a FIFO
-  pointer kept across reset visible at the pins. Each bench run is a
-  process of its own, which cut the bench's build from 33 minutes to
-  about 3, and CI from about 60 minutes to 12.
+- The estimator takes LB and LAB as the rounded means of B's preamble
+  samples sorted by whether A is on under each one. Under a sample in
+  A's data, A's state is read from the partner sample five samples away
+  in the same A bit, which lies in one of B's off chips. The old rule
+  took the smallest and largest of B's on chips, which swapped the two
+  levels when the carriers add destructively and mixed them when d is
+  not a multiple of 5 (doc/specification.rst, Estimator). A pair now
+  leaves the detector three cycles later, and the bench still measures
+  908 cycles a pair and 1,086 cycles of latency.
+- A pair that the lane holds stays too old once it has been, so a pair
+  held past 65,536 sample times (downlink_ready low for 6.6 ms) is
+  dropped and counted instead of being decoded from overwritten samples.
+- rst_n clears the TAP's BIST start toggle instead of jtag_trst_n, so a
+  TAP reset after a JTAG start no longer starts a second BIST run.
+- Tests that fail on the RTL of release 1.1 and pass now: the model's
+  level study (tests/test_levels.py) and two pinned pairs, one with
+  carriers 177 degrees apart and one with A on under all of B's pulses,
+  both played in the traffic case; downlink_hold keeps downlink_ready
+  low for 8 ms, past the wrap of the held pair's 16-bit age; the jtag run
+  starts BIST over JTAG before its mid-traffic TRST; the lane and BIST
+  start unit benches sweep wrapped holds and TRST after JTAG starts. The
+  case generator draws B's carrier phase over the whole circle.
+- The ECO stage buffers a slow gate on the spi_miso and bist_done pad
+  paths, and moves a register clock pin only to a net from the same
+  clock source (doc/flow.rst, ECO on the routed chip). Both were found
+  on this layout: spi_miso 0.43 ns short before repair, and the first
+  ECO moved four history registers off their beam's clock gate, which
+  the sign-off's equivalence check caught.
 
 The project's clock check reads the specification's 150 ps clock pin
 limit in the standard cells' 20 to 80% measure. The timer gives an SRAM
@@ -74,89 +84,94 @@ pin of its net for a pin taper (doc/flow.rst, Clock tree). The scan
 capture check times capture cycles at the tester's 40 ns clk with
 scan_en low.
 
-Known weaknesses of the tests, each explained in tb/README.rst:
+Known weaknesses, those of the tests explained in tb/README.rst:
 
-- The sign-off mutant check of release 1.1 catches 30 of 30 and 19 of
-  20. The reply queue wrapper's inverted BIST compare, a survivor of
-  every earlier draw, now fails the mbist runs, which end with a BIST
-  on a reply queue macro model with a stuck bit. Only the reply queue's
-  model has the fault, so the ring bank and decision memory wrappers'
-  compares are seen by the unit benches alone. The one survivor, the
-  branch unit's level_a load enable, is an equivalent mutant, which
-  `make formal-level` proves at the lane level. It stays a survivor in
-  the sign-off count, since the sign-off's proof does not finish on the
-  whole chip.
+- The estimator still loses pairs whose level samples show only one
+  kind, A on or A off under all of them, which happens in about a
+  quarter of the pairs, mostly where only B's chips 2 and 7 give
+  samples (chips 0 and 9 lose those whose partner lies outside B's first
+  50 samples). The level not seen is then put half of LA from the other.
+  In the model's level study, 3 of 193 pairs at any phase and 14 of 193
+  with carriers 150 to 180 degrees apart are lost that the true levels
+  recover; the test allows 8 in 100.
+- The sign-off mutant check of release 1.2 catches 30 of 30 and 19 of
+  20. Only the reply queue's model has a stuck bit, so the ring bank and
+  decision memory wrappers' compares are seen by the unit benches alone.
+  The one survivor, the branch unit's level_a load enable, is an
+  equivalent mutant, which `make formal-level` proves at the lane level.
+- A second pass that waits for its region past the wrap of its pair's
+  16-bit age cannot be reached at the chip pins, since the result stage
+  takes a first pass at once. Only the lane unit bench covers it.
 - The chip pins show a lost reset of the sample FIFO only through
-  STATUS.fifo_overflow, when the first write after the release finds
-  the FIFO full. The reset sweep now ends with 16 resets, each with the
-  FIFO drained after exactly 16m + 5 writes, and STATUS must read 0
-  after each. On build-folder copies of the RTL this fails both a write
-  pointer and a read pointer that hold their value in reset. A read
-  pointer that is still clocked in reset drains itself, so the chip
-  bench cannot see it.
+  STATUS.fifo_overflow. A read pointer that is still clocked in reset
+  drains itself, so the chip bench cannot see it.
 - A JTAG BIST start whose Update-DR comes within about three clk cycles
-  of rst_n rising is dropped with STATUS left at 0. The BIST start unit
-  bench measures it (earliest start taken 17.75 ns after the rise,
-  latest dropped 24.0 ns), and the interface document bounds it
-  (100 ns).
+  of rst_n rising is dropped with STATUS left at 0. The interface
+  document bounds it (100 ns).
 - Scan capture is timed by the project's capture check (at the tester's
   40 ns period), not by a sign-off mode.
-- The supply check's worst drop (1.506%) and current density (55.9%)
-  on the release 1.1 database are within their limits but well above
-  those of release 1.0 (0.945% and 43.8%), and their hot spots were not
-  analysed.
+- The rtl check is not a full proof: 7 of 30,986 compare points rest on
+  20,000 random cycles.
+- The supply check's worst current density (below) meets the
+  specification's 60% of the LEF value but not the 0.43 of it that
+  Black's equation gives for 125 C and 15 years from the kit's reference
+  of 11 years at 105 C (doc/flow.rst, Supply current density). Its hot
+  spots were not analysed.
+- CI now takes longer: the 8 ms hold of downlink_hold and the longer
+  traffic case lengthen the bench, coverage and mutant checks, and the
+  front unit bench has twice the cases.
 
 RTL freeze was declared on d835ec2 with the outline below. Three RTL
-changes follow it, each for a report that its commit names: the lane's
-two-entry step queue (first pass, -0.971 ns at global route), and the
-detector's split compare and the ring's write registers (a trial global
-route at -0.407 ns, and 3.72 ns slews on the ring write path at the
-second pass's sign-off). None changes a result or a cycle: 908 cycles a
-pair and 1,086 cycles of latency, as before.
+changes followed it before release 1.1, each for a report that its
+commit names, and none changed a result or a cycle. Release 1.2 mends
+three faults in the RTL (above). The estimator's change gives other
+levels, and so other records, for pairs whose carriers do not add, and
+both the throughput (908 cycles a pair) and the latency (1,086 cycles)
+are as before.
 
 The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
-52% of the core. Release 1.1 fills 56.0% of it: the ring's write
-registers, the equal registers that synthesis now keeps, the gate clones
-that the clock slew needs and the repair margins added about 140,000 um2
-over the plan (doc/flow.rst, Core size). The outline stays as frozen.
+52% of the core. Release 1.1 filled 56.0% of it, and release 1.2 fills
+57.6%, outside the floorplan check's band of 5 points. The estimator's
+window read and sort added 2,731 logic cells (36,644 against 33,913 at
+synthesis) and about 52,000 um2 at placement. The outline stays as
+frozen, at the locked die area.
 
 The first synthesis counted 47,845 logic cells with two lanes and 32,268
 with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "release 1.1" is the clean-checkout run of c019916
-(`make signoff SIGNOFF_FLAGS=--record`), with the sign-off command and
-the project's checks on its final database; "release 1.1 rerun" marks
-the project checks run again on that database from 56cf2ff (Status).
+at every corner. "release 1.2" is `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of 5f68a31 (runs/release_1_2.rst), with the sign-off
+command and the project's checks on its final database.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.101 ns (func, bist, jtag), +5.570 ns (shift) | release 1.1 sign-off, c019916 |
-| Hold at every corner, every mode | slack >= 0 | met: +0.097 ns (fast corner) | release 1.1 sign-off, c019916 |
-| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | release 1.1 sign-off, c019916 |
-| Logic cells (buffers and ties aside) | about 32,000 | 33,973 (9,235 registers) | release 1.1 sign-off, c019916 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | missed in bist: -0.074 ns (TCK's EXTEST select to rpl_data[7], 1 of 13 endpoints); met in func and jtag (+0.083 ns) and shift (+6.008 ns) | release 1.2 sign-off, 5f68a31 |
+| Hold at every corner, every mode | slack >= 0 | met: +0.095 ns (fast corner) | release 1.2 sign-off, 5f68a31 |
+| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | release 1.2 sign-off, 5f68a31 |
+| Logic cells (buffers and ties aside) | about 32,000 | 36,646 (9,600 registers) | release 1.2 sign-off, 5f68a31 |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | 56.0% (cells 1,114,678 um2, macros 881,590 um2); the check allows 5 points | release 1.1 sign-off, c019916 |
-| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.1 sign-off, c019916 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.1 bench, c019916 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.1 bench, c019916 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.50% (5.96 mV) at BIST's 133.6 mW, typical corner; supply check 1.506% worst (VSS, workload at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 128.1 mA) | release 1.1 sign-off, c019916; release 1.1 rerun supply-check, 56cf2ff |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 55.9% (Metal1 on VSS, workload at the slow corner), 45.0% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | release 1.1 rerun supply-check, 56cf2ff |
+| Core utilization, fixed at freeze | 52% | missed: 57.6% (cells 1,172,471 um2, macros 881,590 um2); the check allows 5 points | release 1.2 sign-off, 5f68a31 |
+| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.2 sign-off, 5f68a31 |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.2 bench, 5f68a31 |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.2 bench, 5f68a31 |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.88 mV) at BIST's 136.4 mW, typical corner; supply check @DROP@ | release 1.2 sign-off, 5f68a31; release 1.2 supply-check, 5f68a31 |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | @DENSITY@; the derating is derived in doc/flow.rst (Supply current density) | release 1.2 supply-check, 5f68a31 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
-| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.1 tm2-check, c019916 |
-| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.728 ns, clk in shift 2.728 ns, tck 2.457 ns, smp_clk 1.602 ns | release 1.1 clock-check, c019916 |
-| Clock skew, every tree and mode | 0.6 ns | core_clk 0.454 ns, clk in shift 0.454 ns, tck 0.410 ns, smp_clk 0.080 ns over the sinks' late arrivals | release 1.1 clock-check, c019916 |
-| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,643 core_clk, 41 smp_clk, 79 tck); 7,995 pin tapers, none joining pins | release 1.1 clock-check, c019916 |
-| Clock pin slew at typical | 150 ps | sign-off 147.3 ps worst at 9,239 register clock pins; the project's check, at every tree pin, 149 ps at 20 to 80% (tck, boundary cell 30) | release 1.1 sign-off and clock-check, c019916 |
-| Slew, capacitance, fanout | Liberty limits | met | release 1.1 sign-off, c019916 |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,281 to 2,282 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +5.524 ns, hold +0.079 ns | release 1.1 scan-flush and capture-check, c019916 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | release 1.1 rerun netlist-mbist and netlist-xcheck, 56cf2ff |
-| Layout against RTL and against synthesis | proved equal | both pass; 7 of 29,867 compare points rest on random runs of 20,000 cycles, with no difference | release 1.1 sign-off, c019916 |
-| DRC and LVS | no violation, no waiver | pass | release 1.1 sign-off, c019916 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.1% and 99.0%; 30 of 30 and 19 of 20 | release 1.1 sign-off, c019916 |
-| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release 1.1 bsdl-check, c019916 |
+| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.2 tm2-check, 5f68a31 |
+| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.792 ns, clk in shift 2.792 ns, tck 2.510 ns, smp_clk 1.738 ns | release 1.2 clock-check, 5f68a31 |
+| Clock skew, every tree and mode | 0.6 ns | core_clk 0.325 ns, clk in shift 0.325 ns, tck 0.249 ns, smp_clk 0.100 ns over the sinks' late arrivals | release 1.2 clock-check, 5f68a31 |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,690 core_clk, 41 smp_clk, 88 tck); 8,613 pin tapers, none joining pins | release 1.2 clock-check, 5f68a31 |
+| Clock pin slew at typical | 150 ps | sign-off 142.1 ps worst at register clock pins; the project's check, at every tree pin, 143 ps at 20 to 80% (tck, boundary cell 12) | release 1.2 sign-off, 5f68a31 and clock-check |
+| Slew, capacitance, fanout | Liberty limits | met | release 1.2 sign-off, 5f68a31 |
+| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,372 to 2,373 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +5.965 ns, hold +0.073 ns | release 1.2 scan-flush and capture-check, 5f68a31 |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | release 1.2 netlist-mbist and netlist-xcheck, 5f68a31 |
+| Layout against RTL and against synthesis | proved equal | both pass; 7 of 30,986 compare points rest on random runs of 20,000 cycles, with no difference | release 1.2 sign-off, 5f68a31 |
+| DRC and LVS | no violation, no waiver | pass | release 1.2 sign-off, 5f68a31 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.1% and 99.0%; 30 of 30 and 19 of 20 | release 1.2 sign-off, 5f68a31 |
+| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release 1.2 bsdl-check, 5f68a31 |
 
 ## Layout of the repository
 
@@ -191,20 +206,26 @@ check, the lane's level proof (`formal-level`, below), a check that the pad list
 lock,design,bench,coverage,mutants`, the flow through placement with its
 constraint, supply, floorplan and scan checks, and `signoff run --early`
 on the placed chip. The parts run side by side (`make -j 5`), and each
-prints its own time. A local `.ci/run` of commit c019916 on a clean
-clone with an empty HOME took 12 minutes, beside a sign-off run of
-eight jobs and the project's clock and supply checks:
+prints its own time. The checks of commit a1a5b74, whose tests are those
+of release 1.2, were run on a clean clone with three parts and three
+sign-off jobs at a time (`make -j 3 ci-checks CI_JOBS=3`), beside a
+flow run of eight threads, so these times are longer than CI's own:
 
 | Part | Time |
 |---|---|
-| `ci-function` (bench, coverage, mutants, 6 jobs) | 713 s |
-| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 637 s |
-| `formal-level` (one thread) | 472 s |
-| `unit-front` | 252 s |
-| `unit-test` | 128 s |
-| `unit-reset` | 86 s |
-| `unit-host`, `unit-lane` | 42 s, 25 s |
-| `test-model`, `pads-check`, `unit-xcheck` | 15 s, under 1 s, under 1 s |
+| `ci-function` (bench, coverage, mutants, 3 jobs) | 1,541 s |
+| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 1,128 s |
+| `formal-level` (one thread) | 673 s |
+| `unit-front` | 619 s |
+| `unit-test` | 176 s |
+| `unit-reset` | 118 s |
+| `unit-host`, `unit-lane` | 50 s, 29 s |
+| `test-model`, `pads-check`, `unit-xcheck` | 57 s, 1 s, 1 s |
+
+A local `.ci/run` of release 1.1's commit c019916 took 12 minutes. Since
+then the bench's downlink_hold run holds downlink_ready low for 8 ms, the
+traffic case is longer, and the front unit bench has twice the cases,
+which lengthen the function checks most.
 
 The earlier CI took about 60 minutes (59 and 62 minutes on clean clones
 of cc391ce and 8a43388). Most of it went into building the chip bench:
@@ -214,8 +235,9 @@ to compile, and the bench, coverage and mutant checks each build the
 bench. With one process a run, the largest function has 52,000 lines
 (the jtag run) and the build takes about 3 minutes. The unit benches,
 which ran one after another, now run side by side. CI is now within
-the requirement's aim of 20 minutes. Its longest parts are the function
-checks and the flow through placement, which run side by side.
+the requirement's aim of 20 minutes at release 1.1. Its longest parts are
+the function checks and the flow through placement, which run side by
+side.
 
     make signoff
 
@@ -230,10 +252,10 @@ the sign-off command. Clock insertion, skew, slew and trunk width for
 every tree in every mode (`clock-check`), scan capture timing at the
 tester's 40 ns clk with scan_en low (`capture-check`), and IR drop and
 current density on both activity sets at every corner (`supply-check`)
-read the sign-off's SPEF and run after it. On release 1.1 the flow took
-67 minutes to the final database (the ECO stage 14 of them), the GDS 4,
-the sign-off command 57 beside the layout checks' 32, and the SPEF
-checks 14. It is not part of CI, and it fails if any check fails.
+read the sign-off's SPEF and run after it. For release 1.2 the flow took
+73 minutes to the routed database, the ECO stage 22, the GDS 4, and the
+sign-off command 66 beside the layout checks' 47 (with an unrelated
+flow run on the same machine for part of it). It is not part of CI, and it fails if any check fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
     make formal-level
