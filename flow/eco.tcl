@@ -14,9 +14,15 @@ set reports $::env(FLOW_BUILD)/reports
 set results $::env(FLOW_BUILD)/results
 set block [ord::get_db_block]
 
-# as in the global route stage, the reply pads are left to sign-off
-set_false_path -to [get_ports {rpl_data[*] rpl_valid}]
+# As in the global route stage, the reply pads' functional timing is
+# left to sign-off. In bist mode every path to them is bound at one core
+# period, and TCK's EXTEST select reaches them through the boundary
+# cells' muxes: on the release 1.2 database that path missed rpl_data[7]
+# by 0.074 ns in sign-off. It gets the pad path margin here.
+set_false_path -from [get_clocks core_clk] -to [get_ports {rpl_data[*] rpl_valid}]
 set_pad_path_margin
+set_max_delay [expr {[get_property [get_clocks core_clk] period] - $::env(PAD_PATH_MARGIN)}] -ignore_clock_latency \
+  -from [get_clocks tck] -to [get_ports {rpl_data[*] rpl_valid rpl_clk}]
 
 # Parasitics come from flow/eco_extract.tcl, run before this script on the
 # same database. Extraction rewrites every wire. It drops the router's
