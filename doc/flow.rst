@@ -730,9 +730,10 @@ corner's runs, which carry the fast corner's current on a 1.08 V supply,
 give the worst drop. On that database it was 0.945% on VSS (BIST,
 scaled by 1.677) and the worst current density 43.8% of the LEF limit
 (Metal1 on VDD, workload at the fast corner, scaled by 1.598). On the
-release 1.1 database (supply check of 56cf2ff) BIST at the fast corner
-drew 169.0 mW and 128.1 mA, and the worst drop is 1.506% (VSS, workload
-at the slow corner, scaled by 1.977) against the 2% limit.
+release 1.2 database (supply check of 5f68a31) BIST at the fast corner
+draws 172.5 mW and 130.7 mA, and the worst drop is 1.170% (VDD,
+workload at the slow corner, scaled by 1.963) against the 2% limit.
+Release 1.1 read 1.506% (VSS, same run).
 
 Supply current density
 ----------------------
@@ -758,7 +759,8 @@ LEF value for a 125 C junction and a 15-year life. The specification's
 bound of 60% of the LEF value is therefore looser than that reading of
 the kit's own reference.
 
-On the release 1.1 database (supply check of 56cf2ff) the worst current
-density is 55.9% of the LEF value (Metal1 on VSS, workload at the slow
+On the release 1.2 database (supply check of 5f68a31) the worst current
+density is 44.8% of the LEF value (Metal1 on VSS, workload at the slow
 corner), against 60%. It meets the specification's bound and not the
-0.43 reading above. The hot spots were not analysed.
+0.43 reading above. Release 1.1 read 55.9% at the same place. The hot
+spots were not analysed.

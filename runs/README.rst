@@ -367,3 +367,13 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (DRC, LVS and antenna pass)
      - cells 1,172,471 um2 (signoff cell_area_um2), 57.6%
+   * - release_1_2 trial of the TCK bound (rel12d)
+     - 5bf66a4's ECO on rel12's route, sign-off not finished at the
+       record
+     - GDS, part of sign-off
+     - sign-off slack 81 of 81 items passed
+     - 0
+     - not recorded
+     - 0
+     - not finished
+     - not recorded

@@ -159,8 +159,12 @@ weak buffers (buf_1 driving 76 fF, buf_2 driving 124 fF) before the pad,
 8.407 ns in all. The flow's stages repair func mode, in which the reply
 pads are left to sign-off, so no stage saw this path. The fix is to
 give TCK's paths to the reply pads the bist bound less the pad path
-margin in the ECO's repair. It was not run for this release, and the
-row stands in signoff/pending.
+margin in the ECO's repair (5bf66a4). A trial build of the same route
+with that ECO (run rel12d) passed the sign-off's slack check, 81 of 81
+items, and its electrical, clocks, equiv and crossings checks. The
+rest of its sign-off had not finished when this record was written, so
+the release database keeps the miss, and the row stands in
+signoff/pending.
 
 Project checks
 --------------
@@ -188,7 +192,11 @@ signoff/pending):
    * - capture-check
      - 4 passed
    * - supply-check
-     - @SUPPLY@
+     - every target met on 6 runs; BIST at the fast corner draws the
+       most, 172.5 mW and 130.7 mA. Worst drop 1.170% (VDD, workload at
+       the slow corner, x1.963) against 2%, worst current density 44.8%
+       of the LEF limit (Metal1 on VSS, workload at the slow corner)
+       against 60%
    * - tm2-check
      - 0 pairs under 5 um over 50 um, 92 TopMetal2 shapes
    * - final-scan-check, bsdl-check

@@ -39,7 +39,13 @@ one:
   2,731 logic cells, and the die stays at the locked area (doc/flow.rst,
   Core size).
 - Both stand in signoff/pending. `signoff run --release` was not run on
-  this build. No ECO script or patch lives outside the flow: the ECO
+  this build.
+- After the release, the ECO stage gives TCK's paths to the reply pads
+  the bist bound less the pad path margin (5bf66a4). On a trial build of
+  the release route with it (run rel12d), the sign-off's slack check
+  passed 81 of 81 items, with electrical, clocks, equiv and crossings
+  also passing; the rest of that sign-off had not finished, so main's
+  flow is ahead of the release database by this change. No ECO script or patch lives outside the flow: the ECO
   stage's steps run in every build. On this one it split 10 clock nets,
   moved 5 clock pins and buffered one pad path gate, and its TCK hold
   delay cell found no endpoint to mend.
@@ -157,8 +163,8 @@ command and the project's checks on its final database.
 | Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.2 sign-off, 5f68a31 |
 | Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.2 bench, 5f68a31 |
 | Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.2 bench, 5f68a31 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.88 mV) at BIST's 136.4 mW, typical corner; supply check @DROP@ | release 1.2 sign-off, 5f68a31; release 1.2 supply-check, 5f68a31 |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | @DENSITY@; the derating is derived in doc/flow.rst (Supply current density) | release 1.2 supply-check, 5f68a31 |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.88 mV) at BIST's 136.4 mW, typical corner; supply check 1.170% worst (VDD, workload at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 130.7 mA) | release 1.2 sign-off, 5f68a31; release 1.2 supply-check, 5f68a31 |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 44.8% (Metal1 on VSS, workload at the slow corner), 35.1% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | release 1.2 supply-check, 5f68a31 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
 | TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.2 tm2-check, 5f68a31 |
 | Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.792 ns, clk in shift 2.792 ns, tck 2.510 ns, smp_clk 1.738 ns | release 1.2 clock-check, 5f68a31 |
