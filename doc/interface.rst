@@ -464,8 +464,9 @@ by then has hung. A start request during a run is ignored.
 From one cycle before the macros' BIST enables first rise until one
 cycle after they last fall, the capture, detector, estimator,
 dispatcher, lanes, result stage, queue pointers and reply output are
-held in reset. rpl_clk stays low during the run and restarts after
-it, as after rst_n. The sample FIFO keeps running and its samples are
+held in reset. rpl_clk stops within 10 core_clk cycles of the start
+(a JTAG start crosses from TCK first) and restarts 3 core_clk cycles
+before bist_done rises, as after rst_n. The sample FIFO keeps running and its samples are
 dropped. The datapath leaves this reset as it leaves rst_n, so traffic
 restarts cleanly. Pairs in progress and records not yet sent are lost.
 BIST is destructive: the ring, the decision memories and the reply

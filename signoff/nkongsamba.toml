@@ -184,7 +184,7 @@ reason = "downlink_ready enters a two-stage msd_sync on core_clk"
 scheme = "other"
 from = ["rst_n"]
 to = ["u_tap.bist_start_toggle_sg13g2_dfrbpq_1_Q"]
-reason = "rst_n clears the TAP's BIST start toggle at once, with the core's copy of it, and the toggle's D equals its Q except in an MBIST Update-DR, which the board does not give while it releases rst_n; the core takes no edge until its settle count has run"
+reason = "rst_n clears the TAP's BIST start toggle at once, with the core's copy of it, and the toggle's D equals its Q except in an MBIST Update-DR; an Update-DR as rst_n rises may leave the toggle at either level, and the interface lets such a start be dropped (one less than 100 ns after rst_n rises); the core takes the toggle through its two-stage msd_sync and takes no edge from it until its settle count has run"
 
 [[crossing]]
 scheme = "reset"
