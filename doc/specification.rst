@@ -224,7 +224,7 @@ SINGLES), or B open with q - tB >= 1,200.
    * - Idle
      - pass_A(q) and peak(q)
      - Open A: tA = q, keep A's on_sum as on_sum_A, take A's time
-       stamp
+       stamp and A's level sum
    * - A open
      - 1 <= q - tA <= 1,199, pass_B(q) and peak(q)
      - Pair found: tB = q. Send the pair to the estimator and count it
@@ -233,15 +233,22 @@ SINGLES), or B open with q - tB >= 1,200.
      - none
      - Wait for B's end
 
+A's level sum is the sum of A's twelve clear preamble samples, k = 1
+to 3 of each pulse chip, at tA + 5i + k for i in 0, 2, 7 and 9. Either
+edge sample of a pulse chip may hold half a pulse when A starts half a
+sample before or after tA, so those are left out.
+
 The pair goes to the estimator with beam, tA, d0 = tB - tA, on_sum_A,
-the sums and counts of B's level samples (below), score(q), score(q + 1)
-and A's time stamp. The level samples and their partners lie in B's
-first 50 samples, q + 1 to q + 50. The detector reads them from the
-beam's history three cycles after the deciding sample q + 50, which is
-safe because the beam's next sample comes at least four cycles after
-it. Three more stages sort and add them, so the pair leaves the
-detector six cycles after its deciding sample. Pairs of different beams
-may leave in consecutive cycles.
+A's level sum, the sums and counts of B's level samples (below),
+score(q), score(q + 1) and A's time stamp. The level samples and their
+partners lie in B's first 50 samples, q + 1 to q + 50, and A's clear
+samples in A's, tA + 1 to tA + 50. The detector reads either from the
+beam's history three cycles after the deciding sample, which is safe
+because the beam's next sample comes at least four cycles after it.
+Three more stages sort and add them, so the pair leaves the detector
+six cycles after its deciding sample, and A's level sum is kept in the
+beam's registers three cycles after A is opened. Pairs of different
+beams may leave in consecutive cycles.
 
 A's time stamp is the time base's (second, tick) in the cycle when A is
 opened, less 51 ticks, with a borrow from the second count below tick 0.
@@ -279,12 +286,17 @@ B's chips straddles two of A's chips when d0 is not a multiple of 5.
 Below, x(o) is the beam's sample at tB + o, and r = d0 + o is its
 position counted from tA.
 
-Level samples. These are the samples at o = 5i + k, for i in 0, 2, 7 and
-9 (B's on chips) and k from 1 to 4, whose r modulo 5 is 1, 2 or 3.
-The first sample of a chip (k = 0) is left out because B may start half
-a sample late, and r modulo 5 of 0 or 4 because an edge of A's chips
-may fall inside such a sample. Each of B's on chips gives two or three
-level samples, twelve at most.
+Clear samples. Either reply may start up to half a sample before or
+after its found start, so a chip edge of B may fall inside a sample
+with o modulo 5 of 0 or 4, and one of A inside a sample with r modulo 5
+of 0 or 4. A sample is clear when o modulo 5 and r modulo 5 are both 1,
+2 or 3. Only clear samples are used below. By d0 modulo 5 they are
+k = 1 to 3 (0), k = 1 and 2 (1), k = 1 (2), k = 3 (3) and k = 2 and 3
+(4) of every chip of B.
+
+Level samples. These are the clear samples at o = 5i + k, for i in 0, 2,
+7 and 9 (B's on chips). Each of B's on chips gives one to three level
+samples, twelve at most.
 
 A's state under a level sample at r is found as follows:
 
@@ -295,15 +307,33 @@ A's state under a level sample at r is found as follows:
   off chip. The partner of r is the sample 5 away in the same A bit, at
   r + 5 when (r - 80) mod 10 < 5 and at r - 5 otherwise, so at offset
   o' = o + 5 or o - 5. It lies in one of B's off chips 1, 3, 6 or 8,
-  where it reads A alone (LA or 0). A is on at r exactly when the
+  where it reads A alone (LA or 0). The partner has the same k and the
+  same r modulo 5, so it is clear too. A is on at r exactly when the
   partner reads below half of A's level, that is when 40 times x(o') is
   less than on_sum_A. A level sample whose partner falls outside o' = 1
   to 50 is not used, which can only happen in chips 0 and 9.
 
 n_ab and s_ab are the count and the sum of the level samples with A on,
 and n_b and s_b those with A off. Chips 2 and 7 always give at least
-four used samples between them, so n_b + n_ab is 4 to 12. Divisions are
+two used samples between them, so n_b + n_ab is 2 to 12. Divisions are
 integer divisions rounding down.
+
+The missing level. When n_b or n_ab is 0 (in about a third of the
+pairs), the level that no level sample shows is measured in B's data.
+Both carriers' phase is unknown, so that level may lie on either side
+of the one seen. The known levels are 0, LA and the level seen, LK (LB
+when n_ab = 0, LAB when n_b = 0), and the margin is LA / 8. The
+estimator looks at B's samples x(o) for o = 80 to 279 in order and
+takes each clear one that lies more than the margin from all three
+known levels (x > margin, |x - LA| > margin and |x - LK| > margin).
+Such a sample can only be the missing level, since in clear samples
+the beam reads 0, LA, LB or LAB. It stops at the fourth sample taken.
+The missing level is the rounded mean of the samples taken, or LK if
+none was taken; then every clear sample of the 200 lies within the
+margin of a known level, so either the missing level does too or the
+two replies were not on together in them. The pair waits in the
+dispatcher until the estimator has the level: at most until B's sample
+tB + 279 arrives, 229 sample times after the deciding sample.
 
 .. list-table:: Estimator
    :header-rows: 1
@@ -311,11 +341,11 @@ integer divisions rounding down.
    * - Output
      - Rule
    * - LA
-     - min(255, (on_sum_A + 10) / 20)
+     - (sA + 6) / 12, with sA A's level sum
    * - LB
-     - (s_b + n_b / 2) / n_b, or max(0, LAB - LA / 2) if n_b = 0
+     - (s_b + n_b / 2) / n_b, or the missing level if n_b = 0
    * - LAB
-     - (s_ab + n_ab / 2) / n_ab, or min(255, LB + LA / 2) if n_ab = 0
+     - (s_ab + n_ab / 2) / n_ab, or the missing level if n_ab = 0
    * - frac
      - 1 if 4 x score(q + 1) >= 3 x score(q), else 0
    * - h
@@ -325,12 +355,7 @@ integer divisions rounding down.
    * - d_hi
      - d_lo + 1
 
-LB and LAB are rounded means of samples, so they never exceed 255. When
-no level sample shows one of the two kinds, which happens in about a
-quarter of the pairs, mostly where only chips 2 and 7 give samples, the
-level not seen is put half of LA from the one seen, LAB above LB. In
-the model this recovered more pairs than taking the two levels equal,
-above all when A is on under every level sample.
+LA, LB and LAB are rounded means of samples, so they never exceed 255.
 
 For example, take A at amplitude 58 and B at 166, with d0 = 151, no
 noise, and carriers 177 degrees apart, so that both on reads 108. A's
@@ -339,21 +364,30 @@ the level samples are k = 1 and 2 of each on chip, at o = 1, 2, 11, 12,
 36, 37, 46 and 47 (r = 152 to 198). If A's bits 7, 8, 10 and 11 are 0,
 0, 1 and 0, the first six read 166 with partners at 58 (A off), and
 the last two read 108 with partners at 0 (A on). So s_b = 996, n_b = 6,
-s_ab = 216 and n_ab = 2, which give LB = 166 and LAB = 108.
+s_ab = 216 and n_ab = 2, which give LB = 166 and LAB = 108. A's twelve
+clear samples read 58, so sA = 696 and LA = 58.
 
 With pulses aligned to samples the score falls after the peak and frac
 is 0, so the passes are d0 - 1 and d0. With a start half a sample late
 the two scores are close, frac is 1, and the passes are d0 and d0 + 1.
 The estimator takes a pair in any cycle and gives its result three
-cycles later.
+cycles later, marked as waiting when a level is missing. The detector
+passes the estimator each of B's samples at o = 80 to 279, three cycles
+after the sample enters it, and the estimator takes or leaves it in the
+next cycle and hands the missing level to the dispatcher two cycles
+after the sample that ends the watch.
 
 Dispatcher
 ~~~~~~~~~~
 
 The dispatcher keeps up to eight waiting pairs in arrival order. A pair
-that arrives to a full table is dropped and counted in DROPS. In each
-cycle the lowest-numbered free lane takes the oldest waiting pair whose
-beam no lane is working on. A lane works on a beam from the time it
+that arrives to a full table is dropped and counted in DROPS. A pair
+whose missing level is being measured arrives marked as waiting, and
+the estimator later hands the dispatcher that level with the pair's
+beam; it is written into the waiting pair of that beam, if the pair was
+not dropped, and the mark is cleared. In each cycle the
+lowest-numbered free lane takes the oldest waiting pair that is not so
+marked and whose beam no lane is working on. A lane works on a beam from the time it
 takes the pair until its second pass has issued its last step, since
 only then has it finished reading the ring.
 
@@ -476,7 +510,8 @@ otherwise it issues a bubble. The add-compare-select advances only on
 issued steps, so a hold is a bubble and not a pipeline stall. A pass
 takes at most 448 steps and two turnaround cycles. A lane may start a
 pair's first pass as soon as the dispatcher gives it the pair, up to
-1,150 sample times before B's end, and the bubbles then pace it to the
+1,150 sample times before B's end (920 when its missing level is
+measured), and the bubbles then pace it to the
 incoming samples.
 
 Result stage
@@ -554,9 +589,11 @@ The first pass starts as soon as the pair is found and mostly runs
 while B is still arriving. Without that early start it would add 430
 cycles and leave about 40 cycles of margin. A pair reaches the
 dispatcher nine core cycles after B's sample q + 50 enters the detector
-(six in the detector and three in the estimator). That is more than
-1,100 sample times before B's last sample, so these cycles are not part
-of the latency. The bench prints ``FIGURE
+(six in the detector and three in the estimator). A pair whose missing
+level is measured can be taken six core cycles after the sample that
+ends its watch enters the detector, at tB + 279 at the latest. That is
+more than 900 sample times before B's last sample, so these cycles are
+not part of the latency. The bench prints ``FIGURE
 latency_cycles N``, the worst uncontended pair of the run.
 
 Clocks, resets and modes

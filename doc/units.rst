@@ -151,10 +151,10 @@ Detector (``msd_detector``)
      - out
      - 2, 16, 11
      - Beam, A's start time, B's offset in whole samples
-   * - pair_on_sum_a
+   * - pair_level_a_sum
      - out
-     - 13
-     - A's on_sum
+     - 12
+     - sA, the sum of A's twelve clear pulse samples
    * - pair_level_b_sum, pair_level_b_count
      - out
      - 12, 4
@@ -175,6 +175,15 @@ Detector (``msd_detector``)
      - out
      - 1
      - Pulse for SINGLES
+   * - watch_valid, watch_beam, watch_value
+     - out
+     - 1, 2, 8
+     - B's sample at o = 80 to 279 of an open B, three cycles after it
+       was offered on ``sample_*``
+   * - watch_phase, watch_last
+     - out
+     - 3, 1
+     - o modulo 5, and o = 279
 
 Every ``pair_*`` output is valid in the cycle of pair_valid, six cycles
 after the deciding sample was offered on ``sample_*``. A level sum is
@@ -184,9 +193,13 @@ Estimator (``msd_estimator``)
 -----------------------------
 
 Takes ``pair_*`` in any cycle, with no back pressure, and gives three
-cycles later ``est_valid``, ``est_beam`` (2), ``est_ta`` (16),
-``est_d_lo`` (11), ``est_la``, ``est_lb``, ``est_lab`` (8 each) and
-``est_stamp`` (32).
+cycles later ``est_valid``, ``est_wait``, ``est_beam`` (2), ``est_ta``
+(16), ``est_d_lo`` (11), ``est_la``, ``est_lb``, ``est_lab`` (8 each)
+and ``est_stamp`` (32). ``est_wait`` marks a pair whose missing level
+is to follow; its ``est_lb`` or ``est_lab`` then repeats the other. It
+takes ``watch_*`` in any cycle and gives the missing level two cycles
+after the watch ends, as ``level_valid``, ``level_beam`` (2),
+``level_is_ab`` (1 for LAB, 0 for LB) and ``level_value`` (8).
 
 Dispatcher (``msd_dispatch``)
 -----------------------------
@@ -198,7 +211,7 @@ Dispatcher (``msd_dispatch``)
      - Dir
      - Width
      - Meaning
-   * - est_*
+   * - est_*, level_*
      - in
      -
      - From the estimator

@@ -23,6 +23,11 @@ ON_CHIPS = (0, 2, 7, 9)
 OFF_CHIPS = (1, 3, 4, 5, 6, 8)
 LEVEL_PHASES = (1, 2, 3)
 HALF_LEVEL_SCALE = 40
+LEVEL_A_SAMPLES = 12
+WINDOW_START = 80
+WINDOW_SAMPLES = 200
+WINDOW_TAKEN = 4
+WINDOW_MARGIN = 8
 
 # trellis
 CRC_GENERATOR = 0x1FFF409
@@ -187,6 +192,8 @@ class PairFound:
     score: int
     score_next: int
     found_at: int
+    level_a_sum: int = 0
+    later: list = field(default_factory=list)
 
 
 def candidate_figures(padded):
@@ -214,6 +221,24 @@ def a_on_in_preamble(r):
     return any(pulse <= r < pulse + CHIP_SAMPLES for pulse in PREAMBLE_PULSES)
 
 
+def is_clear(d0, o):
+    """True when no chip edge of A or B can fall inside sample tB + o.
+
+    Either reply may start up to half a sample before or after its found
+    start, so a sample next to a chip boundary of either may be partly
+    covered.
+    """
+    return o % CHIP_SAMPLES in LEVEL_PHASES and (d0 + o) % CHIP_SAMPLES in LEVEL_PHASES
+
+
+def level_a_samples(window):
+    """Sum of A's clear preamble samples, k = 1 to 3 of each pulse chip.
+
+    window[o] is the beam's sample at tA + o for o from 1 to HISTORY.
+    """
+    return sum(window[CHIP_SAMPLES * chip + phase] for chip in ON_CHIPS for phase in LEVEL_PHASES)
+
+
 def level_samples(d0, on_sum_a, window):
     """Level samples of B's on chips, split by whether A is on under them.
 
@@ -225,10 +250,10 @@ def level_samples(d0, on_sum_a, window):
     sums = [0, 0]
     counts = [0, 0]
     for chip in ON_CHIPS:
-        for phase in range(1, CHIP_SAMPLES):
+        for phase in LEVEL_PHASES:
             o = CHIP_SAMPLES * chip + phase
             r = d0 + o
-            if r % CHIP_SAMPLES not in LEVEL_PHASES:
+            if not is_clear(d0, o):
                 continue
             if r < DATA_START:
                 a_on = a_on_in_preamble(r)
@@ -263,7 +288,7 @@ def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
 
     state = "idle"
     t_a = t_b = 0
-    on_sum_a = score_a = 0
+    on_sum_a = score_a = level_a_sum = 0
     pairs = []
     singles = 0
     for index in range(len(values)):
@@ -286,6 +311,7 @@ def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
                 t_a = q
                 on_sum_a = int(on_sum[index])
                 score_a = own_score
+                level_a_sum = level_a_samples(padded[index:index + HISTORY + 1])
         elif state == "a_open":
             pass_b = own_on_min >= thr5 and 8 * own_on_min >= 3 * on_sum_a
             if 1 <= q - t_a <= REPLY_SAMPLES - 1 and pass_b and peak:
@@ -305,6 +331,8 @@ def detect(values, first_time, beam=0, threshold=THRESHOLD_RESET):
                     score=own_score,
                     score_next=int(score[index + 1]),
                     found_at=q + HISTORY,
+                    level_a_sum=level_a_sum,
+                    later=list(values[q - first_time + WINDOW_START:q - first_time + WINDOW_START + WINDOW_SAMPLES]),
                 ))
     return pairs, singles
 
@@ -320,25 +348,54 @@ class Estimate:
     h: int
     d_lo: int
     d_hi: int
+    released: bool = True
+    waited: int = 0
 
 
 def rounded_mean(total, count):
     return (total + count // 2) // count
 
 
+def measure_missing_level(d0, la, known, later):
+    """The level that no level sample shows, read from B's data.
+
+    later[i] is the sample at tB + WINDOW_START + i. Clear samples that lie
+    more than LA / 8 from 0, LA and the known level are taken, up to
+    WINDOW_TAKEN of them. Returns (level, samples waited, released): the
+    pair is released at its WINDOW_TAKEN-th taken sample or at the end of
+    the window, and not at all when the samples end first.
+    """
+    margin = la // WINDOW_MARGIN
+    total = count = 0
+    for index, value in enumerate(later[:WINDOW_SAMPLES]):
+        if not is_clear(d0, WINDOW_START + index):
+            continue
+        if value > margin and abs(value - la) > margin and abs(value - known) > margin:
+            total += value
+            count += 1
+            if count == WINDOW_TAKEN:
+                return rounded_mean(total, count), index + 1, True
+    released = len(later) >= WINDOW_SAMPLES
+    level = rounded_mean(total, count) if count else known
+    return level, WINDOW_SAMPLES, released
+
+
 def estimate(pair):
-    la = min(255, (pair.on_sum_a + 10) // 20)
+    la = rounded_mean(pair.level_a_sum, LEVEL_A_SAMPLES)
     lb = rounded_mean(pair.level_b_sum, pair.level_b_count) if pair.level_b_count else None
     lab = rounded_mean(pair.level_ab_sum, pair.level_ab_count) if pair.level_ab_count else None
-    # a level that no sample shows is put half of LA from the other
+    released = True
+    waited = 0
+    # a level that no level sample shows is measured in B's data
     if lb is None:
-        lb = max(0, lab - la // 2)
-    if lab is None:
-        lab = min(255, lb + la // 2)
+        lb, waited, released = measure_missing_level(pair.d0, la, lab, pair.later)
+    elif lab is None:
+        lab, waited, released = measure_missing_level(pair.d0, la, lb, pair.later)
     frac = 1 if 4 * pair.score_next >= 3 * pair.score else 0
     h = 2 * pair.d0 + frac
     d_lo = max(1, (h - 1) // 2)
-    return Estimate(la=la, lb=lb, lab=lab, frac=frac, h=h, d_lo=d_lo, d_hi=d_lo + 1)
+    return Estimate(la=la, lb=lb, lab=lab, frac=frac, h=h, d_lo=d_lo, d_hi=d_lo + 1,
+                    released=released, waited=waited)
 
 
 # lane step schedule
@@ -665,6 +722,8 @@ def run_chip(words, windows=(), threshold=THRESHOLD_RESET, settle_lines=1000):
     results = []
     for pair in found:
         est = estimate(pair)
+        if not est.released:
+            continue
         samples = beams[pair.beam][pair.t_a:pair.t_a + 2 * REPLY_SAMPLES]
         samples = samples + [0] * (2 * REPLY_SAMPLES - len(samples))
         passes = [decode_pass(samples, d, est.la, est.lb, est.lab) for d in (est.d_lo, est.d_hi)]

@@ -182,7 +182,7 @@ module msd_core
   logic [1:0]  pair_beam;
   logic [15:0] pair_ta;
   logic [10:0] pair_d0;
-  logic [12:0] pair_on_sum_a;
+  logic [11:0] pair_level_a_sum;
   logic [11:0] pair_level_b_sum;
   logic [3:0]  pair_level_b_count;
   logic [11:0] pair_level_ab_sum;
@@ -191,6 +191,11 @@ module msd_core
   logic [13:0] pair_score_next;
   logic [31:0] pair_stamp;
   logic        single_found;
+  logic        watch_valid;
+  logic [1:0]  watch_beam;
+  logic [2:0]  watch_phase;
+  logic        watch_last;
+  logic [7:0]  watch_value;
 
   msd_detector u_detector (
     .clk                 (clk),
@@ -207,7 +212,7 @@ module msd_core
     .pair_beam           (pair_beam),
     .pair_ta             (pair_ta),
     .pair_d0             (pair_d0),
-    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_a_sum    (pair_level_a_sum),
     .pair_level_b_sum    (pair_level_b_sum),
     .pair_level_b_count  (pair_level_b_count),
     .pair_level_ab_sum   (pair_level_ab_sum),
@@ -215,11 +220,17 @@ module msd_core
     .pair_score          (pair_score),
     .pair_score_next     (pair_score_next),
     .pair_stamp          (pair_stamp),
-    .single_found        (single_found)
+    .single_found        (single_found),
+    .watch_valid         (watch_valid),
+    .watch_beam          (watch_beam),
+    .watch_phase         (watch_phase),
+    .watch_last          (watch_last),
+    .watch_value         (watch_value)
   );
 
   // estimator
   logic        est_valid;
+  logic        est_wait;
   logic [1:0]  est_beam;
   logic [15:0] est_ta;
   logic [10:0] est_d_lo;
@@ -227,15 +238,20 @@ module msd_core
   logic [7:0]  est_lb;
   logic [7:0]  est_lab;
   logic [31:0] est_stamp;
+  logic        level_valid;
+  logic [1:0]  level_beam;
+  logic        level_is_ab;
+  logic [7:0]  level_value;
 
   msd_estimator u_estimator (
     .clk                 (clk),
     .dp_rst_n            (dp_rst_n),
+    .scan_en             (scan_en),
     .pair_valid          (pair_valid),
     .pair_beam           (pair_beam),
     .pair_ta             (pair_ta),
     .pair_d0             (pair_d0),
-    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_a_sum    (pair_level_a_sum),
     .pair_level_b_sum    (pair_level_b_sum),
     .pair_level_b_count  (pair_level_b_count),
     .pair_level_ab_sum   (pair_level_ab_sum),
@@ -243,14 +259,24 @@ module msd_core
     .pair_score          (pair_score),
     .pair_score_next     (pair_score_next),
     .pair_stamp          (pair_stamp),
+    .watch_valid         (watch_valid),
+    .watch_beam          (watch_beam),
+    .watch_phase         (watch_phase),
+    .watch_last          (watch_last),
+    .watch_value         (watch_value),
     .est_valid           (est_valid),
+    .est_wait            (est_wait),
     .est_beam            (est_beam),
     .est_ta              (est_ta),
     .est_d_lo            (est_d_lo),
     .est_la              (est_la),
     .est_lb              (est_lb),
     .est_lab             (est_lab),
-    .est_stamp           (est_stamp)
+    .est_stamp           (est_stamp),
+    .level_valid         (level_valid),
+    .level_beam          (level_beam),
+    .level_is_ab         (level_is_ab),
+    .level_value         (level_value)
   );
 
   // dispatcher
@@ -272,6 +298,7 @@ module msd_core
     .dp_rst_n     (dp_rst_n),
     .scan_en      (scan_en),
     .est_valid    (est_valid),
+    .est_wait     (est_wait),
     .est_beam     (est_beam),
     .est_ta       (est_ta),
     .est_d_lo     (est_d_lo),
@@ -279,6 +306,10 @@ module msd_core
     .est_lb       (est_lb),
     .est_lab      (est_lab),
     .est_stamp    (est_stamp),
+    .level_valid  (level_valid),
+    .level_beam   (level_beam),
+    .level_is_ab  (level_is_ab),
+    .level_value  (level_value),
     .ring_time    (ring_time),
     .lane_free    (lane_free),
     .lane_reading (lane_reading),

@@ -6,7 +6,10 @@
 // written in one cycle, so samples may come in any cycle. When a pair is
 // found, stages 4 to 6 read B's first 50 samples from the beam's history,
 // sort the samples of B's pulses by whether A is on under them and add
-// them up for the estimator.
+// them up for the estimator. When an A is opened, the same stages add A's
+// clear pulse samples into the beam's level sum. While B is open, stage 3
+// passes B's samples 80 to 279 to the estimator, which measures a level
+// that no level sample shows.
 module msd_detector (
   input  logic        clk,
   input  logic        dp_rst_n,
@@ -25,7 +28,7 @@ module msd_detector (
   output logic [1:0]  pair_beam,
   output logic [15:0] pair_ta,
   output logic [10:0] pair_d0,
-  output logic [12:0] pair_on_sum_a,
+  output logic [11:0] pair_level_a_sum,
   output logic [11:0] pair_level_b_sum,
   output logic [3:0]  pair_level_b_count,
   output logic [11:0] pair_level_ab_sum,
@@ -33,7 +36,13 @@ module msd_detector (
   output logic [13:0] pair_score,
   output logic [13:0] pair_score_next,
   output logic [31:0] pair_stamp,
-  output logic        single_found
+  output logic        single_found,
+
+  output logic        watch_valid,
+  output logic [1:0]  watch_beam,
+  output logic [2:0]  watch_phase,
+  output logic        watch_last,
+  output logic [7:0]  watch_value
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -43,6 +52,10 @@ module msd_detector (
   localparam logic [15:0] REPLY_LENGTH = 16'd1200;
   localparam logic [23:0] TICK_WRAP = 24'd10_000_000;
   localparam logic [23:0] STAMP_LEAD = 24'd51;
+
+  // B's samples 80 to 279 are those of age 30 to 229 at stage 3
+  localparam logic [15:0] WATCH_FIRST = 16'd30;
+  localparam logic [15:0] WATCH_LAST = 16'd229;
 
   // history and chip sums of every beam
   logic [3:0][49:0][7:0]  history;
@@ -139,6 +152,7 @@ module msd_detector (
   logic        s1_valid;
   logic [1:0]  s1_beam;
   logic [15:0] s1_q;
+  logic [7:0]  s1_value;
   logic [10:0] s1_chip [10];
   logic [11:0] s1_delta;
   logic [10:0] s1_on_min_low;
@@ -151,6 +165,7 @@ module msd_detector (
       s1_valid <= 1'b0;
       s1_beam <= '0;
       s1_q <= '0;
+      s1_value <= '0;
       s1_delta <= '0;
       s1_on_min_low <= '0;
       s1_on_min_high <= '0;
@@ -163,6 +178,7 @@ module msd_detector (
       s1_valid <= sample_valid;
       s1_beam <= sample_beam;
       s1_q <= sample_time - 16'd50;
+      s1_value <= sample_value;
       s1_delta <= 12'(rise_now) - 12'(fall_now);
       s1_on_min_low <= on_min_low_now;
       s1_on_min_high <= on_min_high_now;
@@ -216,6 +232,7 @@ module msd_detector (
   logic               s2_valid;
   logic [1:0]         s2_beam;
   logic [15:0]        s2_q;
+  logic [7:0]         s2_value;
   logic signed [13:0] s2_score;
   logic signed [13:0] s2_score_next;
   logic               s2_strong;
@@ -228,6 +245,7 @@ module msd_detector (
       s2_valid <= 1'b0;
       s2_beam <= '0;
       s2_q <= '0;
+      s2_value <= '0;
       s2_score <= '0;
       s2_score_next <= '0;
       s2_strong <= 1'b0;
@@ -238,6 +256,7 @@ module msd_detector (
       s2_valid <= s1_valid;
       s2_beam <= s1_beam;
       s2_q <= s1_q;
+      s2_value <= s1_value;
       s2_score <= score_now;
       s2_score_next <= score_next_now;
       s2_strong <= strong_now;
@@ -253,6 +272,7 @@ module msd_detector (
   logic [3:0][12:0] beam_on_sum;
   logic [3:0][14:0] beam_on_sum3;
   logic [3:0][31:0] beam_stamp;
+  logic [3:0][11:0] beam_level_a_sum;
 
   logic [1:0]  state;
   logic [15:0] start;
@@ -370,10 +390,14 @@ module msd_detector (
     return 8'(product >> 10);
   endfunction
 
-  // The level samples read zero unless a pair was found, which keeps
-  // stages 5 and 6 quiet between pairs. The partners take their own copy
-  // of the beam select, so that each copy drives half the window.
+  // The level samples read zero unless a pair was found or an A opened,
+  // which keeps stages 5 and 6 quiet between them. The partners take their
+  // own copy of the beam select, so that each copy drives half the window.
+  // An opened A goes down stages 4 to 6 with d0 = 0, where A's pulse
+  // samples are exactly the level samples with A on, so its level sum
+  // comes out as the A-on sum of twelve samples.
   logic        s3_valid;
+  logic        s3_a_valid;
   logic [1:0]  s3_beam;
   logic [3:0]  s3_level_select;
   logic [3:0]  s3_partner_select;
@@ -386,6 +410,7 @@ module msd_detector (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       s3_valid <= 1'b0;
+      s3_a_valid <= 1'b0;
       s3_beam <= '0;
       s3_level_select <= '0;
       s3_partner_select <= '0;
@@ -397,15 +422,41 @@ module msd_detector (
       single_found <= 1'b0;
     end else begin
       s3_valid <= found_b;
+      s3_a_valid <= open_a;
       single_found <= s2_valid && run_out && state == A_OPEN;
       s3_beam <= s2_beam;
-      s3_level_select <= found_b ? 4'b0001 << s2_beam : 4'b0000;
+      s3_level_select <= (found_b || open_a) ? 4'b0001 << s2_beam : 4'b0000;
       s3_partner_select <= 4'b0001 << s2_beam;
       s3_ta <= start;
-      s3_d0 <= age[10:0];
+      s3_d0 <= open_a ? 11'd0 : age[10:0];
       s3_half_level <= half_level_bound(beam_on_sum[s2_beam]);
       s3_score <= s2_score;
       s3_score_next <= s2_score_next;
+    end
+  end
+
+  // B's samples for the estimator's missing level. A sample's age is its
+  // offset o from tB less 50, so o modulo 5 is age modulo 5, and 16 is 1
+  // modulo 5.
+  logic       watch_now;
+  logic [4:0] age_nibbles;
+
+  assign watch_now = s2_valid && state == B_OPEN && age >= WATCH_FIRST && age <= WATCH_LAST;
+  assign age_nibbles = 5'(age[7:4]) + 5'(age[3:0]);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      watch_valid <= 1'b0;
+      watch_beam <= '0;
+      watch_phase <= '0;
+      watch_last <= 1'b0;
+      watch_value <= '0;
+    end else begin
+      watch_valid <= watch_now;
+      watch_beam <= s2_beam;
+      watch_phase <= 3'(age_nibbles % 5'd5);
+      watch_last <= age == WATCH_LAST;
+      watch_value <= s2_value;
     end
   end
 
@@ -435,18 +486,20 @@ module msd_detector (
   assign d0_mod_five = 3'(nibble_sum % 6'd5);
   assign d0_mod_ten = (d0_mod_five[0] == s3_d0[0]) ? 4'(d0_mod_five) : 4'(d0_mod_five) + 4'd5;
 
-  // A sample at r = d0 + o is a level sample when r modulo 5 is 1, 2 or
-  // 3, which leaves two or three of each chip's four inner samples. The
-  // three slots of a chip take them in order, by d0 modulo 5.
+  // A sample at o = 5i + k, r = d0 + o, is a level sample when k and r
+  // modulo 5 are both 1, 2 or 3, so that no chip edge of either reply,
+  // half a sample early or late, falls inside it. That leaves one to three
+  // of each chip's samples, which the three slots of a chip take in
+  // order, by d0 modulo 5; a slot of 0 is empty.
   logic [2:0][2:0] slot_phase;
 
   always_comb begin
     case (d0_mod_five)
       3'd0: slot_phase = {3'd3, 3'd2, 3'd1};
       3'd1: slot_phase = {3'd0, 3'd2, 3'd1};
-      3'd2: slot_phase = {3'd0, 3'd4, 3'd1};
-      3'd3: slot_phase = {3'd0, 3'd4, 3'd3};
-      default: slot_phase = {3'd4, 3'd3, 3'd2};
+      3'd2: slot_phase = {3'd0, 3'd0, 3'd1};
+      3'd3: slot_phase = {3'd0, 3'd0, 3'd3};
+      default: slot_phase = {3'd0, 3'd3, 3'd2};
     endcase
   end
 
@@ -458,11 +511,11 @@ module msd_detector (
 
     localparam int CHIP = (c == 0) ? 0 : (c == 1) ? 2 : (c == 2) ? 7 : 9;
 
-    logic [4:1][7:0] sample;
-    logic [4:1]      a_on;
-    logic [4:1]      usable;
+    logic [3:1][7:0] sample;
+    logic [3:1]      a_on;
+    logic [3:1]      usable;
 
-    for (genvar k = 1; k < 5; k++) begin : g_sample
+    for (genvar k = 1; k < 4; k++) begin : g_sample
 
       localparam int OFFSET = 5 * CHIP + k;
 
@@ -509,7 +562,7 @@ module msd_detector (
         slot_sample[c][slot] = '0;
         slot_ab[c][slot] = 1'b0;
         slot_b[c][slot] = 1'b0;
-        for (int k = 1; k < 5; k++) begin
+        for (int k = 1; k < 4; k++) begin
           if (int'(slot_phase[slot]) == k) begin
             slot_sample[c][slot] = sample[k];
             slot_ab[c][slot] = usable[k] && a_on[k];
@@ -522,6 +575,7 @@ module msd_detector (
   end
 
   logic                 s4_valid;
+  logic                 s4_a_valid;
   logic [1:0]           s4_beam;
   logic [15:0]          s4_ta;
   logic [10:0]          s4_d0;
@@ -534,6 +588,7 @@ module msd_detector (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       s4_valid <= 1'b0;
+      s4_a_valid <= 1'b0;
       s4_beam <= '0;
       s4_ta <= '0;
       s4_d0 <= '0;
@@ -544,6 +599,7 @@ module msd_detector (
       s4_slot_b <= '0;
     end else begin
       s4_valid <= s3_valid;
+      s4_a_valid <= s3_a_valid;
       s4_beam <= s3_beam;
       s4_ta <= s3_ta;
       s4_d0 <= s3_d0;
@@ -579,6 +635,7 @@ module msd_detector (
   end
 
   logic            s5_valid;
+  logic            s5_a_valid;
   logic [1:0]      s5_beam;
   logic [15:0]     s5_ta;
   logic [10:0]     s5_d0;
@@ -592,6 +649,7 @@ module msd_detector (
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       s5_valid <= 1'b0;
+      s5_a_valid <= 1'b0;
       s5_beam <= '0;
       s5_ta <= '0;
       s5_d0 <= '0;
@@ -603,6 +661,7 @@ module msd_detector (
       s5_chip_b_count <= '0;
     end else begin
       s5_valid <= s4_valid;
+      s5_a_valid <= s4_a_valid;
       s5_beam <= s4_beam;
       s5_ta <= s4_ta;
       s5_d0 <= s4_d0;
@@ -630,6 +689,33 @@ module msd_detector (
   assign level_b_count = 4'(s5_chip_b_count[0]) + 4'(s5_chip_b_count[1])
                        + 4'(s5_chip_b_count[2]) + 4'(s5_chip_b_count[3]);
 
+  // A's level sum, kept in the beam's registers three cycles after A is
+  // opened. A B is decided at least four cycles after A is opened, so its
+  // pair report reads the new sum.
+  for (genvar b = 0; b < 4; b++) begin : g_level_a
+
+    logic        level_a_clk;
+    logic [11:0] own_level_a_sum;
+
+    msd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s5_a_valid && s5_beam == 2'(b)),
+      .test_enable (scan_en),
+      .gclk        (level_a_clk)
+    );
+
+    always_ff @(posedge level_a_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        own_level_a_sum <= '0;
+      end else begin
+        own_level_a_sum <= level_ab_sum;
+      end
+    end
+
+    assign beam_level_a_sum[b] = own_level_a_sum;
+
+  end
+
   // pair report
   // A's figures stay in the beam's registers until the beam opens its next
   // A, at least 1,200 samples after B, so they are read here again rather
@@ -640,7 +726,7 @@ module msd_detector (
       pair_beam <= '0;
       pair_ta <= '0;
       pair_d0 <= '0;
-      pair_on_sum_a <= '0;
+      pair_level_a_sum <= '0;
       pair_level_b_sum <= '0;
       pair_level_b_count <= '0;
       pair_level_ab_sum <= '0;
@@ -653,7 +739,7 @@ module msd_detector (
       pair_beam <= s5_beam;
       pair_ta <= s5_ta;
       pair_d0 <= s5_d0;
-      pair_on_sum_a <= beam_on_sum[s5_beam];
+      pair_level_a_sum <= beam_level_a_sum[s5_beam];
       pair_level_b_sum <= level_b_sum;
       pair_level_b_count <= level_b_count;
       pair_level_ab_sum <= level_ab_sum;

@@ -1,7 +1,9 @@
 // The dispatcher keeps waiting pairs in eight slots, with an age matrix for
 // their arrival order, so a slot is freed in place whether its pair starts
 // on a lane or is dropped. In each cycle the lowest-numbered free lane
-// takes the oldest pair whose beam no lane is working on.
+// takes the oldest pair whose beam no lane is working on. A pair that
+// arrives with est_wait is not taken until the estimator hands it the
+// level that its level samples did not show.
 module msd_dispatch
   import msd_pkg::*;
 (
@@ -10,6 +12,7 @@ module msd_dispatch
   input  logic                 scan_en,
 
   input  logic                 est_valid,
+  input  logic                 est_wait,
   input  logic [1:0]           est_beam,
   input  logic [15:0]          est_ta,
   input  logic [10:0]          est_d_lo,
@@ -17,6 +20,11 @@ module msd_dispatch
   input  logic [7:0]           est_lb,
   input  logic [7:0]           est_lab,
   input  logic [31:0]          est_stamp,
+
+  input  logic                 level_valid,
+  input  logic [1:0]           level_beam,
+  input  logic                 level_is_ab,
+  input  logic [7:0]           level_value,
 
   input  logic [15:0]          ring_time,
 
@@ -52,6 +60,7 @@ module msd_dispatch
   logic [SLOTS-1:0][31:0] slot_stamp;
 
   logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_wait;
   logic [SLOTS-1:0] slot_old;
   logic [SLOTS*(SLOTS-1)/2-1:0] order;
 
@@ -86,7 +95,7 @@ module msd_dispatch
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      eligible[i] = slot_valid[i] && !slot_old[i] && !beam_busy[slot_beam[i]];
+      eligible[i] = slot_valid[i] && !slot_wait[i] && !slot_old[i] && !beam_busy[slot_beam[i]];
     end
     for (int i = 0; i < SLOTS; i++) begin
       chosen[i] = eligible[i];
@@ -122,7 +131,18 @@ module msd_dispatch
   assign old_first = (slot_valid & slot_old) & (~(slot_valid & slot_old) + 1'b1);
   assign expire = arrival_drop ? '0 : old_first;
 
-  // slot contents, clocked only when a pair is written in
+  // A beam has at most one waiting pair, so the level goes to the slot
+  // that waits on its beam, if the pair was not dropped.
+  logic [SLOTS-1:0] level_hit;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      level_hit[i] = level_valid && slot_valid[i] && slot_wait[i] && slot_beam[i] == level_beam;
+    end
+  end
+
+  // slot contents, clocked only when a pair or its missing level is
+  // written in
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
 
     logic        slot_clk;
@@ -136,7 +156,7 @@ module msd_dispatch
 
     msd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert[i]),
+      .enable      (insert[i] || level_hit[i]),
       .test_enable (scan_en),
       .gclk        (slot_clk)
     );
@@ -150,7 +170,7 @@ module msd_dispatch
         own_lb <= '0;
         own_lab <= '0;
         own_stamp <= '0;
-      end else begin
+      end else if (insert[i]) begin
         own_beam <= est_beam;
         own_ta <= est_ta;
         own_d_lo <= est_d_lo;
@@ -158,6 +178,13 @@ module msd_dispatch
         own_lb <= est_lb;
         own_lab <= est_lab;
         own_stamp <= est_stamp;
+      end else begin
+        if (!level_is_ab) begin
+          own_lb <= level_value;
+        end
+        if (level_is_ab) begin
+          own_lab <= level_value;
+        end
       end
     end
 
@@ -177,10 +204,16 @@ module msd_dispatch
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       slot_valid <= '0;
+      slot_wait <= '0;
       slot_old <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         slot_old[i] <= slot_valid[i] && (ring_time - slot_ta[i] > 16'(AGE_LIMIT));
+        if (insert[i]) begin
+          slot_wait[i] <= est_wait;
+        end else if (level_hit[i]) begin
+          slot_wait[i] <= 1'b0;
+        end
         if (insert[i]) begin
           slot_valid[i] <= 1'b1;
           slot_old[i] <= 1'b0;

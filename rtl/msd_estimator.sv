@@ -1,18 +1,21 @@
 // The estimator turns a pair's figures into the three levels and the
-// lower pass offset in three stages, a pair in any cycle. LB and LAB are
-// the rounded means of the detector's level samples with A off and with
-// A on, each by a restoring division of eight quotient bits split over
-// two stages. A level that no sample shows is put half of LA from the
-// other, LAB above LB.
+// lower pass offset in three stages, a pair in any cycle. LA is the
+// rounded mean of A's twelve clear pulse samples. LB and LAB are the
+// rounded means of the detector's level samples with A off and with A on,
+// each by a restoring division of eight quotient bits split over two
+// stages. A level that no level sample shows is measured per beam in B's
+// samples 80 to 279, and the pair waits in the dispatcher until the
+// estimator hands it that level.
 module msd_estimator (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        scan_en,
 
   input  logic        pair_valid,
   input  logic [1:0]  pair_beam,
   input  logic [15:0] pair_ta,
   input  logic [10:0] pair_d0,
-  input  logic [12:0] pair_on_sum_a,
+  input  logic [11:0] pair_level_a_sum,
   input  logic [11:0] pair_level_b_sum,
   input  logic [3:0]  pair_level_b_count,
   input  logic [11:0] pair_level_ab_sum,
@@ -21,26 +24,35 @@ module msd_estimator (
   input  logic [13:0] pair_score_next,
   input  logic [31:0] pair_stamp,
 
+  input  logic        watch_valid,
+  input  logic [1:0]  watch_beam,
+  input  logic [2:0]  watch_phase,
+  input  logic        watch_last,
+  input  logic [7:0]  watch_value,
+
   output logic        est_valid,
+  output logic        est_wait,
   output logic [1:0]  est_beam,
   output logic [15:0] est_ta,
   output logic [10:0] est_d_lo,
   output logic [7:0]  est_la,
   output logic [7:0]  est_lb,
   output logic [7:0]  est_lab,
-  output logic [31:0] est_stamp
+  output logic [31:0] est_stamp,
+
+  output logic        level_valid,
+  output logic [1:0]  level_beam,
+  output logic        level_is_ab,
+  output logic [7:0]  level_value
 );
 
-  // Floor of y / 5 as y * 1639 / 8192, saturated at 255. The error stays
-  // below one fifth of a unit for every y up to 2,730, and our dividends
-  // stay below 2,051. LA's division by 20 is a shift by 2 and then this.
-  function automatic logic [7:0] divide_by_five(input logic [11:0] dividend);
-    logic [22:0] product;
-    product = 23'(dividend) * 23'd1639;
-    if (product[22:13] > 10'd255) begin
-      return 8'd255;
-    end
-    return 8'(product >> 13);
+  // Floor of y / 3 as y * 683 / 2048. The error stays below one sixth of
+  // a unit for every y up to 1,023, so the floor is exact there. LA's
+  // division by 12 is a shift by 2 and then this, with y at most 766.
+  function automatic logic [9:0] divide_by_three(input logic [9:0] dividend);
+    logic [19:0] product;
+    product = 20'(dividend) * 20'd683;
+    return 10'(product >> 11);
   endfunction
 
   // Restoring division of a level sum by its count, quotient bits 7 to 4
@@ -81,6 +93,13 @@ module msd_estimator (
   endfunction
 
   // stage 1: rounding, pass choice
+  // 16 is 1 modulo 5, so the nibbles of d0 add up to d0 modulo 5.
+  logic [5:0] d0_nibbles;
+  logic [2:0] d0_mod_five;
+
+  assign d0_nibbles = 6'(pair_d0[3:0]) + 6'(pair_d0[7:4]) + 6'(pair_d0[10:8]);
+  assign d0_mod_five = 3'(d0_nibbles % 6'd5);
+
   logic signed [15:0] score_wide;
   logic signed [15:0] score_next_wide;
   logic               late_half;
@@ -96,7 +115,8 @@ module msd_estimator (
   logic [15:0] s1_ta;
   logic [31:0] s1_stamp;
   logic [10:0] s1_d_lo;
-  logic [11:0] s1_la_dividend;
+  logic [2:0]  s1_d0_mod_five;
+  logic [9:0]  s1_la_dividend;
   logic [11:0] s1_b_dividend;
   logic [11:0] s1_ab_dividend;
   logic [3:0]  s1_b_count;
@@ -109,6 +129,7 @@ module msd_estimator (
       s1_ta <= '0;
       s1_stamp <= '0;
       s1_d_lo <= '0;
+      s1_d0_mod_five <= '0;
       s1_la_dividend <= '0;
       s1_b_dividend <= '0;
       s1_ab_dividend <= '0;
@@ -120,7 +141,8 @@ module msd_estimator (
       s1_ta <= pair_ta;
       s1_stamp <= pair_stamp;
       s1_d_lo <= d_lo_now;
-      s1_la_dividend <= 12'((14'(pair_on_sum_a) + 14'd10) >> 2);
+      s1_d0_mod_five <= d0_mod_five;
+      s1_la_dividend <= 10'((13'(pair_level_a_sum) + 13'd6) >> 2);
       s1_b_dividend <= pair_level_b_sum + 12'(pair_level_b_count[3:1]);
       s1_ab_dividend <= pair_level_ab_sum + 12'(pair_level_ab_count[3:1]);
       s1_b_count <= pair_level_b_count;
@@ -141,6 +163,7 @@ module msd_estimator (
   logic [15:0] s2_ta;
   logic [31:0] s2_stamp;
   logic [10:0] s2_d_lo;
+  logic [2:0]  s2_d0_mod_five;
   logic [7:0]  s2_la;
   logic [7:0]  s2_b_remainder;
   logic [7:0]  s2_ab_remainder;
@@ -156,6 +179,7 @@ module msd_estimator (
       s2_ta <= '0;
       s2_stamp <= '0;
       s2_d_lo <= '0;
+      s2_d0_mod_five <= '0;
       s2_la <= '0;
       s2_b_remainder <= '0;
       s2_ab_remainder <= '0;
@@ -169,7 +193,8 @@ module msd_estimator (
       s2_ta <= s1_ta;
       s2_stamp <= s1_stamp;
       s2_d_lo <= s1_d_lo;
-      s2_la <= divide_by_five(s1_la_dividend);
+      s2_d0_mod_five <= s1_d0_mod_five;
+      s2_la <= 8'(divide_by_three(s1_la_dividend));
       s2_b_remainder <= b_divided[11:4];
       s2_ab_remainder <= ab_divided[11:4];
       s2_b_quotient <= b_divided[3:0];
@@ -179,20 +204,23 @@ module msd_estimator (
     end
   end
 
-  // stage 3: quotient bits 3 to 0, and the level that no sample shows
+  // stage 3: quotient bits 3 to 0
+  // A pair whose level samples show one kind only leaves with est_wait,
+  // and the level not shown (here the one shown) is replaced later.
   logic [7:0] lb_mean;
   logic [7:0] lab_mean;
-  logic [8:0] lab_above;
-  logic [8:0] lb_below;
+  logic       lb_missing;
+  logic       lab_missing;
 
   assign lb_mean = {s2_b_quotient, divide_low(s2_b_remainder, s2_b_count)};
   assign lab_mean = {s2_ab_quotient, divide_low(s2_ab_remainder, s2_ab_count)};
-  assign lab_above = 9'(lb_mean) + 9'(s2_la[7:1]);
-  assign lb_below = 9'(lab_mean) - 9'(s2_la[7:1]);
+  assign lb_missing = s2_b_count == 4'd0;
+  assign lab_missing = s2_ab_count == 4'd0;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       est_valid <= 1'b0;
+      est_wait <= 1'b0;
       est_beam <= '0;
       est_ta <= '0;
       est_stamp <= '0;
@@ -202,21 +230,188 @@ module msd_estimator (
       est_lab <= '0;
     end else begin
       est_valid <= s2_valid;
+      est_wait <= lb_missing || lab_missing;
       est_beam <= s2_beam;
       est_ta <= s2_ta;
       est_stamp <= s2_stamp;
       est_d_lo <= s2_d_lo;
       est_la <= s2_la;
-      if (s2_b_count == 4'd0) begin
-        est_lb <= lb_below[8] ? 8'd0 : lb_below[7:0];
-      end else begin
-        est_lb <= lb_mean;
+      est_lb <= lb_missing ? lab_mean : lb_mean;
+      est_lab <= lab_missing ? lb_mean : lab_mean;
+    end
+  end
+
+  // The missing level
+  // Each beam's watch is armed with LA, the level shown (LK) and d0 modulo
+  // 5 when its pair leaves with est_wait. A watched sample of B, at o from
+  // 80 to 279 with o modulo 5 in watch_phase, is taken when it is clear
+  // (o and d0 + o modulo 5 both 1 to 3) and lies more than LA / 8 from 0,
+  // LA and LK. The watch ends at its fourth sample taken or at o = 279.
+  // B is open for 1,200 samples, so a beam has one watch at a time, and
+  // its samples 80 on come long after the watch is armed.
+  logic [3:0]       watch_armed;
+  logic [3:0]       watch_is_ab;
+  logic [3:0][2:0]  watch_d0_mod_five;
+  logic [3:0][7:0]  watch_la;
+  logic [3:0][7:0]  watch_lk;
+  logic [3:0][9:0]  watch_sum;
+  logic [3:0][2:0]  watch_count;
+
+  logic       arm;
+  logic       step;
+  logic [3:0] phase_sum;
+  logic       clear;
+  logic [7:0] la_now;
+  logic [7:0] lk_now;
+  logic [4:0] margin;
+  logic [8:0] from_la;
+  logic [8:0] from_lk;
+  logic       far;
+  logic       take;
+  logic [9:0] sum_next;
+  logic [2:0] count_next;
+  logic       done;
+
+  assign arm = s2_valid && (lb_missing || lab_missing);
+  assign step = watch_valid && watch_armed[watch_beam];
+
+  always_comb begin
+    phase_sum = 4'(watch_phase) + 4'(watch_d0_mod_five[watch_beam]);
+    if (phase_sum >= 4'd5) begin
+      phase_sum = phase_sum - 4'd5;
+    end
+  end
+
+  function automatic logic inner_phase(input logic [2:0] phase);
+    return phase >= 3'd1 && phase <= 3'd3;
+  endfunction
+
+  function automatic logic [8:0] distance(input logic [7:0] first, input logic [7:0] second);
+    return (first > second) ? 9'(first) - 9'(second) : 9'(second) - 9'(first);
+  endfunction
+
+  assign clear = inner_phase(watch_phase) && inner_phase(phase_sum[2:0]);
+  assign la_now = watch_la[watch_beam];
+  assign lk_now = watch_lk[watch_beam];
+  assign margin = la_now[7:3];
+  assign from_la = distance(watch_value, la_now);
+  assign from_lk = distance(watch_value, lk_now);
+  assign far = watch_value > 8'(margin) && from_la > 9'(margin) && from_lk > 9'(margin);
+  assign take = step && clear && far;
+  assign sum_next = watch_sum[watch_beam] + 10'(watch_value);
+  assign count_next = watch_count[watch_beam] + 3'd1;
+  assign done = step && ((take && watch_count[watch_beam] == 3'd3) || watch_last);
+
+  for (genvar b = 0; b < 4; b++) begin : g_watch
+
+    logic       watch_clk;
+    logic       own_arm;
+    logic       own_step;
+    logic       own_armed;
+    logic       own_is_ab;
+    logic [2:0] own_d0_mod_five;
+    logic [7:0] own_la;
+    logic [7:0] own_lk;
+    logic [9:0] own_sum;
+    logic [2:0] own_count;
+
+    assign own_arm = arm && s2_beam == 2'(b);
+    assign own_step = step && watch_beam == 2'(b);
+
+    msd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (own_arm || own_step),
+      .test_enable (scan_en),
+      .gclk        (watch_clk)
+    );
+
+    always_ff @(posedge watch_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        own_armed <= 1'b0;
+        own_is_ab <= 1'b0;
+        own_d0_mod_five <= '0;
+        own_la <= '0;
+        own_lk <= '0;
+        own_sum <= '0;
+        own_count <= '0;
+      end else if (own_arm) begin
+        own_armed <= 1'b1;
+        own_is_ab <= lab_missing;
+        own_d0_mod_five <= s2_d0_mod_five;
+        own_la <= s2_la;
+        own_lk <= lb_missing ? lab_mean : lb_mean;
+        own_sum <= '0;
+        own_count <= '0;
+      end else if (own_step) begin
+        if (done) begin
+          own_armed <= 1'b0;
+        end
+        if (take) begin
+          own_sum <= sum_next;
+          own_count <= count_next;
+        end
       end
-      if (s2_ab_count == 4'd0) begin
-        est_lab <= lab_above[8] ? 8'd255 : lab_above[7:0];
-      end else begin
-        est_lab <= lab_mean;
-      end
+    end
+
+    assign watch_armed[b] = own_armed;
+    assign watch_is_ab[b] = own_is_ab;
+    assign watch_d0_mod_five[b] = own_d0_mod_five;
+    assign watch_la[b] = own_la;
+    assign watch_lk[b] = own_lk;
+    assign watch_sum[b] = own_sum;
+    assign watch_count[b] = own_count;
+
+  end
+
+  // the level: the rounded mean of the samples taken, or LK if none
+  logic       final_valid;
+  logic [1:0] final_beam;
+  logic       final_is_ab;
+  logic [9:0] final_sum;
+  logic [2:0] final_count;
+  logic [7:0] final_lk;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      final_valid <= 1'b0;
+      final_beam <= '0;
+      final_is_ab <= 1'b0;
+      final_sum <= '0;
+      final_count <= '0;
+      final_lk <= '0;
+    end else begin
+      final_valid <= done;
+      final_beam <= watch_beam;
+      final_is_ab <= watch_is_ab[watch_beam];
+      final_sum <= take ? sum_next : watch_sum[watch_beam];
+      final_count <= take ? count_next : watch_count[watch_beam];
+      final_lk <= lk_now;
+    end
+  end
+
+  logic [9:0] final_mean;
+
+  always_comb begin
+    case (final_count)
+      3'd1: final_mean = final_sum;
+      3'd2: final_mean = 10'((11'(final_sum) + 11'd1) >> 1);
+      3'd3: final_mean = divide_by_three(final_sum + 10'd1);
+      3'd4: final_mean = 10'((11'(final_sum) + 11'd2) >> 2);
+      default: final_mean = 10'(final_lk);
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      level_valid <= 1'b0;
+      level_beam <= '0;
+      level_is_ab <= 1'b0;
+      level_value <= '0;
+    end else begin
+      level_valid <= final_valid;
+      level_beam <= final_beam;
+      level_is_ab <= final_is_ab;
+      level_value <= 8'(final_mean);
     end
   end
 
