@@ -141,11 +141,13 @@ module msd_dispatch
     end
   end
 
-  // slot contents, clocked only when a pair or its missing level is
-  // written in
+  // slot contents, clocked only when a pair is written in, and the two
+  // levels also when the missing one is written in
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
 
     logic        slot_clk;
+    logic        lb_clk;
+    logic        lab_clk;
     logic [1:0]  own_beam;
     logic [15:0] own_ta;
     logic [10:0] own_d_lo;
@@ -156,9 +158,23 @@ module msd_dispatch
 
     msd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert[i] || level_hit[i]),
+      .enable      (insert[i]),
       .test_enable (scan_en),
       .gclk        (slot_clk)
+    );
+
+    msd_clock_gate u_lb_gate (
+      .clk         (clk),
+      .enable      (insert[i] || (level_hit[i] && !level_is_ab)),
+      .test_enable (scan_en),
+      .gclk        (lb_clk)
+    );
+
+    msd_clock_gate u_lab_gate (
+      .clk         (clk),
+      .enable      (insert[i] || (level_hit[i] && level_is_ab)),
+      .test_enable (scan_en),
+      .gclk        (lab_clk)
     );
 
     always_ff @(posedge slot_clk or negedge dp_rst_n) begin
@@ -167,24 +183,29 @@ module msd_dispatch
         own_ta <= '0;
         own_d_lo <= '0;
         own_la <= '0;
-        own_lb <= '0;
-        own_lab <= '0;
         own_stamp <= '0;
-      end else if (insert[i]) begin
+      end else begin
         own_beam <= est_beam;
         own_ta <= est_ta;
         own_d_lo <= est_d_lo;
         own_la <= est_la;
-        own_lb <= est_lb;
-        own_lab <= est_lab;
         own_stamp <= est_stamp;
+      end
+    end
+
+    always_ff @(posedge lb_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        own_lb <= '0;
       end else begin
-        if (!level_is_ab) begin
-          own_lb <= level_value;
-        end
-        if (level_is_ab) begin
-          own_lab <= level_value;
-        end
+        own_lb <= insert[i] ? est_lb : level_value;
+      end
+    end
+
+    always_ff @(posedge lab_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        own_lab <= '0;
+      end else begin
+        own_lab <= insert[i] ? est_lab : level_value;
       end
     end
 
