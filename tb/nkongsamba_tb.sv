@@ -695,11 +695,43 @@ module nkongsamba_tb;
   endfunction
 
   // The synthetic A sends no data, so every partner sample in A's data
-  // reads zero and marks A as on. Where all of B's level samples lie in
-  // A's data (offsets of 80 and more), no sample shows B alone, and LB is
-  // put half of LA below the both-on level.
+  // reads zero and marks A as on. B's level samples show B alone only
+  // where they lie before A's data or past A's end (offsets here are at
+  // least 52, so never in A's pulses). Otherwise LB is missing and is
+  // measured in B's samples 80 to 279 as the estimator does, with LAB
+  // (B's level, since A adds nothing) as the level seen.
+  function automatic bit fill_clear(int d, int o);
+    return o % 5 >= 1 && o % 5 <= 3 && (d + o) % 5 >= 1 && (d + o) % 5 <= 3;
+  endfunction
+
   function automatic int fill_b_level(int p);
-    return fill_offset[p] >= 80 ? FILL_B_LEVEL - FILL_A_LEVEL / 2 : FILL_B_LEVEL;
+    int d;
+    int o;
+    int x;
+    int margin;
+    int total;
+    int taken;
+    d = fill_offset[p];
+    for (int pulse = 0; pulse < 50; pulse += 5) begin
+      if (pulse == 0 || pulse == 10 || pulse == 35 || pulse == 45) begin
+        for (o = pulse + 1; o <= pulse + 3; o++) begin
+          if (fill_clear(d, o) && (d + o < 80 || d + o >= 1200)) return FILL_B_LEVEL;
+        end
+      end
+    end
+
+    margin = FILL_A_LEVEL / 8;
+    total = 0;
+    taken = 0;
+    for (o = 80; o < 280 && taken < 4; o++) begin
+      x = int'(synth_word(4 * (fill_start[p] + d + o) + fill_beam[p]) & 16'hff);
+      if (fill_clear(d, o) && x > margin && (x > FILL_A_LEVEL + margin || x < FILL_A_LEVEL - margin)
+          && (x > FILL_B_LEVEL + margin || x < FILL_B_LEVEL - margin)) begin
+        total += x;
+        taken++;
+      end
+    end
+    return taken == 0 ? FILL_B_LEVEL : (total + taken / 2) / taken;
   endfunction
 
   task automatic take_fill_record(input logic [7:0] bytes [RECORD_BYTES]);
