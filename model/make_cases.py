@@ -75,6 +75,31 @@ OPPOSED_PAIR = pair(1, 637, 151, 58, 166, phase=3.09,
 COVERED_PAIR = pair(1, 759, 195, 61, 174, phase=-0.18,
                     messages=("8D85E9D16FF1721D99E6FA1359F2", "8E599B178ABBE321386ABF561A9A"))
 
+# Three pairs whose carriers are far apart and whose level samples show
+# one kind of sample only, so the other level must be measured in B's
+# data. In the first, A is off under all of B's level samples and both
+# on reads about 106 against B's 163. In the second, A's bits 44, 45, 48
+# and 49 put A on under all of them, and both on reads about 157 against
+# B's 215. In the third, B starts half a sample before the sample at
+# which it is found, and A is on under all of its level samples.
+B_ALONE_PAIR = pair(0, 1000, 225, 58, 163, phase=2.97,
+                    messages=("8A6946A27F035D703982C7D77B85", "8C2EBC03A1A29B4535C1C0982841"))
+A_UNDER_PAIR = pair(3, 1000, 525, 69, 215, phase=2.65,
+                    messages=("8E9551534EB0DE58A0339B995509", "8A377753BE1634BA1234C97AB7E9"))
+EARLY_B_PAIR = pair(1, 1000, 156.5, 58, 164, phase=3.04,
+                    messages=("881B3CB6D3B9A153D7225DBDCF07", "8E4E3B8DA8E6A0E36204CE6790E8"))
+PINNED_PAIRS = {
+    "opposed": OPPOSED_PAIR,
+    "covered": COVERED_PAIR,
+    "B alone": B_ALONE_PAIR,
+    "A under": A_UNDER_PAIR,
+    "early B": EARLY_B_PAIR,
+}
+
+# A pinned pair's levels must lie this close to its amplitudes, which
+# covers the pulse noise of -2 to 2 and the rounding of a mean.
+LEVEL_TOLERANCE = 3
+
 
 def end_time(planned):
     if planned.offset_half is None:
@@ -152,6 +177,11 @@ def chip_cases():
         pair(2, 8900, 412, 46, 130, phase=-2.75),
         pair(3, 8560, 87, 60, 170, phase=3.05),
         replace(COVERED_PAIR, t_a=9500),
+        # pairs whose missing level is measured in B's data, the last
+        # found 380 sample times after the one before it ends
+        replace(B_ALONE_PAIR, t_a=9800),
+        replace(A_UNDER_PAIR, t_a=10000),
+        replace(EARLY_B_PAIR, t_a=11900),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
@@ -239,6 +269,11 @@ def check_pair(planned, replies, found):
         return "a reply with flipped bits passes CRC"
     if planned.need_14_bit_failure and not fourteen_bit_fails(chip_pair):
         return "14-bit metrics do not fail"
+    if planned.pinned:
+        if chosen.syndrome_a or chosen.syndrome_b:
+            return "a syndrome is not zero"
+        if abs(est.la - planned.amplitude_a) > LEVEL_TOLERANCE or abs(est.lb - planned.amplitude_b) > LEVEL_TOLERANCE:
+            return f"levels LA {est.la} and LB {est.lb} for amplitudes {planned.amplitude_a} and {planned.amplitude_b}"
     return ""
 
 
