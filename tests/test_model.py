@@ -57,13 +57,20 @@ def test_generated_messages_are_df17_with_parity():
 
 # estimator
 
+def pair_found(**fields):
+    values = dict(beam=0, t_a=0, d0=300, on_sum_a=1400, score_a=1000,
+                  level_b_sum=900, level_b_count=6, level_ab_sum=1200, level_ab_count=6,
+                  score=2000, score_next=1000, found_at=0, level_a_sum=600)
+    values.update(fields)
+    return model.PairFound(**values)
+
+
 def test_estimator_offsets():
-    found = model.PairFound(beam=0, t_a=0, d0=300, on_sum_a=1000, score_a=1000,
-                            level_b_sum=900, level_b_count=6, level_ab_sum=1200, level_ab_count=6,
-                            score=2000, score_next=1000, found_at=0)
+    found = pair_found()
     aligned = model.estimate(found)
     assert (aligned.la, aligned.lb, aligned.lab) == (50, 150, 200)
     assert (aligned.frac, aligned.d_lo, aligned.d_hi) == (0, 299, 300)
+    assert (aligned.released, aligned.waited) == (True, 0)
 
     found.score_next = 1500
     late = model.estimate(found)
@@ -75,22 +82,167 @@ def test_estimator_offsets():
 
 
 def test_estimator_levels_are_rounded_means():
-    found = model.PairFound(beam=0, t_a=0, d0=300, on_sum_a=1000, score_a=1000,
-                            level_b_sum=301, level_b_count=2, level_ab_sum=302, level_ab_count=3,
-                            score=2000, score_next=1000, found_at=0)
+    found = pair_found(level_b_sum=301, level_b_count=2, level_ab_sum=302, level_ab_count=3)
     assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 101)
 
-    # a level that no sample shows is put half of LA (50) from the other
-    found.level_ab_sum, found.level_ab_count = 0, 0
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (151, 176)
-    found.level_b_sum, found.level_b_count = 0, 0
-    found.level_ab_sum, found.level_ab_count = 1020, 4
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (230, 255)
-    found.level_ab_sum, found.level_ab_count = 40, 4
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (0, 10)
-    found.level_b_sum, found.level_b_count = 1000, 4
-    found.level_ab_sum, found.level_ab_count = 0, 0
-    assert (model.estimate(found).lb, model.estimate(found).lab) == (250, 255)
+    # LA is (sA + 6) / 12, whatever on_sum_A says
+    for level_a_sum, la in ((605, 50), (606, 51), (0, 0), (3060, 255)):
+        found.level_a_sum = level_a_sum
+        found.on_sum_a = 5000
+        assert model.estimate(found).la == la
+
+
+# B's samples o = 80 to 279 as the estimator sees them, later[i] at
+# o = 80 + i. With d0 = 300 a sample is clear when o mod 5 is 1 to 3, so
+# index i is clear when i mod 5 is 1 to 3.
+WINDOW = 200
+WINDOW_D0 = 300
+CLEAR_INDEXES = [i for i in range(WINDOW) if i % 5 in (1, 2, 3)]
+
+
+def window_with(values, length=WINDOW, indexes=None):
+    later = [0] * length
+    for index, value in zip(indexes or CLEAR_INDEXES, values):
+        later[index] = value
+    return later
+
+
+# clear samples k of B's chips by d0 mod 5, as the specification lists them
+CLEAR_PHASES = {0: (1, 2, 3), 1: (1, 2), 2: (1,), 3: (3,), 4: (2, 3)}
+
+
+def test_is_clear_follows_the_table():
+    for d0 in range(1, 1200):
+        for o in range(1, 80 + WINDOW):
+            assert model.is_clear(d0, o) == (o % 5 in CLEAR_PHASES[d0 % 5]), (d0, o)
+
+
+def test_level_a_samples_are_the_clear_pulse_samples():
+    window = [1000 * o for o in range(model.HISTORY + 1)]
+    clear = [1, 2, 3, 11, 12, 13, 36, 37, 38, 46, 47, 48]
+    assert model.level_a_samples(window) == 1000 * sum(clear)
+
+
+@pytest.mark.parametrize("late", [0, 1], ids=["whole sample", "half a sample late"])
+def test_level_a_sum_reads_a_alone(late):
+    """A's level sum is twelve times A's amplitude, also when A starts
+    half a sample late and its pulse edges read half levels."""
+    rng = random.Random(8)
+    replies = [model.Reply(2 * 400 + late, model.df17_message(rng), 57, 0.0),
+               model.Reply(2 * 700, model.df17_message(rng), 170, 2.0)]
+    samples = model.synthesize_beam(replies, ([0] * 2500, [0] * 2500))
+    pairs, _ = model.detect(samples, 0)
+    assert len(pairs) == 1 and pairs[0].t_a in (400, 400 + late)
+    assert pairs[0].level_a_sum == 12 * 57
+    assert model.estimate(pairs[0]).la == 57
+
+
+def test_missing_level_margin_is_exclusive():
+    """LA 64 gives a margin of 8: a sample exactly 8 from 0, LA or LK is
+    not taken, and one 9 away is."""
+    la, known = 64, 160
+    for edge in (8, la - 8, la + 8, known - 8, known + 8):
+        level, waited, released = model.measure_missing_level(WINDOW_D0, la, known, window_with([edge]))
+        assert (level, waited, released) == (known, WINDOW, True), edge
+    for inside in (9, la - 9, la + 9, known - 9, known + 9):
+        level, waited, released = model.measure_missing_level(WINDOW_D0, la, known, window_with([inside]))
+        assert (level, waited, released) == (inside, WINDOW, True), inside
+
+
+def test_missing_level_stops_at_the_fourth_sample():
+    later = window_with([100, 101, 101, 101, 250, 250])
+    level, waited, released = model.measure_missing_level(WINDOW_D0, 64, 160, later)
+    assert (level, waited, released) == (101, CLEAR_INDEXES[3] + 1, True)
+
+    # the pair is released at the fourth sample even if the samples end after it
+    level, waited, released = model.measure_missing_level(WINDOW_D0, 64, 160, later[:CLEAR_INDEXES[3] + 1])
+    assert (level, waited, released) == (101, CLEAR_INDEXES[3] + 1, True)
+
+
+def test_missing_level_skips_samples_that_are_not_clear():
+    blurred = [i for i in range(WINDOW) if i % 5 in (0, 4)]
+    later = window_with([120] * len(blurred), indexes=blurred)
+    assert model.measure_missing_level(WINDOW_D0, 64, 200, later) == (200, WINDOW, True)
+
+    # with d0 mod 5 of 3 only o mod 5 of 3 is clear: o = 81 has r mod 5
+    # of 4 and o = 84 has o mod 5 of 4, while o = 83 is clear
+    later = [0] * WINDOW
+    later[1], later[3], later[4] = 110, 120, 130
+    assert model.measure_missing_level(303, 64, 200, later) == (120, WINDOW, True)
+    later[3] = 0
+    assert model.measure_missing_level(303, 64, 200, later) == (200, WINDOW, True)
+
+
+def test_missing_level_ends_with_the_window():
+    """Samples past o = 279 are not taken, and fewer than four taken give
+    their rounded mean at the end of the window."""
+    later = [0] * (WINDOW + 50)
+    later[CLEAR_INDEXES[0]] = 100
+    later[CLEAR_INDEXES[1]] = 103
+    later[CLEAR_INDEXES[-1]] = 104
+    later[WINDOW + 1] = later[WINDOW + 2] = 250
+    assert model.measure_missing_level(WINDOW_D0, 64, 160, later) == (102, WINDOW, True)
+
+
+def test_missing_level_is_the_known_level_when_none_is_taken():
+    later = window_with([0, 3, 64, 70, 160, 155] * 20)
+    assert model.measure_missing_level(WINDOW_D0, 64, 160, later) == (160, WINDOW, True)
+
+
+def test_missing_level_not_released_when_the_samples_end_first():
+    later = window_with([100, 101, 102])
+    short = later[:WINDOW - 1]
+    assert model.measure_missing_level(WINDOW_D0, 64, 160, short)[2] is False
+    assert model.measure_missing_level(WINDOW_D0, 64, 160, later)[2] is True
+
+
+def test_estimator_measures_the_missing_level():
+    later = window_with([100, 102, 104, 106])
+
+    # no level sample with A on: LAB is measured, LB is the level seen
+    found = pair_found(level_b_sum=900, level_b_count=6, level_ab_sum=0, level_ab_count=0, later=later)
+    est = model.estimate(found)
+    assert (est.la, est.lb, est.lab, est.released) == (50, 150, 103, True)
+    assert est.waited == CLEAR_INDEXES[3] + 1
+
+    # no level sample with A off: LB is measured against LAB, so samples
+    # within 6 of LAB (100) are left
+    found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=600, level_ab_count=6, later=later)
+    est = model.estimate(found)
+    assert (est.lb, est.lab, est.waited, est.released) == (100, 100, WINDOW, True)
+    found.later = window_with([100, 150, 152, 154, 156])
+    est = model.estimate(found)
+    assert (est.lb, est.lab, est.waited, est.released) == (153, 100, CLEAR_INDEXES[4] + 1, True)
+
+    # nothing taken: the missing level is the one seen
+    found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=1200, level_ab_count=6,
+                       later=[0] * WINDOW)
+    est = model.estimate(found)
+    assert (est.lb, est.lab, est.waited, est.released) == (200, 200, WINDOW, True)
+
+    # a pair with both kinds does not wait, whatever B's data holds
+    found = pair_found(later=later[:10])
+    assert (model.estimate(found).waited, model.estimate(found).released) == (0, True)
+
+    # samples that end before the fourth is taken leave the pair unreleased
+    found = pair_found(level_ab_sum=0, level_ab_count=0, later=later[:CLEAR_INDEXES[3]])
+    assert model.estimate(found).released is False
+
+
+def test_chip_drops_a_pair_whose_window_is_cut():
+    """run_chip gives no pair whose stream ends before its missing level."""
+    bits_a, bits_b = (model.bits_from_hex(text) for text in make_cases.B_ALONE_PAIR.messages)
+    replies = [model.Reply(2 * 100, bits_a, 58, 0.0), model.Reply(2 * 325, bits_b, 163, 2.97)]
+    samples = model.synthesize_beam(replies, ([0] * 2000, [0] * 2000))
+    found, _ = model.run_chip(model.interleave([samples] + [[0] * 2000] * 3))
+    assert len(found) == 1 and found[0].estimate.lab == 106
+    waited = found[0].estimate.waited
+    assert 4 <= waited < WINDOW
+
+    # the fourth sample taken is at o = 79 + waited
+    for length, pairs in ((325 + 79 + waited, 0), (325 + 80 + waited, 1)):
+        found, _ = model.run_chip(model.interleave([samples[:length]] + [[0] * length] * 3))
+        assert len(found) == pairs, length
 
 
 def test_level_samples_of_the_specification_example():
@@ -105,22 +257,35 @@ def test_level_samples_of_the_specification_example():
     pairs, _ = model.detect(samples, 0)
     assert len(pairs) == 1
     found = pairs[0]
-    assert (found.t_a, found.d0, found.on_sum_a) == (637, 151, 1160)
+    assert (found.t_a, found.d0, found.on_sum_a, found.level_a_sum) == (637, 151, 1160, 696)
     assert (found.level_b_sum, found.level_b_count, found.level_ab_sum, found.level_ab_count) == (996, 6, 216, 2)
     est = model.estimate(found)
     assert (est.la, est.lb, est.lab) == (58, 166, 108)
 
 
 @pytest.mark.parametrize("d0", range(1, 1200))
-def test_level_sample_counts(d0):
-    """Two or three level samples a chip, and at least four in chips 2 and 7."""
-    window = [0] + [100] * model.HISTORY
-    b_sum, b_count, ab_sum, ab_count = model.level_samples(d0, 1000, window)
-    phase = d0 % 5
-    per_chip = 3 if phase in (0, 4) else 2
-    assert b_count + ab_count <= 4 * per_chip
-    assert b_count + ab_count >= 2 * per_chip
-    assert b_sum == 100 * b_count and ab_sum == 100 * ab_count
+def test_level_samples_are_the_clear_ones(d0):
+    """The level samples are the clear samples of B's on chips, less those
+    in A's data whose partner lies outside o = 1 to 50."""
+    expected = set()
+    for chip in model.ON_CHIPS:
+        for phase in CLEAR_PHASES[d0 % 5]:
+            o = 5 * chip + phase
+            r = d0 + o
+            if model.DATA_START <= r < model.REPLY_SAMPLES:
+                partner = o + 5 if (r - model.DATA_START) % 10 < 5 else o - 5
+                if not 1 <= partner <= model.HISTORY:
+                    continue
+            expected.add(o)
+
+    # every sample a distinct power of two, so the sums name the samples
+    window = [1 << o for o in range(model.HISTORY + 1)]
+    b_sum, b_count, ab_sum, ab_count = model.level_samples(d0, 1, window)
+    assert b_sum + ab_sum == sum(1 << o for o in expected)
+    assert b_count + ab_count == len(expected)
+    assert 2 <= len(expected) <= 12
+    assert {o for o in expected if 10 <= o < 40} == {5 * chip + phase for chip in (2, 7)
+                                                      for phase in CLEAR_PHASES[d0 % 5]}
 
 
 def test_half_level_bound_is_exact():
