@@ -53,9 +53,10 @@ front-estimator: $(FRONT_BUILD)/estimator_tb
 	cd $(FRONT_BUILD) && ./estimator_tb | tee estimator_tb.log
 	grep -q "estimator_tb: [0-9]* passed, 0 failed" $(FRONT_BUILD)/estimator_tb.log
 
-$(FRONT_BUILD)/estimator_tb: tests/unit/estimator_tb.sv $(FRONT_RTL_DIR)/msd_estimator.sv
+$(FRONT_BUILD)/estimator_tb: tests/unit/estimator_tb.sv $(FRONT_RTL_DIR)/msd_estimator.sv $(FRONT_RTL_DIR)/msd_clock_gate.sv
 	mkdir -p $(FRONT_BUILD)
-	iverilog -g2012 -o $@ -s estimator_tb $(FRONT_RTL_DIR)/msd_estimator.sv tests/unit/estimator_tb.sv
+	iverilog -g2012 -o $@ -s estimator_tb $(FRONT_RTL_DIR)/msd_clock_gate.sv $(FRONT_RTL_DIR)/msd_estimator.sv \
+	  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v tests/unit/estimator_tb.sv
 
 front-dispatch: $(FRONT_BUILD)/dispatch_tb
 	cd $(FRONT_BUILD) && ./dispatch_tb | tee dispatch_tb.log
