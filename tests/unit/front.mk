@@ -20,10 +20,13 @@ FRONT_RUN := $(FRONT_BUILD)/$(FRONT_CASE)_$(FRONT_PPM)ppm$(if $(FRONT_PLUSARGS),
 front-all:
 	$(MAKE) -f tests/unit/front.mk front-estimator
 	$(MAKE) -f tests/unit/front.mk front-dispatch
-	for run in workload:0 traffic:0 fullscale:0 reset:0 bist_mid:0 front_ties:0 front_clean:0 front_levels:0 traffic:1000 traffic:-1000; do \
+	for run in workload:0 traffic:0 fullscale:0 reset:0 bist_mid:0 front_ties:0 front_clean:0 front_levels:0 front_missing:0 traffic:1000 traffic:-1000; do \
 	  $(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=$${run%%:*} FRONT_PPM=$${run##*:} || exit 1; \
 	done
 	$(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=fullscale FRONT_PLUSARGS=+slip_after=1000
+	for run in traffic front_missing; do \
+	  $(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=$$run FRONT_PLUSARGS=+direct || exit 1; \
+	done
 
 front-test: $(FRONT_BUILD)/front_tb
 	mkdir -p $(FRONT_RUN)

@@ -190,11 +190,61 @@ module front_tb;
     .fifo_overflow (fifo_overflow)
   );
 
+  // +direct feeds the detector from the case itself, up to one sample a
+  // cycle, so that samples of different beams come in consecutive cycles
+  // as the detector must take them. The capture and the ring still run
+  // from the pads, and the time stamps are then not checked.
+  logic        direct = 1'b0;
+  logic        direct_valid = 1'b0;
+  logic [1:0]  direct_beam = '0;
+  logic [7:0]  direct_value = '0;
+  logic [15:0] direct_time = '0;
+  logic        detector_valid;
+  logic [1:0]  detector_beam;
+  logic [7:0]  detector_value;
+  logic [15:0] detector_time;
+
+  assign detector_valid = direct ? direct_valid : sample_valid;
+  assign detector_beam = direct ? direct_beam : sample_beam;
+  assign detector_value = direct ? direct_value : sample_value;
+  assign detector_time = direct ? direct_time : sample_time;
+
+  initial begin
+    direct = $test$plusargs("direct");
+    wait (bus_cycle >= 0);
+    if (direct) begin
+      if (control[3] != 0 || control[5] != 0) begin
+        $fatal(1, "front_tb: +direct takes a case without resets");
+      end
+      $display("DIRECT");
+      wait (dp_rst_n);
+      repeat (10) @(posedge clk);
+      for (int i = 0; i < line_count; i++) begin
+        int gap;
+        gap = $urandom_range(9) < 6 ? 0 : $urandom_range(3, 1);
+        repeat (gap) begin
+          @(posedge clk);
+          #1;
+          direct_valid = 1'b0;
+        end
+        @(posedge clk);
+        #1;
+        direct_valid = 1'b1;
+        direct_beam = 2'(i % 4);
+        direct_time = 16'(i / 4);
+        direct_value = line_value(i);
+      end
+      @(posedge clk);
+      #1;
+      direct_valid = 1'b0;
+    end
+  end
+
   logic        pair_valid;
   logic [1:0]  pair_beam;
   logic [15:0] pair_ta;
   logic [10:0] pair_d0;
-  logic [12:0] pair_on_sum_a;
+  logic [11:0] pair_level_a_sum;
   logic [11:0] pair_level_b_sum;
   logic [3:0]  pair_level_b_count;
   logic [11:0] pair_level_ab_sum;
@@ -203,15 +253,20 @@ module front_tb;
   logic [13:0] pair_score_next;
   logic [31:0] pair_stamp;
   logic        single_found;
+  logic        watch_valid;
+  logic [1:0]  watch_beam;
+  logic [2:0]  watch_phase;
+  logic        watch_last;
+  logic [7:0]  watch_value;
 
   msd_detector u_detector (
     .clk                 (clk),
     .dp_rst_n            (dp_rst_n),
     .scan_en             (1'b0),
-    .sample_valid        (sample_valid),
-    .sample_beam         (sample_beam),
-    .sample_value        (sample_value),
-    .sample_time         (sample_time),
+    .sample_valid        (detector_valid),
+    .sample_beam         (detector_beam),
+    .sample_value        (detector_value),
+    .sample_time         (detector_time),
     .enable              (1'b1),
     .threshold           (8'd40),
     .stamp               (stamp),
@@ -219,7 +274,7 @@ module front_tb;
     .pair_beam           (pair_beam),
     .pair_ta             (pair_ta),
     .pair_d0             (pair_d0),
-    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_a_sum    (pair_level_a_sum),
     .pair_level_b_sum    (pair_level_b_sum),
     .pair_level_b_count  (pair_level_b_count),
     .pair_level_ab_sum   (pair_level_ab_sum),
@@ -227,10 +282,16 @@ module front_tb;
     .pair_score          (pair_score),
     .pair_score_next     (pair_score_next),
     .pair_stamp          (pair_stamp),
-    .single_found        (single_found)
+    .single_found        (single_found),
+    .watch_valid         (watch_valid),
+    .watch_beam          (watch_beam),
+    .watch_phase         (watch_phase),
+    .watch_last          (watch_last),
+    .watch_value         (watch_value)
   );
 
   logic        est_valid;
+  logic        est_wait;
   logic [1:0]  est_beam;
   logic [15:0] est_ta;
   logic [10:0] est_d_lo;
@@ -238,15 +299,20 @@ module front_tb;
   logic [7:0]  est_lb;
   logic [7:0]  est_lab;
   logic [31:0] est_stamp;
+  logic        level_valid;
+  logic [1:0]  level_beam;
+  logic        level_is_ab;
+  logic [7:0]  level_value;
 
   msd_estimator u_estimator (
     .clk                 (clk),
     .dp_rst_n            (dp_rst_n),
+    .scan_en             (1'b0),
     .pair_valid          (pair_valid),
     .pair_beam           (pair_beam),
     .pair_ta             (pair_ta),
     .pair_d0             (pair_d0),
-    .pair_on_sum_a       (pair_on_sum_a),
+    .pair_level_a_sum    (pair_level_a_sum),
     .pair_level_b_sum    (pair_level_b_sum),
     .pair_level_b_count  (pair_level_b_count),
     .pair_level_ab_sum   (pair_level_ab_sum),
@@ -254,14 +320,24 @@ module front_tb;
     .pair_score          (pair_score),
     .pair_score_next     (pair_score_next),
     .pair_stamp          (pair_stamp),
+    .watch_valid         (watch_valid),
+    .watch_beam          (watch_beam),
+    .watch_phase         (watch_phase),
+    .watch_last          (watch_last),
+    .watch_value         (watch_value),
     .est_valid           (est_valid),
+    .est_wait            (est_wait),
     .est_beam            (est_beam),
     .est_ta              (est_ta),
     .est_d_lo            (est_d_lo),
     .est_la              (est_la),
     .est_lb              (est_lb),
     .est_lab             (est_lab),
-    .est_stamp           (est_stamp)
+    .est_stamp           (est_stamp),
+    .level_valid         (level_valid),
+    .level_beam          (level_beam),
+    .level_is_ab         (level_is_ab),
+    .level_value         (level_value)
   );
 
   // ring with two reading lanes
@@ -577,14 +653,40 @@ module front_tb;
     rd_odd_req = '0;
   end
 
+  // sample time of the case for a detector time
+  function automatic int case_time(input logic [15:0] time_value);
+    return int'(time_value) + (direct ? 0 : line_base / 4);
+  endfunction
+
   // detector and estimator results
   int pairs_seen = 0;
   int singles_seen = 0;
+  int watched = 0;
+  int levels_seen = 0;
+
+  // Each watched sample of B is the one offered on sample_* three cycles
+  // before, and each level comes two cycles after a watched sample of its
+  // beam. Both are logged with that sample's time.
+  logic        offered_valid [3];
+  logic [1:0]  offered_beam [3];
+  logic [7:0]  offered_value [3];
+  logic [15:0] offered_time [3];
+  logic        watched_valid [2];
+  logic [1:0]  watched_beam [2];
+  logic [15:0] watched_time [2];
+
+  initial begin
+    for (int i = 0; i < 3; i++) begin
+      offered_valid[i] = 1'b0;
+    end
+    watched_valid[0] = 1'b0;
+    watched_valid[1] = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (pair_valid) begin
-      $display("PAIR %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", pair_beam, int'(pair_ta) + line_base / 4,
-               pair_d0, pair_on_sum_a, pair_level_b_sum, pair_level_b_count, pair_level_ab_sum,
+      $display("PAIR %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", pair_beam, case_time(pair_ta),
+               pair_d0, pair_level_a_sum, pair_level_b_sum, pair_level_b_count, pair_level_ab_sum,
                pair_level_ab_count, signed'(pair_score), signed'(pair_score_next));
       pairs_seen++;
     end
@@ -592,10 +694,45 @@ module front_tb;
       singles_seen++;
     end
     if (est_valid) begin
-      $display("EST %0d %0d %0d %0d %0d %0d %0d %0d", est_beam, int'(est_ta) + line_base / 4,
+      $display("EST %0d %0d %0d %0d %0d %0d %0d %0d %0d", est_beam, case_time(est_ta),
                est_d_lo, est_la, est_lb, est_lab, est_stamp[23:0],
-               line_tick(line_base + 4 * int'(est_ta) + int'(est_beam)));
+               line_tick(line_base + 4 * int'(est_ta) + int'(est_beam)), est_wait);
     end
+
+    checks++;
+    if (watch_valid && !(offered_valid[2] && offered_beam[2] == watch_beam && offered_value[2] == watch_value)) begin
+      fail($sformatf("watched sample beam %0d value %0d is not the sample offered three cycles before",
+                     watch_beam, watch_value));
+    end else if (watch_valid) begin
+      $display("WATCH %0d %0d %0d %0d %0d", watch_beam, case_time(offered_time[2]), watch_phase,
+               watch_last, watch_value);
+      watched++;
+    end
+    checks++;
+    if (level_valid && !(watched_valid[1] && watched_beam[1] == level_beam)) begin
+      fail($sformatf("level of beam %0d not two cycles after a watched sample of its beam", level_beam));
+    end else if (level_valid) begin
+      $display("LEVEL %0d %0d %0d %0d", level_beam, case_time(watched_time[1]), level_is_ab,
+               level_value);
+      levels_seen++;
+    end
+
+    watched_valid[1] = watched_valid[0];
+    watched_beam[1] = watched_beam[0];
+    watched_time[1] = watched_time[0];
+    watched_valid[0] = watch_valid;
+    watched_beam[0] = watch_beam;
+    watched_time[0] = offered_time[2];
+    for (int i = 2; i > 0; i--) begin
+      offered_valid[i] = offered_valid[i-1];
+      offered_beam[i] = offered_beam[i-1];
+      offered_value[i] = offered_value[i-1];
+      offered_time[i] = offered_time[i-1];
+    end
+    offered_valid[0] = detector_valid;
+    offered_beam[0] = detector_beam;
+    offered_value[0] = detector_value;
+    offered_time[0] = detector_time;
   end
 
   // BIST on the banks: a clean pass, then a wrong background
@@ -674,9 +811,9 @@ module front_tb;
       fail($sformatf("reads of the word being written: %0d with the capture write, %0d a cycle later",
                      reads_same_cycle, reads_next_cycle));
     end
-    $display("SUMMARY samples %0d words %0d reads %0d returned %0d refused %0d young %0d %0d pairs %0d singles %0d",
+    $display("SUMMARY samples %0d words %0d reads %0d returned %0d refused %0d young %0d %0d watched %0d levels %0d pairs %0d singles %0d",
              last_line, write_count, reads_accepted, reads_returned, reads_refused,
-             reads_same_cycle, reads_next_cycle, pairs_seen, singles_seen);
+             reads_same_cycle, reads_next_cycle, watched, levels_seen, pairs_seen, singles_seen);
     $display("front_tb: %0d checks, %0d errors", checks, errors);
     $finish;
   end

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the front end's own cases under tests/cases/: front_ties, front_clean and front_levels."""
+"""Writes the front end's own cases under tests/cases/: front_ties, front_clean, front_levels and front_missing."""
 
+import math
 import random
 import sys
 from pathlib import Path
@@ -49,6 +50,29 @@ LEVEL_OFFSETS = (35, 81, 92, 103, 114, 1152,
 LEVEL_LEAD = 300
 LEVEL_GAP = 1260
 LEVEL_TAIL = 300
+
+# Pairs whose level samples show one kind only, so that the estimator
+# measures the missing level in B's samples 80 to 279. In the two pinned
+# pairs no level sample shows it: in beam 0 B's carrier is 2.97 rad from
+# A's, so both on reads about 106 where A is off under every level
+# sample, and in beam 1 B starts half a sample after 1,156 (A 58, B 164,
+# 3.04 rad). The third puts A on under every level sample (A 69, B 215,
+# 152 degrees, d 525), with A's bits 44 and 45 at 0 and 48 and 49 at 1.
+# The rest are drawn until every d0 modulo 5 has a pair of each kind and
+# the samples taken number 0 to 4, with A and B starting on or half a
+# sample after a whole sample. Pairs of one slot start 37 samples apart
+# in the four beams, so several beams are watched at once. The case has
+# no noise, so that each pair keeps the bins it was drawn for.
+MISSING_START = 1000
+MISSING_SLOT = 2600
+MISSING_STAGGER = 37
+MISSING_TAIL = 400
+MISSING_ATTEMPTS = 20000
+PINNED_PAIRS = (
+    (0, 0, 450, 58, 163, 2.97, "8a6946a27f035d703982c7d77b85", "8c2ebc03a1a29b4535c1c0982841"),
+    (1, 0, 313, 58, 164, 3.04, "881b3cb6d3b9a153d7225dbdcf07", "8e4e3b8da8e6a0e36204ce6790e8"),
+)
+COVERED_A_BITS = {44: 0, 45: 0, 48: 1, 49: 1}
 
 
 def write_case(name, words):
@@ -180,10 +204,125 @@ def front_levels():
     print(f"make_front_cases: level samples with A off and on {counts}")
 
 
+def samples_taken(pair, estimate):
+    """How many of B's samples 80 to 279 the estimator takes, at most four."""
+    known = estimate.lab if pair.level_b_count == 0 else estimate.lb
+    margin = estimate.la // model.WINDOW_MARGIN
+    count = 0
+    for index, value in enumerate(pair.later):
+        if count == model.WINDOW_TAKEN:
+            break
+        if model.is_clear(pair.d0, model.WINDOW_START + index) and value > margin \
+                and abs(value - estimate.la) > margin and abs(value - known) > margin:
+            count += 1
+    return count
+
+
+def missing_bins(pair):
+    """The coverage bins of a pair that waits for its missing level, or None."""
+    if pair.level_b_count and pair.level_ab_count:
+        return None
+    kind = "lb" if pair.level_b_count == 0 else "lab"
+    return {("phase", pair.d0 % model.CHIP_SAMPLES, kind), ("taken", samples_taken(pair, model.estimate(pair)))}
+
+
+def covered_message(rng):
+    while True:
+        bits = model.df17_message(rng)
+        if all(bits[k] == value for k, value in COVERED_A_BITS.items()):
+            return bits
+
+
+def draw_missing_pair(rng):
+    """One pair alone in a beam, as (A's half start, B's half offset, replies, bins)."""
+    amplitude_a = rng.randint(40, 70)
+    amplitude_b = min(255, round(amplitude_a * rng.uniform(2.6, 3.6)))
+    a_half = rng.randint(0, 1)
+    offset_half = rng.randint(2 * 60, 2 * 1190)
+    replies = [model.Reply(2 * MISSING_START + a_half, model.df17_message(rng), amplitude_a),
+               model.Reply(2 * MISSING_START + a_half + offset_half, model.df17_message(rng), amplitude_b,
+                           rng.uniform(-math.pi, math.pi))]
+    length = MISSING_START + MISSING_SLOT
+    pairs, singles = model.detect(model.synthesize_beam(replies, ([0] * length,) * 2), 0)
+    if len(pairs) != 1 or singles:
+        return None
+    bins = missing_bins(pairs[0])
+    return (a_half, offset_half, replies, bins) if bins else None
+
+
+def front_missing():
+    rng = random.Random(5090)
+    planned = {}
+    for beam, slot, offset_half, amplitude_a, amplitude_b, phase, message_a, message_b in PINNED_PAIRS:
+        planned[(beam, slot)] = [model.Reply(0, model.bits_from_hex(message_a), amplitude_a),
+                                 model.Reply(offset_half, model.bits_from_hex(message_b), amplitude_b, phase)]
+    planned[(0, 1)] = [model.Reply(0, covered_message(rng), 69),
+                       model.Reply(2 * 525, model.df17_message(rng), 215, math.radians(152))]
+
+    # draw pairs until every bin is filled, keeping those that fill one
+    wanted = {("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
+    wanted |= {("taken", count) for count in range(model.WINDOW_TAKEN + 1)}
+    drawn = []
+    for attempt in range(MISSING_ATTEMPTS):
+        if not wanted:
+            break
+        result = draw_missing_pair(rng)
+        if result and result[3] & wanted:
+            wanted -= result[3]
+            drawn.append(result)
+    if wanted:
+        raise RuntimeError(f"front_missing: no pair drawn for {sorted(wanted)}")
+
+    # several beams watch at once when pairs of one slot have close offsets
+    drawn.sort(key=lambda result: result[1])
+    places = [(beam, slot) for slot in range(len(drawn)) for beam in range(model.BEAMS)
+              if (beam, slot) not in planned]
+    for (beam, slot), (_, _, replies, _) in zip(places, drawn):
+        planned[(beam, slot)] = [replace_start(reply, reply.start_half - 2 * MISSING_START)
+                                 for reply in replies]
+    slots = 1 + max(slot for _, slot in planned)
+    length = MISSING_START + MISSING_SLOT * slots + MISSING_TAIL
+    beams = []
+    expected = []
+    for beam in range(model.BEAMS):
+        replies = []
+        for slot in range(slots):
+            if (beam, slot) not in planned:
+                continue
+            t_a = MISSING_START + MISSING_SLOT * slot + (MISSING_STAGGER * beam if slot else 0)
+            pair_replies = planned[(beam, slot)]
+            a_half = pair_replies[0].start_half % 2
+            replies += [replace_start(reply, reply.start_half + 2 * t_a) for reply in pair_replies]
+            expected.append((beam, t_a, a_half))
+        beams.append(model.synthesize_beam(replies, ([0] * length,) * 2))
+    pairs, singles = write_case("front_missing", model.interleave(beams))
+
+    # the case itself must hold every pair and fill every bin
+    found = sorted((pair.beam, pair.found.t_a) for pair in pairs)
+    starts = sorted((beam, t_a) for beam, t_a, a_half in expected)
+    if len(found) != len(starts) or singles or any(abs(f[1] - s[1]) > 1 or f[0] != s[0]
+                                                    for f, s in zip(found, starts)):
+        raise RuntimeError(f"front_missing: the model finds {found} and {singles} singles, not {starts}")
+    filled = set()
+    for pair in pairs:
+        filled |= missing_bins(pair.found) or set()
+    wanted = {("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
+    wanted |= {("taken", count) for count in range(model.WINDOW_TAKEN + 1)}
+    if wanted - filled:
+        raise RuntimeError(f"front_missing: the case leaves {sorted(wanted - filled)} empty")
+    waiting = sum(1 for pair in pairs if missing_bins(pair.found))
+    print(f"make_front_cases: {waiting} of {len(pairs)} pairs wait for their missing level")
+
+
+def replace_start(reply, start_half):
+    return model.Reply(start_half, reply.bits, reply.amplitude, reply.phase)
+
+
 def main():
     front_ties()
     front_clean()
     front_levels()
+    front_missing()
 
 
 if __name__ == "__main__":
