@@ -35,7 +35,7 @@ front-test: $(FRONT_BUILD)/front_tb
 	python3 tests/unit/front_check.py $(FRONT_RUN)/front_tb.log tests/cases/$(FRONT_CASE)
 
 front-mutants:
-	python3 tests/unit/front_mutants.py
+	python3 tests/unit/front_mutants.py --jobs $(or $(JOBS),1)
 
 $(FRONT_BUILD)/front_tb: tests/unit/front_tb.sv $(FRONT_RTL) $(FRONT_RTL_DIR)/msd_reset_sync.sv
 	mkdir -p $(FRONT_BUILD)

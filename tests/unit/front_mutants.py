@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Plants one bug at a time in a copy of the RTL and expects a bench to fail."""
 
+import argparse
+import concurrent.futures
 import re
 import shutil
 import subprocess
@@ -88,9 +90,97 @@ MUTANTS = [
      "assign chip_b_count[c] = 2'(s4_slot_b[c][0]) + 2'(s4_slot_b[c][1]) + 2'(s4_slot_b[c][2]);",
      "assign chip_b_count[c] = 2'(s4_slot_b[c][0]) + 2'(s4_slot_b[c][1]);",
      "front-test", "workload"),
+    ("level_a_not_read", "msd_detector.sv",
+     "s3_level_select <= (found_b || open_a) ? 4'b0001 << s2_beam : 4'b0000;",
+     "s3_level_select <= found_b ? 4'b0001 << s2_beam : 4'b0000;",
+     "front-test", "workload"),
+    ("level_a_off", "msd_detector.sv",
+     "s3_d0 <= open_a ? 11'd0 : age[10:0];",
+     "s3_d0 <= open_a ? 11'd5 : age[10:0];",
+     "front-test", "workload"),
+    ("level_a_two_phases", "msd_detector.sv",
+     "s3_d0 <= open_a ? 11'd0 : age[10:0];",
+     "s3_d0 <= open_a ? 11'd1 : age[10:0];",
+     "front-test", "workload"),
+    ("level_a_any_beam", "msd_detector.sv",
+     ".enable      (s5_a_valid && s5_beam == 2'(b)),",
+     ".enable      (s5_a_valid),",
+     "front-test", "front_missing"),
+    ("level_a_from_b", "msd_detector.sv",
+     "own_level_a_sum <= level_ab_sum;",
+     "own_level_a_sum <= level_b_sum;",
+     "front-test", "workload"),
+    ("clear_samples_late", "msd_detector.sv",
+     "localparam int OFFSET = 5 * CHIP + k;",
+     "localparam int OFFSET = 5 * CHIP + k + 1;",
+     "front-test", "front_missing"),
+    ("clear_samples_early", "msd_detector.sv",
+     "localparam int OFFSET = 5 * CHIP + k;",
+     "localparam int OFFSET = 5 * CHIP + k - (CHIP > 0 ? 1 : 0);",
+     "front-test", "front_missing"),
+    ("clear_one_a_edge", "msd_detector.sv",
+     "3'd1: slot_phase = {3'd0, 3'd2, 3'd1};",
+     "3'd1: slot_phase = {3'd3, 3'd2, 3'd1};",
+     "front-test", "front_levels"),
+    ("clear_two_a_edge", "msd_detector.sv",
+     "3'd2: slot_phase = {3'd0, 3'd0, 3'd1};",
+     "3'd2: slot_phase = {3'd0, 3'd2, 3'd1};",
+     "front-test", "front_levels"),
+    ("clear_three_a_edge", "msd_detector.sv",
+     "3'd3: slot_phase = {3'd0, 3'd0, 3'd3};",
+     "3'd3: slot_phase = {3'd0, 3'd2, 3'd3};",
+     "front-test", "front_levels"),
+    ("clear_four_a_edge", "msd_detector.sv",
+     "default: slot_phase = {3'd0, 3'd3, 3'd2};",
+     "default: slot_phase = {3'd1, 3'd3, 3'd2};",
+     "front-test", "front_levels"),
+    ("watch_first_early", "msd_detector.sv",
+     "localparam logic [15:0] WATCH_FIRST = 16'd30;",
+     "localparam logic [15:0] WATCH_FIRST = 16'd29;",
+     "front-test", "workload"),
+    ("watch_first_late", "msd_detector.sv",
+     "localparam logic [15:0] WATCH_FIRST = 16'd30;",
+     "localparam logic [15:0] WATCH_FIRST = 16'd31;",
+     "front-test", "workload"),
+    ("watch_last_early", "msd_detector.sv",
+     "localparam logic [15:0] WATCH_LAST = 16'd229;",
+     "localparam logic [15:0] WATCH_LAST = 16'd228;",
+     "front-test", "workload"),
+    ("watch_last_late", "msd_detector.sv",
+     "localparam logic [15:0] WATCH_LAST = 16'd229;",
+     "localparam logic [15:0] WATCH_LAST = 16'd230;",
+     "front-test", "workload"),
+    ("watch_last_flag", "msd_detector.sv",
+     "watch_last <= age == WATCH_LAST;",
+     "watch_last <= age == WATCH_FIRST;",
+     "front-test", "workload"),
+    ("watch_phase_low_nibble", "msd_detector.sv",
+     "assign age_nibbles = 5'(age[7:4]) + 5'(age[3:0]);",
+     "assign age_nibbles = 5'(age[3:0]);",
+     "front-test", "workload"),
+    ("watch_phase_one_on", "msd_detector.sv",
+     "watch_phase <= 3'(age_nibbles % 5'd5);",
+     "watch_phase <= 3'((age_nibbles + 5'd1) % 5'd5);",
+     "front-test", "workload"),
+    ("watch_a_open", "msd_detector.sv",
+     "assign watch_now = s2_valid && state == B_OPEN",
+     "assign watch_now = s2_valid && state != IDLE",
+     "front-test", "workload"),
+    ("watch_value_next", "msd_detector.sv",
+     "watch_value <= s2_value;",
+     "watch_value <= s1_value;",
+     "front-test", "front_missing +direct"),
+    ("level_beam_late", "msd_estimator.sv",
+     "level_beam <= final_beam;",
+     "level_beam <= watch_beam;",
+     "front-test", "front_missing +direct"),
+    ("level_a_rounding", "msd_estimator.sv",
+     "s1_la_dividend <= 10'((13'(pair_level_a_sum) + 13'd6) >> 2);",
+     "s1_la_dividend <= 10'((13'(pair_level_a_sum) + 13'd5) >> 2);",
+     "front-estimator", ""),
     ("divider_constant", "msd_estimator.sv",
-     "product = 23'(dividend) * 23'd1639;",
-     "product = 23'(dividend) * 23'd1638;",
+     "product = 20'(dividend) * 20'd683;",
+     "product = 20'(dividend) * 20'd682;",
      "front-estimator", ""),
     ("level_not_rounded", "msd_estimator.sv",
      "s1_b_dividend <= pair_level_b_sum + 12'(pair_level_b_count[3:1]);",
@@ -104,13 +194,105 @@ MUTANTS = [
      "assign lab_mean = {s2_ab_quotient, divide_low(s2_ab_remainder, s2_ab_count)};",
      "assign lab_mean = {s2_ab_quotient, divide_low(s2_ab_remainder, s2_b_count)};",
      "front-estimator", ""),
-    ("empty_level_kept", "msd_estimator.sv",
-     "est_lb <= lb_below[8] ? 8'd0 : lb_below[7:0];",
+    ("lb_not_repeated", "msd_estimator.sv",
+     "est_lb <= lb_missing ? lab_mean : lb_mean;",
      "est_lb <= lb_mean;",
      "front-estimator", ""),
-    ("empty_level_unclamped", "msd_estimator.sv",
-     "est_lab <= lab_above[8] ? 8'd255 : lab_above[7:0];",
-     "est_lab <= lab_above[7:0];",
+    ("lab_not_repeated", "msd_estimator.sv",
+     "est_lab <= lab_missing ? lb_mean : lab_mean;",
+     "est_lab <= lab_mean;",
+     "front-estimator", ""),
+    ("wait_lb_only", "msd_estimator.sv",
+     "est_wait <= lb_missing || lab_missing;",
+     "est_wait <= lb_missing;",
+     "front-estimator", ""),
+    ("arm_lab_only", "msd_estimator.sv",
+     "assign arm = s2_valid && (lb_missing || lab_missing);",
+     "assign arm = s2_valid && lab_missing;",
+     "front-estimator", ""),
+    ("arm_every_pair", "msd_estimator.sv",
+     "assign arm = s2_valid && (lb_missing || lab_missing);",
+     "assign arm = s2_valid;",
+     "front-estimator", ""),
+    ("level_kind_swapped", "msd_estimator.sv",
+     "own_is_ab <= lab_missing;",
+     "own_is_ab <= lb_missing;",
+     "front-estimator", ""),
+    ("known_level_lb", "msd_estimator.sv",
+     "own_lk <= lb_missing ? lab_mean : lb_mean;",
+     "own_lk <= lb_mean;",
+     "front-estimator", ""),
+    ("unarmed_beam_steps", "msd_estimator.sv",
+     "assign step = watch_valid && watch_armed[watch_beam];",
+     "assign step = watch_valid;",
+     "front-estimator", ""),
+    ("every_beam_steps", "msd_estimator.sv",
+     "assign own_step = step && watch_beam == 2'(b);",
+     "assign own_step = step;",
+     "front-estimator", ""),
+    ("clear_b_phase_ignored", "msd_estimator.sv",
+     "assign clear = inner_phase(watch_phase) && inner_phase(phase_sum[2:0]);",
+     "assign clear = inner_phase(phase_sum[2:0]);",
+     "front-estimator", ""),
+    ("clear_a_phase_ignored", "msd_estimator.sv",
+     "assign clear = inner_phase(watch_phase) && inner_phase(phase_sum[2:0]);",
+     "assign clear = inner_phase(watch_phase);",
+     "front-estimator", ""),
+    ("clear_phase_zero", "msd_estimator.sv",
+     "return phase >= 3'd1 && phase <= 3'd3;",
+     "return phase <= 3'd3;",
+     "front-estimator", ""),
+    ("clear_phase_four", "msd_estimator.sv",
+     "return phase >= 3'd1 && phase <= 3'd3;",
+     "return phase >= 3'd1 && phase <= 3'd4;",
+     "front-estimator", ""),
+    ("clear_phase_wrap", "msd_estimator.sv",
+     "phase_sum = phase_sum - 4'd5;",
+     "phase_sum = phase_sum - 4'd4;",
+     "front-estimator", ""),
+    ("margin_zero_inclusive", "msd_estimator.sv",
+     "assign far = watch_value > 8'(margin)",
+     "assign far = watch_value >= 8'(margin)",
+     "front-estimator", ""),
+    ("margin_la_inclusive", "msd_estimator.sv",
+     "from_la > 9'(margin)",
+     "from_la >= 9'(margin)",
+     "front-estimator", ""),
+    ("margin_lk_inclusive", "msd_estimator.sv",
+     "from_lk > 9'(margin)",
+     "from_lk >= 9'(margin)",
+     "front-estimator", ""),
+    ("margin_sixteenth", "msd_estimator.sv",
+     "assign margin = la_now[7:3];",
+     "assign margin = 5'(la_now[7:4]);",
+     "front-estimator", ""),
+    ("stop_at_fifth", "msd_estimator.sv",
+     "(take && watch_count[watch_beam] == 3'd3)",
+     "(take && watch_count[watch_beam] == 3'd4)",
+     "front-estimator", ""),
+    ("stop_at_third", "msd_estimator.sv",
+     "(take && watch_count[watch_beam] == 3'd3)",
+     "(take && watch_count[watch_beam] == 3'd2)",
+     "front-estimator", ""),
+    ("no_end_at_last", "msd_estimator.sv",
+     "assign done = step && ((take && watch_count[watch_beam] == 3'd3) || watch_last);",
+     "assign done = step && (take && watch_count[watch_beam] == 3'd3);",
+     "front-estimator", ""),
+    ("mean_of_two_floored", "msd_estimator.sv",
+     "3'd2: final_mean = 10'((11'(final_sum) + 11'd1) >> 1);",
+     "3'd2: final_mean = 10'(final_sum >> 1);",
+     "front-estimator", ""),
+    ("mean_of_three_floored", "msd_estimator.sv",
+     "3'd3: final_mean = divide_by_three(final_sum + 10'd1);",
+     "3'd3: final_mean = divide_by_three(final_sum);",
+     "front-estimator", ""),
+    ("mean_of_four_low", "msd_estimator.sv",
+     "3'd4: final_mean = 10'((11'(final_sum) + 11'd2) >> 2);",
+     "3'd4: final_mean = 10'((11'(final_sum) + 11'd1) >> 2);",
+     "front-estimator", ""),
+    ("none_taken_zero", "msd_estimator.sv",
+     "default: final_mean = 10'(final_lk);",
+     "default: final_mean = 10'd0;",
      "front-estimator", ""),
     ("youngest_first", "msd_dispatch.sv",
      "if (j < i && eligible[j] && order[order_index(j, i)]) begin",
@@ -124,36 +306,81 @@ MUTANTS = [
      "(ring_time - slot_ta[i] > 16'(AGE_LIMIT))",
      "(ring_time - slot_ta[i] >= 16'(AGE_LIMIT))",
      "front-dispatch", ""),
+    ("waiting_pair_started", "msd_dispatch.sv",
+     "eligible[i] = slot_valid[i] && !slot_wait[i] && !slot_old[i]",
+     "eligible[i] = slot_valid[i] && !slot_old[i]",
+     "front-dispatch", ""),
+    ("wait_not_stored", "msd_dispatch.sv",
+     "slot_wait[i] <= est_wait;",
+     "slot_wait[i] <= 1'b0;",
+     "front-dispatch", ""),
+    ("wait_never_cleared", "msd_dispatch.sv",
+     "slot_wait[i] <= 1'b0;",
+     "slot_wait[i] <= 1'b1;",
+     "front-dispatch", ""),
+    ("level_any_beam", "msd_dispatch.sv",
+     "level_hit[i] = level_valid && slot_valid[i] && slot_wait[i] && slot_beam[i] == level_beam;",
+     "level_hit[i] = level_valid && slot_valid[i] && slot_wait[i];",
+     "front-dispatch", ""),
+    ("level_to_every_pair_of_beam", "msd_dispatch.sv",
+     "level_hit[i] = level_valid && slot_valid[i] && slot_wait[i] && slot_beam[i] == level_beam;",
+     "level_hit[i] = level_valid && slot_valid[i] && slot_beam[i] == level_beam;",
+     "front-dispatch", ""),
+    ("level_field_swapped", "msd_dispatch.sv",
+     ".enable      (insert[i] || (level_hit[i] && !level_is_ab)),",
+     ".enable      (insert[i] || (level_hit[i] && level_is_ab)),",
+     "front-dispatch", ""),
+    ("level_lb_not_written", "msd_dispatch.sv",
+     "own_lb <= insert[i] ? est_lb : level_value;",
+     "own_lb <= est_lb;",
+     "front-dispatch", ""),
+    ("level_lab_not_written", "msd_dispatch.sv",
+     "own_lab <= insert[i] ? est_lab : level_value;",
+     "own_lab <= est_lab;",
+     "front-dispatch", ""),
 ]
 
 
+def run_mutant(mutant):
+    name, source, original, planted, target, case = mutant
+    folder = BUILD / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    (folder / "rtl").mkdir(parents=True)
+    for path in (ROOT / "rtl").glob("*.sv"):
+        shutil.copy(path, folder / "rtl" / path.name)
+    text = (folder / "rtl" / source).read_text()
+    (folder / "rtl" / source).write_text(text.replace(original, planted))
+    command = ["make", "-s", "-f", "tests/unit/front.mk", target,
+               f"FRONT_RTL_DIR={folder / 'rtl'}", f"FRONT_BUILD={folder}"]
+    if case:
+        case_name, *plusargs = case.split()
+        command.append(f"FRONT_CASE={case_name}")
+        command.append(f"FRONT_PLUSARGS={' '.join(plusargs)}")
+    run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    (folder / "make.log").write_text(run.stdout + run.stderr)
+    # A mutant counts as killed only when a bench ran and reported a failure.
+    return bool(run.returncode != 0 and re.search(r"\d+ passed, [1-9]\d* failed", run.stdout))
+
+
 def main():
-    chosen = [mutant for mutant in MUTANTS if len(sys.argv) == 1 or mutant[0] in sys.argv[1:]]
-    survivors = 0
-    for name, source, original, planted, target, case in chosen:
-        folder = BUILD / name
-        if folder.exists():
-            shutil.rmtree(folder)
-        (folder / "rtl").mkdir(parents=True)
-        for path in (ROOT / "rtl").glob("*.sv"):
-            shutil.copy(path, folder / "rtl" / path.name)
-        text = (folder / "rtl" / source).read_text()
-        if text.count(original) != 1:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("-j", "--jobs", type=int, default=1)
+    parser.add_argument("names", nargs="*")
+    options = parser.parse_args()
+    chosen = [mutant for mutant in MUTANTS if not options.names or mutant[0] in options.names]
+    for name, source, original, _, _, _ in chosen:
+        if (ROOT / "rtl" / source).read_text().count(original) != 1:
             print(f"front_mutants: {name}: the original text is not in {source} exactly once")
             return 1
-        (folder / "rtl" / source).write_text(text.replace(original, planted))
-        command = ["make", "-s", "-f", "tests/unit/front.mk", target,
-                   f"FRONT_RTL_DIR={folder / 'rtl'}", f"FRONT_BUILD={folder}"]
-        if case:
-            case_name, *plusargs = case.split()
-            command.append(f"FRONT_CASE={case_name}")
-            command.append(f"FRONT_PLUSARGS={' '.join(plusargs)}")
-        run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-        (folder / "make.log").write_text(run.stdout + run.stderr)
-        # A mutant counts as killed only when a bench ran and reported a failure.
-        killed = run.returncode != 0 and re.search(r"\d+ passed, [1-9]\d* failed", run.stdout)
-        survivors += 0 if killed else 1
-        print(f"front_mutants: {name} {'killed' if killed else 'SURVIVED'}")
+
+    survivors = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        runs = {pool.submit(run_mutant, mutant): mutant[0] for mutant in chosen}
+        for run in concurrent.futures.as_completed(runs):
+            killed = run.result()
+            survivors += 0 if killed else 1
+            print(f"front_mutants: {runs[run]} {'killed' if killed else 'SURVIVED'}", flush=True)
     print(f"front_mutants: {len(chosen) - survivors} passed, {survivors} failed")
     return 1 if survivors else 0
 
