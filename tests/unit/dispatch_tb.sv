@@ -194,22 +194,27 @@ module dispatch_tb;
 
       // outputs of the decision made in the previous cycle
       checks++;
+      if (lane_start != '0) begin
+        for (int i = 0; i < wait_count; i++) begin
+          if (wait_id[i] == job_stamp && wait_marked[i]) begin
+            fail($sformatf("pair %0d started before its level", job_stamp));
+          end
+        end
+      end
+      checks++;
       if (expect_lane < 0 && lane_start != '0) begin
         fail($sformatf("lane_start %b with no lane due", lane_start));
       end else if (expect_lane >= 0 && lane_start != LANES'(1 << expect_lane)) begin
         fail($sformatf("lane_start %b, expected lane %0d", lane_start, expect_lane));
       end else if (expect_lane >= 0) begin
         int id;
-        for (int i = 0; i < wait_count; i++) begin
-          if (wait_id[i] == job_stamp && wait_marked[i]) begin
-            fail($sformatf("pair %0d started before its level", job_stamp));
-          end
-        end
         id = int'(wait_id[expect_index]);
         starts++;
         if (job_stamp != 32'(id) || job_beam != pair_beam[id] || job_ta != pair_ta[id]
             || job_d_lo != pair_d_lo[id] || {job_la, job_lb, job_lab} != pair_levels[id]) begin
-          fail($sformatf("lane %0d got pair %0d, expected pair %0d", expect_lane, job_stamp, id));
+          fail($sformatf("lane %0d got pair %0d with LA LB LAB %0d %0d %0d, expected pair %0d with %0d %0d %0d",
+                         expect_lane, job_stamp, job_la, job_lb, job_lab, id, pair_levels[id][23:16],
+                         pair_levels[id][15:8], pair_levels[id][7:0]));
         end
         remove(expect_index);
       end
