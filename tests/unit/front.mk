@@ -20,10 +20,13 @@ FRONT_RUN := $(FRONT_BUILD)/$(FRONT_CASE)_$(FRONT_PPM)ppm$(if $(FRONT_PLUSARGS),
 front-all:
 	$(MAKE) -f tests/unit/front.mk front-estimator
 	$(MAKE) -f tests/unit/front.mk front-dispatch
-	for run in workload:0 traffic:0 fullscale:0 reset:0 bist_mid:0 front_ties:0 front_clean:0 front_levels:0 traffic:1000 traffic:-1000; do \
+	for run in workload:0 traffic:0 fullscale:0 reset:0 bist_mid:0 front_ties:0 front_clean:0 front_levels:0 front_missing:0 traffic:1000 traffic:-1000; do \
 	  $(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=$${run%%:*} FRONT_PPM=$${run##*:} || exit 1; \
 	done
 	$(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=fullscale FRONT_PLUSARGS=+slip_after=1000
+	for run in traffic front_missing; do \
+	  $(MAKE) -f tests/unit/front.mk front-test FRONT_CASE=$$run FRONT_PLUSARGS=+direct || exit 1; \
+	done
 
 front-test: $(FRONT_BUILD)/front_tb
 	mkdir -p $(FRONT_RUN)
@@ -32,7 +35,7 @@ front-test: $(FRONT_BUILD)/front_tb
 	python3 tests/unit/front_check.py $(FRONT_RUN)/front_tb.log tests/cases/$(FRONT_CASE)
 
 front-mutants:
-	python3 tests/unit/front_mutants.py
+	python3 tests/unit/front_mutants.py --jobs $(or $(JOBS),1)
 
 $(FRONT_BUILD)/front_tb: tests/unit/front_tb.sv $(FRONT_RTL) $(FRONT_RTL_DIR)/msd_reset_sync.sv
 	mkdir -p $(FRONT_BUILD)
@@ -53,9 +56,10 @@ front-estimator: $(FRONT_BUILD)/estimator_tb
 	cd $(FRONT_BUILD) && ./estimator_tb | tee estimator_tb.log
 	grep -q "estimator_tb: [0-9]* passed, 0 failed" $(FRONT_BUILD)/estimator_tb.log
 
-$(FRONT_BUILD)/estimator_tb: tests/unit/estimator_tb.sv $(FRONT_RTL_DIR)/msd_estimator.sv
+$(FRONT_BUILD)/estimator_tb: tests/unit/estimator_tb.sv $(FRONT_RTL_DIR)/msd_estimator.sv $(FRONT_RTL_DIR)/msd_clock_gate.sv
 	mkdir -p $(FRONT_BUILD)
-	iverilog -g2012 -o $@ -s estimator_tb $(FRONT_RTL_DIR)/msd_estimator.sv tests/unit/estimator_tb.sv
+	iverilog -g2012 -o $@ -s estimator_tb $(FRONT_RTL_DIR)/msd_clock_gate.sv $(FRONT_RTL_DIR)/msd_estimator.sv \
+	  $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v tests/unit/estimator_tb.sv
 
 front-dispatch: $(FRONT_BUILD)/dispatch_tb
 	cd $(FRONT_BUILD) && ./dispatch_tb | tee dispatch_tb.log
