@@ -494,6 +494,23 @@ the clock net to a stand-in register while the tree is built, so that the
 tree builder balances them with the other registers, and they take the
 stand-in's leaf afterwards.
 
+The register tree of core_clk is built as two halves, north and south
+of the median register, each hung on a pair of ``sg13g2_inv_16`` at the
+middle of the core, and the tree builder is given the halves' nets and
+the other clocks' nets by name. Left to itself it splits the sinks' box
+first across its longer side. The box is about square (98.73 by 98.71
+wire units on the build of the estimator repair), and there it cut west
+from east. Each half takes an equal count of sinks, so the west half
+hung about 200 of the lane row's leaves on branches south of the ring
+field. On global routing with the trunk rule those trunks found no room
+in the 20 um gap between the ring columns and went round the field (one
+leaf net 4.3 mm for 1.0 mm of span), and hold in shift mode read
+-0.934 ns on 728 endpoints before repair. With the halves the same
+placement read -0.003 ns there, and the shift stage's func setup
+-0.107 ns. After the tree is built, buffers in front of the earlier
+half's inverters bring the two halves' median register arrivals within
+0.08 ns (``HALF_BALANCE_STEP``, about half a buffer's delay).
+
 The tree builder gave the sample tree a single level for its 114 sinks,
 so its root drove 32 leaf buffers against the kit's fanout limit of 8.
 After the tree is built, every clock net with more than eight loads that

@@ -91,6 +91,7 @@ export CTS_CLUSTER_DIAMETER := 50
 export CTS_BUF_DISTANCE := 200
 # leaves of free registers more than this early against gated ones get a buffer
 export BALANCE_STEP := 0.12
+export HALF_BALANCE_STEP := 0.08
 export BALANCE_CELL := sg13g2_buf_2
 # TCK's rising-edge leaves are delayed to within this of its falling-edge
 # registers, and the sample registers' test clock to within this of the

@@ -156,19 +156,105 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 42 "[llength $stand_ins] clock gate and SRAM clock pins stand in as registers"
 
+# The register tree is built as a north and a south half, each from an
+# inverter pair at the middle of the core, so that its first branch runs
+# north and south. Left to itself the tree builder cuts first across the
+# longer side of the sinks' box, and when the box is about square it may
+# cut west from east. The count balance of each half then hangs part of the
+# lane's row on branches south of the ring field, and those trunks must
+# detour round the field.
+set core_loads {}
+set x_low 1e12
+set x_high 0
+set y_low 1e12
+set y_high 0
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal] || ![get_property [sta::find_pin [$iterm getName]] is_register_clock]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  lappend core_loads [list $iterm $y]
+  set x_low [expr {min($x_low, $x)}]
+  set x_high [expr {max($x_high, $x)}]
+  set y_low [expr {min($y_low, $y)}]
+  set y_high [expr {max($y_high, $y)}]
+}
+set core_loads [lsort -integer -index 1 $core_loads]
+set half [expr {[llength $core_loads] / 2}]
+lassign [list [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]] middle_x middle_y
+set half_buffers [dict create]
+set half_nets {}
+set half_pins [dict create]
+set inverter [[ord::get_db] findMaster sg13g2_inv_16]
+# Each half hangs on a pair of inverters rather than a buffer, since the
+# tree builder takes a net that a buffer drives as built already.
+foreach {name first last} [list south 0 [expr {$half - 1}] north $half end] {
+  set first_stage [odb::dbInst_create $block $inverter register_half_${name}_first]
+  set last_stage [odb::dbInst_create $block $inverter register_half_${name}]
+  set inner_net [odb::dbNet_create $block register_half_inner_$name]
+  set half_net [odb::dbNet_create $block register_half_net_$name]
+  foreach net [list $inner_net $half_net] {
+    $net setSigType CLOCK
+  }
+  [$first_stage findITerm A] connect $core_root
+  [$first_stage findITerm Y] connect $inner_net
+  [$last_stage findITerm A] connect $inner_net
+  [$last_stage findITerm Y] connect $half_net
+  foreach stage [list $first_stage $last_stage] {
+    $stage setLocation $middle_x $middle_y
+    $stage setPlacementStatus PLACED
+  }
+  set pins {}
+  foreach entry [lrange $core_loads $first $last] {
+    set iterm [lindex $entry 0]
+    $iterm connect $half_net
+    if {![string match clock_stand_in_* [[$iterm getInst] getName]]} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
+  }
+  dict set half_buffers $name $last_stage
+  lappend half_nets [$half_net getName]
+  dict set half_pins $name $pins
+}
+detailed_placement
+utl::info FLW 63 "register tree halves: [llength [dict get $half_pins south]] south and [llength [dict get $half_pins north]] north sinks"
+
 # The tree builder leaves the gated leaves and the SRAM clock nets as they are.
 set_cts_config -skip_nets $leaf_nets
 detailed_placement
 
 # Leaves of at most 8 sinks, because the kit's fanout limit covers clock
 # nets too, and buffers spaced CTS_BUF_DISTANCE apart on the long branches
-# to the ring field and the lanes.
-clock_tree_synthesis -root_buf sg13g2_buf_16 \
+# to the ring field and the lanes. The tree builder is given its nets by
+# name: the halves, and every other net of register or SRAM clock pins that
+# no clock gate drives.
+set cts_options [list -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none]
+set cts_nets $half_nets
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $cts_nets [$net getName]] >= 0} continue
+    if {[$master isBlock]} {
+      if {![string match *CLK* [[$iterm getMTerm] getName]]} continue
+    } else {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq "" || ![get_property $pin is_register_clock]} continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} continue
+    lappend cts_nets [$net getName]
+  }
+}
+utl::info FLW 65 "clock nets for the tree builder: [join $cts_nets {, }]"
+# The builder splits its list at spaces, and the names keep their escaped
+# brackets only when joined as plain text.
+clock_tree_synthesis -clk_nets [join $cts_nets " "] {*}$cts_options
 
 # Gates and SRAMs take their stand-ins' leaves.
 foreach entry $stand_ins {
@@ -212,6 +298,31 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 46 "$split buffers split tree nets over a fanout of 8"
+
+# The two halves are brought within HALF_BALANCE_STEP of each other by
+# buffers in front of the earlier half's inverters, measured on the registers
+# of each half.
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set medians [dict create]
+  dict for {name pins} $half_pins {
+    set times {}
+    foreach pin $pins {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+    set times [lsort -real $times]
+    dict set medians $name [lindex $times [expr {[llength $times] / 2}]]
+  }
+  set south_time [dict get $medians south]
+  set north_time [dict get $medians north]
+  utl::info FLW 64 "tree halves round $round: south [format %.3f $south_time] ns, north [format %.3f $north_time] ns"
+  if {abs($south_time - $north_time) <= $::env(HALF_BALANCE_STEP)} break
+  set early [expr {$south_time < $north_time ? "south" : "north"}]
+  set input [get_pins [[dict get $half_buffers $early] getName]_first/A]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $input] -load_pins $input \
+    -buffer_name clock_half_${early}_delay_$round -net_name clock_half_${early}_delay_net_$round
+}
 
 # Registers behind a gate see its delay on top of their leaf's. Free
 # registers that are early by more than BALANCE_STEP against the median
