@@ -377,3 +377,22 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - not finished
      - not recorded
+   * - clock tree, stock first cut (t1)
+     - 048e377, clean clone, ``make flow``, stopped in detailed routing
+     - shift stage
+     - -0.341 at global route; -4.112 after the shift stage (lane, clock
+       trunks round the ring field)
+     - -6.604 at global route; -1,337.9 after the shift stage
+     - -0.934 in shift before repair
+     - 0
+     - not routed
+     - 1,892,722 um2 at placement (53%)
+   * - clock tree halves (e1)
+     - t1's placement, the halves in flow/cts.tcl
+     - shift stage
+     - -0.102 at global route, -0.107 after the shift stage
+     - -1.329 at global route, -1.691 after the shift stage
+     - -0.003 in shift before repair, +0.080 after
+     - 0
+     - not routed
+     - as t1
