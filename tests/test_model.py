@@ -445,10 +445,10 @@ def test_cases_are_current(built):
     names = {path.name for path in (ROOT / "tests" / "cases").iterdir()}
     generated = {case.name for case, *_ in chips} | {"lane"}
 
-    # front_ties, front_clean and front_levels are written by the front
-    # end's own case generator, and power holds the supply checks'
-    # hand-written inputs
-    assert generated | {"README.rst", "front_ties", "front_clean", "front_levels", "power"} == names
+    # front_ties, front_clean, front_levels and front_missing are written by
+    # the front end's own case generator, and power holds the supply
+    # checks' hand-written inputs
+    assert generated | {"README.rst", "front_ties", "front_clean", "front_levels", "front_missing", "power"} == names
     changed = different_files(ROOT / "tests" / "cases", CHECK_FOLDER)
     assert not [path for path in changed if path.split("/")[0] in generated]
 
