@@ -179,10 +179,14 @@ foreach entry $far {
   incr moved
 }
 
-# Data nets over the limit, antenna diodes counted, and the last setup misses
-unset_case_analysis [get_ports scan_en]
+# Data nets over the limit, antenna diodes counted, and the last setup misses.
+# Repair leaves a net held by case analysis alone, so test_mode is freed
+# with scan_en. On the first route of release 1.3 the test_mode pad drove
+# its twelve gate loads, spread over 1.6 mm, at 1.426 ns of slew at the slow
+# corner, against the limit of 1.2 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_margined
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 
 # A gate on an output pad path can be left driving a long wire that the
