@@ -154,10 +154,14 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set moved 0
+set stay_drivers [dict create]
 foreach entry $far {
   lassign $entry iterm clock slew
   lassign [[$iterm getInst] getLocation] x y
   set source [clock_source [$iterm getNet]]
+  set own_driver [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$own_driver getLocation] own_x own_y
+  set own_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
   set best ""
   dict for {name leaf} $leaves {
     lassign $leaf net driver leaf_clock leaf_source
@@ -168,8 +172,15 @@ foreach entry $far {
       set best [list $distance $net]
     }
   }
+  # A net whose driver is no nearer than the pin's own would only lengthen
+  # its wire: on the first route of release 1.3 four boundary cells moved
+  # 1 to 1.5 mm to a TCK leaf, and sign-off read 630 ps at their pins.
+  if {$best ne "" && [lindex $best 0] >= $own_distance} {
+    set best ""
+  }
   if {$best eq ""} {
-    utl::warn FLW 75 "[[$iterm getInst] getName]: no net of $clock from $source to take its clock pin"
+    utl::warn FLW 75 "[[$iterm getInst] getName]: no nearer net of $clock from $source to take its clock pin"
+    dict set stay_drivers [$own_driver getName] 1
     continue
   }
   set from [[$iterm getNet] getName]
@@ -177,6 +188,17 @@ foreach entry $far {
   $iterm connect [lindex $best 1]
   utl::info FLW 74 "[[$iterm getInst] getName]: clock pin at [format %.3f $slew] ns moves from $from to [[lindex $best 1] getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
   incr moved
+}
+
+# The driver of a pin that stays is sized up a step where it is a buffer
+# below the largest.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+dict for {name unused} $stay_drivers {
+  set master [[[$block findInst $name] getMaster] getName]
+  set size [lsearch -exact $buffer_sizes $master]
+  if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
+  replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$size + 1}]]
+  utl::info FLW 77 "clock driver $name sized up from $master"
 }
 
 # Data nets over the limit, antenna diodes counted, and the last setup misses.
