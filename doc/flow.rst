@@ -144,13 +144,15 @@ their repair), the gate clones that the clock slew needs (1,319 against
 748), 1,124 balance buffers against 773, and the repair margins for the
 extracted wire load. The outline stays as frozen.
 
-Release 1.2 fills 57.6% of the core on its final database (cells
-1,172,471 um2 and macros 881,590 um2), which is outside the check's
-5-point band. The estimator's window read and sort, which mends the
-carrier phase fault, added 2,731 logic cells at synthesis and about
-52,000 um2 at placement (52.4% against 50.9% for the same RTL without
-it). The die area is the locked 6,812,100 um2, so the outline stays as
-frozen and the final floorplan check fails on utilization alone.
+Release 1.3 fills 57.9% of the core on its final database (cells
+1,183,087 um2 and macros 881,590 um2), which is outside the check's
+5-point band. The estimator's window read and sort of release 1.2, which
+mends the carrier phase fault, added 2,731 logic cells at synthesis and
+about 52,000 um2 at placement (52.4% against 50.9% for the same RTL
+without it), and the missing-level measurement of release 1.3 added 910
+logic cells and 0.3 points on the final database. The die area is the
+locked 6,812,100 um2, so the outline stays as frozen and the final
+floorplan check fails on utilization alone.
 
 Ring field
 ~~~~~~~~~~
@@ -640,7 +642,19 @@ after the move. A pin must never leave its clock gate. On the release
 1.2 route, four history registers of beam 2's gated clock at 0.194 ns
 first moved to a leaf of the free-running tree, and the sign-off's
 equivalence check found their next states changed. They now move to
-other clones of beam 2's gate.
+other clones of beam 2's gate. A pin moves only to a net whose driver is
+nearer to it than its own. On the first release 1.3 route, four boundary
+cells' pins moved 976 to 1,473 um to a TCK leaf, the nearest net of
+their source with room, and sign-off read 630.58 ps there. A pin that
+stays has its driver sized up a step if that is a smaller buffer. On the
+release 1.3 route those four pins stayed at up to 184.02 ps with their
+driver already the largest, which remains open (signoff/pending).
+
+The SDC holds test_mode and scan_en by case analysis, and repair leaves
+a net held so alone. The ECO's repair of slew, load and fanout frees
+both. On the first release 1.3 route the test_mode pad drove its twelve
+gates, the clock and reset muxes and the scan output gates, spread over
+1.6 mm, at 1.426 ns of slew at the slow corner against its 1.2 ns.
 
 Setup repair can also leave an output pad path short. On the release 1.2
 route, the boundary cell's o21ai_1 in front of spi_miso drove 0.113 pF of

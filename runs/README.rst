@@ -396,3 +396,26 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - not routed
      - as t1
+   * - release_1_3 route (rel13)
+     - 711e80d, clean clone, ``make signoff SIGNOFF_FLAGS=--record``,
+       stopped in sign-off
+     - GDS, part of sign-off
+     - -0.102 at global route after repair, -0.107 after the shift stage;
+       sign-off slack 81 of 81 timing items
+     - -1.329 at global route
+     - +0.077 (global route)
+     - 0
+     - 0 (detailed route)
+     - sign-off failed electrical (test_mode pad slew 1.426 ns) and clocks
+       (630.58 ps at four boundary cells moved by the ECO)
+   * - release_1_3
+     - 19c75c3 on rel13's route, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - GDS, sign-off, project checks
+     - +0.081 (func, bist, jtag), +6.791 (shift)
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,183,087 um2 (signoff cell_area_um2), 57.9%; clocks failed
+       at four TCK pins (184.02 ps)

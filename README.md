@@ -6,105 +6,126 @@ overlapping 1090ES replies in four beams of 8-bit magnitude samples at
 10 Msps, and resolves both replies of each pair with a 16-state trellis
 decoder. Each resolved pair leaves the chip as two time-stamped 20-byte
 records on an 8-bit reply bus. The chip is a flat IHP SG13G2 design with
-64 pads, a 120 MHz core clock, about 36,600 logic cells, one trellis
+64 pads, a 120 MHz core clock, about 37,600 logic cells, one trellis
 lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
-This is version 1.2. Its figures come from `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 5f68a31
-(runs/release_1_2.rst). The flow up to detailed routing was made by the
-same command on a clean clone of 63f5814, whose flow inputs up to that
-stage are those of 5f68a31; the ECO stage, the final database, the GDS
-and every check were made from 5f68a31. Each figure in the table names
+This is version 1.3. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 19c75c3
+(runs/release_1_3.rst). The flow up to detailed routing was made by the
+same command on a clean clone of 711e80d, whose flow inputs up to that
+stage are those of 19c75c3; the ECO stage, the final database, the GDS
+and every check were made from 19c75c3. Each figure in the table names
 its run.
 
-![Final chip of release 1.2: ring field west, lane memory north, reply queue south-east](runs/release_1_2.png)
+![Final chip of release 1.3: ring field west, lane memory north, reply queue south-east](runs/release_1_3.png)
 
 ## Status
 
-Release 1.2 is not signed off. The sign-off command passes every check
-but one on the release database, and every project check passes but
-one:
+Release 1.3 is not signed off. The sign-off command fails one check on
+the release database, and two project checks fail:
 
-- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 5f68a31
+- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 19c75c3
   ended with `SIGNOFF FAIL nkongsamba (not signed off): 27 passed;
-  failed: slack; not applicable: lock, frozen, rebuilt, levels, faults,
-  record`. The one miss is in bist mode at the slow corner: TCK's EXTEST
-  select (u_tap/instruction[2]) reaches rpl_data[7] 0.074 ns after the
-  8.333 ns bound, through the boundary cells' select buffers. Every
-  other mode meets setup (func and jtag +0.083 ns, shift +6.008 ns), and
-  hold is met everywhere (+0.095 ns).
-- `final-floorplan-check` fails on utilization alone: 57.6% of the core
-  against 52% with a band of 5 points. The estimator's sample sort added
-  2,731 logic cells, and the die stays at the locked area (doc/flow.rst,
-  Core size).
-- Both stand in signoff/pending. `signoff run --release` was not run on
-  this build.
-- After the release, the ECO stage gives TCK's paths to the reply pads
-  the bist bound less the pad path margin (5bf66a4). On a trial build of
-  the release route with it (run rel12d), the sign-off's slack check
-  passed 81 of 81 items, with electrical, clocks, equiv and crossings
-  also passing; the rest of that sign-off had not finished, so main's
-  flow is ahead of the release database by this change. No ECO script or patch lives outside the flow: the ECO
-  stage's steps run in every build. On this one it split 10 clock nets,
-  moved 5 clock pins and buffered one pad path gate, and its TCK hold
-  delay cell found no endpoint to mend.
+  failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults,
+  record`. Four boundary cells' clock pins (bsr_chain[20], [21], [25]
+  and [28]) read up to 184.02 ps at the typical corner against 150 ps,
+  4 of 9,871 pins, in every mode. They hang on a TCK leaf whose wire runs
+  along the pad ring, and the ECO found no nearer net of TCK for them.
+  The project's clock check fails on the same four pins. Every other
+  check passes, slack included: setup +0.081 ns in func, bist and jtag,
+  +6.791 ns in shift, hold +0.098 ns.
+- `final-floorplan-check` fails on utilization alone: 57.9% of the core
+  against 52% with a band of 5 points (doc/flow.rst, Core size).
+- The clock slew rows, the project's clock check and the utilization
+  stand in signoff/pending. The rows were added after the run, so its
+  verdict is FAIL, and no run with them was made. `signoff run
+  --release` was not run.
+- No ECO script or patch lives outside the flow: the ECO stage's steps
+  run in every build.
 
-Since release 1.1 (the clean-checkout run of c019916):
+Since release 1.2 (the clean-checkout run of 5f68a31):
 
-- The estimator takes LB and LAB as the rounded means of B's preamble
-  samples sorted by whether A is on under each one. Under a sample in
-  A's data, A's state is read from the partner sample five samples away
-  in the same A bit, which lies in one of B's off chips. The old rule
-  took the smallest and largest of B's on chips, which swapped the two
-  levels when the carriers add destructively and mixed them when d is
-  not a multiple of 5 (doc/specification.rst, Estimator). A pair now
-  leaves the detector three cycles later, and the bench still measures
-  908 cycles a pair and 1,086 cycles of latency.
-- A pair that the lane holds stays too old once it has been, so a pair
-  held past 65,536 sample times (downlink_ready low for 6.6 ms) is
-  dropped and counted instead of being decoded from overwritten samples.
-- rst_n clears the TAP's BIST start toggle instead of jtag_trst_n, so a
-  TAP reset after a JTAG start no longer starts a second BIST run.
-- Tests that fail on the RTL of release 1.1 and pass now: the model's
-  level study (tests/test_levels.py) and two pinned pairs, one with
-  carriers 177 degrees apart and one with A on under all of B's pulses,
-  both played in the traffic case; downlink_hold keeps downlink_ready
-  low for 8 ms, past the wrap of the held pair's 16-bit age; the jtag run
-  starts BIST over JTAG before its mid-traffic TRST; the lane and BIST
-  start unit benches sweep wrapped holds and TRST after JTAG starts. The
-  case generator draws B's carrier phase over the whole circle.
-- The ECO stage buffers a slow gate on the spi_miso and bist_done pad
-  paths, and moves a register clock pin only to a net from the same
-  clock source (doc/flow.rst, ECO on the routed chip). Both were found
-  on this layout: spi_miso 0.43 ns short before repair, and the first
-  ECO moved four history registers off their beam's clock gate, which
-  the sign-off's equivalence check caught.
+- The estimator uses clear samples only: a level sample and its partner
+  must have o and d0 + o modulo 5 in 1 to 3, so that no chip edge of A
+  or B falls inside them when either reply starts up to half a sample
+  before or after its found start. Release 1.2 took k = 4 samples as
+  well, which half a pulse fills when B starts half a sample before tB.
+- LA is the rounded mean of A's twelve clear pulse samples, which the
+  detector adds when it opens A. Release 1.2 took A's pulse chip sums
+  over 20, which read 10% low when A starts between samples.
+- A level that no level sample shows (about a third of the pairs) is
+  measured in B's samples 80 to 279. The estimator takes up to four
+  clear samples that lie more than LA / 8 from 0, LA and the level seen,
+  and the pair waits in the dispatcher until then, at most until
+  tB + 279 (doc/specification.rst, Estimator). Release 1.2 put that
+  level half of LA above or below the other, which lost A when the
+  carriers add destructively. Synthesis counts 37,554 logic cells
+  against 36,644 for release 1.2, and the bench still measures 908 cycles
+  a pair and 1,086 cycles of latency.
+- Tests that fail on the release 1.2 RTL or model and pass now: three
+  pinned pairs of the traffic case (B alone under every level sample; A
+  under every level sample; B half a sample before its found start),
+  whose records and levels the chip bench checks; the level study's two
+  clean sets (3,000 pairs at any phase, with whole- and half-sample
+  starts), in which every pair whose both-on level lies more than A / 4
+  from B and which the true levels recover must be recovered; the
+  downlink run's queue-full levels; and the front unit bench's case
+  front_missing, its watch and level checks and 57 new mutants
+  (tb/README.rst).
+- core_clk's register tree is built as a north and a south half
+  (doc/flow.rst, Clock tree). On this placement the tree builder's own
+  first cut ran west from east, its trunks went round the ring field, and
+  shift hold read -0.934 ns and func setup -4.1 ns after the shift stage
+  (runs/clock_halves.rst).
+- The ECO stage frees test_mode of case analysis for its electrical
+  repair, and moves a register clock pin only to a net whose driver is
+  nearer than its own. Both were found on the first route of this
+  release: the test_mode pad drove twelve gates over 1.6 mm at 1.426 ns
+  of slew, and the move took four boundary cells 1 to 1.5 mm to a TCK
+  leaf (630 ps at their clock pins).
+- The interface states when rpl_clk stops and restarts around a BIST
+  run, and the crossing entry from rst_n to the TAP's BIST start toggle
+  gives the reason as the interface has it.
 
 The project's clock check reads the specification's 150 ps clock pin
 limit in the standard cells' 20 to 80% measure. The timer gives an SRAM
-pin's slew in the SRAM library's 30 to 70% with a derate of 0.5, so
-ring bank 4's A_CLK read 0.171 ns for an edge of 0.128 ns. The trunk
-check takes a default-width wire whose every point lies within 2 um of a
-pin of its net for a pin taper (doc/flow.rst, Clock tree). The scan
-capture check times capture cycles at the tester's 40 ns clk with
+pin's slew in the SRAM library's 30 to 70% with a derate of 0.5. The
+trunk check takes a default-width wire whose every point lies within 2
+um of a pin of its net for a pin taper (doc/flow.rst, Clock tree). The
+scan capture check times capture cycles at the tester's 40 ns clk with
 scan_en low.
 
 Known weaknesses, those of the tests explained in tb/README.rst:
 
-- The estimator still loses pairs whose level samples show only one
-  kind, A on or A off under all of them, which happens in about a
-  quarter of the pairs, mostly where only B's chips 2 and 7 give
-  samples (chips 0 and 9 lose those whose partner lies outside B's first
-  50 samples). The level not seen is then put half of LA from the other.
-  In the model's level study, 3 of 193 pairs at any phase and 14 of 193
-  with carriers 150 to 180 degrees apart are lost that the true levels
-  recover; the test allows 8 in 100.
-- The sign-off mutant check of release 1.2 catches 30 of 30 and 19 of
-  20. Only the reply queue's model has a stuck bit, so the ring bank and
-  decision memory wrappers' compares are seen by the unit benches alone.
-  The one survivor, the branch unit's level_a load enable, is an
-  equivalent mutant, which `make formal-level` proves at the lane level.
+- The estimator puts the two levels equal when B's samples 80 to 279
+  show no clear sample more than LA / 8 from the known levels. A clean
+  pair whose both-on level lies within about A / 8 of B and whose level
+  samples show one kind only can then be lost: in the level study's
+  clean sets 6 of 1,820 and 23 of 905 pairs that the true levels
+  recover, none with the both-on level more than A / 4 from B.
+- The measurement takes the first four far samples whatever they are,
+  so a third reply or a noise burst in B's samples 80 to 279 gives a
+  wrong level. No test plays such a case.
+- A pair that waits for its level is lost, as any waiting pair, when a
+  reset or a BIST run comes in those 229 sample times.
+- The detector misses an A of amplitude 40 to 44 that starts half a
+  sample late, since its pulse chips then sum to 4.5 times A, under five
+  times the reset THRESHOLD of 40. The level study's clean sets therefore
+  require 85% of their pairs found, not 90%.
+- The chip bench's twelve runs take 39.3 s together on this machine,
+  against the sign-off's advice of 40 s, since the traffic case grew by
+  three pinned pairs.
+- The sign-off mutant check of release 1.3 catches 29 of 30 and 19 of
+  20. Survivor 3 takes the reset off the estimator's s1_stamp. It loads
+  in every cycle, and its value reaches a dispatcher slot only with
+  est_valid, which stays low for the cycles after reset that could still
+  carry the old value, so it is argued unobservable at the pins, not
+  proved. Survivor
+  90, the branch unit's level_a load enable, is an equivalent mutant,
+  which `make formal-level` proves at the lane level. Only the reply
+  queue's model has a stuck bit, so the ring bank and decision memory
+  wrappers' compares are seen by the unit benches alone.
 - A second pass that waits for its region past the wrap of its pair's
   16-bit age cannot be reached at the chip pins, since the result stage
   takes a first pass at once. Only the lane unit bench covers it.
@@ -116,68 +137,69 @@ Known weaknesses, those of the tests explained in tb/README.rst:
   document bounds it (100 ns).
 - Scan capture is timed by the project's capture check (at the tester's
   40 ns period), not by a sign-off mode.
-- The rtl check is not a full proof: 7 of 30,986 compare points rest on
+- The rtl check is not a full proof: 7 of 31,775 compare points rest on
   20,000 random cycles.
 - The supply check's worst current density (below) meets the
-  specification's 60% of the LEF value but not the 0.43 of it that
-  Black's equation gives for 125 C and 15 years from the kit's reference
-  of 11 years at 105 C (doc/flow.rst, Supply current density). Its hot
-  spots were not analysed.
-- CI now takes longer: the 8 ms hold of downlink_hold and the longer
-  traffic case lengthen the bench, coverage and mutant checks, and the
-  front unit bench has twice the cases.
+  specification's 60% of the LEF value and the 0.43 of it that Black's
+  equation gives for 125 C and 15 years from the kit's reference of 11
+  years at 105 C (doc/flow.rst, Supply current density). Its hot spots
+  were not analysed.
+- The two register tree halves are balanced on their median register
+  arrival at placement only. core_clk's skew on the final layout is
+  0.513 ns against release 1.2's 0.325 ns, within the 0.6 ns limit.
 
 RTL freeze was declared on d835ec2 with the outline below. Three RTL
 changes followed it before release 1.1, each for a report that its
-commit names, and none changed a result or a cycle. Release 1.2 mends
-three faults in the RTL (above). The estimator's change gives other
-levels, and so other records, for pairs whose carriers do not add, and
-both the throughput (908 cycles a pair) and the latency (1,086 cycles)
-are as before.
+commit names, and none changed a result or a cycle. Release 1.2 mended
+three faults in the RTL, and release 1.3 mends two in the estimator
+(above). Both estimator changes give other levels, and so other records,
+for pairs whose carriers do not add, and both the throughput (908 cycles
+a pair) and the latency (1,086 cycles) are as before.
 
 The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
-52% of the core. Release 1.1 filled 56.0% of it, and release 1.2 fills
-57.6%, outside the floorplan check's band of 5 points. The estimator's
-window read and sort added 2,731 logic cells (36,644 against 33,913 at
-synthesis) and about 52,000 um2 at placement. The outline stays as
-frozen, at the locked die area.
+52% of the core. Release 1.1 filled 56.0% of it, release 1.2 57.6% and
+release 1.3 57.9%, outside the floorplan check's band of 5 points. The
+estimator's window read and sort of release 1.2 added 2,731 logic cells
+at synthesis, and the missing-level measurement of release 1.3 another
+910 (37,554 against 36,644). The outline stays as frozen, at the locked
+die area.
 
 The first synthesis counted 47,845 logic cells with two lanes and 32,268
 with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "release 1.2" is `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of 5f68a31 (runs/release_1_2.rst), with the sign-off
+at every corner. "release 1.3" is `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of 19c75c3 (runs/release_1_3.rst), with the sign-off
 command and the project's checks on its final database.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | missed in bist: -0.074 ns (TCK's EXTEST select to rpl_data[7], 1 of 13 endpoints); met in func and jtag (+0.083 ns) and shift (+6.008 ns) | release 1.2 sign-off, 5f68a31 |
-| Hold at every corner, every mode | slack >= 0 | met: +0.095 ns (fast corner) | release 1.2 sign-off, 5f68a31 |
-| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | release 1.2 sign-off, 5f68a31 |
-| Logic cells (buffers and ties aside) | about 32,000 | 36,646 (9,600 registers) | release 1.2 sign-off, 5f68a31 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.081 ns (func, bist, jtag), +6.791 ns (shift) | release 1.3 sign-off, 19c75c3 |
+| Hold at every corner, every mode | slack >= 0 | met: +0.098 ns (fast corner) | release 1.3 sign-off, 19c75c3 |
+| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | release 1.3 sign-off, 19c75c3 |
+| Logic cells (buffers and ties aside) | about 32,000 | 37,556 (9,867 registers) | release 1.3 sign-off, 19c75c3 |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | missed: 57.6% (cells 1,172,471 um2, macros 881,590 um2); the check allows 5 points | release 1.2 sign-off, 5f68a31 |
-| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.2 sign-off, 5f68a31 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.2 bench, 5f68a31 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.2 bench, 5f68a31 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.49% (5.88 mV) at BIST's 136.4 mW, typical corner; supply check 1.170% worst (VDD, workload at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 130.7 mA) | release 1.2 sign-off, 5f68a31; release 1.2 supply-check, 5f68a31 |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 44.8% (Metal1 on VSS, workload at the slow corner), 35.1% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | release 1.2 supply-check, 5f68a31 |
+| Core utilization, fixed at freeze | 52% | missed: 57.9% (cells 1,183,087 um2, macros 881,590 um2); the check allows 5 points | release 1.3 sign-off, 19c75c3 |
+| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.3 sign-off, 19c75c3 |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.3 bench, 19c75c3 |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.3 bench, 19c75c3 |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.48% (5.78 mV) at BIST's 130.4 mW, typical corner; supply check 1.051% worst (VSS, BIST at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 164.6 mW and 124.7 mA) | release 1.3 sign-off, 19c75c3; release 1.3 supply-check, 19c75c3 |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 31.9% (Metal1 on VDD, workload at the fast corner), 27.3% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | release 1.3 supply-check, 19c75c3 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
-| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.2 tm2-check, 5f68a31 |
-| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.792 ns, clk in shift 2.792 ns, tck 2.510 ns, smp_clk 1.738 ns | release 1.2 clock-check, 5f68a31 |
-| Clock skew, every tree and mode | 0.6 ns | core_clk 0.325 ns, clk in shift 0.325 ns, tck 0.249 ns, smp_clk 0.100 ns over the sinks' late arrivals | release 1.2 clock-check, 5f68a31 |
-| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,690 core_clk, 41 smp_clk, 88 tck); 8,613 pin tapers, none joining pins | release 1.2 clock-check, 5f68a31 |
-| Clock pin slew at typical | 150 ps | sign-off 142.1 ps worst at register clock pins; the project's check, at every tree pin, 143 ps at 20 to 80% (tck, boundary cell 12) | release 1.2 sign-off, 5f68a31 and clock-check |
-| Slew, capacitance, fanout | Liberty limits | met | release 1.2 sign-off, 5f68a31 |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,372 to 2,373 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +5.965 ns, hold +0.073 ns | release 1.2 scan-flush and capture-check, 5f68a31 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | release 1.2 netlist-mbist and netlist-xcheck, 5f68a31 |
-| Layout against RTL and against synthesis | proved equal | both pass; 7 of 30,986 compare points rest on random runs of 20,000 cycles, with no difference | release 1.2 sign-off, 5f68a31 |
-| DRC and LVS | no violation, no waiver | pass | release 1.2 sign-off, 5f68a31 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.1% and 99.0%; 30 of 30 and 19 of 20 | release 1.2 sign-off, 5f68a31 |
-| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release 1.2 bsdl-check, 5f68a31 |
+| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.3 tm2-check, 19c75c3 |
+| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.624 ns, clk in shift 2.663 ns, tck 2.886 ns, smp_clk 1.577 ns | release 1.3 clock-check, 19c75c3 |
+| Clock skew, every tree and mode | 0.6 ns | core_clk 0.513 ns, clk in shift 0.553 ns, tck 0.409 ns, smp_clk 0.074 ns over the sinks' late arrivals | release 1.3 clock-check, 19c75c3 |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,359 core_clk, 53 smp_clk, 104 tck); 6,967 pin tapers, none joining pins | release 1.3 clock-check, 19c75c3 |
+| Clock pin slew at typical | 150 ps | missed: 184.02 ps at bsr_chain[28]'s clock pin, 4 of 9,871 pins over (TCK boundary cells); core_clk 109 ps worst, smp_clk 37 ps | release 1.3 sign-off, 19c75c3 and clock-check |
+| Slew, capacitance, fanout | Liberty limits | met | release 1.3 sign-off, 19c75c3 |
+| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,439 to 2,440 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +6.781 ns, hold +0.078 ns | release 1.3 scan-flush and capture-check, 19c75c3 |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | release 1.3 netlist-mbist and netlist-xcheck, 19c75c3 |
+| Layout against RTL and against synthesis | proved equal | both pass; 7 of 31,775 compare points rest on random runs of 20,000 cycles, with no difference | release 1.3 sign-off, 19c75c3 |
+| DRC and LVS | no violation, no waiver | pass | release 1.3 sign-off, 19c75c3 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.9%; 29 of 30 and 19 of 20 | release 1.3 sign-off, 19c75c3 |
+| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release 1.3 bsdl-check, 19c75c3 |
 
 ## Layout of the repository
 
@@ -212,26 +234,27 @@ check, the lane's level proof (`formal-level`, below), a check that the pad list
 lock,design,bench,coverage,mutants`, the flow through placement with its
 constraint, supply, floorplan and scan checks, and `signoff run --early`
 on the placed chip. The parts run side by side (`make -j 5`), and each
-prints its own time. The checks of commit a1a5b74, whose tests are those
-of release 1.2, were run on a clean clone with three parts and three
-sign-off jobs at a time (`make -j 3 ci-checks CI_JOBS=3`), beside a
-flow run of eight threads, so these times are longer than CI's own:
+prints its own time. The checks of release 1.3's tests were run on clean clones, with two or
+three parts and three sign-off jobs at a time, beside the release run's
+flow and sign-off: `ci-function` on 711e80d, and the other parts on
+f73cc2c, which mends the model tests' case folder check (it failed on
+711e80d). These times are therefore longer than CI's own:
 
 | Part | Time |
 |---|---|
-| `ci-function` (bench, coverage, mutants, 3 jobs) | 1,541 s |
-| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 1,128 s |
-| `formal-level` (one thread) | 673 s |
-| `unit-front` | 619 s |
-| `unit-test` | 176 s |
-| `unit-reset` | 118 s |
-| `unit-host`, `unit-lane` | 50 s, 29 s |
-| `test-model`, `pads-check`, `unit-xcheck` | 57 s, 1 s, 1 s |
+| `ci-function` (bench, coverage, mutants, 3 jobs) | 1,009 s |
+| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 636 s |
+| `unit-front` | 597 s |
+| `formal-level` (one thread) | 399 s |
+| `unit-test` | 121 s |
+| `unit-reset` | 82 s |
+| `unit-host`, `unit-lane` | 33 s, 19 s |
+| `test-model`, `pads-check`, `unit-xcheck` | 46 s, 1 s, 1 s |
 
 A local `.ci/run` of release 1.1's commit c019916 took 12 minutes. Since
 then the bench's downlink_hold run holds downlink_ready low for 8 ms, the
-traffic case is longer, and the front unit bench has twice the cases,
-which lengthen the function checks most.
+traffic case is longer, and the front unit bench has more cases and
+mutants, which lengthen the function checks most.
 
 The earlier CI took about 60 minutes (59 and 62 minutes on clean clones
 of cc391ce and 8a43388). Most of it went into building the chip bench:
@@ -258,10 +281,10 @@ the sign-off command. Clock insertion, skew, slew and trunk width for
 every tree in every mode (`clock-check`), scan capture timing at the
 tester's 40 ns clk with scan_en low (`capture-check`), and IR drop and
 current density on both activity sets at every corner (`supply-check`)
-read the sign-off's SPEF and run after it. For release 1.2 the flow took
-73 minutes to the routed database, the ECO stage 22, the GDS 4, and the
-sign-off command 66 beside the layout checks' 47 (with an unrelated
-flow run on the same machine for part of it). It is not part of CI, and it fails if any check fails.
+read the sign-off's SPEF and run after it. For release 1.3 the flow took
+48 minutes to the routed database, the ECO stage 14, the final database
+and GDS 4, and the sign-off command about 62 with the layout checks
+beside it (with test runs on the same machine for part of it). It is not part of CI, and it fails if any check fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
     make formal-level
