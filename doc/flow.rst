@@ -645,10 +645,13 @@ equivalence check found their next states changed. They now move to
 other clones of beam 2's gate. A pin moves only to a net whose driver is
 nearer to it than its own. On the first release 1.3 route, four boundary
 cells' pins moved 976 to 1,473 um to a TCK leaf, the nearest net of
-their source with room, and sign-off read 630.58 ps there. A pin that
-stays has its driver sized up a step if that is a smaller buffer. On the
-release 1.3 route those four pins stayed at up to 184.02 ps with their
-driver already the largest, which remains open (signoff/pending).
+their source with room, and sign-off read 630.58 ps there. On the
+release 1.3 route those four pins then stayed at up to 184.02 ps, their
+driver already the largest buffer, 1,188 um from the farthest of them.
+The far pins that stay on a net now take one repeater
+(``ECO_CLOCK_REPEATER``, sg13g2_buf_16), placed halfway in Manhattan
+distance between the net's driver and the farthest of them, so that
+each wire is about half as long.
 
 The SDC holds test_mode and scan_en by case analysis, and repair leaves
 a net held so alone. The ECO's repair of slew, load and fanout frees

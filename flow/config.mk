@@ -105,9 +105,11 @@ export SHIFT_BALANCE_STEP := 0.12
 # delay cell for the hold endpoints that repair leaves short at the ECO
 export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 # register clock pin slew at the slow corner on extracted wires, above which
-# the ECO puts a repeater halfway along the pin's wire; 0.19 ns at the slow
-# corner reads about 150 ps at the typical one
+# the ECO moves the pin to a leaf of the same source with a nearer driver,
+# or else gives it a repeater; 0.19 ns at the slow corner reads about 150 ps
+# at the typical one
 export ECO_CLOCK_SLEW := 0.19
+export ECO_CLOCK_REPEATER := sg13g2_buf_16
 # a gate on the spi_miso or bist_done path slower than this at the slow
 # corner, after the ECO's setup repair, gets a buffer beside it
 export PAD_GATE_DELAY := 0.8

@@ -96,9 +96,8 @@ utl::info FLW 70 "$split clock fanout buffers"
 # largest, far from it, at 0.267 ns at the slow corner (218.65 ps at the
 # typical one in sign-off). Each register clock pin over ECO_CLOCK_SLEW at
 # the slow corner moves to the nearest net with fewer than eight loads
-# that carries the same clock from the same source. A repeater halfway
-# along the wire read 0.697 ns of delay and still 0.222 ns of slew on the
-# placement estimate.
+# that carries the same clock from the same source, which keeps its depth
+# in the tree; a pin with no such net takes a repeater below.
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -150,13 +149,13 @@ foreach pin [all_registers -clock_pins] {
     dict set leaves [$net getName] [list $net [$driver getInst] $clock [clock_source $net]]
   }
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    lappend far [list $iterm $clock [get_property $pin slew_max]]
+    lappend far [list $iterm $clock [get_property $pin slew_max] $pin]
   }
 }
 set moved 0
-set stay_drivers [dict create]
+set stay_pins [dict create]
 foreach entry $far {
-  lassign $entry iterm clock slew
+  lassign $entry iterm clock slew pin
   lassign [[$iterm getInst] getLocation] x y
   set source [clock_source [$iterm getNet]]
   set own_driver [[[$iterm getNet] getFirstOutput] getInst]
@@ -180,7 +179,7 @@ foreach entry $far {
   }
   if {$best eq ""} {
     utl::warn FLW 75 "[[$iterm getInst] getName]: no nearer net of $clock from $source to take its clock pin"
-    dict set stay_drivers [$own_driver getName] 1
+    dict lappend stay_pins [[$iterm getNet] getName] $pin
     continue
   }
   set from [[$iterm getNet] getName]
@@ -190,15 +189,32 @@ foreach entry $far {
   incr moved
 }
 
-# The driver of a pin that stays is sized up a step where it is a buffer
-# below the largest.
-set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-dict for {name unused} $stay_drivers {
-  set master [[[$block findInst $name] getMaster] getName]
-  set size [lsearch -exact $buffer_sizes $master]
-  if {$size < 0 || $size == [llength $buffer_sizes] - 1} continue
-  replace_cell [get_cells $name] [lindex $buffer_sizes [expr {$size + 1}]]
-  utl::info FLW 77 "clock driver $name sized up from $master"
+# The far pins that stay on a net take a repeater, ECO_CLOCK_REPEATER,
+# placed halfway in Manhattan distance between the net's driver and the
+# farthest of them, so that each wire is about half as long. On release
+# 1.3, four boundary cells hung 0.6 to 1.1 mm from their TCK leaf buffer,
+# already the largest, and read up to 184.02 ps at the typical corner in
+# sign-off (limit 150).
+set repeated 0
+dict for {name pins} $stay_pins {
+  set net [$block findNet $name]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set farthest -1
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set x [ord::dbu_to_microns [expr {($driver_x + $far_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $far_y) / 2}]]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_REPEATER) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list $x $y] -buffer_name eco_clock_repeater_$repeated -net_name eco_clock_repeater_net_$repeated
+  utl::info FLW 77 "$name: [llength $pins] far clock pins take a repeater at ($x, $y), [format %.1f [ord::dbu_to_microns $farthest]] um from the driver to the farthest"
+  incr repeated
 }
 
 # Data nets over the limit, antenna diodes counted, and the last setup misses.
