@@ -144,8 +144,8 @@ their repair), the gate clones that the clock slew needs (1,319 against
 748), 1,124 balance buffers against 773, and the repair margins for the
 extracted wire load. The outline stays as frozen.
 
-Release 1.3 fills 57.9% of the core on its final database (cells
-1,183,087 um2 and macros 881,590 um2), which is outside the check's
+Release 1.3 fills 57.9% of the core on its final database (rel14: cells
+1,183,143 um2 and macros 881,590 um2), which is outside the check's
 5-point band. The estimator's window read and sort of release 1.2, which
 mends the carrier phase fault, added 2,731 logic cells at synthesis and
 about 52,000 um2 at placement (52.4% against 50.9% for the same RTL
@@ -651,7 +651,9 @@ driver already the largest buffer, 1,188 um from the farthest of them.
 The far pins that stay on a net now take one repeater
 (``ECO_CLOCK_REPEATER``, sg13g2_buf_16), placed halfway in Manhattan
 distance between the net's driver and the farthest of them, so that
-each wire is about half as long.
+each wire is about half as long. On the same route (rel14) the repeater
+took all four pins, and sign-off read 105.64 ps at the worst clock pin
+of the chip, and the project's clock check 90 ps at bsr_chain[25], the worst of the four.
 
 The SDC holds test_mode and scan_en by case analysis, and repair leaves
 a net held so alone. The ECO's repair of slew, load and fanout frees

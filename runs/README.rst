@@ -419,3 +419,14 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0 (DRC, LVS and antenna pass)
      - cells 1,183,087 um2 (signoff cell_area_um2), 57.9%; clocks failed
        at four TCK pins (184.02 ps)
+   * - release_1_3_eco2 (rel14)
+     - e30688f on rel13's route, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - GDS, sign-off, project checks
+     - +0.082 (func, bist, jtag), +6.751 (shift)
+     - 0
+     - +0.098
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,183,143 um2 (signoff cell_area_um2), 57.9%; SIGNOFF PASS,
+       clock pin slew 105.64 ps

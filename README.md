@@ -11,38 +11,43 @@ lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
 This is version 1.3. Its figures come from `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 19c75c3
-(runs/release_1_3.rst). The flow up to detailed routing was made by the
-same command on a clean clone of 711e80d, whose flow inputs up to that
-stage are those of 19c75c3; the ECO stage, the final database, the GDS
-and every check were made from 19c75c3. Each figure in the table names
-its run.
+SIGNOFF_FLAGS=--record` on a clean clone of commit e30688f (run rel14,
+runs/release_1_3_eco2.rst). The flow up to detailed routing was made by
+the same command on a clean clone of 711e80d (run rel13), whose flow
+inputs up to that stage are those of e30688f; the ECO stage, the final
+database, the GDS and every check were made from e30688f. Each figure in
+the table names its run.
 
-![Final chip of release 1.3: ring field west, lane memory north, reply queue south-east](runs/release_1_3.png)
+![Final chip of release 1.3: ring field west, lane memory north, reply queue south-east](runs/release_1_3_eco2.png)
 
 ## Status
 
-Release 1.3 is not signed off. The sign-off command fails one check on
-the release database, and two project checks fail:
+Release 1.3 passes the sign-off command; one project check fails:
 
-- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 19c75c3
-  ended with `SIGNOFF FAIL nkongsamba (not signed off): 27 passed;
-  failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults,
-  record`. Four boundary cells' clock pins (bsr_chain[20], [21], [25]
-  and [28]) read up to 184.02 ps at the typical corner against 150 ps,
-  4 of 9,871 pins, in every mode. They hang on a TCK leaf whose wire runs
-  along the pad ring, and the ECO found no nearer net of TCK for them.
-  The project's clock check fails on the same four pins. Every other
-  check passes, slack included: setup +0.081 ns in func, bist and jtag,
-  +6.791 ns in shift, hold +0.098 ns.
+- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of e30688f
+  ended with `SIGNOFF PASS nkongsamba: 28 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults, record`. Setup +0.082 ns in func,
+  bist and jtag, +6.751 ns in shift, hold +0.098 ns, clock pin slew
+  105.64 ps at worst against 150 ps. In that clone the lock check had
+  nothing to compare; in the project's working checkout, with the same
+  signoff folder, `signoff run --only lock` passes 2 of 2 items, and CI
+  runs that check.
 - `final-floorplan-check` fails on utilization alone: 57.9% of the core
-  against 52% with a band of 5 points (doc/flow.rst, Core size).
-- The clock slew rows, the project's clock check and the utilization
-  stand in signoff/pending. The rows were added after the run, so its
-  verdict is FAIL, and no run with them was made. `signoff run
-  --release` was not run.
-- No ECO script or patch lives outside the flow: the ECO stage's steps
-  run in every build.
+  against 52% with a band of 5 points (doc/flow.rst, Core size). It
+  stands in signoff/pending, and `make signoff` exits 1 for it. Every
+  other project check passes.
+- `signoff run signoff/nkongsamba.toml --release` on the same clone and
+  database ended with `SIGNOFF PASS nkongsamba: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults`, its record check
+  passing 22 of 22 figures against runs/signoff.csv. Its DRC left out
+  the kit's extra rules ("a release of over 10,000 cells"); the record
+  run's DRC, which took 4,342 s against 2,258 s, gave no such note and
+  passed. Both DRC runs leave out 901 markers inside the kit's black
+  boxes, where a bond pad meets its I/O cell.
+- The ECO stage's steps run in every build. The step that it replaces
+  in this release, which sized up a staying clock pin's buffer driver,
+  is in flow/eco.tcl at 19c75c3; it changed nothing on release 1.3's
+  route, whose driver was already the largest buffer.
 
 Since release 1.2 (the clean-checkout run of 5f68a31):
 
@@ -84,6 +89,11 @@ Since release 1.2 (the clean-checkout run of 5f68a31):
   release: the test_mode pad drove twelve gates over 1.6 mm at 1.426 ns
   of slew, and the move took four boundary cells 1 to 1.5 mm to a TCK
   leaf (630 ps at their clock pins).
+- Far clock pins that no nearer net of their source can take get one
+  repeater halfway between their driver and the farthest of them. On
+  the release 1.3 record (19c75c3) four TCK boundary cells stayed 560 to
+  1,188 um from their leaf's buffer and read up to 184.02 ps; with the
+  repeater they read 90 ps (runs/release_1_3_eco2.rst).
 - The interface states when rpl_clk stops and restarts around a BIST
   run, and the crossing entry from rst_n to the TAP's BIST start toggle
   gives the reason as the interface has it.
@@ -113,9 +123,9 @@ Known weaknesses, those of the tests explained in tb/README.rst:
   sample late, since its pulse chips then sum to 4.5 times A, under five
   times the reset THRESHOLD of 40. The level study's clean sets therefore
   require 85% of their pairs found, not 90%.
-- The chip bench's twelve runs take 39.3 s together on this machine,
-  against the sign-off's advice of 40 s, since the traffic case grew by
-  three pinned pairs.
+- The chip bench's twelve runs took 31.8 s together in rel14's sign-off
+  and 34.1 s in the release 1.3 record's, close to the sign-off's advice
+  of 40 s, since the traffic case grew by three pinned pairs.
 - The sign-off mutant check of release 1.3 catches 29 of 30 and 19 of
   20. Survivor 3 takes the reset off the estimator's s1_stamp. It loads
   in every cycle, and its value reaches a dispatcher slot only with
@@ -170,36 +180,36 @@ with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "release 1.3" is `make signoff SIGNOFF_FLAGS=--record`
-on a clean clone of 19c75c3 (runs/release_1_3.rst), with the sign-off
+at every corner. "rel14" is `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of e30688f (runs/release_1_3_eco2.rst), with the sign-off
 command and the project's checks on its final database.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.081 ns (func, bist, jtag), +6.791 ns (shift) | release 1.3 sign-off, 19c75c3 |
-| Hold at every corner, every mode | slack >= 0 | met: +0.098 ns (fast corner) | release 1.3 sign-off, 19c75c3 |
-| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | release 1.3 sign-off, 19c75c3 |
-| Logic cells (buffers and ties aside) | about 32,000 | 37,556 (9,867 registers) | release 1.3 sign-off, 19c75c3 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.082 ns (func, bist, jtag), +6.751 ns (shift) | rel14 sign-off, e30688f |
+| Hold at every corner, every mode | slack >= 0 | met: +0.098 ns (fast corner) | rel14 sign-off, e30688f |
+| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | rel14 sign-off, e30688f |
+| Logic cells (buffers and ties aside) | about 32,000 | 37,556 (9,867 registers) | rel14 sign-off, e30688f |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | missed: 57.9% (cells 1,183,087 um2, macros 881,590 um2); the check allows 5 points | release 1.3 sign-off, 19c75c3 |
-| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | release 1.3 sign-off, 19c75c3 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | release 1.3 bench, 19c75c3 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | release 1.3 bench, 19c75c3 |
-| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.48% (5.78 mV) at BIST's 130.4 mW, typical corner; supply check 1.051% worst (VSS, BIST at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 164.6 mW and 124.7 mA) | release 1.3 sign-off, 19c75c3; release 1.3 supply-check, 19c75c3 |
-| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 31.9% (Metal1 on VDD, workload at the fast corner), 27.3% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | release 1.3 supply-check, 19c75c3 |
+| Core utilization, fixed at freeze | 52% | missed: 57.9% (cells 1,183,143 um2, macros 881,590 um2); the check allows 5 points | rel14 sign-off, e30688f |
+| Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | rel14 sign-off, e30688f |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | rel14 bench, e30688f |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | rel14 bench, e30688f |
+| Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.48% (5.78 mV) at BIST's 130.4 mW, typical corner; supply check 1.051% worst (VSS, BIST at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 164.6 mW and 124.7 mA) | rel14 sign-off, e30688f; rel14 supply-check, e30688f |
+| Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 31.9% (Metal1 on VDD, workload at the fast corner), 27.2% (Metal1, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | rel14 supply-check, e30688f |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
-| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | release 1.3 tm2-check, 19c75c3 |
-| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.624 ns, clk in shift 2.663 ns, tck 2.886 ns, smp_clk 1.577 ns | release 1.3 clock-check, 19c75c3 |
-| Clock skew, every tree and mode | 0.6 ns | core_clk 0.513 ns, clk in shift 0.553 ns, tck 0.409 ns, smp_clk 0.074 ns over the sinks' late arrivals | release 1.3 clock-check, 19c75c3 |
-| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,359 core_clk, 53 smp_clk, 104 tck); 6,967 pin tapers, none joining pins | release 1.3 clock-check, 19c75c3 |
-| Clock pin slew at typical | 150 ps | missed: 184.02 ps at bsr_chain[28]'s clock pin, 4 of 9,871 pins over (TCK boundary cells); core_clk 109 ps worst, smp_clk 37 ps | release 1.3 sign-off, 19c75c3 and clock-check |
-| Slew, capacitance, fanout | Liberty limits | met | release 1.3 sign-off, 19c75c3 |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,439 to 2,440 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +6.781 ns, hold +0.078 ns | release 1.3 scan-flush and capture-check, 19c75c3 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | release 1.3 netlist-mbist and netlist-xcheck, 19c75c3 |
-| Layout against RTL and against synthesis | proved equal | both pass; 7 of 31,775 compare points rest on random runs of 20,000 cycles, with no difference | release 1.3 sign-off, 19c75c3 |
-| DRC and LVS | no violation, no waiver | pass | release 1.3 sign-off, 19c75c3 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.9%; 29 of 30 and 19 of 20 | release 1.3 sign-off, 19c75c3 |
-| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | release 1.3 bsdl-check, 19c75c3 |
+| TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | rel14 tm2-check, e30688f |
+| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.624 ns, clk in shift 2.663 ns, tck 2.886 ns, smp_clk 1.576 ns | rel14 clock-check, e30688f |
+| Clock skew, every tree and mode | 0.6 ns | core_clk 0.513 ns, clk in shift 0.553 ns, tck 0.408 ns, smp_clk 0.075 ns over the sinks' late arrivals | rel14 clock-check, e30688f |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,359 core_clk, 53 smp_clk, 105 tck); 6,980 pin tapers, none joining pins | rel14 clock-check, e30688f |
+| Clock pin slew at typical | 150 ps | met: 105.64 ps worst of 9,871 pins (sign-off); core_clk 109 ps, tck 90 ps, smp_clk 37 ps (clock check) | rel14 sign-off and clock-check, e30688f |
+| Slew, capacitance, fanout | Liberty limits | met | rel14 sign-off, e30688f |
+| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,439 to 2,440 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +6.741 ns, hold +0.078 ns | rel14 scan-flush and capture-check, e30688f |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | rel14 netlist-mbist and netlist-xcheck, e30688f |
+| Layout against RTL and against synthesis | proved equal | both pass; 7 of 31,775 compare points rest on random runs of 20,000 cycles, with no difference | rel14 sign-off, e30688f |
+| DRC and LVS | no violation, no waiver | pass | rel14 sign-off, e30688f |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.9%; 29 of 30 and 19 of 20 | rel14 sign-off, e30688f |
+| BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | rel14 bsdl-check, e30688f |
 
 ## Layout of the repository
 
@@ -282,9 +292,9 @@ every tree in every mode (`clock-check`), scan capture timing at the
 tester's 40 ns clk with scan_en low (`capture-check`), and IR drop and
 current density on both activity sets at every corner (`supply-check`)
 read the sign-off's SPEF and run after it. For release 1.3 the flow took
-48 minutes to the routed database, the ECO stage 14, the final database
-and GDS 4, and the sign-off command about 62 with the layout checks
-beside it (with test runs on the same machine for part of it). It is not part of CI, and it fails if any check fails.
+48 minutes to the routed database (rel13). In rel14 the ECO stage took
+17, the final database and GDS 4, the sign-off command 72 with the
+layout checks beside it, and the checks on its SPEF 22. It is not part of CI, and it fails if any check fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
     make formal-level
