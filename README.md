@@ -244,22 +244,20 @@ check, the lane's level proof (`formal-level`, below), a check that the pad list
 lock,design,bench,coverage,mutants`, the flow through placement with its
 constraint, supply, floorplan and scan checks, and `signoff run --early`
 on the placed chip. The parts run side by side (`make -j 5`), and each
-prints its own time. The checks of release 1.3's tests were run on clean clones, with two or
-three parts and three sign-off jobs at a time, beside the release run's
-flow and sign-off: `ci-function` on 711e80d, and the other parts on
-f73cc2c, which mends the model tests' case folder check (it failed on
-711e80d). These times are therefore longer than CI's own:
+prints its own time. `make ci` on a clean clone of 86c1940, with CI's
+own job counts and nothing else running on the machine, passed in 711 s
+(11.9 minutes). Its parts, which overlap:
 
 | Part | Time |
 |---|---|
-| `ci-function` (bench, coverage, mutants, 3 jobs) | 1,009 s |
-| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 636 s |
-| `unit-front` | 597 s |
-| `formal-level` (one thread) | 399 s |
-| `unit-test` | 121 s |
-| `unit-reset` | 82 s |
-| `unit-host`, `unit-lane` | 33 s, 19 s |
-| `test-model`, `pads-check`, `unit-xcheck` | 46 s, 1 s, 1 s |
+| `unit-front` | 710 s |
+| `ci-function` (bench, coverage, mutants, 6 jobs) | 703 s |
+| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 571 s |
+| `formal-level` (one thread) | 426 s |
+| `unit-test` | 125 s |
+| `unit-reset` | 96 s |
+| `unit-host`, `unit-lane` | 37 s, 25 s |
+| `test-model`, `pads-check`, `unit-xcheck` | 60 s, 0 s, 1 s |
 
 A local `.ci/run` of release 1.1's commit c019916 took 12 minutes. Since
 then the bench's downlink_hold run holds downlink_ready low for 8 ms, the
@@ -302,7 +300,7 @@ layout checks beside it, and the checks on its SPEF 22. It is not part of CI, an
 proves that the branch unit's level_a mutant, a survivor of the sign-off
 mutant check, changes no output of the lane, and shows that the same
 miter finds a level_a that takes LB (tb/README.rst, Lane level proof). `make unit`
-runs it, and it takes 5 to 7 minutes on one thread.
+runs it, and it took 426 s on one thread in the `make ci` run of 86c1940.
 
     make views
 
