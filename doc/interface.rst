@@ -194,9 +194,9 @@ Reply records
 
 Every resolved pair gives two records on the bus, A's and then B's,
 and no other record comes between them. B's record, like any record,
-waits while downlink_ready is low. Pairs resolved by different lanes may leave
-in a different order from their detection order, so a receiver matches
-records by beam and time stamp.
+waits while downlink_ready is low. A pair that waits for its missing level,
+or runs on another lane, may leave after younger pairs, so a receiver
+matches records by beam and time stamp.
 
 .. list-table:: Reply record
    :header-rows: 1
