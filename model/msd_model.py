@@ -28,6 +28,8 @@ WINDOW_START = 80
 WINDOW_SAMPLES = 200
 WINDOW_TAKEN = 4
 WINDOW_MARGIN = 8
+WINDOW_VOTES = 7
+WINDOW_SLACK = 4
 
 # trellis
 CRC_GENERATOR = 0x1FFF409
@@ -359,24 +361,36 @@ def rounded_mean(total, count):
 def measure_missing_level(d0, la, known, later):
     """The level that no level sample shows, read from B's data.
 
-    later[i] is the sample at tB + WINDOW_START + i. Clear samples that lie
-    more than LA / 8 from 0, LA and the known level are taken, up to
-    WINDOW_TAKEN of them. Returns (level, samples waited, released): the
-    pair is released at its WINDOW_TAKEN-th taken sample or at the end of
+    later[i] is the sample at tB + WINDOW_START + i. Far clear samples vote
+    for a candidate level, and the fourth that agrees with a candidate
+    gives the level as the mean of those four. Without such a candidate
+    the level is the known one when about half of the clear samples lie
+    near it, and LA otherwise. Returns (level, samples waited, released):
+    the pair is released at the fourth agreeing sample or at the end of
     the window, and not at all when the samples end first.
     """
     margin = la // WINDOW_MARGIN
-    total = count = 0
+    center = votes = total = count = 0
+    balance = 0
     for index, value in enumerate(later[:WINDOW_SAMPLES]):
         if not is_clear(d0, WINDOW_START + index):
             continue
-        if value > margin and abs(value - la) > margin and abs(value - known) > margin:
+        balance += 1 if abs(value - known) <= 3 * margin else -1
+        far = value > 2 * margin and abs(value - la) > margin and abs(value - known) > margin
+        if not far:
+            continue
+        if votes == 0:
+            center, votes, total, count = value, 1, value, 1
+        elif abs(value - center) <= 2 * margin:
+            votes = min(votes + 1, WINDOW_VOTES)
             total += value
             count += 1
             if count == WINDOW_TAKEN:
                 return rounded_mean(total, count), index + 1, True
+        else:
+            votes -= 1
     released = len(later) >= WINDOW_SAMPLES
-    level = rounded_mean(total, count) if count else known
+    level = known if balance >= -WINDOW_SLACK else la
     return level, WINDOW_SAMPLES, released
 
 
