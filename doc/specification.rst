@@ -322,18 +322,48 @@ The missing level. When n_b or n_ab is 0 (in about a third of the
 pairs), the level that no level sample shows is measured in B's data.
 Both carriers' phase is unknown, so that level may lie on either side
 of the one seen. The known levels are 0, LA and the level seen, LK (LB
-when n_ab = 0, LAB when n_b = 0), and the margin is LA / 8. The
-estimator looks at B's samples x(o) for o = 80 to 279 in order and
-takes each clear one that lies more than the margin from all three
-known levels (x > margin, |x - LA| > margin and |x - LK| > margin).
-Such a sample can only be the missing level, since in clear samples
-the beam reads 0, LA, LB or LAB. It stops at the fourth sample taken.
-The missing level is the rounded mean of the samples taken, or LK if
-none was taken; then every clear sample of the 200 lies within the
-margin of a known level, so either the missing level does too or the
-two replies were not on together in them. The pair waits in the
-dispatcher until the estimator has the level: at most until B's sample
-tB + 279 arrives, 229 sample times after the deciding sample.
+when n_ab = 0, LAB when n_b = 0), and the margin m is LA / 8. The
+estimator reads B's clear samples x(o) for o = 80 to 279 in order. In
+clear samples the beam reads 0, LA, LB or LAB plus noise, and B is on
+in exactly half of them, since both chips of a bit give the same clear
+samples.
+
+A clear sample is far when it lies more than m from LA and from LK and
+more than 2m above 0. The floor gets twice the margin because it reads
+the magnitude of the noise alone, which is never below 0 and often
+above m for the weakest A. Far samples vote for a candidate level. With
+no votes left, a far sample becomes the candidate with one vote. A far
+sample within 2m of the candidate adds to the candidate's sum and
+count and gives it a vote (seven at most), and any other far sample
+takes one away. A lone noise sample therefore gives way to the missing
+level, which comes back in about a quarter of the clear samples. The
+fourth sample counted for a candidate ends the watch, and the missing
+level is the rounded mean of those four.
+
+If the watch reaches o = 279 without that, the missing level lies
+within about 2m of a known level, and it shares that level with the
+samples in which it shows. The estimator keeps a balance, one up for
+every clear sample within 3m of LK and one down for every other. When
+the missing level lies near LK, all of B's on samples lie near LK and
+the balance ends near 0. When it lies near LA, the samples in which it
+shows leave LK, and the balance ends at minus twice their number. The
+missing level is LK if the balance ends at -4 or above, and LA
+otherwise. It never lies near 0, because the detector finds B only at
+about 1.8 times A or more, so that LAB is at least 0.8 LA.
+
+For example, take A at 54 and B at 156 with A off under every level
+sample and both on reading 200 (LA 54, LK = LB 156, m 6). A sample of A
+alone that reads 62 through noise is far and becomes the candidate. The
+next far sample, both on at 200, takes its vote away, the one after
+starts a new candidate at 200, and three more both-on samples complete
+it, so LAB is 200. Now take A at 56 and B at 105 with carriers 3.05 rad
+apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
+sample is far, the balance ends at minus twice the number of both-on
+samples, and LAB is 56.
+
+The pair waits in the dispatcher until the estimator has the level: at
+most until B's sample tB + 279 arrives, 229 sample times after the
+deciding sample.
 
 .. list-table:: Estimator
    :header-rows: 1
@@ -373,7 +403,7 @@ the two scores are close, frac is 1, and the passes are d0 and d0 + 1.
 The estimator takes a pair in any cycle and gives its result three
 cycles later, marked as waiting when a level is missing. The detector
 passes the estimator each of B's samples at o = 80 to 279, three cycles
-after the sample enters it, and the estimator takes or leaves it in the
+after the sample enters it, and the estimator counts it in the
 next cycle and hands the missing level to the dispatcher two cycles
 after the sample that ends the watch.
 

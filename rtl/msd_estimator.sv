@@ -243,19 +243,25 @@ module msd_estimator (
 
   // The missing level
   // Each beam's watch is armed with LA, the level shown (LK) and d0 modulo
-  // 5 when its pair leaves with est_wait. A watched sample of B, at o from
-  // 80 to 279 with o modulo 5 in watch_phase, is taken when it is clear
-  // (o and d0 + o modulo 5 both 1 to 3) and lies more than LA / 8 from 0,
-  // LA and LK. The watch ends at its fourth sample taken or at o = 279.
-  // B is open for 1,200 samples, so a beam has one watch at a time, and
-  // its samples 80 on come long after the watch is armed.
+  // 5 when its pair leaves with est_wait, and then reads B's clear samples
+  // at o = 80 to 279 (o and d0 + o modulo 5 both 1 to 3). Far samples vote
+  // for a candidate level, so that a lone noise sample gives way to the
+  // level that keeps coming back, and the fourth sample that agrees with
+  // the candidate ends the watch. Without four, a balance of the samples
+  // near LK against the rest decides between LK and LA, because B is on
+  // in exactly half of its clear samples. B is open for 1,200 samples, so
+  // a beam has one watch at a time, and its samples 80 on come long after
+  // the watch is armed.
   logic [3:0]       watch_armed;
   logic [3:0]       watch_is_ab;
   logic [3:0][2:0]  watch_d0_mod_five;
   logic [3:0][7:0]  watch_la;
   logic [3:0][7:0]  watch_lk;
+  logic [3:0][7:0]  watch_center;
+  logic [3:0][2:0]  watch_votes;
   logic [3:0][9:0]  watch_sum;
   logic [3:0][2:0]  watch_count;
+  logic [3:0][7:0]  watch_balance;
 
   logic       arm;
   logic       step;
@@ -263,13 +269,23 @@ module msd_estimator (
   logic       clear;
   logic [7:0] la_now;
   logic [7:0] lk_now;
+  logic [2:0] votes_now;
   logic [4:0] margin;
+  logic [5:0] margin_twice;
+  logic [6:0] margin_thrice;
   logic [8:0] from_la;
   logic [8:0] from_lk;
+  logic [8:0] from_center;
   logic       far;
-  logic       take;
+  logic       fresh;
+  logic       agree;
+  logic       start;
+  logic       add;
+  logic       drop;
   logic [9:0] sum_next;
   logic [2:0] count_next;
+  logic [2:0] votes_next;
+  logic [7:0] balance_next;
   logic       done;
 
   assign arm = s2_valid && (lb_missing || lab_missing);
@@ -293,14 +309,27 @@ module msd_estimator (
   assign clear = inner_phase(watch_phase) && inner_phase(phase_sum[2:0]);
   assign la_now = watch_la[watch_beam];
   assign lk_now = watch_lk[watch_beam];
+  assign votes_now = watch_votes[watch_beam];
   assign margin = la_now[7:3];
+  assign margin_twice = {margin, 1'b0};
+  assign margin_thrice = 7'(margin_twice) + 7'(margin);
   assign from_la = distance(watch_value, la_now);
   assign from_lk = distance(watch_value, lk_now);
-  assign far = watch_value > 8'(margin) && from_la > 9'(margin) && from_lk > 9'(margin);
-  assign take = step && clear && far;
-  assign sum_next = watch_sum[watch_beam] + 10'(watch_value);
-  assign count_next = watch_count[watch_beam] + 3'd1;
-  assign done = step && ((take && watch_count[watch_beam] == 3'd3) || watch_last);
+  assign from_center = distance(watch_value, watch_center[watch_beam]);
+
+  // The floor reads the noise's magnitude, which lies above 0, so a far
+  // sample must clear twice the margin there.
+  assign far = watch_value > 8'(margin_twice) && from_la > 9'(margin) && from_lk > 9'(margin);
+  assign fresh = votes_now == 3'd0;
+  assign agree = from_center <= 9'(margin_twice);
+  assign start = step && clear && far && fresh;
+  assign add = step && clear && far && !fresh && agree;
+  assign drop = step && clear && far && !fresh && !agree;
+  assign sum_next = start ? 10'(watch_value) : watch_sum[watch_beam] + 10'(watch_value);
+  assign count_next = start ? 3'd1 : watch_count[watch_beam] + 3'd1;
+  assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'(votes_now != 3'd7));
+  assign balance_next = watch_balance[watch_beam] + ((from_lk <= 9'(margin_thrice)) ? 8'd1 : 8'hff);
+  assign done = step && ((add && watch_count[watch_beam] == 3'd3) || watch_last);
 
   for (genvar b = 0; b < 4; b++) begin : g_watch
 
@@ -312,8 +341,11 @@ module msd_estimator (
     logic [2:0] own_d0_mod_five;
     logic [7:0] own_la;
     logic [7:0] own_lk;
+    logic [7:0] own_center;
+    logic [2:0] own_votes;
     logic [9:0] own_sum;
     logic [2:0] own_count;
+    logic [7:0] own_balance;
 
     assign own_arm = arm && s2_beam == 2'(b);
     assign own_step = step && watch_beam == 2'(b);
@@ -332,23 +364,38 @@ module msd_estimator (
         own_d0_mod_five <= '0;
         own_la <= '0;
         own_lk <= '0;
+        own_center <= '0;
+        own_votes <= '0;
         own_sum <= '0;
         own_count <= '0;
+        own_balance <= '0;
       end else if (own_arm) begin
         own_armed <= 1'b1;
         own_is_ab <= lab_missing;
         own_d0_mod_five <= s2_d0_mod_five;
         own_la <= s2_la;
         own_lk <= lb_missing ? lab_mean : lb_mean;
+        own_center <= '0;
+        own_votes <= '0;
         own_sum <= '0;
         own_count <= '0;
+        own_balance <= '0;
       end else if (own_step) begin
         if (done) begin
           own_armed <= 1'b0;
         end
-        if (take) begin
+        if (start) begin
+          own_center <= watch_value;
+        end
+        if (start || add || drop) begin
+          own_votes <= votes_next;
+        end
+        if (start || add) begin
           own_sum <= sum_next;
           own_count <= count_next;
+        end
+        if (clear) begin
+          own_balance <= balance_next;
         end
       end
     end
@@ -358,47 +405,60 @@ module msd_estimator (
     assign watch_d0_mod_five[b] = own_d0_mod_five;
     assign watch_la[b] = own_la;
     assign watch_lk[b] = own_lk;
+    assign watch_center[b] = own_center;
+    assign watch_votes[b] = own_votes;
     assign watch_sum[b] = own_sum;
     assign watch_count[b] = own_count;
+    assign watch_balance[b] = own_balance;
 
   end
 
-  // the level: the rounded mean of the samples taken, or LK if none
+  // the level: the mean of four agreeing samples, or else LK or LA by the
+  // balance
   logic       final_valid;
   logic [1:0] final_beam;
   logic       final_is_ab;
+  logic       final_agreed;
   logic [9:0] final_sum;
-  logic [2:0] final_count;
+  logic       final_near_lk;
+  logic [7:0] final_la;
   logic [7:0] final_lk;
+  logic [7:0] balance_end;
+
+  assign balance_end = clear ? balance_next : watch_balance[watch_beam];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       final_valid <= 1'b0;
       final_beam <= '0;
       final_is_ab <= 1'b0;
+      final_agreed <= 1'b0;
       final_sum <= '0;
-      final_count <= '0;
+      final_near_lk <= 1'b0;
+      final_la <= '0;
       final_lk <= '0;
     end else begin
       final_valid <= done;
       final_beam <= watch_beam;
       final_is_ab <= watch_is_ab[watch_beam];
-      final_sum <= take ? sum_next : watch_sum[watch_beam];
-      final_count <= take ? count_next : watch_count[watch_beam];
+      final_agreed <= add && watch_count[watch_beam] == 3'd3;
+      final_sum <= sum_next;
+      final_near_lk <= signed'(balance_end) >= -8'sd4;
+      final_la <= la_now;
       final_lk <= lk_now;
     end
   end
 
-  logic [9:0] final_mean;
+  logic [7:0] final_level;
 
   always_comb begin
-    case (final_count)
-      3'd1: final_mean = final_sum;
-      3'd2: final_mean = 10'((11'(final_sum) + 11'd1) >> 1);
-      3'd3: final_mean = divide_by_three(final_sum + 10'd1);
-      3'd4: final_mean = 10'((11'(final_sum) + 11'd2) >> 2);
-      default: final_mean = 10'(final_lk);
-    endcase
+    if (final_agreed) begin
+      final_level = 8'((11'(final_sum) + 11'd2) >> 2);
+    end else if (final_near_lk) begin
+      final_level = final_lk;
+    end else begin
+      final_level = final_la;
+    end
   end
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -411,7 +471,7 @@ module msd_estimator (
       level_valid <= final_valid;
       level_beam <= final_beam;
       level_is_ab <= final_is_ab;
-      level_value <= 8'(final_mean);
+      level_value <= final_level;
     end
   end
 
