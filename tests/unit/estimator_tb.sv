@@ -157,27 +157,66 @@ module estimator_tb;
     return first > second ? first - second : second - first;
   endfunction
 
+  function automatic int last_clear_index(input int d0_mod_five);
+    int last;
+    last = -1;
+    for (int i = 0; i < WATCHED; i++) begin
+      if (is_clear(d0_mod_five, 80 + i)) begin
+        last = i;
+      end
+    end
+    return last;
+  endfunction
+
+  localparam int FOUR = 0;
+  localparam int KNOWN = 1;
+  localparam int ALONE = 2;
+
   logic watch_armed [4];
   logic watch_is_ab [4];
+  int   watch_job [4];
   int   watch_d0_mod_five [4];
   int   watch_la [4];
   int   watch_lk [4];
+  int   watch_candidate [4];
+  int   watch_votes [4];
   int   watch_sum [4];
   int   watch_count [4];
+  int   watch_balance [4];
+  int   watch_seen [4];
+  logic watch_dropped [4];
   logic watch_stopped_early [4];
+  int   pair_job = -1;
+
+  // Jobs of the directed tests may carry the level worked out by hand,
+  // which the reference must give too.
+  int         job_expect [MAX_JOBS];
 
   // rules seen to act, all of which must be seen by the end
-  int cover_take [5];
-  int cover_unclear_far [5];
-  int cover_edge_taken [3];
-  int cover_edge_left [3];
-  int cover_stop_early = 0;
-  int cover_after_stop = 0;
-  int cover_end [5];
-  int cover_round [4][4];
-  int cover_kind [2];
-  int cover_unarmed_far = 0;
-  int cover_beams_armed = 0;
+  localparam int EDGE_FLOOR = 0;
+  localparam int EDGE_LA = 1;
+  localparam int EDGE_LK = 2;
+  localparam int EDGE_AGREE = 3;
+  localparam int EDGE_BALANCE = 4;
+
+  int   cover_far [5];
+  int   cover_unclear_far [5];
+  int   cover_edge [5][2];
+  int   cover_outcome [3];
+  int   cover_random_outcome [3];
+  int   cover_end [4][3];
+  int   cover_balance [3];
+  int   cover_round [4];
+  int   cover_kind [2];
+  int   cover_replaced = 0;
+  int   cover_kept = 0;
+  int   cover_last_clear = 0;
+  int   cover_after_stop = 0;
+  int   cover_unarmed_far = 0;
+  int   cover_beams_armed = 0;
+  int   cover_back_to_back = 0;
+  int   most_votes = 0;
+  logic random_phase = 1'b0;
 
   initial begin
     for (int b = 0; b < 4; b++) begin
@@ -185,17 +224,20 @@ module estimator_tb;
       watch_stopped_early[b] = 1'b0;
     end
     for (int i = 0; i < 5; i++) begin
-      cover_take[i] = 0;
+      cover_far[i] = 0;
       cover_unclear_far[i] = 0;
-      cover_end[i] = 0;
+      cover_edge[i][0] = 0;
+      cover_edge[i][1] = 0;
     end
     for (int i = 0; i < 3; i++) begin
-      cover_edge_taken[i] = 0;
-      cover_edge_left[i] = 0;
+      cover_outcome[i] = 0;
+      cover_random_outcome[i] = 0;
+      cover_balance[i] = 0;
     end
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        cover_round[i][j] = 0;
+      cover_round[i] = 0;
+      for (int j = 0; j < 3; j++) begin
+        cover_end[i][j] = 0;
       end
     end
     cover_kind[0] = 0;
@@ -213,6 +255,8 @@ module estimator_tb;
   int        checks = 0;
   int        errors = 0;
   int        levels_seen = 0;
+  logic      level_before = 1'b0;
+  logic [1:0] level_beam_before = '0;
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -228,12 +272,53 @@ module estimator_tb;
     end
   endtask
 
+  // A run takes about 9.4 ms of simulated time, so a stuck job sequence
+  // ends here as a failure.
+  initial begin
+    #30ms;
+    fail("timed out");
+    $display("estimator_tb: %0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+  task automatic cover_edges(input int b, input int x);
+    int la;
+    int lk;
+    int margin;
+    la = watch_la[b];
+    lk = watch_lk[b];
+    margin = la / 8;
+
+    // at a far margin only when the other two tests pass
+    if (distance(x, la) > margin && distance(x, lk) > margin) begin
+      if (x == 2 * margin || x == 2 * margin + 1) begin
+        cover_edge[EDGE_FLOOR][x - 2 * margin]++;
+      end
+    end
+    if (x > 2 * margin && distance(x, lk) > margin) begin
+      if (distance(x, la) == margin || distance(x, la) == margin + 1) begin
+        cover_edge[EDGE_LA][distance(x, la) - margin]++;
+      end
+    end
+    if (x > 2 * margin && distance(x, la) > margin) begin
+      if (distance(x, lk) == margin || distance(x, lk) == margin + 1) begin
+        cover_edge[EDGE_LK][distance(x, lk) - margin]++;
+      end
+    end
+    if (distance(x, lk) == 3 * margin || distance(x, lk) == 3 * margin + 1) begin
+      cover_edge[EDGE_BALANCE][distance(x, lk) - 3 * margin]++;
+    end
+  endtask
+
   task automatic watch_step();
     int b;
     int x;
     int margin;
+    int outcome;
+    int value;
     logic far;
     logic clear;
+    logic ended;
     b = int'(watch_beam);
     x = int'(watch_value);
     if (!watch_armed[b]) begin
@@ -243,49 +328,84 @@ module estimator_tb;
       return;
     end
     margin = watch_la[b] / 8;
-    far = x > margin && distance(x, watch_la[b]) > margin && distance(x, watch_lk[b]) > margin;
+    far = x > 2 * margin && distance(x, watch_la[b]) > margin && distance(x, watch_lk[b]) > margin;
     clear = inner(int'(watch_phase)) && inner((int'(watch_phase) + watch_d0_mod_five[b]) % 5);
+    ended = 1'b0;
     if (!clear && far) begin
       cover_unclear_far[watch_d0_mod_five[b]]++;
     end
+
+    // balance and vote
     if (clear) begin
-      for (int k = 0; k < 3; k++) begin
-        int known;
-        int others;
-        known = k == 0 ? 0 : k == 1 ? watch_la[b] : watch_lk[b];
-        others = k == 0 ? (distance(x, watch_la[b]) > margin + 1 && distance(x, watch_lk[b]) > margin + 1)
-               : k == 1 ? (x > margin + 1 && distance(x, watch_lk[b]) > margin + 1)
-               : (x > margin + 1 && distance(x, watch_la[b]) > margin + 1);
-        if (others && distance(x, known) == margin + 1) begin
-          cover_edge_taken[k]++;
-        end
-        if (others && distance(x, known) == margin) begin
-          cover_edge_left[k]++;
-        end
-      end
+      cover_edges(b, x);
+      watch_balance[b] += distance(x, watch_lk[b]) <= 3 * margin ? 1 : -1;
     end
     if (clear && far) begin
-      cover_take[watch_d0_mod_five[b]]++;
-      watch_sum[b] += x;
-      watch_count[b]++;
+      cover_far[watch_d0_mod_five[b]]++;
+      if (watch_votes[b] == 0) begin
+        if (watch_count[b] > 0) begin
+          cover_replaced++;
+        end
+        watch_candidate[b] = x;
+        watch_votes[b] = 1;
+        watch_sum[b] = x;
+        watch_count[b] = 1;
+        watch_dropped[b] = 1'b0;
+      end else begin
+        if (distance(x, watch_candidate[b]) == 2 * margin || distance(x, watch_candidate[b]) == 2 * margin + 1) begin
+          cover_edge[EDGE_AGREE][distance(x, watch_candidate[b]) - 2 * margin]++;
+        end
+        if (distance(x, watch_candidate[b]) <= 2 * margin) begin
+          watch_votes[b] = watch_votes[b] < 7 ? watch_votes[b] + 1 : 7;
+          watch_sum[b] += x;
+          watch_count[b]++;
+          if (watch_dropped[b]) begin
+            cover_kept++;
+          end
+          if (watch_count[b] == 4) begin
+            ended = 1'b1;
+            outcome = FOUR;
+            value = rounded_mean(watch_sum[b], 4);
+            cover_round[watch_sum[b] % 4]++;
+            if (watch_seen[b] == last_clear_index(watch_d0_mod_five[b])) begin
+              cover_last_clear++;
+            end
+          end
+        end else begin
+          watch_votes[b]--;
+          watch_dropped[b] = 1'b1;
+        end
+      end
+      most_votes = watch_votes[b] > most_votes ? watch_votes[b] : most_votes;
     end
-    if ((clear && far && watch_count[b] == 4) || watch_last) begin
-      int value;
+
+    // the end of the window
+    if (!ended && watch_last) begin
+      ended = 1'b1;
+      outcome = watch_balance[b] >= -4 ? KNOWN : ALONE;
+      value = outcome == KNOWN ? watch_lk[b] : watch_la[b];
+      cover_end[watch_count[b]][outcome]++;
+      if (watch_balance[b] >= -6 && watch_balance[b] <= -4) begin
+        cover_balance[-4 - watch_balance[b]]++;
+      end
+    end
+    watch_seen[b]++;
+
+    if (ended) begin
       int slot;
-      value = watch_count[b] == 0 ? watch_lk[b] : rounded_mean(watch_sum[b], watch_count[b]);
       slot = cycle % 8;
       level_expected_valid[slot] = 1'b1;
       level_expected_beam[slot] = 2'(b);
       level_expected_is_ab[slot] = watch_is_ab[b];
       level_expected_value[slot] = 8'(value);
       cover_kind[watch_is_ab[b]]++;
-      if (watch_count[b] > 1) begin
-        cover_round[watch_count[b] - 1][watch_sum[b] % watch_count[b]]++;
+      cover_outcome[outcome]++;
+      if (random_phase) begin
+        cover_random_outcome[outcome]++;
       end
-      if (watch_last) begin
-        cover_end[watch_count[b]]++;
-      end else begin
-        cover_stop_early++;
+      if (watch_job[b] >= 0 && job_expect[watch_job[b]] >= 0 && job_expect[watch_job[b]] != value) begin
+        fail($sformatf("reference gives %0d for job %0d, worked out %0d", value, watch_job[b],
+                       job_expect[watch_job[b]]));
       end
       watch_armed[b] = 1'b0;
       watch_stopped_early[b] = !watch_last;
@@ -330,8 +450,13 @@ module estimator_tb;
                          level_is_ab, level_value, level_expected_beam[slot],
                          level_expected_is_ab[slot], level_expected_value[slot]));
         end
+        if (level_before && level_beam_before != level_beam) begin
+          cover_back_to_back++;
+        end
       end
     end
+    level_before = level_valid === 1'b1;
+    level_beam_before = level_beam;
     level_expected_valid[cycle % 8] = 1'b0;
     if (!dp_rst_n) begin
       for (int b = 0; b < 4; b++) begin
@@ -347,13 +472,19 @@ module estimator_tb;
         b = int'(pair_beam);
         watch_armed[b] = 1'b1;
         watch_is_ab[b] = pair_level_ab_count == 0;
+        watch_job[b] = pair_job;
         watch_d0_mod_five[b] = int'(pair_d0) % 5;
         watch_la[b] = level_a(int'(pair_level_a_sum));
         watch_lk[b] = pair_level_ab_count == 0
                     ? rounded_mean(int'(pair_level_b_sum), int'(pair_level_b_count))
                     : rounded_mean(int'(pair_level_ab_sum), int'(pair_level_ab_count));
+        watch_candidate[b] = 0;
+        watch_votes[b] = 0;
         watch_sum[b] = 0;
         watch_count[b] = 0;
+        watch_balance[b] = 0;
+        watch_seen[b] = 0;
+        watch_dropped[b] = 1'b0;
         armed = 0;
         for (int c = 0; c < 4; c++) begin
           armed += int'(watch_armed[c]);
@@ -424,7 +555,13 @@ module estimator_tb;
   int         job_lk [MAX_JOBS];
   int         job_other [MAX_JOBS];
   int         job_d0 [MAX_JOBS];
+  int         job_skip [MAX_JOBS];
   logic [7:0] job_value [MAX_JOBS][WATCHED];
+  logic       job_fixed [MAX_JOBS][WATCHED];
+
+  function automatic int clamp(input int value);
+    return value < 0 ? 0 : value > 255 ? 255 : value;
+  endfunction
 
   function automatic int new_job(input int kind, input int la, input int lk, input int d0_mod_five);
     int id;
@@ -436,10 +573,13 @@ module estimator_tb;
     job_lk[id] = lk;
     job_other[id] = $urandom_range(255);
     job_d0[id] = 5 * int'($urandom_range(239, 1)) + d0_mod_five - (d0_mod_five == 0 ? 0 : 5);
+    job_skip[id] = -1;
+    job_expect[id] = -1;
     for (int i = 0; i < WATCHED; i++) begin
       int pick;
       pick = $urandom_range(2);
       job_value[id][i] = 8'(pick == 0 ? 0 : pick == 1 ? la : lk);
+      job_fixed[id][i] = 1'b0;
     end
     return id;
   endfunction
@@ -468,19 +608,119 @@ module estimator_tb;
     return count;
   endfunction
 
-  // the value lying farthest from 0, LA and LK, other than avoid
-  function automatic int far_value(input int la, input int lk, input int avoid);
+  task automatic put(input int id, input int n, input int value);
+    int i;
+    i = clear_position(id, n);
+    job_value[id][i] = 8'(value);
+    job_fixed[id][i] = 1'b1;
+  endtask
+
+  // B on and off by chip, and A by its own chips at r = d0 + o
+  function automatic void signal_fill(input int id, input int lb, input int lab, input int noise);
+    logic b_first [20];
+    logic a_first [112];
+    for (int j = 0; j < 20; j++) begin
+      b_first[j] = 1'($urandom);
+    end
+    for (int j = 0; j < 112; j++) begin
+      a_first[j] = 1'($urandom);
+    end
+    for (int i = 0; i < WATCHED; i++) begin
+      int r;
+      int level;
+      logic b_on;
+      logic a_on;
+      r = job_d0[id] + 80 + i;
+      b_on = ((i % 10) < 5) == b_first[i / 10];
+      a_on = r < 1200 && (((r - 80) % 10) < 5) == a_first[(r - 80) / 10];
+      level = b_on ? (a_on ? lab : lb) : (a_on ? job_la[id] : 0);
+      if (noise > 0) begin
+        level = level == 0 ? int'($urandom_range(noise)) : level + int'($urandom_range(2 * noise)) - noise;
+      end
+      if (!is_clear(job_d0[id] % 5, 80 + i) && $urandom_range(1) == 1) begin
+        level = $urandom_range(255);
+      end
+      job_value[id][i] = 8'(clamp(level));
+    end
+  endfunction
+
+  function automatic int signal_job(input int kind, input int la, input int lb, input int lab,
+                                    input int d0_mod_five, input int noise);
+    int id;
+    id = new_job(kind, la, kind == 0 ? lab : lb, d0_mod_five);
+    job_other[id] = lab;
+    signal_fill(id, lb, lab, noise);
+    return id;
+  endfunction
+
+  function automatic int clear_samples_at(input int id, input int value);
+    int count;
+    count = 0;
+    for (int i = 0; i < WATCHED; i++) begin
+      count += int'(is_clear(job_d0[id] % 5, 80 + i) && int'(job_value[id][i]) == value);
+    end
+    return count;
+  endfunction
+
+  // Fills every clear sample not yet put with LK or 0, so that the balance
+  // ends at target. LK must lie more than 3m above 0.
+  task automatic fill_balance(input int id, input int target);
+    int margin;
+    int balance;
+    int free;
+    int up;
+    margin = job_la[id] / 8;
+    balance = 0;
+    free = 0;
+    for (int i = 0; i < WATCHED; i++) begin
+      if (is_clear(job_d0[id] % 5, 80 + i) && i != job_skip[id]) begin
+        if (job_fixed[id][i]) begin
+          balance += distance(int'(job_value[id][i]), job_lk[id]) <= 3 * margin ? 1 : -1;
+        end else begin
+          free++;
+        end
+      end
+    end
+    if ((target - balance + free) % 2 != 0 || target - balance + free < 0 || target - balance > free
+        || job_lk[id] <= 3 * margin) begin
+      fail($sformatf("job %0d cannot end its balance at %0d", id, target));
+    end
+    up = (target - balance + free) / 2;
+    for (int i = 0; i < WATCHED; i++) begin
+      if (is_clear(job_d0[id] % 5, 80 + i) && !job_fixed[id][i]) begin
+        job_value[id][i] = 8'(up > 0 ? job_lk[id] : 0);
+        up -= i != job_skip[id] ? 1 : 0;
+      end else if (!is_clear(job_d0[id] % 5, 80 + i)) begin
+        job_value[id][i] = 8'($urandom_range(255));
+      end
+    end
+  endtask
+
+  // A value v whose neighbours v + low to v + high are all far from 0, LA
+  // and LK with a sample to spare, and more than 2m + 1 from avoid. The
+  // one farthest from all of them, or -1.
+  function automatic int far_value(input int la, input int lk, input int avoid, input int low, input int high);
+    int margin;
     int best;
     int best_gap;
-    best = 0;
+    margin = la / 8;
+    best = -1;
     best_gap = -1;
-    for (int x = 0; x < 256; x++) begin
+    for (int v = 0; v < 256; v++) begin
+      logic fits;
       int gap;
-      gap = x;
-      gap = distance(x, la) < gap ? distance(x, la) : gap;
-      gap = distance(x, lk) < gap ? distance(x, lk) : gap;
-      if (distance(x, avoid) >= 2 && gap > best_gap) begin
-        best = x;
+      fits = 1'b1;
+      for (int u = v + low; u <= v + high; u++) begin
+        if (u < 0 || u > 255 || u <= 2 * margin + 1 || distance(u, la) <= margin + 1
+            || distance(u, lk) <= margin + 1 || (avoid >= 0 && distance(u, avoid) <= 2 * margin + 1)) begin
+          fits = 1'b0;
+        end
+      end
+      gap = v;
+      gap = distance(v, la) < gap ? distance(v, la) : gap;
+      gap = distance(v, lk) < gap ? distance(v, lk) : gap;
+      if (fits && gap > best_gap) begin
+        best = v;
         best_gap = gap;
       end
     end
@@ -488,8 +728,7 @@ module estimator_tb;
   endfunction
 
   // Clear samples for each d0 modulo 5: every unclear sample lies far
-  // from the known levels, and two clear ones near the end hold the
-  // missing level.
+  // from the known levels, and four clear ones near the end agree.
   task automatic clear_jobs();
     for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
       for (int kind = 0; kind < 2; kind++) begin
@@ -502,20 +741,24 @@ module estimator_tb;
             job_value[id][i] = 8'(110 + i % 7);
           end
         end
-        job_value[id][clear_position(id, count - 2)] = 8'd150;
-        job_value[id][clear_position(id, count - 1)] = 8'd161;
+        put(id, count - 5, 150);
+        put(id, count - 4, 152);
+        put(id, count - 3, 155);
+        put(id, count - 2, 151);
+        job_expect[id] = 152;
       end
     end
   endtask
 
-  // One sample exactly LA / 8 or one more from a known level, then a far
-  // one, so the level tells whether the first was taken.
+  // One sample at a far margin or one past it, then five far samples
+  // f1 to f5 that disagree with it. A far first sample is outvoted by f1
+  // and the level is the mean of f2 to f5, else of f1 to f4.
   task automatic margin_jobs();
-    int config_la [7];
-    int config_lk [7];
-    config_la = '{64, 71, 7, 255, 200, 96, 150};
-    config_lk = '{200, 20, 100, 120, 60, 255, 3};
-    for (int c = 0; c < 7; c++) begin
+    int config_la [8];
+    int config_lk [8];
+    config_la = '{64, 71, 7, 255, 200, 96, 150, 40};
+    config_lk = '{200, 20, 100, 120, 60, 255, 3, 150};
+    for (int c = 0; c < 8; c++) begin
       int la;
       int lk;
       int margin;
@@ -525,70 +768,225 @@ module estimator_tb;
       for (int k = 0; k < 3; k++) begin
         for (int step = 0; step < 4; step++) begin
           int known;
-          int delta;
           int x;
+          int f;
+          int spread;
           int id;
+          logic clean;
           known = k == 0 ? 0 : k == 1 ? la : lk;
-          delta = step == 0 ? -margin - 1 : step == 1 ? -margin : step == 2 ? margin : margin + 1;
-          x = known + delta;
-          if (x >= 0 && x <= 255) begin
+          if (k == 0) begin
+            x = 2 * margin + (step < 2 ? step : step - 2);
+          end else begin
+            x = known + (step == 0 ? -margin - 1 : step == 1 ? -margin : step == 2 ? margin : margin + 1);
+          end
+
+          // the other two tests must pass with room to spare
+          clean = x >= 0 && x <= 255;
+          clean &= k == 0 || x > 2 * margin + 1;
+          clean &= k == 1 || distance(x, la) > margin + 1;
+          clean &= k == 2 || distance(x, lk) > margin + 1;
+          spread = margin >= 2 ? 3 : 0;
+          f = far_value(la, lk, x, -1, spread);
+          if (clean && f >= 0) begin
+            logic one_past;
+            one_past = k == 0 ? step % 2 == 1 : step == 0 || step == 3;
             id = new_job((c + k + step) % 2, la, lk, (c + step) % 5);
-            job_value[id][clear_position(id, 3 + step)] = 8'(x);
-            job_value[id][clear_position(id, 20 + k)] = 8'(far_value(la, lk, x));
+            put(id, 3, x);
+            put(id, 20, f - (spread > 0 ? 1 : 0));
+            put(id, 21, f);
+            put(id, 22, f);
+            put(id, 23, f);
+            put(id, 24, f + spread);
+            job_expect[id] = one_past ? (4 * f + spread + 2) / 4 : f;
           end
         end
       end
     end
   endtask
 
-  // six far samples, of which the first four make the level
+  // A candidate c, then c +- 2m (agrees) or c +- (2m + 1) (outvotes it),
+  // then c four times.
+  task automatic agree_jobs();
+    int config_la [5];
+    int config_lk [5];
+    config_la = '{64, 40, 7, 16, 100};
+    config_lk = '{200, 150, 100, 200, 250};
+    for (int c = 0; c < 5; c++) begin
+      int margin;
+      int center;
+      margin = config_la[c] / 8;
+      center = far_value(config_la[c], config_lk[c], -1, -2 * margin - 1, 2 * margin + 1);
+      if (center < 0) begin
+        fail($sformatf("no candidate for LA %0d and LK %0d", config_la[c], config_lk[c]));
+      end
+      for (int step = 0; step < 4; step++) begin
+        int id;
+        int y;
+        y = center + (step == 0 ? -2 * margin - 1 : step == 1 ? -2 * margin : step == 2 ? 2 * margin : 2 * margin + 1);
+        id = new_job((c + step) % 2, config_la[c], config_lk[c], (2 * c + step) % 5);
+        put(id, 3, center);
+        put(id, 6, y);
+        for (int n = 0; n < 4; n++) begin
+          put(id, 9 + 3 * n, center);
+        end
+        job_expect[id] = step == 1 || step == 2 ? (3 * center + y + 2) / 4 : center;
+      end
+    end
+  endtask
+
+  // lone noise samples and candidates that lose their votes
+  task automatic vote_jobs();
+    int id;
+    for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
+
+      // A alone at 62 through noise, then both on at 200 (LA 54, LB 156)
+      id = signal_job(1, 54, 156, 200, d0_mod_five, 0);
+      do begin
+        job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
+        signal_fill(id, 156, 200, 0);
+      end while (clear_samples_at(id, 200) < 6);
+      put(id, 0, 62);
+      job_expect[id] = 200;
+
+      // two votes taken away by two far samples, and a new candidate
+      id = new_job(d0_mod_five % 2, 64, 30, d0_mod_five);
+      put(id, 2, 100);
+      put(id, 4, 102);
+      put(id, 6, 200);
+      put(id, 8, 200);
+      put(id, 10, 205);
+      put(id, 12, 203);
+      put(id, 14, 207);
+      put(id, 16, 201);
+      job_expect[id] = 204;
+
+      // the count survives a vote lost on the way
+      id = new_job(1 - d0_mod_five % 2, 64, 30, d0_mod_five);
+      put(id, 2, 100);
+      put(id, 4, 102);
+      put(id, 6, 200);
+      put(id, 8, 104);
+      put(id, 10, 200);
+      put(id, 12, 98);
+      job_expect[id] = 101;
+
+      // three votes, all taken away
+      id = new_job(d0_mod_five % 2, 64, 240, d0_mod_five);
+      put(id, 1, 100);
+      put(id, 2, 101);
+      put(id, 3, 102);
+      put(id, 5, 200);
+      put(id, 6, 200);
+      put(id, 7, 200);
+      put(id, 9, 160);
+      put(id, 10, 165);
+      put(id, 11, 163);
+      put(id, 12, 167);
+      job_expect[id] = 164;
+    end
+  endtask
+
+  // four agreeing samples and more after them, and four ending on the
+  // last clear sample of the window
   task automatic stop_jobs();
     int values [6];
-    values = '{100, 103, 110, 121, 130, 140};
+    values = '{100, 103, 110, 104, 130, 140};
     for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
       int id;
       int count;
       id = new_job(d0_mod_five % 2, 60, 180, d0_mod_five);
       for (int n = 0; n < 6; n++) begin
-        job_value[id][clear_position(id, 2 + 7 * n)] = 8'(values[n] + d0_mod_five);
+        put(id, 2 + 7 * n, values[n] + d0_mod_five);
       end
+      job_expect[id] = 104 + d0_mod_five;
 
-      // the fourth taken at the last clear sample
       id = new_job(1 - d0_mod_five % 2, 60, 180, d0_mod_five);
       count = clear_count(id);
       for (int n = 0; n < 4; n++) begin
-        job_value[id][clear_position(id, count - 4 + n)] = 8'(values[n] + d0_mod_five);
+        put(id, count - 4 + n, values[n] + d0_mod_five);
       end
+      job_expect[id] = 104 + d0_mod_five;
     end
   endtask
 
-  // counts 0 to 3 taken early, so the level waits for o = 279
-  task automatic end_jobs();
-    for (int count = 0; count < 4; count++) begin
-      for (int kind = 0; kind < 2; kind++) begin
-        int id;
-        id = new_job(kind, 40, 90 + 40 * kind, count + kind);
-        for (int n = 0; n < count; n++) begin
-          job_value[id][clear_position(id, n)] = 8'(200 + 10 * n + kind);
+  // The balance alone decides at o = 279, with 0 to 3 agreeing samples
+  // taken. The detector sends every sample, so a balance over all of them
+  // is even. Withholding one clear sample lets it end at -5 and -3.
+  task automatic balance_jobs();
+    int targets [4];
+    targets = '{-4, -6, -5, -3};
+    for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int taken = 0; taken < 4; taken++) begin
+          int id;
+          id = new_job((t + taken) % 2, 64, 150 + taken, d0_mod_five);
+          if (targets[t] % 2 != 0) begin
+            job_skip[id] = clear_position(id, 5 + taken);
+          end
+          for (int n = 0; n < taken; n++) begin
+            put(id, 10 + 5 * n, 100 + 3 * n);
+          end
+          fill_balance(id, targets[t]);
+          job_expect[id] = targets[t] >= -4 ? 150 + taken : 64;
         end
       end
     end
   endtask
 
-  // sums with every remainder of counts 2 to 4, and full scale
+  // one sample exactly 3m or 3m + 1 from LK, with the balance ending at
+  // -4 when it counts up and at -6 when it counts down
+  task automatic balance_edge_jobs();
+    int config_la [5];
+    int config_lk [5];
+    config_la = '{64, 40, 100, 7, 30};
+    config_lk = '{200, 120, 60, 100, 250};
+    for (int c = 0; c < 5; c++) begin
+      int margin;
+      margin = config_la[c] / 8;
+      for (int step = 0; step < 4; step++) begin
+        int x;
+        int id;
+        logic up;
+        x = config_lk[c] + (step == 0 ? -3 * margin - 1 : step == 1 ? -3 * margin : step == 2 ? 3 * margin : 3 * margin + 1);
+        up = step == 1 || step == 2;
+        if (x >= 0 && x <= 255) begin
+          id = new_job(step % 2, config_la[c], config_lk[c], (c + step) % 5);
+          put(id, 7, x);
+          fill_balance(id, up ? -4 : -6);
+          job_expect[id] = up ? config_lk[c] : config_la[c];
+        end
+      end
+    end
+  endtask
+
+  // Both on near A alone and no far sample (LA 56, LB 105, both on at
+  // 50). A's data must lie under the window, so d0 is kept small here.
+  task automatic near_a_jobs();
+    for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
+      int id;
+      id = signal_job(1, 56, 105, 50, d0_mod_five, 0);
+      do begin
+        job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
+        signal_fill(id, 105, 50, 0);
+      end while (clear_samples_at(id, 50) < 3);
+      job_expect[id] = 56;
+    end
+  endtask
+
+  // every remainder of a sum of four, and full scale
   task automatic round_jobs();
-    for (int count = 2; count <= 4; count++) begin
-      for (int remainder = 0; remainder < count; remainder++) begin
-        int id;
-        id = new_job(remainder % 2, 40, 200, (remainder + count) % 5);
-        for (int n = 0; n < count; n++) begin
-          job_value[id][clear_position(id, 5 * n)] = 8'(n < remainder ? 101 : 100);
-        end
-        id = new_job(1 - remainder % 2, 60, 120, remainder);
-        for (int n = 0; n < count; n++) begin
-          job_value[id][clear_position(id, 5 * n + 1)] = 8'(n < remainder ? 254 : 255);
-        end
+    for (int remainder = 0; remainder < 4; remainder++) begin
+      int id;
+      id = new_job(remainder % 2, 40, 200, remainder);
+      for (int n = 0; n < 4; n++) begin
+        put(id, 5 * n, n < remainder ? 101 : 100);
       end
+      job_expect[id] = (400 + remainder + 2) / 4;
+      id = new_job(1 - remainder % 2, 60, 120, remainder + 1);
+      for (int n = 0; n < 4; n++) begin
+        put(id, 5 * n + 1, n < remainder ? 254 : 255);
+      end
+      job_expect[id] = (1020 - remainder + 2) / 4;
     end
   endtask
 
@@ -603,41 +1001,84 @@ module estimator_tb;
     end
   endtask
 
-  // random pairs, with samples on, near and exactly at the margins
+  // Random pairs. Most carry B and A by chip with the missing level far
+  // from the known ones, near LK or near LA, plus noise, stray samples and
+  // samples at the margins. The rest draw each sample from 0, LA and LK,
+  // with a few of the missing level, margin samples and stray values.
   task automatic random_jobs(input int count);
     for (int n = 0; n < count; n++) begin
       int id;
       int la;
       int lk;
       int margin;
-      int rate;
-      int missing;
-      la = $urandom_range(255);
-      lk = $urandom_range(255);
-      margin = la / 8;
-      id = new_job($urandom_range(9) == 0 ? 2 : $urandom_range(1), la, lk, $urandom_range(4));
-      rate = $urandom_range(4) == 0 ? 0 : $urandom_range(40, 1);
-      missing = $urandom_range(255);
-      for (int i = 0; i < WATCHED; i++) begin
-        int known;
-        int pick;
-        known = $urandom_range(2);
-        known = known == 0 ? 0 : known == 1 ? la : lk;
-        pick = $urandom_range(199);
-        if (pick < rate) begin
-          int x;
-          x = missing + int'($urandom_range(4)) - 2;
-          job_value[id][i] = 8'(x < 0 ? 0 : x > 255 ? 255 : x);
-        end else if (pick < rate + 10) begin
-          int x;
-          x = known + ($urandom_range(1) == 1 ? 1 : -1) * (margin + int'($urandom_range(1)));
-          job_value[id][i] = 8'(x < 0 ? 0 : x > 255 ? 255 : x);
-        end else if (pick < rate + 14) begin
-          job_value[id][i] = 8'($urandom_range(255));
-        end else if (margin > 0) begin
-          int x;
-          x = known + int'($urandom_range(2 * margin)) - margin;
-          job_value[id][i] = 8'(x < 0 ? 0 : x > 255 ? 255 : x);
+      int kind;
+      kind = $urandom_range(9) == 0 ? 2 : $urandom_range(1);
+      if ($urandom_range(4) == 0) begin
+        int rate;
+        int missing;
+        la = $urandom_range(255);
+        lk = $urandom_range(255);
+        margin = la / 8;
+        id = new_job(kind, la, lk, $urandom_range(4));
+        rate = $urandom_range(4) == 0 ? 0 : $urandom_range(40, 1);
+        missing = $urandom_range(255);
+        for (int i = 0; i < WATCHED; i++) begin
+          int known;
+          int pick;
+          known = $urandom_range(2);
+          known = known == 0 ? 0 : known == 1 ? la : lk;
+          pick = $urandom_range(199);
+          if (pick < rate) begin
+            job_value[id][i] = 8'(clamp(missing + int'($urandom_range(4)) - 2));
+          end else if (pick < rate + 10) begin
+            job_value[id][i] = 8'(clamp(known + ($urandom_range(1) == 1 ? 1 : -1) * (margin + int'($urandom_range(1)))));
+          end else if (pick < rate + 14) begin
+            job_value[id][i] = 8'($urandom_range(255));
+          end else if (margin > 0) begin
+            job_value[id][i] = 8'(clamp(known + int'($urandom_range(2 * margin)) - margin));
+          end
+        end
+      end else begin
+        int missing;
+        int noise;
+        int target;
+        int tries;
+        la = $urandom_range(140, 4);
+        lk = $urandom_range(255, la * 4 / 5);
+        margin = la / 8;
+        noise = $urandom_range(margin / 2);
+        target = $urandom_range(2);
+        if (target == 0) begin
+          tries = 0;
+          do begin
+            missing = $urandom_range(255);
+            tries++;
+          end while (tries < 100 && !(missing > 2 * margin + noise + 1 && distance(missing, la) > margin + noise + 1
+                                      && distance(missing, lk) > margin + noise + 1));
+          target = tries < 100 ? 0 : 1;
+        end
+        if (target == 1) begin
+          missing = clamp(lk + int'($urandom_range(2 * margin)) - margin);
+        end else if (target == 2) begin
+          missing = clamp(la + int'($urandom_range(2 * margin)) - margin);
+        end
+        id = kind == 0 ? signal_job(0, la, missing, lk, $urandom_range(4), noise)
+                       : signal_job(kind, la, lk, missing, $urandom_range(4), noise);
+
+        // stray samples and samples at the margins
+        repeat ($urandom_range(2)) begin
+          job_value[id][$urandom_range(WATCHED - 1)] = 8'($urandom_range(255));
+        end
+        repeat ($urandom_range(3)) begin
+          int rule;
+          int sign;
+          rule = $urandom_range(3);
+          sign = $urandom_range(1) == 1 ? 1 : -1;
+          job_value[id][$urandom_range(WATCHED - 1)] = 8'(clamp(
+              rule == 0 ? 2 * margin + int'($urandom_range(1))
+            : rule == 1 ? la + sign * (margin + int'($urandom_range(1)))
+            : rule == 2 ? lk + sign * (margin + int'($urandom_range(1)))
+            : lk + sign * (3 * margin + int'($urandom_range(1)))));
         end
       end
     end
@@ -645,7 +1086,7 @@ module estimator_tb;
 
   // Each beam runs its jobs in turn, as B replies follow each other: the
   // pair, then at least 117 cycles later its samples, each at least four
-  // cycles after the one before on the beam. One pair and one watched
+  // cycles after the one before on the beam, less any sample withheld. One pair and one watched
   // sample go out a cycle, from any beam.
   task automatic run_jobs(input int first, input int last);
     int current [4];
@@ -687,6 +1128,7 @@ module estimator_tb;
           id = current[b];
           pair_sent = 1'b1;
           pair_valid = 1'b1;
+          pair_job = id;
           pair_beam = 2'(b);
           pair_ta = 16'($urandom);
           pair_stamp = $urandom;
@@ -711,6 +1153,9 @@ module estimator_tb;
           wait_cycles[b] = $urandom_range(300, 117);
         end else if (stage[b] == 2 && !watch_sent) begin
           id = current[b];
+          if (sample[b] == job_skip[id]) begin
+            sample[b]++;
+          end
           watch_sent = 1'b1;
           watch_valid = 1'b1;
           watch_beam = 2'(b);
@@ -804,8 +1249,12 @@ module estimator_tb;
 
     clear_jobs();
     margin_jobs();
+    agree_jobs();
+    vote_jobs();
     stop_jobs();
-    end_jobs();
+    balance_jobs();
+    balance_edge_jobs();
+    near_a_jobs();
     round_jobs();
     both_jobs();
     run_jobs(0, job_count);
@@ -813,6 +1262,7 @@ module estimator_tb;
     begin
       int first;
       first = job_count;
+      random_phase = 1'b1;
       random_jobs(MAX_JOBS - job_count);
       run_jobs(first, job_count);
     end
@@ -820,42 +1270,57 @@ module estimator_tb;
     // every rule of the missing level must have acted
     for (int i = 0; i < 5; i++) begin
       checks++;
-      if (cover_take[i] == 0 || cover_unclear_far[i] == 0) begin
-        fail($sformatf("d0 modulo 5 of %0d: %0d samples taken, %0d far unclear samples left", i,
-                       cover_take[i], cover_unclear_far[i]));
+      if (cover_far[i] == 0 || cover_unclear_far[i] == 0) begin
+        fail($sformatf("d0 modulo 5 of %0d: %0d far clear samples, %0d far unclear samples", i,
+                       cover_far[i], cover_unclear_far[i]));
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int rule = 0; rule < 5; rule++) begin
       checks++;
-      if (cover_end[i] == 0) begin
-        fail($sformatf("no watch ended at o = 279 with %0d samples taken", i));
+      if (cover_edge[rule][0] == 0 || cover_edge[rule][1] == 0) begin
+        fail($sformatf("margin %0d: %0d samples at it, %0d one past", rule, cover_edge[rule][0],
+                       cover_edge[rule][1]));
       end
     end
-    for (int k = 0; k < 3; k++) begin
+    for (int count = 0; count < 4; count++) begin
       checks++;
-      if (cover_edge_taken[k] == 0 || cover_edge_left[k] == 0) begin
-        fail($sformatf("known level %0d: %0d samples one past the margin, %0d at it", k,
-                       cover_edge_taken[k], cover_edge_left[k]));
+      if (cover_end[count][KNOWN] == 0 || cover_end[count][ALONE] == 0) begin
+        fail($sformatf("ends at o = 279 with %0d agreeing: %0d at LK, %0d at LA", count,
+                       cover_end[count][KNOWN], cover_end[count][ALONE]));
       end
     end
-    for (int count = 2; count <= 4; count++) begin
-      for (int remainder = 0; remainder < count; remainder++) begin
-        checks++;
-        if (cover_round[count - 1][remainder] == 0) begin
-          fail($sformatf("no level of %0d samples with a sum of %0d modulo %0d", count, remainder, count));
-        end
+    for (int remainder = 0; remainder < 4; remainder++) begin
+      checks++;
+      if (cover_round[remainder] == 0) begin
+        fail($sformatf("no four agreeing samples with a sum of %0d modulo 4", remainder));
+      end
+    end
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      checks++;
+      if (8 * cover_random_outcome[outcome] < cover_random_outcome[0] + cover_random_outcome[1]
+                                               + cover_random_outcome[2]) begin
+        fail($sformatf("random levels: %0d four agreeing, %0d LK, %0d LA", cover_random_outcome[0],
+                       cover_random_outcome[1], cover_random_outcome[2]));
       end
     end
     checks++;
-    if (cover_stop_early == 0 || cover_after_stop == 0 || cover_kind[0] == 0 || cover_kind[1] == 0
-        || cover_unarmed_far == 0 || cover_beams_armed < 4) begin
-      fail($sformatf("stops %0d, samples after a stop %0d, LB %0d, LAB %0d, unarmed %0d, beams armed %0d",
-                     cover_stop_early, cover_after_stop, cover_kind[0], cover_kind[1], cover_unarmed_far,
-                     cover_beams_armed));
+    if (cover_balance[0] == 0 || cover_balance[1] == 0 || cover_balance[2] == 0) begin
+      fail($sformatf("balances ending at -4, -5 and -6: %0d %0d %0d", cover_balance[0], cover_balance[1],
+                     cover_balance[2]));
     end
-    $display("estimator_tb: %0d jobs, %0d levels, %0d stopped at the fourth sample, ends at o = 279 %0d %0d %0d %0d %0d",
-             job_count, levels_seen, cover_stop_early, cover_end[0], cover_end[1], cover_end[2],
-             cover_end[3], cover_end[4]);
+    checks++;
+    if (cover_replaced == 0 || cover_kept == 0 || cover_last_clear == 0 || cover_after_stop == 0
+        || cover_kind[0] == 0 || cover_kind[1] == 0 || cover_unarmed_far == 0 || cover_beams_armed < 4
+        || cover_back_to_back == 0) begin
+      fail($sformatf({"candidates replaced %0d, kept past a lost vote %0d, four on the last clear sample %0d, ",
+                      "samples after a stop %0d, LB %0d, LAB %0d, unarmed %0d, beams armed %0d, ",
+                      "levels back to back %0d"},
+                     cover_replaced, cover_kept, cover_last_clear, cover_after_stop, cover_kind[0],
+                     cover_kind[1], cover_unarmed_far, cover_beams_armed, cover_back_to_back));
+    end
+    $display("estimator_tb: %0d jobs, %0d levels: %0d four agreeing, %0d LK, %0d LA (random %0d, %0d, %0d), most votes %0d",
+             job_count, levels_seen, cover_outcome[FOUR], cover_outcome[KNOWN], cover_outcome[ALONE],
+             cover_random_outcome[FOUR], cover_random_outcome[KNOWN], cover_random_outcome[ALONE], most_votes);
     $display("estimator_tb: %0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
