@@ -831,6 +831,20 @@ module estimator_tb;
         end
         job_expect[id] = step == 1 || step == 2 ? (3 * center + y + 2) / 4 : center;
       end
+
+      // The candidate stays at its first sample, so c + 4m disagrees after
+      // c + 2m has agreed.
+      center = far_value(config_la[c], config_lk[c], -1, -1, 4 * margin + 1);
+      if (margin > 0 && center >= 0) begin
+        int id;
+        id = new_job(c % 2, config_la[c], config_lk[c], c % 5);
+        put(id, 3, center);
+        put(id, 6, center + 2 * margin);
+        put(id, 9, center + 4 * margin);
+        put(id, 12, center);
+        put(id, 15, center);
+        job_expect[id] = (4 * center + 2 * margin + 2) / 4;
+      end
     end
   endtask
 
