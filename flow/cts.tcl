@@ -225,9 +225,13 @@ detailed_placement
 # nets too, and buffers spaced CTS_BUF_DISTANCE apart on the long branches
 # to the ring field and the lanes. The tree builder is given its nets by
 # name: the halves, and every other net of register or SRAM clock pins that
-# no clock gate drives.
+# no clock gate drives. Left to itself the builder drives every leaf and
+# branch with sg13g2_buf_16, far more than eight sinks within 50 um need,
+# so leaves take sg13g2_buf_4 and branches sg13g2_buf_8, and the slew
+# rounds below size up the few leaves that need more.
 set cts_options [list -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
