@@ -347,9 +347,16 @@ every clear sample within 3m of LK and one down for every other. When
 the missing level lies near LK, all of B's on samples lie near LK and
 the balance ends near 0. When it lies near LA, the samples in which it
 shows leave LK, and the balance ends at minus twice their number. The
-missing level is LK if the balance ends at -4 or above, and LA
-otherwise. It never lies near 0, because the detector finds B only at
-about 1.8 times A or more, so that LAB is at least 0.8 LA.
+missing level is LK if the balance ends at -4 or above. Otherwise it
+lies within m of LA but must not equal it, or the decoder could not
+tell B's chips under A's from A alone. The estimator therefore also
+adds up the deviation x - LA of every clear sample within m of LA. A
+alone adds nothing but noise, so the deviation is the missing level's
+offset from LA times the number of samples in which it shows, which is
+minus half the balance. The missing level is LA + 2 x deviation /
+-balance, the quotient rounded towards 0 and at most m. It never lies
+near 0, because the detector finds B only at about 1.8 times A or more,
+so that LAB is at least 0.8 LA.
 
 For example, take A at 54 and B at 156 with A off under every level
 sample and both on reading 200 (LA 54, LK = LB 156, m 6). A sample of A
@@ -358,8 +365,9 @@ next far sample, both on at 200, takes its vote away, the one after
 starts a new candidate at 200, and three more both-on samples complete
 it, so LAB is 200. Now take A at 56 and B at 105 with carriers 3.05 rad
 apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
-sample is far, the balance ends at minus twice the number of both-on
-samples, and LAB is 56.
+sample is far, and the balance ends at minus twice the number of
+both-on samples. Each of those adds -6 to the deviation, so LAB is 56 -
+6 = 50.
 
 The pair waits in the dispatcher until the estimator has the level: at
 most until B's sample tB + 279 arrives, 229 sample times after the
@@ -404,7 +412,7 @@ The estimator takes a pair in any cycle and gives its result three
 cycles later, marked as waiting when a level is missing. The detector
 passes the estimator each of B's samples at o = 80 to 279, three cycles
 after the sample enters it, and the estimator counts it in the
-next cycle and hands the missing level to the dispatcher two cycles
+next cycle and hands the missing level to the dispatcher three cycles
 after the sample that ends the watch.
 
 Dispatcher

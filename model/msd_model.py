@@ -365,17 +365,19 @@ def measure_missing_level(d0, la, known, later):
     for a candidate level, and the fourth that agrees with a candidate
     gives the level as the mean of those four. Without such a candidate
     the level is the known one when about half of the clear samples lie
-    near it, and LA otherwise. Returns (level, samples waited, released):
+    near it, and otherwise LA moved by the samples' deviation from it. Returns (level, samples waited, released):
     the pair is released at the fourth agreeing sample or at the end of
     the window, and not at all when the samples end first.
     """
     margin = la // WINDOW_MARGIN
     center = votes = total = count = 0
-    balance = 0
+    balance = deviation = 0
     for index, value in enumerate(later[:WINDOW_SAMPLES]):
         if not is_clear(d0, WINDOW_START + index):
             continue
         balance += 1 if abs(value - known) <= 3 * margin else -1
+        if abs(value - la) <= margin:
+            deviation += value - la
         far = value > 2 * margin and abs(value - la) > margin and abs(value - known) > margin
         if not far:
             continue
@@ -390,7 +392,11 @@ def measure_missing_level(d0, la, known, later):
         else:
             votes -= 1
     released = len(later) >= WINDOW_SAMPLES
-    level = known if balance >= -WINDOW_SLACK else la
+    if balance >= -WINDOW_SLACK:
+        return known, WINDOW_SAMPLES, released
+    # near LA: off LA by the mean deviation of the samples that left LK
+    step = min(2 * abs(deviation) // -balance, margin)
+    level = min(la + step, 255) if deviation >= 0 else la - step
     return level, WINDOW_SAMPLES, released
 
 

@@ -249,7 +249,9 @@ module msd_estimator (
   // level that keeps coming back, and the fourth sample that agrees with
   // the candidate ends the watch. Without four, a balance of the samples
   // near LK against the rest decides between LK and LA, because B is on
-  // in exactly half of its clear samples. B is open for 1,200 samples, so
+  // in exactly half of its clear samples. Near LA, the level is set off
+  // LA by the samples' mean deviation from it, since a both-on level equal
+  // to A alone would hide B's chips under A's. B is open for 1,200 samples, so
   // a beam has one watch at a time, and its samples 80 on come long after
   // the watch is armed.
   logic [3:0]       watch_armed;
@@ -262,6 +264,7 @@ module msd_estimator (
   logic [3:0][9:0]  watch_sum;
   logic [3:0][2:0]  watch_count;
   logic [3:0][7:0]  watch_balance;
+  logic [3:0][12:0] watch_deviation;
 
   logic       arm;
   logic       step;
@@ -286,6 +289,8 @@ module msd_estimator (
   logic [2:0] count_next;
   logic [2:0] votes_next;
   logic [7:0] balance_next;
+  logic [8:0] from_la_signed;
+  logic [12:0] deviation_next;
   logic       done;
 
   assign arm = s2_valid && (lb_missing || lab_missing);
@@ -329,6 +334,9 @@ module msd_estimator (
   assign count_next = start ? 3'd1 : watch_count[watch_beam] + 3'd1;
   assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'(votes_now != 3'd7));
   assign balance_next = watch_balance[watch_beam] + ((from_lk <= 9'(margin_thrice)) ? 8'd1 : 8'hff);
+  assign from_la_signed = 9'(watch_value) - 9'(la_now);
+  assign deviation_next = watch_deviation[watch_beam]
+    + ((from_la <= 9'(margin)) ? {{4{from_la_signed[8]}}, from_la_signed} : 13'd0);
   assign done = step && ((add && watch_count[watch_beam] == 3'd3) || watch_last);
 
   for (genvar b = 0; b < 4; b++) begin : g_watch
@@ -346,6 +354,7 @@ module msd_estimator (
     logic [9:0] own_sum;
     logic [2:0] own_count;
     logic [7:0] own_balance;
+    logic [12:0] own_deviation;
 
     assign own_arm = arm && s2_beam == 2'(b);
     assign own_step = step && watch_beam == 2'(b);
@@ -369,6 +378,7 @@ module msd_estimator (
         own_sum <= '0;
         own_count <= '0;
         own_balance <= '0;
+        own_deviation <= '0;
       end else if (own_arm) begin
         own_armed <= 1'b1;
         own_is_ab <= lab_missing;
@@ -380,6 +390,7 @@ module msd_estimator (
         own_sum <= '0;
         own_count <= '0;
         own_balance <= '0;
+        own_deviation <= '0;
       end else if (own_step) begin
         if (done) begin
           own_armed <= 1'b0;
@@ -396,6 +407,7 @@ module msd_estimator (
         end
         if (clear) begin
           own_balance <= balance_next;
+          own_deviation <= deviation_next;
         end
       end
     end
@@ -410,22 +422,47 @@ module msd_estimator (
     assign watch_sum[b] = own_sum;
     assign watch_count[b] = own_count;
     assign watch_balance[b] = own_balance;
+    assign watch_deviation[b] = own_deviation;
 
   end
 
-  // the level: the mean of four agreeing samples, or else LK or LA by the
-  // balance
-  logic       final_valid;
-  logic [1:0] final_beam;
-  logic       final_is_ab;
-  logic       final_agreed;
-  logic [9:0] final_sum;
-  logic       final_near_lk;
-  logic [7:0] final_la;
-  logic [7:0] final_lk;
-  logic [7:0] balance_end;
+  // the level: the mean of four agreeing samples, or else LK, or LA moved
+  // by 2 x deviation / -balance and at most the margin, that quotient's
+  // bits 4 to 2 in one cycle and 1 and 0 in the next
+  function automatic logic [16:0] deviation_divide(input logic [13:0] dividend, input logic [6:0] divisor,
+                                                   input int top, input int bottom);
+    logic [13:0] remainder;
+    logic [2:0]  quotient;
+    remainder = dividend;
+    quotient = '0;
+    for (int position = top; position >= bottom; position--) begin
+      quotient[position - bottom] = remainder >= (14'(divisor) << position);
+      if (quotient[position - bottom]) begin
+        remainder = remainder - (14'(divisor) << position);
+      end
+    end
+    return {remainder, quotient};
+  endfunction
+
+  logic        final_valid;
+  logic [1:0]  final_beam;
+  logic        final_is_ab;
+  logic        final_agreed;
+  logic [9:0]  final_sum;
+  logic        final_near_lk;
+  logic [7:0]  final_la;
+  logic [7:0]  final_lk;
+  logic [4:0]  final_margin;
+  logic        final_below;
+  logic [13:0] final_dividend;
+  logic [6:0]  final_divisor;
+  logic [7:0]  balance_end;
+  logic [12:0] deviation_end;
+  logic [12:0] deviation_size;
 
   assign balance_end = clear ? balance_next : watch_balance[watch_beam];
+  assign deviation_end = clear ? deviation_next : watch_deviation[watch_beam];
+  assign deviation_size = deviation_end[12] ? 13'd0 - deviation_end : deviation_end;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -437,6 +474,10 @@ module msd_estimator (
       final_near_lk <= 1'b0;
       final_la <= '0;
       final_lk <= '0;
+      final_margin <= '0;
+      final_below <= 1'b0;
+      final_dividend <= '0;
+      final_divisor <= '0;
     end else begin
       final_valid <= done;
       final_beam <= watch_beam;
@@ -446,18 +487,82 @@ module msd_estimator (
       final_near_lk <= signed'(balance_end) >= -8'sd4;
       final_la <= la_now;
       final_lk <= lk_now;
+      final_margin <= margin;
+      final_below <= deviation_end[12];
+      final_dividend <= {deviation_size, 1'b0};
+      final_divisor <= 7'(8'd0 - balance_end);
     end
   end
 
-  logic [7:0] final_level;
+  // the mean and LK need no division and are settled here
+  logic [16:0] high_divided;
+  logic        step_over;
+  logic        settled;
+  logic [7:0]  settled_level;
+
+  assign high_divided = deviation_divide(final_dividend, final_divisor, 4, 2);
+  assign step_over = final_dividend >= (14'(final_divisor) << 5);
+  assign settled = final_agreed || final_near_lk;
+  assign settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;
+
+  logic        step_valid;
+  logic [1:0]  step_beam;
+  logic        step_is_ab;
+  logic        step_settled;
+  logic [7:0]  step_level;
+  logic [4:0]  step_margin;
+  logic        step_below;
+  logic        step_saturated;
+  logic [13:0] step_remainder;
+  logic [2:0]  step_high;
+  logic [6:0]  step_divisor;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      step_valid <= 1'b0;
+      step_beam <= '0;
+      step_is_ab <= 1'b0;
+      step_settled <= 1'b0;
+      step_level <= '0;
+      step_margin <= '0;
+      step_below <= 1'b0;
+      step_saturated <= 1'b0;
+      step_remainder <= '0;
+      step_high <= '0;
+      step_divisor <= '0;
+    end else begin
+      step_valid <= final_valid;
+      step_beam <= final_beam;
+      step_is_ab <= final_is_ab;
+      step_settled <= settled;
+      step_level <= settled ? settled_level : final_la;
+      step_margin <= final_margin;
+      step_below <= final_below;
+      step_saturated <= step_over;
+      step_remainder <= high_divided[16:3];
+      step_high <= high_divided[2:0];
+      step_divisor <= final_divisor;
+    end
+  end
+
+  logic [16:0] low_divided;
+  logic [4:0]  step_quotient;
+  logic [4:0]  step_size;
+  logic [8:0]  level_above;
+  logic [7:0]  level_next;
+
+  assign low_divided = deviation_divide(step_remainder, step_divisor, 1, 0);
+  assign step_quotient = step_saturated ? 5'd31 : {step_high, low_divided[1:0]};
+  assign step_size = (step_quotient > step_margin) ? step_margin : step_quotient;
+  assign level_above = 9'(step_level) + 9'(step_size);
 
   always_comb begin
-    if (final_agreed) begin
-      final_level = 8'((11'(final_sum) + 11'd2) >> 2);
-    end else if (final_near_lk) begin
-      final_level = final_lk;
+    if (step_settled) begin
+      level_next = step_level;
+    end else if (step_below) begin
+      level_next = step_level - 8'(step_size);
     end else begin
-      final_level = final_la;
+      level_next = level_above[8] ? 8'hff : level_above[7:0];
     end
   end
 
@@ -468,10 +573,10 @@ module msd_estimator (
       level_is_ab <= 1'b0;
       level_value <= '0;
     end else begin
-      level_valid <= final_valid;
-      level_beam <= final_beam;
-      level_is_ab <= final_is_ab;
-      level_value <= final_level;
+      level_valid <= step_valid;
+      level_beam <= step_beam;
+      level_is_ab <= step_is_ab;
+      level_value <= level_next;
     end
   end
 
