@@ -628,7 +628,7 @@ while B is still arriving. Without that early start it would add 430
 cycles and leave about 40 cycles of margin. A pair reaches the
 dispatcher nine core cycles after B's sample q + 50 enters the detector
 (six in the detector and three in the estimator). A pair whose missing
-level is measured can be taken six core cycles after the sample that
+level is measured can be taken seven core cycles after the sample that
 ends its watch enters the detector, at tB + 279 at the latest. That is
 more than 900 sample times before B's last sample, so these cycles are
 not part of the latency. The bench prints ``FIGURE
