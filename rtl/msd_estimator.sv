@@ -428,7 +428,7 @@ module msd_estimator (
 
   // the level: the mean of four agreeing samples, or else LK, or LA moved
   // by 2 x deviation / -balance and at most the margin, that quotient's
-  // bits 4 to 2 in one cycle and 1 and 0 in the next
+  // bits 4 and 3 in one cycle and 2 to 0 in the next
   function automatic logic [16:0] deviation_divide(input logic [13:0] dividend, input logic [6:0] divisor,
                                                    input int top, input int bottom);
     logic [13:0] remainder;
@@ -453,16 +453,11 @@ module msd_estimator (
   logic [7:0]  final_la;
   logic [7:0]  final_lk;
   logic [4:0]  final_margin;
-  logic        final_below;
-  logic [13:0] final_dividend;
+  logic [12:0] final_deviation;
   logic [6:0]  final_divisor;
   logic [7:0]  balance_end;
-  logic [12:0] deviation_end;
-  logic [12:0] deviation_size;
 
   assign balance_end = clear ? balance_next : watch_balance[watch_beam];
-  assign deviation_end = clear ? deviation_next : watch_deviation[watch_beam];
-  assign deviation_size = deviation_end[12] ? 13'd0 - deviation_end : deviation_end;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -475,8 +470,7 @@ module msd_estimator (
       final_la <= '0;
       final_lk <= '0;
       final_margin <= '0;
-      final_below <= 1'b0;
-      final_dividend <= '0;
+      final_deviation <= '0;
       final_divisor <= '0;
     end else begin
       final_valid <= done;
@@ -488,19 +482,22 @@ module msd_estimator (
       final_la <= la_now;
       final_lk <= lk_now;
       final_margin <= margin;
-      final_below <= deviation_end[12];
-      final_dividend <= {deviation_size, 1'b0};
+      final_deviation <= clear ? deviation_next : watch_deviation[watch_beam];
       final_divisor <= 7'(8'd0 - balance_end);
     end
   end
 
   // the mean and LK need no division and are settled here
+  logic        final_below;
+  logic [13:0] final_dividend;
   logic [16:0] high_divided;
   logic        step_over;
   logic        settled;
   logic [7:0]  settled_level;
 
-  assign high_divided = deviation_divide(final_dividend, final_divisor, 4, 2);
+  assign final_below = final_deviation[12];
+  assign final_dividend = {final_below ? 13'd0 - final_deviation : final_deviation, 1'b0};
+  assign high_divided = deviation_divide(final_dividend, final_divisor, 4, 3);
   assign step_over = final_dividend >= (14'(final_divisor) << 5);
   assign settled = final_agreed || final_near_lk;
   assign settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;
@@ -514,7 +511,7 @@ module msd_estimator (
   logic        step_below;
   logic        step_saturated;
   logic [13:0] step_remainder;
-  logic [2:0]  step_high;
+  logic [1:0]  step_high;
   logic [6:0]  step_divisor;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -540,7 +537,7 @@ module msd_estimator (
       step_below <= final_below;
       step_saturated <= step_over;
       step_remainder <= high_divided[16:3];
-      step_high <= high_divided[2:0];
+      step_high <= high_divided[1:0];
       step_divisor <= final_divisor;
     end
   end
@@ -551,8 +548,8 @@ module msd_estimator (
   logic [8:0]  level_above;
   logic [7:0]  level_next;
 
-  assign low_divided = deviation_divide(step_remainder, step_divisor, 1, 0);
-  assign step_quotient = step_saturated ? 5'd31 : {step_high, low_divided[1:0]};
+  assign low_divided = deviation_divide(step_remainder, step_divisor, 2, 0);
+  assign step_quotient = step_saturated ? 5'd31 : {step_high, low_divided[2:0]};
   assign step_size = (step_quotient > step_margin) ? step_margin : step_quotient;
   assign level_above = 9'(step_level) + 9'(step_size);
 
