@@ -228,10 +228,13 @@ detailed_placement
 # no clock gate drives. Left to itself the builder drives every leaf and
 # branch with sg13g2_buf_16, far more than eight sinks within 50 um need,
 # so leaves take sg13g2_buf_4 and branches sg13g2_buf_8, and the slew
-# rounds below size up the few leaves that need more.
+# rounds below size up the few leaves that need more. Its dummy loads,
+# which even out the branches' loads, are left out: the halves and gates
+# are balanced below, and without them the tree's skew estimate on release
+# 1.3's placement stayed within 0.01 ns.
 set cts_options [list -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -tree_buf sg13g2_buf_8 -dont_use_dummy_load \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
