@@ -513,6 +513,15 @@ placement read -0.003 ns there, and the shift stage's func setup
 half's inverters bring the two halves' median register arrivals within
 0.08 ns (``HALF_BALANCE_STEP``, about half a buffer's delay).
 
+Left to itself the tree builder drives every leaf and branch with
+``sg13g2_buf_16``, which is far more than eight registers within 50 um
+need, and it adds dummy loads to even out its branches. Leaves are given
+``sg13g2_buf_4`` and branches ``sg13g2_buf_8``, and the dummy loads are
+left out. On release 1.3's placement that took the tree stage's area of
+cells and macros from 2,040,396 to 1,984,615 um2 (1,767 ``sg13g2_buf_16``
+down to 65), the slew rounds below sized up 14 leaves, and the tree's
+setup skew estimate for core_clk read 0.822 ns against 0.866 ns.
+
 The tree builder gave the sample tree a single level for its 114 sinks,
 so its root drove 32 leaf buffers against the kit's fanout limit of 8.
 After the tree is built, every clock net with more than eight loads that
