@@ -334,8 +334,9 @@ the magnitude of the noise alone, which is never below 0 and often
 above m for the weakest A. Far samples vote for a candidate level. With
 no votes left, a far sample becomes the candidate with one vote. A far
 sample within 2m of the candidate adds to the candidate's sum and
-count and gives it a vote (seven at most), and any other far sample
-takes one away. A lone noise sample therefore gives way to the missing
+count and gives it a vote, and any other far sample takes one away, so
+a candidate never has more votes than samples. A lone noise sample
+therefore gives way to the missing
 level, which comes back in about a quarter of the clear samples. The
 fourth sample counted for a candidate ends the watch, and the missing
 level is the rounded mean of those four.

@@ -28,7 +28,6 @@ WINDOW_START = 80
 WINDOW_SAMPLES = 200
 WINDOW_TAKEN = 4
 WINDOW_MARGIN = 8
-WINDOW_VOTES = 7
 WINDOW_SLACK = 4
 
 # trellis
@@ -384,7 +383,7 @@ def measure_missing_level(d0, la, known, later):
         if votes == 0:
             center, votes, total, count = value, 1, value, 1
         elif abs(value - center) <= 2 * margin:
-            votes = min(votes + 1, WINDOW_VOTES)
+            votes += 1
             total += value
             count += 1
             if count == WINDOW_TAKEN:

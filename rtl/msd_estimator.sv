@@ -332,7 +332,7 @@ module msd_estimator (
   assign drop = step && clear && far && !fresh && !agree;
   assign sum_next = start ? 10'(watch_value) : watch_sum[watch_beam] + 10'(watch_value);
   assign count_next = start ? 3'd1 : watch_count[watch_beam] + 3'd1;
-  assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'(votes_now != 3'd7));
+  assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'd1);
   assign balance_next = watch_balance[watch_beam] + ((from_lk <= 9'(margin_thrice)) ? 8'd1 : 8'hff);
   assign from_la_signed = 9'(watch_value) - 9'(la_now);
   assign deviation_next = watch_deviation[watch_beam]
