@@ -5,7 +5,7 @@
 module estimator_tb;
 
   localparam int LATENCY = 3;
-  localparam int LEVEL_LATENCY = 2;
+  localparam int LEVEL_LATENCY = 3;
   localparam int WATCHED = 200;
   localparam int MAX_JOBS = 2048;
 
@@ -170,7 +170,7 @@ module estimator_tb;
 
   localparam int FOUR = 0;
   localparam int KNOWN = 1;
-  localparam int ALONE = 2;
+  localparam int NEAR_LA = 2;
 
   logic watch_armed [4];
   logic watch_is_ab [4];
@@ -183,6 +183,8 @@ module estimator_tb;
   int   watch_sum [4];
   int   watch_count [4];
   int   watch_balance [4];
+  int   watch_deviation [4];
+  logic [1:0] watch_deviation_edge [4];
   int   watch_seen [4];
   logic watch_dropped [4];
   logic watch_stopped_early [4];
@@ -198,16 +200,23 @@ module estimator_tb;
   localparam int EDGE_LK = 2;
   localparam int EDGE_AGREE = 3;
   localparam int EDGE_BALANCE = 4;
+  localparam int EDGE_DEVIATION = 5;
 
   int   cover_far [5];
   int   cover_unclear_far [5];
-  int   cover_edge [5][2];
+  int   cover_edge [6][2];
   int   cover_outcome [3];
   int   cover_random_outcome [3];
   int   cover_end [4][3];
   int   cover_balance [3];
   int   cover_round [4];
   int   cover_kind [2];
+  int   cover_move [3];
+  int   cover_random_move [3];
+  int   cover_truncated [2];
+  int   cover_limited [2];
+  int   cover_wide_quotient = 0;
+  int   cover_full_scale = 0;
   int   cover_replaced = 0;
   int   cover_kept = 0;
   int   cover_last_clear = 0;
@@ -226,6 +235,8 @@ module estimator_tb;
     for (int i = 0; i < 5; i++) begin
       cover_far[i] = 0;
       cover_unclear_far[i] = 0;
+    end
+    for (int i = 0; i < 6; i++) begin
       cover_edge[i][0] = 0;
       cover_edge[i][1] = 0;
     end
@@ -233,6 +244,12 @@ module estimator_tb;
       cover_outcome[i] = 0;
       cover_random_outcome[i] = 0;
       cover_balance[i] = 0;
+      cover_move[i] = 0;
+      cover_random_move[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      cover_truncated[i] = 0;
+      cover_limited[i] = 0;
     end
     for (int i = 0; i < 4; i++) begin
       cover_round[i] = 0;
@@ -310,6 +327,42 @@ module estimator_tb;
     end
   endtask
 
+  // LA set off by 2 x deviation / -balance, rounded towards 0
+  task automatic moved_level(input int b, output int value);
+    int margin;
+    int quotient;
+    int remainder;
+    int step;
+    int sign;
+    margin = watch_la[b] / 8;
+    quotient = 2 * distance(watch_deviation[b], 0) / -watch_balance[b];
+    remainder = 2 * distance(watch_deviation[b], 0) % -watch_balance[b];
+    step = quotient > margin ? margin : quotient;
+    sign = watch_deviation[b] < 0 ? 1 : 0;
+    value = watch_la[b] + (sign == 1 ? -step : step);
+    value = value > 255 ? 255 : value;
+
+    cover_move[step == 0 ? 0 : 1 + sign]++;
+    if (random_phase) begin
+      cover_random_move[step == 0 ? 0 : 1 + sign]++;
+    end
+    if (remainder != 0 && quotient > 0 && quotient < margin) begin
+      cover_truncated[sign]++;
+    end
+    if (quotient > margin && margin > 0) begin
+      cover_limited[sign]++;
+    end
+    if (quotient >= 32 && margin > 0) begin
+      cover_wide_quotient++;
+    end
+    if (watch_la[b] + step > 255 && sign == 0) begin
+      cover_full_scale++;
+    end
+    for (int k = 0; k < 2; k++) begin
+      cover_edge[EDGE_DEVIATION][k] += int'(watch_deviation_edge[b][k]);
+    end
+  endtask
+
   task automatic watch_step();
     int b;
     int x;
@@ -339,6 +392,12 @@ module estimator_tb;
     if (clear) begin
       cover_edges(b, x);
       watch_balance[b] += distance(x, watch_lk[b]) <= 3 * margin ? 1 : -1;
+      if (distance(x, watch_la[b]) <= margin) begin
+        watch_deviation[b] += x - watch_la[b];
+      end
+      if (margin > 0 && (distance(x, watch_la[b]) == margin || distance(x, watch_la[b]) == margin + 1)) begin
+        watch_deviation_edge[b][distance(x, watch_la[b]) - margin] = 1'b1;
+      end
     end
     if (clear && far) begin
       cover_far[watch_d0_mod_five[b]]++;
@@ -356,7 +415,7 @@ module estimator_tb;
           cover_edge[EDGE_AGREE][distance(x, watch_candidate[b]) - 2 * margin]++;
         end
         if (distance(x, watch_candidate[b]) <= 2 * margin) begin
-          watch_votes[b] = watch_votes[b] < 7 ? watch_votes[b] + 1 : 7;
+          watch_votes[b]++;
           watch_sum[b] += x;
           watch_count[b]++;
           if (watch_dropped[b]) begin
@@ -382,8 +441,12 @@ module estimator_tb;
     // the end of the window
     if (!ended && watch_last) begin
       ended = 1'b1;
-      outcome = watch_balance[b] >= -4 ? KNOWN : ALONE;
-      value = outcome == KNOWN ? watch_lk[b] : watch_la[b];
+      outcome = watch_balance[b] >= -4 ? KNOWN : NEAR_LA;
+      if (outcome == KNOWN) begin
+        value = watch_lk[b];
+      end else begin
+        moved_level(b, value);
+      end
       cover_end[watch_count[b]][outcome]++;
       if (watch_balance[b] >= -6 && watch_balance[b] <= -4) begin
         cover_balance[-4 - watch_balance[b]]++;
@@ -483,6 +546,8 @@ module estimator_tb;
         watch_sum[b] = 0;
         watch_count[b] = 0;
         watch_balance[b] = 0;
+        watch_deviation[b] = 0;
+        watch_deviation_edge[b] = '0;
         watch_seen[b] = 0;
         watch_dropped[b] = 1'b0;
         armed = 0;
@@ -968,22 +1033,172 @@ module estimator_tb;
           put(id, 7, x);
           fill_balance(id, up ? -4 : -6);
           job_expect[id] = up ? config_lk[c] : config_la[c];
+
+          // 97 lies 3 from LA 100, which moves it by 2 x 3 / 6
+          if (x == 97 && config_la[c] == 100) begin
+            job_expect[id] = 99;
+          end
         end
       end
     end
   endtask
 
-  // Both on near A alone and no far sample (LA 56, LB 105, both on at
-  // 50). A's data must lie under the window, so d0 is kept small here.
+  // Both on near A alone and no far sample, below A alone (LA 56, LB 105,
+  // both on at 50) and above it (LA 59, LB 110, both on at 64). A's data
+  // must lie under the window, so d0 is kept small here.
   task automatic near_a_jobs();
+    int config_la [2];
+    int config_lb [2];
+    int config_lab [2];
+    config_la = '{56, 59};
+    config_lb = '{105, 110};
+    config_lab = '{50, 64};
+    for (int c = 0; c < 2; c++) begin
+      for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
+        int id;
+        id = signal_job(1, config_la[c], config_lb[c], config_lab[c], d0_mod_five, 0);
+        do begin
+          job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
+          signal_fill(id, config_lb[c], config_lab[c], 0);
+        end while (clear_samples_at(id, config_lab[c]) < 3);
+        job_expect[id] = config_lab[c];
+      end
+    end
+  endtask
+
+  // A job that ends at o = 279 with the balance at target, near_values
+  // put near LA and the level worked out by hand. The rest read LK
+  // or 0, which lie more than m from LA.
+  int near_values [$];
+
+  task automatic moved_job(input int la, input int lk, input int target, input int level);
+    int id;
+    id = new_job(job_count % 2, la, lk, job_count % 5);
+    if (target % 2 != 0) begin
+      job_skip[id] = clear_position(id, 30);
+    end
+    foreach (near_values[n]) begin
+      put(id, 3 + 2 * n, near_values[n]);
+    end
+    fill_balance(id, target);
+    job_expect[id] = level;
+  endtask
+
+  // the deviation's rounding, the step's limit at m and LA + step at 255
+  task automatic deviation_jobs();
+    int id;
+
+    // rounded towards 0 (LA 64, m 8, balance -6 and -5): deviations of
+    // 7, 17, 12, 2, 3 and 9 either way
+    near_values = '{67, 68};
+    moved_job(64, 200, -6, 66);
+    near_values = '{61, 60};
+    moved_job(64, 200, -6, 62);
+    near_values = '{72, 70, 67};
+    moved_job(64, 200, -6, 69);
+    near_values = '{56, 58, 61};
+    moved_job(64, 200, -6, 59);
+    near_values = '{70, 70};
+    moved_job(64, 200, -6, 68);
+    near_values = '{66};
+    moved_job(64, 200, -5, 64);
+    near_values = '{62};
+    moved_job(64, 200, -5, 64);
+    near_values = '{61};
+    moved_job(64, 200, -5, 63);
+    near_values = '{67, 70};
+    moved_job(64, 200, -5, 67);
+    near_values = '{61, 58};
+    moved_job(64, 200, -5, 61);
+
+    // at most m, from both sides of it (LA 64, m 8)
+    near_values = '{72, 72, 71};
+    moved_job(64, 200, -6, 71);
+    near_values = '{72, 72, 72};
+    moved_job(64, 200, -6, 72);
+    near_values = '{72, 72, 72, 67};
+    moved_job(64, 200, -6, 72);
+    near_values = '{57, 56, 56};
+    moved_job(64, 200, -6, 57);
+    near_values = '{56, 56, 56};
+    moved_job(64, 200, -6, 56);
+    near_values = '{56, 56, 56, 61};
+    moved_job(64, 200, -6, 56);
+    near_values = '{72, 72, 72, 72, 72, 72, 72, 72, 72, 72, 72, 72};
+    moved_job(64, 200, -6, 72);
+
+    // m 31 (LA 250): quotients of 20, 31, 32 and 103
+    near_values = '{220, 220};
+    moved_job(250, 120, -6, 230);
+    near_values = '{220, 220, 220, 247};
+    moved_job(250, 120, -6, 219);
+    near_values = '{220, 220, 220, 244};
+    moved_job(250, 120, -6, 219);
+    near_values = '{219, 219, 219, 219, 219, 219, 219, 219, 219, 219};
+    moved_job(250, 120, -6, 219);
+
+    // LA + step at full scale: 255 exactly, then 256, 266 and 270 held at 255
+    near_values = '{255, 255, 255};
+    moved_job(250, 120, -6, 255);
+    near_values = '{255, 255, 255, 255};
+    moved_job(250, 120, -6, 255);
+    near_values = '{255, 255, 255, 255, 255, 255, 255, 255, 255, 255};
+    moved_job(250, 120, -6, 255);
+    near_values = '{255, 255, 255, 255, 255, 255, 255, 255};
+    moved_job(240, 100, -6, 255);
+    near_values = '{255, 255, 255, 255, 255, 255};
+    moved_job(254, 120, -6, 255);
+    near_values = '{255, 255, 255, 255};
+    moved_job(255, 120, -6, 255);
+    near_values = '{240, 240};
+    moved_job(255, 120, -6, 245);
+
+    // The largest deviations, every clear sample at LA - m (LA 255, 120
+    // clear samples) and two thirds of them with the rest at LK.
+    for (int part = 0; part < 2; part++) begin
+      id = new_job(part, 255, 120, 0);
+      for (int n = 0; n < 120; n++) begin
+        put(id, n, part == 1 && n % 3 == 2 ? 120 : 224);
+      end
+      job_expect[id] = 224;
+    end
+
+    // A sample exactly m from LA counts and one at m + 1 does not (then
+    // it is far and a lone candidate).
+    near_values = '{66, 66, 72};
+    moved_job(64, 200, -6, 68);
+    near_values = '{66, 66, 73};
+    moved_job(64, 200, -6, 65);
+    near_values = '{66, 66, 56};
+    moved_job(64, 200, -6, 63);
+    near_values = '{66, 66, 55};
+    moved_job(64, 200, -6, 65);
+    near_values = '{112, 112};
+    moved_job(100, 40, -6, 108);
+    near_values = '{112, 113};
+    moved_job(100, 40, -6, 104);
+    near_values = '{88, 88};
+    moved_job(100, 40, -6, 92);
+    near_values = '{88, 87};
+    moved_job(100, 40, -6, 96);
+    near_values = '{18, 18, 18};
+    moved_job(16, 100, -6, 18);
+    near_values = '{18, 18, 19};
+    moved_job(16, 100, -6, 17);
+
+    // Noisy A alone beside six both-on samples at 50 (LA 56, LB 105, m 7,
+    // balance -12). Noise that cancels leaves 50. Noise of +8 in all
+    // gives 56 - 56 / 12 = 52, and 64 lies 8 from LA, so it is left out.
+    near_values = '{50, 57, 50, 55, 50, 58, 50, 54, 50, 56, 50, 56};
+    moved_job(56, 105, -12, 50);
+    near_values = '{50, 58, 50, 58, 50, 57, 50, 55, 50, 59, 50, 57, 64};
+    moved_job(56, 105, -12, 52);
     for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
-      int id;
-      id = signal_job(1, 56, 105, 50, d0_mod_five, 0);
+      id = signal_job(1, 56, 105, 50, d0_mod_five, 1 + d0_mod_five % 3);
       do begin
         job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
-        signal_fill(id, 105, 50, 0);
+        signal_fill(id, 105, 50, 1 + d0_mod_five % 3);
       end while (clear_samples_at(id, 50) < 3);
-      job_expect[id] = 56;
     end
   endtask
 
@@ -1269,6 +1484,7 @@ module estimator_tb;
     balance_jobs();
     balance_edge_jobs();
     near_a_jobs();
+    deviation_jobs();
     round_jobs();
     both_jobs();
     run_jobs(0, job_count);
@@ -1289,7 +1505,7 @@ module estimator_tb;
                        cover_far[i], cover_unclear_far[i]));
       end
     end
-    for (int rule = 0; rule < 5; rule++) begin
+    for (int rule = 0; rule < 6; rule++) begin
       checks++;
       if (cover_edge[rule][0] == 0 || cover_edge[rule][1] == 0) begin
         fail($sformatf("margin %0d: %0d samples at it, %0d one past", rule, cover_edge[rule][0],
@@ -1298,9 +1514,9 @@ module estimator_tb;
     end
     for (int count = 0; count < 4; count++) begin
       checks++;
-      if (cover_end[count][KNOWN] == 0 || cover_end[count][ALONE] == 0) begin
-        fail($sformatf("ends at o = 279 with %0d agreeing: %0d at LK, %0d at LA", count,
-                       cover_end[count][KNOWN], cover_end[count][ALONE]));
+      if (cover_end[count][KNOWN] == 0 || cover_end[count][NEAR_LA] == 0) begin
+        fail($sformatf("ends at o = 279 with %0d agreeing: %0d at LK, %0d near LA", count,
+                       cover_end[count][KNOWN], cover_end[count][NEAR_LA]));
       end
     end
     for (int remainder = 0; remainder < 4; remainder++) begin
@@ -1313,7 +1529,7 @@ module estimator_tb;
       checks++;
       if (8 * cover_random_outcome[outcome] < cover_random_outcome[0] + cover_random_outcome[1]
                                                + cover_random_outcome[2]) begin
-        fail($sformatf("random levels: %0d four agreeing, %0d LK, %0d LA", cover_random_outcome[0],
+        fail($sformatf("random levels: %0d four agreeing, %0d LK, %0d near LA", cover_random_outcome[0],
                        cover_random_outcome[1], cover_random_outcome[2]));
       end
     end
@@ -1321,6 +1537,24 @@ module estimator_tb;
     if (cover_balance[0] == 0 || cover_balance[1] == 0 || cover_balance[2] == 0) begin
       fail($sformatf("balances ending at -4, -5 and -6: %0d %0d %0d", cover_balance[0], cover_balance[1],
                      cover_balance[2]));
+    end
+
+    // LA moved by the deviation
+    checks++;
+    if (cover_move[0] == 0 || cover_move[1] == 0 || cover_move[2] == 0 || cover_truncated[0] == 0
+        || cover_truncated[1] == 0 || cover_limited[0] == 0 || cover_limited[1] == 0 || cover_wide_quotient == 0
+        || cover_full_scale == 0) begin
+      fail($sformatf({"LA kept %0d, raised %0d, lowered %0d, truncated up %0d and down %0d, ",
+                      "limited at m up %0d and down %0d, quotients of 32 or more %0d, held at 255 %0d"},
+                     cover_move[0], cover_move[1], cover_move[2], cover_truncated[0], cover_truncated[1],
+                     cover_limited[0], cover_limited[1], cover_wide_quotient, cover_full_scale));
+    end
+    for (int move = 1; move < 3; move++) begin
+      checks++;
+      if (8 * cover_random_move[move] < cover_random_outcome[NEAR_LA]) begin
+        fail($sformatf("random levels near LA: %0d kept, %0d raised, %0d lowered", cover_random_move[0],
+                       cover_random_move[1], cover_random_move[2]));
+      end
     end
     checks++;
     if (cover_replaced == 0 || cover_kept == 0 || cover_last_clear == 0 || cover_after_stop == 0
@@ -1332,9 +1566,11 @@ module estimator_tb;
                      cover_replaced, cover_kept, cover_last_clear, cover_after_stop, cover_kind[0],
                      cover_kind[1], cover_unarmed_far, cover_beams_armed, cover_back_to_back));
     end
-    $display("estimator_tb: %0d jobs, %0d levels: %0d four agreeing, %0d LK, %0d LA (random %0d, %0d, %0d), most votes %0d",
-             job_count, levels_seen, cover_outcome[FOUR], cover_outcome[KNOWN], cover_outcome[ALONE],
-             cover_random_outcome[FOUR], cover_random_outcome[KNOWN], cover_random_outcome[ALONE], most_votes);
+    $display("estimator_tb: %0d jobs, %0d levels: %0d four agreeing, %0d LK, %0d near LA (random %0d, %0d, %0d), most votes %0d",
+             job_count, levels_seen, cover_outcome[FOUR], cover_outcome[KNOWN], cover_outcome[NEAR_LA],
+             cover_random_outcome[FOUR], cover_random_outcome[KNOWN], cover_random_outcome[NEAR_LA], most_votes);
+    $display("estimator_tb: near LA %0d kept, %0d raised, %0d lowered (random %0d, %0d, %0d)", cover_move[0],
+             cover_move[1], cover_move[2], cover_random_move[0], cover_random_move[1], cover_random_move[2]);
     $display("estimator_tb: %0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
