@@ -100,8 +100,12 @@ WINDOW_D0 = 300
 CLEAR_INDEXES = [i for i in range(WINDOW) if i % 5 in (1, 2, 3)]
 
 
-def window_with(values, length=WINDOW, indexes=None):
+def window_with(values, length=WINDOW, indexes=None, rest=0):
+    """values on the first clear samples, rest on the other clear ones."""
     later = [0] * length
+    for index in CLEAR_INDEXES:
+        if index < length:
+            later[index] = rest
     for index, value in zip(indexes or CLEAR_INDEXES, values):
         later[index] = value
     return later
@@ -137,95 +141,151 @@ def test_level_a_sum_reads_a_alone(late):
     assert model.estimate(pairs[0]).la == 57
 
 
-def test_missing_level_margin_is_exclusive():
-    """LA 64 gives a margin of 8: a sample exactly 8 from 0, LA or LK is
-    not taken, and one 9 away is."""
-    la, known = 64, 160
-    for edge in (8, la - 8, la + 8, known - 8, known + 8):
-        level, waited, released = model.measure_missing_level(WINDOW_D0, la, known, window_with([edge]))
-        assert (level, waited, released) == (known, WINDOW, True), edge
-    for inside in (9, la - 9, la + 9, known - 9, known + 9):
-        level, waited, released = model.measure_missing_level(WINDOW_D0, la, known, window_with([inside]))
-        assert (level, waited, released) == (inside, WINDOW, True), inside
+# LA 64 and LK 160 give a margin m of 8 in the missing level tests
+LA = 64
+KNOWN = 160
 
 
-def test_missing_level_stops_at_the_fourth_sample():
-    later = window_with([100, 101, 101, 101, 250, 250])
-    level, waited, released = model.measure_missing_level(WINDOW_D0, 64, 160, later)
-    assert (level, waited, released) == (101, CLEAR_INDEXES[3] + 1, True)
+def measure(later, d0=WINDOW_D0):
+    return model.measure_missing_level(d0, LA, KNOWN, later)
 
-    # the pair is released at the fourth sample even if the samples end after it
-    level, waited, released = model.measure_missing_level(WINDOW_D0, 64, 160, later[:CLEAR_INDEXES[3] + 1])
-    assert (level, waited, released) == (101, CLEAR_INDEXES[3] + 1, True)
+
+def test_missing_level_far_edges_are_exclusive():
+    """A far sample lies above 2m and more than m from LA and LK. Four
+    samples exactly at an edge give no level, and four one count past it
+    give theirs."""
+    for edge in (16, LA - 8, LA + 8, KNOWN - 8, KNOWN + 8):
+        assert measure(window_with([edge] * 4, rest=KNOWN)) == (KNOWN, WINDOW, True), edge
+    for past in (17, LA - 9, LA + 9, KNOWN - 9, KNOWN + 9):
+        assert measure(window_with([past] * 4, rest=KNOWN)) == (past, CLEAR_INDEXES[3] + 1, True), past
+
+
+def test_missing_level_agreement_edge_is_exclusive():
+    """A far sample agrees with the candidate within 2m (16) of it."""
+    assert measure(window_with([100, 116, 84, 116])) == (104, CLEAR_INDEXES[3] + 1, True)
+
+    # 17 away takes the lone candidate's vote, and the next sample starts again
+    for outside in (117, 83):
+        later = window_with([100, outside, 100, 100, 100, 100])
+        assert measure(later) == (100, CLEAR_INDEXES[5] + 1, True), outside
+
+
+def test_missing_level_balance_edge_is_exclusive():
+    """A clear sample within 3m (24) of LK adds to the balance, one further
+    away subtracts. Far samples that alternate between two levels never
+    agree, so the end of the window decides."""
+    assert measure(window_with([KNOWN + 24, KNOWN - 24] * 60)) == (KNOWN, WINDOW, True)
+    assert measure(window_with([KNOWN + 25, KNOWN - 25] * 60)) == (LA, WINDOW, True)
+
+
+def test_missing_level_balance_chooses_lk_or_la():
+    """With no four agreeing far samples the level is LK when the balance
+    ends at -4 or more, and LA below that. A full window holds an even
+    number of clear samples (120 here), so its balance is even, and -5
+    shows only in samples that end early."""
+    assert len(CLEAR_INDEXES) == 120
+    assert measure(window_with([KNOWN] * 58)) == (KNOWN, WINDOW, True)
+    assert measure(window_with([KNOWN] * 57)) == (LA, WINDOW, True)
+
+    # samples up to index 197 hold 119 clear ones, 57 near LK
+    assert measure(window_with([KNOWN] * 57)[:198]) == (LA, WINDOW, False)
+    assert measure(window_with([KNOWN] * 58)[:198]) == (KNOWN, WINDOW, False)
+
+    # samples near LK that are also far still count as near
+    assert measure(window_with([KNOWN + 20] * 3 + [KNOWN] * 55)) == (KNOWN, WINDOW, True)
+
+
+def test_missing_level_passes_over_a_lone_noise_sample():
+    """A lone far sample before the level becomes the candidate and loses
+    its vote to the first level sample, so the level starts at the second.
+    Inside the level it costs one vote and is not added."""
+    assert measure(window_with([20, 100, 101, 102, 103, 104])) == (103, CLEAR_INDEXES[5] + 1, True)
+    assert measure(window_with([100, 101, 20, 102, 103])) == (102, CLEAR_INDEXES[4] + 1, True)
+
+
+def test_missing_level_replaces_a_candidate_without_votes():
+    """Two disagreeing samples take a candidate of two votes to none, and
+    the next far sample starts a new candidate without the old sum."""
+    later = window_with([100, 101, 200, 201, 202, 203, 204, 205])
+    assert measure(later) == (204, CLEAR_INDEXES[7] + 1, True)
+
+
+def test_missing_level_stops_at_the_fourth_agreeing_sample():
+    later = window_with([100, 101, 20, 102, 103, 250, 250, 250, 250])
+    assert measure(later) == (102, CLEAR_INDEXES[4] + 1, True)
+
+    # released at that sample even if the samples end right after it
+    assert measure(later[:CLEAR_INDEXES[4] + 1]) == (102, CLEAR_INDEXES[4] + 1, True)
+    assert measure(later[:CLEAR_INDEXES[4]])[2] is False
 
 
 def test_missing_level_skips_samples_that_are_not_clear():
     blurred = [i for i in range(WINDOW) if i % 5 in (0, 4)]
-    later = window_with([120] * len(blurred), indexes=blurred)
-    assert model.measure_missing_level(WINDOW_D0, 64, 200, later) == (200, WINDOW, True)
+    later = window_with([120], rest=KNOWN)
+    for index in blurred:
+        later[index] = 120
+    assert measure(later) == (KNOWN, WINDOW, True)
 
     # with d0 mod 5 of 3 only o mod 5 of 3 is clear: o = 81 has r mod 5
-    # of 4 and o = 84 has o mod 5 of 4, while o = 83 is clear
+    # of 4, o = 82 of 0 and o = 84 has o mod 5 of 4
     later = [0] * WINDOW
-    later[1], later[3], later[4] = 110, 120, 130
-    assert model.measure_missing_level(303, 64, 200, later) == (120, WINDOW, True)
-    later[3] = 0
-    assert model.measure_missing_level(303, 64, 200, later) == (200, WINDOW, True)
+    for chip in range(4):
+        for phase, value in ((1, 110), (2, 115), (3, 120 + chip), (4, 130)):
+            later[5 * chip + phase] = value
+    assert measure(later, 303) == (122, 5 * 3 + 3 + 1, True)
 
 
 def test_missing_level_ends_with_the_window():
-    """Samples past o = 279 are not taken, and fewer than four taken give
-    their rounded mean at the end of the window."""
+    """Samples past o = 279 do not count, and three agreeing samples
+    give no level."""
     later = [0] * (WINDOW + 50)
-    later[CLEAR_INDEXES[0]] = 100
-    later[CLEAR_INDEXES[1]] = 103
-    later[CLEAR_INDEXES[-1]] = 104
-    later[WINDOW + 1] = later[WINDOW + 2] = 250
-    assert model.measure_missing_level(WINDOW_D0, 64, 160, later) == (102, WINDOW, True)
+    for index in CLEAR_INDEXES[:3]:
+        later[index] = 100 + index % 3
+    for index in range(WINDOW, WINDOW + 50):
+        later[index] = 101
+    assert measure(later) == (LA, WINDOW, True)
 
-
-def test_missing_level_is_the_known_level_when_none_is_taken():
-    later = window_with([0, 3, 64, 70, 160, 155] * 20)
-    assert model.measure_missing_level(WINDOW_D0, 64, 160, later) == (160, WINDOW, True)
+    # the last clear sample of the window still counts
+    later[CLEAR_INDEXES[-1]] = 103
+    assert measure(later) == (102, CLEAR_INDEXES[-1] + 1, True)
 
 
 def test_missing_level_not_released_when_the_samples_end_first():
-    later = window_with([100, 101, 102])
-    short = later[:WINDOW - 1]
-    assert model.measure_missing_level(WINDOW_D0, 64, 160, short)[2] is False
-    assert model.measure_missing_level(WINDOW_D0, 64, 160, later)[2] is True
+    for values in ([100, 101, 102], [20, 100, 101, 102]):
+        later = window_with(values)
+        assert measure(later[:WINDOW - 1])[2] is False, values
+        assert measure(later)[2] is True, values
 
 
 def test_estimator_measures_the_missing_level():
-    later = window_with([100, 102, 104, 106])
-
-    # no level sample with A on: LAB is measured, LB is the level seen
+    # no level sample with A on: LAB is measured, LB (150) is LK, LA 50
+    # gives a margin of 6, and the 30 before the level is passed over
+    later = window_with([30, 100, 102, 104, 106, 108])
     found = pair_found(level_b_sum=900, level_b_count=6, level_ab_sum=0, level_ab_count=0, later=later)
     est = model.estimate(found)
-    assert (est.la, est.lb, est.lab, est.released) == (50, 150, 103, True)
-    assert est.waited == CLEAR_INDEXES[3] + 1
+    assert (est.la, est.lb, est.lab, est.released) == (50, 150, 105, True)
+    assert est.waited == CLEAR_INDEXES[5] + 1
 
-    # no level sample with A off: LB is measured against LAB, so samples
-    # within 6 of LAB (100) are left
-    found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=600, level_ab_count=6, later=later)
-    est = model.estimate(found)
-    assert (est.lb, est.lab, est.waited, est.released) == (100, 100, WINDOW, True)
-    found.later = window_with([100, 150, 152, 154, 156])
+    # no level sample with A off: LB is measured against LAB (100)
+    found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=600, level_ab_count=6,
+                       later=window_with([100, 150, 152, 154, 156]))
     est = model.estimate(found)
     assert (est.lb, est.lab, est.waited, est.released) == (153, 100, CLEAR_INDEXES[4] + 1, True)
 
-    # nothing taken: the missing level is the one seen
-    found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=1200, level_ab_count=6,
-                       later=[0] * WINDOW)
+    # no far sample: LAB when about half the clear samples lie near it, else LA
+    found.later = window_with([], rest=100)
     est = model.estimate(found)
-    assert (est.lb, est.lab, est.waited, est.released) == (200, 200, WINDOW, True)
+    assert (est.lb, est.lab, est.waited, est.released) == (100, 100, WINDOW, True)
+    found.later = window_with([100, 102, 104, 106])
+    est = model.estimate(found)
+    assert (est.lb, est.lab, est.waited, est.released) == (50, 100, WINDOW, True)
 
     # a pair with both kinds does not wait, whatever B's data holds
     found = pair_found(later=later[:10])
     assert (model.estimate(found).waited, model.estimate(found).released) == (0, True)
 
-    # samples that end before the fourth is taken leave the pair unreleased
-    found = pair_found(level_ab_sum=0, level_ab_count=0, later=later[:CLEAR_INDEXES[3]])
+    # samples that end before the fourth agreeing one leave the pair unreleased
+    found = pair_found(level_ab_sum=0, level_ab_count=0, later=later[:CLEAR_INDEXES[5]])
     assert model.estimate(found).released is False
 
 
