@@ -5,7 +5,7 @@ import argparse
 import math
 import random
 import sys
-from dataclasses import dataclass, replace
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -41,6 +41,10 @@ class PlannedReply:
     # radians; a pair with both fixed is played as given, never redrawn
     messages: tuple = ()
     phase: float = None
+    # no noise in the pair's beam from 2 HISTORY before A to HISTORY past
+    # its end, but for one sample at tB + offset that reads value
+    quiet: bool = False
+    noise_sample: tuple = ()
 
     @property
     def pinned(self):
@@ -55,6 +59,8 @@ class ChipCase:
     plan: list
     rst_fall: int = 0
     bist_start: int = 0
+    # pinned pairs that the model does not resolve, with the problem
+    unresolved: list = field(default_factory=list)
 
 
 def pair(beam, t_a, offset, amplitude_a, amplitude_b, **options):
@@ -88,12 +94,33 @@ A_UNDER_PAIR = pair(3, 1000, 525, 69, 215, phase=2.65,
                     messages=("8E9551534EB0DE58A0339B995509", "8A377753BE1634BA1234C97AB7E9"))
 EARLY_B_PAIR = pair(1, 1000, 156.5, 58, 164, phase=3.04,
                     messages=("881B3CB6D3B9A153D7225DBDCF07", "8E4E3B8DA8E6A0E36204CE6790E8"))
+
+# Four pairs whose missing level must be measured, each alone in a quiet
+# beam and on whole samples. In the first two one sample where both
+# replies are off reads a few counts: 7 at tB + 86 with A off under every
+# level sample and both on at 200, and 8 at tB + 91 with A on under every
+# level sample and B at 176. In the last two A is off under every level
+# sample and both on lies within LA / 8 of A alone: 50 against A's 56,
+# and 64 against A's 59.
+NOISE_BEFORE_LAB_PAIR = pair(0, 1000, 365, 54, 156, phase=0.73, quiet=True, noise_sample=(86, 7),
+                             messages=("8E0695456AC962C56E2AD4EDEB35", "8A0DCCF05AFB727299F0755950FC"))
+NOISE_BEFORE_LB_PAIR = pair(1, 1000, 545, 60, 176, phase=-2.24, quiet=True, noise_sample=(91, 8),
+                            messages=("8FF20CFA4336E550AFD46E3F1113", "8F6211C8DFB4D5BF6B7CEC87D99C"))
+BELOW_A_PAIR = pair(2, 1000, 165, 56, 105, phase=3.05, quiet=True,
+                    messages=("8AD2848F419E9266E800BAD29331", "8C91CAE94E5A6C476CA523AE678E"))
+ABOVE_A_PAIR = pair(3, 1000, 185, 59, 123, phase=3.13, quiet=True,
+                    messages=("8A7033F20EBD5E1CAE954A168939", "8BFD546D6B78E40DE1399B705C83"))
+
 PINNED_PAIRS = {
     "opposed": OPPOSED_PAIR,
     "covered": COVERED_PAIR,
     "B alone": B_ALONE_PAIR,
     "A under": A_UNDER_PAIR,
     "early B": EARLY_B_PAIR,
+    "noise before LAB": NOISE_BEFORE_LAB_PAIR,
+    "noise before LB": NOISE_BEFORE_LB_PAIR,
+    "both on below A": BELOW_A_PAIR,
+    "both on above A": ABOVE_A_PAIR,
 }
 
 # A pinned pair's levels must lie this close to its amplitudes, which
@@ -132,6 +159,28 @@ def flipped(bits, positions):
 
 def noise_for(length, seed, beam):
     return model.beam_noise(length, random.Random(seed * 16 + beam))
+
+
+def quiet_span(planned):
+    return planned.t_a - 2 * model.HISTORY, end_time(planned) + model.HISTORY
+
+
+def noise_sample_time(planned):
+    offset, _ = planned.noise_sample
+    if planned.offset_half % 2:
+        raise RuntimeError("a noise sample needs B on a whole sample")
+    return planned.t_a + planned.offset_half // 2 + offset
+
+
+def quieten(planned, noise):
+    """Clear a quiet pair's span of the beam's noise and place its noise sample."""
+    pulse, floor = noise
+    begin, end = quiet_span(planned)
+    for time in range(max(0, begin), min(end, len(pulse))):
+        pulse[time] = 0
+        floor[time] = 0
+    if planned.noise_sample:
+        floor[noise_sample_time(planned)] = planned.noise_sample[1]
 
 
 # chip cases
@@ -181,7 +230,11 @@ def chip_cases():
         # found 380 sample times after the one before it ends
         replace(B_ALONE_PAIR, t_a=9800),
         replace(A_UNDER_PAIR, t_a=10000),
-        replace(EARLY_B_PAIR, t_a=11900),
+        replace(BELOW_A_PAIR, t_a=10700),
+        replace(NOISE_BEFORE_LB_PAIR, t_a=11000),
+        replace(NOISE_BEFORE_LAB_PAIR, t_a=11400),
+        replace(ABOVE_A_PAIR, t_a=11850),
+        replace(EARLY_B_PAIR, t_a=13450),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
@@ -253,15 +306,24 @@ def fourteen_bit_fails(chip_pair):
     return False
 
 
-def check_pair(planned, replies, found):
-    """Empty when the chip finds and decodes the planned pair cleanly."""
+def placement_problem(planned, found):
+    """Empty when the chip finds the planned pair at its start and its passes bracket B."""
     matches = [item for item in found if item.beam == planned.beam and item.found.t_a == planned.t_a]
     if len(found) != 1 or len(matches) != 1:
         return "not found at its start"
-    chip_pair = matches[0]
-    est = chip_pair.estimate
+    est = matches[0].estimate
     if planned.offset_half // 2 != est.d_lo + (1 if planned.offset_half % 2 == 0 else 0):
         return f"passes {est.d_lo}, {est.d_hi} do not bracket {planned.offset_half / 2}"
+    return ""
+
+
+def check_pair(planned, replies, found):
+    """Empty when the chip finds and decodes the planned pair cleanly."""
+    problem = placement_problem(planned, found)
+    if problem:
+        return problem
+    chip_pair = found[0]
+    est = chip_pair.estimate
     chosen = chip_pair.chosen_pass
     if chosen.bits_a != replies[0].bits or chosen.bits_b[:len(replies[1].bits)] != replies[1].bits:
         return "decoded bits differ"
@@ -293,19 +355,52 @@ def search_pair(case, index, noise):
         beams = [[0] * (end - begin) for _ in range(model.BEAMS)]
         beams[planned.beam] = samples[begin:end]
         words = model.interleave(beams)
+        if planned.noise_sample and samples[noise_sample_time(planned)] != planned.noise_sample[1]:
+            raise RuntimeError(f"{case.name}: pair {index} has its noise sample on a pulse")
         found, _ = model.run_chip(words)
         for item in found:
             item.found.t_a += begin
         problem = check_pair(planned, replies, found)
         if not problem:
             return attempt
+
+    # the whole case records a pinned pair that is placed but not resolved
+    if planned.pinned and not placement_problem(planned, found):
+        return 0
     if planned.pinned:
         raise RuntimeError(f"{case.name}: pinned pair {index} {problem}")
     raise RuntimeError(f"{case.name}: no clean draw for pair {index}")
 
 
+def true_level_pair(planned, replies, item):
+    """A pinned pair as its true levels decode it.
+
+    The case then holds the records that the chip must give, and the
+    bench fails the pair until the estimator resolves it.
+    """
+    levels = (planned.amplitude_a, planned.amplitude_b,
+              model.both_on_level(planned.amplitude_a, planned.amplitude_b, planned.phase))
+    est = replace(item.estimate, la=levels[0], lb=levels[1], lab=levels[2])
+    passes = [model.decode_pass(item.samples, d, *levels) for d in (est.d_lo, est.d_hi)]
+    chosen = model.better_pass(*passes)
+    records = model.pair_records(item.beam, item.found.t_a, est, chosen, passes[chosen])
+    result = replace(item, estimate=est, passes=passes, chosen=chosen, records=records)
+    problem = check_pair(planned, replies, [result])
+    if problem:
+        raise RuntimeError(f"pinned pair at {planned.t_a} in beam {planned.beam}: {problem} with the true levels")
+    return result
+
+
 def build_chip_case(case):
     noises = [noise_for(case.length, case.seed, beam) for beam in range(model.BEAMS)]
+    for planned in case.plan:
+        if not planned.quiet:
+            continue
+        begin, end = quiet_span(planned)
+        if any(other is not planned and other.beam == planned.beam and other.t_a < end and end_time(other) > begin
+               for other in case.plan):
+            raise RuntimeError(f"{case.name}: quiet pair at {planned.t_a} shares its span in beam {planned.beam}")
+        quieten(planned, noises[planned.beam])
     attempts = []
     for index, planned in enumerate(case.plan):
         attempts.append(0 if planned.offset_half is None else search_pair(case, index, noises[planned.beam]))
@@ -341,9 +436,15 @@ def build_chip_case(case):
     if len(found) != len(planned_pairs):
         raise RuntimeError(f"{case.name}: {len(found)} pairs found for {len(planned_pairs)} planned")
     for index, planned in planned_pairs:
-        problem = check_pair(planned, drawn[index], [item for item in found if item.beam == planned.beam
-                                                     and item.found.t_a == planned.t_a])
-        if problem:
+        position, item = next((position, item) for position, item in enumerate(found)
+                              if item.beam == planned.beam and item.found.t_a == planned.t_a)
+        problem = check_pair(planned, drawn[index], [item])
+        if problem and planned.pinned and not placement_problem(planned, [item]):
+            levels = f"LA {item.estimate.la}, LB {item.estimate.lb}, LAB {item.estimate.lab}"
+            case.unresolved.append(f"pinned pair {index} (beam {planned.beam}, A at {planned.t_a}): "
+                                   f"{problem}, levels {levels}")
+            found[position] = true_level_pair(planned, drawn[index], item)
+        elif problem:
             raise RuntimeError(f"{case.name}: pair {index} {problem} in the whole case")
     return words, found, singles, attempts
 
@@ -500,6 +601,12 @@ def main():
     if arguments.ready:
         arguments.ready.write_text("tests/cases written\n")
 
+    # written all the same, with the true levels' records, so that the bench fails them too
+    unresolved = [f"{case.name}: {line}" for case, *_ in chips for line in case.unresolved]
+    for line in unresolved:
+        print(f"the model does not resolve {line}")
+    return 1 if unresolved else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

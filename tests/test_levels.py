@@ -207,6 +207,7 @@ def test_pinned_pair_decodes(planned):
     replies = make_cases.draw_replies(planned, 0, 0, 0)
     length = make_cases.end_time(planned) + make_cases.TAIL_TIMES
     quiet = ([0] * length, [0] * length)
+    make_cases.quieten(planned, quiet)
     beams = [[0] * length for _ in range(model.BEAMS)]
     beams[planned.beam] = model.synthesize_beam(replies, quiet)
     found, _ = model.run_chip(model.interleave(beams))

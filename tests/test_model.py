@@ -481,6 +481,13 @@ def test_records_match_chosen_pass(built):
             assert record_a[0] >> 7 == 0 and record_b[0] >> 7 == 1
 
 
+def test_pinned_pairs_are_resolved(built):
+    """The estimator's levels decode every pinned pair of the chip cases."""
+    chips, _ = built
+    unresolved = [f"{case.name}: {line}" for case, *_ in chips for line in case.unresolved]
+    assert not unresolved, "\n".join(unresolved)
+
+
 def test_traffic_fails_crc_in_both_replies(built):
     chips, _ = built
     _, _, found, _, _ = next(entry for entry in chips if entry[0].name == "traffic")

@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
+import make_cases  # noqa: E402
 import msd_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -52,27 +53,33 @@ LEVEL_GAP = 1260
 LEVEL_TAIL = 300
 
 # Pairs whose level samples show one kind only, so that the estimator
-# measures the missing level in B's samples 80 to 279. In the two pinned
-# pairs no level sample shows it: in beam 0 B's carrier is 2.97 rad from
-# A's, so both on reads about 106 where A is off under every level
-# sample, and in beam 1 B starts half a sample after 1,156 (A 58, B 164,
-# 3.04 rad). The third puts A on under every level sample (A 69, B 215,
-# 152 degrees, d 525), with A's bits 44 and 45 at 0 and 48 and 49 at 1.
-# The rest are drawn until every d0 modulo 5 has a pair of each kind and
-# the samples taken number 0 to 4, with A and B starting on or half a
-# sample after a whole sample. Pairs of one slot start 37 samples apart
-# in the four beams, so several beams are watched at once. The case has
-# no noise, so that each pair keeps the bins it was drawn for.
+# measures the missing level in B's samples 80 to 279. The pinned pairs
+# are the chip cases' own, by beam and slot. The one after them puts A
+# on under every level sample (A 69, B 215, 152 degrees, d 525), with
+# A's bits 44 and 45 at 0 and 48 and 49 at 1. The rest are drawn until
+# every d0 modulo 5 has a pair of each kind and every way a watch can
+# end has a pair. Each drawn pair starts A and B on or half a sample
+# after a whole sample, and half of them get one stray sample where both
+# replies are off. Pairs of one slot start 37 samples apart in the four
+# beams, so several beams are watched at once. The case has no other
+# noise, so that each pair keeps the bins it was drawn for.
 MISSING_START = 1000
 MISSING_SLOT = 2600
 MISSING_STAGGER = 37
 MISSING_TAIL = 400
 MISSING_ATTEMPTS = 20000
+MISSING_RATIO_B = (1.8, 3.6)
 PINNED_PAIRS = (
-    (0, 0, 450, 58, 163, 2.97, "8a6946a27f035d703982c7d77b85", "8c2ebc03a1a29b4535c1c0982841"),
-    (1, 0, 313, 58, 164, 3.04, "881b3cb6d3b9a153d7225dbdcf07", "8e4e3b8da8e6a0e36204ce6790e8"),
+    (0, 0, make_cases.B_ALONE_PAIR),
+    (1, 0, make_cases.EARLY_B_PAIR),
+    (2, 0, make_cases.BELOW_A_PAIR),
+    (3, 0, make_cases.ABOVE_A_PAIR),
+    (1, 1, make_cases.NOISE_BEFORE_LB_PAIR),
+    (2, 1, make_cases.NOISE_BEFORE_LAB_PAIR),
 )
 COVERED_A_BITS = {44: 0, 45: 0, 48: 1, 49: 1}
+MISSING_BINS = ({("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
+                | {("end", "four"), ("end", "known"), ("end", "la"), ("stray", "before"), ("stray", "inside")})
 
 
 def write_case(name, words):
@@ -204,18 +211,32 @@ def front_levels():
     print(f"make_front_cases: level samples with A off and on {counts}")
 
 
-def samples_taken(pair, estimate):
-    """How many of B's samples 80 to 279 the estimator takes, at most four."""
+def watch_outcome(pair, estimate):
+    """How the watch of B's samples 80 to 279 ends, and whether a far
+    sample was dropped before the candidate that ends it or inside it."""
     known = estimate.lab if pair.level_b_count == 0 else estimate.lb
     margin = estimate.la // model.WINDOW_MARGIN
-    count = 0
-    for index, value in enumerate(pair.later):
-        if count == model.WINDOW_TAKEN:
-            break
-        if model.is_clear(pair.d0, model.WINDOW_START + index) and value > margin \
-                and abs(value - estimate.la) > margin and abs(value - known) > margin:
+    center = votes = count = balance = 0
+    strays = set()
+    for index, value in enumerate(pair.later[:model.WINDOW_SAMPLES]):
+        if not model.is_clear(pair.d0, model.WINDOW_START + index):
+            continue
+        balance += 1 if abs(value - known) <= 3 * margin else -1
+        if value <= 2 * margin or abs(value - estimate.la) <= margin or abs(value - known) <= margin:
+            continue
+        if votes == 0:
+            if count:
+                strays.add("before")
+            center, votes, count = value, 1, 1
+        elif abs(value - center) <= 2 * margin:
+            votes = min(votes + 1, model.WINDOW_VOTES)
             count += 1
-    return count
+            if count == model.WINDOW_TAKEN:
+                return "four", strays
+        else:
+            votes -= 1
+            strays.add("inside")
+    return ("known" if balance >= -model.WINDOW_SLACK else "la"), strays
 
 
 def missing_bins(pair):
@@ -223,7 +244,17 @@ def missing_bins(pair):
     if pair.level_b_count and pair.level_ab_count:
         return None
     kind = "lb" if pair.level_b_count == 0 else "lab"
-    return {("phase", pair.d0 % model.CHIP_SAMPLES, kind), ("taken", samples_taken(pair, model.estimate(pair)))}
+    estimate = model.estimate(pair)
+    end, strays = watch_outcome(pair, estimate)
+    level = estimate.lab if pair.level_ab_count == 0 else estimate.lb
+    known = estimate.lb if pair.level_ab_count == 0 else estimate.lab
+    expected = {"four": level, "known": known, "la": estimate.la}[end]
+    if (end == "four") != (estimate.waited < model.WINDOW_SAMPLES) or level != expected:
+        raise RuntimeError(f"front_missing: the watch of the pair at {pair.t_a} ends unlike the model's")
+    bins = {("phase", pair.d0 % model.CHIP_SAMPLES, kind), ("end", end)}
+    if end == "four":
+        bins |= {("stray", where) for where in strays}
+    return bins
 
 
 def covered_message(rng):
@@ -233,68 +264,102 @@ def covered_message(rng):
             return bits
 
 
+def stray_place(samples, t_b, rng):
+    """A clear sample of B's watch where both replies are off, as an offset from tB, or None."""
+    d0_mod_five = (t_b - MISSING_START) % model.CHIP_SAMPLES
+    places = [o for o in range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES)
+              if model.is_clear(d0_mod_five, o) and samples[t_b + o] == 0]
+    return rng.choice(places) if places else None
+
+
+def place_samples(samples, t_b, strays):
+    for offset, value in strays:
+        if samples[t_b + offset] != 0:
+            raise RuntimeError(f"front_missing: stray sample at tB + {offset} falls on a pulse")
+        samples[t_b + offset] = value
+
+
 def draw_missing_pair(rng):
-    """One pair alone in a beam, as (A's half start, B's half offset, replies, bins)."""
+    """One pair alone in a beam, as (A's half start, B's half offset, replies, strays, bins).
+
+    A stray sample sits at a whole-sample offset from B's found start,
+    which is B's start rounded down.
+    """
     amplitude_a = rng.randint(40, 70)
-    amplitude_b = min(255, round(amplitude_a * rng.uniform(2.6, 3.6)))
+    amplitude_b = min(255, round(amplitude_a * rng.uniform(*MISSING_RATIO_B)))
     a_half = rng.randint(0, 1)
     offset_half = rng.randint(2 * 60, 2 * 1190)
     replies = [model.Reply(2 * MISSING_START + a_half, model.df17_message(rng), amplitude_a),
                model.Reply(2 * MISSING_START + a_half + offset_half, model.df17_message(rng), amplitude_b,
                            rng.uniform(-math.pi, math.pi))]
     length = MISSING_START + MISSING_SLOT
-    pairs, singles = model.detect(model.synthesize_beam(replies, ([0] * length,) * 2), 0)
+    samples = model.synthesize_beam(replies, ([0] * length,) * 2)
+    strays = []
+    t_b = (2 * MISSING_START + a_half + offset_half) // 2
+    if rng.getrandbits(1):
+        offset = stray_place(samples, t_b, rng)
+        if offset is not None:
+            strays.append((offset, rng.randint(1, 255)))
+            place_samples(samples, t_b, strays)
+    pairs, singles = model.detect(samples, 0)
     if len(pairs) != 1 or singles:
         return None
     bins = missing_bins(pairs[0])
-    return (a_half, offset_half, replies, bins) if bins else None
+    return (a_half, offset_half, replies, strays, bins) if bins else None
 
 
 def front_missing():
     rng = random.Random(5090)
     planned = {}
-    for beam, slot, offset_half, amplitude_a, amplitude_b, phase, message_a, message_b in PINNED_PAIRS:
-        planned[(beam, slot)] = [model.Reply(0, model.bits_from_hex(message_a), amplitude_a),
-                                 model.Reply(offset_half, model.bits_from_hex(message_b), amplitude_b, phase)]
-    planned[(0, 1)] = [model.Reply(0, covered_message(rng), 69),
-                       model.Reply(2 * 525, model.df17_message(rng), 215, math.radians(152))]
+    for beam, slot, pinned in PINNED_PAIRS:
+        replies = [model.Reply(0, model.bits_from_hex(pinned.messages[0]), pinned.amplitude_a),
+                   model.Reply(pinned.offset_half, model.bits_from_hex(pinned.messages[1]), pinned.amplitude_b,
+                               pinned.phase)]
+        planned[(beam, slot)] = (replies, [pinned.noise_sample] if pinned.noise_sample else [])
+    covered = [model.Reply(0, covered_message(rng), 69),
+               model.Reply(2 * 525, model.df17_message(rng), 215, math.radians(152))]
+    planned[next((beam, 1) for beam in range(model.BEAMS) if (beam, 1) not in planned)] = (covered, [])
 
     # draw pairs until every bin is filled, keeping those that fill one
-    wanted = {("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
-    wanted |= {("taken", count) for count in range(model.WINDOW_TAKEN + 1)}
+    wanted = set(MISSING_BINS)
     drawn = []
     for attempt in range(MISSING_ATTEMPTS):
         if not wanted:
             break
         result = draw_missing_pair(rng)
-        if result and result[3] & wanted:
-            wanted -= result[3]
+        if result and result[4] & wanted:
+            wanted -= result[4]
             drawn.append(result)
     if wanted:
         raise RuntimeError(f"front_missing: no pair drawn for {sorted(wanted)}")
 
     # several beams watch at once when pairs of one slot have close offsets
     drawn.sort(key=lambda result: result[1])
-    places = [(beam, slot) for slot in range(len(drawn)) for beam in range(model.BEAMS)
+    places = [(beam, slot) for slot in range(len(drawn) + 2) for beam in range(model.BEAMS)
               if (beam, slot) not in planned]
-    for (beam, slot), (_, _, replies, _) in zip(places, drawn):
-        planned[(beam, slot)] = [replace_start(reply, reply.start_half - 2 * MISSING_START)
-                                 for reply in replies]
+    for (beam, slot), (_, _, replies, strays, _) in zip(places, drawn):
+        planned[(beam, slot)] = ([replace_start(reply, reply.start_half - 2 * MISSING_START) for reply in replies],
+                                 strays)
     slots = 1 + max(slot for _, slot in planned)
     length = MISSING_START + MISSING_SLOT * slots + MISSING_TAIL
     beams = []
     expected = []
     for beam in range(model.BEAMS):
         replies = []
+        strays = []
         for slot in range(slots):
             if (beam, slot) not in planned:
                 continue
             t_a = MISSING_START + MISSING_SLOT * slot + (MISSING_STAGGER * beam if slot else 0)
-            pair_replies = planned[(beam, slot)]
+            pair_replies, pair_strays = planned[(beam, slot)]
             a_half = pair_replies[0].start_half % 2
             replies += [replace_start(reply, reply.start_half + 2 * t_a) for reply in pair_replies]
+            strays.append(((2 * t_a + pair_replies[1].start_half) // 2, pair_strays))
             expected.append((beam, t_a, a_half))
-        beams.append(model.synthesize_beam(replies, ([0] * length,) * 2))
+        samples = model.synthesize_beam(replies, ([0] * length,) * 2)
+        for t_b, pair_strays in strays:
+            place_samples(samples, t_b, pair_strays)
+        beams.append(samples)
     pairs, singles = write_case("front_missing", model.interleave(beams))
 
     # the case itself must hold every pair and fill every bin
@@ -306,10 +371,8 @@ def front_missing():
     filled = set()
     for pair in pairs:
         filled |= missing_bins(pair.found) or set()
-    wanted = {("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
-    wanted |= {("taken", count) for count in range(model.WINDOW_TAKEN + 1)}
-    if wanted - filled:
-        raise RuntimeError(f"front_missing: the case leaves {sorted(wanted - filled)} empty")
+    if MISSING_BINS - filled:
+        raise RuntimeError(f"front_missing: the case leaves {sorted(MISSING_BINS - filled)} empty")
     waiting = sum(1 for pair in pairs if missing_bins(pair.found))
     print(f"make_front_cases: {waiting} of {len(pairs)} pairs wait for their missing level")
 
