@@ -8,6 +8,7 @@ from dataclasses import dataclass, field
 from functools import lru_cache
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -20,7 +21,7 @@ WORKERS = 4
 LEAD = 100
 PARITY_START = model.DATA_BITS - 24
 AMPLITUDE_A = (40, 70)
-RATIO_B = (2.5, 3.2)
+RATIO_B = (1.8, 3.2)
 OFFSETS = (80, 1100)
 
 
@@ -28,10 +29,14 @@ OFFSETS = (80, 1100)
 class PairSet:
     seed: int
     pairs: int
-    phase_low: float
-    phase_high: float
+    phase_low: float = 0
+    phase_high: float = 180
     covered: bool = False
     clean: bool = False
+    ratio: tuple = RATIO_B
+    near_a: bool = False
+    gaussian: float = 0.0
+    found: float = 0.85
 
 
 # The phase is B's carrier against A's, in degrees either way, and
@@ -39,42 +44,72 @@ class PairSet:
 # d a multiple of 5. Noisy pairs carry the model's usual noise (pulse
 # noise -2 to 2, quiet floor 0 to 3) and start on whole samples. Clean
 # pairs have no noise, and each of A and B starts on a whole sample or
-# half a sample later, drawn apart.
+# half a sample later, drawn apart. "near A" takes the phase at which
+# both on reads a level drawn within A / 8 of A. The Gaussian sets add
+# noise of that deviation in I and in Q to every sample, and start on
+# whole samples.
+#
+# "found" is the share of a set that the detector must find, since a set
+# that it mostly misses says nothing about the levels. B below about 2.5
+# times A is missed where A is on under one of B's pulses and the
+# carriers partly cancel there, so opposed carriers lose about two
+# fifths of the pairs. A starting half a sample late at 40 to 44 is missed too,
+# because its pulse chips then sum to 4.5 A, below the threshold's 200.
+# With both on near A, B is found only when A is off under all four of
+# its pulses.
 SETS = {
-    "any phase": PairSet(1, 200, 0, 180),
-    "opposed": PairSet(2, 200, 150, 180),
+    "any phase": PairSet(1, 200),
+    "opposed": PairSet(2, 200, 150, 180, found=0.55),
     "covered": PairSet(3, 200, 0, 18, covered=True),
-    "clean": PairSet(4, 2000, 0, 180, clean=True),
-    "clean covered": PairSet(5, 1000, 0, 180, covered=True, clean=True),
+    "clean": PairSet(4, 2000, clean=True, found=0.8),
+    "clean covered": PairSet(5, 1000, covered=True, clean=True, found=0.8),
+    "clean both on near A": PairSet(6, 3000, clean=True, ratio=(1.8, 2.15), near_a=True, found=0.08),
+    "gaussian 2.5": PairSet(7, 1500, gaussian=2.5),
+    "gaussian 3": PairSet(8, 1500, gaussian=3.0),
 }
-NOISY_SETS = [name for name, pair_set in SETS.items() if not pair_set.clean]
-CLEAN_SETS = [name for name, pair_set in SETS.items() if pair_set.clean]
+NOISY_SETS = [name for name, pair_set in SETS.items() if not pair_set.clean and not pair_set.gaussian]
+CLEAN_SETS = [name for name, pair_set in SETS.items() if pair_set.clean and not pair_set.near_a]
+NEAR_A_SETS = [name for name, pair_set in SETS.items() if pair_set.near_a]
+GAUSSIAN_SETS = [name for name, pair_set in SETS.items() if pair_set.gaussian]
 
 # The true levels recover every pair found in the noisy sets, and so do
 # the estimator's levels. The release 1.2 estimator, which put a level
 # that no level sample shows half of LA from the other, lost 4 of 194, 7
-# of 195 and 0 of 195.
+# of 195 and 0 of 195 with B drawn from 2.5 times A.
 ALLOWED_LOSS = 0.0
 
-# The detector misses A at 40 to 44 when it starts half a sample late,
-# because its pulse chips then sum to 4.5 A, below the threshold's 200.
-# The clean sets therefore find fewer pairs.
-FOUND_SHARE = {False: 0.9, True: 0.85}
+
+@dataclass
+class Outcome:
+    text: str
+    estimated: bool = None
+    true: bool = None
+    separated: bool = False
+    waits: bool = False
+    eligible: bool = False
+    off: bool = False
 
 
 @dataclass
 class Study:
     drawn: int = 0
     found: int = 0
+    decoded: int = 0
     estimated: int = 0
     true: int = 0
     separated: int = 0
+    waits: int = 0
+    eligible: int = 0
     lost: list = field(default_factory=list)
+    lost_separated: list = field(default_factory=list)
+    off: list = field(default_factory=list)
 
     def figures(self):
-        return (f"{self.drawn} drawn, {self.found} found, {self.estimated} recovered with the "
-                f"estimated levels, {self.true} with the true ones, {self.separated} of those "
-                f"with both on more than A / 4 from B")
+        return (f"{self.drawn} drawn, {self.found} found, {self.waits} waiting for a level, {self.decoded} decoded, "
+                f"{self.estimated} recovered with the estimated levels, {self.true} with the true ones, "
+                f"{len(self.lost)} lost, {self.separated} of those with both on more than A / 4 from B and "
+                f"{len(self.lost_separated)} of them lost, {len(self.off)} of {self.eligible} measured levels "
+                f"more than A / 4 off")
 
 
 def covering_message(rng, d):
@@ -96,27 +131,96 @@ def covering_message(rng, d):
     raise RuntimeError(f"no message covers B's pulses at d = {d}")
 
 
+def near_a_bounds(amplitude_a, amplitude_b):
+    """The both-on levels that round to within A / 8 of A and that B and A can give."""
+    low = max(amplitude_b - amplitude_a, amplitude_a - amplitude_a // 8 - 0.4)
+    return low, amplitude_a + amplitude_a // 8 + 0.4
+
+
+def near_a_phase(rng, amplitude_a, amplitude_b):
+    """A phase at which both on reads a level drawn within A / 8 of A."""
+    low, high = near_a_bounds(amplitude_a, amplitude_b)
+    target = rng.uniform(low, high)
+    cosine = (target ** 2 - amplitude_a ** 2 - amplitude_b ** 2) / (2 * amplitude_a * amplitude_b)
+    return math.acos(max(-1.0, min(1.0, cosine)))
+
+
+def gaussian_beam(replies, length, deviation, seed):
+    """Carriers added per half sample, a sample's two halves averaged, then
+    Gaussian noise in I and Q and the magnitude, rounded to 8 bits."""
+    halves = 2 * length
+    carrier = np.zeros(halves, dtype=complex)
+    for reply in replies:
+        mask = np.repeat(model.reply_mask(reply.bits), 2)
+        end = min(reply.start_half + mask.size, halves)
+        carrier[reply.start_half:end][mask[:end - reply.start_half]] += reply.amplitude * np.exp(1j * reply.phase)
+    noise = np.random.default_rng(seed).normal(0.0, deviation, (2, length))
+    level = np.abs((carrier[0::2] + carrier[1::2]) / 2 + noise[0] + 1j * noise[1])
+    return [int(value) for value in np.clip(np.floor(level + 0.5), 0, 255)]
+
+
 def chosen_pass(samples, est, levels):
     passes = [model.decode_pass(samples, d, *levels) for d in (est.d_lo, est.d_hi)]
     return passes[model.better_pass(*passes)]
+
+
+def missing_kind(pair):
+    if pair.level_ab_count == 0:
+        return "lab"
+    if pair.level_b_count == 0:
+        return "lb"
+    return None
+
+
+def missing_shows(pair, d, bits_a, bits_b):
+    """Clear samples of B's watch that hold the missing level, for replies on whole samples."""
+    mask_a = model.reply_mask(bits_a)
+    mask_b = model.reply_mask(bits_b)
+    count = 0
+    for o in range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES):
+        if not model.is_clear(pair.d0, o):
+            continue
+        a_on = d + o < model.REPLY_SAMPLES and mask_a[d + o]
+        if mask_b[o] and a_on == (missing_kind(pair) == "lab"):
+            count += 1
+    return count
+
+
+def measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth):
+    """Whether the noise-free pair waits for the same level, shows it in
+    four or more clear samples and is measured within A / 8."""
+    samples = model.synthesize_beam(replies, ([0] * length, [0] * length))
+    pairs, _ = model.detect(samples, 0)
+    if len(pairs) != 1 or pairs[0].t_a != LEAD or missing_kind(pairs[0]) != kind:
+        return False
+    if missing_shows(pairs[0], d, bits_a, bits_b) < model.WINDOW_TAKEN:
+        return False
+    est = model.estimate(pairs[0])
+    level = est.lab if kind == "lab" else est.lb
+    return 8 * abs(level - truth) <= est.la
 
 
 def draw_pair(name, index):
     """Decode one pair of a set with the estimator's and with the true levels.
 
     Returns None when the detector does not find the pair at A's start
-    or the passes do not bracket B's true offset, and otherwise the pair's
-    outcome and a line that describes it.
+    or the passes do not bracket B's true offset, and otherwise its
+    outcome. A Gaussian set decodes only the pairs that wait for a level.
     """
     pair_set = SETS[name]
     rng = random.Random(pair_set.seed * 1_000_000 + index)
     amplitude_a = rng.randint(*AMPLITUDE_A)
-    amplitude_b = round(amplitude_a * rng.uniform(*RATIO_B))
+    amplitude_b = round(amplitude_a * rng.uniform(*pair_set.ratio))
+    while pair_set.near_a and near_a_bounds(amplitude_a, amplitude_b)[0] >= near_a_bounds(amplitude_a, amplitude_b)[1]:
+        amplitude_b = round(amplitude_a * rng.uniform(*pair_set.ratio))
     if pair_set.covered:
         d = model.CHIP_SAMPLES * rng.randint(OFFSETS[0] // 5, OFFSETS[1] // 5)
     else:
         d = rng.randint(*OFFSETS)
-    phase = math.radians(rng.uniform(pair_set.phase_low, pair_set.phase_high)) * rng.choice((-1, 1))
+    if pair_set.near_a:
+        phase = near_a_phase(rng, amplitude_a, amplitude_b) * rng.choice((-1, 1))
+    else:
+        phase = math.radians(rng.uniform(pair_set.phase_low, pair_set.phase_high)) * rng.choice((-1, 1))
     late_a, late_b = (rng.getrandbits(1), rng.getrandbits(1)) if pair_set.clean else (0, 0)
     bits_a = covering_message(rng, d) if pair_set.covered else model.df17_message(rng)
     bits_b = model.df17_message(rng)
@@ -125,12 +229,16 @@ def draw_pair(name, index):
     start_b = 2 * (LEAD + d) + late_b
     replies = [model.Reply(start_a, bits_a, amplitude_a, 0.0),
                model.Reply(start_b, bits_b, amplitude_b, phase)]
+    both_on = model.both_on_level(amplitude_a, amplitude_b, phase)
+    if pair_set.near_a and 8 * abs(both_on - amplitude_a) > amplitude_a:
+        raise RuntimeError(f"pair {index}: both on at {both_on} for A at {amplitude_a}")
     length = LEAD + 2 * model.REPLY_SAMPLES
-    if pair_set.clean:
-        noise = ([0] * length, [0] * length)
+    if pair_set.gaussian:
+        samples = gaussian_beam(replies, length, pair_set.gaussian, rng.getrandbits(32))
+    elif pair_set.clean:
+        samples = model.synthesize_beam(replies, ([0] * length, [0] * length))
     else:
-        noise = model.beam_noise(length, rng)
-    samples = model.synthesize_beam(replies, noise)
+        samples = model.synthesize_beam(replies, model.beam_noise(length, rng))
 
     pairs, _ = model.detect(samples, 0)
     if len(pairs) != 1 or pairs[0].t_a not in (LEAD, LEAD + late_a):
@@ -140,16 +248,24 @@ def draw_pair(name, index):
     if not 2 * est.d_lo <= start_b - 2 * t_a <= 2 * est.d_hi:
         return None
 
-    window = samples[t_a:]
-    both_on = model.both_on_level(amplitude_a, amplitude_b, phase)
-    recovered = {}
-    for levels, kind in (((est.la, est.lb, est.lab), "estimated"), ((amplitude_a, amplitude_b, both_on), "true")):
-        chosen = chosen_pass(window, est, levels)
-        recovered[kind] = chosen.bits_a == bits_a and chosen.bits_b == bits_b
-    separated = 4 * abs(both_on - amplitude_b) > amplitude_a
     text = (f"pair {index}: A {amplitude_a} from half sample {start_a}, B {amplitude_b} from {start_b}, "
             f"phase {math.degrees(phase):.0f} deg, both on {both_on}, levels {est.la} {est.lb} {est.lab}")
-    return recovered["estimated"], recovered["true"], separated, text
+    outcome = Outcome(text, separated=4 * abs(both_on - amplitude_b) > amplitude_a)
+    kind = missing_kind(pairs[0])
+    outcome.waits = kind is not None
+    if pair_set.gaussian and kind:
+        truth = both_on if kind == "lab" else amplitude_b
+        outcome.eligible = measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth)
+        level = est.lab if kind == "lab" else est.lb
+        outcome.off = outcome.eligible and 4 * abs(level - truth) > amplitude_a
+    if pair_set.gaussian and not kind:
+        return outcome
+
+    window = samples[t_a:]
+    for levels, label in (((est.la, est.lb, est.lab), "estimated"), ((amplitude_a, amplitude_b, both_on), "true")):
+        chosen = chosen_pass(window, est, levels)
+        setattr(outcome, label, chosen.bits_a == bits_a and chosen.bits_b == bits_b)
+    return outcome
 
 
 def draw_set(name, first, count):
@@ -168,14 +284,22 @@ def study(name):
     for outcome in outcomes:
         if outcome is None:
             continue
-        estimated, true, separated, text = outcome
         result.found += 1
-        result.estimated += estimated
-        result.true += true
-        if true and separated:
+        result.waits += outcome.waits
+        result.eligible += outcome.eligible
+        if outcome.off:
+            result.off.append(outcome.text)
+        if outcome.estimated is None:
+            continue
+        result.decoded += 1
+        result.estimated += outcome.estimated
+        result.true += outcome.true
+        if outcome.true and not outcome.estimated:
+            result.lost.append(outcome.text)
+        if outcome.true and outcome.separated:
             result.separated += 1
-            if not estimated:
-                result.lost.append(text)
+            if not outcome.estimated:
+                result.lost_separated.append(outcome.text)
     return result
 
 
@@ -183,7 +307,7 @@ def study(name):
 def test_detector_finds_the_set(name):
     # a set that the detector mostly misses says nothing about the levels
     result = study(name)
-    assert result.found >= FOUND_SHARE[SETS[name].clean] * result.drawn, result.figures()
+    assert result.found >= SETS[name].found * result.drawn, result.figures()
 
 
 @pytest.mark.parametrize("name", NOISY_SETS)
@@ -199,7 +323,25 @@ def test_clean_pairs_recover_with_estimated_levels(name):
     estimator's levels too."""
     result = study(name)
     assert result.separated >= 0.75 * result.found, result.figures()
+    assert not result.lost_separated, result.figures() + "\n" + "\n".join(result.lost_separated[:10])
+
+
+@pytest.mark.parametrize("name", NEAR_A_SETS)
+def test_both_on_near_a_recovers_with_estimated_levels(name):
+    """Every pair with both on within A / 8 of A alone that the true
+    levels recover is recovered with the estimator's levels too."""
+    result = study(name)
     assert not result.lost, result.figures() + "\n" + "\n".join(result.lost[:10])
+
+
+@pytest.mark.parametrize("name", GAUSSIAN_SETS)
+def test_missing_level_within_a_quarter_of_a_under_noise(name):
+    """Every pair that waits for a level, whose missing level shows in four
+    or more clear samples of the watch and which the rule measures within
+    A / 8 without the noise, gets a level within A / 4 of the true one."""
+    result = study(name)
+    assert result.eligible >= 0.15 * result.drawn, result.figures()
+    assert not result.off, result.figures() + "\n" + "\n".join(result.off[:10])
 
 
 @pytest.mark.parametrize("planned", make_cases.PINNED_PAIRS.values(), ids=make_cases.PINNED_PAIRS.keys())
