@@ -698,10 +698,14 @@ module nkongsamba_tb;
   // reads zero and marks A as on. B's level samples show B alone only
   // where they lie before A's data or past A's end (offsets here are at
   // least 52, so never in A's pulses). Otherwise LB is missing and is
-  // measured in B's samples 80 to 279 as the estimator does, with LAB
+  // measured in B's samples 80 to 279 by the estimator's rule, with LAB
   // (B's level, since A adds nothing) as the level seen.
   function automatic bit fill_clear(int d, int o);
     return o % 5 >= 1 && o % 5 <= 3 && (d + o) % 5 >= 1 && (d + o) % 5 <= 3;
+  endfunction
+
+  function automatic int distance(int first, int second);
+    return first > second ? first - second : second - first;
   endfunction
 
   function automatic int fill_b_level(int p);
@@ -709,8 +713,13 @@ module nkongsamba_tb;
     int o;
     int x;
     int margin;
+    int center;
+    int votes;
     int total;
-    int taken;
+    int count;
+    int balance;
+    int deviation;
+    int step;
     d = fill_offset[p];
     for (int pulse = 0; pulse < 50; pulse += 5) begin
       if (pulse == 0 || pulse == 10 || pulse == 35 || pulse == 45) begin
@@ -720,18 +729,41 @@ module nkongsamba_tb;
       end
     end
 
+    // far samples vote, and four that agree give the level
     margin = FILL_A_LEVEL / 8;
+    center = 0;
+    votes = 0;
     total = 0;
-    taken = 0;
-    for (o = 80; o < 280 && taken < 4; o++) begin
+    count = 0;
+    balance = 0;
+    deviation = 0;
+    for (o = 80; o < 280; o++) begin
+      if (!fill_clear(d, o)) continue;
       x = int'(synth_word(4 * (fill_start[p] + d + o) + fill_beam[p]) & 16'hff);
-      if (fill_clear(d, o) && x > margin && (x > FILL_A_LEVEL + margin || x < FILL_A_LEVEL - margin)
-          && (x > FILL_B_LEVEL + margin || x < FILL_B_LEVEL - margin)) begin
+      balance += distance(x, FILL_B_LEVEL) <= 3 * margin ? 1 : -1;
+      if (distance(x, FILL_A_LEVEL) <= margin) deviation += x - FILL_A_LEVEL;
+      if (x <= 2 * margin || distance(x, FILL_A_LEVEL) <= margin || distance(x, FILL_B_LEVEL) <= margin) continue;
+      if (votes == 0) begin
+        center = x;
+        votes = 1;
+        total = x;
+        count = 1;
+      end else if (distance(x, center) <= 2 * margin) begin
+        votes = votes < 7 ? votes + 1 : 7;
         total += x;
-        taken++;
+        count++;
+        if (count == 4) return (total + 2) / 4;
+      end else begin
+        votes--;
       end
     end
-    return taken == 0 ? FILL_B_LEVEL : (total + taken / 2) / taken;
+
+    // otherwise the level seen, or LA moved by the samples near it
+    if (balance >= -4) return FILL_B_LEVEL;
+    step = 2 * distance(deviation, 0) / -balance;
+    step = step < margin ? step : margin;
+    if (deviation < 0) return FILL_A_LEVEL - step;
+    return FILL_A_LEVEL + step > 255 ? 255 : FILL_A_LEVEL + step;
   endfunction
 
   task automatic take_fill_record(input logic [7:0] bytes [RECORD_BYTES]);

@@ -195,6 +195,43 @@ def test_missing_level_balance_chooses_lk_or_la():
     assert measure(window_with([KNOWN + 20] * 3 + [KNOWN] * 55)) == (KNOWN, WINDOW, True)
 
 
+# A window that ends near LA: a quarter of the clear samples at LK and the
+# rest elsewhere give a balance of -60.
+def window_near_la(values):
+    return window_with([KNOWN] * 30 + [0] * 30 + list(values), rest=LA)
+
+
+def test_missing_level_near_la_moves_by_the_deviation():
+    """Below -4 the level is LA moved by twice the deviation of the clear
+    samples within m of LA over minus the balance, rounded towards 0."""
+    assert measure(window_near_la([58] * 30)) == (58, WINDOW, True)
+    assert measure(window_near_la([69] * 30)) == (69, WINDOW, True)
+
+    # a deviation of 179 over a balance of -60 moves the level by 5
+    assert measure(window_near_la([58] * 29 + [59])) == (59, WINDOW, True)
+    assert measure(window_near_la([70] * 29 + [69])) == (69, WINDOW, True)
+    assert measure(window_near_la([])) == (LA, WINDOW, True)
+
+
+def test_missing_level_deviation_edges():
+    """A sample m from LA adds to the deviation and one m + 1 away does
+    not. Far samples at 73 and 55 alternate, so none gets four votes."""
+    assert measure(window_near_la([72] * 8)) == (LA + 2, WINDOW, True)
+    assert measure(window_near_la([73, 55] * 4)) == (LA, WINDOW, True)
+
+    # the move is at most m, and the level at most 255
+    assert measure(window_with([KNOWN] * 57, rest=LA + 8)) == (LA + 8, WINDOW, True)
+    assert measure(window_with([KNOWN] * 57, rest=LA - 8)) == (LA - 8, WINDOW, True)
+    assert model.measure_missing_level(WINDOW_D0, 250, 100, window_with([], rest=255)) == (255, WINDOW, True)
+
+    # samples that are not clear add nothing
+    later = window_near_la([])
+    for index in range(WINDOW):
+        if index not in CLEAR_INDEXES:
+            later[index] = LA + 8
+    assert measure(later) == (LA, WINDOW, True)
+
+
 def test_missing_level_passes_over_a_lone_noise_sample():
     """A lone far sample before the level becomes the candidate and loses
     its vote to the first level sample, so the level starts at the second.

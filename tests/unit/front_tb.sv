@@ -665,22 +665,21 @@ module front_tb;
   int levels_seen = 0;
 
   // Each watched sample of B is the one offered on sample_* three cycles
-  // before, and each level comes two cycles after a watched sample of its
-  // beam. Both are logged with that sample's time.
+  // before, and each level comes three cycles after a watched sample of
+  // its beam. Both are logged with that sample's time.
   logic        offered_valid [3];
   logic [1:0]  offered_beam [3];
   logic [7:0]  offered_value [3];
   logic [15:0] offered_time [3];
-  logic        watched_valid [2];
-  logic [1:0]  watched_beam [2];
-  logic [15:0] watched_time [2];
+  logic        watched_valid [3];
+  logic [1:0]  watched_beam [3];
+  logic [15:0] watched_time [3];
 
   initial begin
     for (int i = 0; i < 3; i++) begin
       offered_valid[i] = 1'b0;
+      watched_valid[i] = 1'b0;
     end
-    watched_valid[0] = 1'b0;
-    watched_valid[1] = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -709,17 +708,19 @@ module front_tb;
       watched++;
     end
     checks++;
-    if (level_valid && !(watched_valid[1] && watched_beam[1] == level_beam)) begin
-      fail($sformatf("level of beam %0d not two cycles after a watched sample of its beam", level_beam));
+    if (level_valid && !(watched_valid[2] && watched_beam[2] == level_beam)) begin
+      fail($sformatf("level of beam %0d not three cycles after a watched sample of its beam", level_beam));
     end else if (level_valid) begin
-      $display("LEVEL %0d %0d %0d %0d", level_beam, case_time(watched_time[1]), level_is_ab,
+      $display("LEVEL %0d %0d %0d %0d", level_beam, case_time(watched_time[2]), level_is_ab,
                level_value);
       levels_seen++;
     end
 
-    watched_valid[1] = watched_valid[0];
-    watched_beam[1] = watched_beam[0];
-    watched_time[1] = watched_time[0];
+    for (int i = 2; i > 0; i--) begin
+      watched_valid[i] = watched_valid[i - 1];
+      watched_beam[i] = watched_beam[i - 1];
+      watched_time[i] = watched_time[i - 1];
+    end
     watched_valid[0] = watch_valid;
     watched_beam[0] = watch_beam;
     watched_time[0] = offered_time[2];

@@ -79,7 +79,8 @@ PINNED_PAIRS = (
 )
 COVERED_A_BITS = {44: 0, 45: 0, 48: 1, 49: 1}
 MISSING_BINS = ({("phase", phase, kind) for phase in range(model.CHIP_SAMPLES) for kind in ("lb", "lab")}
-                | {("end", "four"), ("end", "known"), ("end", "la"), ("stray", "before"), ("stray", "inside")})
+                | {("end", end) for end in ("four", "known", "below LA", "above LA")}
+                | {("stray", "before"), ("stray", "inside")})
 
 
 def write_case(name, words):
@@ -212,31 +213,41 @@ def front_levels():
 
 
 def watch_outcome(pair, estimate):
-    """How the watch of B's samples 80 to 279 ends, and whether a far
-    sample was dropped before the candidate that ends it or inside it."""
+    """How the watch of B's samples 80 to 279 ends, the level it gives,
+    and whether a far sample was dropped before the candidate that ends
+    it or inside it."""
     known = estimate.lab if pair.level_b_count == 0 else estimate.lb
-    margin = estimate.la // model.WINDOW_MARGIN
-    center = votes = count = balance = 0
+    la = estimate.la
+    margin = la // model.WINDOW_MARGIN
+    center = votes = count = total = balance = deviation = 0
     strays = set()
     for index, value in enumerate(pair.later[:model.WINDOW_SAMPLES]):
         if not model.is_clear(pair.d0, model.WINDOW_START + index):
             continue
         balance += 1 if abs(value - known) <= 3 * margin else -1
-        if value <= 2 * margin or abs(value - estimate.la) <= margin or abs(value - known) <= margin:
+        if abs(value - la) <= margin:
+            deviation += value - la
+        if value <= 2 * margin or abs(value - la) <= margin or abs(value - known) <= margin:
             continue
         if votes == 0:
             if count:
                 strays.add("before")
-            center, votes, count = value, 1, 1
+            center, votes, count, total = value, 1, 1, value
         elif abs(value - center) <= 2 * margin:
             votes = min(votes + 1, model.WINDOW_VOTES)
             count += 1
+            total += value
             if count == model.WINDOW_TAKEN:
-                return "four", strays
+                return "four", model.rounded_mean(total, count), strays
         else:
             votes -= 1
             strays.add("inside")
-    return ("known" if balance >= -model.WINDOW_SLACK else "la"), strays
+    if balance >= -model.WINDOW_SLACK:
+        return "known", known, strays
+    step = min(2 * abs(deviation) // -balance, margin)
+    if deviation >= 0:
+        return "above LA", min(la + step, 255), strays
+    return "below LA", la - step, strays
 
 
 def missing_bins(pair):
@@ -245,11 +256,9 @@ def missing_bins(pair):
         return None
     kind = "lb" if pair.level_b_count == 0 else "lab"
     estimate = model.estimate(pair)
-    end, strays = watch_outcome(pair, estimate)
-    level = estimate.lab if pair.level_ab_count == 0 else estimate.lb
-    known = estimate.lb if pair.level_ab_count == 0 else estimate.lab
-    expected = {"four": level, "known": known, "la": estimate.la}[end]
-    if (end == "four") != (estimate.waited < model.WINDOW_SAMPLES) or level != expected:
+    end, level, strays = watch_outcome(pair, estimate)
+    measured = estimate.lab if pair.level_ab_count == 0 else estimate.lb
+    if (end == "four") != (estimate.waited < model.WINDOW_SAMPLES) or level != measured:
         raise RuntimeError(f"front_missing: the watch of the pair at {pair.t_a} ends unlike the model's")
     bins = {("phase", pair.d0 % model.CHIP_SAMPLES, kind), ("end", end)}
     if end == "four":
