@@ -227,7 +227,7 @@ def chip_cases():
         pair(3, 8560, 87, 60, 170, phase=3.05),
         replace(COVERED_PAIR, t_a=9500),
         # pairs whose missing level is measured in B's data, the last
-        # found 380 sample times after the one before it ends
+        # found 420 sample times after the one before it ends
         replace(B_ALONE_PAIR, t_a=9800),
         replace(A_UNDER_PAIR, t_a=10000),
         replace(BELOW_A_PAIR, t_a=10700),
