@@ -749,7 +749,7 @@ module nkongsamba_tb;
         total = x;
         count = 1;
       end else if (distance(x, center) <= 2 * margin) begin
-        votes = votes < 7 ? votes + 1 : 7;
+        votes++;
         total += x;
         count++;
         if (count == 4) return (total + 2) / 4;

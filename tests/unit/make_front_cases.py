@@ -234,7 +234,7 @@ def watch_outcome(pair, estimate):
                 strays.add("before")
             center, votes, count, total = value, 1, 1, value
         elif abs(value - center) <= 2 * margin:
-            votes = min(votes + 1, model.WINDOW_VOTES)
+            votes += 1
             count += 1
             total += value
             if count == model.WINDOW_TAKEN:
