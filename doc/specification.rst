@@ -354,10 +354,14 @@ tell B's chips under A's from A alone. The estimator therefore also
 adds up the deviation x - LA of every clear sample within m of LA. A
 alone adds nothing but noise, so the deviation is the missing level's
 offset from LA times the number of samples in which it shows, which is
-minus half the balance. The missing level is LA + 2 x deviation /
--balance, the quotient rounded towards 0 and at most m. It never lies
-near 0, because the detector finds B only at about 1.8 times A or more,
-so that LAB is at least 0.8 LA.
+minus half the balance. Rather than divide by that, the estimator takes
+2^k, the smallest power of two at or above -balance, and the missing
+level is LA + 2 x deviation / 2^k, the quotient's size rounded to the
+nearest whole (halves up), at most m, and LA + step at most 255. The
+step then lies between half and all of the missing level's offset from
+LA, which is all the decoder needs to tell both on from A alone. The
+missing level never lies near 0, because the detector finds B only at
+about 1.8 times A or more, so that LAB is at least 0.8 LA.
 
 For example, take A at 54 and B at 156 with A off under every level
 sample and both on reading 200 (LA 54, LK = LB 156, m 6). A sample of A
@@ -367,8 +371,9 @@ starts a new candidate at 200, and three more both-on samples complete
 it, so LAB is 200. Now take A at 56 and B at 105 with carriers 3.05 rad
 apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
 sample is far, and the balance ends at minus twice the number of
-both-on samples. Each of those adds -6 to the deviation, so LAB is 56 -
-6 = 50.
+both-on samples. Each of those adds -6 to the deviation. With twelve
+of them the balance ends at -24, 2^k is 32, 2 x 72 / 32 = 4.5 rounds to
+5, and LAB is 51.
 
 The pair waits in the dispatcher until the estimator has the level: at
 most until B's sample tB + 279 arrives, 229 sample times after the

@@ -393,8 +393,10 @@ def measure_missing_level(d0, la, known, later):
     released = len(later) >= WINDOW_SAMPLES
     if balance >= -WINDOW_SLACK:
         return known, WINDOW_SAMPLES, released
-    # near LA: off LA by the mean deviation of the samples that left LK
-    step = min(2 * abs(deviation) // -balance, margin)
+    # near LA: off LA by the deviation over half the power of two at or
+    # above -balance, rounded
+    order = (-balance - 1).bit_length()
+    step = min((2 * abs(deviation) + (1 << (order - 1))) >> order, margin)
     level = min(la + step, 255) if deviation >= 0 else la - step
     return level, WINDOW_SAMPLES, released
 

@@ -427,23 +427,8 @@ module msd_estimator (
   end
 
   // the level: the mean of four agreeing samples, or else LK, or LA moved
-  // by 2 x deviation / -balance and at most the margin, that quotient's
-  // bits 4 and 3 in one cycle and 2 to 0 in the next
-  function automatic logic [16:0] deviation_divide(input logic [13:0] dividend, input logic [6:0] divisor,
-                                                   input int top, input int bottom);
-    logic [13:0] remainder;
-    logic [2:0]  quotient;
-    remainder = dividend;
-    quotient = '0;
-    for (int position = top; position >= bottom; position--) begin
-      quotient[position - bottom] = remainder >= (14'(divisor) << position);
-      if (quotient[position - bottom]) begin
-        remainder = remainder - (14'(divisor) << position);
-      end
-    end
-    return {remainder, quotient};
-  endfunction
-
+  // by deviation / 2^(k - 1), rounded and at most the margin, where 2^k is
+  // the smallest power of two at or above -balance
   logic        final_valid;
   logic [1:0]  final_beam;
   logic        final_is_ab;
@@ -487,32 +472,40 @@ module msd_estimator (
     end
   end
 
-  // the mean and LK need no division and are settled here
+  // The mean and LK are settled here. Otherwise the deviation's size is
+  // shifted right by k - 2 (k is 3 to 7 for a divisor of 5 to 120), which
+  // leaves the step in half units, at most 63.
   logic        final_below;
-  logic [13:0] final_dividend;
-  logic [16:0] high_divided;
-  logic        step_over;
+  logic [12:0] deviation_size;
+  logic [2:0]  divisor_order;
+  logic [12:0] step_halves_wide;
   logic        settled;
   logic [7:0]  settled_level;
 
   assign final_below = final_deviation[12];
-  assign final_dividend = {final_below ? 13'd0 - final_deviation : final_deviation, 1'b0};
-  assign high_divided = deviation_divide(final_dividend, final_divisor, 4, 3);
-  assign step_over = final_dividend >= (14'(final_divisor) << 5);
+  assign deviation_size = final_below ? 13'd0 - final_deviation : final_deviation;
+
+  always_comb begin
+    divisor_order = 3'd7;
+    for (int order = 6; order >= 3; order--) begin
+      if (final_divisor <= 7'(1 << order)) begin
+        divisor_order = 3'(order);
+      end
+    end
+  end
+
+  assign step_halves_wide = deviation_size >> (divisor_order - 3'd2);
   assign settled = final_agreed || final_near_lk;
   assign settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;
 
-  logic        step_valid;
-  logic [1:0]  step_beam;
-  logic        step_is_ab;
-  logic        step_settled;
-  logic [7:0]  step_level;
-  logic [4:0]  step_margin;
-  logic        step_below;
-  logic        step_saturated;
-  logic [13:0] step_remainder;
-  logic [1:0]  step_high;
-  logic [6:0]  step_divisor;
+  logic       step_valid;
+  logic [1:0] step_beam;
+  logic       step_is_ab;
+  logic       step_settled;
+  logic [7:0] step_level;
+  logic [4:0] step_margin;
+  logic       step_below;
+  logic [5:0] step_halves;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -523,10 +516,7 @@ module msd_estimator (
       step_level <= '0;
       step_margin <= '0;
       step_below <= 1'b0;
-      step_saturated <= 1'b0;
-      step_remainder <= '0;
-      step_high <= '0;
-      step_divisor <= '0;
+      step_halves <= '0;
     end else begin
       step_valid <= final_valid;
       step_beam <= final_beam;
@@ -535,22 +525,17 @@ module msd_estimator (
       step_level <= settled ? settled_level : final_la;
       step_margin <= final_margin;
       step_below <= final_below;
-      step_saturated <= step_over;
-      step_remainder <= high_divided[16:3];
-      step_high <= high_divided[1:0];
-      step_divisor <= final_divisor;
+      step_halves <= (step_halves_wide > 13'd63) ? 6'd63 : step_halves_wide[5:0];
     end
   end
 
-  logic [16:0] low_divided;
-  logic [4:0]  step_quotient;
-  logic [4:0]  step_size;
-  logic [8:0]  level_above;
-  logic [7:0]  level_next;
+  logic [5:0] step_rounded;
+  logic [4:0] step_size;
+  logic [8:0] level_above;
+  logic [7:0] level_next;
 
-  assign low_divided = deviation_divide(step_remainder, step_divisor, 2, 0);
-  assign step_quotient = step_saturated ? 5'd31 : {step_high, low_divided[2:0]};
-  assign step_size = (step_quotient > step_margin) ? step_margin : step_quotient;
+  assign step_rounded = 6'((7'(step_halves) + 7'd1) >> 1);
+  assign step_size = (step_rounded > 6'(step_margin)) ? step_margin : step_rounded[4:0];
   assign level_above = 9'(step_level) + 9'(step_size);
 
   always_comb begin
