@@ -196,21 +196,73 @@ def test_missing_level_balance_chooses_lk_or_la():
 
 
 # A window that ends near LA: a quarter of the clear samples at LK and the
-# rest elsewhere give a balance of -60.
+# rest elsewhere give a balance of -60, which divides by 64.
 def window_near_la(values):
     return window_with([KNOWN] * 30 + [0] * 30 + list(values), rest=LA)
 
 
-def test_missing_level_near_la_moves_by_the_deviation():
-    """Below -4 the level is LA moved by twice the deviation of the clear
-    samples within m of LA over minus the balance, rounded towards 0."""
-    assert measure(window_near_la([58] * 30)) == (58, WINDOW, True)
-    assert measure(window_near_la([69] * 30)) == (69, WINDOW, True)
+def window_with_balance(balance, values, la=LA, known=KNOWN):
+    """values first, then samples at LK for the balance and LA on the other
+    clear samples. An odd balance needs an odd count of clear samples, so
+    the window then ends before its last one."""
+    clear = len(CLEAR_INDEXES) - balance % 2
+    later = window_with(list(values) + [known] * ((clear + balance) // 2), rest=la)
+    return later if clear == len(CLEAR_INDEXES) else later[:CLEAR_INDEXES[-1]]
 
-    # a deviation of 179 over a balance of -60 moves the level by 5
-    assert measure(window_near_la([58] * 29 + [59])) == (59, WINDOW, True)
-    assert measure(window_near_la([70] * 29 + [69])) == (69, WINDOW, True)
+
+def test_window_with_balance_holds_its_balance():
+    for balance in (-24, -32, -33, -60):
+        later = window_with_balance(balance, [])
+        clear = [later[index] for index in CLEAR_INDEXES if index < len(later)]
+        assert sum(1 if value == KNOWN else -1 for value in clear) == balance
+
+
+def test_missing_level_near_la_of_the_specification_example():
+    """LA 56 and LK 105 with twelve both-on samples at 50: the balance ends
+    at -24, 2 x 72 / 32 = 4.5 rounds to 5, and LAB is 51."""
+    later = window_with_balance(-24, [50] * 12, la=56, known=105)
+    assert model.measure_missing_level(WINDOW_D0, 56, 105, later) == (51, WINDOW, True)
+
+
+def test_missing_level_near_la_rounds_halves_up():
+    """The step is 2 x |deviation| / 64 here, rounded to the nearest whole
+    with halves up on either side of LA."""
+    assert measure(window_near_la([72] * 10)) == (LA + 3, WINDOW, True)
+    assert measure(window_near_la([72] * 9 + [71])) == (LA + 2, WINDOW, True)
+    assert measure(window_near_la([56] * 10)) == (LA - 3, WINDOW, True)
+    assert measure(window_near_la([56] * 9 + [57])) == (LA - 2, WINDOW, True)
+    assert measure(window_near_la([58] * 29 + [59])) == (LA - 6, WINDOW, True)
     assert measure(window_near_la([])) == (LA, WINDOW, True)
+
+
+def test_missing_level_near_la_divides_by_a_power_of_two():
+    """A deviation of 40 moves the level by 2 x 40 / 32 = 2.5, so 3, at a
+    balance of exactly -32, and by 80 / 64 = 1.25, so 1, at -33."""
+    assert measure(window_with_balance(-32, [LA + 8] * 5)) == (LA + 3, WINDOW, True)
+    assert measure(window_with_balance(-33, [LA + 8] * 5)) == (LA + 1, WINDOW, False)
+    assert measure(window_with_balance(-32, [LA - 8] * 5)) == (LA - 3, WINDOW, True)
+    assert measure(window_with_balance(-33, [LA - 8] * 5)) == (LA - 1, WINDOW, False)
+
+
+def test_missing_level_near_la_moves_at_most_m():
+    """At a balance of -32, a deviation of 120 rounds 7.5 up to m (8), and
+    136 (8.5) and every larger one stop at m."""
+    for sign in (1, -1):
+        assert measure(window_with_balance(-32, [LA + sign * 8] * 15)) == (LA + sign * 8, WINDOW, True)
+        assert measure(window_with_balance(-32, [LA + sign * 8] * 17)) == (LA + sign * 8, WINDOW, True)
+        assert measure(window_with_balance(-32, [LA + sign * 8] * 40)) == (LA + sign * 8, WINDOW, True)
+
+
+def test_missing_level_near_la_stops_at_255():
+    """LA 250 (m 31) at a balance of -32: a deviation of 72 rounds 4.5 up
+    to 5 and reaches 255, and 150 (9.4) would pass it."""
+    def level(values):
+        later = window_with_balance(-32, values, la=250, known=100)
+        return model.measure_missing_level(WINDOW_D0, 250, 100, later)
+
+    assert level([255] * 8 + [254] * 8) == (255, WINDOW, True)
+    assert level([255] * 30) == (255, WINDOW, True)
+    assert level([254] * 16) == (254, WINDOW, True)
 
 
 def test_missing_level_deviation_edges():
@@ -218,11 +270,6 @@ def test_missing_level_deviation_edges():
     not. Far samples at 73 and 55 alternate, so none gets four votes."""
     assert measure(window_near_la([72] * 8)) == (LA + 2, WINDOW, True)
     assert measure(window_near_la([73, 55] * 4)) == (LA, WINDOW, True)
-
-    # the move is at most m, and the level at most 255
-    assert measure(window_with([KNOWN] * 57, rest=LA + 8)) == (LA + 8, WINDOW, True)
-    assert measure(window_with([KNOWN] * 57, rest=LA - 8)) == (LA - 8, WINDOW, True)
-    assert model.measure_missing_level(WINDOW_D0, 250, 100, window_with([], rest=255)) == (255, WINDOW, True)
 
     # samples that are not clear add nothing
     later = window_near_la([])
