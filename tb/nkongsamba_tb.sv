@@ -719,6 +719,7 @@ module nkongsamba_tb;
     int count;
     int balance;
     int deviation;
+    int power;
     int step;
     d = fill_offset[p];
     for (int pulse = 0; pulse < 50; pulse += 5) begin
@@ -760,7 +761,9 @@ module nkongsamba_tb;
 
     // otherwise the level seen, or LA moved by the samples near it
     if (balance >= -4) return FILL_B_LEVEL;
-    step = 2 * distance(deviation, 0) / -balance;
+    power = 1;
+    while (power < -balance) power *= 2;
+    step = (2 * distance(deviation, 0) + power / 2) / power;
     step = step < margin ? step : margin;
     if (deviation < 0) return FILL_A_LEVEL - step;
     return FILL_A_LEVEL + step > 255 ? 255 : FILL_A_LEVEL + step;

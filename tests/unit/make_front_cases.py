@@ -244,7 +244,10 @@ def watch_outcome(pair, estimate):
             strays.add("inside")
     if balance >= -model.WINDOW_SLACK:
         return "known", known, strays
-    step = min(2 * abs(deviation) // -balance, margin)
+    power = 1
+    while power < -balance:
+        power *= 2
+    step = min((2 * abs(deviation) + power // 2) // power, margin)
     if deviation >= 0:
         return "above LA", min(la + step, 255), strays
     return "below LA", la - step, strays
