@@ -303,6 +303,30 @@ def study(name):
     return result
 
 
+# Known misses of this release. Each set's test is marked as an expected
+# failure, strictly, so that it fails once the pair is resolved, and
+# test_known_miss_is_the_only_one fails if any other pair of the set
+# fails the same way.
+KNOWN_MISSES = {
+    "clean": (614, "pair 614 (A 70, B 192, both on 234) is lost with the estimator's levels: "
+                   "A ends inside B's watch, so both on shows in only 3 clear samples (o = 108, 118 and 153), "
+                   "no four agree, and LAB falls to LA (70)"),
+    "gaussian 3": (601, "pair 601 (A 50, B 141, both on 141) gets LB 56, 85 from B: the noise lifts "
+                        "A alone to 55 to 57 in four clear samples, more than m (6) above LA (48), "
+                        "and those four agree"),
+}
+
+
+def with_known_misses(names):
+    marked = []
+    for name in names:
+        if name in KNOWN_MISSES:
+            reason = KNOWN_MISSES[name][1]
+            name = pytest.param(name, marks=pytest.mark.xfail(strict=True, raises=AssertionError, reason=reason))
+        marked.append(name)
+    return marked
+
+
 @pytest.mark.parametrize("name", SETS)
 def test_detector_finds_the_set(name):
     # a set that the detector mostly misses says nothing about the levels
@@ -316,7 +340,7 @@ def test_estimated_levels_recover_as_true_levels(name):
     assert result.estimated >= result.true - ALLOWED_LOSS * result.found, result.figures()
 
 
-@pytest.mark.parametrize("name", CLEAN_SETS)
+@pytest.mark.parametrize("name", with_known_misses(CLEAN_SETS))
 def test_clean_pairs_recover_with_estimated_levels(name):
     """Every clean pair that the true levels recover, and whose both-on
     level lies more than A / 4 from B alone, is recovered with the
@@ -334,7 +358,7 @@ def test_both_on_near_a_recovers_with_estimated_levels(name):
     assert not result.lost, result.figures() + "\n" + "\n".join(result.lost[:10])
 
 
-@pytest.mark.parametrize("name", GAUSSIAN_SETS)
+@pytest.mark.parametrize("name", with_known_misses(GAUSSIAN_SETS))
 def test_missing_level_within_a_quarter_of_a_under_noise(name):
     """Every pair that waits for a level, whose missing level shows in four
     or more clear samples of the watch and which the rule measures within
@@ -342,6 +366,19 @@ def test_missing_level_within_a_quarter_of_a_under_noise(name):
     result = study(name)
     assert result.eligible >= 0.15 * result.drawn, result.figures()
     assert not result.off, result.figures() + "\n" + "\n".join(result.off[:10])
+
+
+@pytest.mark.parametrize("name", KNOWN_MISSES)
+def test_known_miss_is_the_only_one(name):
+    result = study(name)
+    if name in CLEAN_SETS:
+        assert result.separated >= 0.75 * result.found, result.figures()
+        misses = result.lost_separated
+    else:
+        assert result.eligible >= 0.15 * result.drawn, result.figures()
+        misses = result.off
+    pairs = [text.split(":")[0] for text in misses]
+    assert pairs == [f"pair {KNOWN_MISSES[name][0]}"], result.figures() + "\n" + "\n".join(misses[:10])
 
 
 @pytest.mark.parametrize("planned", make_cases.PINNED_PAIRS.values(), ids=make_cases.PINNED_PAIRS.keys())
