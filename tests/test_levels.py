@@ -308,12 +308,12 @@ def study(name):
 # test_known_miss_is_the_only_one fails if any other pair of the set
 # fails the same way.
 KNOWN_MISSES = {
-    "clean": (614, "pair 614 (A 70, B 192, both on 234) is lost with the estimator's levels: "
+    "clean": (614, "1 of 1,387 separated pairs lost, pair 614 (A 70, B 192, both on 234, levels 70 192 70). "
                    "A ends inside B's watch, so both on shows in only 3 clear samples (o = 108, 118 and 153), "
-                   "no four agree, and LAB falls to LA (70)"),
-    "gaussian 3": (601, "pair 601 (A 50, B 141, both on 141) gets LB 56, 85 from B: the noise lifts "
-                        "A alone to 55 to 57 in four clear samples, more than m (6) above LA (48), "
-                        "and those four agree"),
+                   "no four agree, and LAB falls to LA"),
+    "gaussian 3": (601, "1 of 422 measured levels more than A / 4 off, pair 601 (A 50, B 141, "
+                        "both on 141, levels 48 56 141). The noise lifts A alone to 55 to 57 in four clear "
+                        "samples, more than m (6) above LA, and those four agree"),
 }
 
 
