@@ -417,9 +417,11 @@ the two scores are close, frac is 1, and the passes are d0 and d0 + 1.
 The estimator takes a pair in any cycle and gives its result three
 cycles later, marked as waiting when a level is missing. The detector
 passes the estimator each of B's samples at o = 80 to 279, three cycles
-after the sample enters it, and the estimator counts it in the
-next cycle and hands the missing level to the dispatcher three cycles
-after the sample that ends the watch.
+after the sample enters it. The estimator registers each sample,
+compares it with its beam's levels and candidate in the next cycle,
+counts it in the cycle after, and hands the missing level to the
+dispatcher five cycles after it receives the sample that ends the
+watch.
 
 Dispatcher
 ~~~~~~~~~~
@@ -634,7 +636,7 @@ while B is still arriving. Without that early start it would add 430
 cycles and leave about 40 cycles of margin. A pair reaches the
 dispatcher nine core cycles after B's sample q + 50 enters the detector
 (six in the detector and three in the estimator). A pair whose missing
-level is measured can be taken seven core cycles after the sample that
+level is measured can be taken nine core cycles after the sample that
 ends its watch enters the detector, at tB + 279 at the latest. That is
 more than 900 sample times before B's last sample, so these cycles are
 not part of the latency. The bench prints ``FIGURE

@@ -197,8 +197,8 @@ cycles later ``est_valid``, ``est_wait``, ``est_beam`` (2), ``est_ta``
 (16), ``est_d_lo`` (11), ``est_la``, ``est_lb``, ``est_lab`` (8 each)
 and ``est_stamp`` (32). ``est_wait`` marks a pair whose missing level
 is to follow; its ``est_lb`` or ``est_lab`` then repeats the other. It
-takes ``watch_*`` in any cycle and gives the missing level three cycles
-after the watch ends, as ``level_valid``, ``level_beam`` (2),
+takes ``watch_*`` in any cycle and gives the missing level five cycles
+after the watched sample that ends the watch, as ``level_valid``, ``level_beam`` (2),
 ``level_is_ab`` (1 for LAB, 0 for LB) and ``level_value`` (8).
 
 Dispatcher (``msd_dispatch``)

@@ -254,6 +254,30 @@ module msd_estimator (
   // to A alone would hide B's chips under A's. B is open for 1,200 samples, so
   // a beam has one watch at a time, and its samples 80 on come long after
   // the watch is armed.
+  // Watched samples are registered on entry, because the beam select
+  // fans out to every beam's state and the detector lies some way off.
+  logic       sample_valid;
+  logic [1:0] sample_beam;
+  logic [2:0] sample_phase;
+  logic       sample_last;
+  logic [7:0] sample_value;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      sample_valid <= 1'b0;
+      sample_beam <= '0;
+      sample_phase <= '0;
+      sample_last <= 1'b0;
+      sample_value <= '0;
+    end else begin
+      sample_valid <= watch_valid;
+      sample_beam <= watch_beam;
+      sample_phase <= watch_phase;
+      sample_last <= watch_last;
+      sample_value <= watch_value;
+    end
+  end
+
   logic [3:0]       watch_armed;
   logic [3:0]       watch_is_ab;
   logic [3:0][2:0]  watch_d0_mod_five;
@@ -266,78 +290,118 @@ module msd_estimator (
   logic [3:0][7:0]  watch_balance;
   logic [3:0][12:0] watch_deviation;
 
+  function automatic logic inner_phase(input logic [2:0] phase);
+    return phase >= 3'd1 && phase <= 3'd3;
+  endfunction
+
+  // |first - second| <= limit, both signs side by side
+  function automatic logic close_to(input logic [7:0] first, input logic [7:0] second, input logic [6:0] limit);
+    logic [9:0] above;
+    logic [9:0] below;
+    above = 10'(second) + 10'(limit) - 10'(first);
+    below = 10'(first) + 10'(limit) - 10'(second);
+    return !above[9] && !below[9];
+  endfunction
+
+  // watch stage 1: the sample against its beam's levels and candidate
   logic       arm;
   logic       step;
   logic [3:0] phase_sum;
   logic       clear;
   logic [7:0] la_now;
   logic [7:0] lk_now;
-  logic [2:0] votes_now;
   logic [4:0] margin;
   logic [5:0] margin_twice;
   logic [6:0] margin_thrice;
-  logic [8:0] from_la;
-  logic [8:0] from_lk;
-  logic [8:0] from_center;
-  logic       far;
-  logic       fresh;
-  logic       agree;
-  logic       start;
-  logic       add;
-  logic       drop;
-  logic [9:0] sum_next;
-  logic [2:0] count_next;
-  logic [2:0] votes_next;
-  logic [7:0] balance_next;
-  logic [8:0] from_la_signed;
-  logic [12:0] deviation_next;
-  logic       done;
 
   assign arm = s2_valid && (lb_missing || lab_missing);
-  assign step = watch_valid && watch_armed[watch_beam];
+  assign step = sample_valid && watch_armed[sample_beam];
 
   always_comb begin
-    phase_sum = 4'(watch_phase) + 4'(watch_d0_mod_five[watch_beam]);
+    phase_sum = 4'(sample_phase) + 4'(watch_d0_mod_five[sample_beam]);
     if (phase_sum >= 4'd5) begin
       phase_sum = phase_sum - 4'd5;
     end
   end
 
-  function automatic logic inner_phase(input logic [2:0] phase);
-    return phase >= 3'd1 && phase <= 3'd3;
-  endfunction
-
-  function automatic logic [8:0] distance(input logic [7:0] first, input logic [7:0] second);
-    return (first > second) ? 9'(first) - 9'(second) : 9'(second) - 9'(first);
-  endfunction
-
-  assign clear = inner_phase(watch_phase) && inner_phase(phase_sum[2:0]);
-  assign la_now = watch_la[watch_beam];
-  assign lk_now = watch_lk[watch_beam];
-  assign votes_now = watch_votes[watch_beam];
+  assign clear = inner_phase(sample_phase) && inner_phase(phase_sum[2:0]);
+  assign la_now = watch_la[sample_beam];
+  assign lk_now = watch_lk[sample_beam];
   assign margin = la_now[7:3];
   assign margin_twice = {margin, 1'b0};
   assign margin_thrice = 7'(margin_twice) + 7'(margin);
-  assign from_la = distance(watch_value, la_now);
-  assign from_lk = distance(watch_value, lk_now);
-  assign from_center = distance(watch_value, watch_center[watch_beam]);
 
-  // The floor reads the noise's magnitude, which lies above 0, so a far
-  // sample must clear twice the margin there.
-  assign far = watch_value > 8'(margin_twice) && from_la > 9'(margin) && from_lk > 9'(margin);
+  // A beam's next sample comes twelve cycles later, so its state read
+  // here is still current when the second stage writes it.
+  logic       check_valid;
+  logic [1:0] check_beam;
+  logic       check_last;
+  logic [7:0] check_value;
+  logic       check_clear;
+  logic       check_far;
+  logic       check_agree;
+  logic       check_near_lk;
+  logic       check_near_la;
+  logic [8:0] check_offset;
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      check_valid <= 1'b0;
+      check_beam <= '0;
+      check_last <= 1'b0;
+      check_value <= '0;
+      check_clear <= 1'b0;
+      check_far <= 1'b0;
+      check_agree <= 1'b0;
+      check_near_lk <= 1'b0;
+      check_near_la <= 1'b0;
+      check_offset <= '0;
+    end else begin
+      check_valid <= step;
+      check_beam <= sample_beam;
+      check_last <= sample_last;
+      check_value <= sample_value;
+      check_clear <= clear;
+
+      // The floor reads the noise's magnitude, which lies above 0, so a
+      // far sample must clear twice the margin there.
+      check_far <= sample_value > 8'(margin_twice) && !close_to(sample_value, la_now, 7'(margin))
+                   && !close_to(sample_value, lk_now, 7'(margin));
+      check_agree <= close_to(sample_value, watch_center[sample_beam], 7'(margin_twice));
+      check_near_lk <= close_to(sample_value, lk_now, margin_thrice);
+      check_near_la <= close_to(sample_value, la_now, 7'(margin));
+      check_offset <= 9'(sample_value) - 9'(la_now);
+    end
+  end
+
+  // watch stage 2: the beam's vote, balance and deviation
+  logic [2:0]  votes_now;
+  logic        fresh;
+  logic        start;
+  logic        add;
+  logic        drop;
+  logic [9:0]  sum_next;
+  logic [2:0]  count_next;
+  logic [2:0]  votes_next;
+  logic [7:0]  balance_next;
+  logic [12:0] deviation_added;
+  logic [12:0] deviation_next;
+  logic        fourth;
+  logic        done;
+
+  assign votes_now = watch_votes[check_beam];
   assign fresh = votes_now == 3'd0;
-  assign agree = from_center <= 9'(margin_twice);
-  assign start = step && clear && far && fresh;
-  assign add = step && clear && far && !fresh && agree;
-  assign drop = step && clear && far && !fresh && !agree;
-  assign sum_next = start ? 10'(watch_value) : watch_sum[watch_beam] + 10'(watch_value);
-  assign count_next = start ? 3'd1 : watch_count[watch_beam] + 3'd1;
+  assign start = check_valid && check_clear && check_far && fresh;
+  assign add = check_valid && check_clear && check_far && !fresh && check_agree;
+  assign drop = check_valid && check_clear && check_far && !fresh && !check_agree;
+  assign sum_next = start ? 10'(check_value) : watch_sum[check_beam] + 10'(check_value);
+  assign count_next = start ? 3'd1 : watch_count[check_beam] + 3'd1;
   assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'd1);
-  assign balance_next = watch_balance[watch_beam] + ((from_lk <= 9'(margin_thrice)) ? 8'd1 : 8'hff);
-  assign from_la_signed = 9'(watch_value) - 9'(la_now);
-  assign deviation_next = watch_deviation[watch_beam]
-    + ((from_la <= 9'(margin)) ? {{4{from_la_signed[8]}}, from_la_signed} : 13'd0);
-  assign done = step && ((add && watch_count[watch_beam] == 3'd3) || watch_last);
+  assign balance_next = watch_balance[check_beam] + (check_near_lk ? 8'd1 : 8'hff);
+  assign deviation_added = watch_deviation[check_beam] + {{4{check_offset[8]}}, check_offset};
+  assign deviation_next = check_near_la ? deviation_added : watch_deviation[check_beam];
+  assign fourth = add && watch_count[check_beam] == 3'd3;
+  assign done = check_valid && (fourth || check_last);
 
   for (genvar b = 0; b < 4; b++) begin : g_watch
 
@@ -357,7 +421,7 @@ module msd_estimator (
     logic [12:0] own_deviation;
 
     assign own_arm = arm && s2_beam == 2'(b);
-    assign own_step = step && watch_beam == 2'(b);
+    assign own_step = check_valid && check_beam == 2'(b);
 
     msd_clock_gate u_gate (
       .clk         (clk),
@@ -396,7 +460,7 @@ module msd_estimator (
           own_armed <= 1'b0;
         end
         if (start) begin
-          own_center <= watch_value;
+          own_center <= check_value;
         end
         if (start || add || drop) begin
           own_votes <= votes_next;
@@ -405,7 +469,7 @@ module msd_estimator (
           own_sum <= sum_next;
           own_count <= count_next;
         end
-        if (clear) begin
+        if (check_clear) begin
           own_balance <= balance_next;
           own_deviation <= deviation_next;
         end
@@ -442,7 +506,10 @@ module msd_estimator (
   logic [6:0]  final_divisor;
   logic [7:0]  balance_end;
 
-  assign balance_end = clear ? balance_next : watch_balance[watch_beam];
+  logic [7:0]  la_checked;
+
+  assign balance_end = check_clear ? balance_next : watch_balance[check_beam];
+  assign la_checked = watch_la[check_beam];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -459,15 +526,15 @@ module msd_estimator (
       final_divisor <= '0;
     end else begin
       final_valid <= done;
-      final_beam <= watch_beam;
-      final_is_ab <= watch_is_ab[watch_beam];
-      final_agreed <= add && watch_count[watch_beam] == 3'd3;
+      final_beam <= check_beam;
+      final_is_ab <= watch_is_ab[check_beam];
+      final_agreed <= fourth;
       final_sum <= sum_next;
       final_near_lk <= signed'(balance_end) >= -8'sd4;
-      final_la <= la_now;
-      final_lk <= lk_now;
-      final_margin <= margin;
-      final_deviation <= clear ? deviation_next : watch_deviation[watch_beam];
+      final_la <= la_checked;
+      final_lk <= watch_lk[check_beam];
+      final_margin <= la_checked[7:3];
+      final_deviation <= check_clear ? deviation_next : watch_deviation[check_beam];
       final_divisor <= 7'(8'd0 - balance_end);
     end
   end
