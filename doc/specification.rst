@@ -354,10 +354,14 @@ tell B's chips under A's from A alone. The estimator therefore also
 adds up the deviation x - LA of every clear sample within m of LA. A
 alone adds nothing but noise, so the deviation is the missing level's
 offset from LA times the number of samples in which it shows, which is
-minus half the balance. The missing level is LA + 2 x deviation /
--balance, the quotient rounded towards 0 and at most m. It never lies
-near 0, because the detector finds B only at about 1.8 times A or more,
-so that LAB is at least 0.8 LA.
+minus half the balance. Rather than divide by that, the estimator takes
+2^k, the smallest power of two at or above -balance, and the missing
+level is LA + 2 x deviation / 2^k, the quotient's size rounded to the
+nearest whole (halves up), at most m, and LA + step at most 255. The
+step then lies between half and all of the missing level's offset from
+LA, which is all the decoder needs to tell both on from A alone. The
+missing level never lies near 0, because the detector finds B only at
+about 1.8 times A or more, so that LAB is at least 0.8 LA.
 
 For example, take A at 54 and B at 156 with A off under every level
 sample and both on reading 200 (LA 54, LK = LB 156, m 6). A sample of A
@@ -367,8 +371,9 @@ starts a new candidate at 200, and three more both-on samples complete
 it, so LAB is 200. Now take A at 56 and B at 105 with carriers 3.05 rad
 apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
 sample is far, and the balance ends at minus twice the number of
-both-on samples. Each of those adds -6 to the deviation, so LAB is 56 -
-6 = 50.
+both-on samples. Each of those adds -6 to the deviation. With twelve
+of them the balance ends at -24, 2^k is 32, 2 x 72 / 32 = 4.5 rounds to
+5, and LAB is 51.
 
 The pair waits in the dispatcher until the estimator has the level: at
 most until B's sample tB + 279 arrives, 229 sample times after the
@@ -412,9 +417,11 @@ the two scores are close, frac is 1, and the passes are d0 and d0 + 1.
 The estimator takes a pair in any cycle and gives its result three
 cycles later, marked as waiting when a level is missing. The detector
 passes the estimator each of B's samples at o = 80 to 279, three cycles
-after the sample enters it, and the estimator counts it in the
-next cycle and hands the missing level to the dispatcher three cycles
-after the sample that ends the watch.
+after the sample enters it. The estimator registers each sample,
+compares it with its beam's levels and candidate in the next cycle,
+counts it in the cycle after, and hands the missing level to the
+dispatcher five cycles after it receives the sample that ends the
+watch.
 
 Dispatcher
 ~~~~~~~~~~
@@ -629,7 +636,7 @@ while B is still arriving. Without that early start it would add 430
 cycles and leave about 40 cycles of margin. A pair reaches the
 dispatcher nine core cycles after B's sample q + 50 enters the detector
 (six in the detector and three in the estimator). A pair whose missing
-level is measured can be taken seven core cycles after the sample that
+level is measured can be taken nine core cycles after the sample that
 ends its watch enters the detector, at tB + 279 at the latest. That is
 more than 900 sample times before B's last sample, so these cycles are
 not part of the latency. The bench prints ``FIGURE

@@ -665,8 +665,8 @@ module front_tb;
   int levels_seen = 0;
 
   // Each watched sample of B is the one offered on sample_* three cycles
-  // before, and each level comes three cycles after a watched sample of its
-  // beam. Both are logged with that sample's time.
+  // before, and each level comes three cycles after a watched sample of
+  // its beam. Both are logged with that sample's time.
   logic        offered_valid [3];
   logic [1:0]  offered_beam [3];
   logic [7:0]  offered_value [3];
@@ -717,9 +717,9 @@ module front_tb;
     end
 
     for (int i = 2; i > 0; i--) begin
-      watched_valid[i] = watched_valid[i-1];
-      watched_beam[i] = watched_beam[i-1];
-      watched_time[i] = watched_time[i-1];
+      watched_valid[i] = watched_valid[i - 1];
+      watched_beam[i] = watched_beam[i - 1];
+      watched_time[i] = watched_time[i - 1];
     end
     watched_valid[0] = watch_valid;
     watched_beam[0] = watch_beam;
