@@ -665,19 +665,21 @@ module front_tb;
   int levels_seen = 0;
 
   // Each watched sample of B is the one offered on sample_* three cycles
-  // before, and each level comes three cycles after a watched sample of
+  // before, and each level comes five cycles after a watched sample of
   // its beam. Both are logged with that sample's time.
   logic        offered_valid [3];
   logic [1:0]  offered_beam [3];
   logic [7:0]  offered_value [3];
   logic [15:0] offered_time [3];
-  logic        watched_valid [3];
-  logic [1:0]  watched_beam [3];
-  logic [15:0] watched_time [3];
+  logic        watched_valid [5];
+  logic [1:0]  watched_beam [5];
+  logic [15:0] watched_time [5];
 
   initial begin
     for (int i = 0; i < 3; i++) begin
       offered_valid[i] = 1'b0;
+    end
+    for (int i = 0; i < 5; i++) begin
       watched_valid[i] = 1'b0;
     end
   end
@@ -708,15 +710,15 @@ module front_tb;
       watched++;
     end
     checks++;
-    if (level_valid && !(watched_valid[2] && watched_beam[2] == level_beam)) begin
-      fail($sformatf("level of beam %0d not three cycles after a watched sample of its beam", level_beam));
+    if (level_valid && !(watched_valid[4] && watched_beam[4] == level_beam)) begin
+      fail($sformatf("level of beam %0d not five cycles after a watched sample of its beam", level_beam));
     end else if (level_valid) begin
-      $display("LEVEL %0d %0d %0d %0d", level_beam, case_time(watched_time[2]), level_is_ab,
+      $display("LEVEL %0d %0d %0d %0d", level_beam, case_time(watched_time[4]), level_is_ab,
                level_value);
       levels_seen++;
     end
 
-    for (int i = 2; i > 0; i--) begin
+    for (int i = 4; i > 0; i--) begin
       watched_valid[i] = watched_valid[i - 1];
       watched_beam[i] = watched_beam[i - 1];
       watched_time[i] = watched_time[i - 1];
