@@ -5,7 +5,7 @@
 module estimator_tb;
 
   localparam int LATENCY = 3;
-  localparam int LEVEL_LATENCY = 3;
+  localparam int LEVEL_LATENCY = 5;
   localparam int WATCHED = 200;
   localparam int MAX_JOBS = 2048;
 
@@ -213,8 +213,11 @@ module estimator_tb;
   int   cover_kind [2];
   int   cover_move [3];
   int   cover_random_move [3];
-  int   cover_truncated [2];
+  int   cover_rounding [2][3];
+  int   cover_order [8];
+  int   cover_power [7][2];
   int   cover_limited [2];
+  int   cover_rounded_to_margin = 0;
   int   cover_wide_quotient = 0;
   int   cover_full_scale = 0;
   int   cover_replaced = 0;
@@ -248,8 +251,17 @@ module estimator_tb;
       cover_random_move[i] = 0;
     end
     for (int i = 0; i < 2; i++) begin
-      cover_truncated[i] = 0;
       cover_limited[i] = 0;
+      for (int j = 0; j < 3; j++) begin
+        cover_rounding[i][j] = 0;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      cover_order[i] = 0;
+    end
+    for (int i = 0; i < 7; i++) begin
+      cover_power[i][0] = 0;
+      cover_power[i][1] = 0;
     end
     for (int i = 0; i < 4; i++) begin
       cover_round[i] = 0;
@@ -327,17 +339,27 @@ module estimator_tb;
     end
   endtask
 
-  // LA set off by 2 x deviation / -balance, rounded towards 0
+  // LA set off by 2 x |deviation| / 2^k, 2^k the smallest power of two
+  // at or above -balance, rounded with halves up and at most m
   task automatic moved_level(input int b, output int value);
     int margin;
-    int quotient;
-    int remainder;
+    int order;
+    int size;
+    int whole;
+    int part;
+    int rounded;
     int step;
     int sign;
     margin = watch_la[b] / 8;
-    quotient = 2 * distance(watch_deviation[b], 0) / -watch_balance[b];
-    remainder = 2 * distance(watch_deviation[b], 0) % -watch_balance[b];
-    step = quotient > margin ? margin : quotient;
+    order = 0;
+    while ((1 << order) < -watch_balance[b]) begin
+      order++;
+    end
+    size = 2 * distance(watch_deviation[b], 0);
+    whole = size >> order;
+    part = size - (whole << order);
+    rounded = 2 * part >= (1 << order) ? whole + 1 : whole;
+    step = rounded > margin ? margin : rounded;
     sign = watch_deviation[b] < 0 ? 1 : 0;
     value = watch_la[b] + (sign == 1 ? -step : step);
     value = value > 255 ? 255 : value;
@@ -346,13 +368,25 @@ module estimator_tb;
     if (random_phase) begin
       cover_random_move[step == 0 ? 0 : 1 + sign]++;
     end
-    if (remainder != 0 && quotient > 0 && quotient < margin) begin
-      cover_truncated[sign]++;
+    if (part != 0 && step > 0 && step < margin) begin
+      cover_rounding[sign][2 * part < (1 << order) ? 0 : 2 * part == (1 << order) ? 1 : 2]++;
     end
-    if (quotient > margin && margin > 0) begin
+    if (step > 0) begin
+      cover_order[order]++;
+      if (-watch_balance[b] == 1 << order) begin
+        cover_power[order][0]++;
+      end
+      if (-watch_balance[b] == (1 << (order - 1)) + 1) begin
+        cover_power[order][1]++;
+      end
+    end
+    if (rounded > margin && margin > 0) begin
       cover_limited[sign]++;
     end
-    if (quotient >= 32 && margin > 0) begin
+    if (whole == margin - 1 && rounded == margin && margin > 0) begin
+      cover_rounded_to_margin++;
+    end
+    if (rounded >= 32 && margin > 0) begin
       cover_wide_quotient++;
     end
     if (watch_la[b] + step > 255 && sign == 0) begin
@@ -1034,7 +1068,7 @@ module estimator_tb;
           fill_balance(id, up ? -4 : -6);
           job_expect[id] = up ? config_lk[c] : config_la[c];
 
-          // 97 lies 3 from LA 100, which moves it by 2 x 3 / 6
+          // 97 lies 3 from LA 100, which moves it by 6 / 8 rounded to 1
           if (x == 97 && config_la[c] == 100) begin
             job_expect[id] = 99;
           end
@@ -1044,36 +1078,56 @@ module estimator_tb;
   endtask
 
   // Both on near A alone and no far sample, below A alone (LA 56, LB 105,
-  // both on at 50) and above it (LA 59, LB 110, both on at 64). A's data
+  // both on at 50) and above it (LA 59, LB 110, both on at 64). B is on in
+  // half the clear samples, so with n of them both on the balance ends at
+  // -2n and the deviation is n times the offset. The signal is drawn until
+  // n is the one whose level was worked out for that d0 modulo 5. A's data
   // must lie under the window, so d0 is kept small here.
   task automatic near_a_jobs();
     int config_la [2];
     int config_lb [2];
     int config_lab [2];
+    int both_on [10];
+    int level [10];
     config_la = '{56, 59};
     config_lb = '{105, 110};
     config_lab = '{50, 64};
+
+    // Below 288 / 64, 216 / 64, 144 / 32, 96 / 16 and 240 / 64, then
+    // above 330 / 128, 240 / 64, 130 / 32, 80 / 16 and 160 / 32. A chip of
+    // B gives three clear samples under one chip of A for d0 modulo 5 of 0
+    // and two for 1 and 4, so n is a multiple of that.
+    both_on = '{24, 18, 12, 8, 20, 33, 24, 13, 8, 16};
+    level = '{51, 53, 51, 50, 52, 62, 63, 63, 64, 64};
     for (int c = 0; c < 2; c++) begin
       for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
         int id;
+        int tries;
         id = signal_job(1, config_la[c], config_lb[c], config_lab[c], d0_mod_five, 0);
+        tries = 0;
         do begin
           job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
           signal_fill(id, config_lb[c], config_lab[c], 0);
-        end while (clear_samples_at(id, config_lab[c]) < 3);
-        job_expect[id] = config_lab[c];
+          tries++;
+        end while (tries < 2000 && clear_samples_at(id, config_lab[c]) != both_on[5 * c + d0_mod_five]);
+        if (tries == 2000) begin
+          fail($sformatf("no signal with %0d samples both on for d0 modulo 5 of %0d", both_on[5 * c + d0_mod_five],
+                         d0_mod_five));
+        end
+        job_expect[id] = level[5 * c + d0_mod_five];
       end
     end
   endtask
 
   // A job that ends at o = 279 with the balance at target, near_values
   // put near LA and the level worked out by hand. The rest read LK
-  // or 0, which lie more than m from LA.
+  // or 0, which lie more than m from LA. Balances below -36 need the 120
+  // clear samples of d0 modulo 5 of 0.
   int near_values [$];
 
   task automatic moved_job(input int la, input int lk, input int target, input int level);
     int id;
-    id = new_job(job_count % 2, la, lk, job_count % 5);
+    id = new_job(job_count % 2, la, lk, target < -36 ? 0 : job_count % 5);
     if (target % 2 != 0) begin
       job_skip[id] = clear_position(id, 30);
     end
@@ -1084,77 +1138,119 @@ module estimator_tb;
     job_expect[id] = level;
   endtask
 
-  // the deviation's rounding, the step's limit at m and LA + step at 255
+  // Same deviation n times over.
+  task automatic repeat_near(input int value, input int count);
+    near_values = {};
+    repeat (count) begin
+      near_values.push_back(value);
+    end
+  endtask
+
+  // the step's rounding, the power of two, the limit at m and LA + step at 255
   task automatic deviation_jobs();
     int id;
 
-    // rounded towards 0 (LA 64, m 8, balance -6 and -5): deviations of
-    // 7, 17, 12, 2, 3 and 9 either way
+    // Halves up either way, and below and above a half (LA 64, m 8,
+    // balance -6 and -5, 2^k 8): the step is the deviation's size / 4.
+    near_values = '{66};
+    moved_job(64, 200, -6, 65);
+    near_values = '{62};
+    moved_job(64, 200, -6, 63);
+    near_values = '{67, 67};
+    moved_job(64, 200, -6, 66);
+    near_values = '{61, 61};
+    moved_job(64, 200, -6, 62);
+    near_values = '{66, 67};
+    moved_job(64, 200, -6, 65);
+    near_values = '{62, 61};
+    moved_job(64, 200, -6, 63);
     near_values = '{67, 68};
     moved_job(64, 200, -6, 66);
     near_values = '{61, 60};
     moved_job(64, 200, -6, 62);
-    near_values = '{72, 70, 67};
-    moved_job(64, 200, -6, 69);
-    near_values = '{56, 58, 61};
-    moved_job(64, 200, -6, 59);
-    near_values = '{70, 70};
-    moved_job(64, 200, -6, 68);
-    near_values = '{66};
-    moved_job(64, 200, -5, 64);
-    near_values = '{62};
-    moved_job(64, 200, -5, 64);
+    near_values = '{65};
+    moved_job(64, 200, -6, 64);
+    near_values = '{63};
+    moved_job(64, 200, -6, 64);
+    near_values = '{67};
+    moved_job(64, 200, -5, 65);
     near_values = '{61};
     moved_job(64, 200, -5, 63);
     near_values = '{67, 70};
-    moved_job(64, 200, -5, 67);
+    moved_job(64, 200, -5, 66);
     near_values = '{61, 58};
-    moved_job(64, 200, -5, 61);
+    moved_job(64, 200, -5, 62);
 
-    // at most m, from both sides of it (LA 64, m 8)
-    near_values = '{72, 72, 71};
+    // -balance at a power of two and one above it (LA 64, m 8): 24 / 8
+    // against 24 / 16, 40 / 16 against 40 / 32, 80 / 32 against 80 / 64,
+    // 96 / 64 against 96 / 128
+    repeat_near(68, 3);
+    moved_job(64, 200, -8, 67);
+    moved_job(64, 200, -9, 66);
+    repeat_near(68, 5);
+    moved_job(64, 200, -16, 67);
+    moved_job(64, 200, -17, 65);
+    repeat_near(60, 10);
+    moved_job(64, 200, -32, 61);
+    moved_job(64, 200, -33, 63);
+    repeat_near(68, 12);
+    moved_job(64, 200, -64, 66);
+    moved_job(64, 200, -65, 65);
+
+    // the specification's example: twelve both-on samples at 50 under LA 56
+    repeat_near(50, 12);
+    moved_job(56, 105, -24, 51);
+
+    // At most m, from both sides of it (LA 64, m 8, 2^k 8): 29 / 4 gives 7,
+    // 30 / 4 rounds up to m and 34 / 4 stops there.
+    near_values = '{72, 72, 72, 69};
     moved_job(64, 200, -6, 71);
-    near_values = '{72, 72, 72};
+    near_values = '{72, 72, 72, 70};
     moved_job(64, 200, -6, 72);
-    near_values = '{72, 72, 72, 67};
+    near_values = '{72, 72, 72, 72, 66};
     moved_job(64, 200, -6, 72);
-    near_values = '{57, 56, 56};
+    near_values = '{56, 56, 56, 59};
     moved_job(64, 200, -6, 57);
-    near_values = '{56, 56, 56};
+    near_values = '{56, 56, 56, 58};
     moved_job(64, 200, -6, 56);
-    near_values = '{56, 56, 56, 61};
+    near_values = '{56, 56, 56, 56, 62};
     moved_job(64, 200, -6, 56);
-    near_values = '{72, 72, 72, 72, 72, 72, 72, 72, 72, 72, 72, 72};
+    repeat_near(72, 12);
     moved_job(64, 200, -6, 72);
 
-    // m 31 (LA 250): quotients of 20, 31, 32 and 103
+    // m 31 (LA 250, 2^k 8): steps of 15, 23, 30, 30.5 rounded to 31 and 77.5
     near_values = '{220, 220};
-    moved_job(250, 120, -6, 230);
+    moved_job(250, 120, -6, 235);
     near_values = '{220, 220, 220, 247};
+    moved_job(250, 120, -6, 227);
+    near_values = '{220, 220, 220, 220};
+    moved_job(250, 120, -6, 220);
+    near_values = '{219, 219, 220, 220};
     moved_job(250, 120, -6, 219);
-    near_values = '{220, 220, 220, 244};
-    moved_job(250, 120, -6, 219);
-    near_values = '{219, 219, 219, 219, 219, 219, 219, 219, 219, 219};
+    repeat_near(219, 10);
     moved_job(250, 120, -6, 219);
 
-    // LA + step at full scale: 255 exactly, then 256, 266 and 270 held at 255
-    near_values = '{255, 255, 255};
+    // LA + step at full scale: 255 exactly, then 256, 263 and 270 held at 255
+    near_values = '{255, 255, 255, 253};
     moved_job(250, 120, -6, 255);
-    near_values = '{255, 255, 255, 255};
+    repeat_near(255, 4);
     moved_job(250, 120, -6, 255);
-    near_values = '{255, 255, 255, 255, 255, 255, 255, 255, 255, 255};
+    repeat_near(255, 5);
     moved_job(250, 120, -6, 255);
-    near_values = '{255, 255, 255, 255, 255, 255, 255, 255};
+    repeat_near(255, 10);
+    moved_job(250, 120, -6, 255);
+    repeat_near(255, 8);
     moved_job(240, 100, -6, 255);
-    near_values = '{255, 255, 255, 255, 255, 255};
+    repeat_near(255, 6);
     moved_job(254, 120, -6, 255);
-    near_values = '{255, 255, 255, 255};
+    repeat_near(255, 4);
     moved_job(255, 120, -6, 255);
     near_values = '{240, 240};
-    moved_job(255, 120, -6, 245);
+    moved_job(255, 120, -6, 247);
 
     // The largest deviations, every clear sample at LA - m (LA 255, 120
-    // clear samples) and two thirds of them with the rest at LK.
+    // clear samples, 7,440 / 128) and two thirds of them with the rest at
+    // LK (4,960 / 64).
     for (int part = 0; part < 2; part++) begin
       id = new_job(part, 255, 120, 0);
       for (int n = 0; n < 120; n++) begin
@@ -1166,7 +1262,7 @@ module estimator_tb;
     // A sample exactly m from LA counts and one at m + 1 does not (then
     // it is far and a lone candidate).
     near_values = '{66, 66, 72};
-    moved_job(64, 200, -6, 68);
+    moved_job(64, 200, -6, 67);
     near_values = '{66, 66, 73};
     moved_job(64, 200, -6, 65);
     near_values = '{66, 66, 56};
@@ -1174,23 +1270,24 @@ module estimator_tb;
     near_values = '{66, 66, 55};
     moved_job(64, 200, -6, 65);
     near_values = '{112, 112};
-    moved_job(100, 40, -6, 108);
+    moved_job(100, 40, -6, 106);
     near_values = '{112, 113};
-    moved_job(100, 40, -6, 104);
+    moved_job(100, 40, -6, 103);
     near_values = '{88, 88};
-    moved_job(100, 40, -6, 92);
+    moved_job(100, 40, -6, 94);
     near_values = '{88, 87};
-    moved_job(100, 40, -6, 96);
+    moved_job(100, 40, -6, 97);
     near_values = '{18, 18, 18};
     moved_job(16, 100, -6, 18);
     near_values = '{18, 18, 19};
     moved_job(16, 100, -6, 17);
 
     // Noisy A alone beside six both-on samples at 50 (LA 56, LB 105, m 7,
-    // balance -12). Noise that cancels leaves 50. Noise of +8 in all
-    // gives 56 - 56 / 12 = 52, and 64 lies 8 from LA, so it is left out.
+    // balance -12, 2^k 16). Noise that cancels leaves 72 / 16, so 51.
+    // Noise of +8 in all gives 56 / 16, so 52, and 64 lies 8 from LA, so
+    // it is left out.
     near_values = '{50, 57, 50, 55, 50, 58, 50, 54, 50, 56, 50, 56};
-    moved_job(56, 105, -12, 50);
+    moved_job(56, 105, -12, 51);
     near_values = '{50, 58, 50, 58, 50, 57, 50, 55, 50, 59, 50, 57, 64};
     moved_job(56, 105, -12, 52);
     for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
@@ -1541,13 +1638,29 @@ module estimator_tb;
 
     // LA moved by the deviation
     checks++;
-    if (cover_move[0] == 0 || cover_move[1] == 0 || cover_move[2] == 0 || cover_truncated[0] == 0
-        || cover_truncated[1] == 0 || cover_limited[0] == 0 || cover_limited[1] == 0 || cover_wide_quotient == 0
+    if (cover_move[0] == 0 || cover_move[1] == 0 || cover_move[2] == 0 || cover_limited[0] == 0
+        || cover_limited[1] == 0 || cover_rounded_to_margin == 0 || cover_wide_quotient == 0
         || cover_full_scale == 0) begin
-      fail($sformatf({"LA kept %0d, raised %0d, lowered %0d, truncated up %0d and down %0d, ",
-                      "limited at m up %0d and down %0d, quotients of 32 or more %0d, held at 255 %0d"},
-                     cover_move[0], cover_move[1], cover_move[2], cover_truncated[0], cover_truncated[1],
-                     cover_limited[0], cover_limited[1], cover_wide_quotient, cover_full_scale));
+      fail($sformatf({"LA kept %0d, raised %0d, lowered %0d, limited at m up %0d and down %0d, ",
+                      "rounded up to m %0d, steps of 32 or more %0d, held at 255 %0d"},
+                     cover_move[0], cover_move[1], cover_move[2], cover_limited[0], cover_limited[1],
+                     cover_rounded_to_margin, cover_wide_quotient, cover_full_scale));
+    end
+    for (int sign = 0; sign < 2; sign++) begin
+      checks++;
+      if (cover_rounding[sign][0] == 0 || cover_rounding[sign][1] == 0 || cover_rounding[sign][2] == 0) begin
+        fail($sformatf("steps %s rounded down %0d, up from a half %0d, up from above a half %0d",
+                       sign == 0 ? "up" : "down", cover_rounding[sign][0], cover_rounding[sign][1],
+                       cover_rounding[sign][2]));
+      end
+    end
+    for (int order = 3; order < 8; order++) begin
+      checks++;
+      if (cover_order[order] == 0 || (order < 7 && cover_power[order][0] == 0) || cover_power[order][1] == 0) begin
+        fail($sformatf("2^k of %0d: %0d moves, %0d with -balance at it, %0d with -balance at %0d",
+                       1 << order, cover_order[order], cover_power[order][0], cover_power[order][1],
+                       (1 << (order - 1)) + 1));
+      end
     end
     for (int move = 1; move < 3; move++) begin
       checks++;
