@@ -430,3 +430,66 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0 (DRC, LVS and antenna pass)
      - cells 1,183,143 um2 (signoff cell_area_um2), 57.9%; SIGNOFF PASS,
        clock pin slew 105.64 ps
+   * - tree_t2
+     - rel14's placement (release 1.3), clock tree leaves sg13g2_buf_4
+     - clock tree
+     - +0.005
+     - 0
+     - +0.080
+     - not routed
+     - not run
+     - 2,000,989 um2 at the tree (2,040,396 for rel14)
+   * - tree_t3
+     - as tree_t2, branches sg13g2_buf_8
+     - clock tree
+     - -0.012
+     - -0.023
+     - +0.080
+     - not routed
+     - not run
+     - 1,992,638 um2 at the tree
+   * - tree_t4
+     - as tree_t3, no dummy loads (taken in 6a3ce83)
+     - clock tree
+     - +0.002
+     - 0
+     - +0.080
+     - not routed
+     - not run
+     - 1,984,615 um2 at the tree
+   * - r16
+     - 2adbc6d, clean clone, ``make flow``, stopped
+     - clock tree
+     - -0.079 at placement, -0.244 at the tree (estimator final_dividend)
+     - -3.135
+     - +0.080
+     - not routed
+     - not run
+     - 2,023,227 um2 at the tree
+   * - r18
+     - fd4b6c0, clean clone, ``make flow``, stopped
+     - clock tree
+     - -1.005 at placement, -1.105 at the tree (estimator level_value)
+     - -8.590
+     - +0.055
+     - not routed
+     - not run
+     - cells 1,035,765 um2 at placement (53.8%)
+   * - r19
+     - e660a7c, clean clone, ``make flow``
+     - global route, stopped by ``GRT-0116`` in the incremental route
+     - -1.091 before repair, -0.331 after (estimator own_deviation)
+     - -3.3
+     - not reached
+     - congestion after repair
+     - not run
+     - cells 1,029,467 um2 at placement (53.6%)
+   * - r20
+     - f7a6d76, clean clone, ``make flow``
+     - final database
+     - -0.394 at global route after repair, -0.383 after the shift stage
+     - -2.946 after the shift stage
+     - -0.020 after the shift stage, +0.080 after the ECO
+     - 0
+     - 0 (detailed route)
+     - cells 1,151,411 um2 on the final DEF, 57.0%
