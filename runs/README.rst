@@ -493,3 +493,15 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - 0 (detailed route)
      - cells 1,151,411 um2 on the final DEF, 57.0%
+   * - release_1_4 (rel15)
+     - 9dc7747 on r20's final database, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - GDS, sign-off, project checks
+     - +0.640 (func, bist, jtag), +7.026 (shift)
+     - 0
+     - +0.096
+     - 0
+     - 0 (DRC, LVS and antenna pass)
+     - cells 1,151,411 um2 (signoff cell_area_um2), 57.0%; SIGNOFF PASS;
+       floorplan check (utilization) and clock check (7 pins at 152 ps)
+       failed
