@@ -109,7 +109,17 @@ export HOLD_DELAY_CELL := sg13g2_dlygate4sd1_1
 # or else gives it a repeater; 0.19 ns at the slow corner reads about 150 ps
 # at the typical one
 export ECO_CLOCK_SLEW := 0.19
+# a net's slew rise for each pin that it takes, and for each micrometre that
+# the pin adds to its bounding box's half perimeter, at the slow corner
+export ECO_CLOCK_MOVE_SLEW := 0.03
+export ECO_CLOCK_SLEW_PER_UM := 0.001
 export ECO_CLOCK_REPEATER := sg13g2_buf_16
+# tie cells shared by up to this many loads (the kit's fanout limit) within
+# this reach (um) of the group's first load
+export ECO_TIE_LOADS := 8
+export ECO_TIE_REACH := 100
+# setup slack kept by the ECO's area recovery (ns)
+export ECO_RECOVER_MARGIN := 0.05
 # a gate on the spi_miso or bist_done path slower than this at the slow
 # corner, after the ECO's setup repair, gets a buffer beside it
 export PAD_GATE_DELAY := 0.8

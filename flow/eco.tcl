@@ -56,6 +56,112 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Placement gives each tie load a tie cell of its own. Here the ties of
+# one kind share a cell, up to ECO_TIE_LOADS loads (the kit's fanout
+# limit), where the loads lie within ECO_TIE_REACH of the group's first:
+# the byte masks, BIST masks and delay selects that each SRAM holds
+# constant, taken in order along its pin edge, and the reset pins of the
+# registers that have none. The cell nearest the middle of its group
+# stays, and the antenna diodes of the others' nets join its net. On the
+# release 1.4 route (r20) 863 tie-high and 144 tie-low cells held 1,007
+# loads, each its own cell, 7,308 um2 in all.
+proc tie_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+set tie_cells_before 0
+set tie_cells_removed 0
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  # {macro name or "", x, y, tie cell, net}, one for each tie with one load
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    incr tie_cells_before
+    set output [tie_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] != 1 || [llength [$net getBTerms]] > 0} continue
+    set sink [lindex $sinks 0]
+    set key [expr {[[[$sink getInst] getMaster] isBlock] ? [[$sink getInst] getName] : ""}]
+    lassign [$sink getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$sink getInst] getLocation] x y
+    }
+    lappend ties [list $key $x $y $inst $net]
+  }
+  set ties [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $ties]]]
+  set reach [ord::microns_to_dbu $::env(ECO_TIE_REACH)]
+  set taken [dict create]
+  set count [llength $ties]
+  for {set first 0} {$first < $count} {incr first} {
+    if {[dict exists $taken $first]} continue
+    lassign [lindex $ties $first] key x0 y0
+    # the group: the first free tie and the nearest free ones of the same
+    # key within reach, for an SRAM the next ones along its edge
+    set near {}
+    for {set other [expr {$first + 1}]} {$other < $count} {incr other} {
+      if {[dict exists $taken $other]} continue
+      lassign [lindex $ties $other] other_key x y
+      if {$other_key ne $key} break
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance <= $reach} {
+        lappend near [list $distance $other]
+      }
+    }
+    set group [list $first]
+    foreach pair [lsort -integer -index 0 $near] {
+      if {[llength $group] >= $::env(ECO_TIE_LOADS)} break
+      lappend group [lindex $pair 1]
+    }
+    foreach member $group {
+      dict set taken $member 1
+    }
+    if {[llength $group] < 2} continue
+    # the cell nearest the loads' middle stays
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      lassign [lindex $ties $member] key x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set mid_x [expr {$sum_x / [llength $group]}]
+    set mid_y [expr {$sum_y / [llength $group]}]
+    set keep ""
+    foreach member $group {
+      lassign [[lindex [lindex $ties $member] 3] getLocation] x y
+      set distance [expr {abs($x - $mid_x) + abs($y - $mid_y)}]
+      if {$keep eq "" || $distance < [lindex $keep 0]} {
+        set keep [list $distance $member]
+      }
+    }
+    set keep_net [lindex [lindex $ties [lindex $keep 1]] 4]
+    foreach member $group {
+      if {$member == [lindex $keep 1]} continue
+      lassign [lindex $ties $member] key x y inst net
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $keep_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr tie_cells_removed
+    }
+  }
+}
+utl::info FLW 80 "$tie_cells_removed of $tie_cells_before tie cells removed, their loads sharing the ones that stay"
+
 # Clock nets over the kit's fanout limit of 8 get a buffer for each group
 # of at most eight loads, split by place, so that every load keeps the
 # same depth.
@@ -138,22 +244,57 @@ proc clock_source {net} {
   return "cell [regsub {_clone_[0-9]+$} [$inst getName] {}]"
 }
 
+# A net that takes pins must stay under ECO_CLOCK_SLEW itself. Its slew on
+# the extracted wires, read before any move, rises by about
+# ECO_CLOCK_MOVE_SLEW for each pin it takes and by ECO_CLOCK_SLEW_PER_UM
+# for each micrometre that the pin adds to the half perimeter of its cells'
+# bounding box. On the release 1.4 route (r20) three pins moved onto a
+# beam 2 history clone at 0.159 ns, which then read 0.236 ns at the slow
+# corner and 0.152 ns at the typical one (limit 0.150); the nets that took
+# pins there rose by 0.017 to 0.032 ns a pin, and by up to 0.065 ns for
+# one pin that widened the box by 34 um.
+proc box_of_net {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc half_perimeter {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+proc box_with {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+}
+
 set leaves [dict create]
+set leaf_slew [dict create]
 set far {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
   set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set slew [get_property $pin slew_max]
   if {$driver ne "NULL" && ![dict exists $leaves [$net getName]]} {
     dict set leaves [$net getName] [list $net [$driver getInst] $clock [clock_source $net]]
   }
-  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    lappend far [list $iterm $clock [get_property $pin slew_max] $pin]
+  if {![dict exists $leaf_slew [$net getName]] || $slew > [dict get $leaf_slew [$net getName]]} {
+    dict set leaf_slew [$net getName] $slew
+  }
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    lappend far [list $iterm $clock $slew $pin]
   }
 }
 set moved 0
+set refused 0
 set stay_pins [dict create]
+set predicted [dict create]
 foreach entry $far {
   lassign $entry iterm clock slew pin
   lassign [[$iterm getInst] getLocation] x y
@@ -165,10 +306,21 @@ foreach entry $far {
   dict for {name leaf} $leaves {
     lassign $leaf net driver leaf_clock leaf_source
     if {$leaf_clock ne $clock || $leaf_source ne $source || $net eq [$iterm getNet] || [load_count $net] >= 8} continue
+    if {![dict exists $predicted $name]} {
+      dict set predicted $name [list [dict get $leaf_slew $name] [box_of_net $net]]
+    }
+    lassign [dict get $predicted $name] net_slew box
+    set new_box [box_with $box $x $y]
+    set new_slew [expr {$net_slew + $::env(ECO_CLOCK_MOVE_SLEW)
+      + $::env(ECO_CLOCK_SLEW_PER_UM) * [ord::dbu_to_microns [expr {[half_perimeter $new_box] - [half_perimeter $box]}]]}]
+    if {$new_slew > $::env(ECO_CLOCK_SLEW)} {
+      incr refused
+      continue
+    }
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $net $new_slew $new_box]
     }
   }
   # A net whose driver is no nearer than the pin's own would only lengthen
@@ -178,15 +330,30 @@ foreach entry $far {
     set best ""
   }
   if {$best eq ""} {
-    utl::warn FLW 75 "[[$iterm getInst] getName]: no nearer net of $clock from $source to take its clock pin"
+    utl::warn FLW 75 "[[$iterm getInst] getName]: no nearer net of $clock from $source can take its clock pin"
     dict lappend stay_pins [[$iterm getNet] getName] $pin
     continue
   }
   set from [[$iterm getNet] getName]
+  lassign $best distance target new_slew new_box
   $iterm disconnect
-  $iterm connect [lindex $best 1]
-  utl::info FLW 74 "[[$iterm getInst] getName]: clock pin at [format %.3f $slew] ns moves from $from to [[lindex $best 1] getName], [format %.1f [ord::dbu_to_microns [lindex $best 0]]] um away"
+  $iterm connect $target
+  dict set predicted [$target getName] [list $new_slew $new_box]
+  utl::info FLW 74 "[[$iterm getInst] getName]: clock pin at [format %.3f $slew] ns moves from $from to [$target getName], [format %.1f [ord::dbu_to_microns $distance]] um away, that net at [format %.3f $new_slew] ns predicted"
   incr moved
+}
+utl::info FLW 78 "$moved far clock pins moved, $refused candidate nets refused for their predicted slew"
+
+# A clone of a clock gate that the moves leave without loads is removed.
+set emptied 0
+dict for {name leaf} $leaves {
+  lassign $leaf net driver
+  if {[load_count $net] > 0 || ![string match sg13g2_*lgcp* [[$driver getMaster] getName]]} continue
+  utl::info FLW 79 "[$driver getName]: no load left, removed with its net $name"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  dict unset leaves $name
+  incr emptied
 }
 
 # The far pins that stay on a net take a repeater, ECO_CLOCK_REPEATER,
@@ -226,6 +393,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_margined
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+
+# Area recovery: cells on paths with more than ECO_RECOVER_MARGIN of setup
+# slack are sized down where that slack allows, since the floorplan check
+# binds the cells' area to the utilization fixed at RTL freeze. Hold repair
+# and the pad path repair below come after it.
+repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
 
 # A gate on an output pad path can be left driving a long wire that the
 # estimates never showed. On the release 1.2 route, the boundary cell's
