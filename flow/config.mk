@@ -118,8 +118,6 @@ export ECO_CLOCK_REPEATER := sg13g2_buf_16
 # this reach (um) of the group's first load
 export ECO_TIE_LOADS := 8
 export ECO_TIE_REACH := 100
-# setup slack kept by the ECO's area recovery (ns)
-export ECO_RECOVER_MARGIN := 0.05
 # a gate on the spi_miso or bist_done path slower than this at the slow
 # corner, after the ECO's setup repair, gets a buffer beside it
 export PAD_GATE_DELAY := 0.8

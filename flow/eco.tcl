@@ -394,12 +394,6 @@ repair_design_margined
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 
-# Area recovery: cells on paths with more than ECO_RECOVER_MARGIN of setup
-# slack are sized down where that slack allows, since the floorplan check
-# binds the cells' area to the utilization fixed at RTL freeze. Hold repair
-# and the pad path repair below come after it.
-repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
-
 # A gate on an output pad path can be left driving a long wire that the
 # estimates never showed. On the release 1.2 route, the boundary cell's
 # o21ai_1 in front of spi_miso drove 0.113 pF in 1.54 ns, and repair could
