@@ -248,8 +248,12 @@ module msd_estimator (
   // for a candidate level, so that a lone noise sample gives way to the
   // level that keeps coming back, and the fourth sample that agrees with
   // the candidate ends the watch. Without four, a balance of the samples
-  // near LK against the rest decides between LK and LA, because B is on
-  // in exactly half of its clear samples. Near LA, the level is set off
+  // near LK against the rest decides between LK and the rest, because B
+  // is on in exactly half of its clear samples: the balance ends at minus
+  // twice the number of samples that left LK. When the last candidate
+  // holds two or more of them and at least half of -balance, it holds
+  // them all and its rounded mean is the level. Otherwise the level lies
+  // near LA, and it is set off
   // LA by the samples' mean deviation from it, since a both-on level equal
   // to A alone would hide B's chips under A's. B is open for 1,200 samples, so
   // a beam has one watch at a time, and its samples 80 on come long after
@@ -490,13 +494,16 @@ module msd_estimator (
 
   end
 
-  // the level: the mean of four agreeing samples, or else LK, or LA moved
-  // by deviation / 2^(k - 1), rounded and at most the margin, where 2^k is
-  // the smallest power of two at or above -balance
+  // the level: the mean of four agreeing samples, or else LK, or the
+  // rounded mean of a candidate that holds every sample off LK, or LA
+  // moved by deviation / 2^(k - 1), rounded and at most the margin, where
+  // 2^k is the smallest power of two at or above -balance
   logic        final_valid;
   logic [1:0]  final_beam;
   logic        final_is_ab;
   logic        final_agreed;
+  logic        final_candidate;
+  logic        final_three;
   logic [9:0]  final_sum;
   logic        final_near_lk;
   logic [7:0]  final_la;
@@ -505,11 +512,20 @@ module msd_estimator (
   logic [12:0] final_deviation;
   logic [6:0]  final_divisor;
   logic [7:0]  balance_end;
+  logic [7:0]  balance_size;
+  logic [9:0]  sum_end;
+  logic [2:0]  count_end;
+  logic        near_lk_end;
 
   logic [7:0]  la_checked;
 
   assign balance_end = check_clear ? balance_next : watch_balance[check_beam];
+  assign balance_size = 8'd0 - balance_end;
   assign la_checked = watch_la[check_beam];
+  // the candidate as the watch ends, with its last sample counted
+  assign sum_end = (start || add) ? sum_next : watch_sum[check_beam];
+  assign count_end = (start || add) ? count_next : watch_count[check_beam];
+  assign near_lk_end = signed'(balance_end) >= -8'sd4;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -517,6 +533,8 @@ module msd_estimator (
       final_beam <= '0;
       final_is_ab <= 1'b0;
       final_agreed <= 1'b0;
+      final_candidate <= 1'b0;
+      final_three <= 1'b0;
       final_sum <= '0;
       final_near_lk <= 1'b0;
       final_la <= '0;
@@ -529,8 +547,11 @@ module msd_estimator (
       final_beam <= check_beam;
       final_is_ab <= watch_is_ab[check_beam];
       final_agreed <= fourth;
-      final_sum <= sum_next;
-      final_near_lk <= signed'(balance_end) >= -8'sd4;
+      // below -4 the balance is negative, so balance_size is -balance
+      final_candidate <= !near_lk_end && count_end >= 3'd2 && {4'd0, count_end, 1'b0} >= balance_size;
+      final_three <= count_end == 3'd3;
+      final_sum <= sum_end;
+      final_near_lk <= near_lk_end;
       final_la <= la_checked;
       final_lk <= watch_lk[check_beam];
       final_margin <= la_checked[7:3];
@@ -562,8 +583,27 @@ module msd_estimator (
   end
 
   assign step_halves_wide = deviation_size >> (divisor_order - 3'd2);
-  assign settled = final_agreed || final_near_lk;
-  assign settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;
+  assign settled = final_agreed || final_near_lk || final_candidate;
+
+  // rounded means of four, three and two samples: (sum + 1) / 3 as
+  // (sum + 1) x 683 / 2048, exact for sums up to 765
+  logic [9:0]  sum_plus_one;
+  logic [20:0] third_wide;
+  logic [7:0]  mean_candidate;
+
+  assign sum_plus_one = final_sum + 10'd1;
+  assign third_wide = 21'(sum_plus_one) * 21'd683;
+  assign mean_candidate = final_three ? third_wide[18:11] : sum_plus_one[8:1];
+
+  always_comb begin
+    if (final_agreed) begin
+      settled_level = 8'((11'(final_sum) + 11'd2) >> 2);
+    end else if (final_near_lk) begin
+      settled_level = final_lk;
+    end else begin
+      settled_level = mean_candidate;
+    end
+  end
 
   logic       step_valid;
   logic [1:0] step_beam;
