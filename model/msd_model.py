@@ -364,8 +364,9 @@ def measure_missing_level(d0, la, known, later):
     for a candidate level, and the fourth that agrees with a candidate
     gives the level as the mean of those four. Without such a candidate
     the level is the known one when about half of the clear samples lie
-    near it, the rounded mean of the last candidate when that holds two or
-    more samples and at least half of -balance, and otherwise LA moved by
+    near it, the rounded mean of the last candidate when the balance ends
+    at -4 or below and the candidate holds two or more samples and at
+    least half of -balance, and otherwise LA moved by
     the samples' deviation from it. Returns (level, samples waited, released):
     the pair is released at the fourth agreeing sample or at the end of
     the window, and not at all when the samples end first.
@@ -393,12 +394,12 @@ def measure_missing_level(d0, la, known, later):
         else:
             votes -= 1
     released = len(later) >= WINDOW_SAMPLES
-    if balance >= -WINDOW_SLACK:
-        return known, WINDOW_SAMPLES, released
     # -balance / 2 samples left LK; a candidate of two or more that holds
     # them all is the missing level
-    if count >= 2 and 2 * count >= -balance:
+    if balance <= -WINDOW_SLACK and count >= 2 and 2 * count >= -balance:
         return rounded_mean(total, count), WINDOW_SAMPLES, released
+    if balance >= -WINDOW_SLACK:
+        return known, WINDOW_SAMPLES, released
     # near LA: off LA by the deviation over half the power of two at or
     # above -balance, rounded
     order = (-balance - 1).bit_length()

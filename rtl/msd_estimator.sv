@@ -250,10 +250,10 @@ module msd_estimator (
   // the candidate ends the watch. Without four, a balance of the samples
   // near LK against the rest decides between LK and the rest, because B
   // is on in exactly half of its clear samples: the balance ends at minus
-  // twice the number of samples that left LK. When the last candidate
-  // holds two or more of them and at least half of -balance, it holds
-  // them all and its rounded mean is the level. Otherwise the level lies
-  // near LA, and it is set off
+  // twice the number of samples that left LK. At -4 or below, a last
+  // candidate of two or more that holds at least half of -balance holds
+  // them all, and its rounded mean is the level. Otherwise the level is
+  // LK from -4 up, and below that it lies near LA and is set off
   // LA by the samples' mean deviation from it, since a both-on level equal
   // to A alone would hide B's chips under A's. B is open for 1,200 samples, so
   // a beam has one watch at a time, and its samples 80 on come long after
@@ -547,8 +547,8 @@ module msd_estimator (
       final_beam <= check_beam;
       final_is_ab <= watch_is_ab[check_beam];
       final_agreed <= fourth;
-      // below -4 the balance is negative, so balance_size is -balance
-      final_candidate <= !near_lk_end && count_end >= 3'd2 && {4'd0, count_end, 1'b0} >= balance_size;
+      final_candidate <= signed'(balance_end) <= -8'sd4 && count_end >= 3'd2
+                         && {4'd0, count_end, 1'b0} >= balance_size;
       final_three <= count_end == 3'd3;
       final_sum <= sum_end;
       final_near_lk <= near_lk_end;
@@ -598,10 +598,10 @@ module msd_estimator (
   always_comb begin
     if (final_agreed) begin
       settled_level = 8'((11'(final_sum) + 11'd2) >> 2);
-    end else if (final_near_lk) begin
-      settled_level = final_lk;
-    end else begin
+    end else if (final_candidate) begin
       settled_level = mean_candidate;
+    end else begin
+      settled_level = final_lk;
     end
   end
 
