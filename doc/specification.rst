@@ -341,16 +341,22 @@ level, which comes back in about a quarter of the clear samples. The
 fourth sample counted for a candidate ends the watch, and the missing
 level is the rounded mean of those four.
 
-If the watch reaches o = 279 without that, the missing level lies
-within about 2m of a known level, and it shares that level with the
-samples in which it shows. The estimator keeps a balance, one up for
-every clear sample within 3m of LK and one down for every other. When
-the missing level lies near LK, all of B's on samples lie near LK and
-the balance ends near 0. When it lies near LA, the samples in which it
-shows leave LK, and the balance ends at minus twice their number. The
-missing level is LK if the balance ends at -4 or above. Otherwise it
-lies within m of LA but must not equal it, or the decoder could not
-tell B's chips under A's from A alone. The estimator therefore also
+If the watch reaches o = 279 without that, the missing level either
+lies within about 2m of a known level or shows in fewer than four clear
+samples. The second happens when A ends inside B's watch (d about 1,060
+to 1,125), because both on then shows only in the clear samples before
+A's last one, which can be three. The estimator keeps a balance, one up
+for every clear sample within 3m of LK and one down for every other.
+When the missing level lies near LK, all of B's on samples lie near LK
+and the balance ends near 0. Otherwise the samples in which it shows
+leave LK, and the balance ends at minus twice their number. The
+missing level is LK if the balance ends at -4 or above. Below that, a
+last candidate that holds two or more samples and at least -balance / 2
+of them holds every sample in which the missing level shows, and the
+missing level is the candidate's rounded mean, (sum + count / 2) /
+count. A lone noise sample never makes such a candidate. Otherwise the
+missing level lies within m of LA but must not equal it, or the decoder
+could not tell B's chips under A's from A alone. The estimator therefore also
 adds up the deviation x - LA of every clear sample within m of LA. A
 alone adds nothing but noise, so the deviation is the missing level's
 offset from LA times the number of samples in which it shows, which is
@@ -373,7 +379,11 @@ apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
 sample is far, and the balance ends at minus twice the number of
 both-on samples. Each of those adds -6 to the deviation. With twelve
 of them the balance ends at -24, 2^k is 32, 2 x 72 / 32 = 4.5 rounds to
-5, and LAB is 51.
+5, and LAB is 51. Last, take A at 62 ending inside B's watch, with B at
+191 and both on reading 244 (m 7). Both on shows in three clear
+samples, which make a candidate of three at 244, A alone in three more
+at 62, and B alone or neither in 57 each. The balance ends at -6, the
+candidate holds all three samples that left LK, and LAB is 244.
 
 The pair waits in the dispatcher until the estimator has the level: at
 most until B's sample tB + 279 arrives, 229 sample times after the

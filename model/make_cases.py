@@ -111,6 +111,21 @@ BELOW_A_PAIR = pair(2, 1000, 165, 56, 105, phase=3.05, quiet=True,
 ABOVE_A_PAIR = pair(3, 1000, 185, 59, 123, phase=3.13, quiet=True,
                     messages=("8A7033F20EBD5E1CAE954A168939", "8BFD546D6B78E40DE1399B705C83"))
 
+# Four pairs in which A ends inside B's watch, each alone in a quiet beam
+# and on whole samples. A is off under every level sample, so both on is
+# measured, and it shows in only three clear samples of the watch, those
+# before A's last sample. Both on reads 244, 215, 89 and 172.
+A_IN_WATCH_PAIRS = (
+    pair(0, 1000, 1105, 62, 191, phase=0.62, quiet=True,
+         messages=("8A693109C3F52D2E2A28205957CD", "8E57F47ABC06BC79FA3E6880ECF5")),
+    pair(1, 1000, 1073, 53, 164, phase=0.29, quiet=True,
+         messages=("8971A7CD6B1427A67263A7645EE5", "8CCC30469116B33BB14C9973986E")),
+    pair(2, 1000, 1105, 54, 115, phase=-2.29, quiet=True,
+         messages=("8C471E9E176B03F2F74772C21DDD", "8E42B7A02573247DE68A06B6E572")),
+    pair(3, 1000, 1095, 47, 127, phase=-0.32, quiet=True,
+         messages=("8F8CA4D57497F1A5150FA4BABA88", "88B7B847641C4166AAD30AC4621A")),
+)
+
 PINNED_PAIRS = {
     "opposed": OPPOSED_PAIR,
     "covered": COVERED_PAIR,
@@ -121,6 +136,10 @@ PINNED_PAIRS = {
     "noise before LB": NOISE_BEFORE_LB_PAIR,
     "both on below A": BELOW_A_PAIR,
     "both on above A": ABOVE_A_PAIR,
+    "A in watch, both on 244": A_IN_WATCH_PAIRS[0],
+    "A in watch, both on 215": A_IN_WATCH_PAIRS[1],
+    "A in watch, both on 89": A_IN_WATCH_PAIRS[2],
+    "A in watch, both on 172": A_IN_WATCH_PAIRS[3],
 }
 
 # A pinned pair's levels must lie this close to its amplitudes, which
@@ -226,8 +245,8 @@ def chip_cases():
         pair(2, 8900, 412, 46, 130, phase=-2.75),
         pair(3, 8560, 87, 60, 170, phase=3.05),
         replace(COVERED_PAIR, t_a=9500),
-        # pairs whose missing level is measured in B's data, the last
-        # found 420 sample times after the one before it ends
+        # pairs whose missing level is measured in B's data, the early B
+        # pair found 420 sample times after the one before it ends
         replace(B_ALONE_PAIR, t_a=9800),
         replace(A_UNDER_PAIR, t_a=10000),
         replace(BELOW_A_PAIR, t_a=10700),
@@ -235,6 +254,13 @@ def chip_cases():
         replace(NOISE_BEFORE_LAB_PAIR, t_a=11400),
         replace(ABOVE_A_PAIR, t_a=11850),
         replace(EARLY_B_PAIR, t_a=13450),
+        # A ends inside B's watch. The first three wait behind the early B
+        # pair and end 250 sample times apart. The last starts in beam 1
+        # after the early B pair ends, and finds the lane free.
+        replace(A_IN_WATCH_PAIRS[0], t_a=13100),
+        replace(A_IN_WATCH_PAIRS[2], t_a=13350),
+        replace(A_IN_WATCH_PAIRS[3], t_a=13610),
+        replace(A_IN_WATCH_PAIRS[1], t_a=14950),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [

@@ -23,6 +23,7 @@ PARITY_START = model.DATA_BITS - 24
 AMPLITUDE_A = (40, 70)
 RATIO_B = (1.8, 3.2)
 OFFSETS = (80, 1100)
+IN_WATCH_OFFSETS = (1060, 1125)
 
 
 @dataclass(frozen=True)
@@ -34,6 +35,8 @@ class PairSet:
     covered: bool = False
     clean: bool = False
     ratio: tuple = RATIO_B
+    offsets: tuple = OFFSETS
+    a_off: bool = False
     near_a: bool = False
     gaussian: float = 0.0
     found: float = 0.85
@@ -47,7 +50,10 @@ class PairSet:
 # half a sample later, drawn apart. "near A" takes the phase at which
 # both on reads a level drawn within A / 8 of A. The Gaussian sets add
 # noise of that deviation in I and in Q to every sample, and start on
-# whole samples.
+# whole samples. "A off" draws A's bits so that A is off under every
+# level sample, and the pair waits for both on. With d from 1,060 to
+# 1,125 A ends inside B's watch, so both on shows only in the watch's
+# clear samples before A's last one, which may be fewer than four.
 #
 # "found" is the share of a set that the detector must find, since a set
 # that it mostly misses says nothing about the levels. B below about 2.5
@@ -64,11 +70,13 @@ SETS = {
     "clean": PairSet(4, 2000, clean=True, found=0.8),
     "clean covered": PairSet(5, 1000, covered=True, clean=True, found=0.8),
     "clean both on near A": PairSet(6, 3000, clean=True, ratio=(1.8, 2.15), near_a=True, found=0.08),
+    "clean A in watch": PairSet(9, 1500, clean=True, offsets=IN_WATCH_OFFSETS, a_off=True, found=0.8),
     "gaussian 2.5": PairSet(7, 1500, gaussian=2.5),
     "gaussian 3": PairSet(8, 1500, gaussian=3.0),
 }
 NOISY_SETS = [name for name, pair_set in SETS.items() if not pair_set.clean and not pair_set.gaussian]
-CLEAN_SETS = [name for name, pair_set in SETS.items() if pair_set.clean and not pair_set.near_a]
+CLEAN_SETS = [name for name, pair_set in SETS.items() if pair_set.clean and not pair_set.near_a and not pair_set.a_off]
+IN_WATCH_SETS = [name for name, pair_set in SETS.items() if pair_set.a_off]
 NEAR_A_SETS = [name for name, pair_set in SETS.items() if pair_set.near_a]
 GAUSSIAN_SETS = [name for name, pair_set in SETS.items() if pair_set.gaussian]
 
@@ -86,6 +94,7 @@ class Outcome:
     true: bool = None
     separated: bool = False
     waits: bool = False
+    apart: bool = False
     eligible: bool = False
     off: bool = False
 
@@ -99,17 +108,20 @@ class Study:
     true: int = 0
     separated: int = 0
     waits: int = 0
+    apart: int = 0
     eligible: int = 0
     lost: list = field(default_factory=list)
     lost_separated: list = field(default_factory=list)
+    lost_apart: list = field(default_factory=list)
     off: list = field(default_factory=list)
 
     def figures(self):
         return (f"{self.drawn} drawn, {self.found} found, {self.waits} waiting for a level, {self.decoded} decoded, "
                 f"{self.estimated} recovered with the estimated levels, {self.true} with the true ones, "
                 f"{len(self.lost)} lost, {self.separated} of those with both on more than A / 4 from B and "
-                f"{len(self.lost_separated)} of them lost, {len(self.off)} of {self.eligible} measured levels "
-                f"more than A / 4 off")
+                f"{len(self.lost_separated)} of them lost, {self.apart} waiting for a level more than A / 4 from 0, "
+                f"A and the level seen and {len(self.lost_apart)} of them lost, {len(self.off)} of {self.eligible} "
+                f"measured levels more than A / 4 off")
 
 
 def covering_message(rng, d):
@@ -118,7 +130,22 @@ def covering_message(rng, d):
     for pulse in model.PREAMBLE_PULSES:
         bit, place = divmod(d + pulse - model.DATA_START, model.BIT_SAMPLES)
         wanted[bit] = 1 if place == 0 else 0
+    return message_with(rng, wanted, f"no message covers B's pulses at d = {d}")
 
+
+def clearing_message(rng, d):
+    """A DF17 message that is off under each of B's clear level samples."""
+    wanted = {}
+    for chip in model.ON_CHIPS:
+        for phase in model.LEVEL_PHASES:
+            o = model.CHIP_SAMPLES * chip + phase
+            if model.is_clear(d, o):
+                bit, place = divmod(d + o - model.DATA_START, model.BIT_SAMPLES)
+                wanted[bit] = 0 if place < model.CHIP_SAMPLES else 1
+    return message_with(rng, wanted, f"no message is off under B's level samples at d = {d}")
+
+
+def message_with(rng, wanted, problem):
     # parity bits follow from the rest, so those draws are repeated
     for _ in range(1000):
         data = [1, 0, 0, 0, 1] + [rng.getrandbits(1) for _ in range(PARITY_START - 5)]
@@ -128,7 +155,7 @@ def covering_message(rng, d):
         bits = model.with_parity(data)
         if all(bits[bit] == value for bit, value in wanted.items()):
             return bits
-    raise RuntimeError(f"no message covers B's pulses at d = {d}")
+    raise RuntimeError(problem)
 
 
 def near_a_bounds(amplitude_a, amplitude_b):
@@ -214,15 +241,20 @@ def draw_pair(name, index):
     while pair_set.near_a and near_a_bounds(amplitude_a, amplitude_b)[0] >= near_a_bounds(amplitude_a, amplitude_b)[1]:
         amplitude_b = round(amplitude_a * rng.uniform(*pair_set.ratio))
     if pair_set.covered:
-        d = model.CHIP_SAMPLES * rng.randint(OFFSETS[0] // 5, OFFSETS[1] // 5)
+        d = model.CHIP_SAMPLES * rng.randint(pair_set.offsets[0] // 5, pair_set.offsets[1] // 5)
     else:
-        d = rng.randint(*OFFSETS)
+        d = rng.randint(*pair_set.offsets)
     if pair_set.near_a:
         phase = near_a_phase(rng, amplitude_a, amplitude_b) * rng.choice((-1, 1))
     else:
         phase = math.radians(rng.uniform(pair_set.phase_low, pair_set.phase_high)) * rng.choice((-1, 1))
     late_a, late_b = (rng.getrandbits(1), rng.getrandbits(1)) if pair_set.clean else (0, 0)
-    bits_a = covering_message(rng, d) if pair_set.covered else model.df17_message(rng)
+    if pair_set.covered:
+        bits_a = covering_message(rng, d)
+    elif pair_set.a_off:
+        bits_a = clearing_message(rng, d)
+    else:
+        bits_a = model.df17_message(rng)
     bits_b = model.df17_message(rng)
 
     start_a = 2 * LEAD + late_a
@@ -253,6 +285,9 @@ def draw_pair(name, index):
     outcome = Outcome(text, separated=4 * abs(both_on - amplitude_b) > amplitude_a)
     kind = missing_kind(pairs[0])
     outcome.waits = kind is not None
+    if kind:
+        missing, seen = (both_on, amplitude_b) if kind == "lab" else (amplitude_b, both_on)
+        outcome.apart = all(4 * abs(missing - level) > amplitude_a for level in (0, amplitude_a, seen))
     if pair_set.gaussian and kind:
         truth = both_on if kind == "lab" else amplitude_b
         outcome.eligible = measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth)
@@ -300,6 +335,10 @@ def study(name):
             result.separated += 1
             if not outcome.estimated:
                 result.lost_separated.append(outcome.text)
+        if outcome.true and outcome.apart:
+            result.apart += 1
+            if not outcome.estimated:
+                result.lost_apart.append(outcome.text)
     return result
 
 
@@ -308,9 +347,10 @@ def study(name):
 # test_known_miss_is_the_only_one fails if any other pair of the set
 # fails the same way.
 KNOWN_MISSES = {
-    "clean": (614, "1 of 1,387 separated pairs lost, pair 614 (A 70, B 192, both on 234, levels 70 192 70). "
-                   "A ends inside B's watch, so both on shows in only 3 clear samples (o = 108, 118 and 153), "
-                   "no four agree, and LAB falls to LA"),
+    "clean A in watch": (439, "1 of 1,028 pairs with the missing level apart lost, pair 439 (A 65, B 187, "
+                              "both on 131, levels 65 187 187). Both on shows in a single clear sample (o = 121), "
+                              "which the estimator cannot tell from a lone noise sample, so the balance of -2 "
+                              "gives LB"),
     "gaussian 3": (601, "1 of 422 measured levels more than A / 4 off, pair 601 (A 50, B 141, "
                         "both on 141, levels 48 56 141). The noise lifts A alone to 55 to 57 in four clear "
                         "samples, more than m (6) above LA, and those four agree"),
@@ -350,6 +390,16 @@ def test_clean_pairs_recover_with_estimated_levels(name):
     assert not result.lost_separated, result.figures() + "\n" + "\n".join(result.lost_separated[:10])
 
 
+@pytest.mark.parametrize("name", with_known_misses(IN_WATCH_SETS))
+def test_missing_level_apart_recovers_with_estimated_levels(name):
+    """Every pair that waits for a level, that the true levels recover
+    and whose missing level lies more than A / 4 from 0, A alone and the
+    level seen, is recovered with the estimator's levels too."""
+    result = study(name)
+    assert result.apart >= 0.7 * result.found, result.figures()
+    assert not result.lost_apart, result.figures() + "\n" + "\n".join(result.lost_apart[:10])
+
+
 @pytest.mark.parametrize("name", NEAR_A_SETS)
 def test_both_on_near_a_recovers_with_estimated_levels(name):
     """Every pair with both on within A / 8 of A alone that the true
@@ -374,6 +424,9 @@ def test_known_miss_is_the_only_one(name):
     if name in CLEAN_SETS:
         assert result.separated >= 0.75 * result.found, result.figures()
         misses = result.lost_separated
+    elif name in IN_WATCH_SETS:
+        assert result.apart >= 0.7 * result.found, result.figures()
+        misses = result.lost_apart
     else:
         assert result.eligible >= 0.15 * result.drawn, result.figures()
         misses = result.off

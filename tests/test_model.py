@@ -191,8 +191,12 @@ def test_missing_level_balance_chooses_lk_or_la():
     assert measure(window_with([KNOWN] * 57)[:198]) == (LA, WINDOW, False)
     assert measure(window_with([KNOWN] * 58)[:198]) == (KNOWN, WINDOW, False)
 
-    # samples near LK that are also far still count as near
-    assert measure(window_with([KNOWN + 20] * 3 + [KNOWN] * 55)) == (KNOWN, WINDOW, True)
+    # samples near LK that are also far still count as near, so the
+    # balance is -2 and not -8
+    assert measure(window_with([KNOWN + 20] * 3 + [KNOWN] * 56)) == (KNOWN, WINDOW, True)
+
+    # at -4 a candidate of three that holds -balance / 2 samples comes first
+    assert measure(window_with([KNOWN + 20] * 3 + [KNOWN] * 55)) == (KNOWN + 20, WINDOW, True)
 
 
 # A window that ends near LA: a quarter of the clear samples at LK and the
@@ -208,6 +212,37 @@ def window_with_balance(balance, values, la=LA, known=KNOWN):
     clear = len(CLEAR_INDEXES) - balance % 2
     later = window_with(list(values) + [known] * ((clear + balance) // 2), rest=la)
     return later if clear == len(CLEAR_INDEXES) else later[:CLEAR_INDEXES[-1]]
+
+
+def test_missing_level_candidate_holding_every_sample_off_lk():
+    """From a balance of -4 down, a last candidate of two or more that
+    holds at least -balance / 2 samples gives its rounded mean."""
+    assert measure(window_with_balance(-6, [244, 244, 244])) == (244, WINDOW, True)
+    assert measure(window_with_balance(-4, [200, 203])) == (202, WINDOW, True)
+    assert measure(window_with_balance(-6, [200, 200, 201])) == (200, WINDOW, True)
+    assert measure(window_with_balance(-6, [200, 201, 201])) == (201, WINDOW, True)
+
+    # an odd balance ends the window one clear sample early
+    assert measure(window_with_balance(-5, [200, 200, 200])) == (200, WINDOW, False)
+    assert measure(window_with_balance(-5, [200, 203])) == (LA, WINDOW, False)
+
+    # fewer than -balance / 2 samples: LA moved by the deviation
+    assert measure(window_with_balance(-8, [200, 200, 200])) == (LA, WINDOW, True)
+    assert measure(window_with_balance(-6, [200, 200])) == (LA, WINDOW, True)
+
+
+def test_missing_level_candidate_needs_two_samples():
+    """A lone far sample is never taken, with the balance at -4 (LK) or
+    at -6 (LA)."""
+    assert measure(window_with_balance(-4, [200])) == (KNOWN, WINDOW, True)
+    assert measure(window_with_balance(-2, [200, 200])) == (KNOWN, WINDOW, True)
+    assert measure(window_with_balance(-6, [200])) == (LA, WINDOW, True)
+
+
+def test_missing_level_candidate_without_votes_keeps_its_samples():
+    """Two later far samples take both votes, but the last candidate
+    still holds its two samples."""
+    assert measure(window_with_balance(-4, [200, 200, 240, 240])) == (200, WINDOW, True)
 
 
 def test_window_with_balance_holds_its_balance():
