@@ -349,14 +349,15 @@ A's last one, which can be three. The estimator keeps a balance, one up
 for every clear sample within 3m of LK and one down for every other.
 When the missing level lies near LK, all of B's on samples lie near LK
 and the balance ends near 0. Otherwise the samples in which it shows
-leave LK, and the balance ends at minus twice their number. The
-missing level is LK if the balance ends at -4 or above. Below that, a
-last candidate that holds two or more samples and at least -balance / 2
-of them holds every sample in which the missing level shows, and the
-missing level is the candidate's rounded mean, (sum + count / 2) /
-count. A lone noise sample never makes such a candidate. Otherwise the
-missing level lies within m of LA but must not equal it, or the decoder
-could not tell B's chips under A's from A alone. The estimator therefore also
+leave LK, and the balance ends at minus twice their number. When the
+balance ends at -4 or below, a last candidate that holds two or more
+samples and at least -balance / 2 of them holds every sample in which
+the missing level shows, and the missing level is the candidate's
+rounded mean, (sum + count / 2) / count. A lone noise sample never
+makes such a candidate. Otherwise the missing level is LK if the
+balance ends at -4 or above. Below that, it lies within m of LA but
+must not equal it, or the decoder could not tell B's chips under A's
+from A alone. The estimator therefore also
 adds up the deviation x - LA of every clear sample within m of LA. A
 alone adds nothing but noise, so the deviation is the missing level's
 offset from LA times the number of samples in which it shows, which is

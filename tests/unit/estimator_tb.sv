@@ -171,6 +171,7 @@ module estimator_tb;
   localparam int FOUR = 0;
   localparam int KNOWN = 1;
   localparam int NEAR_LA = 2;
+  localparam int CANDIDATE = 3;
 
   logic watch_armed [4];
   logic watch_is_ab [4];
@@ -187,6 +188,7 @@ module estimator_tb;
   logic [1:0] watch_deviation_edge [4];
   int   watch_seen [4];
   logic watch_dropped [4];
+  logic watch_replaced [4];
   logic watch_stopped_early [4];
   int   pair_job = -1;
 
@@ -205,9 +207,9 @@ module estimator_tb;
   int   cover_far [5];
   int   cover_unclear_far [5];
   int   cover_edge [6][2];
-  int   cover_outcome [3];
-  int   cover_random_outcome [3];
-  int   cover_end [4][3];
+  int   cover_outcome [4];
+  int   cover_random_outcome [4];
+  int   cover_end [4][4];
   int   cover_balance [3];
   int   cover_round [4];
   int   cover_kind [2];
@@ -228,6 +230,16 @@ module estimator_tb;
   int   cover_beams_armed = 0;
   int   cover_back_to_back = 0;
   int   most_votes = 0;
+
+  // the last candidate's mean at o = 279
+  int   cover_candidate_balance [3];
+  int   cover_third_round [2][3];
+  int   cover_half_round [2][2];
+  int   cover_candidate_full_scale [2];
+  int   cover_candidate_refused [4];
+  int   cover_candidate_no_votes = 0;
+  int   cover_candidate_replaced = 0;
+  int   cover_four_last_below = 0;
   logic random_phase = 1'b0;
 
   initial begin
@@ -244,11 +256,24 @@ module estimator_tb;
       cover_edge[i][1] = 0;
     end
     for (int i = 0; i < 3; i++) begin
-      cover_outcome[i] = 0;
-      cover_random_outcome[i] = 0;
       cover_balance[i] = 0;
       cover_move[i] = 0;
       cover_random_move[i] = 0;
+      cover_candidate_balance[i] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      cover_outcome[i] = 0;
+      cover_random_outcome[i] = 0;
+      cover_candidate_refused[i] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      cover_candidate_full_scale[i] = 0;
+      for (int j = 0; j < 3; j++) begin
+        cover_third_round[i][j] = 0;
+      end
+      for (int j = 0; j < 2; j++) begin
+        cover_half_round[i][j] = 0;
+      end
     end
     for (int i = 0; i < 2; i++) begin
       cover_limited[i] = 0;
@@ -265,7 +290,7 @@ module estimator_tb;
     end
     for (int i = 0; i < 4; i++) begin
       cover_round[i] = 0;
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < 4; j++) begin
         cover_end[i][j] = 0;
       end
     end
@@ -439,6 +464,7 @@ module estimator_tb;
         if (watch_count[b] > 0) begin
           cover_replaced++;
         end
+        watch_replaced[b] = watch_count[b] >= 2;
         watch_candidate[b] = x;
         watch_votes[b] = 1;
         watch_sum[b] = x;
@@ -462,6 +488,7 @@ module estimator_tb;
             cover_round[watch_sum[b] % 4]++;
             if (watch_seen[b] == last_clear_index(watch_d0_mod_five[b])) begin
               cover_last_clear++;
+              cover_four_last_below += int'(watch_balance[b] < -4);
             end
           end
         end else begin
@@ -472,15 +499,37 @@ module estimator_tb;
       most_votes = watch_votes[b] > most_votes ? watch_votes[b] : most_votes;
     end
 
-    // the end of the window
+    // The end of the window. At -4 or below the last candidate, which
+    // keeps its sum and count with no votes left, is the level when it
+    // holds two or more samples and at least half of -balance. Otherwise
+    // the level is LK from -4 up and LA moved by the deviation below.
     if (!ended && watch_last) begin
       ended = 1'b1;
-      outcome = watch_balance[b] >= -4 ? KNOWN : NEAR_LA;
-      if (outcome == KNOWN) begin
+      if (watch_balance[b] <= -4 && watch_count[b] >= 2 && 2 * watch_count[b] >= -watch_balance[b]) begin
+        outcome = CANDIDATE;
+        value = rounded_mean(watch_sum[b], watch_count[b]);
+        if (watch_balance[b] >= -6) begin
+          cover_candidate_balance[-4 - watch_balance[b]]++;
+        end
+        if (watch_count[b] == 3) begin
+          cover_third_round[value >= 170 ? 1 : 0][watch_sum[b] % 3]++;
+        end else begin
+          cover_half_round[value >= 170 ? 1 : 0][watch_sum[b] % 2]++;
+        end
+        cover_candidate_full_scale[watch_count[b] - 2] += int'(value == 255);
+        cover_candidate_no_votes += int'(watch_votes[b] == 0);
+      end else if (watch_balance[b] >= -4) begin
+        outcome = KNOWN;
         value = watch_lk[b];
+        cover_candidate_refused[3] += int'(watch_count[b] >= 2 && watch_balance[b] == -3);
       end else begin
+        outcome = NEAR_LA;
         moved_level(b, value);
+        cover_candidate_refused[0] += int'(2 * watch_count[b] == -watch_balance[b] - 1);
+        cover_candidate_refused[1] += int'(watch_count[b] == 2);
+        cover_candidate_replaced += int'(watch_count[b] == 1 && watch_replaced[b]);
       end
+      cover_candidate_refused[2] += int'(watch_count[b] == 1 && watch_balance[b] <= -4);
       cover_end[watch_count[b]][outcome]++;
       if (watch_balance[b] >= -6 && watch_balance[b] <= -4) begin
         cover_balance[-4 - watch_balance[b]]++;
@@ -584,6 +633,7 @@ module estimator_tb;
         watch_deviation_edge[b] = '0;
         watch_seen[b] = 0;
         watch_dropped[b] = 1'b0;
+        watch_replaced[b] = 1'b0;
         armed = 0;
         for (int c = 0; c < 4; c++) begin
           armed += int'(watch_armed[c]);
@@ -1022,9 +1072,11 @@ module estimator_tb;
     end
   endtask
 
-  // The balance alone decides at o = 279, with 0 to 3 agreeing samples
-  // taken. The detector sends every sample, so a balance over all of them
-  // is even. Withholding one clear sample lets it end at -5 and -3.
+  // The balance decides at o = 279, with 0 to 3 agreeing samples taken
+  // (100, 103 and 106). Two at -4 and three at -4 to -6 are every sample
+  // off LK, so their mean is the level. The detector sends every sample,
+  // so a balance over all of them is even. Withholding one clear sample
+  // lets it end at -5 and -3.
   task automatic balance_jobs();
     int targets [4];
     targets = '{-4, -6, -5, -3};
@@ -1040,7 +1092,11 @@ module estimator_tb;
             put(id, 10 + 5 * n, 100 + 3 * n);
           end
           fill_balance(id, targets[t]);
-          job_expect[id] = targets[t] >= -4 ? 150 + taken : 64;
+          if (taken >= 2 && targets[t] <= -4 && 2 * taken >= -targets[t]) begin
+            job_expect[id] = taken == 2 ? 102 : 103;
+          end else begin
+            job_expect[id] = targets[t] >= -4 ? 150 + taken : 64;
+          end
         end
       end
     end
@@ -1299,6 +1355,206 @@ module estimator_tb;
     end
   endtask
 
+  // A reply pair with pulses on whole samples and no noise, A's last bits
+  // and B's first 20 bits from their messages. Every watched sample reads
+  // the level of its chips.
+  function automatic int message_job(input int beam, input int kind, input int la, input int lb, input int lab,
+                                     input int d0, input logic [111:0] message_a, input logic [111:0] message_b);
+    int id;
+    id = new_job(kind, la, kind == 0 ? lab : lb, d0 % 5);
+    job_beam[id] = beam;
+    job_d0[id] = d0;
+    job_other[id] = lab;
+    for (int i = 0; i < WATCHED; i++) begin
+      int r;
+      logic b_on;
+      logic a_on;
+      r = d0 + 80 + i;
+      b_on = ((i % 10) < 5) == message_b[111 - i / 10];
+      a_on = r < 1200 && (((r - 80) % 10) < 5) == message_a[111 - (r - 80) / 10];
+      job_value[id][i] = 8'(b_on ? (a_on ? lab : lb) : (a_on ? la : 0));
+    end
+    return id;
+  endfunction
+
+  // the clear positions o that read value, and the balance they end at
+  function automatic string clear_positions_at(input int id, input int value);
+    string text;
+    text = "";
+    for (int i = 0; i < WATCHED; i++) begin
+      if (is_clear(job_d0[id] % 5, 80 + i) && int'(job_value[id][i]) == value) begin
+        text = {text, $sformatf(" %0d", 80 + i)};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic int clear_balance(input int id);
+    int balance;
+    balance = 0;
+    for (int i = 0; i < WATCHED; i++) begin
+      if (is_clear(job_d0[id] % 5, 80 + i)) begin
+        balance += distance(int'(job_value[id][i]), job_lk[id]) <= 3 * (job_la[id] / 8) ? 1 : -1;
+      end
+    end
+    return balance;
+  endfunction
+
+  // A ends inside B's watch and both on shows in three clear samples,
+  // each pair on its own beam with A at 1000 (LAB missing, LK = LB)
+  task automatic ending_a_jobs();
+    int    id [4];
+    int    both_on [4];
+    string positions [4];
+    id[0] = message_job(0, 1, 62, 191, 244, 1105, 112'h8a693109c3f52d2e2a28205957cd,
+                        112'h8e57f47abc06bc79fa3e6880ecf5);
+    id[1] = message_job(1, 1, 53, 164, 215, 1073, 112'h8971a7cd6b1427a67263a7645ee5,
+                        112'h8ccc30469116b33bb14c9973986e);
+    id[2] = message_job(2, 1, 54, 115, 89, 1105, 112'h8c471e9e176b03f2f74772c21ddd,
+                        112'h8e42b7a02573247de68a06b6e572);
+    id[3] = message_job(3, 1, 47, 127, 172, 1095, 112'h8f8ca4d57497f1a5150fa4baba88,
+                        112'h88b7b847641c4166aad30ac4621a);
+    both_on = '{244, 215, 89, 172};
+    positions = '{" 81 82 83", " 83 98 118", " 81 82 83", " 81 82 83"};
+    for (int c = 0; c < 4; c++) begin
+      if (clear_positions_at(id[c], both_on[c]) != positions[c] || clear_balance(id[c]) != -6) begin
+        fail($sformatf("pair %0d: both on at%s, balance %0d", c, clear_positions_at(id[c], both_on[c]),
+                       clear_balance(id[c])));
+      end
+      job_expect[id[c]] = both_on[c];
+    end
+
+    // A alone at o = 86 to 88, and B alone or nothing in the other 114
+    if (clear_positions_at(id[0], 62) != " 86 87 88" || clear_samples_at(id[0], 191) != 57
+        || clear_samples_at(id[0], 0) != 57) begin
+      fail($sformatf("first pair: A alone at%s, %0d at LB, %0d at 0", clear_positions_at(id[0], 62),
+                     clear_samples_at(id[0], 191), clear_samples_at(id[0], 0)));
+    end
+  endtask
+
+  // Candidate samples put at every third clear sample from the fourth,
+  // the rest at LK or 0 so that the balance ends at target. The last
+  // watched sample is not clear, and it reads a value that would change
+  // the candidate's sum if it were counted.
+  int candidate_values [$];
+
+  task automatic candidate_job(input int la, input int lk, input int target, input int level);
+    int id;
+    id = new_job(job_count % 2, la, lk, job_count % 5);
+    if (target % 2 != 0) begin
+      job_skip[id] = clear_position(id, 31);
+    end
+    foreach (candidate_values[n]) begin
+      put(id, 3 + 3 * n, candidate_values[n]);
+    end
+    fill_balance(id, target);
+    job_value[id][WATCHED - 1] = 8'(candidate_values.size() > 0 ? candidate_values[0] : 77);
+    job_expect[id] = level;
+  endtask
+
+  // The last candidate at o = 279: taken when the balance ends at -4 or
+  // below and the candidate holds two or more samples and at least half
+  // of -balance, which is every sample off LK. Otherwise LK from -4 up
+  // and LA moved below (LA 40, m 5, LK 100).
+  task automatic candidate_jobs();
+    int id;
+    int count;
+    int thirds [11][3];
+    int third_means [11];
+    int halves [8][2];
+    int half_means [8];
+
+    // (sum + 1) / 3 with the sum 0, 1 and 2 modulo 3 and (sum + 1) / 2
+    // with it even and odd, low and high, full scale and just above the
+    // floor of 2m
+    thirds = '{'{120, 120, 120}, '{120, 120, 121}, '{120, 121, 121}, '{200, 200, 200}, '{200, 200, 201},
+               '{200, 201, 201}, '{255, 255, 255}, '{254, 255, 255}, '{254, 254, 255}, '{12, 12, 13},
+               '{12, 13, 13}};
+    third_means = '{120, 120, 121, 200, 200, 201, 255, 255, 254, 12, 13};
+    for (int c = 0; c < 11; c++) begin
+      for (int target = -6; target <= -4; target++) begin
+        candidate_values = {};
+        for (int n = 0; n < 3; n++) begin
+          candidate_values.push_back(thirds[c][n]);
+        end
+        candidate_job(40, 100, target, third_means[c]);
+      end
+    end
+    halves = '{'{120, 120}, '{120, 121}, '{200, 200}, '{200, 201}, '{255, 255}, '{254, 255}, '{12, 12},
+               '{12, 13}};
+    half_means = '{120, 121, 200, 201, 255, 255, 12, 13};
+    for (int c = 0; c < 8; c++) begin
+      candidate_values = {};
+      for (int n = 0; n < 2; n++) begin
+        candidate_values.push_back(halves[c][n]);
+      end
+      candidate_job(40, 100, -4, half_means[c]);
+    end
+
+    // 2 x count = -balance against 2 x count = -balance - 1, and -4
+    // against -3
+    candidate_values = '{150, 152, 151};
+    candidate_job(40, 100, -6, 151);
+    candidate_job(40, 100, -7, 40);
+    candidate_job(40, 100, -8, 40);
+    candidate_job(40, 100, -3, 100);
+    candidate_values = '{150, 152};
+    candidate_job(40, 100, -4, 151);
+    candidate_job(40, 100, -5, 40);
+    candidate_job(40, 100, -6, 40);
+    candidate_job(40, 100, -3, 100);
+    candidate_job(40, 100, -2, 100);
+
+    // one more sample off LK than the candidate holds, 3 from LA: the
+    // deviation moves LA by 6 / 8, rounded to 1
+    candidate_values = '{150, 152, 151, 43};
+    candidate_job(40, 100, -8, 41);
+    candidate_values = '{150, 152, 43, 151};
+    candidate_job(40, 100, -7, 41);
+    candidate_values = '{150, 43, 152};
+    candidate_job(40, 100, -6, 41);
+    candidate_job(40, 100, -5, 41);
+
+    // The candidate's votes all taken away by far samples that disagree,
+    // with its sum and count kept, and a lone far sample after that.
+    candidate_values = '{150, 154, 152, 200, 200, 200};
+    candidate_job(40, 100, -6, 152);
+    candidate_values = '{150, 154, 152, 200, 200};
+    candidate_job(40, 100, -5, 152);
+    candidate_values = '{150, 154, 152, 200, 200, 200, 180, 43};
+    candidate_job(40, 100, -8, 41);
+
+    // one noise sample alone, beside A alone (two at 42 move LA by 1
+    // below -4, and the level is LK at -4)
+    candidate_values = '{150, 42, 42};
+    candidate_job(40, 100, -6, 41);
+    candidate_job(40, 100, -5, 41);
+    candidate_job(40, 100, -4, 100);
+
+    // Both on near A alone, below and above it (LA 56, m 7, LB 105): three
+    // samples at 50 give 2 x 18 / 8, rounded to 5, and three at 61 give
+    // 2 x 15 / 8, rounded to 4. A noise sample beside the first leaves
+    // the balance at -8 and the level where it was.
+    candidate_values = '{50, 50, 50};
+    candidate_job(56, 105, -6, 51);
+    candidate_values = '{61, 61, 61};
+    candidate_job(56, 105, -6, 60);
+    candidate_values = '{50, 200, 50, 50};
+    candidate_job(56, 105, -8, 51);
+
+    // The fourth agreeing sample is the last clear one, with the balance
+    // below -4, so the mean of four and not that of the first three.
+    for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
+      id = new_job(d0_mod_five % 2, 40, 100, d0_mod_five);
+      count = clear_count(id);
+      for (int n = 0; n < 4; n++) begin
+        put(id, count - 4 + n, n < 3 ? 150 : 158);
+      end
+      fill_balance(id, -6 - 2 * (d0_mod_five % 2));
+      job_expect[id] = 152;
+    end
+  endtask
+
   // every remainder of a sum of four, and full scale
   task automatic round_jobs();
     for (int remainder = 0; remainder < 4; remainder++) begin
@@ -1390,6 +1646,12 @@ module estimator_tb;
         end
         id = kind == 0 ? signal_job(0, la, missing, lk, $urandom_range(4), noise)
                        : signal_job(kind, la, lk, missing, $urandom_range(4), noise);
+
+        // A ending inside the watch, so that both on shows in few samples
+        if (kind == 1 && target == 0 && $urandom_range(2) == 0) begin
+          job_d0[id] = $urandom_range(1125, 1060);
+          signal_fill(id, lk, missing, noise);
+        end
 
         // stray samples and samples at the margins
         repeat ($urandom_range(2)) begin
@@ -1573,6 +1835,7 @@ module estimator_tb;
     repeat (2) @(negedge clk);
     dp_rst_n = 1'b1;
 
+    ending_a_jobs();
     clear_jobs();
     margin_jobs();
     agree_jobs();
@@ -1583,6 +1846,7 @@ module estimator_tb;
     near_a_jobs();
     deviation_jobs();
     round_jobs();
+    candidate_jobs();
     both_jobs();
     run_jobs(0, job_count);
     $display("estimator_tb: %0d directed jobs, %0d levels", job_count, levels_seen);
@@ -1631,9 +1895,44 @@ module estimator_tb;
       end
     end
     checks++;
+    if (cover_end[2][CANDIDATE] == 0 || cover_end[3][CANDIDATE] == 0) begin
+      fail($sformatf("candidates taken at o = 279: %0d of two, %0d of three", cover_end[2][CANDIDATE],
+                     cover_end[3][CANDIDATE]));
+    end
+    checks++;
     if (cover_balance[0] == 0 || cover_balance[1] == 0 || cover_balance[2] == 0) begin
       fail($sformatf("balances ending at -4, -5 and -6: %0d %0d %0d", cover_balance[0], cover_balance[1],
                      cover_balance[2]));
+    end
+
+    // the last candidate's mean
+    checks++;
+    if (cover_candidate_balance[0] == 0 || cover_candidate_balance[1] == 0 || cover_candidate_balance[2] == 0
+        || cover_candidate_full_scale[0] == 0 || cover_candidate_full_scale[1] == 0
+        || cover_candidate_no_votes == 0 || cover_random_outcome[CANDIDATE] == 0) begin
+      fail($sformatf({"candidates taken at -4 %0d, -5 %0d and -6 %0d, at 255 of two %0d and three %0d, ",
+                      "with no votes %0d, random %0d"},
+                     cover_candidate_balance[0], cover_candidate_balance[1], cover_candidate_balance[2],
+                     cover_candidate_full_scale[0], cover_candidate_full_scale[1], cover_candidate_no_votes,
+                     cover_random_outcome[CANDIDATE]));
+    end
+    for (int high = 0; high < 2; high++) begin
+      checks++;
+      if (cover_third_round[high][0] == 0 || cover_third_round[high][1] == 0 || cover_third_round[high][2] == 0
+          || cover_half_round[high][0] == 0 || cover_half_round[high][1] == 0) begin
+        fail($sformatf("means %s 170 of three with the sum 0, 1, 2 modulo 3 %0d %0d %0d, of two even, odd %0d %0d",
+                       high == 1 ? "from" : "below", cover_third_round[high][0], cover_third_round[high][1],
+                       cover_third_round[high][2], cover_half_round[high][0], cover_half_round[high][1]));
+      end
+    end
+    checks++;
+    if (cover_candidate_refused[0] == 0 || cover_candidate_refused[1] == 0 || cover_candidate_refused[2] == 0
+        || cover_candidate_refused[3] == 0 || cover_candidate_replaced == 0 || cover_four_last_below == 0) begin
+      fail($sformatf({"candidates refused with 2 x count = -balance - 1 %0d, of two below -4 %0d, ",
+                      "of one at -4 or below %0d, at -3 %0d, of one after a larger one %0d, ",
+                      "four on the last clear sample below -4 %0d"},
+                     cover_candidate_refused[0], cover_candidate_refused[1], cover_candidate_refused[2],
+                     cover_candidate_refused[3], cover_candidate_replaced, cover_four_last_below));
     end
 
     // LA moved by the deviation
@@ -1679,9 +1978,16 @@ module estimator_tb;
                      cover_replaced, cover_kept, cover_last_clear, cover_after_stop, cover_kind[0],
                      cover_kind[1], cover_unarmed_far, cover_beams_armed, cover_back_to_back));
     end
-    $display("estimator_tb: %0d jobs, %0d levels: %0d four agreeing, %0d LK, %0d near LA (random %0d, %0d, %0d), most votes %0d",
+    $display({"estimator_tb: %0d jobs, %0d levels: %0d four agreeing, %0d LK, %0d near LA, %0d candidate ",
+              "(random %0d, %0d, %0d, %0d), most votes %0d"},
              job_count, levels_seen, cover_outcome[FOUR], cover_outcome[KNOWN], cover_outcome[NEAR_LA],
-             cover_random_outcome[FOUR], cover_random_outcome[KNOWN], cover_random_outcome[NEAR_LA], most_votes);
+             cover_outcome[CANDIDATE], cover_random_outcome[FOUR], cover_random_outcome[KNOWN],
+             cover_random_outcome[NEAR_LA], cover_random_outcome[CANDIDATE], most_votes);
+    $display({"estimator_tb: candidates taken at -4 %0d, -5 %0d, -6 %0d, of two %0d, of three %0d; refused ",
+              "at 2 x count = -balance - 1 %0d, of two below -4 %0d, of one %0d, at -3 %0d"},
+             cover_candidate_balance[0], cover_candidate_balance[1], cover_candidate_balance[2],
+             cover_end[2][CANDIDATE], cover_end[3][CANDIDATE], cover_candidate_refused[0],
+             cover_candidate_refused[1], cover_candidate_refused[2], cover_candidate_refused[3]);
     $display("estimator_tb: near LA %0d kept, %0d raised, %0d lowered (random %0d, %0d, %0d)", cover_move[0],
              cover_move[1], cover_move[2], cover_random_move[0], cover_random_move[1], cover_random_move[2]);
     $display("estimator_tb: %0d passed, %0d failed", checks - errors, errors);

@@ -10,7 +10,6 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "front" / "mutants"
 
 # name, file, original text, planted text, make target, case
 # Estimator mutants left out as equivalent: the final balance or deviation
@@ -18,6 +17,10 @@ BUILD = ROOT / "build" / "front" / "mutants"
 # taken at equality, a vote cap of three (the fourth vote ends the watch),
 # and the half steps held at 61 or 62 in place of 63, because any of them
 # still rounds to at least 31, which no margin exceeds.
+# The last candidate is taken only at -4 or below, where 2 x count >=
+# -balance needs two samples, so a count limit of one or none is
+# equivalent. So is count_end without the sample that ends the watch,
+# because that is the fourth, whose mean comes first, or o = 279.
 MUTANTS = [
     ("ring_byte_order", "msd_capture.sv",
      "ring_wr_data <= {popped_value, partial[popped_beam]};",
@@ -336,24 +339,126 @@ MUTANTS = [
      'assign done = check_valid && fourth;',
      "front-estimator", ""),
     ("mean_of_four_low", "msd_estimator.sv",
-     "settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;",
-     "settled_level = final_agreed ? 8'((11'(final_sum) + 11'd1) >> 2) : final_lk;",
+     "settled_level = 8'((11'(final_sum) + 11'd2) >> 2);",
+     "settled_level = 8'((11'(final_sum) + 11'd1) >> 2);",
      "front-estimator", ""),
     ("mean_of_four_floored", "msd_estimator.sv",
-     "settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;",
-     "settled_level = final_agreed ? 8'(final_sum >> 2) : final_lk;",
+     "settled_level = 8'((11'(final_sum) + 11'd2) >> 2);",
+     "settled_level = 8'(final_sum >> 2);",
      "front-estimator", ""),
     ("known_level_is_la", "msd_estimator.sv",
-     "settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_lk;",
-     "settled_level = final_agreed ? 8'((11'(final_sum) + 11'd2) >> 2) : final_la;",
+     "settled_level = final_lk;",
+     "settled_level = final_la;",
      "front-estimator", ""),
     ("agreement_ignored", "msd_estimator.sv",
-     'assign settled = final_agreed || final_near_lk;',
-     'assign settled = final_near_lk;',
+     'assign settled = final_agreed || final_near_lk || final_candidate;',
+     'assign settled = final_near_lk || final_candidate;',
      "front-estimator", ""),
     ("balance_ignored", "msd_estimator.sv",
+     'assign settled = final_agreed || final_near_lk || final_candidate;',
+     'assign settled = final_agreed || final_candidate;',
+     "front-estimator", ""),
+    ("candidate_ignored", "msd_estimator.sv",
+     'assign settled = final_agreed || final_near_lk || final_candidate;',
      'assign settled = final_agreed || final_near_lk;',
-     'assign settled = final_agreed;',
+     "front-estimator", ""),
+    ("candidate_below_four", "msd_estimator.sv",
+     "final_candidate <= signed'(balance_end) <= -8'sd4",
+     "final_candidate <= signed'(balance_end) < -8'sd4",
+     "front-estimator", ""),
+    ("candidate_from_three", "msd_estimator.sv",
+     "final_candidate <= signed'(balance_end) <= -8'sd4",
+     "final_candidate <= signed'(balance_end) <= -8'sd3",
+     "front-estimator", ""),
+    ("candidate_below_six", "msd_estimator.sv",
+     "final_candidate <= signed'(balance_end) <= -8'sd4",
+     "final_candidate <= signed'(balance_end) < -8'sd6",
+     "front-estimator", ""),
+    ("candidate_any_balance", "msd_estimator.sv",
+     "final_candidate <= signed'(balance_end) <= -8'sd4 && count_end",
+     "final_candidate <= count_end",
+     "front-estimator", ""),
+    ("candidate_of_three_only", "msd_estimator.sv",
+     "count_end >= 3'd2",
+     "count_end >= 3'd3",
+     "front-estimator", ""),
+    ("candidate_size_strict", "msd_estimator.sv",
+     "{4'd0, count_end, 1'b0} >= balance_size;",
+     "{4'd0, count_end, 1'b0} > balance_size;",
+     "front-estimator", ""),
+    ("candidate_size_ignored", "msd_estimator.sv",
+     " && {4'd0, count_end, 1'b0} >= balance_size;",
+     ";",
+     "front-estimator", ""),
+    ("candidate_size_not_halved", "msd_estimator.sv",
+     "{4'd0, count_end, 1'b0} >= balance_size;",
+     "{5'd0, count_end} >= balance_size;",
+     "front-estimator", ""),
+    ("candidate_size_one_more", "msd_estimator.sv",
+     "assign balance_size = 8'd0 - balance_end;",
+     "assign balance_size = 8'd1 - balance_end;",
+     "front-estimator", ""),
+    ("candidate_size_one_less", "msd_estimator.sv",
+     "assign balance_size = 8'd0 - balance_end;",
+     "assign balance_size = 8'hff - balance_end;",
+     "front-estimator", ""),
+    ("candidate_sum_before_last", "msd_estimator.sv",
+     "assign sum_end = (start || add) ? sum_next : watch_sum[check_beam];",
+     "assign sum_end = watch_sum[check_beam];",
+     "front-estimator", ""),
+    ("candidate_sum_with_last", "msd_estimator.sv",
+     "assign sum_end = (start || add) ? sum_next : watch_sum[check_beam];",
+     "assign sum_end = sum_next;",
+     "front-estimator", ""),
+    ("candidate_count_with_last", "msd_estimator.sv",
+     "assign count_end = (start || add) ? count_next : watch_count[check_beam];",
+     "assign count_end = count_next;",
+     "front-estimator", ""),
+    ("three_taken_as_two", "msd_estimator.sv",
+     "final_three <= count_end == 3'd3;",
+     "final_three <= count_end == 3'd2;",
+     "front-estimator", ""),
+    ("three_never", "msd_estimator.sv",
+     "final_three <= count_end == 3'd3;",
+     "final_three <= 1'b0;",
+     "front-estimator", ""),
+    ("three_always", "msd_estimator.sv",
+     "final_three <= count_end == 3'd3;",
+     "final_three <= 1'b1;",
+     "front-estimator", ""),
+    ("half_not_rounded", "msd_estimator.sv",
+     "sum_plus_one[8:1]",
+     "final_sum[8:1]",
+     "front-estimator", ""),
+    ("third_constant_low", "msd_estimator.sv",
+     "assign third_wide = 21'(sum_plus_one) * 21'd683;",
+     "assign third_wide = 21'(sum_plus_one) * 21'd682;",
+     "front-estimator", ""),
+    ("third_constant_high", "msd_estimator.sv",
+     "assign third_wide = 21'(sum_plus_one) * 21'd683;",
+     "assign third_wide = 21'(sum_plus_one) * 21'd684;",
+     "front-estimator", ""),
+    ("third_bits_low", "msd_estimator.sv",
+     "third_wide[18:11]",
+     "third_wide[17:10]",
+     "front-estimator", ""),
+    ("candidate_not_rounded", "msd_estimator.sv",
+     "assign sum_plus_one = final_sum + 10'd1;",
+     "assign sum_plus_one = final_sum;",
+     "front-estimator", ""),
+    ("candidate_rounded_high", "msd_estimator.sv",
+     "assign sum_plus_one = final_sum + 10'd1;",
+     "assign sum_plus_one = final_sum + 10'd2;",
+     "front-estimator", ""),
+    ("known_over_candidate", "msd_estimator.sv",
+     "    end else if (final_candidate) begin\n      settled_level = mean_candidate;\n"
+     "    end else begin\n      settled_level = final_lk;\n",
+     "    end else if (final_near_lk) begin\n      settled_level = final_lk;\n"
+     "    end else begin\n      settled_level = mean_candidate;\n",
+     "front-estimator", ""),
+    ("candidate_over_four", "msd_estimator.sv",
+     "    if (final_agreed) begin\n",
+     "    if (final_candidate) begin\n      settled_level = mean_candidate;\n    end else if (final_agreed) begin\n",
      "front-estimator", ""),
     ("balance_margin_exclusive", "msd_estimator.sv",
      'check_near_lk <= close_to(sample_value, lk_now, margin_thrice);',
@@ -364,12 +469,12 @@ MUTANTS = [
      "check_near_lk <= close_to(sample_value, lk_now, 7'(margin_twice));",
      "front-estimator", ""),
     ("balance_limit_strict", "msd_estimator.sv",
-     "final_near_lk <= signed'(balance_end) >= -8'sd4;",
-     "final_near_lk <= signed'(balance_end) > -8'sd4;",
+     "assign near_lk_end = signed'(balance_end) >= -8'sd4;",
+     "assign near_lk_end = signed'(balance_end) > -8'sd4;",
      "front-estimator", ""),
     ("balance_limit_six", "msd_estimator.sv",
-     "final_near_lk <= signed'(balance_end) >= -8'sd4;",
-     "final_near_lk <= signed'(balance_end) >= -8'sd6;",
+     "assign near_lk_end = signed'(balance_end) >= -8'sd4;",
+     "assign near_lk_end = signed'(balance_end) >= -8'sd6;",
      "front-estimator", ""),
     ("balance_counts_unclear", "msd_estimator.sv",
      '          own_balance <= balance_next;\n          own_deviation <= deviation_next;\n        end',
@@ -558,9 +663,9 @@ MUTANTS = [
 ]
 
 
-def run_mutant(mutant):
+def run_mutant(mutant, build):
     name, source, original, planted, target, case = mutant
-    folder = BUILD / name
+    folder = build / name
     if folder.exists():
         shutil.rmtree(folder)
     (folder / "rtl").mkdir(parents=True)
@@ -583,17 +688,26 @@ def run_mutant(mutant):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("-j", "--jobs", type=int, default=1)
+    parser.add_argument("--source", action="append", default=[],
+                        help="only the mutants planted in this RTL file, for example msd_estimator.sv")
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "front" / "mutants")
     parser.add_argument("names", nargs="*")
     options = parser.parse_args()
-    chosen = [mutant for mutant in MUTANTS if not options.names or mutant[0] in options.names]
+    chosen = [mutant for mutant in MUTANTS
+              if (not options.names or mutant[0] in options.names)
+              and (not options.source or mutant[1] in options.source)]
+    if not chosen:
+        print("front_mutants: no mutant chosen")
+        return 1
     for name, source, original, _, _, _ in chosen:
         if (ROOT / "rtl" / source).read_text().count(original) != 1:
             print(f"front_mutants: {name}: the original text is not in {source} exactly once")
             return 1
 
+    build = options.build.resolve()
     survivors = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        runs = {pool.submit(run_mutant, mutant): mutant[0] for mutant in chosen}
+        runs = {pool.submit(run_mutant, mutant, build): mutant[0] for mutant in chosen}
         for run in concurrent.futures.as_completed(runs):
             killed = run.result()
             survivors += 0 if killed else 1
