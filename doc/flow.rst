@@ -610,8 +610,8 @@ ECO on the routed chip
 ----------------------
 
 The ECO stage repairs the routed chip on extracted parasitics and routes
-the changes incrementally into ``results/5_3_eco.odb``, which the final
-stage reads. It is there for the misses that only extraction shows: the
+the changes incrementally into ``results/5_3_eco.odb``, which the
+antenna stage (below) reads. It is there for the misses that only extraction shows: the
 closure run found ring bank 7's read register rd_data[6] driving 321.7 fF
 at the slow corner against the flop's 300 fF, 556 um of unbuffered wire
 that the flow's estimate had kept inside its 20% margin. We
@@ -665,6 +665,62 @@ distance between the net's driver and the farthest of them, so that
 each wire is about half as long. On the same route (rel14) the repeater
 took all four pins, and sign-off read 105.64 ps at the worst clock pin
 of the chip, and the project's clock check 90 ps at bsr_chain[25], the worst of the four.
+
+A net that takes moved pins must itself stay under ``ECO_CLOCK_SLEW``.
+On the release 1.4 route (r20), three history registers of beam 2 moved
+onto one clone of beam 2's gate, whose net read 0.159 ns at the slow
+corner with four loads; with seven it read 0.236 ns, and the project's
+clock check read 0.152 ns at the typical corner at seven of its pins
+(limit 0.150). The nets that took pins on that route rose by 0.017 to
+0.032 ns for each pin, and by up to 0.065 ns for one pin that widened
+the net's bounding box by 34 um. The ECO therefore predicts a target
+net's slew as its extracted slew before any move, plus
+``ECO_CLOCK_MOVE_SLEW`` (0.03 ns) for each pin it takes and
+``ECO_CLOCK_SLEW_PER_UM`` (0.001 ns) for each micrometre that the pin
+adds to the half perimeter of its cells' bounding box, and a pin moves
+only to a net whose prediction stays within ``ECO_CLOCK_SLEW``. A gate
+clone that the moves leave without loads is removed with its net. On
+the release 1.5 route (r26), 6 far pins moved, the prediction refused
+2,151 candidate nets, one clone of beam 2's gate was left empty and
+removed, and three pins that no net could take got one repeater.
+
+Synthesis leaves one tie cell a module, so that one net would tie the
+byte masks of every SRAM across the chip, and placement therefore gives
+each tie load a tie cell of its own. Most of those loads are constant SRAM
+inputs side by side on one edge: each ring bank's 32 byte mask and 32
+BIST mask bits and its delay select, and the like on the reply queue and
+the decision memory; the rest are the reset pins of registers that have
+none. The ECO lets up to ``ECO_TIE_LOADS`` (8, the kit's fanout limit)
+loads of one tie kind share a cell where they lie within
+``ECO_TIE_REACH`` (100 um) of the group's first load, an SRAM's loads
+taken along its edge. The cell nearest the middle of its group stays,
+and any antenna diodes of the other nets join its net. On r20's route,
+1,007 tie cells held one load each (7,308 um2), and the step removed 867
+of them. On r26's route it removed 865 of 1,007.
+
+The ECO does no area recovery. In r22 ``repair_timing -recover_power``
+after the setup repair, at 0.05 ns of setup margin, resized 771 cells
+for 0.2% of the design area, but it swapped buffers for
+``sg13g2_dlygate4sd3_1`` on paths that its setup view leaves out: the
+reset tree, where sign-off read -2.254 ns of recovery at 6,945 of 9,919
+reset pins, and the clock pad's repair buffer ahead of the register
+tree, which then drove 334.8 fF against its 300 fF. 24 SRAM pins went
+over their slew limit as well, and the sign-off run of that database
+was stopped.
+
+An antenna miss that the ECO's three diode rounds leave is mended in a
+stage of its own (``flow/antenna.tcl``), which writes
+``results/5_4_antenna.odb`` for the final stage. A diode joins its net
+above Metal2, so a gate at the end of a long Metal2 run stays over the
+ratio however many diodes are added. On r26 the TCK balance buffer
+``clkbuf_4_4_0`` (``sg13g2_buf_2``) kept a cumulative Metal2 ratio of
+213.94 against 200 through all three rounds, one diode a round. The
+stage gives each gate still over its ratio the next drive of its kind,
+whose larger input gate lowers the ratio (``sg13g2_buf_4`` has 0.3146
+um2 against 0.2132, which takes 213.94 to about 145). It then legalizes
+and routes the touched nets and the trunk nets again, as the ECO does.
+On r26 it resized that one buffer and routed 1,605 nets again, and
+detailed routing and the antenna check both ended at 0.
 
 The SDC holds test_mode and scan_en by case analysis, and repair leaves
 a net held so alone. The ECO's repair of slew, load and fanout frees

@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 DESIGN_JSON ?= design.json
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place cts groute shift route eco final flow picture ci-place force
+.PHONY: synth floorplan place cts groute shift route eco antenna final flow picture ci-place force
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -21,6 +21,7 @@ groute: $(FLOW_RESULTS)/5_1_groute.odb
 shift: $(FLOW_RESULTS)/5_2_shift.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
+antenna: $(FLOW_RESULTS)/5_4_antenna.odb
 final flow: $(FINAL_ODB)
 
 # A stage runs again when the content of its scripts and settings changes,
@@ -52,6 +53,7 @@ $(eval $(call stage_stamp,groute,flow/lib.tcl flow/groute.tcl,$(ROUTE_SETTINGS))
 $(eval $(call stage_stamp,shift,flow/lib.tcl flow/shift_hold.tcl flow/func_report.tcl constraints/shift.sdc constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ECO_SETTINGS)))
+$(eval $(call stage_stamp,antenna,flow/lib.tcl flow/antenna.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
@@ -91,7 +93,11 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	$(OPENROAD) flow/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
 	cat $(FLOW_BUILD)/reports/eco_before.txt | head -2
 
-$(FINAL_ODB): $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
+# gate sizes for the antenna misses that the ECO's diodes leave
+$(FLOW_RESULTS)/5_4_antenna.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/antenna.sha
+	$(OPENROAD) flow/antenna.tcl > $(FLOW_LOGS)/5_4_antenna.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_antenna.log; exit 1; }
+
+$(FINAL_ODB): $(FLOW_RESULTS)/5_4_antenna.odb $(FLOW_STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 
 # layout picture of the latest database, for the run records; a palette keeps it small
