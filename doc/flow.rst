@@ -144,17 +144,17 @@ their repair), the gate clones that the clock slew needs (1,319 against
 748), 1,124 balance buffers against 773, and the repair margins for the
 extracted wire load. The outline stays as frozen.
 
-Release 1.4 fills 57.0% of the core on its final database (run r20:
-cells 1,151,411 um2 and macros 881,590 um2), 0.04 points outside the
-check's 5-point band. The estimator's window read and sort of release
-1.2, which mends the carrier phase fault, added 2,731 logic cells at
-synthesis and about 52,000 um2 at placement, the missing-level
-measurement of release 1.3 another 910 logic cells, and its repair in
-release 1.4 about 900 more (38,452 logic cells, 53.7% at placement).
-Release 1.3 filled 57.9%; the smaller clock tree buffers of release 1.4
-(Clock tree, below) took most of the difference back. The die area is
-the locked 6,812,100 um2, so the outline stays as frozen and the final
-floorplan check fails on utilization alone.
+Release 1.5 fills 56.8% of the core on its final database (run r26:
+cells 1,143,649 um2 and macros 881,590 um2), inside the check's 5-point
+band. The estimator's window read and sort of release 1.2, which mends
+the carrier phase fault, added 2,731 logic cells at synthesis and about
+52,000 um2 at placement, the missing-level measurement of release 1.3
+another 910 logic cells, its repair in release 1.4 about 900 more, and
+the candidate rule of release 1.5 284 more (38,736 logic cells).
+Release 1.3 filled 57.9% and release 1.4 57.0%. The smaller clock tree
+buffers of release 1.4 (Clock tree, below) and the ECO's shared tie
+cells (ECO, below) took most of it back. The die area is the locked
+6,812,100 um2, so the outline stays as frozen.
 
 Ring field
 ~~~~~~~~~~

@@ -505,3 +505,62 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - cells 1,151,411 um2 (signoff cell_area_um2), 57.0%; SIGNOFF PASS;
        floorplan check (utilization) and clock check (7 pins at 152 ps)
        failed
+   * - r22
+     - 052a8cf's ECO on r20's routed database
+     - final database; its sign-off (rel16) stopped
+     - setup -1.027 at the reset request synchronizer and recovery -2.254
+       in sign-off, from the ECO's area recovery
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (detailed route)
+     - cells 1,141,268 um2, 56.8%; no record kept beyond the commit
+       message of b0569b0
+   * - r23
+     - b0569b0's ECO on r20's routed database
+     - final database; lost with its machine before sign-off
+     - not signed off
+     - not recorded
+     - +0.080 after the ECO
+     - 0
+     - 0 (detailed route)
+     - not measured
+   * - r24
+     - b0569b0, clean clone, ``make flow``
+     - detailed route, stopped for r25
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not reached
+     - not measured
+   * - r25
+     - 02a0657, clean clone, ``make flow``, then ``make signoff``
+     - final database; sign-off stopped after its rtl check
+     - -0.481 at global route after repair (lane fetch pointers); every
+       sign-off check through rtl passed (slack 81 of 81)
+     - -3.212 at global route
+     - +0.080 after the ECO
+     - 0
+     - 0 (DRC not reached; antenna and LVS pass)
+     - cells 1,147,975 um2 on the final DEF, 56.9%
+   * - r26
+     - f43363e, clean clone, ``make flow``, then the antenna stage of
+       1d2c60a
+     - final database
+     - -0.293 at global route after repair; ECO setup repair left only the
+       reply pads' misses of the one-session view (-9.596 at rpl_data[5])
+     - -0.716 at global route
+     - +0.080 after the ECO
+     - 0
+     - 0 (detailed route, ECO and antenna stage)
+     - cells 1,143,649 um2 on the final DEF, 56.8%
+   * - rel17
+     - cb12aff on r26's ECO database, clean clone, ``make signoff``
+     - stopped in the GDS stage
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - the ECO left 1 antenna violation (clkbuf_4_4_0's input, Metal2)
+     - as r26 before the antenna stage

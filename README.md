@@ -10,73 +10,48 @@ records on an 8-bit reply bus. The chip is a flat IHP SG13G2 design with
 lane and 10 SRAMs, with SPI registers, memory BIST and an IEEE 1149.1
 TAP with a boundary register.
 
-This is version 1.4. Its figures come from `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 9dc7747 (run rel15,
-runs/release_1_4.rst). The flow up to the final database was made by
-`make flow` on a clean clone of f7a6d76 (run r20), whose flow inputs are
-those of 9dc7747; the GDS and every check were made from 9dc7747. Each
-figure in the table names its run.
+This is version 1.5. Its figures come from `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 1d2c60a (run rel18,
+runs/release_1_5.rst). The database up to the ECO was made by `make
+flow` on a clean clone of f43363e (run r26), whose RTL, constraints and
+flow scripts up to the ECO are those of 1d2c60a; the antenna stage and
+the final database were made from 1d2c60a's scripts in that clone, and
+the GDS and every check from 1d2c60a itself. Each figure in the table
+names its run.
 
-![Final chip of release 1.4: ring field west, lane memory north, reply queue south-east](runs/release_1_4.png)
+![Final chip of release 1.5: ring field west, lane memory north, reply queue south-east](runs/release_1_5.png)
 
 ## Status
 
-Release 1.4 is not signed off. The sign-off command passes, but two of
-the project's checks fail:
+Release 1.5 is not signed off yet. Its final database (r26) passes the
+project's floorplan check (56.8% of the core), and the sign-off run on
+it (rel18) had passed design, size, structure, equiv and antenna when
+this was written; the rest of that run had not finished. Until it does,
+the table's rows name release 1.4's runs (rel15) wherever r26 has no
+figure of its own, and signoff/pending keeps release 1.4's clock check
+miss.
 
-- `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 9dc7747
-  ended with `SIGNOFF PASS nkongsamba: 28 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults, record`. Setup +0.640 ns in func,
-  bist and jtag, +7.026 ns in shift, hold +0.096 ns, clock pin slew
-  146.49 ps at worst against 150 ps. In that clone the lock check had
-  nothing to compare; in the project's working checkout, with the same
-  signoff folder, `signoff run --only lock` passes 2 of 2 items.
-- `final-floorplan-check` fails on utilization alone: 57.0% of the core
-  (cells 1,151,411 um2, macros 881,590 um2) against 52% with a band of 5
-  points, 0.04 points outside it (doc/flow.rst, Core size).
-- `clock-check` fails 8 of its 63 items: in every mode at the typical
-  corner, 7 clock pins of the detector's beam 2 history read 0.152 ns in
-  the standard cells' 20 to 80% measure against the specification's
-  0.150 ns, where the sign-off reads 146.49 ps at the worst of them. The
-  ECO moved 22 register clock pins to a nearer net of their clock gate
-  (one on release 1.3's route), three of them, bit 201 of the seven
-  among them, onto one clone of beam 2's gate, and it does not check the
-  slew of the net that takes them. Every other
-  project check passes (supply met on 6 runs, worst drop 0.822%).
-- Both failing checks stand in signoff/pending, and `make signoff` exits
-  1 for them. `signoff run --release` was not run on this database.
+Since release 1.4 (the record of 9dc7747, run rel15):
 
-Since release 1.3 (the record of e30688f, run rel14):
-
-- The estimator's measurement of a missing level takes no single noise
-  sample and no longer puts a both-on level near A alone at B's
-  (doc/specification.rst, Estimator, the missing level). Far clear
-  samples vote for a candidate, and the fourth that agrees with it
-  within LA / 4 gives the level; a far sample must lie more than LA / 4
-  above the floor, whose noise magnitude is never below 0. Without four,
-  a balance of the clear samples within 3 LA / 8 of the level seen
-  against the rest puts the missing level at that level, or else moves
-  it off LA by the deviation of the samples near LA, so that the decoder
-  can still tell both on from A alone. Release 1.3 took the first four
-  samples more than LA / 8 from the known levels, so one noise sample
-  could become the level, and put the level at the one seen when none
-  was taken.
-- The estimator registers watched samples on entry and compares them a
-  cycle before it counts them, so the level reaches the dispatcher five
-  cycles after the estimator receives the sample that ends the watch,
-  against two. A first layout of the repair missed setup by 1.1 ns on
-  that path at global route (runs/release_1_4_trials.rst).
-- The clock tree's leaves are sg13g2_buf_4 and its branches
-  sg13g2_buf_8, where the tree builder chose sg13g2_buf_16 for all of
-  them, and it adds no dummy loads (doc/flow.rst, Clock tree). On
-  release 1.3's placement this took 55,781 um2 off the tree stage.
-- Tests that fail on the release 1.3 RTL or model and pass now: the four
-  pairs of the finding pinned in the traffic case (ppm run) and in the
-  front unit bench's front_missing, two with one noise sample each; the
-  model's tests of the vote, the balance and the move off LA; the level
-  study's sets of clean pairs with both on within A / 8 of A alone and
-  of pairs with Gaussian noise of 2.5 and 3 LSB in I and Q; the
-  estimator unit bench.
+- The estimator measures a missing level that shows in fewer than four
+  clear samples (doc/specification.rst, Estimator, the missing level).
+  When A ends inside B's watch (d about 1,060 to 1,125), both on shows
+  only in the clear samples before A's last one, which can be three, and
+  release 1.4 then put the level at LA and lost the pair. Now, when the
+  watch ends with the balance at -4 or below and the last candidate
+  holds two or more samples and at least -balance / 2 of them, the level
+  is the candidate's rounded mean. A lone noise sample still never makes
+  the level, and a both-on level near A alone is still moved off LA.
+- The ECO moves a far register clock pin only to a net whose predicted
+  slew stays within its limit, removes a clock gate clone that the moves
+  leave without loads, and lets up to eight loads of one tie kind share
+  a tie cell (doc/flow.rst, ECO). It does no area recovery.
+- Tests that fail on the release 1.4 RTL or model (b0569b0) and pass
+  now: four pairs whose both-on level shows in three clear samples,
+  pinned in the traffic case and played by the chip bench's ppm run and
+  the front unit bench's traffic runs; the model's tests of the
+  candidate rule; the level study's set of clean pairs with A ending in
+  B's watch; and the estimator unit bench's directed jobs for the rule.
 
 The project's clock check reads the specification's 150 ps clock pin
 limit in the standard cells' 20 to 80% measure. The timer gives an SRAM
@@ -93,11 +68,13 @@ Known weaknesses, those of the tests explained in tb/README.rst:
   decoder cannot tell A's chips under B's and some such pairs are lost:
   in the level study's clean sets 10 of 1,668 and 33 of 835 pairs that
   the true levels recover, none with both on more than A / 4 from B.
-- The level study's clean set loses pair 614 (A 70, B 192, both on
-  234), which release 1.3 recovered. A ends inside B's watch, so both
-  on shows in only three clear samples, no four agree, and the level
-  falls to LA. It is 1 of the set's 1,387 pairs with both on more than
-  A / 4 from B, and its test stands as an expected failure.
+- A missing level that shows in a single clear sample cannot be told
+  from a lone noise sample and is not measured. The level study's set of
+  clean pairs with A ending in B's watch loses pair 439 (A 65, B 187,
+  both on 131 in one clear sample, LAB put at LB), 1 of its 1,028 pairs
+  whose missing level lies more than A / 4 from 0, LA and the level
+  seen, and its test stands as an expected failure. Release 1.4 lost it
+  too.
 - With Gaussian noise of 3 LSB in I and Q, four A-alone samples lifted
   more than LA / 8 above LA can agree and become the level: pair 601 of
   that set (LB 56 where B is 141) is 1 of 422 measured levels more than
@@ -143,28 +120,30 @@ Known weaknesses, those of the tests explained in tb/README.rst:
 - The two register tree halves are balanced on their median register
   arrival at placement only. core_clk's skew on the final layout is
   0.458 ns against release 1.2's 0.325 ns, within the 0.6 ns limit.
-- The ECO moves a register clock pin whose slew is over ECO_CLOCK_SLEW
-  to a nearer net of its source without checking that net's slew
-  afterwards (Status, above).
-- An area recovery step in the ECO (repair_timing -recover_power) was
-  tried on r20's routed database and reported 0.2% less design area
-  with 771 cells resized; that run was stopped before its incremental
-  route ended, and the step is not in the flow.
+- The ECO predicts the slew of a clock net that takes moved pins from
+  fixed increments fitted on release 1.4's route (doc/flow.rst, ECO),
+  not from a new extraction; the project's clock check on the final
+  layout is what holds the limit.
 
 RTL freeze was declared on d835ec2 with the outline below. Three RTL
 changes followed it before release 1.1, each for a report that its
 commit names, and none changed a result or a cycle. Release 1.2 mended
-three faults in the RTL, release 1.3 two in the estimator, and release
-1.4 two more in the estimator's missing-level measurement (above). The
-estimator changes give other levels, and so other records, for pairs
-whose carriers do not add, and both the throughput (908 cycles a pair)
-and the latency (1,086 cycles) are as before.
+three faults in the RTL, release 1.3 two in the estimator, release 1.4
+two more in the estimator's missing-level measurement, and release 1.5
+one more there (above). The estimator changes give other levels, and so
+other records, for pairs whose carriers do not add, and the throughput
+(908 cycles a pair) and the latency (1,086 cycles) stay within their
+limits.
 
 The outline is a 2,610 um square die with a core of 1,889.76 x 1,886.22
 um, derived in doc/flow.rst (Core size) so that cells and macros fill
 52% of the core. Release 1.1 filled 56.0% of it, release 1.2 57.6%,
-release 1.3 57.9% and release 1.4 57.0%, outside the floorplan check's
-band of 5 points by 0.04 points. The estimator's window read and sort
+release 1.3 57.9%, release 1.4 57.0%, outside the floorplan check's
+band of 5 points by 0.04 points, and release 1.5 56.8% (r26, cells
+1,143,649 um2), within it. The ECO's tie sharing took 865 of 1,007 tie
+cells off (about 6,300 um2), and the candidate rule of release 1.5
+added 284 logic cells at synthesis (38,736 against 38,452 for
+b0569b0). The estimator's window read and sort
 of release 1.2 added 2,731 logic cells at synthesis, the missing-level
 measurement of release 1.3 another 910 and its repair in release 1.4
 about 900 (38,452 against 37,554), while the smaller clock tree buffers
@@ -187,10 +166,10 @@ and the project's checks on its final database.
 | Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | rel15 sign-off, 9dc7747 |
 | Logic cells (buffers and ties aside) | about 32,000 | 38,454 (10,092 registers) | rel15 sign-off, 9dc7747 |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
-| Core utilization, fixed at freeze | 52% | missed: 57.0% (cells 1,151,411 um2, macros 881,590 um2); the check allows 5 points | rel15 sign-off, 9dc7747 |
+| Core utilization, fixed at freeze | 52% | 56.8% (cells 1,143,649 um2, macros 881,590 um2); the check allows 5 points | r26 final database, floorplan check, 1d2c60a |
 | Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | rel15 sign-off, 9dc7747 |
-| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | rel15 bench, 9dc7747 |
-| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | rel15 bench, 9dc7747 |
+| Pair throughput (bench_pair_cycles) | 920/LANES = 920 | 908 cycles a pair | CI bench (ci7), 4a5b730 |
+| Latency, later reply's last sample to the pair's last byte | 1,600 core cycles | 1,086 cycles | CI bench (ci7), 4a5b730 |
 | Static IR drop at 1.25 times peak | 2% per rail (1.6% at peak) | sign-off 0.39% (4.73 mV) at BIST's 107.0 mW, typical corner; supply check 0.822% worst (VSS, workload at the slow corner), with both activity sets at all three corners scaled to 1.25 times the peak current (BIST at the fast corner, 134.8 mW and 102.1 mA) | rel15 sign-off, 9dc7747; rel15 supply-check, 9dc7747 |
 | Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 28.2% (Metal1 on VSS, workload at the slow corner), 22.9% (Metal1 on VSS, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | rel15 supply-check, 9dc7747 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
@@ -240,22 +219,24 @@ check, the lane's level proof (`formal-level`, below), a check that the pad list
 lock,design,bench,coverage,mutants`, the flow through placement with its
 constraint, supply, floorplan and scan checks, and `signoff run --early`
 on the placed chip. The parts run side by side (`make -j 5`), and each
-prints its own time. `make ci` on a clean clone of 9dc7747, with CI's
-own job counts, passed in 976 s (16.3 minutes) while a flow run of 8
-threads shared the machine; on a clean clone of 86c1940 alone it took
-711 s. The parts of the 9dc7747 run, which overlap:
+prints its own time. `.ci/run` on a clean clone of 4a5b730, with CI's
+own job counts and an empty HOME, passed in 1,653 s (27.6 minutes) while
+an 8-thread routing stage and the start of the sign-off shared the
+machine; `make ci` on a clean clone of 9dc7747 took 976 s beside a flow
+run, and on a clean clone of 86c1940 alone 711 s. The parts of the
+4a5b730 run, which overlap:
 
 | Part | Time |
 |---|---|
-| `unit-front` | 975 s |
-| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 845 s |
-| `ci-function` (bench, coverage, mutants, 6 jobs) | 790 s |
-| `formal-level` (one thread) | 520 s |
-| `unit-test` | 154 s |
-| `unit-reset` | 121 s |
-| `test-model` | 112 s |
-| `unit-host`, `unit-lane` | 54 s, 38 s |
-| `pads-check`, `unit-xcheck` | 0 s, 1 s |
+| `unit-front` | 1,650 s |
+| `ci-early` (synthesis, placement at 8 threads, checks, `--early`) | 1,338 s |
+| `ci-function` (bench, coverage, mutants, 6 jobs) | 1,286 s |
+| `formal-level` (one thread) | 693 s |
+| `test-model` | 210 s |
+| `unit-test` | 207 s |
+| `unit-reset` | 144 s |
+| `unit-host`, `unit-lane` | 77 s, 45 s |
+| `pads-check`, `unit-xcheck` | 1 s, 1 s |
 
 A local `.ci/run` of release 1.1's commit c019916 took 12 minutes. Since
 then the bench's downlink_hold run holds downlink_ready low for 8 ms, the
@@ -299,7 +280,7 @@ beside it, and the checks on its SPEF about 25. It is not part of CI, and it fai
 proves that the branch unit's level_a mutant, a survivor of the sign-off
 mutant check, changes no output of the lane, and shows that the same
 miter finds a level_a that takes LB (tb/README.rst, Lane level proof). `make unit`
-runs it, and it took 520 s on one thread in the `make ci` run of 9dc7747.
+runs it, and it took 693 s on one thread in the CI run of 4a5b730.
 
     make views
 
