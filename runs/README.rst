@@ -564,3 +564,14 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - 0
      - the ECO left 1 antenna violation (clkbuf_4_4_0's input, Metal2)
      - as r26 before the antenna stage
+   * - release_1_5 (rel18)
+     - 1d2c60a on r26's final database, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - sign-off, unfinished when recorded
+     - +0.676 (func, bist, jtag), +7.005 (shift)
+     - 0
+     - +0.085
+     - 0
+     - antenna passes; electrical fails (2 pins over slew); DRC and LVS
+       not reached when recorded
+     - cells 1,143,649 um2, 56.8%; clock check 59 of 59

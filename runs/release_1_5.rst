@@ -9,8 +9,35 @@ clone. The RTL, constraints and the flow's scripts up to the ECO are
 those of 1d2c60a. The clone ran the GDS, the sign-off command and every
 project check itself.
 
-The run had not ended when this record was written. It had passed
-design, size, structure, equiv and antenna.
+The run had not ended when this record was written, and release 1.5 is
+not signed off. The electrical check fails on one net:
+
+::
+
+  FAIL  electrical   33 of 37 items passed, 1942 s
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core/g_lane[0].u_lane/u_fetch.g_bank[0].addr_q[3]_sg13g2_dfrbpq_1_Q/D 3.106 ns (at most 2.507), ..._sg13g2_o21ai_1_Y/Y
+
+The same two pins fail in shift, bist and jtag. The ``sg13g2_o21ai_1``
+lies at (1108.32, 1871.10) and the flop at (1016.16, 1610.28), as in
+the ECO's database, so the ECO's repair on extracted parasitics left
+about 350 um of wire on a single o21ai. It was not repaired in this
+release. Passed when this was written: design, size, structure, equiv,
+antenna (405 s), placement, crossings, corners, slack (81 of 81), bench
+(17 of 17, 49 s of runs) and ir.
+
+The project's clock and capture checks ran on rel18's SPEF in a second
+clone of 1d2c60a while the sign-off command ran:
+
+::
+
+  clock-check: 59 passed, 0 failed, logs in build/clocks/check
+  PASS core_clk slew at 18069 tree pins (1 ports and bond pads without a limit), 0 over, worst 0.129 ns of 0.150 at u_core/u_detector/g_beam[3].own_history[329]_sg13g2_dfrbpq_1_Q/CLK func typ_1p20V_25C
+  PASS core_clk skew 0.594 ns, limit 0.6 func slow_1p08V_125C
+  capture-check: 4 passed, logs in build/capture
+
+Beside the sign-off command, scan flush, both MBIST runs (2 passed) and
+the four-state check (33,602 passed) passed. The supply, TopMetal2,
+final scan and BSDL checks had not run.
 
 .. image:: release_1_5.png
 
@@ -72,6 +99,45 @@ macros 881,590 um2).
 Figures
 -------
 
-Release 1.5's sign-off figures are not yet recorded. The final DEF fills
-56.8% of the core, and the CI run of 4a5b730 measured 908 cycles a pair
-and a latency of 1,086 cycles on the RTL.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (rel15)
+     - Release 1.5 (rel18)
+   * - Setup, func, bist, jtag (ns)
+     - +0.640
+     - +0.676
+   * - Setup, shift (ns)
+     - +7.026
+     - +7.005
+   * - Hold (ns)
+     - +0.096
+     - +0.085
+   * - Slew, sign-off electrical
+     - met
+     - 2 pins over (3.106 ns against 2.507)
+   * - Clock pin slew, clock check at typical (ps)
+     - 152 (7 pins over)
+     - 129
+   * - core_clk insertion and skew (ns)
+     - 2.788, 0.458
+     - 2.978, 0.594
+   * - Logic cells at synthesis
+     - 38,452
+     - 38,736
+   * - Cell area (um2), utilization
+     - 1,151,411, 57.0%
+     - 1,143,649, 56.8%
+   * - Bench, twelve runs (s)
+     - 32.8
+     - 49
+   * - Pair cycles, latency cycles
+     - 908, 1,086
+     - 908, 1,086 (CI run of 4a5b730)
+
+The setup and hold figures are the worst slacks in the sign-off's own
+timing reports of rel18, whose slack check passed. ``signoff run
+--release`` was not run, and runs/signoff.csv keeps release 1.4's
+record, since rel18's ``--record`` writes it only at the end of the
+run.

@@ -23,13 +23,35 @@ names its run.
 
 ## Status
 
-Release 1.5 is not signed off yet. Its final database (r26) passes the
-project's floorplan check (56.8% of the core), and the sign-off run on
-it (rel18) had passed design, size, structure, equiv and antenna when
-this was written; the rest of that run had not finished. Until it does,
-the table's rows name release 1.4's runs (rel15) wherever r26 has no
-figure of its own, and signoff/pending keeps release 1.4's clock check
-miss.
+Release 1.5 is not signed off. `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of 1d2c60a (run rel18) fails the sign-off's electrical
+check on one net, and the run had not reached its verdict when this was
+written:
+
+- electrical fails 4 of 37 items, the same 2 pins in every mode at the
+  slow corner: the lane fetch's ``sg13g2_o21ai_1`` that drives
+  ``g_bank[0].addr_q[3]``'s D pin over about 350 um reaches 3.106 ns of
+  slew against 2.507 ns. The cell and the flop lie as they are in the
+  ECO's database, so the ECO's repair on extracted parasitics left the
+  net. It stands in signoff/pending. No repair has been run.
+- Passed in rel18 when this was written: design, size, structure,
+  equiv, antenna, placement, crossings, corners, slack (81 of 81: setup
+  +0.676 ns in func, bist and jtag, +7.005 ns in shift, hold +0.085 ns,
+  read from its timing reports), bench (17 of 17) and ir (2 of 2). The
+  rest of the command (power, clocks, coverage, mutants, gatesim, rtl,
+  routing, drc, lvs and others) had not ended.
+- The project's checks on rel18's database and parasitics pass where
+  they ran: the floorplan check (56.8% of the core), the clock check (59
+  of 59, worst clock pin 0.129 ns at the typical corner against 0.150,
+  core_clk skew 0.594 ns against 0.6), the capture check (4 of 4, hold
+  +0.018 ns at the fast corner), scan flush, both MBIST runs and the
+  four-state check. The clock and capture checks ran in a second clone
+  of 1d2c60a on rel18's SPEF while the sign-off command ran. The supply
+  check, the TopMetal2 check, the scan check on the final DEF and the
+  BSDL check had not run.
+- The clock check's miss of release 1.4 (152 ps) is gone, and so is the
+  floorplan check's miss (57.0%). The last layout that passed the
+  sign-off command is release 1.4's (rel15, 9dc7747 on r20).
 
 Since release 1.4 (the record of 9dc7747, run rel15):
 
@@ -89,12 +111,15 @@ Known weaknesses, those of the tests explained in tb/README.rst:
   times the reset THRESHOLD of 40, and it finds B only from about 1.8
   times A. The level study's sets therefore require their own shares of
   pairs found (0.08 to 0.85), not 90%.
-- The chip bench's twelve runs took 32.8 s together in rel15's sign-off,
-  close to the sign-off's advice of 40 s, since the traffic case grew by
-  seven pinned pairs over releases 1.3 and 1.4.
-- The sign-off mutant check of release 1.4 catches 30 of 30 and 19 of
-  20, and proves three and one others equivalent, among them mutant 3
-  (the estimator's s1_stamp never reset). Survivor
+- The chip bench's twelve runs took 49 s together in rel18's sign-off,
+  over the sign-off's advice of 40 s, which makes its gate-level and
+  mutant checks slow. The traffic case grew by eleven pinned pairs over
+  releases 1.3 to 1.5.
+- The sign-off mutant check in CI (ci7, 4a5b730) catches 29 of 30 and
+  19 of 20, and proves two and one others equivalent. Survivor 3, the
+  estimator's s1_stamp never reset, which release 1.4's run proved
+  equivalent, was not proved in that run and stands as a survivor; no
+  better test has been written for it. Survivor
   90, the branch unit's level_a load enable, is an equivalent mutant,
   which `make formal-level` proves at the lane level. Only the reply
   queue's model has a stuck bit, so the ring bank and decision memory
@@ -118,8 +143,9 @@ Known weaknesses, those of the tests explained in tb/README.rst:
   years at 105 C (doc/flow.rst, Supply current density). Its hot spots
   were not analysed.
 - The two register tree halves are balanced on their median register
-  arrival at placement only. core_clk's skew on the final layout is
-  0.458 ns against release 1.2's 0.325 ns, within the 0.6 ns limit.
+  arrival at placement only. core_clk's skew on release 1.5's final
+  layout is 0.594 ns (rel18's parasitics), 6 ps under the 0.6 ns limit,
+  against release 1.4's 0.458 ns; the cause was not analysed.
 - The ECO predicts the slew of a clock net that takes moved pins from
   fixed increments fitted on release 1.4's route (doc/flow.rst, ECO),
   not from a new extraction; the project's clock check on the final
@@ -155,16 +181,18 @@ with one, so LANES is 1 and the chip has 10 SRAMs, and the throughput
 requirement is 920 cycles a pair.
 
 Sign-off figures are at the slow corner with extracted parasitics, hold
-at every corner. "rel15" is `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of 9dc7747 (runs/release_1_4.rst), with the sign-off command
-and the project's checks on its final database.
+at every corner. "rel18" is `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of 1d2c60a (runs/release_1_5.rst), on release 1.5's final
+database; rows whose run is rel15 (`make signoff` on a clean clone of
+9dc7747, runs/release_1_4.rst) are release 1.4's layout, which rel18
+had not yet measured when this was written.
 
 | Target (from the specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.640 ns (func, bist, jtag), +7.026 ns (shift) | rel15 sign-off, 9dc7747 |
-| Hold at every corner, every mode | slack >= 0 | met: +0.096 ns (fast corner) | rel15 sign-off, 9dc7747 |
-| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | rel15 sign-off, 9dc7747 |
-| Logic cells (buffers and ties aside) | about 32,000 | 38,454 (10,092 registers) | rel15 sign-off, 9dc7747 |
+| Setup in every mode at its clock (func and bist 8.333 ns, shift 40 ns, jtag 100 ns) | slack >= 0 | met: +0.676 ns (func, bist, jtag), +7.005 ns (shift) | rel18 sign-off (slack check, its timing reports), 1d2c60a |
+| Hold at every corner, every mode | slack >= 0 | met: +0.085 ns (shift, fast corner), +0.091 ns (func) | rel18 sign-off (slack check, its timing reports), 1d2c60a |
+| Output load | 10 pF on the reply bus; every other output 9.7 pF (locked limits) | every capacitance item met in every mode and corner | rel18 sign-off (electrical), 1d2c60a |
+| Logic cells (buffers and ties aside) | about 32,000 | 38,736 at synthesis | r26 synthesis, f43363e |
 | SRAMs | 11 with two lanes (9 + LANES) | 10 (LANES = 1) | first_synthesis, d3eb95a |
 | Core utilization, fixed at freeze | 52% | 56.8% (cells 1,143,649 um2, macros 881,590 um2); the check allows 5 points | r26 final database, floorplan check, 1d2c60a |
 | Die area (locked goal) | 6,812,100 um2 | 6,812,100 um2 (2,610 um square) | rel15 sign-off, 9dc7747 |
@@ -174,16 +202,16 @@ and the project's checks on its final database.
 | Supply current density at 1.25 times peak, both activity sets | 60% of the LEF DC limit (125 C, 15 years) | worst 28.2% (Metal1 on VSS, workload at the slow corner), 22.9% (Metal1 on VSS, BIST at the slow corner); the derating is derived in doc/flow.rst (Supply current density) | rel15 supply-check, 9dc7747 |
 | Core supply entry straps | at least 10 um on TopMetal1 and TopMetal2 | 20 um on both at all 12 pads | first_pass, 776fdff (grid unchanged since) |
 | TopMetal2 lines over 5 um wide | 5 um apart over 50 um | no pair closer (92 shapes) | rel15 tm2-check, 9dc7747 |
-| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.788 ns, clk in shift 2.788 ns, tck 2.663 ns, smp_clk 1.416 ns | rel15 clock-check, 9dc7747 |
-| Clock skew, every tree and mode | 0.6 ns | core_clk 0.458 ns, clk in shift 0.458 ns, tck 0.237 ns, smp_clk 0.030 ns over the sinks' late arrivals | rel15 clock-check, 9dc7747 |
-| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,580 core_clk, 39 smp_clk, 99 tck); 6,647 pin tapers, none joining pins | rel15 clock-check, 9dc7747 |
-| Clock pin slew at typical | 150 ps | sign-off met: 146.49 ps worst of 10,096 pins; clock check missed: core_clk 152 ps at 7 pins of the detector's beam 2 history (20 to 80%), tck 136 ps, smp_clk 27 ps | rel15 sign-off and clock-check, 9dc7747 |
-| Slew, capacitance, fanout | Liberty limits | met | rel15 sign-off, 9dc7747 |
-| Scan | four chains, smp_data[i] to rpl_data[i] | four chains of 2,495 to 2,496 flops, one lockup each; flush passes on the final netlist (cell models with 0.1 ns on flop outputs, no back-annotated delays); capture at 40 ns: setup +6.967 ns, hold +0.069 ns | rel15 scan-flush and capture-check, 9dc7747 |
-| MBIST and four-state check on the final netlist | pass | both MBIST runs pass, each with its stuck-bit BIST; no control output unknown (33,602 checks) | rel15 netlist-mbist and netlist-xcheck, 9dc7747 |
+| Clock insertion delay, pad included, every tree and mode | 3.5 ns | core_clk 2.978 ns, clk in shift 2.978 ns, tck 2.522 ns, smp_clk 1.416 ns | rel18 parasitics, clock-check, 1d2c60a |
+| Clock skew, every tree and mode | 0.6 ns | core_clk 0.594 ns, clk in shift 0.594 ns, tck 0.247 ns, smp_clk 0.033 ns over the sinks' late arrivals | rel18 parasitics, clock-check, 1d2c60a |
+| Clock trunks | 2 x minimum width and spacing | every trunk net on the rule (1,476 core_clk, 39 smp_clk, 81 tck) | rel18 clock-check, 1d2c60a |
+| Clock pin slew at typical | 150 ps | clock check met: core_clk and clk 129 ps (a detector history register of beam 3), tck 127 ps, smp_clk 30 ps, in the standard cells' 20 to 80% measure; the sign-off's clocks check had not ended | rel18 parasitics, clock-check, 1d2c60a |
+| Slew, capacitance, fanout | Liberty limits | missed: 2 pins over slew in every mode at the slow corner (3.106 ns against 2.507 ns, Status) | rel18 sign-off, 1d2c60a |
+| Scan | four chains, smp_data[i] to rpl_data[i] | flush passes on the final netlist; capture at 40 ns: setup +6.944 ns, hold +0.018 ns | rel18 scan-flush and capture-check, 1d2c60a |
+| MBIST and four-state check on the final netlist | pass | both MBIST runs pass; no control output unknown (33,602 checks) | rel18 netlist-mbist and netlist-xcheck, 1d2c60a |
 | Layout against RTL and against synthesis | proved equal | both pass; 7 of 10,206 registers' next states rest on 64 random runs of 20,000 cycles, with no difference | rel15 sign-off, 9dc7747 |
 | DRC and LVS | no violation, no waiver | pass | rel15 sign-off, 9dc7747 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.6%; 30 of 30 and 19 of 20 | rel15 sign-off, 9dc7747 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.2% and 98.6%; 29 of 30 and 19 of 20 | CI sign-off function checks (ci7), 4a5b730 |
 | BSDL against the chip | boundary order, codes and IDCODE agree | 37 of 37 comparisons agree (31 cells, IDCODE 14D53001, six instruction codes) | rel15 bsdl-check, 9dc7747 |
 
 ## Layout of the repository
@@ -268,11 +296,12 @@ the sign-off command. Clock insertion, skew, slew and trunk width for
 every tree in every mode (`clock-check`), scan capture timing at the
 tester's 40 ns clk with scan_en low (`capture-check`), and IR drop and
 current density on both activity sets at every corner (`supply-check`)
-read the sign-off's SPEF and run after it. For release 1.4 the flow took
-80 minutes to the routed database and 23 more for the ECO stage and the
-final database (r20, 8 threads, beside CI and unit benches). In rel15 the
-GDS took 4 minutes, the sign-off command 72 with the layout checks
-beside it, and the checks on its SPEF about 25. It is not part of CI, and it fails if any check fails.
+read the sign-off's SPEF and run after it. For release 1.5 the flow took
+127 minutes to the routed database, 59 more for the ECO stage and 17
+for the antenna stage (r26, 8 threads, beside a second flow run, its
+sign-off and the unit benches). In rel15 the GDS took 4 minutes, the
+sign-off command 72 with the layout checks beside it, and the checks on
+its SPEF about 25. It is not part of CI, and it fails if any check fails.
 `SIGNOFF_FLAGS=--record` renews runs/signoff.csv.
 
     make formal-level
