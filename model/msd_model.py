@@ -361,18 +361,24 @@ def measure_missing_level(d0, la, known, later):
     """The level that no level sample shows, read from B's data.
 
     later[i] is the sample at tB + WINDOW_START + i. Far clear samples vote
-    for a candidate level, and the fourth that agrees with a candidate
-    gives the level as the mean of those four. Without such a candidate
-    the level is the known one when about half of the clear samples lie
-    near it, the rounded mean of the last candidate when the balance ends
-    at -4 or below and the candidate holds two or more samples and at
-    least half of -balance, and otherwise LA moved by
-    the samples' deviation from it. Returns (level, samples waited, released):
-    the pair is released at the fourth agreeing sample or at the end of
-    the window, and not at all when the samples end first.
+    for two candidate levels: a far sample joins the first candidate with
+    votes that it agrees with, else starts a candidate in the first slot
+    without votes, else takes a vote from each. The fourth sample counted
+    for either gives the level as the mean of those four. Without such a
+    candidate the level is the known one when about half of the clear
+    samples lie near it, the rounded mean of the candidate with more
+    samples (the first on a tie) when the balance ends at -4 or below and
+    that candidate holds two or more samples and at least half of
+    -balance, and otherwise LA moved by the samples' deviation from it.
+    Returns (level, samples waited, released): the pair is released at the
+    fourth counted sample or at the end of the window, and not at all when
+    the samples end first.
     """
     margin = la // WINDOW_MARGIN
-    center = votes = total = count = 0
+    center = [0, 0]
+    votes = [0, 0]
+    total = [0, 0]
+    count = [0, 0]
     balance = deviation = 0
     for index, value in enumerate(later[:WINDOW_SAMPLES]):
         if not is_clear(d0, WINDOW_START + index):
@@ -383,21 +389,26 @@ def measure_missing_level(d0, la, known, later):
         far = value > 2 * margin and abs(value - la) > margin and abs(value - known) > margin
         if not far:
             continue
-        if votes == 0:
-            center, votes, total, count = value, 1, value, 1
-        elif abs(value - center) <= 2 * margin:
-            votes += 1
-            total += value
-            count += 1
-            if count == WINDOW_TAKEN:
-                return rounded_mean(total, count), index + 1, True
+        joined = [slot for slot in (0, 1) if votes[slot] and abs(value - center[slot]) <= 2 * margin]
+        empty = [slot for slot in (0, 1) if not votes[slot]]
+        if joined:
+            slot = joined[0]
+            votes[slot] += 1
+            total[slot] += value
+            count[slot] += 1
+            if count[slot] == WINDOW_TAKEN:
+                return rounded_mean(total[slot], count[slot]), index + 1, True
+        elif empty:
+            slot = empty[0]
+            center[slot], votes[slot], total[slot], count[slot] = value, 1, value, 1
         else:
-            votes -= 1
+            votes = [votes[0] - 1, votes[1] - 1]
     released = len(later) >= WINDOW_SAMPLES
     # -balance / 2 samples left LK; a candidate of two or more that holds
     # them all is the missing level
-    if balance <= -WINDOW_SLACK and count >= 2 and 2 * count >= -balance:
-        return rounded_mean(total, count), WINDOW_SAMPLES, released
+    slot = 1 if count[1] > count[0] else 0
+    if balance <= -WINDOW_SLACK and count[slot] >= 2 and 2 * count[slot] >= -balance:
+        return rounded_mean(total[slot], count[slot]), WINDOW_SAMPLES, released
     if balance >= -WINDOW_SLACK:
         return known, WINDOW_SAMPLES, released
     # near LA: off LA by the deviation over half the power of two at or

@@ -245,14 +245,18 @@ module msd_estimator (
   // Each beam's watch is armed with LA, the level shown (LK) and d0 modulo
   // 5 when its pair leaves with est_wait, and then reads B's clear samples
   // at o = 80 to 279 (o and d0 + o modulo 5 both 1 to 3). Far samples vote
-  // for a candidate level, so that a lone noise sample gives way to the
-  // level that keeps coming back, and the fourth sample that agrees with
-  // the candidate ends the watch. Without four, a balance of the samples
-  // near LK against the rest decides between LK and the rest, because B
-  // is on in exactly half of its clear samples: the balance ends at minus
-  // twice the number of samples that left LK. At -4 or below, a last
-  // candidate of two or more that holds at least half of -balance holds
-  // them all, and its rounded mean is the level. Otherwise the level is
+  // for two candidate levels, so that a lone noise sample gives way to the
+  // level that keeps coming back, and one far sample that agrees with no
+  // level costs the level none of its samples: a far sample joins the
+  // first candidate with votes that it agrees with, else starts one in the
+  // first slot without votes, else takes a vote from each. The fourth
+  // sample counted for either candidate ends the watch. Without four, a
+  // balance of the samples near LK against the rest decides between LK
+  // and the rest, because B is on in exactly half of its clear samples:
+  // the balance ends at minus twice the number of samples that left LK.
+  // At -4 or below, the candidate with more samples (the first on a tie),
+  // if it holds two or more and at least half of -balance, holds them
+  // all, and its rounded mean is the level. Otherwise the level is
   // LK from -4 up, and below that it lies near LA and is set off
   // LA by the samples' mean deviation from it, since a both-on level equal
   // to A alone would hide B's chips under A's. B is open for 1,200 samples, so
@@ -287,10 +291,10 @@ module msd_estimator (
   logic [3:0][2:0]  watch_d0_mod_five;
   logic [3:0][7:0]  watch_la;
   logic [3:0][7:0]  watch_lk;
-  logic [3:0][7:0]  watch_center;
-  logic [3:0][2:0]  watch_votes;
-  logic [3:0][9:0]  watch_sum;
-  logic [3:0][2:0]  watch_count;
+  logic [3:0][1:0][7:0] watch_center;
+  logic [3:0][1:0][2:0] watch_votes;
+  logic [3:0][1:0][9:0] watch_sum;
+  logic [3:0][1:0][2:0] watch_count;
   logic [3:0][7:0]  watch_balance;
   logic [3:0][12:0] watch_deviation;
 
@@ -307,7 +311,7 @@ module msd_estimator (
     return !above[9] && !below[9];
   endfunction
 
-  // watch stage 1: the sample against its beam's levels and candidate
+  // watch stage 1: the sample against its beam's levels and candidates
   logic       arm;
   logic       step;
   logic [3:0] phase_sum;
@@ -317,6 +321,7 @@ module msd_estimator (
   logic [4:0] margin;
   logic [5:0] margin_twice;
   logic [6:0] margin_thrice;
+  logic [1:0][7:0] center_now;
 
   assign arm = s2_valid && (lb_missing || lab_missing);
   assign step = sample_valid && watch_armed[sample_beam];
@@ -334,6 +339,7 @@ module msd_estimator (
   assign margin = la_now[7:3];
   assign margin_twice = {margin, 1'b0};
   assign margin_thrice = 7'(margin_twice) + 7'(margin);
+  assign center_now = watch_center[sample_beam];
 
   // A beam's next sample comes twelve cycles later, so its state read
   // here is still current when the second stage writes it.
@@ -343,7 +349,7 @@ module msd_estimator (
   logic [7:0] check_value;
   logic       check_clear;
   logic       check_far;
-  logic       check_agree;
+  logic [1:0] check_agree;
   logic       check_near_lk;
   logic       check_near_la;
   logic [8:0] check_offset;
@@ -356,7 +362,7 @@ module msd_estimator (
       check_value <= '0;
       check_clear <= 1'b0;
       check_far <= 1'b0;
-      check_agree <= 1'b0;
+      check_agree <= '0;
       check_near_lk <= 1'b0;
       check_near_la <= 1'b0;
       check_offset <= '0;
@@ -371,40 +377,59 @@ module msd_estimator (
       // far sample must clear twice the margin there.
       check_far <= sample_value > 8'(margin_twice) && !close_to(sample_value, la_now, 7'(margin))
                    && !close_to(sample_value, lk_now, 7'(margin));
-      check_agree <= close_to(sample_value, watch_center[sample_beam], 7'(margin_twice));
+      check_agree[0] <= close_to(sample_value, center_now[0], 7'(margin_twice));
+      check_agree[1] <= close_to(sample_value, center_now[1], 7'(margin_twice));
       check_near_lk <= close_to(sample_value, lk_now, margin_thrice);
       check_near_la <= close_to(sample_value, la_now, 7'(margin));
       check_offset <= 9'(sample_value) - 9'(la_now);
     end
   end
 
-  // watch stage 2: the beam's vote, balance and deviation
-  logic [2:0]  votes_now;
-  logic        fresh;
-  logic        start;
-  logic        add;
+  // watch stage 2: the beam's votes, balance and deviation
+  logic        far_now;
+  logic [1:0][2:0] beam_votes;
+  logic [1:0][9:0] beam_sum;
+  logic [1:0][2:0] beam_count;
+  logic [1:0]  live;
+  logic [1:0]  join_slot;
+  logic [1:0]  start;
   logic        drop;
-  logic [9:0]  sum_next;
-  logic [2:0]  count_next;
-  logic [2:0]  votes_next;
+  logic [1:0]  counted;
+  logic [1:0][9:0] sum_next;
+  logic [1:0][2:0] count_next;
+  logic [1:0][2:0] votes_next;
   logic [7:0]  balance_next;
   logic [12:0] deviation_added;
   logic [12:0] deviation_next;
   logic        fourth;
   logic        done;
 
-  assign votes_now = watch_votes[check_beam];
-  assign fresh = votes_now == 3'd0;
-  assign start = check_valid && check_clear && check_far && fresh;
-  assign add = check_valid && check_clear && check_far && !fresh && check_agree;
-  assign drop = check_valid && check_clear && check_far && !fresh && !check_agree;
-  assign sum_next = start ? 10'(check_value) : watch_sum[check_beam] + 10'(check_value);
-  assign count_next = start ? 3'd1 : watch_count[check_beam] + 3'd1;
-  assign votes_next = start ? 3'd1 : (drop ? votes_now - 3'd1 : votes_now + 3'd1);
+  assign far_now = check_valid && check_clear && check_far;
+  assign beam_votes = watch_votes[check_beam];
+  assign beam_sum = watch_sum[check_beam];
+  assign beam_count = watch_count[check_beam];
+  assign live[0] = beam_votes[0] != 3'd0;
+  assign live[1] = beam_votes[1] != 3'd0;
+  // the first candidate with votes that the sample agrees with takes it
+  assign join_slot[0] = far_now && live[0] && check_agree[0];
+  assign join_slot[1] = far_now && live[1] && check_agree[1] && !join_slot[0];
+  // else it starts a candidate in the first slot without votes
+  assign start[0] = far_now && !join_slot[1] && !live[0];
+  assign start[1] = far_now && !join_slot[0] && live[0] && !live[1];
+  // else it takes a vote from each
+  assign drop = far_now && live[0] && live[1] && !check_agree[0] && !check_agree[1];
+  assign counted = join_slot | start;
+
+  for (genvar c = 0; c < 2; c++) begin : g_slot_next
+    assign sum_next[c] = start[c] ? 10'(check_value) : beam_sum[c] + 10'(check_value);
+    assign count_next[c] = start[c] ? 3'd1 : beam_count[c] + 3'd1;
+    assign votes_next[c] = start[c] ? 3'd1 : (drop ? beam_votes[c] - 3'd1 : beam_votes[c] + 3'd1);
+  end
+
   assign balance_next = watch_balance[check_beam] + (check_near_lk ? 8'd1 : 8'hff);
   assign deviation_added = watch_deviation[check_beam] + {{4{check_offset[8]}}, check_offset};
   assign deviation_next = check_near_la ? deviation_added : watch_deviation[check_beam];
-  assign fourth = add && watch_count[check_beam] == 3'd3;
+  assign fourth = (join_slot[0] && beam_count[0] == 3'd3) || (join_slot[1] && beam_count[1] == 3'd3);
   assign done = check_valid && (fourth || check_last);
 
   for (genvar b = 0; b < 4; b++) begin : g_watch
@@ -417,10 +442,10 @@ module msd_estimator (
     logic [2:0] own_d0_mod_five;
     logic [7:0] own_la;
     logic [7:0] own_lk;
-    logic [7:0] own_center;
-    logic [2:0] own_votes;
-    logic [9:0] own_sum;
-    logic [2:0] own_count;
+    logic [1:0][7:0] own_center;
+    logic [1:0][2:0] own_votes;
+    logic [1:0][9:0] own_sum;
+    logic [1:0][2:0] own_count;
     logic [7:0] own_balance;
     logic [12:0] own_deviation;
 
@@ -463,15 +488,17 @@ module msd_estimator (
         if (done) begin
           own_armed <= 1'b0;
         end
-        if (start) begin
-          own_center <= check_value;
-        end
-        if (start || add || drop) begin
-          own_votes <= votes_next;
-        end
-        if (start || add) begin
-          own_sum <= sum_next;
-          own_count <= count_next;
+        for (int c = 0; c < 2; c++) begin
+          if (start[c]) begin
+            own_center[c] <= check_value;
+          end
+          if (counted[c] || drop) begin
+            own_votes[c] <= votes_next[c];
+          end
+          if (counted[c]) begin
+            own_sum[c] <= sum_next[c];
+            own_count[c] <= count_next[c];
+          end
         end
         if (check_clear) begin
           own_balance <= balance_next;
@@ -495,7 +522,8 @@ module msd_estimator (
   end
 
   // the level: the mean of four agreeing samples, or else LK, or the
-  // rounded mean of a candidate that holds every sample off LK, or LA
+  // rounded mean of the candidate with more samples (the first on a tie)
+  // when it holds every sample off LK, or LA
   // moved by deviation / 2^(k - 1), rounded and at most the margin, where
   // 2^k is the smallest power of two at or above -balance
   logic        final_valid;
@@ -513,6 +541,9 @@ module msd_estimator (
   logic [6:0]  final_divisor;
   logic [7:0]  balance_end;
   logic [7:0]  balance_size;
+  logic [1:0][9:0] slot_sum_end;
+  logic [1:0][2:0] slot_count_end;
+  logic        second_end;
   logic [9:0]  sum_end;
   logic [2:0]  count_end;
   logic        near_lk_end;
@@ -522,9 +553,15 @@ module msd_estimator (
   assign balance_end = check_clear ? balance_next : watch_balance[check_beam];
   assign balance_size = 8'd0 - balance_end;
   assign la_checked = watch_la[check_beam];
-  // the candidate as the watch ends, with its last sample counted
-  assign sum_end = (start || add) ? sum_next : watch_sum[check_beam];
-  assign count_end = (start || add) ? count_next : watch_count[check_beam];
+  // the candidates as the watch ends, with its last sample counted; the
+  // one with more samples, the first on a tie (the counted one on a fourth)
+  for (genvar c = 0; c < 2; c++) begin : g_slot_end
+    assign slot_sum_end[c] = counted[c] ? sum_next[c] : beam_sum[c];
+    assign slot_count_end[c] = counted[c] ? count_next[c] : beam_count[c];
+  end
+  assign second_end = slot_count_end[1] > slot_count_end[0];
+  assign sum_end = second_end ? slot_sum_end[1] : slot_sum_end[0];
+  assign count_end = second_end ? slot_count_end[1] : slot_count_end[0];
   assign near_lk_end = signed'(balance_end) >= -8'sd4;
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
