@@ -331,15 +331,19 @@ samples.
 A clear sample is far when it lies more than m from LA and from LK and
 more than 2m above 0. The floor gets twice the margin because it reads
 the magnitude of the noise alone, which is never below 0 and often
-above m for the weakest A. Far samples vote for a candidate level. With
-no votes left, a far sample becomes the candidate with one vote. A far
-sample within 2m of the candidate adds to the candidate's sum and
-count and gives it a vote, and any other far sample takes one away, so
-a candidate never has more votes than samples. A lone noise sample
-therefore gives way to the missing
-level, which comes back in about a quarter of the clear samples. The
-fourth sample counted for a candidate ends the watch, and the missing
-level is the rounded mean of those four.
+above m for the weakest A. Far samples vote for two candidate levels,
+each with a center, a sum, a count and votes. A far sample within 2m of
+the first candidate that has votes adds to that candidate's sum and
+count and gives it a vote (the first slot if both agree). Otherwise it
+starts a candidate with one vote in the first slot that has no votes.
+Otherwise it takes a vote from each, so a candidate never has more
+votes than samples. A slot keeps its sum and count when its votes run
+out, until a new candidate starts there. A lone noise sample therefore
+gives way to the missing level, which comes back in about a quarter of
+the clear samples, and one far sample that agrees with no level costs
+the missing level none of its samples, wherever it falls among them.
+The fourth sample counted for either candidate ends the watch, and the
+missing level is the rounded mean of those four.
 
 If the watch reaches o = 279 without that, the missing level either
 lies within about 2m of a known level or shows in fewer than four clear
@@ -350,10 +354,11 @@ for every clear sample within 3m of LK and one down for every other.
 When the missing level lies near LK, all of B's on samples lie near LK
 and the balance ends near 0. Otherwise the samples in which it shows
 leave LK, and the balance ends at minus twice their number. When the
-balance ends at -4 or below, a last candidate that holds two or more
-samples and at least -balance / 2 of them holds every sample in which
-the missing level shows, and the missing level is the candidate's
-rounded mean, (sum + count / 2) / count. A lone noise sample never
+balance ends at -4 or below, the candidate with more samples (the
+first on a tie) is taken if it holds two or more samples and at least
+-balance / 2 of them. It then holds every sample in which the missing
+level shows, and the missing level is the candidate's rounded mean,
+(sum + count / 2) / count. A lone noise sample never
 makes such a candidate. Otherwise the missing level is LK if the
 balance ends at -4 or above. Below that, it lies within m of LA but
 must not equal it, or the decoder could not tell B's chips under A's
@@ -372,10 +377,13 @@ about 1.8 times A or more, so that LAB is at least 0.8 LA.
 
 For example, take A at 54 and B at 156 with A off under every level
 sample and both on reading 200 (LA 54, LK = LB 156, m 6). A sample of A
-alone that reads 62 through noise is far and becomes the candidate. The
-next far sample, both on at 200, takes its vote away, the one after
-starts a new candidate at 200, and three more both-on samples complete
-it, so LAB is 200. Now take A at 56 and B at 105 with carriers 3.05 rad
+alone that reads 62 through noise is far and becomes the first
+candidate. The next far sample, both on at 200, starts the second, and
+three more both-on samples complete it, so LAB is 200. With A at 60, B
+at 142 and both on reading 201 in four clear samples (m 7), an A-alone
+sample that reads 52 between the first and second of them starts the
+second candidate, and the other three both-on samples join the first,
+so LAB is 201. Now take A at 56 and B at 105 with carriers 3.05 rad
 apart, so that both on reads 50 (LA 56, LK = LB 105, m 7). No clear
 sample is far, and the balance ends at minus twice the number of
 both-on samples. Each of those adds -6 to the deviation. With twelve
@@ -429,7 +437,7 @@ The estimator takes a pair in any cycle and gives its result three
 cycles later, marked as waiting when a level is missing. The detector
 passes the estimator each of B's samples at o = 80 to 279, three cycles
 after the sample enters it. The estimator registers each sample,
-compares it with its beam's levels and candidate in the next cycle,
+compares it with its beam's levels and candidates in the next cycle,
 counts it in the cycle after, and hands the missing level to the
 dispatcher five cycles after it receives the sample that ends the
 watch.

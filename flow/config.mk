@@ -123,6 +123,12 @@ export ECO_TIE_REACH := 100
 export PAD_GATE_DELAY := 0.8
 export PAD_GATE_BUFFER := sg13g2_buf_8
 
+# the kit's slew limit at the slow corner (default_max_transition), and the
+# buffer that the slew stage puts beside a driver over it less
+# REPAIR_SLEW_MARGIN percent on the routed chip's extracted wires
+export SLEW_LIMIT := 2.5074
+export SLEW_BUFFER := sg13g2_buf_8
+
 # fill cells: plain ones only
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

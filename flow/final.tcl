@@ -2,7 +2,7 @@
 source flow/lib.tcl
 
 read_views
-read_db $::env(FLOW_BUILD)/results/5_4_antenna.odb
+read_db $::env(FLOW_BUILD)/results/5_5_slew.odb
 set results $::env(FLOW_BUILD)/results
 
 global_connect

@@ -11,7 +11,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 DESIGN_JSON ?= design.json
 export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-.PHONY: synth floorplan place cts groute shift route eco antenna final flow picture ci-place force
+.PHONY: synth floorplan place cts groute shift route eco antenna slew final flow picture ci-place force
 
 synth: $(FLOW_RESULTS)/1_synth.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -22,6 +22,7 @@ shift: $(FLOW_RESULTS)/5_2_shift.odb
 route: $(FLOW_RESULTS)/5_route.odb
 eco: $(FLOW_RESULTS)/5_3_eco.odb
 antenna: $(FLOW_RESULTS)/5_4_antenna.odb
+slew: $(FLOW_RESULTS)/5_5_slew.odb
 final flow: $(FINAL_ODB)
 
 # A stage runs again when the content of its scripts and settings changes,
@@ -54,6 +55,7 @@ $(eval $(call stage_stamp,shift,flow/lib.tcl flow/shift_hold.tcl flow/func_repor
 $(eval $(call stage_stamp,route,flow/lib.tcl flow/route.tcl,$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,eco,flow/lib.tcl flow/eco_extract.tcl flow/eco.tcl constraints/func.sdc constraints/common.tcl,$(ECO_SETTINGS)))
 $(eval $(call stage_stamp,antenna,flow/lib.tcl flow/antenna.tcl constraints/func.sdc constraints/common.tcl,$(ROUTE_SETTINGS)))
+$(eval $(call stage_stamp,slew,flow/lib.tcl flow/extract.tcl flow/slew.tcl flow/slew_check.tcl constraints/func.sdc constraints/common.tcl,SLEW_LIMIT|SLEW_BUFFER|$(ROUTE_SETTINGS)))
 $(eval $(call stage_stamp,final,flow/lib.tcl flow/final.tcl,DESIGN_NAME|FILL_CELLS))
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
@@ -97,7 +99,17 @@ $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 $(FLOW_RESULTS)/5_4_antenna.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/antenna.sha
 	$(OPENROAD) flow/antenna.tcl > $(FLOW_LOGS)/5_4_antenna.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_4_antenna.log; exit 1; }
 
-$(FINAL_ODB): $(FLOW_RESULTS)/5_4_antenna.odb $(FLOW_STAMPS)/final.sha
+# buffers for the slews over the limit on the antenna stage's extracted
+# wires, checked on the repaired database's own extraction
+$(FLOW_RESULTS)/5_5_slew.odb: $(FLOW_RESULTS)/5_4_antenna.odb $(FLOW_STAMPS)/slew.sha
+	EXTRACT_DB=5_4_antenna $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_slew_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_slew_extract.log; exit 1; }
+	$(OPENROAD) flow/slew.tcl > $(FLOW_LOGS)/5_5_slew.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_slew.log; exit 1; }
+	EXTRACT_DB=5_5_slew_routed $(OPENROAD) flow/extract.tcl > $(FLOW_LOGS)/5_5_slew_check_extract.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_slew_check_extract.log; exit 1; }
+	EXTRACT_DB=5_5_slew_routed $(OPENROAD) flow/slew_check.tcl > $(FLOW_LOGS)/5_5_slew_check.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_slew_check.log; exit 1; }
+	grep FLW-0087 $(FLOW_LOGS)/5_5_slew.log
+	cp $(FLOW_RESULTS)/5_5_slew_routed.odb $@
+
+$(FINAL_ODB): $(FLOW_RESULTS)/5_5_slew.odb $(FLOW_STAMPS)/final.sha
 	$(OPENROAD) flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 
 # layout picture of the latest database, for the run records; a palette keeps it small
