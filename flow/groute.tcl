@@ -90,9 +90,16 @@ repair_design_margined
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# The incremental route keeps every other net's route. On r27 it stopped
+# with overflow after the hold buffers where a full route of the same cells
+# had none, so on overflow the chip is routed again from scratch, as the
+# shift stage does anyway.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt} message]} {
+  utl::warn FLW 92 "incremental route: $message, global route again"
+  global_route -congestion_iterations 30 -congestion_report_file $reports/groute_congestion_final.rpt -verbose
+}
 
 apply_trunk_rule $reports/clock_trunk_nets_groute.txt
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
