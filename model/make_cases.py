@@ -42,7 +42,8 @@ class PlannedReply:
     messages: tuple = ()
     phase: float = None
     # no noise in the pair's beam from 2 HISTORY before A to HISTORY past
-    # its end, but for one sample at tB + offset that reads value
+    # its end, but for one sample at tB + offset that reads value where
+    # both replies are off or A alone is on
     quiet: bool = False
     noise_sample: tuple = ()
 
@@ -126,6 +127,23 @@ A_IN_WATCH_PAIRS = (
          messages=("8F8CA4D57497F1A5150FA4BABA88", "88B7B847641C4166AAD30AC4621A")),
 )
 
+# Four pairs whose both on shows in exactly four clear samples of the
+# watch, each alone in a quiet beam and on whole samples, with A off under
+# every level sample. One clear sample of A alone in the watch reads m + 1
+# or m + 2 below A, so it is far and agrees with no level: 52 at tB + 128
+# against A's 60, 51 at tB + 126 and at tB + 86 against 59, and 42 at
+# tB + 93 against 49. Both on reads 201, 236, 179 and 170.
+FAR_A_ALONE_PAIRS = (
+    pair(0, 1000, 288, 60, 142, phase=-0.19, quiet=True, noise_sample=(128, 52),
+         messages=("8AE2E9E322400CA939F9D4BA5BFF", "8BA5DC9B0C65AD33BD31703F7C44")),
+    pair(1, 1000, 217, 59, 179, phase=0.31, quiet=True, noise_sample=(126, 51),
+         messages=("88560423E4D5B1E78F4746CDA8DA", "8CF99ADFE7778E413DBF4D1750C0")),
+    pair(2, 1000, 232, 59, 140, phase=1.01, quiet=True, noise_sample=(86, 51),
+         messages=("88843268621515404E1478A3941F", "8FCEA9DB83A089321F139B048257")),
+    pair(3, 1000, 318, 49, 124, phase=0.38, quiet=True, noise_sample=(93, 42),
+         messages=("89F03E3C5A54D87F144C95999412", "8D2F2E3D79CADCE7D178736C2BF8")),
+)
+
 PINNED_PAIRS = {
     "opposed": OPPOSED_PAIR,
     "covered": COVERED_PAIR,
@@ -140,6 +158,10 @@ PINNED_PAIRS = {
     "A in watch, both on 215": A_IN_WATCH_PAIRS[1],
     "A in watch, both on 89": A_IN_WATCH_PAIRS[2],
     "A in watch, both on 172": A_IN_WATCH_PAIRS[3],
+    "far A alone, both on 201": FAR_A_ALONE_PAIRS[0],
+    "far A alone, both on 236": FAR_A_ALONE_PAIRS[1],
+    "far A alone, both on 179": FAR_A_ALONE_PAIRS[2],
+    "far A alone, both on 170": FAR_A_ALONE_PAIRS[3],
 }
 
 # A pinned pair's levels must lie this close to its amplitudes, which
@@ -198,8 +220,12 @@ def quieten(planned, noise):
     for time in range(max(0, begin), min(end, len(pulse))):
         pulse[time] = 0
         floor[time] = 0
+    # A alone reads exactly its amplitude in a quiet beam on whole samples,
+    # so the pulse noise moves it to the value
     if planned.noise_sample:
-        floor[noise_sample_time(planned)] = planned.noise_sample[1]
+        time = noise_sample_time(planned)
+        floor[time] = planned.noise_sample[1]
+        pulse[time] = planned.noise_sample[1] - planned.amplitude_a
 
 
 # chip cases
@@ -261,6 +287,13 @@ def chip_cases():
         replace(A_IN_WATCH_PAIRS[2], t_a=13350),
         replace(A_IN_WATCH_PAIRS[3], t_a=13610),
         replace(A_IN_WATCH_PAIRS[1], t_a=14950),
+        # both on in four clear samples and one far sample of A alone. They
+        # are found after every pair above and start well clear of their
+        # beams' pairs, so those keep their samples and their order.
+        replace(FAR_A_ALONE_PAIRS[0], t_a=15800),
+        replace(FAR_A_ALONE_PAIRS[2], t_a=16000),
+        replace(FAR_A_ALONE_PAIRS[3], t_a=16250),
+        replace(FAR_A_ALONE_PAIRS[1], t_a=17500),
     ])
     # two pairs end at once, so four records are on the bus at the reset
     reset = ChipCase("reset", 13, 0, [
@@ -382,7 +415,7 @@ def search_pair(case, index, noise):
         beams[planned.beam] = samples[begin:end]
         words = model.interleave(beams)
         if planned.noise_sample and samples[noise_sample_time(planned)] != planned.noise_sample[1]:
-            raise RuntimeError(f"{case.name}: pair {index} has its noise sample on a pulse")
+            raise RuntimeError(f"{case.name}: pair {index} has its noise sample where B is on")
         found, _ = model.run_chip(words)
         for item in found:
             item.found.t_a += begin

@@ -24,6 +24,7 @@ AMPLITUDE_A = (40, 70)
 RATIO_B = (1.8, 3.2)
 OFFSETS = (80, 1100)
 IN_WATCH_OFFSETS = (1060, 1125)
+FAR_A_OFFSETS = (80, 1125)
 
 
 @dataclass(frozen=True)
@@ -37,6 +38,8 @@ class PairSet:
     ratio: tuple = RATIO_B
     offsets: tuple = OFFSETS
     a_off: bool = False
+    one_kind: bool = False
+    far_a: bool = False
     near_a: bool = False
     gaussian: float = 0.0
     found: float = 0.85
@@ -54,6 +57,11 @@ class PairSet:
 # level sample, and the pair waits for both on. With d from 1,060 to
 # 1,125 A ends inside B's watch, so both on shows only in the watch's
 # clear samples before A's last one, which may be fewer than four.
+# "one kind" draws A's bits so that A is off under every level sample or
+# on under every one, drawn apart, so every pair waits for a level.
+# "far A" sets one clear sample of the watch where A alone is on to m + 1
+# or m + 2 above or below LA, drawn among all such samples, so that it
+# is far and agrees with no level. Its pairs start on whole samples.
 #
 # "found" is the share of a set that the detector must find, since a set
 # that it mostly misses says nothing about the levels. B below about 2.5
@@ -71,12 +79,15 @@ SETS = {
     "clean covered": PairSet(5, 1000, covered=True, clean=True, found=0.8),
     "clean both on near A": PairSet(6, 3000, clean=True, ratio=(1.8, 2.15), near_a=True, found=0.08),
     "clean A in watch": PairSet(9, 1500, clean=True, offsets=IN_WATCH_OFFSETS, a_off=True, found=0.8),
+    "clean far A alone": PairSet(10, 1000, clean=True, offsets=FAR_A_OFFSETS, one_kind=True, far_a=True,
+                                 found=0.8),
     "gaussian 2.5": PairSet(7, 1500, gaussian=2.5),
     "gaussian 3": PairSet(8, 1500, gaussian=3.0),
 }
 NOISY_SETS = [name for name, pair_set in SETS.items() if not pair_set.clean and not pair_set.gaussian]
-CLEAN_SETS = [name for name, pair_set in SETS.items() if pair_set.clean and not pair_set.near_a and not pair_set.a_off]
-IN_WATCH_SETS = [name for name, pair_set in SETS.items() if pair_set.a_off]
+CLEAN_SETS = [name for name, pair_set in SETS.items()
+              if pair_set.clean and not pair_set.near_a and not pair_set.a_off and not pair_set.one_kind]
+WAITING_SETS = [name for name, pair_set in SETS.items() if pair_set.a_off or pair_set.one_kind]
 NEAR_A_SETS = [name for name, pair_set in SETS.items() if pair_set.near_a]
 GAUSSIAN_SETS = [name for name, pair_set in SETS.items() if pair_set.gaussian]
 
@@ -133,16 +144,17 @@ def covering_message(rng, d):
     return message_with(rng, wanted, f"no message covers B's pulses at d = {d}")
 
 
-def clearing_message(rng, d):
-    """A DF17 message that is off under each of B's clear level samples."""
+def clearing_message(rng, d, on=False):
+    """A DF17 message that is off, or on, under each of B's clear level samples."""
     wanted = {}
     for chip in model.ON_CHIPS:
         for phase in model.LEVEL_PHASES:
             o = model.CHIP_SAMPLES * chip + phase
             if model.is_clear(d, o):
                 bit, place = divmod(d + o - model.DATA_START, model.BIT_SAMPLES)
-                wanted[bit] = 0 if place < model.CHIP_SAMPLES else 1
-    return message_with(rng, wanted, f"no message is off under B's level samples at d = {d}")
+                wanted[bit] = int((place < model.CHIP_SAMPLES) == on)
+    state = "on" if on else "off"
+    return message_with(rng, wanted, f"no message is {state} under B's level samples at d = {d}")
 
 
 def message_with(rng, wanted, problem):
@@ -213,6 +225,14 @@ def missing_shows(pair, d, bits_a, bits_b):
     return count
 
 
+def a_alone_samples(d, bits_a, bits_b):
+    """Clear samples of B's watch where A alone is on, for replies on whole samples."""
+    mask_a = model.reply_mask(bits_a)
+    mask_b = model.reply_mask(bits_b)
+    return [o for o in range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES)
+            if model.is_clear(d, o) and d + o < model.REPLY_SAMPLES and mask_a[d + o] and not mask_b[o]]
+
+
 def measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth):
     """Whether the noise-free pair waits for the same level, shows it in
     four or more clear samples and is measured within A / 8."""
@@ -248,11 +268,13 @@ def draw_pair(name, index):
         phase = near_a_phase(rng, amplitude_a, amplitude_b) * rng.choice((-1, 1))
     else:
         phase = math.radians(rng.uniform(pair_set.phase_low, pair_set.phase_high)) * rng.choice((-1, 1))
-    late_a, late_b = (rng.getrandbits(1), rng.getrandbits(1)) if pair_set.clean else (0, 0)
+    late_a, late_b = (rng.getrandbits(1), rng.getrandbits(1)) if pair_set.clean and not pair_set.far_a else (0, 0)
     if pair_set.covered:
         bits_a = covering_message(rng, d)
     elif pair_set.a_off:
         bits_a = clearing_message(rng, d)
+    elif pair_set.one_kind:
+        bits_a = clearing_message(rng, d, on=bool(rng.getrandbits(1)))
     else:
         bits_a = model.df17_message(rng)
     bits_b = model.df17_message(rng)
@@ -272,6 +294,15 @@ def draw_pair(name, index):
     else:
         samples = model.synthesize_beam(replies, model.beam_noise(length, rng))
 
+    # A alone reads exactly A here, and LA is A in a clean pair
+    far_at = None
+    if pair_set.far_a:
+        places = a_alone_samples(d, bits_a, bits_b)
+        step = (amplitude_a // model.WINDOW_MARGIN + rng.randint(1, 2)) * rng.choice((-1, 1))
+        if places:
+            far_at = rng.choice(places)
+            samples[LEAD + d + far_at] = amplitude_a + step
+
     pairs, _ = model.detect(samples, 0)
     if len(pairs) != 1 or pairs[0].t_a not in (LEAD, LEAD + late_a):
         return None
@@ -282,12 +313,17 @@ def draw_pair(name, index):
 
     text = (f"pair {index}: A {amplitude_a} from half sample {start_a}, B {amplitude_b} from {start_b}, "
             f"phase {math.degrees(phase):.0f} deg, both on {both_on}, levels {est.la} {est.lb} {est.lab}")
+    if far_at is not None:
+        text += f", o = {far_at} reads {samples[LEAD + d + far_at]}"
     outcome = Outcome(text, separated=4 * abs(both_on - amplitude_b) > amplitude_a)
     kind = missing_kind(pairs[0])
     outcome.waits = kind is not None
     if kind:
         missing, seen = (both_on, amplitude_b) if kind == "lab" else (amplitude_b, both_on)
         outcome.apart = all(4 * abs(missing - level) > amplitude_a for level in (0, amplitude_a, seen))
+    if kind and pair_set.far_a:
+        shows = missing_shows(pairs[0], d, bits_a, bits_b)
+        outcome.apart = outcome.apart and far_at is not None and shows >= model.WINDOW_TAKEN
     if pair_set.gaussian and kind:
         truth = both_on if kind == "lab" else amplitude_b
         outcome.eligible = measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth)
@@ -390,11 +426,13 @@ def test_clean_pairs_recover_with_estimated_levels(name):
     assert not result.lost_separated, result.figures() + "\n" + "\n".join(result.lost_separated[:10])
 
 
-@pytest.mark.parametrize("name", with_known_misses(IN_WATCH_SETS))
+@pytest.mark.parametrize("name", with_known_misses(WAITING_SETS))
 def test_missing_level_apart_recovers_with_estimated_levels(name):
     """Every pair that waits for a level, that the true levels recover
     and whose missing level lies more than A / 4 from 0, A alone and the
-    level seen, is recovered with the estimator's levels too."""
+    level seen, is recovered with the estimator's levels too. With a far
+    A-alone sample the missing level must also show in four or more clear
+    samples of the watch."""
     result = study(name)
     assert result.apart >= 0.7 * result.found, result.figures()
     assert not result.lost_apart, result.figures() + "\n" + "\n".join(result.lost_apart[:10])
@@ -424,7 +462,7 @@ def test_known_miss_is_the_only_one(name):
     if name in CLEAN_SETS:
         assert result.separated >= 0.75 * result.found, result.figures()
         misses = result.lost_separated
-    elif name in IN_WATCH_SETS:
+    elif name in WAITING_SETS:
         assert result.apart >= 0.7 * result.found, result.figures()
         misses = result.lost_apart
     else:

@@ -164,18 +164,19 @@ def test_missing_level_agreement_edge_is_exclusive():
     """A far sample agrees with the candidate within 2m (16) of it."""
     assert measure(window_with([100, 116, 84, 116])) == (104, CLEAR_INDEXES[3] + 1, True)
 
-    # 17 away takes the lone candidate's vote, and the next sample starts again
+    # 17 away starts the second candidate, and the first takes the level
     for outside in (117, 83):
-        later = window_with([100, outside, 100, 100, 100, 100])
-        assert measure(later) == (100, CLEAR_INDEXES[5] + 1, True), outside
+        later = window_with([100, outside, 100, 100, 100])
+        assert measure(later) == (100, CLEAR_INDEXES[4] + 1, True), outside
 
 
 def test_missing_level_balance_edge_is_exclusive():
     """A clear sample within 3m (24) of LK adds to the balance, one further
-    away subtracts. Far samples that alternate between two levels never
-    agree, so the end of the window decides."""
-    assert measure(window_with([KNOWN + 24, KNOWN - 24] * 60)) == (KNOWN, WINDOW, True)
-    assert measure(window_with([KNOWN + 25, KNOWN - 25] * 60)) == (LA, WINDOW, True)
+    away subtracts. Six far samples make two candidates of three, so the
+    end of the window decides: a balance of +2 gives LK, and one of -10
+    gives LA, since three samples are fewer than five."""
+    assert measure(window_with_balance(-10, [KNOWN + 24, KNOWN - 24] * 3)) == (KNOWN, WINDOW, True)
+    assert measure(window_with_balance(-10, [KNOWN + 25, KNOWN - 25] * 3)) == (LA, WINDOW, True)
 
 
 def test_missing_level_balance_chooses_lk_or_la():
@@ -240,8 +241,11 @@ def test_missing_level_candidate_needs_two_samples():
 
 
 def test_missing_level_candidate_without_votes_keeps_its_samples():
-    """Two later far samples take both votes, but the last candidate
-    still holds its two samples."""
+    """Far samples that agree with neither candidate take the first one's
+    two votes, but it still holds its two samples at the window's end."""
+    assert measure(window_with_balance(-4, [200, 200, 240, 100, 30, 120])) == (200, WINDOW, True)
+
+    # two candidates of two tie, and the first gives the level
     assert measure(window_with_balance(-4, [200, 200, 240, 240])) == (200, WINDOW, True)
 
 
@@ -302,9 +306,13 @@ def test_missing_level_near_la_stops_at_255():
 
 def test_missing_level_deviation_edges():
     """A sample m from LA adds to the deviation and one m + 1 away does
-    not. Far samples at 73 and 55 alternate, so none gets four votes."""
+    not. The far samples at 100, 120 and 200 keep every candidate at one
+    sample, and four samples at LA + 8 move the level by 2 x 32 / 64."""
     assert measure(window_near_la([72] * 8)) == (LA + 2, WINDOW, True)
-    assert measure(window_near_la([73, 55] * 4)) == (LA, WINDOW, True)
+    assert measure(window_near_la([72, 100, 120, 200] * 4)) == (LA + 1, WINDOW, True)
+    assert measure(window_near_la([73, 100, 120, 200] * 4)) == (LA, WINDOW, True)
+    assert measure(window_near_la([56, 100, 120, 200] * 4)) == (LA - 1, WINDOW, True)
+    assert measure(window_near_la([55, 100, 120, 200] * 4)) == (LA, WINDOW, True)
 
     # samples that are not clear add nothing
     later = window_near_la([])
@@ -315,18 +323,61 @@ def test_missing_level_deviation_edges():
 
 
 def test_missing_level_passes_over_a_lone_noise_sample():
-    """A lone far sample before the level becomes the candidate and loses
-    its vote to the first level sample, so the level starts at the second.
-    Inside the level it costs one vote and is not added."""
-    assert measure(window_with([20, 100, 101, 102, 103, 104])) == (103, CLEAR_INDEXES[5] + 1, True)
+    """A lone far sample takes the first candidate, before the level or
+    inside it, and the level builds up in the other from its first
+    sample."""
+    assert measure(window_with([20, 100, 101, 102, 103, 104])) == (102, CLEAR_INDEXES[4] + 1, True)
     assert measure(window_with([100, 101, 20, 102, 103])) == (102, CLEAR_INDEXES[4] + 1, True)
 
 
+def test_missing_level_far_a_alone_sample_costs_nothing():
+    """An A-alone sample m + 1 below LA (55) is far and agrees with no
+    level. Before or among four agreeing samples it starts a candidate
+    of its own, and the fourth agreeing sample still ends the watch."""
+    for values in ([55, 200, 200, 200, 200], [200, 55, 200, 200, 200], [200, 200, 55, 200, 200]):
+        assert measure(window_with(values)) == (200, CLEAR_INDEXES[4] + 1, True), values
+
+
+def test_missing_level_joins_the_first_candidate_that_agrees():
+    """A sample within 2m of both candidates (112 against 100 and 125)
+    joins the first. Either candidate ends the watch at its fourth
+    sample."""
+    assert measure(window_with([100, 125, 112, 100, 100])) == (103, CLEAR_INDEXES[4] + 1, True)
+    assert measure(window_with([100, 200, 100, 100, 100])) == (100, CLEAR_INDEXES[4] + 1, True)
+    assert measure(window_with([100, 200, 200, 200, 200])) == (200, CLEAR_INDEXES[4] + 1, True)
+
+
 def test_missing_level_replaces_a_candidate_without_votes():
-    """Two disagreeing samples take a candidate of two votes to none, and
-    the next far sample starts a new candidate without the old sum."""
-    later = window_with([100, 101, 200, 201, 202, 203, 204, 205])
-    assert measure(later) == (204, CLEAR_INDEXES[7] + 1, True)
+    """With both candidates held, a far sample that agrees with neither
+    takes a vote from each. The first candidate's two votes go to the
+    two samples at 30, and the next far sample starts a new first
+    candidate without the old sum, at 108 and not (100 + 101 + 2 x 108) / 4."""
+    later = window_with([100, 101, 200, 30, 250, 30, 108, 108, 108, 108])
+    assert measure(later) == (108, CLEAR_INDEXES[9] + 1, True)
+
+
+def test_missing_level_voteless_candidate_is_not_joined():
+    """A candidate without votes is replaced and never joined, and the
+    second candidate keeps its votes and samples meanwhile. Joining the
+    first would give (100 + 3 x 108) / 4 = 106 at the third 108."""
+    later = window_with([100, 200, 200, 30, 108, 108, 108, 200, 200])
+    assert measure(later) == (200, CLEAR_INDEXES[8] + 1, True)
+
+    # a sample near the old first candidate starts it again at one sample
+    later = window_with([100, 200, 200, 30, 100, 100, 100, 200, 200])
+    assert measure(later) == (200, CLEAR_INDEXES[8] + 1, True)
+
+
+def test_missing_level_window_end_takes_the_larger_candidate():
+    """At the window's end the candidate with more samples meets the
+    balance test, and the first on a tie."""
+    assert measure(window_with_balance(-6, [100, 200, 200, 200])) == (200, WINDOW, True)
+    assert measure(window_with_balance(-6, [100, 100, 100, 200])) == (100, WINDOW, True)
+    assert measure(window_with_balance(-4, [100, 200, 100, 200])) == (100, WINDOW, True)
+    assert measure(window_with_balance(-4, [200, 100, 200, 100])) == (200, WINDOW, True)
+
+    # the larger candidate of two fails at a balance of -8
+    assert measure(window_with_balance(-8, [100, 200, 200, 200])) == (LA, WINDOW, True)
 
 
 def test_missing_level_stops_at_the_fourth_agreeing_sample():
@@ -382,8 +433,8 @@ def test_estimator_measures_the_missing_level():
     later = window_with([30, 100, 102, 104, 106, 108])
     found = pair_found(level_b_sum=900, level_b_count=6, level_ab_sum=0, level_ab_count=0, later=later)
     est = model.estimate(found)
-    assert (est.la, est.lb, est.lab, est.released) == (50, 150, 105, True)
-    assert est.waited == CLEAR_INDEXES[5] + 1
+    assert (est.la, est.lb, est.lab, est.released) == (50, 150, 103, True)
+    assert est.waited == CLEAR_INDEXES[4] + 1
 
     # no level sample with A off: LB is measured against LAB (100)
     found = pair_found(level_b_sum=0, level_b_count=0, level_ab_sum=600, level_ab_count=6,
@@ -404,7 +455,7 @@ def test_estimator_measures_the_missing_level():
     assert (model.estimate(found).waited, model.estimate(found).released) == (0, True)
 
     # samples that end before the fourth agreeing one leave the pair unreleased
-    found = pair_found(level_ab_sum=0, level_ab_count=0, later=later[:CLEAR_INDEXES[5]])
+    found = pair_found(level_ab_sum=0, level_ab_count=0, later=later[:CLEAR_INDEXES[4]])
     assert model.estimate(found).released is False
 
 
@@ -422,6 +473,68 @@ def test_chip_drops_a_pair_whose_window_is_cut():
     for length, pairs in ((325 + 79 + waited, 0), (325 + 80 + waited, 1)):
         found, _ = model.run_chip(model.interleave([samples[:length]] + [[0] * length] * 3))
         assert len(found) == pairs, length
+
+
+FAR_A_ALONE_IDS = [f"both on {model.both_on_level(planned.amplitude_a, planned.amplitude_b, planned.phase)}"
+                   for planned in make_cases.FAR_A_ALONE_PAIRS]
+
+
+def both_records_right(item, planned):
+    record_a, record_b = item.records
+    messages = (bytes(record_a[1:15]).hex().upper(), bytes(record_b[1:15]).hex().upper())
+    return messages == planned.messages and record_a[0] >> 5 & 3 == 3 and record_b[0] >> 5 & 3 == 3
+
+
+@pytest.mark.parametrize("planned", make_cases.FAR_A_ALONE_PAIRS, ids=FAR_A_ALONE_IDS)
+def test_far_a_alone_sample_keeps_both_on(planned):
+    """Each pinned pair alone in its beam: both on shows in exactly four
+    clear samples of the watch, and one clear A-alone sample reads m + 1
+    or m + 2 below LA. LAB is the true both-on level and both records
+    carry their messages with both CRC flags set."""
+    replies = make_cases.draw_replies(planned, 0, 0, 0)
+    length = make_cases.end_time(planned) + make_cases.TAIL_TIMES
+    quiet = ([0] * length, [0] * length)
+    make_cases.quieten(planned, quiet)
+    samples = model.synthesize_beam(replies, quiet)
+    beams = [[0] * length for _ in range(model.BEAMS)]
+    beams[planned.beam] = samples
+    found, _ = model.run_chip(model.interleave(beams))
+    assert len(found) == 1
+    item = found[0]
+    d0 = item.found.d0
+    t_b = planned.t_a + d0
+
+    offset, value = planned.noise_sample
+    margin = planned.amplitude_a // model.WINDOW_MARGIN
+    assert model.is_clear(d0, offset) and samples[t_b + offset] == value
+    assert planned.amplitude_a - value in (margin + 1, margin + 2)
+
+    both_on = model.both_on_level(planned.amplitude_a, planned.amplitude_b, planned.phase)
+    watch = range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES)
+    assert sum(1 for o in watch if model.is_clear(d0, o) and samples[t_b + o] == both_on) == model.WINDOW_TAKEN
+
+    est = item.estimate
+    assert (item.found.level_ab_count, est.la, est.lb, est.lab) == (0, planned.amplitude_a, planned.amplitude_b, both_on)
+    assert make_cases.check_pair(planned, replies, found) == ""
+    assert both_records_right(item, planned)
+
+
+def test_far_a_alone_pairs_in_traffic(built):
+    """The same four pairs in the traffic case get the true both-on level
+    and both records right. The case's own records are not used, since a
+    pinned pair that the model misses is written with its true levels."""
+    chips, _ = built
+    _, words, _, _, _ = next(entry for entry in chips if entry[0].name == "traffic")
+    found, _ = model.run_chip(words)
+    traffic = next(case for case in make_cases.chip_cases() if case.name == "traffic")
+    pinned = [planned for planned in traffic.plan
+              if any(planned.messages == far.messages for far in make_cases.FAR_A_ALONE_PAIRS)]
+    assert len(pinned) == len(make_cases.FAR_A_ALONE_PAIRS)
+    for planned in pinned:
+        item = next(item for item in found if item.beam == planned.beam and item.found.t_a == planned.t_a)
+        both_on = model.both_on_level(planned.amplitude_a, planned.amplitude_b, planned.phase)
+        assert item.estimate.lab == both_on, planned.t_a
+        assert both_records_right(item, planned), planned.t_a
 
 
 def test_level_samples_of_the_specification_example():
