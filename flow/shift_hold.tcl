@@ -16,9 +16,14 @@ report_worst_slack -min -digits 3 > $reports/shift_hold_before.txt
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $reports/shift_hold_before.txt
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# as in the global route stage, overflow left by the incremental route
+# is routed again from scratch
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/shift_hold_congestion.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/shift_hold_congestion.rpt} message]} {
+  utl::warn FLW 92 "incremental route: $message, global route again"
+  global_route -congestion_iterations 30 -congestion_report_file $reports/shift_hold_congestion_final.rpt -verbose
+}
 check_placement -verbose
 global_connect
 
