@@ -40,6 +40,7 @@ class PairSet:
     a_off: bool = False
     one_kind: bool = False
     far_a: bool = False
+    early: bool = False
     near_a: bool = False
     gaussian: float = 0.0
     found: float = 0.85
@@ -62,6 +63,11 @@ class PairSet:
 # "far A" sets one clear sample of the watch where A alone is on to m + 1
 # or m + 2 above or below LA, drawn among all such samples, so that it
 # is far and agrees with no level. Its pairs start on whole samples.
+# "early" keeps drawing until the missing level lies more than A / 4
+# from 0, A and the level seen and shows in exactly four clear samples
+# of the watch, with a clear A-alone sample before the second of them,
+# and sets the far sample among those. A rule with one candidate then
+# loses one of the level's samples to the far one and never counts four.
 #
 # "found" is the share of a set that the detector must find, since a set
 # that it mostly misses says nothing about the levels. B below about 2.5
@@ -81,6 +87,8 @@ SETS = {
     "clean A in watch": PairSet(9, 1500, clean=True, offsets=IN_WATCH_OFFSETS, a_off=True, found=0.8),
     "clean far A alone": PairSet(10, 1000, clean=True, offsets=FAR_A_OFFSETS, one_kind=True, far_a=True,
                                  found=0.8),
+    "clean early far A alone": PairSet(11, 600, clean=True, offsets=FAR_A_OFFSETS, one_kind=True, far_a=True,
+                                       early=True, found=0.8),
     "gaussian 2.5": PairSet(7, 1500, gaussian=2.5),
     "gaussian 3": PairSet(8, 1500, gaussian=3.0),
 }
@@ -211,18 +219,22 @@ def missing_kind(pair):
     return None
 
 
-def missing_shows(pair, d, bits_a, bits_b):
+def missing_places(d0, d, kind, bits_a, bits_b):
     """Clear samples of B's watch that hold the missing level, for replies on whole samples."""
     mask_a = model.reply_mask(bits_a)
     mask_b = model.reply_mask(bits_b)
-    count = 0
+    places = []
     for o in range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES):
-        if not model.is_clear(pair.d0, o):
+        if not model.is_clear(d0, o):
             continue
         a_on = d + o < model.REPLY_SAMPLES and mask_a[d + o]
-        if mask_b[o] and a_on == (missing_kind(pair) == "lab"):
-            count += 1
-    return count
+        if mask_b[o] and a_on == (kind == "lab"):
+            places.append(o)
+    return places
+
+
+def missing_shows(pair, d, bits_a, bits_b):
+    return len(missing_places(pair.d0, d, missing_kind(pair), bits_a, bits_b))
 
 
 def a_alone_samples(d, bits_a, bits_b):
@@ -231,6 +243,38 @@ def a_alone_samples(d, bits_a, bits_b):
     mask_b = model.reply_mask(bits_b)
     return [o for o in range(model.WINDOW_START, model.WINDOW_START + model.WINDOW_SAMPLES)
             if model.is_clear(d, o) and d + o < model.REPLY_SAMPLES and mask_a[d + o] and not mask_b[o]]
+
+
+def drawn_kind(d, bits_a):
+    """The level that no level sample shows, for replies on whole samples."""
+    mask_a = model.reply_mask(bits_a)
+    under = set()
+    for chip in model.ON_CHIPS:
+        for phase in model.LEVEL_PHASES:
+            o = model.CHIP_SAMPLES * chip + phase
+            if model.is_clear(d, o):
+                under.add(bool(mask_a[d + o]))
+    if under == {False}:
+        return "lab"
+    if under == {True}:
+        return "lb"
+    return None
+
+
+def early_places(d, bits_a, bits_b, amplitude_a, amplitude_b, both_on):
+    """A-alone clear samples of B's watch before the missing level's second,
+    when that level lies more than A / 4 from 0, A and the level seen and
+    shows in exactly four clear samples."""
+    kind = drawn_kind(d, bits_a)
+    if kind is None:
+        return []
+    missing, seen = (both_on, amplitude_b) if kind == "lab" else (amplitude_b, both_on)
+    if any(4 * abs(missing - level) <= amplitude_a for level in (0, amplitude_a, seen)):
+        return []
+    shows = missing_places(d, d, kind, bits_a, bits_b)
+    if len(shows) != model.WINDOW_TAKEN:
+        return []
+    return [o for o in a_alone_samples(d, bits_a, bits_b) if o < shows[1]]
 
 
 def measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth):
@@ -247,15 +291,8 @@ def measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth):
     return 8 * abs(level - truth) <= est.la
 
 
-def draw_pair(name, index):
-    """Decode one pair of a set with the estimator's and with the true levels.
-
-    Returns None when the detector does not find the pair at A's start
-    or the passes do not bracket B's true offset, and otherwise its
-    outcome. A Gaussian set decodes only the pairs that wait for a level.
-    """
-    pair_set = SETS[name]
-    rng = random.Random(pair_set.seed * 1_000_000 + index)
+def draw_replies(pair_set, rng):
+    """Amplitudes, offset, phase, half-sample delays and messages of one pair."""
     amplitude_a = rng.randint(*AMPLITUDE_A)
     amplitude_b = round(amplitude_a * rng.uniform(*pair_set.ratio))
     while pair_set.near_a and near_a_bounds(amplitude_a, amplitude_b)[0] >= near_a_bounds(amplitude_a, amplitude_b)[1]:
@@ -278,12 +315,28 @@ def draw_pair(name, index):
     else:
         bits_a = model.df17_message(rng)
     bits_b = model.df17_message(rng)
+    return amplitude_a, amplitude_b, d, phase, late_a, late_b, bits_a, bits_b
+
+
+def draw_pair(name, index):
+    """Decode one pair of a set with the estimator's and with the true levels.
+
+    Returns None when the detector does not find the pair at A's start
+    or the passes do not bracket B's true offset, and otherwise its
+    outcome. A Gaussian set decodes only the pairs that wait for a level.
+    """
+    pair_set = SETS[name]
+    rng = random.Random(pair_set.seed * 1_000_000 + index)
+    while True:
+        amplitude_a, amplitude_b, d, phase, late_a, late_b, bits_a, bits_b = draw_replies(pair_set, rng)
+        both_on = model.both_on_level(amplitude_a, amplitude_b, phase)
+        if not pair_set.early or early_places(d, bits_a, bits_b, amplitude_a, amplitude_b, both_on):
+            break
 
     start_a = 2 * LEAD + late_a
     start_b = 2 * (LEAD + d) + late_b
     replies = [model.Reply(start_a, bits_a, amplitude_a, 0.0),
                model.Reply(start_b, bits_b, amplitude_b, phase)]
-    both_on = model.both_on_level(amplitude_a, amplitude_b, phase)
     if pair_set.near_a and 8 * abs(both_on - amplitude_a) > amplitude_a:
         raise RuntimeError(f"pair {index}: both on at {both_on} for A at {amplitude_a}")
     length = LEAD + 2 * model.REPLY_SAMPLES
@@ -297,7 +350,10 @@ def draw_pair(name, index):
     # A alone reads exactly A here, and LA is A in a clean pair
     far_at = None
     if pair_set.far_a:
-        places = a_alone_samples(d, bits_a, bits_b)
+        if pair_set.early:
+            places = early_places(d, bits_a, bits_b, amplitude_a, amplitude_b, both_on)
+        else:
+            places = a_alone_samples(d, bits_a, bits_b)
         step = (amplitude_a // model.WINDOW_MARGIN + rng.randint(1, 2)) * rng.choice((-1, 1))
         if places:
             far_at = rng.choice(places)
@@ -322,8 +378,10 @@ def draw_pair(name, index):
         missing, seen = (both_on, amplitude_b) if kind == "lab" else (amplitude_b, both_on)
         outcome.apart = all(4 * abs(missing - level) > amplitude_a for level in (0, amplitude_a, seen))
     if kind and pair_set.far_a:
-        shows = missing_shows(pairs[0], d, bits_a, bits_b)
-        outcome.apart = outcome.apart and far_at is not None and shows >= model.WINDOW_TAKEN
+        shows = missing_places(pairs[0].d0, d, kind, bits_a, bits_b)
+        outcome.apart = outcome.apart and far_at is not None and len(shows) >= model.WINDOW_TAKEN
+    if kind and pair_set.early:
+        outcome.apart = outcome.apart and len(shows) == model.WINDOW_TAKEN and far_at < shows[1]
     if pair_set.gaussian and kind:
         truth = both_on if kind == "lab" else amplitude_b
         outcome.eligible = measure_without_noise(replies, length, d, bits_a, bits_b, kind, truth)
