@@ -16,15 +16,37 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -violators > $reports/slew_check.txt
 report_worst_slack -max -digits 3 >> $reports/slew_check.txt
 report_worst_slack -min -digits 3 >> $reports/slew_check.txt
+# The output pads' pad pins drive the board's load through the chip port,
+# which the port budgets and the sign-off's electrical check judge; every
+# other pin over a limit is a miss.
 set misses 0
+set port_side 0
 set report [open $reports/slew_check.txt]
 foreach line [split [read $report] "\n"] {
-  if {[string match *VIOLATED* $line]} {
-    puts $line
-    incr misses
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^\s*(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)} $line -> name]} {
+    utl::error FLW 85 "unparsed slew report line: $line"
   }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {"\\" ""} $name]]
+  }
+  if {[llength $pin] != 1 && [llength [get_ports -quiet $name]] == 1} {
+    incr port_side
+    continue
+  }
+  if {[llength $pin] != 1} {
+    utl::error FLW 85 "slew report pin $name not found"
+  }
+  if {[llength [[sta::sta_to_db_net [get_nets -of_objects $pin]] getBTerms]] > 0} {
+    incr port_side
+    continue
+  }
+  puts $line
+  incr misses
 }
 close $report
+utl::info FLW 93 "$port_side port and pad pin items on chip port nets left to the port checks"
 if {$misses > 0} {
   utl::error FLW 90 "$misses pins over the kit's slew or capacitance limit on $::env(EXTRACT_DB)"
 }
