@@ -144,7 +144,7 @@ module estimator_tb;
     return result;
   endfunction
 
-  // missing level reference, one watch a beam
+  // missing level reference, one watch a beam with two candidates
   function automatic logic inner(input int phase);
     return phase >= 1 && phase <= 3;
   endfunction
@@ -179,15 +179,15 @@ module estimator_tb;
   int   watch_d0_mod_five [4];
   int   watch_la [4];
   int   watch_lk [4];
-  int   watch_candidate [4];
-  int   watch_votes [4];
-  int   watch_sum [4];
-  int   watch_count [4];
+  int   watch_candidate [4][2];
+  int   watch_votes [4][2];
+  int   watch_sum [4][2];
+  int   watch_count [4][2];
   int   watch_balance [4];
   int   watch_deviation [4];
   logic [1:0] watch_deviation_edge [4];
   int   watch_seen [4];
-  logic watch_dropped [4];
+  logic watch_dropped [4][2];
   logic watch_replaced [4];
   logic watch_stopped_early [4];
   int   pair_job = -1;
@@ -240,6 +240,20 @@ module estimator_tb;
   int   cover_candidate_no_votes = 0;
   int   cover_candidate_replaced = 0;
   int   cover_four_last_below = 0;
+
+  // the two candidates of a beam
+  int   cover_join [2];
+  int   cover_join_both = 0;
+  int   cover_agree_dead [2];
+  int   cover_start [2][2];
+  int   cover_restart [2];
+  int   cover_drop [3];
+  int   cover_drop_uneven = 0;
+  int   cover_fourth [2];
+  int   cover_fourth_beside_three = 0;
+  int   cover_end_slot [2];
+  int   cover_end_tie = 0;
+  int   cover_end_fewer_votes = 0;
   logic random_phase = 1'b0;
 
   initial begin
@@ -296,6 +310,18 @@ module estimator_tb;
     end
     cover_kind[0] = 0;
     cover_kind[1] = 0;
+    for (int c = 0; c < 2; c++) begin
+      cover_join[c] = 0;
+      cover_agree_dead[c] = 0;
+      cover_start[c][0] = 0;
+      cover_start[c][1] = 0;
+      cover_restart[c] = 0;
+      cover_fourth[c] = 0;
+      cover_end_slot[c] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      cover_drop[i] = 0;
+    end
   end
 
   // expected outputs, LATENCY and LEVEL_LATENCY cycles behind the inputs
@@ -458,79 +484,127 @@ module estimator_tb;
         watch_deviation_edge[b][distance(x, watch_la[b]) - margin] = 1'b1;
       end
     end
+    // A far sample joins the first candidate with votes that it agrees
+    // with, else starts a candidate in the first slot without votes, else
+    // takes a vote from each. A slot without votes keeps its center, sum
+    // and count until a new candidate starts there.
     if (clear && far) begin
+      int joined;
+      int empty;
+      logic [1:0] agree;
+      logic [1:0] live;
       cover_far[watch_d0_mod_five[b]]++;
-      if (watch_votes[b] == 0) begin
-        if (watch_count[b] > 0) begin
-          cover_replaced++;
+      joined = -1;
+      for (int c = 0; c < 2; c++) begin
+        live[c] = watch_votes[b][c] > 0;
+        agree[c] = distance(x, watch_candidate[b][c]) <= 2 * margin;
+        if (live[c] && (distance(x, watch_candidate[b][c]) == 2 * margin
+                        || distance(x, watch_candidate[b][c]) == 2 * margin + 1)) begin
+          cover_edge[EDGE_AGREE][distance(x, watch_candidate[b][c]) - 2 * margin]++;
         end
-        watch_replaced[b] = watch_count[b] >= 2;
-        watch_candidate[b] = x;
-        watch_votes[b] = 1;
-        watch_sum[b] = x;
-        watch_count[b] = 1;
-        watch_dropped[b] = 1'b0;
-      end else begin
-        if (distance(x, watch_candidate[b]) == 2 * margin || distance(x, watch_candidate[b]) == 2 * margin + 1) begin
-          cover_edge[EDGE_AGREE][distance(x, watch_candidate[b]) - 2 * margin]++;
-        end
-        if (distance(x, watch_candidate[b]) <= 2 * margin) begin
-          watch_votes[b]++;
-          watch_sum[b] += x;
-          watch_count[b]++;
-          if (watch_dropped[b]) begin
-            cover_kept++;
-          end
-          if (watch_count[b] == 4) begin
-            ended = 1'b1;
-            outcome = FOUR;
-            value = rounded_mean(watch_sum[b], 4);
-            cover_round[watch_sum[b] % 4]++;
-            if (watch_seen[b] == last_clear_index(watch_d0_mod_five[b])) begin
-              cover_last_clear++;
-              cover_four_last_below += int'(watch_balance[b] < -4);
-            end
-          end
-        end else begin
-          watch_votes[b]--;
-          watch_dropped[b] = 1'b1;
+        if (joined < 0 && live[c] && agree[c]) begin
+          joined = c;
         end
       end
-      most_votes = watch_votes[b] > most_votes ? watch_votes[b] : most_votes;
+      empty = !live[0] ? 0 : !live[1] ? 1 : -1;
+      if (joined < 0) begin
+        for (int c = 0; c < 2; c++) begin
+          cover_agree_dead[c] += int'(!live[c] && watch_count[b][c] > 0 && agree[c]);
+        end
+      end
+
+      if (joined >= 0) begin
+        cover_join[joined]++;
+        cover_join_both += int'(live[0] && live[1] && agree[0] && agree[1]);
+        watch_votes[b][joined]++;
+        watch_sum[b][joined] += x;
+        watch_count[b][joined]++;
+        if (watch_dropped[b][joined]) begin
+          cover_kept++;
+        end
+        if (watch_count[b][joined] == 4) begin
+          ended = 1'b1;
+          outcome = FOUR;
+          value = rounded_mean(watch_sum[b][joined], 4);
+          cover_round[watch_sum[b][joined] % 4]++;
+          cover_fourth[joined]++;
+          cover_fourth_beside_three += int'(joined == 1 && watch_count[b][0] == 3);
+          if (watch_seen[b] == last_clear_index(watch_d0_mod_five[b])) begin
+            cover_last_clear++;
+            cover_four_last_below += int'(watch_balance[b] < -4);
+          end
+        end
+      end else if (empty >= 0) begin
+        cover_start[empty][int'(live[1 - empty])]++;
+        if (watch_count[b][empty] > 0) begin
+          cover_replaced++;
+          cover_restart[empty]++;
+        end
+        watch_replaced[b] |= watch_count[b][empty] >= 2;
+        watch_candidate[b][empty] = x;
+        watch_votes[b][empty] = 1;
+        watch_sum[b][empty] = x;
+        watch_count[b][empty] = 1;
+        watch_dropped[b][empty] = 1'b0;
+      end else begin
+        cover_drop[int'(watch_votes[b][0] == 1) + int'(watch_votes[b][1] == 1)]++;
+        cover_drop_uneven += int'(watch_votes[b][0] != watch_votes[b][1]);
+        for (int c = 0; c < 2; c++) begin
+          watch_votes[b][c]--;
+          watch_dropped[b][c] = 1'b1;
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        most_votes = watch_votes[b][c] > most_votes ? watch_votes[b][c] : most_votes;
+      end
     end
 
-    // The end of the window. At -4 or below the last candidate, which
-    // keeps its sum and count with no votes left, is the level when it
-    // holds two or more samples and at least half of -balance. Otherwise
-    // the level is LK from -4 up and LA moved by the deviation below.
+    // The end of the window. At -4 or below the candidate with more
+    // samples (the first on a tie), which keeps its sum and count with no
+    // votes left, is the level when it holds two or more samples and at
+    // least half of -balance. Otherwise the level is LK from -4 up and LA
+    // moved by the deviation below.
     if (!ended && watch_last) begin
+      int slot;
+      int count;
+      int sum;
       ended = 1'b1;
-      if (watch_balance[b] <= -4 && watch_count[b] >= 2 && 2 * watch_count[b] >= -watch_balance[b]) begin
+      slot = watch_count[b][1] > watch_count[b][0] ? 1 : 0;
+      count = watch_count[b][slot];
+      sum = watch_sum[b][slot];
+      if (watch_balance[b] <= -4 && count >= 2 && 2 * count >= -watch_balance[b]) begin
         outcome = CANDIDATE;
-        value = rounded_mean(watch_sum[b], watch_count[b]);
+        value = rounded_mean(sum, count);
         if (watch_balance[b] >= -6) begin
           cover_candidate_balance[-4 - watch_balance[b]]++;
         end
-        if (watch_count[b] == 3) begin
-          cover_third_round[value >= 170 ? 1 : 0][watch_sum[b] % 3]++;
+        if (count == 3) begin
+          cover_third_round[value >= 170 ? 1 : 0][sum % 3]++;
         end else begin
-          cover_half_round[value >= 170 ? 1 : 0][watch_sum[b] % 2]++;
+          cover_half_round[value >= 170 ? 1 : 0][sum % 2]++;
         end
-        cover_candidate_full_scale[watch_count[b] - 2] += int'(value == 255);
-        cover_candidate_no_votes += int'(watch_votes[b] == 0);
+        cover_candidate_full_scale[count - 2] += int'(value == 255);
+        cover_candidate_no_votes += int'(watch_votes[b][slot] == 0);
+
+        // the choice of slot must matter: the other's mean differs
+        if (watch_count[b][1 - slot] > 0 && rounded_mean(watch_sum[b][1 - slot], watch_count[b][1 - slot]) != value) begin
+          cover_end_slot[slot]++;
+          cover_end_tie += int'(watch_count[b][0] == watch_count[b][1]);
+          cover_end_fewer_votes += int'((watch_votes[b][1] > watch_votes[b][0]) != (slot == 1));
+        end
       end else if (watch_balance[b] >= -4) begin
         outcome = KNOWN;
         value = watch_lk[b];
-        cover_candidate_refused[3] += int'(watch_count[b] >= 2 && watch_balance[b] == -3);
+        cover_candidate_refused[3] += int'(count >= 2 && watch_balance[b] == -3);
       end else begin
         outcome = NEAR_LA;
         moved_level(b, value);
-        cover_candidate_refused[0] += int'(2 * watch_count[b] == -watch_balance[b] - 1);
-        cover_candidate_refused[1] += int'(watch_count[b] == 2);
-        cover_candidate_replaced += int'(watch_count[b] == 1 && watch_replaced[b]);
+        cover_candidate_refused[0] += int'(2 * count == -watch_balance[b] - 1);
+        cover_candidate_refused[1] += int'(count == 2);
+        cover_candidate_replaced += int'(count == 1 && watch_replaced[b]);
       end
-      cover_candidate_refused[2] += int'(watch_count[b] == 1 && watch_balance[b] <= -4);
-      cover_end[watch_count[b]][outcome]++;
+      cover_candidate_refused[2] += int'(count == 1 && watch_balance[b] <= -4);
+      cover_end[count][outcome]++;
       if (watch_balance[b] >= -6 && watch_balance[b] <= -4) begin
         cover_balance[-4 - watch_balance[b]]++;
       end
@@ -624,15 +698,17 @@ module estimator_tb;
         watch_lk[b] = pair_level_ab_count == 0
                     ? rounded_mean(int'(pair_level_b_sum), int'(pair_level_b_count))
                     : rounded_mean(int'(pair_level_ab_sum), int'(pair_level_ab_count));
-        watch_candidate[b] = 0;
-        watch_votes[b] = 0;
-        watch_sum[b] = 0;
-        watch_count[b] = 0;
+        for (int c = 0; c < 2; c++) begin
+          watch_candidate[b][c] = 0;
+          watch_votes[b][c] = 0;
+          watch_sum[b][c] = 0;
+          watch_count[b][c] = 0;
+          watch_dropped[b][c] = 1'b0;
+        end
         watch_balance[b] = 0;
         watch_deviation[b] = 0;
         watch_deviation_edge[b] = '0;
         watch_seen[b] = 0;
-        watch_dropped[b] = 1'b0;
         watch_replaced[b] = 1'b0;
         armed = 0;
         for (int c = 0; c < 4; c++) begin
@@ -845,26 +921,33 @@ module estimator_tb;
     end
   endtask
 
-  // A value v whose neighbours v + low to v + high are all far from 0, LA
-  // and LK with a sample to spare, and more than 2m + 1 from avoid. The
+  // Every value from low to high far from 0, LA and LK with a sample to
+  // spare, and more than 2m + 1 from avoid
+  function automatic logic far_value_fits(input int la, input int lk, input int avoid, input int low, input int high);
+    int margin;
+    logic fits;
+    margin = la / 8;
+    fits = 1'b1;
+    for (int u = low; u <= high; u++) begin
+      if (u < 0 || u > 255 || u <= 2 * margin + 1 || distance(u, la) <= margin + 1
+          || distance(u, lk) <= margin + 1 || (avoid >= 0 && distance(u, avoid) <= 2 * margin + 1)) begin
+        fits = 1'b0;
+      end
+    end
+    return fits;
+  endfunction
+
+  // A value v whose neighbours v + low to v + high all fit as above. The
   // one farthest from all of them, or -1.
   function automatic int far_value(input int la, input int lk, input int avoid, input int low, input int high);
-    int margin;
     int best;
     int best_gap;
-    margin = la / 8;
     best = -1;
     best_gap = -1;
     for (int v = 0; v < 256; v++) begin
       logic fits;
       int gap;
-      fits = 1'b1;
-      for (int u = v + low; u <= v + high; u++) begin
-        if (u < 0 || u > 255 || u <= 2 * margin + 1 || distance(u, la) <= margin + 1
-            || distance(u, lk) <= margin + 1 || (avoid >= 0 && distance(u, avoid) <= 2 * margin + 1)) begin
-          fits = 1'b0;
-        end
-      end
+      fits = far_value_fits(la, lk, avoid, v + low, v + high);
       gap = v;
       gap = distance(v, la) < gap ? distance(v, la) : gap;
       gap = distance(v, lk) < gap ? distance(v, lk) : gap;
@@ -899,9 +982,27 @@ module estimator_tb;
     end
   endtask
 
-  // One sample at a far margin or one past it, then five far samples
-  // f1 to f5 that disagree with it. A far first sample is outvoted by f1
-  // and the level is the mean of f2 to f5, else of f1 to f4.
+  // A value v more than 2m + 1 from first and second, far from 0, LA and
+  // LK with a sample to spare, or -1.
+  function automatic int apart_value(input int la, input int lk, input int first, input int second);
+    int margin;
+    int found;
+    logic fits;
+    margin = la / 8;
+    found = -1;
+    for (int v = 255; v >= 0; v--) begin
+      fits = v > 2 * margin + 1 && distance(v, la) > margin + 1 && distance(v, lk) > margin + 1
+          && distance(v, first) > 2 * margin + 1 && distance(v, second) > 2 * margin + 1;
+      found = fits ? v : found;
+    end
+    return found;
+  endfunction
+
+  // One sample x at a far margin or one past it, then f - spread, a far
+  // sample g that agrees with neither x nor f - spread, and f, f, f and
+  // f + spread. A far x and f - spread are two candidates, g takes a vote
+  // from each, and the level is the mean of the last four. Otherwise
+  // f - spread and f, f, f make the level and g is a second candidate.
   task automatic margin_jobs();
     int config_la [8];
     int config_lk [8];
@@ -919,6 +1020,7 @@ module estimator_tb;
           int known;
           int x;
           int f;
+          int g;
           int spread;
           int id;
           logic clean;
@@ -935,26 +1037,39 @@ module estimator_tb;
           clean &= k == 1 || distance(x, la) > margin + 1;
           clean &= k == 2 || distance(x, lk) > margin + 1;
           spread = margin >= 2 ? 3 : 0;
-          f = far_value(la, lk, x, -1, spread);
-          if (clean && f >= 0) begin
+          f = far_value(la, lk, x, -spread, spread);
+          g = f >= 0 ? apart_value(la, lk, x, f - spread) : -1;
+
+          // the farthest f may leave no room for g
+          for (int v = 0; v < 256 && clean && g < 0; v++) begin
+            if (far_value_fits(la, lk, x, v - spread, v + spread)) begin
+              f = v;
+              g = apart_value(la, lk, x, v - spread);
+            end
+          end
+          if (clean && g < 0) begin
+            fail($sformatf("no far values beside %0d for LA %0d and LK %0d", x, la, lk));
+          end
+          if (clean && g >= 0) begin
             logic one_past;
             one_past = k == 0 ? step % 2 == 1 : step == 0 || step == 3;
             id = new_job((c + k + step) % 2, la, lk, (c + step) % 5);
             put(id, 3, x);
-            put(id, 20, f - (spread > 0 ? 1 : 0));
-            put(id, 21, f);
+            put(id, 20, f - spread);
+            put(id, 21, g);
             put(id, 22, f);
             put(id, 23, f);
-            put(id, 24, f + spread);
-            job_expect[id] = one_past ? (4 * f + spread + 2) / 4 : f;
+            put(id, 24, f);
+            put(id, 25, f + spread);
+            job_expect[id] = one_past ? (4 * f + spread + 2) / 4 : (4 * f - spread + 2) / 4;
           end
         end
       end
     end
   endtask
 
-  // A candidate c, then c +- 2m (agrees) or c +- (2m + 1) (outvotes it),
-  // then c four times.
+  // A candidate c, then c +- 2m (agrees) or c +- (2m + 1) (a second
+  // candidate), then c four times.
   task automatic agree_jobs();
     int config_la [5];
     int config_lk [5];
@@ -981,8 +1096,8 @@ module estimator_tb;
         job_expect[id] = step == 1 || step == 2 ? (3 * center + y + 2) / 4 : center;
       end
 
-      // The candidate stays at its first sample, so c + 4m disagrees after
-      // c + 2m has agreed.
+      // The candidate stays at its first sample, so c + 4m starts a second
+      // one after c + 2m has agreed.
       center = far_value(config_la[c], config_lk[c], -1, -1, 4 * margin + 1);
       if (margin > 0 && center >= 0) begin
         int id;
@@ -997,12 +1112,14 @@ module estimator_tb;
     end
   endtask
 
-  // lone noise samples and candidates that lose their votes
+  // lone noise samples, second candidates and candidates that lose their
+  // votes
   task automatic vote_jobs();
     int id;
     for (int d0_mod_five = 0; d0_mod_five < 5; d0_mod_five++) begin
 
-      // A alone at 62 through noise, then both on at 200 (LA 54, LB 156)
+      // A alone at 62 through noise, then both on at 200 (LA 54, LB 156),
+      // which takes the second slot
       id = signal_job(1, 54, 156, 200, d0_mod_five, 0);
       do begin
         job_d0[id] = 5 * int'($urandom_range(100, 1)) + d0_mod_five;
@@ -1011,7 +1128,8 @@ module estimator_tb;
       put(id, 0, 62);
       job_expect[id] = 200;
 
-      // two votes taken away by two far samples, and a new candidate
+      // a first candidate of two, and a second beside it that reaches
+      // four first (200, 200, 205, 203)
       id = new_job(d0_mod_five % 2, 64, 30, d0_mod_five);
       put(id, 2, 100);
       put(id, 4, 102);
@@ -1021,9 +1139,9 @@ module estimator_tb;
       put(id, 12, 203);
       put(id, 14, 207);
       put(id, 16, 201);
-      job_expect[id] = 204;
+      job_expect[id] = 202;
 
-      // the count survives a vote lost on the way
+      // a second candidate between the samples of the first
       id = new_job(1 - d0_mod_five % 2, 64, 30, d0_mod_five);
       put(id, 2, 100);
       put(id, 4, 102);
@@ -1033,7 +1151,9 @@ module estimator_tb;
       put(id, 12, 98);
       job_expect[id] = 101;
 
-      // three votes, all taken away
+      // Two candidates of three lose every vote to 160, 165 and 163, one
+      // from each at a time, and then 167, 160, 165 and 163 fill the first
+      // slot.
       id = new_job(d0_mod_five % 2, 64, 240, d0_mod_five);
       put(id, 1, 100);
       put(id, 2, 101);
@@ -1045,6 +1165,9 @@ module estimator_tb;
       put(id, 10, 165);
       put(id, 11, 163);
       put(id, 12, 167);
+      put(id, 13, 160);
+      put(id, 14, 165);
+      put(id, 15, 163);
       job_expect[id] = 164;
     end
   endtask
@@ -1515,8 +1638,11 @@ module estimator_tb;
     candidate_job(40, 100, -6, 41);
     candidate_job(40, 100, -5, 41);
 
-    // The candidate's votes all taken away by far samples that disagree,
-    // with its sum and count kept, and a lone far sample after that.
+    // A second candidate of three beside the first takes none of its
+    // samples, and the first wins the tie at 152. Beside a second
+    // candidate of two the first has more samples. Then a far sample
+    // that agrees with neither takes a vote from each, and at -8 neither
+    // candidate holds half of -balance.
     candidate_values = '{150, 154, 152, 200, 200, 200};
     candidate_job(40, 100, -6, 152);
     candidate_values = '{150, 154, 152, 200, 200};
@@ -1553,6 +1679,147 @@ module estimator_tb;
       fill_balance(id, -6 - 2 * (d0_mod_five % 2));
       job_expect[id] = 152;
     end
+  endtask
+
+  // One far sample that agrees with no level, A alone read m + 1 below or
+  // above LA, before, between or after the samples of a missing level.
+  // Shown in four clear samples (200, 203, 199, 202) the level ends the
+  // watch at 201. Shown in three (201) or two (202), as when A ends inside
+  // the watch, its candidate holds every sample off LK at a balance of -6
+  // or -4, in whichever slot it lies.
+  task automatic lone_far_jobs();
+    int config_la [3];
+    int config_lk [3];
+    int shown [4];
+    int means [5];
+    config_la = '{60, 40, 100};
+    config_lk = '{142, 100, 50};
+    shown = '{200, 203, 199, 202};
+    means = '{0, 0, 202, 201, 201};
+    for (int c = 0; c < 3; c++) begin
+      for (int count = 2; count <= 4; count++) begin
+        for (int place = 0; place <= count; place++) begin
+          int margin;
+          int lone;
+          margin = config_la[c] / 8;
+          lone = config_la[c] + (place % 2 == 0 ? -margin - 1 : margin + 1);
+          candidate_values = {};
+          for (int n = 0; n < count; n++) begin
+            if (n == place) begin
+              candidate_values.push_back(lone);
+            end
+            candidate_values.push_back(shown[n]);
+          end
+          if (place == count) begin
+            candidate_values.push_back(lone);
+          end
+          candidate_job(config_la[c], config_lk[c], count == 4 ? -8 : -2 * count, means[count]);
+        end
+      end
+    end
+
+    // The level at 201 in o = 118, 198, 228 and 268 with A alone at 52 in
+    // o = 128 (LA 60, m 7, LK 142). These are clear for d0 modulo 5 of 3,
+    // 4 and 0.
+    for (int d0_mod_five = 3; d0_mod_five <= 5; d0_mod_five++) begin
+      int id;
+      int positions [5];
+      int values [5];
+      positions = '{118, 128, 198, 228, 268};
+      values = '{201, 52, 201, 201, 201};
+      id = new_job(d0_mod_five % 2, 60, 142, d0_mod_five % 5);
+      for (int n = 0; n < 5; n++) begin
+        if (!is_clear(d0_mod_five % 5, positions[n])) begin
+          fail($sformatf("o = %0d is not clear for d0 modulo 5 of %0d", positions[n], d0_mod_five % 5));
+        end
+        job_value[id][positions[n] - 80] = 8'(values[n]);
+        job_fixed[id][positions[n] - 80] = 1'b1;
+      end
+      job_expect[id] = 201;
+    end
+  endtask
+
+  // Two candidates side by side (LA 40, m 5, LK 100), each sequence put
+  // at every third clear sample.
+  task automatic slot_jobs();
+
+    // Two levels that keep coming back: the second reaches four beside
+    // three of the first (845 / 4), then the first (606 / 4).
+    candidate_values = '{150, 210, 152, 212, 214, 151, 209};
+    candidate_job(40, 100, -8, 211);
+    candidate_values = '{150, 210, 152, 212, 151, 153};
+    candidate_job(40, 100, -6, 152);
+
+    // 158 agrees with both 150 and 165 and joins the first, so 165 has
+    // three when 150 reaches four.
+    candidate_values = '{150, 165, 158, 165, 165, 150, 150};
+    candidate_job(40, 100, -8, 152);
+
+    // A sample 2m from the second center joins it (842 / 4), and one
+    // 2m + 1 away takes a vote from each (845 / 4 in the first slot).
+    candidate_values = '{150, 210, 220, 200, 212};
+    candidate_job(40, 100, -6, 211);
+    candidate_values = '{150, 210, 221, 212, 211, 209, 213};
+    candidate_job(40, 100, -8, 211);
+
+    // At o = 279 the second slot with more samples (636 / 3), and a tie
+    // that the first wins (301 / 2 against 421 / 2).
+    candidate_values = '{150, 152, 210, 212, 214};
+    candidate_job(40, 100, -6, 212);
+    candidate_values = '{150, 151, 210, 211};
+    candidate_job(40, 100, -4, 151);
+
+    // 180 takes a vote from each, so 150 keeps two of three and 210 has
+    // none. Then 216 starts over 210 and gets three, which ties with the
+    // first and has more votes. With 240 and a second drop at 182 before
+    // 216, 218, the first has more samples and fewer votes.
+    candidate_values = '{150, 152, 154, 210, 180, 216, 218, 220};
+    candidate_job(40, 100, -6, 152);
+    candidate_values = '{150, 152, 154, 210, 180, 240, 182, 216, 218};
+    candidate_job(40, 100, -6, 152);
+
+    // A slot left without votes takes no sample, even one that agrees
+    // with its center. 216 restarts the second slot after 180 and reaches
+    // four (871 / 4). After 180 empties both slots, 240 starts in the
+    // first and 212 in the second (961 / 4). After 180 empties only the
+    // first, 152 restarts it beside 210, 212 (608 / 4).
+    candidate_values = '{150, 152, 210, 180, 216, 218, 220, 217};
+    candidate_job(40, 100, -8, 218);
+    candidate_values = '{150, 210, 180, 240, 212, 242, 238, 241};
+    candidate_job(40, 100, -8, 240);
+    candidate_values = '{150, 210, 212, 180, 152, 152, 150, 154};
+    candidate_job(40, 100, -8, 152);
+
+    // 240 restarts the first slot beside 210, 212, which keeps its vote
+    // and reaches four with 214 and 216 (852 / 4).
+    candidate_values = '{150, 210, 212, 180, 240, 214, 216};
+    candidate_job(40, 100, -8, 213);
+
+    // 212 gives the second candidate its second vote, whatever the first
+    // holds, so two drops empty it and 214 restarts it (863 / 4).
+    candidate_values = '{150, 152, 154, 210, 212, 180, 182, 214, 216, 218, 215};
+    candidate_job(40, 100, -8, 216);
+
+    // After three drops the first slot holds three samples and no votes,
+    // and 151 restarts it rather than making a fourth. Both slots end with
+    // one sample, and the level is LA at -10.
+    candidate_values = '{150, 152, 154, 210, 212, 180, 182, 214, 184, 151};
+    candidate_job(40, 100, -10, 40);
+
+    // Two drops leave the first candidate one vote of three, and it still
+    // takes 151 as its fourth (607 / 4).
+    candidate_values = '{150, 152, 154, 210, 180, 216, 182, 151};
+    candidate_job(40, 100, -8, 152);
+
+    // Three drops take every vote, and the first candidate still holds
+    // every sample off LK at -6.
+    candidate_values = '{150, 152, 154, 210, 180, 240, 182, 216, 184};
+    candidate_job(40, 100, -6, 152);
+
+    // A candidate of two restarted by 120, so both slots end with one
+    // sample, and 43 moves LA by 1 at -8.
+    candidate_values = '{150, 152, 210, 180, 240, 182, 120, 43};
+    candidate_job(40, 100, -8, 41);
   endtask
 
   // every remainder of a sum of four, and full scale
@@ -1847,6 +2114,8 @@ module estimator_tb;
     deviation_jobs();
     round_jobs();
     candidate_jobs();
+    lone_far_jobs();
+    slot_jobs();
     both_jobs();
     run_jobs(0, job_count);
     $display("estimator_tb: %0d directed jobs, %0d levels", job_count, levels_seen);
@@ -1935,6 +2204,28 @@ module estimator_tb;
                      cover_candidate_refused[3], cover_candidate_replaced, cover_four_last_below));
     end
 
+    // the two candidates
+    for (int slot = 0; slot < 2; slot++) begin
+      checks++;
+      if (cover_join[slot] == 0 || cover_agree_dead[slot] == 0 || cover_restart[slot] == 0 || cover_fourth[slot] == 0
+          || cover_end_slot[slot] == 0) begin
+        fail($sformatf({"slot %0d: joined %0d, agreed with no votes left %0d, restarted %0d, fourth %0d, ",
+                        "taken at o = 279 %0d"}, slot, cover_join[slot], cover_agree_dead[slot], cover_restart[slot],
+                       cover_fourth[slot], cover_end_slot[slot]));
+      end
+    end
+    checks++;
+    if (cover_join_both == 0 || cover_start[0][0] == 0 || cover_start[0][1] == 0 || cover_start[1][1] == 0
+        || cover_drop[0] == 0 || cover_drop[1] == 0 || cover_drop[2] == 0 || cover_drop_uneven == 0
+        || cover_fourth_beside_three == 0 || cover_end_tie == 0 || cover_end_fewer_votes == 0) begin
+      fail($sformatf({"agreed with both %0d, started in the first slot beside none %0d and beside a candidate %0d, ",
+                      "in the second %0d, drops emptying no slot %0d, one %0d, both %0d, uneven %0d, ",
+                      "fourth in the second beside three %0d, ties taken %0d, taken with fewer votes %0d"},
+                     cover_join_both, cover_start[0][0], cover_start[0][1], cover_start[1][1], cover_drop[0],
+                     cover_drop[1], cover_drop[2], cover_drop_uneven, cover_fourth_beside_three, cover_end_tie,
+                     cover_end_fewer_votes));
+    end
+
     // LA moved by the deviation
     checks++;
     if (cover_move[0] == 0 || cover_move[1] == 0 || cover_move[2] == 0 || cover_limited[0] == 0
@@ -1988,6 +2279,12 @@ module estimator_tb;
              cover_candidate_balance[0], cover_candidate_balance[1], cover_candidate_balance[2],
              cover_end[2][CANDIDATE], cover_end[3][CANDIDATE], cover_candidate_refused[0],
              cover_candidate_refused[1], cover_candidate_refused[2], cover_candidate_refused[3]);
+    $display({"estimator_tb: joins %0d and %0d (both agreeing %0d), starts %0d and %0d, restarts %0d and %0d, ",
+              "drops %0d, fourths %0d and %0d, taken at o = 279 from %0d and %0d (ties %0d)"},
+             cover_join[0], cover_join[1], cover_join_both, cover_start[0][0] + cover_start[0][1],
+             cover_start[1][0] + cover_start[1][1], cover_restart[0], cover_restart[1],
+             cover_drop[0] + cover_drop[1] + cover_drop[2], cover_fourth[0], cover_fourth[1], cover_end_slot[0],
+             cover_end_slot[1], cover_end_tie);
     $display("estimator_tb: near LA %0d kept, %0d raised, %0d lowered (random %0d, %0d, %0d)", cover_move[0],
              cover_move[1], cover_move[2], cover_random_move[0], cover_random_move[1], cover_random_move[2]);
     $display("estimator_tb: %0d passed, %0d failed", checks - errors, errors);
