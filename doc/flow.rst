@@ -606,6 +606,14 @@ again and writes the functional slack on the same route
 (``reports/shift_func_tns.txt``), so that a shift repair that costs setup
 shows up before detailed routing.
 
+Both stages end with an incremental global route of the cells that hold
+repair added. On r27 that route stopped with overflow (GRT-0116) in both
+stages, after 43 hold buffers in func mode and 115 in shift mode, where
+the full route just before had none at 18% usage. Where the incremental
+route stops, the stage routes the whole chip globally again, and that
+route had no overflow in either stage. The cause of the incremental
+route's overflow was not analysed.
+
 ECO on the routed chip
 ----------------------
 
@@ -721,6 +729,25 @@ um2 against 0.2132, which takes 213.94 to about 145). It then legalizes
 and routes the touched nets and the trunk nets again, as the ECO does.
 On r26 it resized that one buffer and routed 1,605 nets again, and
 detailed routing and the antenna check both ended at 0.
+
+A slew stage (``flow/slew.tcl``) then checks the antenna stage's
+database on its own extraction (``flow/extract.tcl``, the ECO's rules
+and corner scaling). The ECO repairs on parasitics extracted before its
+edits, and the nets that it routes again are never read. On r26 a lane
+fetch ``sg13g2_o21ai_1`` kept about 350 um of wire to
+``g_bank[0].addr_q[3]``'s D pin and read 3.106 ns at the slow corner in
+sign-off, against the kit's 2.507 ns. The stage puts a ``sg13g2_buf_8``
+(``SLEW_BUFFER``) beside every driver whose pins read more than the
+limit less ``REPAIR_SLEW_MARGIN``, that is 2.006 ns, and routes the
+touched and trunk nets again. Clock and port nets are only reported.
+The result is extracted once more, and ``flow/slew_check.tcl`` fails the
+stage on any pin over the kit's slew or capacitance limit, leaving out
+the output pads' pad pins, whose 10 pF board load the port budgets
+judge. Only then is ``results/5_5_slew.odb`` written for the final
+stage. On r27 no net was over 2.006 ns, so the stage added nothing, and
+the check passed. On a copy of that database with its 201
+``sg13g2_buf_16`` cells made ``sg13g2_buf_1``, the check failed on one
+pin over its capacitance limit.
 
 The SDC holds test_mode and scan_en by case analysis, and repair leaves
 a net held so alone. The ECO's repair of slew, load and fanout frees
