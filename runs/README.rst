@@ -575,3 +575,26 @@ flow's own estimates; sign-off figures are from extracted parasitics.
      - antenna passes; electrical fails (2 pins over slew); DRC and LVS
        not reached when recorded
      - cells 1,143,649 um2, 56.8%; clock check 59 of 59
+   * - r27
+     - clean clone of 2454913, ``make flow``, moved along main to
+       77608a0 as the global route, shift and slew stages were mended
+     - final database
+     - -0.286 at global route after repair; ECO setup repair left only the
+       reply pads' misses of the one-session view (-9.808 at rpl_data[5])
+     - -5.151 at global route
+     - -0.036 at global route, +0.080 after the ECO
+     - 0 after a full global route (the incremental routes after hold
+       repair stopped with GRT-0116 in the global route and shift stages)
+     - 0 (detailed route, ECO, antenna and slew stages)
+     - cells 1,166,830 um2 on the final DEF, 57.5%
+   * - release_1_6 (rel19)
+     - 77608a0 on r27's flow build, clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - sign-off and project checks, ended
+     - +0.119 (func, bist, jtag), +6.603 (shift)
+     - 0
+     - +0.043
+     - 0
+     - SIGNOFF PASS (28 checks); project checks fail on the floorplan
+       (57.5%) and TCK skew (0.623 ns)
+     - cells 1,166,830 um2, 57.5%; clock check 55 of 63
